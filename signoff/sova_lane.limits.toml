@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 44000                      # twice the partition's estimate of 22,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% static drop; the top holds 2.0%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5           # each survivor memory macro at full rate
+
+# CLOCKS
+[[timing.clock]]
+name = ["sym_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
