@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it, working concrete cases through it. A second reading added four cases on resets and crossings. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A radix-4 merge keeps only the best-versus-second difference, so the record cannot say which loser is the competing path.
+     - high
+     - The three losers of a merge are followed as one set of states with the recorded difference, which bounds the others from below (``doc/detector.rst``, Traceback and reliabilities).
+     - ``model/check_soft_output.py``: the model's reliability never exceeds an exhaustive per-loser reference; bench run ``test=workload`` compares every LLR with the model
+   * - A2
+     - The BMU's second stage is a one-cycle recurrence, and the second-tap symbol is not in a register when the branch metrics start.
+     - high
+     - Speculative BMU: stage 1 forms tap-2 and tap-3 terms for all 16 predecessor pairs, stage 2 selects by the older decision and slices 64 branches.
+     - bench runs with non-zero taps on all three taps (``test=workload``, ``test=gaps``); placed timing report of the stage-2 loop at SS (``runs/``)
+   * - A3
+     - Without merges inside the decided row, seven of eight symbols miss their nearest merges.
+     - high
+     - Competing paths start at every merge within ``U`` above a decided symbol, 23 at ``U = 16``.
+     - ``model/check_soft_output.py`` shows that a variant without those merges exceeds the reference; bench compares the LLRs of all eight row positions
+   * - A4
+     - Row-sized jobs give ``U = 12`` the latency of ``U = 16``.
+     - medium
+     - A job starts at symbol ``8R + 31 + U``, and its end is scheduled at a fixed offset plus ``U``.
+     - bench figure ``latency_cycles`` at the built ``U``; model and exhaustive check at ``U`` = 12, 16 and 24
+   * - B1
+     - A synchronizer on the reset drops the first transfer after the reset but answers OKAY.
+     - high
+     - Both resets are synchronous at the ports and timed as inputs; the sym reset is pipelined with the data.
+     - bench runs ``test=sym_reset`` and ``test=fab_reset``: an AHB write and read and a valid sample in the first cycle after each reset
+   * - B2
+     - Clock-gated registers miss a short synchronous reset, so a stale valid leaves the output ring.
+     - high
+     - Every clock-gate enable includes its domain's reset.
+     - four-state simulation with no unknown control output after reset; bench checks ``dec_valid`` low until the first accepted symbol
+   * - B3
+     - A fab reset in mid-commit loads reset values into the running detector; the mirror case tears a snapshot.
+     - high
+     - Only a transfer writes held data and holding registers; four-phase handshakes; a side waits for a low acknowledge after its own reset.
+     - bench runs ``test=fab_reset`` (fab reset during a commit) and ``test=commit`` (sym reset during a snapshot)
+   * - B4
+     - An ERROR for sym resources during a sym reset cannot be given in time.
+     - medium
+     - No ERROR: a commit or snapshot requested during a sym reset completes after it, and a status bit shows it busy.
+     - bench run ``test=sym_reset``
+   * - C1
+     - Two stacked macros do not fit the 60 um partition height.
+     - high
+     - One row of four on the outer half, oriented MY, R0, MY, R0, with two shared channels; the read bus leaves round both ends of the row.
+     - floorplan script and the floorplan check in CI; global-route congestion of the partition
+   * - C2
+     - The kit Liberty charges 1.345 pJ per macro clock edge, 4.3 mW per free-running macro.
+     - high
+     - Read and write clocks of each macro are gated by their enables.
+     - partition power and IR checks of the sign-off run
+   * - C3
+     - The drop along partition M5 between top via stacks is measured at neither level.
+     - medium
+     - The partition's IR run is fed only at the top's M8 to M5 crossings; M8 pitch about 10 um per rail over the partitions.
+     - partition IR check with those sources and the script that adds both levels' drops
+   * - C4
+     - The cell limits were read as twice the estimate where sign-off allows 1.5 times.
+     - none
+     - No change: the locked cell figure is the ceiling that the size check multiplies.
+     - size check at every synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At power-up the held configuration has no reset, so the detectors run on undefined taps and scales until the first commit.
+     - high
+     - When each domain sees the other's reset during its own, the held data, the sym-side configuration, the holding registers and the counter copies take their reset values. Power-up asserts both resets together for eight ``fab_clk`` cycles.
+     - bench run ``test=powerup`` (default taps and scale used without a commit, counters read zero) and the four-state simulation
+   * - R2
+     - The sym-side configuration reloads held data during a sym reset without the handshake, and can capture a value in transition.
+     - high
+     - The sym-side configuration is kept through a sym reset and loaded only by the synchronized handshake.
+     - bench run ``test=sym_reset`` (configuration kept, commit during the reset lands after it)
+   * - R3
+     - ``hreadyout`` cannot reset both to 1 and to 0 without losing a write or refusing the first transfer after the reset.
+     - medium
+     - ``hreadyout`` resets to 0; a waiting transfer is accepted in the first cycle after the reset; an address phase accepted during the reset is answered with ERROR.
+     - bench runs ``test=fab_reset`` and ``test=ahb``
+   * - R4
+     - A second commit, or a counter read, during a busy transfer has no defined outcome and can tear a value.
+     - medium
+     - A commit or snapshot written while one is busy is queued and started with the latest values; reads use ``fab_clk`` copies taken on the acknowledge.
+     - bench run ``test=commit`` (second commit while busy, reads during a snapshot)

@@ -1,0 +1,139 @@
+Intarsia-SOVA implementation plan
+=================================
+
+Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s twisted-pair Ethernet receiver. Each of the four wire pairs delivers one equalized PAM-16 sample per ``sym_clk`` cycle, and the detector hands the LDPC decoder four hard bits and four 5-bit LLRs per symbol and pair, aligned across the pairs. The kit is ASAP7 and the clock 800 MHz.
+
+The design has two levels:
+
+- ``sova_lane``, a hardened partition that detects one pair. One master is placed four times, as ``u_lane0`` to ``u_lane3``.
+- ``sova_top``, the top level. Its own logic, the spine, holds the AHB-Lite register block, the two clock-domain crossings, the LLR scaling and saturation, the per-pair counters and the register stations.
+
+Ports, registers and resets are specified in ``doc/interface.rst``, and the detector's arithmetic in ``doc/detector.rst``. The faults found in this plan and their fixes are in ``doc/design_review.rst``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup / hold)
+     - domain
+   * - ``sym_clk``
+     - 1.25 ns
+     - 30 / 8 ps
+     - partitions, spine data path, counters, sym side of the crossings
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``sym_clk``
+     - 75 / 8 ps
+     - AHB-Lite slave and register file, fab side of the crossings
+
+The functional mode (``func``) holds ``scan_en`` low. In scan shift (``shift``) it is high and both clocks run at 10 ns, still asynchronous to each other. Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% on-chip variation on cells and wires and 10% on the memory macro, whose view is typical only.
+
+ASAP7 scan flops have no asynchronous reset, so every register has a synchronous reset. Both reset ports are synchronous to their clocks and timed as inputs (``sym_rst_n`` with the 500 ps of the samples, ``fab_rst_n`` with the AHB budget). The sym reset travels one station behind the samples into each partition, so every stage leaves reset in the cycle in which the first accepted sample reaches it.
+
+Detector pipeline
+-----------------
+
+Each partition runs the following stages for its pair. The cycle counts are those of ``U = 16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles
+   * - input register at the pins
+     - ``sova_lane``
+     - 1
+   * - branch metrics, two stages, speculative over the 16 predecessor pairs
+     - ``bmu``
+     - 2
+   * - add-compare-select with modulo metrics
+     - ``acs``
+     - 1
+   * - record, memory write, read register, six-row traceback, output ordering
+     - ``survivor_mem``, ``traceback``, ``output_stage``
+     - 58
+   * - output stage and output register at the pins
+     - ``output_stage``, ``sova_lane``
+     - 2
+
+The two loops that set the clock are the ACS (branch-metric select, add, four-way wrapped compare, survivor select) and the BMU's second stage (first-tap select, subtract, slice). Everything else is off these loops.
+
+The survivor memory is four ``fakeregfile_128x64`` macros behind the wrapper ``sram_1r1w_128x64``. A 64-bit word holds two symbols' records, and one address across the four macros is a row of eight symbols, so the 128 rows form a circular buffer of 1,024 symbols. The traceback reads one row per cycle and decides one row per job, so a job at ``U = 16`` reads six rows in each eight-cycle period and one engine keeps up.
+
+Latency and throughput
+----------------------
+
+The latency is counted in ``sym_clk`` edges from the edge that samples a slot at the ``rx<p>`` ports to the edge that launches it at the ``dec<p>`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - spine input station
+     - 1
+   * - partition (input register to output register)
+     - 64
+   * - LLR scaling and saturation, spine output station
+     - 2
+   * - total at ``U = 16``
+     - 67
+
+The bound is 84 cycles at ``U = 16``, so 17 cycles remain for stations that closure may need. A station is added to all four pairs alike, so the latency stays the same for every pair and symbol. The latency moves by exactly one cycle per symbol of ``U``. The throughput is one symbol per pair and cycle, 3.2 Gsym/s at 800 MHz.
+
+Floorplan
+---------
+
+The partitions sit in two rows on either side of a north-south spine: ``u_lane0`` north-west, ``u_lane1`` north-east, ``u_lane2`` south-west and ``u_lane3`` south-east. The west ones are placed R0 and the east ones MY, so every partition's pin edge faces the spine. The channel between the two partitions of a side is at most 10 um. Narrow rows along the west and east die edges hold the port buffers. AHB-Lite, both clocks and both resets enter at the north end of the spine, and scan at the south end.
+
+Each partition is drawn for its west placement: every signal pin is on its east edge. Its four macros (8.36 um by 33.6 um each) stand in one row on the outer half, vertically centred and oriented MY, R0, MY, R0 from the outer edge, so that the pins of each pair face a shared channel of about 10 um that holds the memory's read and write registers. The read bus (256 bits) leaves the channels round both ends of the row on M2 and M4, which the strips above and below the row are kept for. The traceback lies between the macro row and the ACS, and the BMU and the port registers lie along the inner edge.
+
+The first estimate of the partition is 22,000 cells of about 0.12 um2 (2,640 um2) and four macros of 281 um2 (1,124 um2). At 52% utilization that needs 7,240 um2 of core, about 120 um by 60 um. The outline is fixed from the first synthesis' area (``doc/flow.rst``).
+
+Routing layers are M1 to M5 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh.
+
+Crossings
+---------
+
+Every partition has its pins on the spine side, so the path of every pair is the same: the west port, over the west partition of its row on M6, the spine's input station, the partition, the spine's scaling and output station, then over the east partition of its row on M6 to the east port. Each crossing is about 130 um long with no repeater and no feedthrough port, driven by an edge-strip buffer or a spine station with a buffer after it. North-south buses in the spine use M7. The configuration goes from the spine's sym-side registers straight to the partitions' ``cfg`` pins, which register it.
+
+Power
+-----
+
+The partitions use M1 and M2 followpins and M5 straps, widened over the macros, and offer M5 as their supply pins. The top adds M5 straps in the spine and the edge strips and an M8 and M9 mesh, joined to the partitions' M5 by via stacks through M6 and M7, which carry no straps and stay free for the crossings. Over the partitions the M8 pitch is about 10 um per rail.
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside the partition and 2.0% at the top. The partition's own IR run is fed only where the top's M8 straps cross its M5 pins, so the drop along M5 between via stacks counts in the partition's share. Each macro counts 1.5 mW on top of the clock-pin energy of its Liberty, so the memory figures are conservative. Gating the macro clocks keeps that energy to the cycles that use it.
+
+Scan and clock gating
+---------------------
+
+Every register is on a scan chain: four chains in each partition and eight at the top, and no chain mixes ``sym_clk`` and ``fab_clk``. Clock gates are ASAP7 ICG cells behind the wrapper ``clock_gate``, with the test enable tied to ``scan_en``. They gate the memory's read and write clocks, the traceback engine in its idle cycles and the output ring. Every gate's enable includes its domain's reset.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - partition cells
+     - 22,000 estimated, 44,000 limit
+   * - top's own cells
+     - 12,000 estimated, 24,000 limit
+   * - SLVT share
+     - at most 32% of cells at each level
+   * - partition utilization
+     - 52% at the start
+   * - static IR drop
+     - 1.0% partition plus 2.0% top
+   * - latency
+     - at most 84 cycles at ``U = 16``, identical for all pairs
+   * - throughput
+     - 3.2 Gsym/s
+
+The update window ``U`` is the sizing parameter: planned at 16 and accepted from 12 to 24. The traceback's reliability logic grows linearly with it.
