@@ -18,7 +18,7 @@ First review
    * - A1
      - A radix-4 merge keeps only the best-versus-second difference, so the record cannot say which loser is the competing path.
      - high
-     - The three losers of a merge are followed as one set of states with the recorded difference, which bounds the others from below (``doc/detector.rst``, Traceback and reliabilities).
+     - The three losers of a merge are followed as one set of states with the recorded difference, which bounds the others from below (Detector algorithm, section Traceback and reliabilities).
      - ``model/check_soft_output.py``: the model's reliability never exceeds an exhaustive per-loser reference; bench run ``test=workload`` compares every LLR with the model
    * - A2
      - The BMU's second stage is a one-cycle recurrence, and the second-tap symbol is not in a register when the branch metrics start.

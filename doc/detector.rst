@@ -1,7 +1,7 @@
 Detector algorithm
 ==================
 
-This note defines one pair's detector bit for bit. The reference model (``model/``) follows it line by line, and the RTL must give the same outputs for every input stream. The pipeline that realizes it is in the plan (``doc/plan.rst``).
+This note defines one pair's detector bit for bit. The reference model follows it line by line, and the RTL must give the same outputs for every input stream. The pipeline that realizes it is described in the implementation plan, section Detector pipeline.
 
 Symbols and samples
 -------------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Intarsia-SOVA is seen from outside as ``sova_top``: four sample inputs on the west edge, four soft-bit outputs on the east edge, an AHB-Lite slave and both clocks at the north end, and scan at the south end. This note gives what a user sees at those ports and registers, fully enough to verify the block from them. The detector's arithmetic is in ``doc/detector.rst``.
+Intarsia-SOVA is seen from outside as ``sova_top``: four sample inputs on the west edge, four soft-bit outputs on the east edge, an AHB-Lite slave and both clocks at the north end, and scan at the south end. This note gives what a user sees at those ports and registers, fully enough to verify the block from them. The detector's arithmetic is given in Detector algorithm.
 
 Clocks and resets
 -----------------
@@ -161,7 +161,7 @@ Reserved bits of a writable register are ignored on writes. Writing 0 to a ``CON
 Configuration commit
 --------------------
 
-``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed by ``doc/detector.rst``. A commit takes at most about eight ``fab_clk`` cycles when the sym domain is running.
+``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed in Detector algorithm, section Configuration changes. A commit takes at most about eight ``fab_clk`` cycles when the sym domain is running.
 
 Requests can meet as follows:
 

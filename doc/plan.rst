@@ -8,7 +8,7 @@ The design has two levels:
 - ``sova_lane``, a hardened partition that detects one pair. One master is placed four times, as ``u_lane0`` to ``u_lane3``.
 - ``sova_top``, the top level. Its own logic, the spine, holds the AHB-Lite register block, the two clock-domain crossings, the LLR scaling and saturation, the per-pair counters and the register stations.
 
-Ports, registers and resets are specified in ``doc/interface.rst``, and the detector's arithmetic in ``doc/detector.rst``. The faults found in this plan and their fixes are in ``doc/design_review.rst``.
+Ports, registers and resets are specified in Interface, and the detector's arithmetic in Detector algorithm. The faults found in this plan and their fixes are listed in Design review.
 
 Clocks and modes
 ----------------
@@ -92,7 +92,7 @@ The partitions sit in two rows on either side of a north-south spine: ``u_lane0`
 
 Each partition is drawn for its west placement: every signal pin is on its east edge. Its four macros (8.36 um by 33.6 um each) stand in one row on the outer half, vertically centred and oriented MY, R0, MY, R0 from the outer edge, so that the pins of each pair face a shared channel of about 10 um that holds the memory's read and write registers. The read bus (256 bits) leaves the channels round both ends of the row on M2 and M4, which the strips above and below the row are kept for. The traceback lies between the macro row and the ACS, and the BMU and the port registers lie along the inner edge.
 
-The first estimate of the partition is 22,000 cells of about 0.12 um2 (2,640 um2) and four macros of 281 um2 (1,124 um2). At 52% utilization that needs 7,240 um2 of core, about 120 um by 60 um. The outline is fixed from the first synthesis' area (``doc/flow.rst``).
+The first estimate of the partition is 22,000 cells of about 0.12 um2 (2,640 um2) and four macros of 281 um2 (1,124 um2). At 52% utilization that needs 7,240 um2 of core, about 120 um by 60 um. The outline is fixed from the first synthesis' area, as the flow notes derive it.
 
 Routing layers are M1 to M5 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh.
 
