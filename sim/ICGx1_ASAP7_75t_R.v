@@ -1,0 +1,18 @@
+// Behavioural model of the kit's integrated clock-gating cell.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  reg enable_latched;
+
+  // Transparent while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
