@@ -47,8 +47,8 @@ EQ_THREADS ?= 6
 eq_liberty  = [$(subst $(eval) ,$(comma) ,$(foreach lib,$(1),'$(realpath $(lib))'))]
 comma := ,
 
-# run_eqcheck TOP,SOURCE_LIST,PLACED_DB,WORK_DIR,STAGES_DIR
-run_eqcheck = work=$$(realpath -m $(4)) && rm -rf $$work && mkdir -p $$work/in \
+# run_equivalence TOP,SOURCE_LIST,PLACED_DB,WORK_DIR,STAGES_DIR
+run_equivalence = work=$$(realpath -m $(4)) && rm -rf $$work && mkdir -p $$work/in \
 	&& $(call run_reference,$(1),$$work/in/reference.v,$(2),scan_out) > $$work/reference.log 2>&1 \
 	&& EQ_PLACED_DB=$(3) EQ_CANDIDATE=$$work/in/candidate.v \
 		$(PNR_TOOL) -no_init -no_splash -exit tools/eqcheck/strip_scan.tcl > $$work/candidate.log 2>&1 \
