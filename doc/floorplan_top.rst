@@ -48,60 +48,55 @@ Corners snap to 0.432 um in x, a whole number of sites and of the M1, M3 and M5 
 Sizes
 -----
 
-We derive the die from the partition (width ``W``, height ``H``) and the spine width ``S``, all in um:
+Across x, from west to east, the die holds a margin of 1.08 um to the core, the west strip (4.32 um), a halo of 0.864 um, the west partitions, a halo, the spine, a halo, the east partitions, a halo, the east strip and the margin. Across y it holds the margin, 1.08 um of core below the south row, the south partitions, the channel, the north partitions, 1.08 um of core above the north row and the margin. The halo keeps rows and cells off each partition edge. Snapping the partition corners adds up to one grid step to a gap.
+
+With the partition's abstract at 127.98 um by 66.15 um the placed outline is as follows (um):
 
 .. list-table::
    :header-rows: 1
 
-   * - across x, west to east
-     - um
-     - across y, south to north
-     - um
-   * - die edge to core
-     - 1.08
-     - die edge to core
-     - 1.08
+   * - part
+     - x
+     - y
+   * - die
+     - 0 to 288.144
+     - 0 to 140.400
    * - west strip
-     - 4.32
-     - core edge to partition
-     - 1.08
-   * - halo, partition, halo
-     - W + 1.728
-     - south partition
-     - H
+     - 1.080 to 5.400
+     - 1.080 to 138.510
+   * - ``u_lane2``, ``u_lane0``
+     - 6.480 to 134.460
+     - 2.160 to 68.310, 71.280 to 137.430
    * - spine
-     - S
-     - channel, at least
-     - 2.16
-   * - halo, partition, halo
-     - W + 1.728
-     - north partition
-     - H
+     - 135.324 to 152.928
+     - 1.080 to 138.510
+   * - ``u_lane3``, ``u_lane1``
+     - 153.792 to 281.772
+     - 2.160 to 68.310, 71.280 to 137.430
    * - east strip
-     - 4.32
-     - partition to core edge, core to die edge
-     - 2.16
-
-The halo of 0.864 um keeps rows and cells off each partition edge. Snapping the partition corners adds up to one grid step to each gap.
+     - 282.636 to 286.956
+     - 1.080 to 138.510
 
 Spine
 ~~~~~
 
-The spine holds every cell of the top except the port buffers of the strips. Its rows span the full core height. We size it at 50% utilization from the synthesized area ``A`` of the top's own cells, because scan flops, taps, port buffers and repair then bring it to about 55% by the end of placement, and the clock tree still has to fit:
+The spine holds every cell of the top except the port buffers of the strips. Its rows span the full core height. We size it at 50% utilization from the synthesized area ``A`` of the top's own cells. Scan flops, taps, buffers and repair add about a fifth to that area by the end of placement, which leaves room for the clock tree:
 
    S = A / (0.5 x core height)
 
 The north end of the spine must also take 90 pins (AHB-Lite, both clocks and both resets) at a pitch of at least 0.192 um, four M5 tracks, so ``S`` is at least 17.28 um.
 
+The synthesized top has 7,508 cells of its own, 1,515 of them flops, in 1,013 um2. On a core height of 137.43 um the area gives 14.7 um, so the pin count sets the width, which snaps to 17.604 um. The synthesized cells then fill 41.9% of the spine's rows, and 50.4% once placed.
+
 Channels
 ~~~~~~~~
 
-Every partition pin faces the spine and the crossings run over the partitions, so no signal uses the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping, which is well inside the limit of 10 um. There are no rows in the channels.
+Every partition pin faces the spine and the crossings run over the partitions, so no signal uses the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping. Both channels come out at 2.97 um, well inside the limit of 10 um. There are no rows in the channels.
 
 Strips
 ~~~~~~
 
-Each strip is 4.32 um (80 sites) wide and holds the buffers of its edge's ports: 48 on the west edge and 104 on the east edge, 26 per row at most. They fill under 10% of the strip, so the width is set by the M5 straps (two pairs) and the tap cells at the row ends rather than by the buffers.
+Each strip is 4.32 um (80 sites) wide and holds the buffers of its edge's ports, 48 on the west edge and 104 on the east edge. They fill about 7% of the strip, so the width is set by the M5 straps (two pairs) and the tap cells at the row ends rather than by the buffers.
 
 Rows exist only in the strips and the spine, which keeps every cell of the top out of the partitions and the channels. The buffers of the sample and soft-bit ports are fenced into their strip by an exclusive region, so no other cell uses the strips.
 
@@ -142,14 +137,14 @@ Pins
      - M5
      - the spine
 
-Pins are spread evenly over their span in the order of the table, bits in index order. Spreading the sample and soft-bit pins over the whole row height keeps the crossing wires apart on M6. Both clocks enter at the middle of the spine's north end.
+Pins are spread evenly over their span in the order of the table, bits in index order. Spreading the sample and soft-bit pins over the whole row height keeps the crossing wires apart on M6. Both clocks enter near the middle of the spine's north end.
 
 Crossings
 ---------
 
-Each sample bus runs about 130 um from its port to the spine's input station, and each soft-bit bus about 130 um from the spine's output station to its port. Neither has a repeater, since the partitions leave no rows under them. The west strip's port buffer drives the sample crossing. On the soft-bit side the repair sizes or buffers the station's driver in the spine for the full length of the wire. The design review found that a single flop of the smallest drive slews past the 320 ps limit on this length, and the placed reports show the same on the station's inverters until the repair has run.
+Each sample bus runs about 130 um from its port to the spine's input station, and each soft-bit bus about 130 um from the spine's output station to its port. Neither has a repeater, since the partitions leave no rows under them. The west strip's port buffer drives the sample crossing. On the soft-bit side a flop of the smallest drive slews past the 320 ps limit on this length (the design review's note on crossings), so the placement's repair puts a buffer (BUFx5 in the run below) after each output station in the spine, which drives the whole wire. The repair must see the full length, so cells that the placer leaves in a strip are legalized into the spine before it runs.
 
-The top routes signals on M2 to M7. The crossings are meant for M6 over the partitions and M7 along the spine. At placement the rows alone guide them. A layer range for the crossing nets themselves is left to the routing stage, because OpenROAD sets routing layers only for all nets at once.
+The top routes signals on M2 to M7. The crossings are meant for M6 over the partitions and M7 along the spine. At placement the rows alone guide them. The placement stage lists the 152 nets that join a strip to the spine (48 west, 104 east) for the routing stage, which is to hold them to M6 and M7. OpenROAD itself sets routing layers only for all nets at once.
 
 Power
 -----
@@ -182,14 +177,14 @@ Power
      - 1.6
      - 10 per rail
 
-Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 wherever they cross. With an M8 pitch of 10 um per rail, a partition's M5 strap is fed every 10 um along its length, which is the feed spacing that the partition's own IR-drop run assumes. The stacks from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the V6 and V8 spacing rules. M8 and M9 get the resistance of the extraction rules (8.4e-3 and 8.9e-3), since the platform gives them none.
+Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 wherever they cross. With an M8 pitch of 10 um per rail, a partition's M5 strap is fed every 10 um along its length, the feed spacing on which the partition's share of the IR-drop limit rests (the implementation plan, section Power). VDD and VSS straps alternate every 5 um on M8 and on M9. The stacks from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the V6 spacing rule and fail the stream-out at V8. M8 and M9 get the resistance of the extraction rules, since the platform gives them none. The grid has passed the connectivity check of the placement stage, but neither DRC nor an IR-drop run has been made on it yet.
 
 Scan
 ----
 
-The top's own flops are swapped for scan flops after the floorplan and stitched by location after a first placement by wire length. There are eight chains, and none mixes the clocks. Each clock gets chains in proportion to its flops, one at least. Within a clock the flops are ordered in a serpentine of horizontal bands from north to south and cut into chains that differ by one flop at most. A chain that would end on a synchronizer's first stage ends one flop earlier.
+The top's own flops are swapped for scan flops after the floorplan and stitched by location after a first placement by wire length. There are eight chains, and none mixes the clocks. Each clock gets chains in proportion to its flops, one at least. Within a clock the flops are ordered in a serpentine of horizontal bands from north to south and cut into chains that differ by one flop at most. A synchronizer's first stage that would end a chain changes places with the flop before it.
 
-The partitions' own chains are tied off at the top in this pass. When they are joined, we plan one chain for the ``fab_clk`` flops of the spine and seven ``sym_clk`` chains, each entering two or three of the sixteen partition chains from the spine and returning to it, so that each passes the spine's ``sym_clk`` flops nearest the partitions that it serves. Their lengths are balanced once the partitions' flop count is known.
+The top's RTL ties off the partitions' scan ports, so their chains are not yet part of the top's. When they are joined, we plan one chain for the ``fab_clk`` flops of the spine and seven ``sym_clk`` chains, each entering two or three of the sixteen partition chains from the spine and returning to it, so that each passes the spine's ``sym_clk`` flops nearest the partitions that it serves. Their lengths are balanced once the partitions' flop count is known.
 
 Placement
 ---------
@@ -206,24 +201,36 @@ The flow stops on an unconstrained endpoint, a warning while the constraints are
 Results
 -------
 
+The figures come from ``make place-top`` on the partition's abstract and slow view from ``make abstract-lane`` (reports ``place_summary.rpt``, ``place_areas.rpt`` and the crossing reports in ``build/sova_top/reports``). Timing is at the slow corner (0.63 V, 100 C) with 5% derates, the specified uncertainties and ideal clocks, with the partitions timed by their Liberty view, so paths inside a partition are not included.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - partition (provisional abstract)
-     - 120.042 um x 59.940 um
    * - die
-     - 272.160 um x 127.440 um
+     - 288.144 um x 140.400 um
    * - spine width
-     - 17.334 um
+     - 17.604 um
    * - channels
-     - 2.700 um
-   * - spine utilization, synthesized cells
-     - 46.2%
-   * - spine utilization, placed
-     - 55.5%
-   * - ``sym_clk`` worst setup slack
-     -
-   * - ``fab_clk`` worst setup slack
-     -
+     - 2.970 um
+   * - spine utilization, synthesized and placed
+     - 41.9%, 50.4%
+   * - strip utilization, placed
+     - 7.2% west, 6.3% east
+   * - placed cells of the top (no taps), SLVT share
+     - 8,304, 2.0%
+   * - scan chains (clock, flops)
+     - 3 of ``fab_clk`` (189, 189, 188), 5 of ``sym_clk`` (190, 190, 190, 190, 189)
+   * - ``sym_clk`` worst setup slack, total negative slack
+     - +89.4 ps, 0
+   * - ``fab_clk`` worst setup slack, total negative slack
+     - +539.7 ps, 0
+   * - worst sample crossing (port to input station)
+     - +334.9 ps
+   * - worst soft-bit crossing (output station to port)
+     - +280.6 ps
+   * - slew, capacitance and fanout violations
+     - none
+
+The worst ``sym_clk`` path runs from a partition's ``det_llr`` pins through the LLR scaling into the scaling register. These slacks hold before the clock tree and before routing, so they are estimates.

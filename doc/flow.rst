@@ -1,0 +1,213 @@
+Partition flow
+==============
+
+The partition ``sova_lane`` is synthesized, floorplanned and placed by a small Tcl flow driven by make. Each layout stage is one session of the place-and-route tool and leaves a database, a DEF, a netlist and the SDC as read. The scripts use OpenROAD's commands and variables. The tools behind each step are listed in Tools, section Steps.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - output in ``build/``
+     - what it does
+   * - ``synth-lane``
+     - ``tools/synth.tcl``
+     - ``synth/sova_lane.v``
+     - synthesis at SS against ``sdc/sova_lane.sdc``, with registers kept by name and stored in their own polarity
+   * - ``floorplan-lane``
+     - ``flow/sova_lane/floorplan.tcl``, ``pdn.tcl``
+     - ``sova_lane/floorplan.odb``
+     - outline, macro row, read bus strips, pins, taps, power grid, scan flop swap
+   * - ``place-lane``
+     - ``flow/sova_lane/place.tcl``
+     - ``sova_lane/place.odb``, ``place.png``
+     - placement, scan stitching, repair, placed timing and the stage checks
+   * - ``abstract-lane``
+     - ``flow/sova_lane/abstract.tcl``
+     - ``sova_lane/abstract/``
+     - abstract LEF and one timing view for each of SS, TT and FF
+   * - ``equiv-lane``
+     - the equivalence job in ``tools/``
+     - ``sova_lane/equivalence/``
+     - proof of the placed netlist against the RTL
+   * - ``check-floorplan``
+     - ``checks/floorplan_check.tcl``
+     - ``sova_lane/floorplan_check.log``
+     - the placed partition held to the floorplan and scan targets
+
+``make lane`` runs the partition through its abstract. A stage runs again only when the content of its inputs or its command changes. The stamp is a sha256 over both, kept beside the output as ``OUTPUT.hash``, so touching a file alone redoes nothing. Synthesis and placement use six threads, and placement draws with seed 1. Two placements of the same inputs gave the same timing to the picosecond.
+
+``flow/sova_lane/setup.tcl`` holds the settings by stage. ``flow/common/`` holds the procedures that every level repeats: reading views and constraints, cutting rows, the stage checks and the picture.
+
+Outline
+-------
+
+The outline comes from the first synthesis of the partition RTL (``make synth-lane``, 07:23 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells
+     - 20,850 (3,717 registers), 2,874.40 um2
+   * - macros
+     - 4 x ``fakeregfile_128x64``, 1,100.75 um2
+   * - core at 52% utilization
+     - 3,975.15 / 0.52 = 7,644.5 um2
+   * - core, twice as wide as tall
+     - 2,290 sites x 229 rows = 123.66 x 61.83 um (52.0%)
+   * - die
+     - 127.98 x 66.15 um
+
+The core margin is 2.16 um on every side, which is a whole number of sites (40), rows (8) and M4 tracks (45). The top places the partition on a 2.16 um grid in y, so the pins stay on the top's M4 tracks in both orientations. The outline is now fixed. Later RTL changes move the utilization, which the floorplan check holds under 65%.
+
+Macros and channels
+-------------------
+
+The four macros stand in one row on the west half, vertically centred, oriented MY, R0, MY, R0 from the west edge. Each macro has its pins on one long side, so the first two face a shared channel and so do the last two. The middle pair stand back to back, and the first macro stands against the core's west edge so that no short row is left behind it.
+
+- Each channel is 10.26 um (19 sites) from pin edge to pin edge. It holds the read and write registers of two macros, about 290 flops of 0.36 um2, which fill a third of its 345 um2. The rest leaves room for the hold buffers that the macro inputs will need after the clock tree (50 ps at every corner).
+- Macros keep a halo of 0.54 um (two sites) against rows.
+- Columns snap to 0.108 um (two sites, three M1 and M3 pitches) and the row to 0.048 um, which puts every macro pin on an M4 track.
+
+The read buses (256 bits) leave the channels round both ends of the row. Above the macros only M5 is free, so they run on M2 and M4 in a strip above and a strip below the row, from the first channel to the east end of the row. Half of the bus, 128 wires, crosses each strip. M4 gives about 21 tracks per um, and M2 about 22 once the rails take theirs, so 128 wires fill 3 um. We keep the strips at 6.48 um (24 rows) to leave half for the write data and the channels' control. Rows are cut out of both strips and a placement blockage covers them.
+
+Pins
+----
+
+Every signal pin is an M4 bar on the east edge, which faces the spine, 0.24 um (five tracks) apart. From north to south they follow the data flow: configuration and samples by the branch metrics, the clock, the decisions by the output stage, and scan at the south end, where the top's scan enters.
+
+Power
+-----
+
+- M1 and M2 rails along the rows, 0.018 um.
+- M5 straps of 0.12 um, VDD and VSS 1.08 um apart (2.16 um a pair). They are the partition's supply pins, and the top feeds them from M8 through M6 and M7.
+- Over the macros the straps are widened to 0.312 um, since a macro draws its current along a span without rails. The macros' M4 supply bars join the straps by V4 vias.
+
+Nothing of the partition lies above M5.
+
+Taps and scan
+-------------
+
+Taps are placed at a distance of 25 um, against a rule of 30 um, and the floorplan check measures the reach along every row. The rows in the channels are 9.18 um long and get a tap of their own.
+
+All flops are mapped to DFFHQNx1 to DFFHQNx3 in synthesis, so each has a scan twin. After the floorplan every flop becomes its SDFHx twin in place, with SE on ``scan_en``. After a first placement by wire length the scan flops are ordered in a serpentine of 16 horizontal bands from north to south, the first from east to west, and cut into four chains of equal length, one per ``scan_in``/``scan_out`` pair. Each chain covers about four bands and starts and ends near the east edge, where the scan pins are. The port buffer that the RTL puts behind the tied ``scan_out`` drives the port from the chain's last flop. Timing-driven placement then runs on the stitched netlist.
+
+``scan_en`` is held low in the functional mode, so repair does not see its load. If placement leaves it unbuffered, the flow builds a tree by location with a fanout of at most 24. In the flow's runs the timing-driven placement buffered it first, so the tree was built only in a hand run on a plain placement, where 3,285 loads went behind 137 buffers and those behind 6.
+
+Stage checks
+------------
+
+The placement stage fails on any of these, after writing its outputs:
+
+- an unconstrained endpoint or port (``check_setup``)
+- a warning while the constraints are read, which is most often a pattern that matches nothing
+- a macro that is not fixed, in the wrong orientation, outside the core, off the manufacturing grid or overlapping
+- a supply pin that is open, and a supply net that is not one connected grid
+- a scan chain that forks, ends elsewhere than its ``scan_out`` or misses a scan flop
+- an illegal placement
+
+``make check-stage-bad`` breaks a copy of the placed partition in five ways (``tests/cases/stage_checks_bad.tcl``) and passes only if the constraint, macro, supply pin, chain and placement checks each fail. The grid check was not given a broken grid.
+
+``make check-floorplan`` holds the placed DEF and the settings to the floorplan and scan targets: routing layers, pin layer and side, macro orientation and row, strips, utilization, tap distance and chains. ``make check-floorplan-bad`` applies ``tests/cases/floorplan_bad.tcl``, which turns a macro, moves a decision pin to the west edge and drops a cell into a strip. The target passes only if the check fails on all three.
+
+Constraints
+-----------
+
+``sdc/sova_lane.sdc`` and ``sdc/sova_top.sdc`` take the mode from the Tcl or environment variable ``SIGNOFF_MODE`` (``func`` by default, or ``shift``), and are written in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``sym_clk``
+     - ``fab_clk``
+     - setup uncertainty
+     - ``scan_en``
+   * - ``func``
+     - 1,250 ps
+     - 2,500 ps
+     - 30 ps (sym), 75 ps (fab)
+     - 0
+   * - ``shift``
+     - 10,000 ps
+     - 10,000 ps
+     - 75 ps
+     - 1
+
+Hold uncertainty is 8 ps. Derates are 5% early and late on cells and nets, and 10% on the macro. Every port is driven by BUFx2_ASAP7_75t_R and every output loads 5 fF. The driver names the slow library, so the timing views are written with the Tcl variable ``sdc_port_drivers`` at 0, which leaves it out.
+
+At the top, paths between the clocks are the synchronizer inputs and the held data of the two handshakes. Each direction keeps a bound of one period of the faster clock with ``-ignore_clock_latency``, and has no hold check. Which top chain holds which clock is fixed by the top's stitching, so each scan port gets an input or output delay on both clocks, and only the clock of its own chain finds paths. The scan ports leave a fifth of the mode's sym_clk period (2,000 ps in shift) to the tester.
+
+Port budgets
+------------
+
+Every partition pin is registered inside the partition, and each path across the pin runs between a spine register and a partition register:
+
+- The spine's input station and configuration registers drive ``smp``, ``cfg`` and ``rst_n``.
+- The spine's scaling registers capture ``det``.
+- The spine's scan flops drive ``scan_in`` and capture ``scan_out``.
+
+Of the 1,220 ps that a path has after the setup uncertainty, the spine keeps 750 ps: its register's clock-to-output, a buffer, and the wire from its place in the spine to the partition's pin edge. At SS that is about 50 ps for the register, 30 ps for the buffer and 40 ps for 100 um of M4, so the spine's share leaves room for a station placed far along the spine and for repeaters. The partition keeps 470 ps from the pin to its register, or from its register to the pin, which needs one buffer and a short wire since the port registers stand by the pins. Delays count from the mean clock arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - max
+     - min
+     - reason for the min
+   * - inputs
+     - 750 ps
+     - 20 ps
+     - below the fastest clock-to-output of a spine register at FF (24.8 ps, SLVT DFFHQNx1 at its lightest load)
+   * - outputs
+     - 750 ps
+     - 0 ps
+     - the hold of the spine's capture register is checked at the top
+
+In the placed partition of the run below, the slowest functional input (``smp_data[5]``) reaches its register 89 ps after the pin and the slowest decision output (``det_valid``) leaves 234 ps after the clock edge, both well inside the 470 ps. The scan ports take 52 ps (``scan_in``) and 251 ps (``scan_out[3]``).
+
+Results
+-------
+
+The run of ``make lane`` at 08:18 UTC, at SS with 5% derates, 10% on the macro, the uncertainties and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - synthesis
+     - placement
+   * - cells
+     - 19,886
+     - 21,098
+   * - cell area
+     - 2,654.45 um2
+     - 2,972.60 um2
+   * - SLVT share
+     - 10.5%
+     - 7.1%
+   * - utilization
+     - 49.1%
+     - 54.1%
+   * - sym_clk setup WNS / TNS
+     -
+     - +30.2 ps / 0 ps
+   * - sym_clk hold WNS
+     -
+     - +14.9 ps
+
+The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, fed from the ACS decisions (the second BMU stage), and ``u_traceback.row_symbol[*]``. Stage times were 10 s for synthesis, 2 s for the floorplan, 18 s for placement with its picture and 6 s for the three timing views. The equivalence proof of the placed netlist took 20 s and passed. In a hand run, a copy of the candidate with one inverter turned into a buffer was found not equivalent.
+
+Not done
+--------
+
+- Clock tree, routing and their stages are not written yet, so all timing above is with ideal clocks and estimated wires.
+- The shift mode is not timed in the flow. An ICG whose SE is held high passes no edge in OpenSTA, so shift is left to sign-off.
+- The timing views come from the placed partition with ideal clocks, and the macro has a typical view only, so they are estimates.
+- Sign-off's early run on the placed DEF passes its lock, placement (taps), exceptions and constrained checks in both modes. Its sdc check fails, because the partition's sign-off configuration does not yet list the port budgets above as ``[[timing.port]]`` entries (inputs 0.02 to 0.75 ns, outputs 0 to 0.75 ns, driver BUFx2_ASAP7_75t_R, 5 fF).

@@ -1,0 +1,54 @@
+set design sova_lane
+set build_dir build/sova_lane
+set synth_netlist build/synth/sova_lane.v
+set sdc_file sdc/sova_lane.sdc
+
+set threads 6
+
+# FLOORPLAN
+# Outline from the first synthesis at 52% utilization, twice as wide as tall, in whole sites and rows.
+set site asap7sc7p5t
+set core_width 123.66
+set core_height 61.83
+set core_margin 2.16                     ;# die edge to core, a multiple of the site, the row and the M4 pitch
+set routing_layers M2-M5
+set top_routing_layer M5
+
+# MACROS
+# One row of four on the west half. Each pair faces a shared channel with its pins, and the middle two stand
+# back to back.
+set macro_master fakeregfile_128x64
+set macro_orients {MY R0 MY R0}
+set macro_channel 10.26                  ;# pin edge to pin edge
+set macro_halo 0.54
+set read_bus_strip 6.48                  ;# height of the keep-out above and below the row
+
+# PINS
+set pin_layer M4
+set pin_pitch 0.24
+set pin_depth 0.48
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_rule 30                          ;# largest distance from any cell to a tap
+
+# POWER
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 2.16
+set macro_strap_width 0.312
+
+# SCAN
+set scan_chains 4
+set plain_flop {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_twin {SDFHx\1_ASAP7_75t_\2}
+set scan_flop {^SDFHx[1-4]_ASAP7_75t_}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQNx* DFFASRHQNx* DHLx* DLLx* ICG* SDFHx4_*}
+set place_density 0.70
+set max_fanout 24
+set slow_corner_libs $::env(SLOW_CELL_LIBS)
+set macro_libs $::env(SLOW_MACRO_LIBS)

@@ -1,0 +1,97 @@
+source flow/sova_top/setup.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/common/top_floorplan.tcl
+source flow/common/top_scan.tcl
+source flow/common/top_checks.tcl
+source flow/sova_lane/scan.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+file mkdir $reports
+
+read_views $slow_corner_libs $macro_libs
+read_lef $lane_lef
+read_db $build_dir/floorplan.odb
+read_constraints $sdc_file
+set_wire_model $routing_layers
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# The spine is the row piece between the partitions.
+set spine_left $core_right
+set spine_right $core_left
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set left [ord::dbu_to_microns [$bounds xMin]]
+    set right [ord::dbu_to_microns [$bounds xMax]]
+    if {$left > $core_left + $strip_width && $right < $core_right - $strip_width} {
+        set spine_left [expr {min($spine_left, $left)}]
+        set spine_right [expr {max($spine_right, $right)}]
+    }
+}
+
+# PORT BUFFERS
+# Each sample and soft-bit port gets a buffer in the strip of its edge, which drives or ends the unrepeated
+# crossing over the partitions. The buffers of the north and south ports stay in the spine.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set rx_ports [ports_in_order {rx*}]
+set dec_ports [ports_in_order {dec*}]
+fence_port_buffers west_strip [list $core_left $core_bottom [expr {$core_left + $strip_width}] $core_top] $rx_ports
+fence_port_buffers east_strip [list [expr {$core_right - $strip_width}] $core_bottom $core_right $core_top] $dec_ports
+
+# FIRST PLACEMENT
+# A quick placement by wire length alone gives the scan flops the places by which the chains are cut.
+global_placement -density $place_density -skip_io {*}$placement_options
+source flow/sova_top/scan.tcl
+
+# TIMING-DRIVEN PLACEMENT
+# The placer can leave cells in a strip that only the port buffers may use. Legalizing first moves them to the
+# spine before the repair sees their wires, so the drivers of the crossings are sized for their full length.
+global_placement -timing_driven -density $place_density {*}$placement_options
+detailed_placement
+estimate_parasitics -placement
+
+# REPAIR
+# The scan enable is held by case analysis in the functional mode, so its tree is built here by fanout.
+repair_design {*}$design_repair_options
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold.rpt
+foreach clock {sym_clk fab_clk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 20 -digits 1 > $reports/place_setup_$clock.rpt
+}
+report_checks -path_delay max -from [get_ports rx*] -digits 1 -fields {slew capacitance} > $reports/place_rx_crossing.rpt
+report_checks -path_delay max -to [get_ports dec*] -digits 1 -fields {slew capacitance} > $reports/place_dec_crossing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_timing_summary $reports/place_summary.rpt
+report_cell_mix $reports/place_cells.rpt
+set areas [list \
+    [list west_strip $core_left [expr {$core_left + $strip_width}]] \
+    [list spine $spine_left $spine_right] \
+    [list east_strip [expr {$core_right - $strip_width}] $core_right]]
+report_area_use $areas $reports/place_areas.rpt
+# The routing stage takes this list to hold the crossings to M6 and M7.
+puts "crossing nets: [write_crossing_nets $areas $reports/place_crossing_nets.txt]"
+write_stage $build_dir place
+
+# CHECKS
+check_constrained
+check_partitions $lane_master 10.0
+check_cell_areas [lmap area $areas {lrange $area 1 2}]
+check_supplies
+check_scan_chains $scan_chains $scan_flop
+check_chain_clocks $scan_chains $scan_flop
+check_legal
+end_checks
