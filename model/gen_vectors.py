@@ -7,7 +7,7 @@ from channel import flush, level_runs, transmit
 from sova_model import detect, spine
 
 PAIRS = 4
-WINDOW = 16
+WINDOW = 20
 FLUSH = 100
 UNDECIDED = (1 << 51) - 1
 SWITCH_FIRST = 150

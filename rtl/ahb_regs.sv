@@ -1,6 +1,6 @@
 // AHB-Lite slave and register file of the fab_clk domain.
 module ahb_regs #(
-  parameter int UPDATE_WINDOW = 16
+  parameter int UPDATE_WINDOW = 20
 ) (
   input  logic         fab_clk,
   input  logic         fab_rst_n,

@@ -1,6 +1,6 @@
 // Soft-output detector of one wire pair, the hardened partition.
 module sova_lane #(
-  parameter int UPDATE_WINDOW = 16
+  parameter int UPDATE_WINDOW = 20
 ) (
   input  logic        sym_clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Top level of Intarsia-SOVA, four lanes around the spine.
 module sova_top #(
-  parameter int UPDATE_WINDOW = 16    // must equal the default of sova_lane
+  parameter int UPDATE_WINDOW = 20    // must equal the default of sova_lane
 ) (
   input  logic        sym_clk,
   input  logic        fab_clk,

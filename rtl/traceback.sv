@@ -1,6 +1,6 @@
 // Traceback and reliability update, one job per row of eight symbols.
 module traceback #(
-  parameter int UPDATE_WINDOW = 16
+  parameter int UPDATE_WINDOW = 20
 ) (
   input  logic         clk,
   input  logic         reset_n,

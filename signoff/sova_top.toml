@@ -33,3 +33,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
+
+# PORT BUDGETS IN SHIFT
+# Scan shift keeps the functional port delays in ns, so the ports are budgeted as in the functional mode.
+[[timing.port]]
+name = ["rx*", "sym_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["dec*"]
+modes = ["shift"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "fab_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["hrdata", "hreadyout", "hresp"]
+modes = ["shift"]
+output_ns = [0.0, 1.25]

@@ -7,7 +7,7 @@ module sova_top_tb;
   localparam int MAX_SLOTS = 4096;
   localparam int MAX_CANDIDATES = 32;
   localparam int MAX_ERRORS = 8;
-  localparam int VECTOR_WINDOW = 16;        // U of every case, from its meta.txt
+  localparam int VECTOR_WINDOW = 20;        // U of every case, from its meta.txt
   localparam int POWERUP_FAB_CYCLES = 12;
   localparam int COMMIT_TIMEOUT = 64;       // STATUS reads
   localparam int COMMIT_CYCLES = 16;
