@@ -161,7 +161,7 @@ Reserved bits of a writable register are ignored on writes. Writing 0 to a ``CON
 Configuration commit
 --------------------
 
-``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed in Detector algorithm, section Configuration changes. A commit takes at most about eight ``fab_clk`` cycles when the sym domain is running.
+``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed in Detector algorithm, section Configuration changes. When the sym domain is running, a commit or a snapshot completes within 16 ``fab_clk`` cycles of the write to ``CONTROL``, and usually within ten.
 
 Requests can meet as follows:
 

@@ -83,7 +83,7 @@ The latency is counted in ``sym_clk`` edges from the edge that samples a slot at
    * - total at ``U = 16``
      - 67
 
-The bound is 84 cycles at ``U = 16``, so 17 cycles remain for stations that closure may need. A station is added to all four pairs alike, so the latency stays the same for every pair and symbol. The latency moves by exactly one cycle per symbol of ``U``. The throughput is one symbol per pair and cycle, 3.2 Gsym/s at 800 MHz.
+The bound is 84 cycles at ``U = 16``, so 17 cycles remain for stations that closure may need. The design is built with ``U = 20``, the value whose first synthesis came nearest the partition's cell estimate, and its latency is 71 cycles, 67 at the planned window. A station is added to all four pairs alike, so the latency stays the same for every pair and symbol. The latency moves by exactly one cycle per symbol of ``U``. The throughput is one symbol per pair and cycle, 3.2 Gsym/s at 800 MHz.
 
 Floorplan
 ---------
@@ -136,4 +136,4 @@ Budgets
    * - throughput
      - 3.2 Gsym/s
 
-The update window ``U`` is the sizing parameter: planned at 16 and accepted from 12 to 24. The traceback's reliability logic grows linearly with it.
+The update window ``U`` is the sizing parameter: planned at 16 and accepted from 12 to 24. The traceback's reliability logic grows linearly with it. First syntheses gave 19,676 cells at ``U = 12``, 19,890 at 16, 20,655 at 20 and 20,568 at 24, so no value reaches 22,000 and ``U = 20`` is built.
