@@ -23,6 +23,9 @@ PNR_THREADS ?= 6
 # fanout although case analysis holds it.
 export PNR_OPTIONS := tools/pnr_options.tcl
 
+# Options of its own for the clock tree and the repair on extracted wires after the route.
+export PNR_BACKEND_OPTIONS := tools/pnr_backend.tcl
+
 # run_pnr SCRIPT,LOG
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
 	|| { tail -40 $(2); exit 1; }
@@ -57,3 +60,9 @@ run_equivalence = work=$$(realpath -m $(4)) && rm -rf $$work && mkdir -p $$work/
 		-e "s|@THREADS@|$(EQ_THREADS)|" tools/eqcheck/$(1).job > $$work/$(1).job \
 	&& cd $$work && { $(EQ_TOOL) --config $(1).job > run.log 2>&1 && status=0 || status=$$?; tail -15 run.log; \
 		echo "$(EQ_TOOL) exit $$status"; exit $$status; }
+# SIMULATION
+SIM_TOOL := poppy
+
+# run_sim_status FILE_LIST,TOP,LOG: four-state simulation, compiled and run at once; the exit status goes to the
+# caller, which judges the bench's own lines in the log
+run_sim_status = $(SIM_TOOL) sim -f $(1) --top $(2) > $(3) 2>&1
