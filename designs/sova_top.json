@@ -57,12 +57,14 @@
       "+test=workload",
       "+test=gaps",
       "+test=window_edge",
+      "+test=reliability_edge",
       "+test=saturation",
       "+test=powerup",
       "+test=sym_reset",
       "+test=fab_reset",
       "+test=commit",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=stress"
     ]
   },
   "spec": "doc/interface.rst",

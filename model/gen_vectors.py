@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import sys
 
 from channel import flush, level_runs, transmit
@@ -197,6 +198,61 @@ def case_window_edge(root):
     build(os.path.join(root, "window_edge"), streams, taps, scales, meta)
 
 
+# Segments of uniform samples over a wide or the full range revise several hundred decisions and reach every
+# region of the slicer. Segments of noisy symbols lie between them.
+def random_segments(count, taps, seed):
+    rng = random.Random(seed)
+    slots = []
+    while len(slots) < count:
+        length = rng.randint(40, 240)
+        kind = rng.choice(("wide", "wide", "wide", "full", "symbols"))
+        if kind == "symbols":
+            segment, _ = transmit(length, taps, 6.0, rng.randrange(1 << 30), valid_ratio=0.9, frame_period=0)
+        else:
+            limit = 512 if kind == "full" else 200
+            segment = [(rng.randint(-limit, limit - 1), int(rng.random() < 0.9), 0) for _ in range(length)]
+        for data, valid, frame in segment:
+            slots.append((data, valid, int(valid and rng.random() < 0.125)))
+    return slots[:count]
+
+
+def case_stress(root):
+    seed = 800
+    taps = [(127, -128, 100), (-60, 50, -40), (30, -20, 12), (-128, 127, -128)]
+    scales = [8] * PAIRS
+    streams = [flush(random_segments(3000, taps[p], seed + p), FLUSH) for p in range(PAIRS)]
+    build(os.path.join(root, "stress"), streams, taps, scales,
+          base_meta(streams, seed, taps, scales,
+                    "uniform samples over a wide and the full range between noisy symbols, extreme taps, "
+                    "about 10% invalid slots, scale 8 so that every reliability is seen"))
+
+
+def case_reliability_edge(root):
+    # Taps near -1 or two taps summing to about -1 leave a shifted copy of the sent sequence almost as
+    # likely as the sequence itself, so competing paths stay apart for the whole update window. Each pair
+    # joins such streams, with seeds at which the window edge sets some reliabilities.
+    parts = [
+        ((-100, 0, 0), [(30, 4.0, 1.0), (14, 1.0, 1.0), (86, 1.0, 0.95)]),
+        ((-64, -64, 0), [(51, 2.0, 1.0), (52, 2.0, 1.0), (53, 4.0, 0.95)]),
+        ((-128, 0, 0), [(64, 6.0, 1.0), (65, 2.0, 1.0), (66, 4.0, 0.95)]),
+        ((-128, 20, -10), [(71, 4.0, 1.0), (31, 1.0, 0.95), (72, 2.0, 1.0)]),
+    ]
+    scales = [8] * PAIRS
+    streams = []
+    taps = []
+    for pair_taps, pieces in parts:
+        slots = []
+        for seed, sigma, valid_ratio in pieces:
+            slots += transmit(1000, pair_taps, sigma, seed, valid_ratio=valid_ratio, frame_period=32)[0]
+        streams.append(flush(slots, FLUSH))
+        taps.append(pair_taps)
+    seeds = " ".join(",".join(str(seed) for seed, sigma, ratio in pieces) for pair_taps, pieces in parts)
+    meta = base_meta(streams, seeds, taps, scales,
+                     "channels with long competing paths, so that merges at the edge of the update window "
+                     "set reliabilities, at scale 8 so that every reliability is seen")
+    build(os.path.join(root, "reliability_edge"), streams, taps, scales, meta)
+
+
 def switch_inputs(folder, streams, taps_a, scales_a, taps_b, scales_b):
     os.makedirs(folder, exist_ok=True)
     write_inputs(folder, streams)
@@ -267,6 +323,8 @@ CASES = {
     "scale_switch": case_scale_switch,
     "defaults": case_defaults,
     "window_edge": case_window_edge,
+    "reliability_edge": case_reliability_edge,
+    "stress": case_stress,
 }
 
 

@@ -11,6 +11,8 @@ module sova_top_tb;
   localparam int POWERUP_FAB_CYCLES = 12;
   localparam int COMMIT_TIMEOUT = 64;       // STATUS reads
   localparam int COMMIT_CYCLES = 16;
+  localparam int SNAPSHOT_READS = 24;
+  localparam int QUEUED_READS = 48;
   localparam int DRAIN_TIMEOUT = 400;       // sym cycles after the last slot
   localparam int THROUGHPUT_CYCLES = 2048;
   localparam bit [31:0] ID_VALUE = 32'h534F_5641;
@@ -511,19 +513,26 @@ module sova_top_tb;
 
   function automatic void check_bus_outputs(bit edge_in_reset);
     if (edge_in_reset) begin
-      if (hreadyout !== 1'b0 || hresp !== 1'b0)
-        fail($sformatf("fab edge %0d: hreadyout %b hresp %b during fab reset, expected both low",
-                       fab_cycle, hreadyout, hresp));
+      if (hreadyout !== 1'b0 || hresp !== 1'b0 || hrdata !== 32'b0)
+        fail($sformatf("fab edge %0d: hreadyout %b hresp %b hrdata %h during fab reset, expected all zero",
+                       fab_cycle, hreadyout, hresp, hrdata));
       return;
     end
-    if (bus_owner != OWNER_DUT)
+    if (bus_owner == OWNER_OTHER) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'b0)
+        fail($sformatf("fab edge %0d: hreadyout %b hresp %b hrdata %h while another slave owns the data phase",
+                       fab_cycle, hreadyout, hresp, hrdata));
       return;
+    end
     if (!data_valid) begin
-      if (hreadyout !== 1'b1 || hresp !== 1'b0)
-        fail($sformatf("fab edge %0d: hreadyout %b hresp %b with no transfer, expected zero-wait OKAY",
-                       fab_cycle, hreadyout, hresp));
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'b0)
+        fail($sformatf("fab edge %0d: hreadyout %b hresp %b hrdata %h with no transfer, expected 1, 0 and zero",
+                       fab_cycle, hreadyout, hresp, hrdata));
       return;
     end
+    if ((data_phase.write || hreadyout !== 1'b1 || hresp !== 1'b0) && hrdata !== 32'b0)
+      fail($sformatf("fab edge %0d: hrdata %h outside a read data phase (address %h)", fab_cycle, hrdata,
+                     data_phase.address));
     case ({hreadyout, hresp})
       2'b10: if (error_first_seen)
                fail($sformatf("fab edge %0d: second ERROR cycle without hresp (address %h)", fab_cycle, data_phase.address));
@@ -732,23 +741,35 @@ module sova_top_tb;
     end
   endfunction
 
-  // With the sym domain running, a commit must be over within twice the eight fab cycles it is specified at.
-  // STATUS is read back to back, so the cycle in which the busy bit falls is known exactly.
-  task automatic commit(string what);
-    int id;
+  // STATUS is read back to back after the CONTROL write 'request', so the cycle in which bit 'which' falls
+  // is known exactly. The bit must read high first and stay low once it has fallen, with no new request.
+  // 'cycles' is -1 when it is still high after 'reads' reads.
+  task automatic watch_status(int which, int request, int reads, string what, output int cycles);
     int first;
-    int cycles;
-    id = write_ok(ADDR_CONTROL, 32'h1, what);
     first = read_any(ADDR_STATUS, what, 1);
-    for (int i = 1; i <= COMMIT_CYCLES; i++)
+    for (int i = 1; i < reads; i++)
       void'(read_any(ADDR_STATUS, what));
     sync_bus();
-    if (!result_data[first][0])
-      fail($sformatf("%s: STATUS[0] low right after the request", what));
+    if (!result_data[first][which])
+      fail($sformatf("%s: STATUS[%0d] low right after the request", what, which));
     cycles = -1;
-    for (int i = first; i <= first + COMMIT_CYCLES && cycles < 0; i++)
-      if (!result_data[i][0])
-        cycles = result_accept[i] - result_accept[id] - 1;
+    for (int i = first; i < first + reads; i++)
+      if (!result_data[i][which]) begin
+        if (cycles < 0)
+          cycles = result_accept[i] - result_accept[request] - 1;
+      end else if (cycles >= 0) begin
+        fail($sformatf("%s: STATUS[%0d] high again %0d fab cycles after the request, %0d cycles after it fell",
+                       what, which, result_accept[i] - result_accept[request] - 1, cycles));
+        break;
+      end
+  endtask
+
+  // With the sym domain running, a commit must be over within twice the eight fab cycles it is specified at.
+  task automatic commit(string what);
+    int id;
+    int cycles;
+    id = write_ok(ADDR_CONTROL, 32'h1, what);
+    watch_status(0, id, COMMIT_CYCLES + 1, what, cycles);
     if (cycles < 0)
       fail($sformatf("%s: STATUS[0] still high %0d fab cycles after the commit", what, COMMIT_CYCLES));
     else
@@ -769,8 +790,12 @@ module sova_top_tb;
   endtask
 
   task automatic snapshot(output bit [31:0] counts [2*PAIRS]);
-    void'(write_ok(ADDR_CONTROL, 32'h2, "snapshot"));
-    poll_status(1, "snapshot", 1);
+    int id;
+    int cycles;
+    id = write_ok(ADDR_CONTROL, 32'h2, "snapshot");
+    watch_status(1, id, SNAPSHOT_READS, "snapshot", cycles);
+    if (cycles < 0)
+      poll_status(1, "snapshot", 0);
     read_counts(counts);
   endtask
 
@@ -995,6 +1020,36 @@ module sova_top_tb;
     finish_stream_counts(0, "saturation counters");
   endtask
 
+  // STRESS
+  // Uniform samples and extreme taps revise hundreds of decisions per pair, so the error counters carry
+  // into their second byte, and scale 8 shows every reliability from 0 to 15 at the outputs.
+  task automatic test_stress();
+    bit [31:0] counts [2*PAIRS];
+    int instant;
+    int previous;
+    string instants;
+    load_case("stress");
+    build_prefix_counts(0);
+    start_stream(0);
+    wait_first_output();
+    previous = 0;
+    instants = "";
+    for (int i = 0; i < 4 && stream_slot >= 0 && !finished; i++) begin
+      sym_wait(500);
+      snapshot(counts);
+      instant = snapshot_instant(counts);
+      if (instant < 0)
+        fail($sformatf("snapshot %0d reads%s, which no common slot of the four pairs gives", i, counts_text(counts)));
+      else if (instant < previous)
+        fail($sformatf("snapshot %0d went back from slot %0d to slot %0d", i, previous, instant));
+      else
+        previous = instant;
+      instants = {instants, $sformatf(" %0d", instant)};
+    end
+    $display("stress: snapshots in the stream matched the counts after slots%s", instants);
+    finish_stream_counts(0, "stress counters");
+  endtask
+
   // POWER-UP
   // No commit: the detectors must run on taps 0 and scale 16.
   task automatic test_powerup();
@@ -1155,6 +1210,25 @@ module sova_top_tb;
     read_counts(counts);
     expect_counts_same(counts, kept, "counter registers after the second fab reset");
     finish_stream_counts(0, "gaps counters after fab resets");
+
+    // Fab resets that meet a commit queued behind a busy one, on a restarted stream. The staging registers
+    // read their reset values after the reset, so a queued commit that survived it would load taps 0 and
+    // scale 16 and break the stream.
+    sym_reset(4, 1);
+    wait_slot(100);
+    for (int offset = 0; offset < 4 && !finished; offset++) begin
+      push_config(0);
+      void'(write_ok(ADDR_CONTROL, 32'h1, "commit before fab reset"));
+      void'(write_ok(ADDR_CONTROL, 32'h1, "commit queued before fab reset"));
+      void'(bus(0, 2'b10, 1, 12'h800, 3'd2, 32'hFFFF_FFFF, 0, 0, 0, "other slave", 3, offset, 5));
+      sync_bus();
+      wait_fab_running();
+      poll_status(0, "queued commit across a fab reset", 0);
+      fab_wait(16);
+    end
+    if (stream_slot < 0)
+      fail("gaps stream ended before the last fab reset with a queued commit");
+    finish_stream_counts(0, "gaps counters after fab resets with a queued commit");
   endtask
 
   // COMMIT
@@ -1222,6 +1296,8 @@ module sova_top_tb;
 
   task automatic test_ahb();
     int id [16];
+    int single_cycles;
+    int queued_cycles [2];
     bit [31:0] counts [2*PAIRS];
     bit [11:0] unmapped [6];
     unmapped = '{12'h050, 12'h054, 12'h0FC, 12'h100, 12'h400, 12'hFFC};
@@ -1334,6 +1410,27 @@ module sova_top_tb;
       fail($sformatf("snapshot with no traffic reads%s", counts_text(counts)));
     push_staging_check("staging after commit");
     sync_bus();
+
+    // A commit queued behind a busy one takes a second handshake, and three queued together count as one.
+    id[0] = write_ok(ADDR_CONTROL, 32'h1, "single commit");
+    watch_status(0, id[0], QUEUED_READS, "single commit", single_cycles);
+    id[0] = write_ok(ADDR_CONTROL, 32'h1, "commit with one queued");
+    void'(write_ok(ADDR_CONTROL, 32'h1, "queued commit"));
+    watch_status(0, id[0], QUEUED_READS, "one queued commit", queued_cycles[0]);
+    id[0] = write_ok(ADDR_CONTROL, 32'h1, "commit with three queued");
+    for (int i = 0; i < 3; i++)
+      void'(write_ok(ADDR_CONTROL, 32'h1, "queued commit"));
+    watch_status(0, id[0], QUEUED_READS, "three queued commits", queued_cycles[1]);
+    $display("queued commits: STATUS[0] low %0d fab cycles after a commit alone, %0d with one queued, %0d with three",
+             single_cycles, queued_cycles[0], queued_cycles[1]);
+    if (single_cycles < 0 || queued_cycles[0] < 0 || queued_cycles[1] < 0)
+      fail($sformatf("queued commits: STATUS[0] still high %0d reads after the commit", QUEUED_READS));
+    else if (queued_cycles[0] <= single_cycles)
+      fail($sformatf("a commit with one queued took %0d fab cycles, no more than one alone (%0d)",
+                     queued_cycles[0], single_cycles));
+    else if (queued_cycles[1] != queued_cycles[0])
+      fail($sformatf("a commit with three queued took %0d fab cycles, with one queued %0d", queued_cycles[1],
+                     queued_cycles[0]));
   endtask
 
   // MAIN SEQUENCE
@@ -1424,7 +1521,7 @@ module sova_top_tb;
 
     started = 1;
     if (!(test_name inside {"workload", "gaps", "saturation", "powerup", "sym_reset", "fab_reset", "commit", "ahb",
-                         "window_edge"}))
+                         "window_edge", "reliability_edge", "stress"}))
       finish_bench($sformatf("unknown test %s", test_name));
   end
 
@@ -1448,7 +1545,7 @@ module sova_top_tb;
 
   initial begin
     wait (started);
-    if (test_name == "gaps" || test_name == "window_edge") begin
+    if (test_name == "gaps" || test_name == "window_edge" || test_name == "reliability_edge") begin
       test_plain(test_name);
       end_test();
     end
@@ -1458,6 +1555,14 @@ module sova_top_tb;
     wait (started);
     if (test_name == "saturation") begin
       test_saturation();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stress") begin
+      test_stress();
       end_test();
     end
   end
