@@ -119,7 +119,7 @@ proc loads_behind_buffers {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]} {
             lassign [loads_behind_buffers [[$inst findITerm Y] getNet]] more_pins more_ports
             lappend pins {*}$more_pins
             lappend ports {*}$more_ports

@@ -52,3 +52,27 @@ set place_density 0.70
 set max_fanout 24
 set slow_corner_libs $::env(SLOW_CELL_LIBS)
 set macro_libs $::env(SLOW_MACRO_LIBS)
+
+# CLOCK TREE
+set port_buffer BUFx2_ASAP7_75t_R
+set fast_corner_libs $::env(FAST_CELL_LIBS)
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 45
+set setup_margin 10
+set hold_margin 10                       ;# room for hold inside the block reading worse in flat timing at the top
+
+# ROUTING
+set bottom_routing_layer M2
+set routing_adjustment 0.25
+
+# FINISH
+# Each threshold voltage has its own implant, so a gap is filled with a cell of its neighbours' flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
