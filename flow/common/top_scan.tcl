@@ -47,7 +47,7 @@ proc is_first_sync_stage {inst clock pattern} {
         if {[regexp $pattern $master]} {
             return [expr {[clock_port_of $driver] ne $clock}]
         }
-        if {![regexp {^(BUF|INV)x} $master]} {
+        if {![regexp {^(BUF|INV|CKINV|HB[0-9])} $master]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
