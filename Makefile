@@ -89,11 +89,8 @@ place-lane: floorplan-lane
 		&& PICTURE_DEF=$(LANE_DIR)/place.def PICTURE_PNG=$(LANE_DIR)/place.png \
 		$(call run_view,flow/common/picture.tcl,$(LANE_DIR)/picture.log))
 
-abstract-lane: place-lane
-	$(call staged,$(LANE_DIR)/abstract/sova_lane.lef,$(LANE_DIR)/place.odb $(LANE_SETUP) flow/sova_lane/abstract.tcl,\
-		for corner in SS TT FF; do \
-			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_lane/abstract.tcl,$(LANE_DIR)/abstract_$$corner.log); \
-		done)
+# The abstract and timing views come from the routed partition (views-lane in PARTITION BACK END).
+abstract-lane: views-lane
 
 # CHECKS
 check-floorplan: place-lane
@@ -189,7 +186,8 @@ model-check:
 vectors-check:
 	rm -rf $(MODEL_DIR)/cases && mkdir -p $(MODEL_DIR)/cases
 	python3 model/gen_vectors.py --out $(MODEL_DIR)/cases > $(MODEL_DIR)/gen_vectors.log
-	diff -r -x '*.tcl' tests/cases $(MODEL_DIR)/cases && echo "vectors equal their generator"
+	for case in $$(ls $(MODEL_DIR)/cases); do diff -r tests/cases/$$case $(MODEL_DIR)/cases/$$case || exit 1; done
+	echo "vectors equal their generator"
 
 bench-top:
 	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_top
@@ -214,6 +212,315 @@ CI_STEPS := model-check vectors-check bench-top bench-lane mutants-top place-lan
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ===========================================================================
+# PARTITION BACK END
+# ===========================================================================
+# Clock tree, routing, fill and the hand-off views of the placed partition, and its sign-off. Each layout stage
+# reads the previous stage's database and writes its own, with the same stamps as the front end.
+LANE_BACKEND_LIB := flow/common/backend.tcl $(PNR_BACKEND_OPTIONS)
+LANE_GDS_FILES   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SIGNOFF_LOCK     := /var/cache/sova/signoff.lock
+
+.PHONY: cts-lane route-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane
+
+cts-lane route-lane finish-lane views-lane: private PNR_THREADS = 6
+
+cts-lane: place-lane
+	$(call staged,$(LANE_DIR)/cts.odb,$(LANE_DIR)/place.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
+		flow/sova_lane/cts.tcl,$(call run_pnr,flow/sova_lane/cts.tcl,$(LANE_DIR)/cts.log))
+
+route-lane: cts-lane
+	$(call staged,$(LANE_DIR)/route.odb,$(LANE_DIR)/cts.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
+		flow/sova_lane/route.tcl,$(call run_pnr,flow/sova_lane/route.tcl,$(LANE_DIR)/route.log))
+
+finish-lane: route-lane
+	$(call staged,$(LANE_DIR)/final.odb,$(LANE_DIR)/route.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
+		flow/sova_lane/finish.tcl,$(call run_pnr,flow/sova_lane/finish.tcl,$(LANE_DIR)/finish.log))
+
+# The GDS is merged by KLayout from the final DEF and the kit's cell layouts. The memory macro has no layout
+# and stays an empty cell, which sign-off treats as a black box.
+gds-lane: finish-lane
+	$(call staged,$(LANE_DIR)/final.gds,$(LANE_DIR)/final.def flow/common/stream_gds.py $(LANE_GDS_FILES),\
+		klayout -zz -rd design=sova_lane -rd def_file=$(LANE_DIR)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+			-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(LANE_GDS_FILES)" \
+			-rd allow_empty='fakeregfile_.*' -rd out=$(LANE_DIR)/final.gds -r flow/common/stream_gds.py \
+			> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; })
+
+views-lane: finish-lane
+	$(call staged,$(LANE_DIR)/abstract/sova_lane.lef,$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef $(LANE_SETUP) \
+		$(LANE_BACKEND_LIB) flow/sova_lane/abstract.tcl,\
+		for corner in SS TT FF; do \
+			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_lane/abstract.tcl,$(LANE_DIR)/abstract_$$corner.log); \
+		done)
+
+# The committed picture of the routed partition is this one, reduced to 64 colours.
+picture-lane: finish-lane
+	PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_PNG=$(LANE_DIR)/final.png \
+		$(call run_view,flow/common/route_picture.tcl,$(LANE_DIR)/final_picture.log)
+	convert $(LANE_DIR)/final.png -resize 900x -colors 64 PNG8:runs/sova_lane_route.png
+
+# The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script
+# rewrites the generated block of sign-off's [power] table.
+power-sources-lane: finish-lane
+	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def u_lane0 $(LANE_DIR)/final.def signoff/sova_lane.toml
+
+# Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
+# passes more options, such as --record after a change that moves the figures.
+signoff-lane: gds-lane views-lane
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane.toml -j 6 $(SIGNOFF_ARGS)
+
+# ===========================================================================
+# TOP BACK END
+# ===========================================================================
+# The top from its placement to GDS. Each stage reads the database of the one before and times the slow and the
+# fast corner together, with the partition's view of each corner.
+LANE_FAST_LIB   := $(patsubst %_SS.lib,%_FF.lib,$(LANE_ABSTRACT_LIB))
+LANE_GDS        ?= $(LANE_DIR)/final.gds
+TOP_BACK_SETUP  := $(TOP_SETUP) $(FAST_CELL_LIBS) $(LANE_FAST_LIB)
+TOP_CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_TOOL     := klayout
+
+.PHONY: cts-top route-top finish-top gds-top signoff-top
+
+cts-top: private PNR_THREADS = 4
+cts-top: place-top $(FAST_CELL_LIBS)
+	$(call staged,$(TOP_DIR)/cts.odb,$(TOP_DIR)/place.odb $(TOP_BACK_SETUP) flow/sova_top/cts.tcl,\
+		$(call run_pnr,flow/sova_top/cts.tcl,$(TOP_DIR)/cts.log))
+
+route-top: private PNR_THREADS = 4
+route-top: cts-top
+	$(call staged,$(TOP_DIR)/route.odb,$(TOP_DIR)/cts.odb $(TOP_BACK_SETUP) flow/sova_top/route.tcl,\
+		$(call run_pnr,flow/sova_top/route.tcl,$(TOP_DIR)/route.log))
+
+# The picture of the routed top is the one in runs/.
+finish-top: private PNR_THREADS = 4
+finish-top: route-top
+	$(call staged,$(TOP_DIR)/final.odb,$(TOP_DIR)/route.odb $(TOP_BACK_SETUP) flow/sova_top/finish.tcl \
+		flow/sova_top/route_picture.tcl,$(call run_pnr,flow/sova_top/finish.tcl,$(TOP_DIR)/finish.log) \
+		&& PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$(TOP_DIR)/final.png \
+		$(call run_view,flow/sova_top/route_picture.tcl,$(TOP_DIR)/final_picture.log))
+
+# The partition's routed layout is the master of its four instances.
+gds-top: finish-top
+	$(call staged,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+		flow/common/top_stream.py,\
+		$(STREAM_TOOL) -zz -rd def_file=$(TOP_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
+			-rd block_gds="sova_lane=$(LANE_GDS)" \
+			-rd out_file=$(TOP_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+			> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }; \
+		mv $(TOP_DIR)/final.gds.part $(TOP_DIR)/final.gds)
+
+# The levels check reads the partition's own run, which must come first.
+signoff-top: gds-top
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top.toml -j 6 $(SIGNOFF_ARGS)
+
+# ===========================================================================
+# OWN CHECKS
+# ===========================================================================
+# What sign-off does not measure. Each check prints a PASS or FAIL line per item and fails on anything it
+# cannot read. Each has a target CHECK-bad that passes only when the check fails on its case in tests/cases/.
+CHECKS_DIR := build/checks
+
+$(CHECKS_DIR)/%: private PNR_THREADS = 1
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+.PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
+	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad
+
+# FLAT TIMING
+# Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
+# is routed its placed netlist is timed with estimated wires.
+$(CHECKS_DIR)/spef/sova_lane.spef: $(LANE_DIR)/place.odb
+	@mkdir -p $(dir $@)
+	CHECK_SETUP=flow/sova_lane/setup.tcl CHECK_DB=$< CHECK_SPEF=$@ \
+		$(call run_pnr,checks/estimate_spef.tcl,$(CHECKS_DIR)/spef/sova_lane.log)
+
+$(CHECKS_DIR)/spef/sova_top.spef: $(TOP_DIR)/place.odb
+	@mkdir -p $(dir $@)
+	CHECK_SETUP=flow/sova_top/setup.tcl CHECK_DB=$< CHECK_SPEF=$@ \
+		$(call run_pnr,checks/estimate_spef.tcl,$(CHECKS_DIR)/spef/sova_top.log)
+
+# The kit's clock gate has a condition on its falling arc that stops the rising edge while the test enable is
+# held high, which would leave the gated registers untimed in shift. The timer reads copies without it.
+$(CHECKS_DIR)/lib/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.part
+	mv $@.part $@
+
+check_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(CHECKS_DIR)/lib/$(notdir $(lib)),$(lib)))
+CHECK_SLOW_LIBS := $(call check_libs,$(SLOW_CELL_LIBS))
+CHECK_FAST_LIBS := $(call check_libs,$(FAST_CELL_LIBS))
+export CHECK_SLOW_LIBS CHECK_FAST_LIBS
+
+FLAT_ESTIMATES := $(foreach level,sova_lane sova_top,$(if $(wildcard build/$(level)/final.v),,$(CHECKS_DIR)/spef/$(level).spef))
+
+flat-timing: private PNR_THREADS = 1
+flat-timing: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	@status=0; for mode in func shift; do \
+		SIGNOFF_MODE=$$mode CHECK_SPEF_DIR=$(CHECKS_DIR)/spef \
+			$(call run_pnr_status,checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$$mode.log) || status=1; \
+		grep -E '^(PASS|FAIL|NOTE)|^sova_' $(CHECKS_DIR)/flat_timing_$$mode.log || tail -5 $(CHECKS_DIR)/flat_timing_$$mode.log; \
+	done; exit $$status
+
+# The case adds uncertainty to sym_clk after the constraints are read, in the functional mode.
+flat-timing-bad: private PNR_THREADS = 1
+flat-timing-bad: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	SIGNOFF_MODE=func CHECK_SPEF_DIR=$(CHECKS_DIR)/spef FLAT_TIMING_CASE=tests/cases/flat_timing/uncertainty.tcl \
+		$(call run_pnr_status,checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_bad.log) \
+		&& { echo "flat timing passed 700 ps of uncertainty"; exit 1; } || true
+	grep -E '^(PASS|FAIL|NOTE)' $(CHECKS_DIR)/flat_timing_bad.log
+	for item in 'func SS setup sym_clk' 'func SS hold sym_clk' 'func FF hold sym_clk' 'flat timing, func mode'; do \
+		grep -q "^FAIL $$item" $(CHECKS_DIR)/flat_timing_bad.log; done
+	echo "flat timing failed on the case as it should"
+
+# SCAN SHIFT
+# Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
+# At the top the partitions stand as ports alone, since the top's chains do not pass through them.
+level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/place.v)
+SCAN_LIBS = $(SLOW_CELL_LIBS)
+need_simulator = $(if $(value run_sim_status),,$(error the tool set-up names no simulator (run_sim_status)))
+
+# scan_shift NAME,NETLIST,TOP,OPTIONS: prepare, simulate and judge one level; a simulation that stops early
+# leaves chains without a result, which the judge fails
+scan_shift = python3 checks/scan_shift.py prepare --netlist $(2) --top $(3) --out $(CHECKS_DIR)/scan/$(1) \
+		--liberty $(SCAN_LIBS) $(4) \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/scan/$(1)/files.f,scan_shift_tb,$(CHECKS_DIR)/scan/$(1)/sim.log) || true; } \
+	&& python3 checks/scan_shift.py judge --out $(CHECKS_DIR)/scan/$(1) --log $(CHECKS_DIR)/scan/$(1)/sim.log --name $(1)
+
+scan-shift: $(SCAN_LIBS)
+	$(need_simulator)
+	@status=0; \
+	$(call scan_shift,sova_lane,$(call level_netlist,sova_lane),sova_lane,\
+		--model sim/fakeregfile_128x64.v --model-cells fakeregfile_128x64) || status=1; \
+	$(call scan_shift,sova_top,$(call level_netlist,sova_top),sova_top,\
+		--stub sova_lane --stub-netlist $(call level_netlist,sova_lane)) || status=1; \
+	exit $$status
+
+# The case's chain 1 has a flop whose scan enable is tied low. Chain 0 must pass and chain 1 must fail.
+scan-shift-bad: $(SCAN_LIBS) | $(CHECKS_DIR)
+	$(need_simulator)
+	$(call scan_shift,broken_chain,tests/cases/scan_shift/broken_chain.v,broken_chain,) \
+		> $(CHECKS_DIR)/scan_shift_bad.log && { cat $(CHECKS_DIR)/scan_shift_bad.log; \
+		echo "scan shift passed a broken chain"; exit 1; } || true
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/scan_shift_bad.log
+	grep -q '^PASS chain 0:' $(CHECKS_DIR)/scan_shift_bad.log
+	grep -q '^FAIL chain 1:' $(CHECKS_DIR)/scan_shift_bad.log
+	grep -q '^FAIL scan shift broken_chain' $(CHECKS_DIR)/scan_shift_bad.log
+	echo "scan shift failed on the broken chain as it should"
+
+# SLVT SHARE
+level_layout = $(firstword $(wildcard build/$(1)/final.def) build/$(1)/place.def)
+
+slvt-share:
+	python3 checks/slvt_share.py sova_lane=$(call level_netlist,sova_lane) sova_top=$(call level_netlist,sova_top)
+
+slvt-share-bad: | $(CHECKS_DIR)
+	python3 checks/slvt_share.py over_share=tests/cases/slvt_share/over_share.v > $(CHECKS_DIR)/slvt_share_bad.log \
+		&& { cat $(CHECKS_DIR)/slvt_share_bad.log; echo "the SLVT check passed a netlist with 40% SLVT"; exit 1; } || true
+	cat $(CHECKS_DIR)/slvt_share_bad.log
+	grep -q '^FAIL over_share: 4 SLVT of 10 cells' $(CHECKS_DIR)/slvt_share_bad.log
+	echo "the SLVT check failed on the case as it should"
+
+# STATIC IR DROP OF BOTH LEVELS
+# Each level's sign-off measures its own drop. The drops add, so their sum per rail is held to the limit.
+ir-sum:
+	python3 checks/ir_sum.py sova_lane=$(RUN_DIR)/sova_lane/report.json sova_top=$(RUN_DIR)/sova_top/report.json
+
+ir-sum-bad: | $(CHECKS_DIR)
+	python3 checks/ir_sum.py sova_lane=tests/cases/ir_sum/sova_lane.json sova_top=tests/cases/ir_sum/sova_top.json \
+		> $(CHECKS_DIR)/ir_sum_bad.log && { cat $(CHECKS_DIR)/ir_sum_bad.log; \
+		echo "the IR sum passed 3.1% on VDD"; exit 1; } || true
+	cat $(CHECKS_DIR)/ir_sum_bad.log
+	grep -q '^FAIL VDD: .* = 3.100%' $(CHECKS_DIR)/ir_sum_bad.log
+	grep -q '^PASS VSS: .* = 2.300%' $(CHECKS_DIR)/ir_sum_bad.log
+	echo "the IR sum failed on the case as it should"
+
+# TOP FLOORPLAN FIGURES
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
+
+top-floorplan-figures:
+	python3 checks/top_floorplan.py --top-def $(call level_layout,sova_top) \
+		--lane-floorplan-def $(LANE_DIR)/floorplan.def --lane-def $(call level_layout,sova_lane) --lef $(LAYOUT_LEFS)
+
+# The case has a partition floorplan at 55%, a west channel of 12 um and overlapping east partitions.
+top-floorplan-figures-bad: | $(CHECKS_DIR)
+	python3 checks/top_floorplan.py --top-def tests/cases/top_floorplan/top.def \
+		--lane-floorplan-def tests/cases/top_floorplan/lane_floorplan.def \
+		--lane-def tests/cases/top_floorplan/lane_floorplan.def --lef tests/cases/top_floorplan/blocks.lef \
+		> $(CHECKS_DIR)/top_floorplan_bad.log && { cat $(CHECKS_DIR)/top_floorplan_bad.log; \
+		echo "the floorplan figures passed a broken top"; exit 1; } || true
+	cat $(CHECKS_DIR)/top_floorplan_bad.log
+	for item in 'partition utilization at the floorplan: 55.0%' 'west channel .*12.000 um' 'east channel .*-1.000 um'; do \
+		grep -q "^FAIL $$item" $(CHECKS_DIR)/top_floorplan_bad.log; done
+	echo "the floorplan figures failed on the case as they should"
+
+# CROSSINGS
+# The routed top against the table of the crossing plan. A placed top has no wires, so its layer items fail.
+crossing-check:
+	python3 checks/crossing_check.py --plan doc/crossing_plan.rst --top-def $(call level_layout,sova_top) \
+		--lane-def $(call level_layout,sova_lane) --lef $(LAYOUT_LEFS)
+
+# The case's sample bus passes two stations and drops to M5 over the partition, a decision net runs over it on
+# M7, and the partition passes an input straight to an output.
+crossing-check-bad: | $(CHECKS_DIR)
+	python3 checks/crossing_check.py --plan tests/cases/crossing_check/plan.rst \
+		--top-def tests/cases/crossing_check/top.def --lane-def tests/cases/crossing_check/lane.def \
+		--lef $(TECH_LEF) $(CELL_LEFS) tests/cases/crossing_check/blocks.lef \
+		> $(CHECKS_DIR)/crossing_bad.log && { cat $(CHECKS_DIR)/crossing_bad.log; \
+		echo "the crossing check passed a broken top"; exit 1; } || true
+	cat $(CHECKS_DIR)/crossing_bad.log
+	for item in 'rx0 registers:.*after 2 registers' 'rx0 layers:.*uses M5' 'det0 layers:.*runs over u_lane0' \
+		'feedthrough ports:.*smp_data\[0\] to det_valid'; do \
+		grep -q "^FAIL $$item" $(CHECKS_DIR)/crossing_bad.log; done
+	echo "the crossing check failed on the case as it should"
+
+# FOUR-STATE RESET CHECK
+# The top's RTL with the memory and clock gate models, from a power-up with every input defined. The bench
+# prints its own verdict, which must be there and be a pass.
+XCHECK_FILES := $(TOP_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v checks/xcheck_tb.sv
+
+# xcheck NAME,FILES
+xcheck = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,xcheck_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
+	&& grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/$(1)/sim.log; \
+	grep -q '^XCHECK DONE' $(CHECKS_DIR)/$(1)/sim.log && grep -q '^PASS xcheck' $(CHECKS_DIR)/$(1)/sim.log
+
+xcheck:
+	$(need_simulator)
+	$(call xcheck,xcheck,$(XCHECK_FILES))
+
+# The case takes the reset off the output ring's read pointer, so the decisions read unknown ring entries.
+xcheck-bad:
+	$(need_simulator)
+	rm -rf $(CHECKS_DIR)/xcheck_bad && mkdir -p $(CHECKS_DIR)/xcheck_bad/rtl
+	cp rtl/output_stage.sv $(CHECKS_DIR)/xcheck_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/xcheck_bad -p1 < tests/cases/xcheck/lost_reset.patch
+	$(call xcheck,xcheck_bad,$(subst rtl/output_stage.sv,$(CHECKS_DIR)/xcheck_bad/rtl/output_stage.sv,$(XCHECK_FILES))) \
+		&& { echo "the reset check passed a ring pointer without reset"; exit 1; } || true
+	grep -q '^XCHECK DONE' $(CHECKS_DIR)/xcheck_bad/sim.log
+	grep -q '^FAIL dec[0-3]_.* unknown' $(CHECKS_DIR)/xcheck_bad/sim.log
+	grep -q '^FAIL xcheck' $(CHECKS_DIR)/xcheck_bad/sim.log
+	echo "the reset check failed on the case as it should"
+
+# ALL OWN CHECKS
+# Every check and every case runs, and the summary line counts them.
+OWN_CHECKS := flat-timing scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
+OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
+
+own-checks:
+	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; failures=""; \
+	for step in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \

@@ -56,8 +56,40 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not routed
      - not routed
      - 1,207.9
+   * - route-top
+     - d112a6e and the uncommitted back end
+     - ``sova_top``
+     - GDS (10:08 UTC), sign-off run 2 FAIL (drc, levels)
+     - +72.9 (sym), +477.8 (fab)
+     - 0
+     - +36.0, +12.5 at FF
+     - 0
+     - 0 (router)
+     - 1,226.3
+   * - route-lane-1
+     - d112a6e and the uncommitted back end
+     - ``sova_lane``
+     - GDS, sign-off run 1
+     - +39.1
+     - 0
+     - +37.8, +13.2 at FF
+     - 8 tracks on 6 edges
+     - 30 (deck, M5.AUX.3)
+     - 3,219.7
+   * - route-lane-2
+     - d112a6e and the uncommitted back end
+     - ``sova_lane``
+     - GDS, sign-off run 2 (10:28 UTC)
+     - +47.7
+     - 0
+     - +37.7, +13.3 at FF
+     - 6 tracks on 5 edges
+     - 30 (deck, M5.AUX.3)
+     - 3,223.6
 
 Records of the runs that decided something:
 
 - ``update_window.rst``: the choice of ``U``
 - ``placement.rst``: both levels through placement
+- ``sova_top_route.rst``: the top from placement to GDS and its first sign-off runs
+- ``sova_lane_route.rst``: the partition from placement to GDS and its first sign-off runs
