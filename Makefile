@@ -206,16 +206,24 @@ early-top: synth-top
 	$(SIGNOFF) run signoff/sova_top.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES)
 
 # Every step runs, and the summary line counts them.
-CI_STEPS := model-check vectors-check bench-top bench-lane mutants-top place-lane check-floorplan \
-	check-floorplan-bad check-stage-bad equiv-lane early-lane early-top
+# The mutant check takes most of the time and runs beside the other steps, on cores of its own.
+CI_STEPS := model-check vectors-check bench-top bench-lane place-lane check-floorplan check-floorplan-bad \
+	check-stage-bad equiv-lane early-lane early-top
+CI_MUTANT_CORES ?= 6
 
 ci:
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(RUN_DIR); \
+	$(MAKE) --no-print-directory mutants-top SIGNOFF_CORES=$(CI_MUTANT_CORES) > $(RUN_DIR)/ci_mutants.log 2>&1 & \
+	mutants=$$!; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "=== mutants-top"; \
+	if wait $$mutants; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures mutants-top"; fi; \
+	cat $(RUN_DIR)/ci_mutants.log; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

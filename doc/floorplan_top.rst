@@ -50,7 +50,7 @@ Sizes
 
 Across x, from west to east, the die holds a margin of 1.08 um to the core, the west strip (4.32 um), a halo of 0.864 um, the west partitions, a halo, the spine, a halo, the east partitions, a halo, the east strip and the margin. Across y it holds the margin, 1.08 um of core below the south row, the south partitions, the channel, the north partitions, 1.08 um of core above the north row and the margin. The halo keeps rows and cells off each partition edge. Snapping the partition corners adds up to one grid step to a gap.
 
-With the partition's abstract at 127.98 um by 66.15 um the placed outline is as follows (um):
+With the partition's abstract at 127.98 um by 66.15 um, as placed and routed in the runs recorded so far, the outline is as follows (um). The outline follows the abstract, so the partition's outline at freeze (130.68 um by 67.50 um) widens the die by 5.4 um and heightens it by 2.7 um.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +177,7 @@ Power
      - 1.6
      - 10 per rail
 
-Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 wherever they cross. With an M8 pitch of 10 um per rail, a partition's M5 strap is fed every 10 um along its length, the feed spacing on which the partition's share of the IR-drop limit rests (the implementation plan, section Power). VDD and VSS straps alternate every 5 um on M8 and on M9. The stacks from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the V6 spacing rule and fail the stream-out at V8. M8 and M9 get the resistance of the extraction rules, since the platform gives them none. The grid has passed the connectivity check of the placement stage, but neither DRC nor an IR-drop run has been made on it yet.
+Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 wherever they cross. With an M8 pitch of 10 um per rail, a partition's M5 strap is fed every 10 um along its length, the feed spacing on which the partition's share of the IR-drop limit rests (the implementation plan, section Power). VDD and VSS straps alternate every 5 um on M8 and on M9. The stacks from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the V6 spacing rule and fail the stream-out at V8. M8 and M9 get the resistance of the extraction rules, since the platform gives them none. The grid passed the connectivity check of the placement stage. The top's first recorded sign-off run (run record Top from placement to GDS) read a static drop of 1.85% against the top's 2.0%, and its DRC deck found the M6 pads of the M5 to M8 via stacks taller than M6 allows under the 1.6 um M8 straps, which is listed as open.
 
 Scan
 ----

@@ -1,7 +1,7 @@
 Partition flow
 ==============
 
-The partition ``sova_lane`` is synthesized, floorplanned and placed by a small Tcl flow driven by make. Each layout stage is one session of the place-and-route tool and leaves a database, a DEF, a netlist and the SDC as read. The scripts use OpenROAD's commands and variables. The tools behind each step are listed in Tools, section Steps.
+The partition ``sova_lane`` is taken from RTL to GDS by a small Tcl flow driven by make. Each layout stage is one session of the place-and-route tool and leaves a database, a DEF, a netlist and the SDC as read. The scripts use OpenROAD's commands and variables. The tools behind each step are listed in Tools, section Steps.
 
 Stages
 ------
@@ -45,25 +45,23 @@ Stages
 Outline
 -------
 
-The outline comes from the first synthesis of the partition RTL (``make synth-lane``, 07:23 UTC):
+The outline was first sized from the first synthesis of the partition RTL (``make synth-lane`` at commit be012d7, ``U = 16``): 20,850 cells of 2,874.40 um2 and four macros of 1,100.75 um2 gave a core of 123.66 x 61.83 um at 52.0%. At RTL freeze the outline was sized again from the floorplan of the frozen RTL (``U = 20``), counting what the floorplan holds before placement: the synthesized cells after the scan swap, the taps and the macros.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells
-     - 20,850 (3,717 registers), 2,874.40 um2
-   * - macros
-     - 4 x ``fakeregfile_128x64``, 1,100.75 um2
+   * - cells, scan flops, taps and macros at the floorplan (commit cf0e354)
+     - 4,144.3 um2
    * - core at 52% utilization
-     - 3,975.15 / 0.52 = 7,644.5 um2
+     - 4,144.3 / 0.52 = 7,969.8 um2
    * - core, twice as wide as tall
-     - 2,290 sites x 229 rows = 123.66 x 61.83 um (52.0%)
+     - 2,340 sites x 234 rows = 126.36 x 63.18 um (7,983.4 um2)
    * - die
-     - 127.98 x 66.15 um
+     - 130.68 x 67.50 um (8,820.9 um2)
 
-The core margin is 2.16 um on every side, which is a whole number of sites (40), rows (8) and M4 tracks (45). The top places the partition on a 2.16 um grid in y, so the pins stay on the top's M4 tracks in both orientations. The outline is now fixed. Later RTL changes move the utilization, which the floorplan check holds under 65%.
+The core margin is 2.16 um on every side, which is a whole number of sites (40), rows (8) and M4 tracks (45). The top places the partition on a 2.16 um grid in y, so the pins stay on the top's M4 tracks in both orientations. The outline is fixed at freeze. The project's check of the top's floorplan figures holds the partition's floorplan to 52%, and the flow's floorplan check holds the placed partition under 65%.
 
 Macros and channels
 -------------------
@@ -204,10 +202,19 @@ The run of ``make lane`` at 08:18 UTC, at SS with 5% derates, 10% on the macro, 
 
 The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, fed from the ACS decisions (the second BMU stage), and ``u_traceback.row_symbol[*]``. Stage times were 10 s for synthesis, 2 s for the floorplan, 18 s for placement with its picture and 6 s for the three timing views. The equivalence proof of the placed netlist took 20 s and passed. In a hand run, a copy of the candidate with one inverter turned into a buffer was found not equivalent.
 
+Back end
+--------
+
+After placement the partition goes through ``cts-lane``, ``route-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``finish.tcl``), and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database, one corner a session. The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
+
+- A buffer stands at every data input whose net reaches logic, so each port that switches has one.
+- The clock tree is built on LVT buffers with clock wires estimated on M5. Each macro's read and write clock pins sit behind their ICGs and land within 3 ps of the flops' mean insertion delay.
+- The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival. Setup and hold are repaired at SS and FF together.
+- Routing uses M2 to M5. The GDS is merged with the kit's layer map, and the macro, which has no layout in the kit, stays a black box.
+- The IR run is fed only where the top's M8 straps cross the partition's M5 straps (``flow/sova_lane/ir_sources.py`` writes the points into the sign-off configuration).
+
 Not done
 --------
 
-- Clock tree, routing and their stages are not written yet, so all timing above is with ideal clocks and estimated wires.
 - The shift mode is not timed in the flow. An ICG whose SE is held high passes no edge in OpenSTA, so shift is left to sign-off.
-- The timing views come from the placed partition with ideal clocks, and the macro has a typical view only, so they are estimates.
-- Sign-off's early run on the placed DEF passes its lock, placement (taps), exceptions and constrained checks in both modes. Its sdc check fails, because the partition's sign-off configuration does not yet list the port budgets above as ``[[timing.port]]`` entries (inputs 0.02 to 0.75 ns, outputs 0 to 0.75 ns, driver BUFx2_ASAP7_75t_R, 5 fF).
+- The macro has a typical view only, so every path through it is an estimate.

@@ -92,7 +92,7 @@ The partitions sit in two rows on either side of a north-south spine: ``u_lane0`
 
 Each partition is drawn for its west placement: every signal pin is on its east edge. Its four macros (8.36 um by 33.6 um each) stand in one row on the outer half, vertically centred and oriented MY, R0, MY, R0 from the outer edge, so that the pins of each pair face a shared channel of about 10 um that holds the memory's read and write registers. The read bus (256 bits) leaves the channels round both ends of the row on M2 and M4, which the strips above and below the row are kept for. The traceback lies between the macro row and the ACS, and the BMU and the port registers lie along the inner edge.
 
-The first estimate of the partition is 22,000 cells of about 0.12 um2 (2,640 um2) and four macros of 281 um2 (1,124 um2). At 52% utilization that needs 7,240 um2 of core, about 120 um by 60 um. The outline is fixed from the first synthesis' area, as the flow notes derive it.
+The first estimate of the partition is 22,000 cells of about 0.12 um2 (2,640 um2) and four macros of 281 um2 (1,124 um2). At 52% utilization that needs 7,240 um2 of core, about 120 um by 60 um. The outline was first fixed from the first synthesis' area, and again at RTL freeze from the floorplan of the frozen RTL, where cells, scan flops, taps and macros take 4,144 um2: the core is 126.36 um by 63.18 um and the die 130.68 um by 67.50 um (8,821 um2), as the flow notes derive it.
 
 Routing layers are M1 to M5 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh.
 

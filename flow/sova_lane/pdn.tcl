@@ -22,8 +22,9 @@ add_pdn_connect -grid survivor_memory -layers {M4 M5}
 pdngen
 
 # WIDER STRAPS OVER THE MACROS
-# A macro draws its current along a span that has no rails, so each M5 strap is widened where it crosses a
-# macro. pdngen draws one width a layer, so the wider part is added to the strap's own wiring.
+# A macro draws its current along a span that has no rails, so each M5 strap that crosses a macro is widened.
+# M5 takes rectangles only, so the wide box covers the strap's whole length. pdngen draws one width a layer,
+# so the wide box is added to the strap's own wiring.
 set block [ord::get_db_block]
 set strap_layer [[ord::get_db_tech] findLayer M5]
 set half [expr {round($macro_strap_width * [$block getDefUnits] / 2)}]
@@ -44,8 +45,8 @@ foreach net_name {VDD VSS} {
             foreach macro $macro_boxes {
                 if {$centre - $half > [$macro xMin] && $centre + $half < [$macro xMax]
                     && [$box yMin] <= [$macro yMin] && [$box yMax] >= [$macro yMax]} {
-                    odb::dbSBox_create $swire $strap_layer [expr {$centre - $half}] [$macro yMin] \
-                        [expr {$centre + $half}] [$macro yMax] STRIPE
+                    odb::dbSBox_create $swire $strap_layer [expr {$centre - $half}] [$box yMin] \
+                        [expr {$centre + $half}] [$box yMax] STRIPE
                     incr widened
                 }
             }

@@ -6,10 +6,11 @@ set sdc_file sdc/sova_lane.sdc
 set threads 6
 
 # FLOORPLAN
-# Outline from the first synthesis at 52% utilization, twice as wide as tall, in whole sites and rows.
+# Outline from the frozen RTL at 52% utilization of the floorplan (cells, scan flops, taps and macros), twice
+# as wide as tall, in whole sites and rows.
 set site asap7sc7p5t
-set core_width 123.66
-set core_height 61.83
+set core_width 126.36
+set core_height 63.18
 set core_margin 2.16                     ;# die edge to core, a multiple of the site, the row and the M4 pitch
 set routing_layers M2-M5
 set top_routing_layer M5
