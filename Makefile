@@ -235,7 +235,7 @@ ci:
 # reads the previous stage's database and writes its own, with the same stamps as the front end.
 LANE_BACKEND_LIB := flow/common/backend.tcl $(PNR_BACKEND_OPTIONS)
 LANE_GDS_FILES   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-SIGNOFF_LOCK     := /var/cache/sova/signoff.lock
+SIGNOFF_LOCK     ?= build/signoff.lock
 
 .PHONY: cts-lane route-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane
 
@@ -277,7 +277,7 @@ picture-lane: finish-lane
 
 # The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script
 # rewrites the generated block of sign-off's [power] table.
-power-sources-lane: finish-lane
+power-sources-lane: finish-lane place-top
 	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def u_lane0 $(LANE_DIR)/final.def signoff/sova_lane.toml
 
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS

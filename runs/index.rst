@@ -57,7 +57,7 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not routed
      - 1,207.9
    * - route-top
-     - d112a6e and the uncommitted back end
+     - 95175ec
      - ``sova_top``
      - GDS (10:08 UTC), sign-off run 2 FAIL (drc, levels)
      - +72.9 (sym), +477.8 (fab)
@@ -67,7 +67,7 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 0 (router)
      - 1,226.3
    * - route-lane-1
-     - d112a6e and the uncommitted back end
+     - 94d03bb, before the input buffers
      - ``sova_lane``
      - GDS, sign-off run 1
      - +39.1
@@ -77,7 +77,7 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 30 (deck, M5.AUX.3)
      - 3,219.7
    * - route-lane-2
-     - d112a6e and the uncommitted back end
+     - 94d03bb
      - ``sova_lane``
      - GDS, sign-off run 2 (10:28 UTC)
      - +47.7
@@ -86,6 +86,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 6 tracks on 5 edges
      - 30 (deck, M5.AUX.3)
      - 3,223.6
+   * - route-lane-freeze
+     - 78a2559
+     - ``sova_lane``
+     - GDS, freeze outline (not signed off)
+     - +44.3
+     - 0
+     - +24.0
+     - not read
+     - 0 (router)
+     - not read
 
 Records of the runs that decided something:
 
@@ -93,3 +103,4 @@ Records of the runs that decided something:
 - ``placement.rst``: both levels through placement
 - ``sova_top_route.rst``: the top from placement to GDS and its first sign-off runs
 - ``sova_lane_route.rst``: the partition from placement to GDS and its first sign-off runs
+- ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros

@@ -46,755 +46,767 @@ load_ff = 5.0
 # POWER SOURCES (written by flow/sova_lane/ir_sources.py from the top's and the partition's DEF)
 [power]
 sources.VDD = [
-    ["M5", 3.780, 7.300],
-    ["M5", 3.780, 17.300],
-    ["M5", 3.780, 27.300],
-    ["M5", 3.780, 37.300],
-    ["M5", 3.780, 47.300],
-    ["M5", 3.780, 57.300],
-    ["M5", 5.940, 7.300],
-    ["M5", 5.940, 17.300],
-    ["M5", 5.940, 27.300],
-    ["M5", 5.940, 37.300],
-    ["M5", 5.940, 47.300],
-    ["M5", 5.940, 57.300],
-    ["M5", 8.100, 7.300],
-    ["M5", 8.100, 17.300],
-    ["M5", 8.100, 27.300],
-    ["M5", 8.100, 37.300],
-    ["M5", 8.100, 47.300],
-    ["M5", 8.100, 57.300],
-    ["M5", 10.260, 7.300],
-    ["M5", 10.260, 17.300],
-    ["M5", 10.260, 27.300],
-    ["M5", 10.260, 37.300],
-    ["M5", 10.260, 47.300],
-    ["M5", 10.260, 57.300],
-    ["M5", 12.420, 7.300],
-    ["M5", 12.420, 17.300],
-    ["M5", 12.420, 27.300],
-    ["M5", 12.420, 37.300],
-    ["M5", 12.420, 47.300],
-    ["M5", 12.420, 57.300],
-    ["M5", 14.580, 7.300],
-    ["M5", 14.580, 17.300],
-    ["M5", 14.580, 27.300],
-    ["M5", 14.580, 37.300],
-    ["M5", 14.580, 47.300],
-    ["M5", 14.580, 57.300],
-    ["M5", 16.740, 7.300],
-    ["M5", 16.740, 17.300],
-    ["M5", 16.740, 27.300],
-    ["M5", 16.740, 37.300],
-    ["M5", 16.740, 47.300],
-    ["M5", 16.740, 57.300],
-    ["M5", 18.900, 7.300],
-    ["M5", 18.900, 17.300],
-    ["M5", 18.900, 27.300],
-    ["M5", 18.900, 37.300],
-    ["M5", 18.900, 47.300],
-    ["M5", 18.900, 57.300],
-    ["M5", 21.060, 7.300],
-    ["M5", 21.060, 17.300],
-    ["M5", 21.060, 27.300],
-    ["M5", 21.060, 37.300],
-    ["M5", 21.060, 47.300],
-    ["M5", 21.060, 57.300],
-    ["M5", 23.220, 7.300],
-    ["M5", 23.220, 17.300],
-    ["M5", 23.220, 27.300],
-    ["M5", 23.220, 37.300],
-    ["M5", 23.220, 47.300],
-    ["M5", 23.220, 57.300],
-    ["M5", 25.380, 7.300],
-    ["M5", 25.380, 17.300],
-    ["M5", 25.380, 27.300],
-    ["M5", 25.380, 37.300],
-    ["M5", 25.380, 47.300],
-    ["M5", 25.380, 57.300],
-    ["M5", 27.540, 7.300],
-    ["M5", 27.540, 17.300],
-    ["M5", 27.540, 27.300],
-    ["M5", 27.540, 37.300],
-    ["M5", 27.540, 47.300],
-    ["M5", 27.540, 57.300],
-    ["M5", 29.700, 7.300],
-    ["M5", 29.700, 17.300],
-    ["M5", 29.700, 27.300],
-    ["M5", 29.700, 37.300],
-    ["M5", 29.700, 47.300],
-    ["M5", 29.700, 57.300],
-    ["M5", 31.860, 7.300],
-    ["M5", 31.860, 17.300],
-    ["M5", 31.860, 27.300],
-    ["M5", 31.860, 37.300],
-    ["M5", 31.860, 47.300],
-    ["M5", 31.860, 57.300],
-    ["M5", 34.020, 7.300],
-    ["M5", 34.020, 17.300],
-    ["M5", 34.020, 27.300],
-    ["M5", 34.020, 37.300],
-    ["M5", 34.020, 47.300],
-    ["M5", 34.020, 57.300],
-    ["M5", 36.180, 7.300],
-    ["M5", 36.180, 17.300],
-    ["M5", 36.180, 27.300],
-    ["M5", 36.180, 37.300],
-    ["M5", 36.180, 47.300],
-    ["M5", 36.180, 57.300],
-    ["M5", 38.340, 7.300],
-    ["M5", 38.340, 17.300],
-    ["M5", 38.340, 27.300],
-    ["M5", 38.340, 37.300],
-    ["M5", 38.340, 47.300],
-    ["M5", 38.340, 57.300],
-    ["M5", 40.500, 7.300],
-    ["M5", 40.500, 17.300],
-    ["M5", 40.500, 27.300],
-    ["M5", 40.500, 37.300],
-    ["M5", 40.500, 47.300],
-    ["M5", 40.500, 57.300],
-    ["M5", 42.660, 7.300],
-    ["M5", 42.660, 17.300],
-    ["M5", 42.660, 27.300],
-    ["M5", 42.660, 37.300],
-    ["M5", 42.660, 47.300],
-    ["M5", 42.660, 57.300],
-    ["M5", 44.820, 7.300],
-    ["M5", 44.820, 17.300],
-    ["M5", 44.820, 27.300],
-    ["M5", 44.820, 37.300],
-    ["M5", 44.820, 47.300],
-    ["M5", 44.820, 57.300],
-    ["M5", 46.980, 7.300],
-    ["M5", 46.980, 17.300],
-    ["M5", 46.980, 27.300],
-    ["M5", 46.980, 37.300],
-    ["M5", 46.980, 47.300],
-    ["M5", 46.980, 57.300],
-    ["M5", 49.140, 7.300],
-    ["M5", 49.140, 17.300],
-    ["M5", 49.140, 27.300],
-    ["M5", 49.140, 37.300],
-    ["M5", 49.140, 47.300],
-    ["M5", 49.140, 57.300],
-    ["M5", 51.300, 7.300],
-    ["M5", 51.300, 17.300],
-    ["M5", 51.300, 27.300],
-    ["M5", 51.300, 37.300],
-    ["M5", 51.300, 47.300],
-    ["M5", 51.300, 57.300],
-    ["M5", 53.460, 7.300],
-    ["M5", 53.460, 17.300],
-    ["M5", 53.460, 27.300],
-    ["M5", 53.460, 37.300],
-    ["M5", 53.460, 47.300],
-    ["M5", 53.460, 57.300],
-    ["M5", 55.620, 7.300],
-    ["M5", 55.620, 17.300],
-    ["M5", 55.620, 27.300],
-    ["M5", 55.620, 37.300],
-    ["M5", 55.620, 47.300],
-    ["M5", 55.620, 57.300],
-    ["M5", 57.780, 7.300],
-    ["M5", 57.780, 17.300],
-    ["M5", 57.780, 27.300],
-    ["M5", 57.780, 37.300],
-    ["M5", 57.780, 47.300],
-    ["M5", 57.780, 57.300],
-    ["M5", 59.940, 7.300],
-    ["M5", 59.940, 17.300],
-    ["M5", 59.940, 27.300],
-    ["M5", 59.940, 37.300],
-    ["M5", 59.940, 47.300],
-    ["M5", 59.940, 57.300],
-    ["M5", 62.100, 7.300],
-    ["M5", 62.100, 17.300],
-    ["M5", 62.100, 27.300],
-    ["M5", 62.100, 37.300],
-    ["M5", 62.100, 47.300],
-    ["M5", 62.100, 57.300],
-    ["M5", 64.260, 7.300],
-    ["M5", 64.260, 17.300],
-    ["M5", 64.260, 27.300],
-    ["M5", 64.260, 37.300],
-    ["M5", 64.260, 47.300],
-    ["M5", 64.260, 57.300],
-    ["M5", 66.420, 7.300],
-    ["M5", 66.420, 17.300],
-    ["M5", 66.420, 27.300],
-    ["M5", 66.420, 37.300],
-    ["M5", 66.420, 47.300],
-    ["M5", 66.420, 57.300],
-    ["M5", 68.580, 7.300],
-    ["M5", 68.580, 17.300],
-    ["M5", 68.580, 27.300],
-    ["M5", 68.580, 37.300],
-    ["M5", 68.580, 47.300],
-    ["M5", 68.580, 57.300],
-    ["M5", 70.740, 7.300],
-    ["M5", 70.740, 17.300],
-    ["M5", 70.740, 27.300],
-    ["M5", 70.740, 37.300],
-    ["M5", 70.740, 47.300],
-    ["M5", 70.740, 57.300],
-    ["M5", 72.900, 7.300],
-    ["M5", 72.900, 17.300],
-    ["M5", 72.900, 27.300],
-    ["M5", 72.900, 37.300],
-    ["M5", 72.900, 47.300],
-    ["M5", 72.900, 57.300],
-    ["M5", 75.060, 7.300],
-    ["M5", 75.060, 17.300],
-    ["M5", 75.060, 27.300],
-    ["M5", 75.060, 37.300],
-    ["M5", 75.060, 47.300],
-    ["M5", 75.060, 57.300],
-    ["M5", 77.220, 7.300],
-    ["M5", 77.220, 17.300],
-    ["M5", 77.220, 27.300],
-    ["M5", 77.220, 37.300],
-    ["M5", 77.220, 47.300],
-    ["M5", 77.220, 57.300],
-    ["M5", 79.380, 7.300],
-    ["M5", 79.380, 17.300],
-    ["M5", 79.380, 27.300],
-    ["M5", 79.380, 37.300],
-    ["M5", 79.380, 47.300],
-    ["M5", 79.380, 57.300],
-    ["M5", 81.540, 7.300],
-    ["M5", 81.540, 17.300],
-    ["M5", 81.540, 27.300],
-    ["M5", 81.540, 37.300],
-    ["M5", 81.540, 47.300],
-    ["M5", 81.540, 57.300],
-    ["M5", 83.700, 7.300],
-    ["M5", 83.700, 17.300],
-    ["M5", 83.700, 27.300],
-    ["M5", 83.700, 37.300],
-    ["M5", 83.700, 47.300],
-    ["M5", 83.700, 57.300],
-    ["M5", 85.860, 7.300],
-    ["M5", 85.860, 17.300],
-    ["M5", 85.860, 27.300],
-    ["M5", 85.860, 37.300],
-    ["M5", 85.860, 47.300],
-    ["M5", 85.860, 57.300],
-    ["M5", 88.020, 7.300],
-    ["M5", 88.020, 17.300],
-    ["M5", 88.020, 27.300],
-    ["M5", 88.020, 37.300],
-    ["M5", 88.020, 47.300],
-    ["M5", 88.020, 57.300],
-    ["M5", 90.180, 7.300],
-    ["M5", 90.180, 17.300],
-    ["M5", 90.180, 27.300],
-    ["M5", 90.180, 37.300],
-    ["M5", 90.180, 47.300],
-    ["M5", 90.180, 57.300],
-    ["M5", 92.340, 7.300],
-    ["M5", 92.340, 17.300],
-    ["M5", 92.340, 27.300],
-    ["M5", 92.340, 37.300],
-    ["M5", 92.340, 47.300],
-    ["M5", 92.340, 57.300],
-    ["M5", 94.500, 7.300],
-    ["M5", 94.500, 17.300],
-    ["M5", 94.500, 27.300],
-    ["M5", 94.500, 37.300],
-    ["M5", 94.500, 47.300],
-    ["M5", 94.500, 57.300],
-    ["M5", 96.660, 7.300],
-    ["M5", 96.660, 17.300],
-    ["M5", 96.660, 27.300],
-    ["M5", 96.660, 37.300],
-    ["M5", 96.660, 47.300],
-    ["M5", 96.660, 57.300],
-    ["M5", 98.820, 7.300],
-    ["M5", 98.820, 17.300],
-    ["M5", 98.820, 27.300],
-    ["M5", 98.820, 37.300],
-    ["M5", 98.820, 47.300],
-    ["M5", 98.820, 57.300],
-    ["M5", 100.980, 7.300],
-    ["M5", 100.980, 17.300],
-    ["M5", 100.980, 27.300],
-    ["M5", 100.980, 37.300],
-    ["M5", 100.980, 47.300],
-    ["M5", 100.980, 57.300],
-    ["M5", 103.140, 7.300],
-    ["M5", 103.140, 17.300],
-    ["M5", 103.140, 27.300],
-    ["M5", 103.140, 37.300],
-    ["M5", 103.140, 47.300],
-    ["M5", 103.140, 57.300],
-    ["M5", 105.300, 7.300],
-    ["M5", 105.300, 17.300],
-    ["M5", 105.300, 27.300],
-    ["M5", 105.300, 37.300],
-    ["M5", 105.300, 47.300],
-    ["M5", 105.300, 57.300],
-    ["M5", 107.460, 7.300],
-    ["M5", 107.460, 17.300],
-    ["M5", 107.460, 27.300],
-    ["M5", 107.460, 37.300],
-    ["M5", 107.460, 47.300],
-    ["M5", 107.460, 57.300],
-    ["M5", 109.620, 7.300],
-    ["M5", 109.620, 17.300],
-    ["M5", 109.620, 27.300],
-    ["M5", 109.620, 37.300],
-    ["M5", 109.620, 47.300],
-    ["M5", 109.620, 57.300],
-    ["M5", 111.780, 7.300],
-    ["M5", 111.780, 17.300],
-    ["M5", 111.780, 27.300],
-    ["M5", 111.780, 37.300],
-    ["M5", 111.780, 47.300],
-    ["M5", 111.780, 57.300],
-    ["M5", 113.940, 7.300],
-    ["M5", 113.940, 17.300],
-    ["M5", 113.940, 27.300],
-    ["M5", 113.940, 37.300],
-    ["M5", 113.940, 47.300],
-    ["M5", 113.940, 57.300],
-    ["M5", 116.100, 7.300],
-    ["M5", 116.100, 17.300],
-    ["M5", 116.100, 27.300],
-    ["M5", 116.100, 37.300],
-    ["M5", 116.100, 47.300],
-    ["M5", 116.100, 57.300],
-    ["M5", 118.260, 7.300],
-    ["M5", 118.260, 17.300],
-    ["M5", 118.260, 27.300],
-    ["M5", 118.260, 37.300],
-    ["M5", 118.260, 47.300],
-    ["M5", 118.260, 57.300],
-    ["M5", 120.420, 7.300],
-    ["M5", 120.420, 17.300],
-    ["M5", 120.420, 27.300],
-    ["M5", 120.420, 37.300],
-    ["M5", 120.420, 47.300],
-    ["M5", 120.420, 57.300],
-    ["M5", 122.580, 7.300],
-    ["M5", 122.580, 17.300],
-    ["M5", 122.580, 27.300],
-    ["M5", 122.580, 37.300],
-    ["M5", 122.580, 47.300],
-    ["M5", 122.580, 57.300],
-    ["M5", 124.740, 7.300],
-    ["M5", 124.740, 17.300],
-    ["M5", 124.740, 27.300],
-    ["M5", 124.740, 37.300],
-    ["M5", 124.740, 47.300],
-    ["M5", 124.740, 57.300],
+    ["M5", 3.780, 5.140],
+    ["M5", 3.780, 15.140],
+    ["M5", 3.780, 25.140],
+    ["M5", 3.780, 35.140],
+    ["M5", 3.780, 45.140],
+    ["M5", 3.780, 55.140],
+    ["M5", 3.780, 65.140],
+    ["M5", 5.940, 5.140],
+    ["M5", 5.940, 15.140],
+    ["M5", 5.940, 25.140],
+    ["M5", 5.940, 35.140],
+    ["M5", 5.940, 45.140],
+    ["M5", 5.940, 55.140],
+    ["M5", 5.940, 65.140],
+    ["M5", 8.100, 5.140],
+    ["M5", 8.100, 15.140],
+    ["M5", 8.100, 25.140],
+    ["M5", 8.100, 35.140],
+    ["M5", 8.100, 45.140],
+    ["M5", 8.100, 55.140],
+    ["M5", 8.100, 65.140],
+    ["M5", 10.260, 5.140],
+    ["M5", 10.260, 15.140],
+    ["M5", 10.260, 25.140],
+    ["M5", 10.260, 35.140],
+    ["M5", 10.260, 45.140],
+    ["M5", 10.260, 55.140],
+    ["M5", 10.260, 65.140],
+    ["M5", 12.420, 5.140],
+    ["M5", 12.420, 15.140],
+    ["M5", 12.420, 25.140],
+    ["M5", 12.420, 35.140],
+    ["M5", 12.420, 45.140],
+    ["M5", 12.420, 55.140],
+    ["M5", 12.420, 65.140],
+    ["M5", 14.580, 5.140],
+    ["M5", 14.580, 15.140],
+    ["M5", 14.580, 25.140],
+    ["M5", 14.580, 35.140],
+    ["M5", 14.580, 45.140],
+    ["M5", 14.580, 55.140],
+    ["M5", 14.580, 65.140],
+    ["M5", 16.740, 5.140],
+    ["M5", 16.740, 15.140],
+    ["M5", 16.740, 25.140],
+    ["M5", 16.740, 35.140],
+    ["M5", 16.740, 45.140],
+    ["M5", 16.740, 55.140],
+    ["M5", 16.740, 65.140],
+    ["M5", 18.900, 5.140],
+    ["M5", 18.900, 15.140],
+    ["M5", 18.900, 25.140],
+    ["M5", 18.900, 35.140],
+    ["M5", 18.900, 45.140],
+    ["M5", 18.900, 55.140],
+    ["M5", 18.900, 65.140],
+    ["M5", 21.060, 5.140],
+    ["M5", 21.060, 15.140],
+    ["M5", 21.060, 25.140],
+    ["M5", 21.060, 35.140],
+    ["M5", 21.060, 45.140],
+    ["M5", 21.060, 55.140],
+    ["M5", 21.060, 65.140],
+    ["M5", 23.220, 5.140],
+    ["M5", 23.220, 15.140],
+    ["M5", 23.220, 25.140],
+    ["M5", 23.220, 35.140],
+    ["M5", 23.220, 45.140],
+    ["M5", 23.220, 55.140],
+    ["M5", 23.220, 65.140],
+    ["M5", 25.380, 5.140],
+    ["M5", 25.380, 15.140],
+    ["M5", 25.380, 25.140],
+    ["M5", 25.380, 35.140],
+    ["M5", 25.380, 45.140],
+    ["M5", 25.380, 55.140],
+    ["M5", 25.380, 65.140],
+    ["M5", 27.540, 5.140],
+    ["M5", 27.540, 15.140],
+    ["M5", 27.540, 25.140],
+    ["M5", 27.540, 35.140],
+    ["M5", 27.540, 45.140],
+    ["M5", 27.540, 55.140],
+    ["M5", 27.540, 65.140],
+    ["M5", 29.700, 5.140],
+    ["M5", 29.700, 15.140],
+    ["M5", 29.700, 25.140],
+    ["M5", 29.700, 35.140],
+    ["M5", 29.700, 45.140],
+    ["M5", 29.700, 55.140],
+    ["M5", 29.700, 65.140],
+    ["M5", 31.860, 5.140],
+    ["M5", 31.860, 15.140],
+    ["M5", 31.860, 25.140],
+    ["M5", 31.860, 35.140],
+    ["M5", 31.860, 45.140],
+    ["M5", 31.860, 55.140],
+    ["M5", 31.860, 65.140],
+    ["M5", 34.020, 5.140],
+    ["M5", 34.020, 15.140],
+    ["M5", 34.020, 25.140],
+    ["M5", 34.020, 35.140],
+    ["M5", 34.020, 45.140],
+    ["M5", 34.020, 55.140],
+    ["M5", 34.020, 65.140],
+    ["M5", 36.180, 5.140],
+    ["M5", 36.180, 15.140],
+    ["M5", 36.180, 25.140],
+    ["M5", 36.180, 35.140],
+    ["M5", 36.180, 45.140],
+    ["M5", 36.180, 55.140],
+    ["M5", 36.180, 65.140],
+    ["M5", 38.340, 5.140],
+    ["M5", 38.340, 15.140],
+    ["M5", 38.340, 25.140],
+    ["M5", 38.340, 35.140],
+    ["M5", 38.340, 45.140],
+    ["M5", 38.340, 55.140],
+    ["M5", 38.340, 65.140],
+    ["M5", 40.500, 5.140],
+    ["M5", 40.500, 15.140],
+    ["M5", 40.500, 25.140],
+    ["M5", 40.500, 35.140],
+    ["M5", 40.500, 45.140],
+    ["M5", 40.500, 55.140],
+    ["M5", 40.500, 65.140],
+    ["M5", 42.660, 5.140],
+    ["M5", 42.660, 15.140],
+    ["M5", 42.660, 25.140],
+    ["M5", 42.660, 35.140],
+    ["M5", 42.660, 45.140],
+    ["M5", 42.660, 55.140],
+    ["M5", 42.660, 65.140],
+    ["M5", 44.820, 5.140],
+    ["M5", 44.820, 15.140],
+    ["M5", 44.820, 25.140],
+    ["M5", 44.820, 35.140],
+    ["M5", 44.820, 45.140],
+    ["M5", 44.820, 55.140],
+    ["M5", 44.820, 65.140],
+    ["M5", 46.980, 5.140],
+    ["M5", 46.980, 15.140],
+    ["M5", 46.980, 25.140],
+    ["M5", 46.980, 35.140],
+    ["M5", 46.980, 45.140],
+    ["M5", 46.980, 55.140],
+    ["M5", 46.980, 65.140],
+    ["M5", 49.140, 5.140],
+    ["M5", 49.140, 15.140],
+    ["M5", 49.140, 25.140],
+    ["M5", 49.140, 35.140],
+    ["M5", 49.140, 45.140],
+    ["M5", 49.140, 55.140],
+    ["M5", 49.140, 65.140],
+    ["M5", 51.300, 5.140],
+    ["M5", 51.300, 15.140],
+    ["M5", 51.300, 25.140],
+    ["M5", 51.300, 35.140],
+    ["M5", 51.300, 45.140],
+    ["M5", 51.300, 55.140],
+    ["M5", 51.300, 65.140],
+    ["M5", 53.460, 5.140],
+    ["M5", 53.460, 15.140],
+    ["M5", 53.460, 25.140],
+    ["M5", 53.460, 35.140],
+    ["M5", 53.460, 45.140],
+    ["M5", 53.460, 55.140],
+    ["M5", 53.460, 65.140],
+    ["M5", 55.620, 5.140],
+    ["M5", 55.620, 15.140],
+    ["M5", 55.620, 25.140],
+    ["M5", 55.620, 35.140],
+    ["M5", 55.620, 45.140],
+    ["M5", 55.620, 55.140],
+    ["M5", 55.620, 65.140],
+    ["M5", 57.780, 5.140],
+    ["M5", 57.780, 15.140],
+    ["M5", 57.780, 25.140],
+    ["M5", 57.780, 35.140],
+    ["M5", 57.780, 45.140],
+    ["M5", 57.780, 55.140],
+    ["M5", 57.780, 65.140],
+    ["M5", 59.940, 5.140],
+    ["M5", 59.940, 15.140],
+    ["M5", 59.940, 25.140],
+    ["M5", 59.940, 35.140],
+    ["M5", 59.940, 45.140],
+    ["M5", 59.940, 55.140],
+    ["M5", 59.940, 65.140],
+    ["M5", 62.100, 5.140],
+    ["M5", 62.100, 15.140],
+    ["M5", 62.100, 25.140],
+    ["M5", 62.100, 35.140],
+    ["M5", 62.100, 45.140],
+    ["M5", 62.100, 55.140],
+    ["M5", 62.100, 65.140],
+    ["M5", 64.260, 5.140],
+    ["M5", 64.260, 15.140],
+    ["M5", 64.260, 25.140],
+    ["M5", 64.260, 35.140],
+    ["M5", 64.260, 45.140],
+    ["M5", 64.260, 55.140],
+    ["M5", 64.260, 65.140],
+    ["M5", 66.420, 5.140],
+    ["M5", 66.420, 15.140],
+    ["M5", 66.420, 25.140],
+    ["M5", 66.420, 35.140],
+    ["M5", 66.420, 45.140],
+    ["M5", 66.420, 55.140],
+    ["M5", 66.420, 65.140],
+    ["M5", 68.580, 5.140],
+    ["M5", 68.580, 15.140],
+    ["M5", 68.580, 25.140],
+    ["M5", 68.580, 35.140],
+    ["M5", 68.580, 45.140],
+    ["M5", 68.580, 55.140],
+    ["M5", 68.580, 65.140],
+    ["M5", 70.740, 5.140],
+    ["M5", 70.740, 15.140],
+    ["M5", 70.740, 25.140],
+    ["M5", 70.740, 35.140],
+    ["M5", 70.740, 45.140],
+    ["M5", 70.740, 55.140],
+    ["M5", 70.740, 65.140],
+    ["M5", 72.900, 5.140],
+    ["M5", 72.900, 15.140],
+    ["M5", 72.900, 25.140],
+    ["M5", 72.900, 35.140],
+    ["M5", 72.900, 45.140],
+    ["M5", 72.900, 55.140],
+    ["M5", 72.900, 65.140],
+    ["M5", 75.060, 5.140],
+    ["M5", 75.060, 15.140],
+    ["M5", 75.060, 25.140],
+    ["M5", 75.060, 35.140],
+    ["M5", 75.060, 45.140],
+    ["M5", 75.060, 55.140],
+    ["M5", 75.060, 65.140],
+    ["M5", 77.220, 5.140],
+    ["M5", 77.220, 15.140],
+    ["M5", 77.220, 25.140],
+    ["M5", 77.220, 35.140],
+    ["M5", 77.220, 45.140],
+    ["M5", 77.220, 55.140],
+    ["M5", 77.220, 65.140],
+    ["M5", 79.380, 5.140],
+    ["M5", 79.380, 15.140],
+    ["M5", 79.380, 25.140],
+    ["M5", 79.380, 35.140],
+    ["M5", 79.380, 45.140],
+    ["M5", 79.380, 55.140],
+    ["M5", 79.380, 65.140],
+    ["M5", 81.540, 5.140],
+    ["M5", 81.540, 15.140],
+    ["M5", 81.540, 25.140],
+    ["M5", 81.540, 35.140],
+    ["M5", 81.540, 45.140],
+    ["M5", 81.540, 55.140],
+    ["M5", 81.540, 65.140],
+    ["M5", 83.700, 5.140],
+    ["M5", 83.700, 15.140],
+    ["M5", 83.700, 25.140],
+    ["M5", 83.700, 35.140],
+    ["M5", 83.700, 45.140],
+    ["M5", 83.700, 55.140],
+    ["M5", 83.700, 65.140],
+    ["M5", 85.860, 5.140],
+    ["M5", 85.860, 15.140],
+    ["M5", 85.860, 25.140],
+    ["M5", 85.860, 35.140],
+    ["M5", 85.860, 45.140],
+    ["M5", 85.860, 55.140],
+    ["M5", 85.860, 65.140],
+    ["M5", 88.020, 5.140],
+    ["M5", 88.020, 15.140],
+    ["M5", 88.020, 25.140],
+    ["M5", 88.020, 35.140],
+    ["M5", 88.020, 45.140],
+    ["M5", 88.020, 55.140],
+    ["M5", 88.020, 65.140],
+    ["M5", 90.180, 5.140],
+    ["M5", 90.180, 15.140],
+    ["M5", 90.180, 25.140],
+    ["M5", 90.180, 35.140],
+    ["M5", 90.180, 45.140],
+    ["M5", 90.180, 55.140],
+    ["M5", 90.180, 65.140],
+    ["M5", 92.340, 5.140],
+    ["M5", 92.340, 15.140],
+    ["M5", 92.340, 25.140],
+    ["M5", 92.340, 35.140],
+    ["M5", 92.340, 45.140],
+    ["M5", 92.340, 55.140],
+    ["M5", 92.340, 65.140],
+    ["M5", 94.500, 5.140],
+    ["M5", 94.500, 15.140],
+    ["M5", 94.500, 25.140],
+    ["M5", 94.500, 35.140],
+    ["M5", 94.500, 45.140],
+    ["M5", 94.500, 55.140],
+    ["M5", 94.500, 65.140],
+    ["M5", 96.660, 5.140],
+    ["M5", 96.660, 15.140],
+    ["M5", 96.660, 25.140],
+    ["M5", 96.660, 35.140],
+    ["M5", 96.660, 45.140],
+    ["M5", 96.660, 55.140],
+    ["M5", 96.660, 65.140],
+    ["M5", 98.820, 5.140],
+    ["M5", 98.820, 15.140],
+    ["M5", 98.820, 25.140],
+    ["M5", 98.820, 35.140],
+    ["M5", 98.820, 45.140],
+    ["M5", 98.820, 55.140],
+    ["M5", 98.820, 65.140],
+    ["M5", 100.980, 5.140],
+    ["M5", 100.980, 15.140],
+    ["M5", 100.980, 25.140],
+    ["M5", 100.980, 35.140],
+    ["M5", 100.980, 45.140],
+    ["M5", 100.980, 55.140],
+    ["M5", 100.980, 65.140],
+    ["M5", 103.140, 5.140],
+    ["M5", 103.140, 15.140],
+    ["M5", 103.140, 25.140],
+    ["M5", 103.140, 35.140],
+    ["M5", 103.140, 45.140],
+    ["M5", 103.140, 55.140],
+    ["M5", 103.140, 65.140],
+    ["M5", 105.300, 5.140],
+    ["M5", 105.300, 15.140],
+    ["M5", 105.300, 25.140],
+    ["M5", 105.300, 35.140],
+    ["M5", 105.300, 45.140],
+    ["M5", 105.300, 55.140],
+    ["M5", 105.300, 65.140],
+    ["M5", 107.460, 5.140],
+    ["M5", 107.460, 15.140],
+    ["M5", 107.460, 25.140],
+    ["M5", 107.460, 35.140],
+    ["M5", 107.460, 45.140],
+    ["M5", 107.460, 55.140],
+    ["M5", 107.460, 65.140],
+    ["M5", 109.620, 5.140],
+    ["M5", 109.620, 15.140],
+    ["M5", 109.620, 25.140],
+    ["M5", 109.620, 35.140],
+    ["M5", 109.620, 45.140],
+    ["M5", 109.620, 55.140],
+    ["M5", 109.620, 65.140],
+    ["M5", 111.780, 5.140],
+    ["M5", 111.780, 15.140],
+    ["M5", 111.780, 25.140],
+    ["M5", 111.780, 35.140],
+    ["M5", 111.780, 45.140],
+    ["M5", 111.780, 55.140],
+    ["M5", 111.780, 65.140],
+    ["M5", 113.940, 5.140],
+    ["M5", 113.940, 15.140],
+    ["M5", 113.940, 25.140],
+    ["M5", 113.940, 35.140],
+    ["M5", 113.940, 45.140],
+    ["M5", 113.940, 55.140],
+    ["M5", 113.940, 65.140],
+    ["M5", 116.100, 5.140],
+    ["M5", 116.100, 15.140],
+    ["M5", 116.100, 25.140],
+    ["M5", 116.100, 35.140],
+    ["M5", 116.100, 45.140],
+    ["M5", 116.100, 55.140],
+    ["M5", 116.100, 65.140],
+    ["M5", 118.260, 5.140],
+    ["M5", 118.260, 15.140],
+    ["M5", 118.260, 25.140],
+    ["M5", 118.260, 35.140],
+    ["M5", 118.260, 45.140],
+    ["M5", 118.260, 55.140],
+    ["M5", 118.260, 65.140],
+    ["M5", 120.420, 5.140],
+    ["M5", 120.420, 15.140],
+    ["M5", 120.420, 25.140],
+    ["M5", 120.420, 35.140],
+    ["M5", 120.420, 45.140],
+    ["M5", 120.420, 55.140],
+    ["M5", 120.420, 65.140],
+    ["M5", 122.580, 5.140],
+    ["M5", 122.580, 15.140],
+    ["M5", 122.580, 25.140],
+    ["M5", 122.580, 35.140],
+    ["M5", 122.580, 45.140],
+    ["M5", 122.580, 55.140],
+    ["M5", 122.580, 65.140],
+    ["M5", 124.740, 5.140],
+    ["M5", 124.740, 15.140],
+    ["M5", 124.740, 25.140],
+    ["M5", 124.740, 35.140],
+    ["M5", 124.740, 45.140],
+    ["M5", 124.740, 55.140],
+    ["M5", 124.740, 65.140],
+    ["M5", 126.900, 5.140],
+    ["M5", 126.900, 15.140],
+    ["M5", 126.900, 25.140],
+    ["M5", 126.900, 35.140],
+    ["M5", 126.900, 45.140],
+    ["M5", 126.900, 55.140],
+    ["M5", 126.900, 65.140],
 ]
 sources.VSS = [
-    ["M5", 2.700, 2.300],
-    ["M5", 2.700, 12.300],
-    ["M5", 2.700, 22.300],
-    ["M5", 2.700, 32.300],
-    ["M5", 2.700, 42.300],
-    ["M5", 2.700, 52.300],
-    ["M5", 2.700, 62.300],
-    ["M5", 4.860, 2.300],
-    ["M5", 4.860, 12.300],
-    ["M5", 4.860, 22.300],
-    ["M5", 4.860, 32.300],
-    ["M5", 4.860, 42.300],
-    ["M5", 4.860, 52.300],
-    ["M5", 4.860, 62.300],
-    ["M5", 7.020, 2.300],
-    ["M5", 7.020, 12.300],
-    ["M5", 7.020, 22.300],
-    ["M5", 7.020, 32.300],
-    ["M5", 7.020, 42.300],
-    ["M5", 7.020, 52.300],
-    ["M5", 7.020, 62.300],
-    ["M5", 9.180, 2.300],
-    ["M5", 9.180, 12.300],
-    ["M5", 9.180, 22.300],
-    ["M5", 9.180, 32.300],
-    ["M5", 9.180, 42.300],
-    ["M5", 9.180, 52.300],
-    ["M5", 9.180, 62.300],
-    ["M5", 11.340, 2.300],
-    ["M5", 11.340, 12.300],
-    ["M5", 11.340, 22.300],
-    ["M5", 11.340, 32.300],
-    ["M5", 11.340, 42.300],
-    ["M5", 11.340, 52.300],
-    ["M5", 11.340, 62.300],
-    ["M5", 13.500, 2.300],
-    ["M5", 13.500, 12.300],
-    ["M5", 13.500, 22.300],
-    ["M5", 13.500, 32.300],
-    ["M5", 13.500, 42.300],
-    ["M5", 13.500, 52.300],
-    ["M5", 13.500, 62.300],
-    ["M5", 15.660, 2.300],
-    ["M5", 15.660, 12.300],
-    ["M5", 15.660, 22.300],
-    ["M5", 15.660, 32.300],
-    ["M5", 15.660, 42.300],
-    ["M5", 15.660, 52.300],
-    ["M5", 15.660, 62.300],
-    ["M5", 17.820, 2.300],
-    ["M5", 17.820, 12.300],
-    ["M5", 17.820, 22.300],
-    ["M5", 17.820, 32.300],
-    ["M5", 17.820, 42.300],
-    ["M5", 17.820, 52.300],
-    ["M5", 17.820, 62.300],
-    ["M5", 19.980, 2.300],
-    ["M5", 19.980, 12.300],
-    ["M5", 19.980, 22.300],
-    ["M5", 19.980, 32.300],
-    ["M5", 19.980, 42.300],
-    ["M5", 19.980, 52.300],
-    ["M5", 19.980, 62.300],
-    ["M5", 22.140, 2.300],
-    ["M5", 22.140, 12.300],
-    ["M5", 22.140, 22.300],
-    ["M5", 22.140, 32.300],
-    ["M5", 22.140, 42.300],
-    ["M5", 22.140, 52.300],
-    ["M5", 22.140, 62.300],
-    ["M5", 24.300, 2.300],
-    ["M5", 24.300, 12.300],
-    ["M5", 24.300, 22.300],
-    ["M5", 24.300, 32.300],
-    ["M5", 24.300, 42.300],
-    ["M5", 24.300, 52.300],
-    ["M5", 24.300, 62.300],
-    ["M5", 26.460, 2.300],
-    ["M5", 26.460, 12.300],
-    ["M5", 26.460, 22.300],
-    ["M5", 26.460, 32.300],
-    ["M5", 26.460, 42.300],
-    ["M5", 26.460, 52.300],
-    ["M5", 26.460, 62.300],
-    ["M5", 28.620, 2.300],
-    ["M5", 28.620, 12.300],
-    ["M5", 28.620, 22.300],
-    ["M5", 28.620, 32.300],
-    ["M5", 28.620, 42.300],
-    ["M5", 28.620, 52.300],
-    ["M5", 28.620, 62.300],
-    ["M5", 30.780, 2.300],
-    ["M5", 30.780, 12.300],
-    ["M5", 30.780, 22.300],
-    ["M5", 30.780, 32.300],
-    ["M5", 30.780, 42.300],
-    ["M5", 30.780, 52.300],
-    ["M5", 30.780, 62.300],
-    ["M5", 32.940, 2.300],
-    ["M5", 32.940, 12.300],
-    ["M5", 32.940, 22.300],
-    ["M5", 32.940, 32.300],
-    ["M5", 32.940, 42.300],
-    ["M5", 32.940, 52.300],
-    ["M5", 32.940, 62.300],
-    ["M5", 35.100, 2.300],
-    ["M5", 35.100, 12.300],
-    ["M5", 35.100, 22.300],
-    ["M5", 35.100, 32.300],
-    ["M5", 35.100, 42.300],
-    ["M5", 35.100, 52.300],
-    ["M5", 35.100, 62.300],
-    ["M5", 37.260, 2.300],
-    ["M5", 37.260, 12.300],
-    ["M5", 37.260, 22.300],
-    ["M5", 37.260, 32.300],
-    ["M5", 37.260, 42.300],
-    ["M5", 37.260, 52.300],
-    ["M5", 37.260, 62.300],
-    ["M5", 39.420, 2.300],
-    ["M5", 39.420, 12.300],
-    ["M5", 39.420, 22.300],
-    ["M5", 39.420, 32.300],
-    ["M5", 39.420, 42.300],
-    ["M5", 39.420, 52.300],
-    ["M5", 39.420, 62.300],
-    ["M5", 41.580, 2.300],
-    ["M5", 41.580, 12.300],
-    ["M5", 41.580, 22.300],
-    ["M5", 41.580, 32.300],
-    ["M5", 41.580, 42.300],
-    ["M5", 41.580, 52.300],
-    ["M5", 41.580, 62.300],
-    ["M5", 43.740, 2.300],
-    ["M5", 43.740, 12.300],
-    ["M5", 43.740, 22.300],
-    ["M5", 43.740, 32.300],
-    ["M5", 43.740, 42.300],
-    ["M5", 43.740, 52.300],
-    ["M5", 43.740, 62.300],
-    ["M5", 45.900, 2.300],
-    ["M5", 45.900, 12.300],
-    ["M5", 45.900, 22.300],
-    ["M5", 45.900, 32.300],
-    ["M5", 45.900, 42.300],
-    ["M5", 45.900, 52.300],
-    ["M5", 45.900, 62.300],
-    ["M5", 48.060, 2.300],
-    ["M5", 48.060, 12.300],
-    ["M5", 48.060, 22.300],
-    ["M5", 48.060, 32.300],
-    ["M5", 48.060, 42.300],
-    ["M5", 48.060, 52.300],
-    ["M5", 48.060, 62.300],
-    ["M5", 50.220, 2.300],
-    ["M5", 50.220, 12.300],
-    ["M5", 50.220, 22.300],
-    ["M5", 50.220, 32.300],
-    ["M5", 50.220, 42.300],
-    ["M5", 50.220, 52.300],
-    ["M5", 50.220, 62.300],
-    ["M5", 52.380, 2.300],
-    ["M5", 52.380, 12.300],
-    ["M5", 52.380, 22.300],
-    ["M5", 52.380, 32.300],
-    ["M5", 52.380, 42.300],
-    ["M5", 52.380, 52.300],
-    ["M5", 52.380, 62.300],
-    ["M5", 54.540, 2.300],
-    ["M5", 54.540, 12.300],
-    ["M5", 54.540, 22.300],
-    ["M5", 54.540, 32.300],
-    ["M5", 54.540, 42.300],
-    ["M5", 54.540, 52.300],
-    ["M5", 54.540, 62.300],
-    ["M5", 56.700, 2.300],
-    ["M5", 56.700, 12.300],
-    ["M5", 56.700, 22.300],
-    ["M5", 56.700, 32.300],
-    ["M5", 56.700, 42.300],
-    ["M5", 56.700, 52.300],
-    ["M5", 56.700, 62.300],
-    ["M5", 58.860, 2.300],
-    ["M5", 58.860, 12.300],
-    ["M5", 58.860, 22.300],
-    ["M5", 58.860, 32.300],
-    ["M5", 58.860, 42.300],
-    ["M5", 58.860, 52.300],
-    ["M5", 58.860, 62.300],
-    ["M5", 61.020, 2.300],
-    ["M5", 61.020, 12.300],
-    ["M5", 61.020, 22.300],
-    ["M5", 61.020, 32.300],
-    ["M5", 61.020, 42.300],
-    ["M5", 61.020, 52.300],
-    ["M5", 61.020, 62.300],
-    ["M5", 63.180, 2.300],
-    ["M5", 63.180, 12.300],
-    ["M5", 63.180, 22.300],
-    ["M5", 63.180, 32.300],
-    ["M5", 63.180, 42.300],
-    ["M5", 63.180, 52.300],
-    ["M5", 63.180, 62.300],
-    ["M5", 65.340, 2.300],
-    ["M5", 65.340, 12.300],
-    ["M5", 65.340, 22.300],
-    ["M5", 65.340, 32.300],
-    ["M5", 65.340, 42.300],
-    ["M5", 65.340, 52.300],
-    ["M5", 65.340, 62.300],
-    ["M5", 67.500, 2.300],
-    ["M5", 67.500, 12.300],
-    ["M5", 67.500, 22.300],
-    ["M5", 67.500, 32.300],
-    ["M5", 67.500, 42.300],
-    ["M5", 67.500, 52.300],
-    ["M5", 67.500, 62.300],
-    ["M5", 69.660, 2.300],
-    ["M5", 69.660, 12.300],
-    ["M5", 69.660, 22.300],
-    ["M5", 69.660, 32.300],
-    ["M5", 69.660, 42.300],
-    ["M5", 69.660, 52.300],
-    ["M5", 69.660, 62.300],
-    ["M5", 71.820, 2.300],
-    ["M5", 71.820, 12.300],
-    ["M5", 71.820, 22.300],
-    ["M5", 71.820, 32.300],
-    ["M5", 71.820, 42.300],
-    ["M5", 71.820, 52.300],
-    ["M5", 71.820, 62.300],
-    ["M5", 73.980, 2.300],
-    ["M5", 73.980, 12.300],
-    ["M5", 73.980, 22.300],
-    ["M5", 73.980, 32.300],
-    ["M5", 73.980, 42.300],
-    ["M5", 73.980, 52.300],
-    ["M5", 73.980, 62.300],
-    ["M5", 76.140, 2.300],
-    ["M5", 76.140, 12.300],
-    ["M5", 76.140, 22.300],
-    ["M5", 76.140, 32.300],
-    ["M5", 76.140, 42.300],
-    ["M5", 76.140, 52.300],
-    ["M5", 76.140, 62.300],
-    ["M5", 78.300, 2.300],
-    ["M5", 78.300, 12.300],
-    ["M5", 78.300, 22.300],
-    ["M5", 78.300, 32.300],
-    ["M5", 78.300, 42.300],
-    ["M5", 78.300, 52.300],
-    ["M5", 78.300, 62.300],
-    ["M5", 80.460, 2.300],
-    ["M5", 80.460, 12.300],
-    ["M5", 80.460, 22.300],
-    ["M5", 80.460, 32.300],
-    ["M5", 80.460, 42.300],
-    ["M5", 80.460, 52.300],
-    ["M5", 80.460, 62.300],
-    ["M5", 82.620, 2.300],
-    ["M5", 82.620, 12.300],
-    ["M5", 82.620, 22.300],
-    ["M5", 82.620, 32.300],
-    ["M5", 82.620, 42.300],
-    ["M5", 82.620, 52.300],
-    ["M5", 82.620, 62.300],
-    ["M5", 84.780, 2.300],
-    ["M5", 84.780, 12.300],
-    ["M5", 84.780, 22.300],
-    ["M5", 84.780, 32.300],
-    ["M5", 84.780, 42.300],
-    ["M5", 84.780, 52.300],
-    ["M5", 84.780, 62.300],
-    ["M5", 86.940, 2.300],
-    ["M5", 86.940, 12.300],
-    ["M5", 86.940, 22.300],
-    ["M5", 86.940, 32.300],
-    ["M5", 86.940, 42.300],
-    ["M5", 86.940, 52.300],
-    ["M5", 86.940, 62.300],
-    ["M5", 89.100, 2.300],
-    ["M5", 89.100, 12.300],
-    ["M5", 89.100, 22.300],
-    ["M5", 89.100, 32.300],
-    ["M5", 89.100, 42.300],
-    ["M5", 89.100, 52.300],
-    ["M5", 89.100, 62.300],
-    ["M5", 91.260, 2.300],
-    ["M5", 91.260, 12.300],
-    ["M5", 91.260, 22.300],
-    ["M5", 91.260, 32.300],
-    ["M5", 91.260, 42.300],
-    ["M5", 91.260, 52.300],
-    ["M5", 91.260, 62.300],
-    ["M5", 93.420, 2.300],
-    ["M5", 93.420, 12.300],
-    ["M5", 93.420, 22.300],
-    ["M5", 93.420, 32.300],
-    ["M5", 93.420, 42.300],
-    ["M5", 93.420, 52.300],
-    ["M5", 93.420, 62.300],
-    ["M5", 95.580, 2.300],
-    ["M5", 95.580, 12.300],
-    ["M5", 95.580, 22.300],
-    ["M5", 95.580, 32.300],
-    ["M5", 95.580, 42.300],
-    ["M5", 95.580, 52.300],
-    ["M5", 95.580, 62.300],
-    ["M5", 97.740, 2.300],
-    ["M5", 97.740, 12.300],
-    ["M5", 97.740, 22.300],
-    ["M5", 97.740, 32.300],
-    ["M5", 97.740, 42.300],
-    ["M5", 97.740, 52.300],
-    ["M5", 97.740, 62.300],
-    ["M5", 99.900, 2.300],
-    ["M5", 99.900, 12.300],
-    ["M5", 99.900, 22.300],
-    ["M5", 99.900, 32.300],
-    ["M5", 99.900, 42.300],
-    ["M5", 99.900, 52.300],
-    ["M5", 99.900, 62.300],
-    ["M5", 102.060, 2.300],
-    ["M5", 102.060, 12.300],
-    ["M5", 102.060, 22.300],
-    ["M5", 102.060, 32.300],
-    ["M5", 102.060, 42.300],
-    ["M5", 102.060, 52.300],
-    ["M5", 102.060, 62.300],
-    ["M5", 104.220, 2.300],
-    ["M5", 104.220, 12.300],
-    ["M5", 104.220, 22.300],
-    ["M5", 104.220, 32.300],
-    ["M5", 104.220, 42.300],
-    ["M5", 104.220, 52.300],
-    ["M5", 104.220, 62.300],
-    ["M5", 106.380, 2.300],
-    ["M5", 106.380, 12.300],
-    ["M5", 106.380, 22.300],
-    ["M5", 106.380, 32.300],
-    ["M5", 106.380, 42.300],
-    ["M5", 106.380, 52.300],
-    ["M5", 106.380, 62.300],
-    ["M5", 108.540, 2.300],
-    ["M5", 108.540, 12.300],
-    ["M5", 108.540, 22.300],
-    ["M5", 108.540, 32.300],
-    ["M5", 108.540, 42.300],
-    ["M5", 108.540, 52.300],
-    ["M5", 108.540, 62.300],
-    ["M5", 110.700, 2.300],
-    ["M5", 110.700, 12.300],
-    ["M5", 110.700, 22.300],
-    ["M5", 110.700, 32.300],
-    ["M5", 110.700, 42.300],
-    ["M5", 110.700, 52.300],
-    ["M5", 110.700, 62.300],
-    ["M5", 112.860, 2.300],
-    ["M5", 112.860, 12.300],
-    ["M5", 112.860, 22.300],
-    ["M5", 112.860, 32.300],
-    ["M5", 112.860, 42.300],
-    ["M5", 112.860, 52.300],
-    ["M5", 112.860, 62.300],
-    ["M5", 115.020, 2.300],
-    ["M5", 115.020, 12.300],
-    ["M5", 115.020, 22.300],
-    ["M5", 115.020, 32.300],
-    ["M5", 115.020, 42.300],
-    ["M5", 115.020, 52.300],
-    ["M5", 115.020, 62.300],
-    ["M5", 117.180, 2.300],
-    ["M5", 117.180, 12.300],
-    ["M5", 117.180, 22.300],
-    ["M5", 117.180, 32.300],
-    ["M5", 117.180, 42.300],
-    ["M5", 117.180, 52.300],
-    ["M5", 117.180, 62.300],
-    ["M5", 119.340, 2.300],
-    ["M5", 119.340, 12.300],
-    ["M5", 119.340, 22.300],
-    ["M5", 119.340, 32.300],
-    ["M5", 119.340, 42.300],
-    ["M5", 119.340, 52.300],
-    ["M5", 119.340, 62.300],
-    ["M5", 121.500, 2.300],
-    ["M5", 121.500, 12.300],
-    ["M5", 121.500, 22.300],
-    ["M5", 121.500, 32.300],
-    ["M5", 121.500, 42.300],
-    ["M5", 121.500, 52.300],
-    ["M5", 121.500, 62.300],
-    ["M5", 123.660, 2.300],
-    ["M5", 123.660, 12.300],
-    ["M5", 123.660, 22.300],
-    ["M5", 123.660, 32.300],
-    ["M5", 123.660, 42.300],
-    ["M5", 123.660, 52.300],
-    ["M5", 123.660, 62.300],
-    ["M5", 125.820, 2.300],
-    ["M5", 125.820, 12.300],
-    ["M5", 125.820, 22.300],
-    ["M5", 125.820, 32.300],
-    ["M5", 125.820, 42.300],
-    ["M5", 125.820, 52.300],
-    ["M5", 125.820, 62.300],
+    ["M5", 2.700, 10.140],
+    ["M5", 2.700, 20.140],
+    ["M5", 2.700, 30.140],
+    ["M5", 2.700, 40.140],
+    ["M5", 2.700, 50.140],
+    ["M5", 2.700, 60.140],
+    ["M5", 4.860, 10.140],
+    ["M5", 4.860, 20.140],
+    ["M5", 4.860, 30.140],
+    ["M5", 4.860, 40.140],
+    ["M5", 4.860, 50.140],
+    ["M5", 4.860, 60.140],
+    ["M5", 7.020, 10.140],
+    ["M5", 7.020, 20.140],
+    ["M5", 7.020, 30.140],
+    ["M5", 7.020, 40.140],
+    ["M5", 7.020, 50.140],
+    ["M5", 7.020, 60.140],
+    ["M5", 9.180, 10.140],
+    ["M5", 9.180, 20.140],
+    ["M5", 9.180, 30.140],
+    ["M5", 9.180, 40.140],
+    ["M5", 9.180, 50.140],
+    ["M5", 9.180, 60.140],
+    ["M5", 11.340, 10.140],
+    ["M5", 11.340, 20.140],
+    ["M5", 11.340, 30.140],
+    ["M5", 11.340, 40.140],
+    ["M5", 11.340, 50.140],
+    ["M5", 11.340, 60.140],
+    ["M5", 13.500, 10.140],
+    ["M5", 13.500, 20.140],
+    ["M5", 13.500, 30.140],
+    ["M5", 13.500, 40.140],
+    ["M5", 13.500, 50.140],
+    ["M5", 13.500, 60.140],
+    ["M5", 15.660, 10.140],
+    ["M5", 15.660, 20.140],
+    ["M5", 15.660, 30.140],
+    ["M5", 15.660, 40.140],
+    ["M5", 15.660, 50.140],
+    ["M5", 15.660, 60.140],
+    ["M5", 17.820, 10.140],
+    ["M5", 17.820, 20.140],
+    ["M5", 17.820, 30.140],
+    ["M5", 17.820, 40.140],
+    ["M5", 17.820, 50.140],
+    ["M5", 17.820, 60.140],
+    ["M5", 19.980, 10.140],
+    ["M5", 19.980, 20.140],
+    ["M5", 19.980, 30.140],
+    ["M5", 19.980, 40.140],
+    ["M5", 19.980, 50.140],
+    ["M5", 19.980, 60.140],
+    ["M5", 22.140, 10.140],
+    ["M5", 22.140, 20.140],
+    ["M5", 22.140, 30.140],
+    ["M5", 22.140, 40.140],
+    ["M5", 22.140, 50.140],
+    ["M5", 22.140, 60.140],
+    ["M5", 24.300, 10.140],
+    ["M5", 24.300, 20.140],
+    ["M5", 24.300, 30.140],
+    ["M5", 24.300, 40.140],
+    ["M5", 24.300, 50.140],
+    ["M5", 24.300, 60.140],
+    ["M5", 26.460, 10.140],
+    ["M5", 26.460, 20.140],
+    ["M5", 26.460, 30.140],
+    ["M5", 26.460, 40.140],
+    ["M5", 26.460, 50.140],
+    ["M5", 26.460, 60.140],
+    ["M5", 28.620, 10.140],
+    ["M5", 28.620, 20.140],
+    ["M5", 28.620, 30.140],
+    ["M5", 28.620, 40.140],
+    ["M5", 28.620, 50.140],
+    ["M5", 28.620, 60.140],
+    ["M5", 30.780, 10.140],
+    ["M5", 30.780, 20.140],
+    ["M5", 30.780, 30.140],
+    ["M5", 30.780, 40.140],
+    ["M5", 30.780, 50.140],
+    ["M5", 30.780, 60.140],
+    ["M5", 32.940, 10.140],
+    ["M5", 32.940, 20.140],
+    ["M5", 32.940, 30.140],
+    ["M5", 32.940, 40.140],
+    ["M5", 32.940, 50.140],
+    ["M5", 32.940, 60.140],
+    ["M5", 35.100, 10.140],
+    ["M5", 35.100, 20.140],
+    ["M5", 35.100, 30.140],
+    ["M5", 35.100, 40.140],
+    ["M5", 35.100, 50.140],
+    ["M5", 35.100, 60.140],
+    ["M5", 37.260, 10.140],
+    ["M5", 37.260, 20.140],
+    ["M5", 37.260, 30.140],
+    ["M5", 37.260, 40.140],
+    ["M5", 37.260, 50.140],
+    ["M5", 37.260, 60.140],
+    ["M5", 39.420, 10.140],
+    ["M5", 39.420, 20.140],
+    ["M5", 39.420, 30.140],
+    ["M5", 39.420, 40.140],
+    ["M5", 39.420, 50.140],
+    ["M5", 39.420, 60.140],
+    ["M5", 41.580, 10.140],
+    ["M5", 41.580, 20.140],
+    ["M5", 41.580, 30.140],
+    ["M5", 41.580, 40.140],
+    ["M5", 41.580, 50.140],
+    ["M5", 41.580, 60.140],
+    ["M5", 43.740, 10.140],
+    ["M5", 43.740, 20.140],
+    ["M5", 43.740, 30.140],
+    ["M5", 43.740, 40.140],
+    ["M5", 43.740, 50.140],
+    ["M5", 43.740, 60.140],
+    ["M5", 45.900, 10.140],
+    ["M5", 45.900, 20.140],
+    ["M5", 45.900, 30.140],
+    ["M5", 45.900, 40.140],
+    ["M5", 45.900, 50.140],
+    ["M5", 45.900, 60.140],
+    ["M5", 48.060, 10.140],
+    ["M5", 48.060, 20.140],
+    ["M5", 48.060, 30.140],
+    ["M5", 48.060, 40.140],
+    ["M5", 48.060, 50.140],
+    ["M5", 48.060, 60.140],
+    ["M5", 50.220, 10.140],
+    ["M5", 50.220, 20.140],
+    ["M5", 50.220, 30.140],
+    ["M5", 50.220, 40.140],
+    ["M5", 50.220, 50.140],
+    ["M5", 50.220, 60.140],
+    ["M5", 52.380, 10.140],
+    ["M5", 52.380, 20.140],
+    ["M5", 52.380, 30.140],
+    ["M5", 52.380, 40.140],
+    ["M5", 52.380, 50.140],
+    ["M5", 52.380, 60.140],
+    ["M5", 54.540, 10.140],
+    ["M5", 54.540, 20.140],
+    ["M5", 54.540, 30.140],
+    ["M5", 54.540, 40.140],
+    ["M5", 54.540, 50.140],
+    ["M5", 54.540, 60.140],
+    ["M5", 56.700, 10.140],
+    ["M5", 56.700, 20.140],
+    ["M5", 56.700, 30.140],
+    ["M5", 56.700, 40.140],
+    ["M5", 56.700, 50.140],
+    ["M5", 56.700, 60.140],
+    ["M5", 58.860, 10.140],
+    ["M5", 58.860, 20.140],
+    ["M5", 58.860, 30.140],
+    ["M5", 58.860, 40.140],
+    ["M5", 58.860, 50.140],
+    ["M5", 58.860, 60.140],
+    ["M5", 61.020, 10.140],
+    ["M5", 61.020, 20.140],
+    ["M5", 61.020, 30.140],
+    ["M5", 61.020, 40.140],
+    ["M5", 61.020, 50.140],
+    ["M5", 61.020, 60.140],
+    ["M5", 63.180, 10.140],
+    ["M5", 63.180, 20.140],
+    ["M5", 63.180, 30.140],
+    ["M5", 63.180, 40.140],
+    ["M5", 63.180, 50.140],
+    ["M5", 63.180, 60.140],
+    ["M5", 65.340, 10.140],
+    ["M5", 65.340, 20.140],
+    ["M5", 65.340, 30.140],
+    ["M5", 65.340, 40.140],
+    ["M5", 65.340, 50.140],
+    ["M5", 65.340, 60.140],
+    ["M5", 67.500, 10.140],
+    ["M5", 67.500, 20.140],
+    ["M5", 67.500, 30.140],
+    ["M5", 67.500, 40.140],
+    ["M5", 67.500, 50.140],
+    ["M5", 67.500, 60.140],
+    ["M5", 69.660, 10.140],
+    ["M5", 69.660, 20.140],
+    ["M5", 69.660, 30.140],
+    ["M5", 69.660, 40.140],
+    ["M5", 69.660, 50.140],
+    ["M5", 69.660, 60.140],
+    ["M5", 71.820, 10.140],
+    ["M5", 71.820, 20.140],
+    ["M5", 71.820, 30.140],
+    ["M5", 71.820, 40.140],
+    ["M5", 71.820, 50.140],
+    ["M5", 71.820, 60.140],
+    ["M5", 73.980, 10.140],
+    ["M5", 73.980, 20.140],
+    ["M5", 73.980, 30.140],
+    ["M5", 73.980, 40.140],
+    ["M5", 73.980, 50.140],
+    ["M5", 73.980, 60.140],
+    ["M5", 76.140, 10.140],
+    ["M5", 76.140, 20.140],
+    ["M5", 76.140, 30.140],
+    ["M5", 76.140, 40.140],
+    ["M5", 76.140, 50.140],
+    ["M5", 76.140, 60.140],
+    ["M5", 78.300, 10.140],
+    ["M5", 78.300, 20.140],
+    ["M5", 78.300, 30.140],
+    ["M5", 78.300, 40.140],
+    ["M5", 78.300, 50.140],
+    ["M5", 78.300, 60.140],
+    ["M5", 80.460, 10.140],
+    ["M5", 80.460, 20.140],
+    ["M5", 80.460, 30.140],
+    ["M5", 80.460, 40.140],
+    ["M5", 80.460, 50.140],
+    ["M5", 80.460, 60.140],
+    ["M5", 82.620, 10.140],
+    ["M5", 82.620, 20.140],
+    ["M5", 82.620, 30.140],
+    ["M5", 82.620, 40.140],
+    ["M5", 82.620, 50.140],
+    ["M5", 82.620, 60.140],
+    ["M5", 84.780, 10.140],
+    ["M5", 84.780, 20.140],
+    ["M5", 84.780, 30.140],
+    ["M5", 84.780, 40.140],
+    ["M5", 84.780, 50.140],
+    ["M5", 84.780, 60.140],
+    ["M5", 86.940, 10.140],
+    ["M5", 86.940, 20.140],
+    ["M5", 86.940, 30.140],
+    ["M5", 86.940, 40.140],
+    ["M5", 86.940, 50.140],
+    ["M5", 86.940, 60.140],
+    ["M5", 89.100, 10.140],
+    ["M5", 89.100, 20.140],
+    ["M5", 89.100, 30.140],
+    ["M5", 89.100, 40.140],
+    ["M5", 89.100, 50.140],
+    ["M5", 89.100, 60.140],
+    ["M5", 91.260, 10.140],
+    ["M5", 91.260, 20.140],
+    ["M5", 91.260, 30.140],
+    ["M5", 91.260, 40.140],
+    ["M5", 91.260, 50.140],
+    ["M5", 91.260, 60.140],
+    ["M5", 93.420, 10.140],
+    ["M5", 93.420, 20.140],
+    ["M5", 93.420, 30.140],
+    ["M5", 93.420, 40.140],
+    ["M5", 93.420, 50.140],
+    ["M5", 93.420, 60.140],
+    ["M5", 95.580, 10.140],
+    ["M5", 95.580, 20.140],
+    ["M5", 95.580, 30.140],
+    ["M5", 95.580, 40.140],
+    ["M5", 95.580, 50.140],
+    ["M5", 95.580, 60.140],
+    ["M5", 97.740, 10.140],
+    ["M5", 97.740, 20.140],
+    ["M5", 97.740, 30.140],
+    ["M5", 97.740, 40.140],
+    ["M5", 97.740, 50.140],
+    ["M5", 97.740, 60.140],
+    ["M5", 99.900, 10.140],
+    ["M5", 99.900, 20.140],
+    ["M5", 99.900, 30.140],
+    ["M5", 99.900, 40.140],
+    ["M5", 99.900, 50.140],
+    ["M5", 99.900, 60.140],
+    ["M5", 102.060, 10.140],
+    ["M5", 102.060, 20.140],
+    ["M5", 102.060, 30.140],
+    ["M5", 102.060, 40.140],
+    ["M5", 102.060, 50.140],
+    ["M5", 102.060, 60.140],
+    ["M5", 104.220, 10.140],
+    ["M5", 104.220, 20.140],
+    ["M5", 104.220, 30.140],
+    ["M5", 104.220, 40.140],
+    ["M5", 104.220, 50.140],
+    ["M5", 104.220, 60.140],
+    ["M5", 106.380, 10.140],
+    ["M5", 106.380, 20.140],
+    ["M5", 106.380, 30.140],
+    ["M5", 106.380, 40.140],
+    ["M5", 106.380, 50.140],
+    ["M5", 106.380, 60.140],
+    ["M5", 108.540, 10.140],
+    ["M5", 108.540, 20.140],
+    ["M5", 108.540, 30.140],
+    ["M5", 108.540, 40.140],
+    ["M5", 108.540, 50.140],
+    ["M5", 108.540, 60.140],
+    ["M5", 110.700, 10.140],
+    ["M5", 110.700, 20.140],
+    ["M5", 110.700, 30.140],
+    ["M5", 110.700, 40.140],
+    ["M5", 110.700, 50.140],
+    ["M5", 110.700, 60.140],
+    ["M5", 112.860, 10.140],
+    ["M5", 112.860, 20.140],
+    ["M5", 112.860, 30.140],
+    ["M5", 112.860, 40.140],
+    ["M5", 112.860, 50.140],
+    ["M5", 112.860, 60.140],
+    ["M5", 115.020, 10.140],
+    ["M5", 115.020, 20.140],
+    ["M5", 115.020, 30.140],
+    ["M5", 115.020, 40.140],
+    ["M5", 115.020, 50.140],
+    ["M5", 115.020, 60.140],
+    ["M5", 117.180, 10.140],
+    ["M5", 117.180, 20.140],
+    ["M5", 117.180, 30.140],
+    ["M5", 117.180, 40.140],
+    ["M5", 117.180, 50.140],
+    ["M5", 117.180, 60.140],
+    ["M5", 119.340, 10.140],
+    ["M5", 119.340, 20.140],
+    ["M5", 119.340, 30.140],
+    ["M5", 119.340, 40.140],
+    ["M5", 119.340, 50.140],
+    ["M5", 119.340, 60.140],
+    ["M5", 121.500, 10.140],
+    ["M5", 121.500, 20.140],
+    ["M5", 121.500, 30.140],
+    ["M5", 121.500, 40.140],
+    ["M5", 121.500, 50.140],
+    ["M5", 121.500, 60.140],
+    ["M5", 123.660, 10.140],
+    ["M5", 123.660, 20.140],
+    ["M5", 123.660, 30.140],
+    ["M5", 123.660, 40.140],
+    ["M5", 123.660, 50.140],
+    ["M5", 123.660, 60.140],
+    ["M5", 125.820, 10.140],
+    ["M5", 125.820, 20.140],
+    ["M5", 125.820, 30.140],
+    ["M5", 125.820, 40.140],
+    ["M5", 125.820, 50.140],
+    ["M5", 125.820, 60.140],
+    ["M5", 127.980, 10.140],
+    ["M5", 127.980, 20.140],
+    ["M5", 127.980, 30.140],
+    ["M5", 127.980, 40.140],
+    ["M5", 127.980, 50.140],
+    ["M5", 127.980, 60.140],
 ]
 # END OF POWER SOURCES
