@@ -331,6 +331,16 @@ gds-top: finish-top
 signoff-top: gds-top
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top.toml -j 6 $(SIGNOFF_ARGS)
 
+# Both levels from a clean checkout to GDS, the whole sign-off run of each, then the project's own checks.
+# Every part runs, and the target fails if any part did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # ===========================================================================
 # OWN CHECKS
 # ===========================================================================
