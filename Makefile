@@ -404,7 +404,7 @@ flat-timing-bad: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
-# At the top the partitions stand as ports alone, since the top's chains do not pass through them.
+# At the top the partitions are simulated from their own netlist, since the top's chains pass through them.
 level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/place.v)
 SCAN_LIBS = $(SLOW_CELL_LIBS)
 need_simulator = $(if $(value run_sim_status),,$(error the tool set-up names no simulator (run_sim_status)))
@@ -422,7 +422,8 @@ scan-shift: $(SCAN_LIBS)
 	$(call scan_shift,sova_lane,$(call level_netlist,sova_lane),sova_lane,\
 		--model sim/fakeregfile_128x64.v --model-cells fakeregfile_128x64) || status=1; \
 	$(call scan_shift,sova_top,$(call level_netlist,sova_top),sova_top,\
-		--stub sova_lane --stub-netlist $(call level_netlist,sova_lane)) || status=1; \
+		--block sova_lane --block-netlist $(call level_netlist,sova_lane) \
+		--model sim/fakeregfile_128x64.v --model-cells fakeregfile_128x64) || status=1; \
 	exit $$status
 
 # The case's chain 1 has a flop whose scan enable is tied low. Chain 0 must pass and chain 1 must fail.

@@ -9,7 +9,7 @@ from liberty_models import LibertyError, attribute, groups, read_cells, without_
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 TRAILING_BITS = 64                      # pattern bits checked after the chain is full
 
 
@@ -44,14 +44,16 @@ def read_netlist(path, top):
     return ports, instances
 
 
-def trace_chains(ports, instances, output_pins):
-    """Each chain from scan_in[i] to scan_out[i]: its scan flops and whether the output is inverted."""
+def trace_chains(ports, instances, output_pins, blocks=None):
+    """Each chain from scan_in[i] to scan_out[i]: its scan flops and whether the output is inverted. A chain enters
+    an instance of a block at its scan_in[j] and goes on from its scan_out[j], through the block's chain j."""
+    blocks = blocks or {}
     loads = {}
     for name, (cell, pins) in instances.items():
         for pin, nets in pins.items():
             if pin not in output_pins.get(cell, ()):
-                for net in nets:
-                    loads.setdefault(net, []).append((name, pin))
+                for position, net in enumerate(nets):
+                    loads.setdefault(net, []).append((name, pin, position))
     width = ports.get("scan_in", (None, 0))[1]
     if not width or ports.get("scan_out", (None, 0))[1] != width:
         raise NetlistError("scan_in and scan_out are missing or differ in width")
@@ -64,36 +66,48 @@ def trace_chains(ports, instances, output_pins):
                 raise NetlistError(f"chain {chain} loops at {net}")
             seen.add(net)
             steps = []
-            for name, pin in loads.get(net, []):
-                cell = instances[name][0]
+            for name, pin, position in loads.get(net, []):
+                cell, pins = instances[name]
                 if pin == "SI" and SCAN_FLOP.match(cell):
-                    steps.append((name, "QN", "flop"))
+                    steps.append((pins["QN"][0], [name], True))
                 elif pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
-                    if reaches_chain(instances, loads, instances[name][1]["Y"][0], end):
-                        steps.append((name, "Y", "inverter" if INVERTER.match(cell) else "buffer"))
+                    if reaches_chain(instances, loads, pins["Y"][0], end, blocks):
+                        steps.append((pins["Y"][0], [], bool(INVERTER.match(cell))))
+                elif pin == "scan_in" and cell in blocks:
+                    steps.append(block_step(name, pins, position, blocks[cell]))
             if len(steps) != 1:
                 raise NetlistError(f"chain {chain} has {len(steps)} ways on from {net}")
-            name, pin, kind = steps[0]
-            if kind == "flop":
-                flops.append(name)
-            inverted ^= kind in ("flop", "inverter")
-            net = instances[name][1][pin][0]
+            net, passed, inverts = steps[0]
+            flops += passed
+            inverted ^= inverts
         chains.append((flops, inverted))
     return chains
 
 
-def reaches_chain(instances, loads, net, end, depth=0):
+def block_step(name, pins, position, block_chains):
+    """The step through a block instance entered at one bit of its scan_in: {next net, flops, inverts}."""
+    inputs, outputs = pins.get("scan_in", []), pins.get("scan_out", [])
+    count = len(block_chains)
+    if len(inputs) != count or len(outputs) != count:
+        raise NetlistError(f"{name} connects {len(inputs)} scan inputs and {len(outputs)} scan outputs, "
+                           f"its netlist has {count} chains")
+    # A bus connection lists the most significant bit first, so position p is bit count - 1 - p on both buses.
+    flops, inverted = block_chains[count - 1 - position]
+    return outputs[position], [f"{name}/{flop}" for flop in flops], inverted
+
+
+def reaches_chain(instances, loads, net, end, blocks, depth=0):
     """The net leads, through buffers and inverters only, to a scan input or to the chain's output."""
     if net == end:
         return True
     if depth > 32:
         return False
-    for name, pin in loads.get(net, []):
+    for name, pin, _ in loads.get(net, []):
         cell, pins = instances[name]
-        if pin == "SI" and SCAN_FLOP.match(cell):
+        if (pin == "SI" and SCAN_FLOP.match(cell)) or (pin == "scan_in" and cell in blocks):
             return True
         if pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
-            if reaches_chain(instances, loads, pins["Y"][0], end, depth + 1):
+            if reaches_chain(instances, loads, pins["Y"][0], end, blocks, depth + 1):
                 return True
     return False
 
@@ -187,41 +201,36 @@ def prepare(arguments):
     cells = read_cells(arguments.liberty)
     ports, instances = read_netlist(arguments.netlist, arguments.top)
     used = {cell for cell, _ in instances.values()}
-    chains = trace_chains(ports, instances, output_pins_of({name: cells[name] for name in used if name in cells}))
-    scan_flops = sum(1 for cell, _ in instances.values() if SCAN_FLOP.match(cell))
+    empty = {cell for cell, pins in instances.values() if cell not in cells and not any(pins.values())}
+
+    # Blocks simulated from their own netlists, whose chains the top's chains pass through
+    blocks, block_outputs, block_flops = {}, {}, {}
+    for block in arguments.block:
+        block_ports, block_instances = read_netlist(arguments.block_netlist, block)
+        block_used = {cell for cell, _ in block_instances.values()}
+        block_cells = output_pins_of({name: cells[name] for name in block_used if name in cells})
+        blocks[block] = trace_chains(block_ports, block_instances, block_cells)
+        block_outputs[block] = {name for name, (direction, _) in block_ports.items() if direction == "output"}
+        block_flops[block] = sum(1 for cell, _ in block_instances.values() if SCAN_FLOP.match(cell))
+        for chain, (flops, inverted) in enumerate(blocks[block]):
+            print(f"{block} chain {chain}: {len(flops)} flops, {'inverted' if inverted else 'upright'} at scan_out")
+        used |= block_used
+        empty |= {cell for cell, pins in block_instances.values() if cell not in cells and not any(pins.values())}
+
+    output_pins = output_pins_of({name: cells[name] for name in used if name in cells}) | block_outputs
+    chains = trace_chains(ports, instances, output_pins, blocks)
+    scan_flops = sum(1 if SCAN_FLOP.match(cell) else block_flops.get(cell, 0) for cell, _ in instances.values())
     stitched = sum(len(flops) for flops, _ in chains)
     for chain, (flops, inverted) in enumerate(chains):
         print(f"chain {chain}: {len(flops)} flops, {'inverted' if inverted else 'upright'} at scan_out")
     if stitched != scan_flops:
         raise NetlistError(f"{stitched} of {scan_flops} scan flops are on the chains")
 
-    # A block that stands as a stub keeps its own chains, which the top must still reach from its scan ports.
-    faults = []
-    tie_nets = {pins[pin][0] for cell, pins in instances.values() if cell.startswith("TIE") for pin in pins if pins[pin]}
-    for name, (cell, pins) in sorted(instances.items()):
-        if cell in arguments.stub:
-            tied = [net for net in pins.get("scan_in", []) if net in tie_nets or re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net)]
-            if tied and len(tied) == len(pins["scan_in"]):
-                faults.append(f"FAIL {name} chains: all {len(tied)} scan inputs are tied, so its chains cannot be "
-                              f"shifted from the top's scan ports")
-    (out / "faults.txt").write_text("".join(line + "\n" for line in faults))
-
-    # Cells of the netlist, and stubs for the blocks whose scan is not on these chains
-    blocks = {}
-    for block in arguments.stub:
-        block_ports, _ = read_netlist(arguments.stub_netlist, block)
-        blocks[block] = block_ports
-    empty = {cell for cell, pins in instances.values() if cell not in cells and not any(pins.values())}
     models = [name for name in used if name not in blocks and name not in arguments.model_cells]
     write_models(cells, models, out / "cells.v", empty)
-    with open(out / "stubs.v", "w") as stream:
-        for block, block_ports in blocks.items():
-            stream.write(f"`timescale 1ns/1ps\nmodule {block} ({', '.join(block_ports)});\n")
-            for name, (direction, size) in block_ports.items():
-                stream.write(f"  {direction} {f'[{size - 1}:0] ' if size else ''}{name};\n")
-            stream.write("endmodule\n\n")
     (out / "scan_shift_tb.sv").write_text(bench(arguments.top, ports, chains, arguments.seed))
-    files = [str(out / "cells.v"), str(out / "stubs.v"), *arguments.model, arguments.netlist, str(out / "scan_shift_tb.sv")]
+    netlists = [arguments.block_netlist] if blocks else []
+    files = [str(out / "cells.v"), *arguments.model, *netlists, arguments.netlist, str(out / "scan_shift_tb.sv")]
     (out / "files.f").write_text("\n".join(files) + "\n")
     (out / "chains.txt").write_text("".join(f"{len(flops)} {int(inverted)}\n" for flops, inverted in chains))
     print(f"{stitched} scan flops on {len(chains)} chains")
@@ -232,9 +241,6 @@ def judge(arguments):
     chains = (out / "chains.txt").read_text().split("\n")[:-1]
     log = Path(arguments.log).read_text() if Path(arguments.log).exists() else ""
     failures = 0
-    for fault in (out / "faults.txt").read_text().splitlines():
-        print(f"{fault} ({arguments.name})")
-        failures += 1
     for chain in range(len(chains)):
         line = re.search(rf"^(PASS|FAIL) chain {chain}:.*$", log, re.M)
         if line:
@@ -260,8 +266,8 @@ def main():
     setup.add_argument("--liberty", nargs="+", required=True)
     setup.add_argument("--model", nargs="*", default=[], help="models of macros and hand-written cells")
     setup.add_argument("--model-cells", nargs="*", default=[], help="cells that those models define")
-    setup.add_argument("--stub", nargs="*", default=[], help="blocks replaced by their ports alone")
-    setup.add_argument("--stub-netlist")
+    setup.add_argument("--block", nargs="*", default=[], help="blocks whose own chains the top's chains pass through")
+    setup.add_argument("--block-netlist", help="netlist that defines those blocks")
     setup.add_argument("--seed", type=int, default=1)
     result = commands.add_parser("judge")
     result.add_argument("--out", required=True)
@@ -269,6 +275,8 @@ def main():
     result.add_argument("--name", required=True)
     arguments = parser.parse_args()
     if arguments.command == "prepare":
+        if arguments.block and not arguments.block_netlist:
+            parser.error("--block needs --block-netlist")
         try:
             prepare(arguments)
         except (NetlistError, LibertyError, OSError) as error:

@@ -182,9 +182,71 @@ Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 where
 Scan
 ----
 
-The top's own flops are swapped for scan flops after the floorplan and stitched by location after a first placement by wire length. There are eight chains, and none mixes the clocks. Each clock gets chains in proportion to its flops, one at least. Within a clock the flops are ordered in a serpentine of horizontal bands from north to south and cut into chains that differ by one flop at most. A synchronizer's first stage that would end a chain changes places with the flop before it.
+The top's own flops are swapped for scan flops after the floorplan and stitched after a first placement by wire length. The top has eight chains, and none mixes the clocks. Each of the partitions' sixteen chains (four per partition, stitched by the partition's flow) is one segment of a top chain, entered at the instance's ``scan_in[j]`` pin and left at its ``scan_out[j]`` pin. All of them run on ``sym_clk``.
 
-The top's RTL ties off the partitions' scan ports, so their chains are not yet part of the top's. When they are joined, we plan one chain for the ``fab_clk`` flops of the spine and seven ``sym_clk`` chains, each entering two or three of the sixteen partition chains from the spine and returning to it, so that each passes the spine's ``sym_clk`` flops nearest the partitions that it serves. Their lengths are balanced once the partitions' flop count is known.
+- The ``fab_clk`` flops of the spine form chain 0 alone. They are ordered in a serpentine of horizontal bands from north to south, and a synchronizer's first stage that would end the chain changes places with the flop before it.
+- Chains 1 to 7 are the ``sym_clk`` chains. They take the partition chains in groups of neighbours, partitions from north to south and west to east, each partition's chains in index order. The first two groups hold three partition chains and the other five hold two.
+- The spine's ``sym_clk`` flops, in the same serpentine, go to whichever chain is shortest, so the five chains with two partition chains take them all, in chain order from north to south.
+- Within a ``sym_clk`` chain the spine's flops come first and the partition chains follow, so the chain ends at a partition's ``scan_out`` and never on a synchronizer of the spine.
+
+The stitching reads the partition's chain lengths from the scan chain check in the partition's placement log. The tie that held the partitions' scan inputs is removed once nothing reads it.
+
+The longest chain is set by the partitions. Sixteen partition chains on seven top chains put three on at least two of them, so the longest holds at least 3 x 823 = 2,469 flops, although the mean is (16 x 823 + 949) / 7 = 2,017. The shift takes 2,469 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - spine flops
+     - partition chains
+     - flops
+   * - 0
+     - ``fab_clk``
+     - 566
+     - none
+     - 566
+   * - 1
+     - ``sym_clk``
+     - 0
+     - ``u_lane0`` 0, 1, 2
+     - 2,469
+   * - 2
+     - ``sym_clk``
+     - 0
+     - ``u_lane0`` 3, ``u_lane1`` 0, 1
+     - 2,469
+   * - 3
+     - ``sym_clk``
+     - 190
+     - ``u_lane1`` 2, 3
+     - 1,836
+   * - 4
+     - ``sym_clk``
+     - 190
+     - ``u_lane2`` 0, 1
+     - 1,836
+   * - 5
+     - ``sym_clk``
+     - 190
+     - ``u_lane2`` 2, 3
+     - 1,836
+   * - 6
+     - ``sym_clk``
+     - 190
+     - ``u_lane3`` 0, 1
+     - 1,836
+   * - 7
+     - ``sym_clk``
+     - 189
+     - ``u_lane3`` 2, 3
+     - 1,835
+
+The lengths come from ``make place-top`` on the partition's abstract, and ``make scan-shift`` shifted every chain through the partitions' own routed netlist (14,683 flops, all eight chains pass). The placement stage follows each chain through the partition instances and stops on a fork, an open, a chain that ends elsewhere than its ``scan_out``, a scan flop or partition chain left out, a chain of two clocks, and a ``fab_clk`` chain that ends on a synchronizer's first stage.
+
+In that placement the worst setup slack was +95.1 ps on ``sym_clk`` and +491.7 ps on ``fab_clk``, against +98.3 ps and +541.3 ps from the same flow and inputs with the spine's chains alone. Both worst paths are functional (a partition into the LLR scaling register, and ``haddr`` into the read data register).
+
+Hold on the hops between partition chains, and on the hops from the spine into a partition, has not been timed in a scan mode at this stage.
 
 Placement
 ---------
@@ -220,7 +282,7 @@ The figures come from ``make place-top`` on the partition's abstract and slow vi
      - 7.2% west, 6.3% east
    * - placed cells of the top (no taps), SLVT share
      - 8,304, 2.0%
-   * - scan chains (clock, flops)
+   * - scan chains of the spine before the partitions' chains were joined (clock, flops)
      - 3 of ``fab_clk`` (189, 189, 188), 5 of ``sym_clk`` (190, 190, 190, 190, 189)
    * - ``sym_clk`` worst setup slack, total negative slack
      - +89.4 ps, 0

@@ -29,10 +29,10 @@ lib = { slow = "build/sova_lane/abstract/sova_lane_SS.lib", typical = "build/sov
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"
+reason = "scan flops are swapped in and stitched by location after the floorplan, and the top's chains pass through the partitions' scan pins, which the RTL ties low; with scan_en low the partitions' flops ignore those pins, so the functional comparison holds them at the RTL's 0"
 
 # PORT BUDGETS IN SHIFT
 # Scan shift keeps the functional port delays in ns, so the ports are budgeted as in the functional mode.

@@ -1,33 +1,116 @@
-# Every chain holds flops of one clock only and does not end on a synchronizer's first stage.
-proc check_chain_clocks {count pattern} {
+# Follows chain i from scan_in[i] through scan flops, buffers, inverters and partition chains, each entered at
+# its scan_in[j] pin and left at its scan_out[j] pin. Returns {steps ports fault}, a step being {inst index clock
+# flops} with index -1 for a flop of the top.
+proc follow_top_chain {chain pattern master clock_pin lane_lengths limit} {
     set block [ord::get_db_block]
+    set net [$block findNet "scan_in\[$chain\]"]
+    set steps {}
+    set fault ""
+    while {1} {
+        lassign [loads_behind_buffers $net] pins ports
+        set next {}
+        foreach iterm $pins {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [regexp $pattern [[$inst getMaster] getName]]} {
+                lappend next [list $inst -1]
+            } elseif {[[$inst getMaster] getName] eq $master && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+                lappend next [list $inst $index]
+            }
+        }
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            set fault "chain $chain forks after [llength $steps] steps"
+            break
+        }
+        if {[llength $steps] >= $limit} {
+            set fault "chain $chain runs past $limit steps"
+            break
+        }
+        lassign [lindex $next 0] inst index
+        if {$index < 0} {
+            lappend steps [list $inst -1 [clock_port_of $inst] 1]
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            if {$index >= [llength $lane_lengths]} {
+                set fault "chain $chain enters [$inst getName] at scan_in\[$index\], which its flow did not stitch"
+                break
+            }
+            lappend steps [list $inst $index [clock_port_of $inst $clock_pin] [lindex $lane_lengths $index]]
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+        }
+        if {$net eq "NULL"} {
+            set fault "chain $chain stops open after [llength $steps] steps"
+            set ports {}
+            break
+        }
+    }
+    return [list $steps $ports $fault]
+}
+
+# Each chain runs from scan_in[i] to scan_out[i], and the chains cover every scan flop of the top and every
+# partition chain once.
+proc check_top_scan_chains {count pattern master clock_pin lane_lengths} {
+    set block [ord::get_db_block]
+    set flops 0
+    set segments 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [[$inst getMaster] getName]]} {
+            incr flops
+        } elseif {[[$inst getMaster] getName] eq $master} {
+            incr segments [llength $lane_lengths]
+        }
+    }
+    set faults {}
+    set lengths {}
+    set seen [dict create]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lassign [follow_top_chain $chain $pattern $master $clock_pin $lane_lengths [expr {$flops + $segments}]] \
+            steps ports fault
+        if {$fault ne ""} {
+            lappend faults $fault
+        }
+        if {[lsearch -exact [lmap port $ports {$port getName}] "scan_out\[$chain\]"] < 0} {
+            lappend faults "chain $chain does not end at scan_out\[$chain\]"
+        }
+        set length 0
+        foreach step $steps {
+            lassign $step inst index clock size
+            set key "[$inst getName] $index"
+            if {[dict exists $seen $key]} {
+                lappend faults "chain $chain passes [$inst getName] [expr {$index < 0 ? "" : "chain $index "}]again"
+            }
+            dict set seen $key $chain
+            incr length $size
+        }
+        lappend lengths $length
+    }
+    set top_flops [llength [lsearch -all -glob [dict keys $seen] {* -1}]]
+    set lane_segments [expr {[dict size $seen] - $top_flops}]
+    if {$top_flops != $flops} {
+        lappend faults "chains hold $top_flops of $flops scan flops"
+    }
+    if {$lane_segments != $segments} {
+        lappend faults "chains pass $lane_segments of $segments partition chains"
+    }
+    check_result scan_chains [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "lengths $lengths"}]
+}
+
+# Every chain holds flops of one clock only and does not end on a synchronizer's first stage of the top.
+proc check_chain_clocks {count pattern master clock_pin lane_lengths} {
     set faults {}
     set clocks {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        set net [$block findNet "scan_in\[$chain\]"]
-        set seen {}
-        set last ""
-        while {1} {
-            lassign [loads_behind_buffers $net] pins ports
-            set next ""
-            foreach iterm $pins {
-                if {[[$iterm getMTerm] getName] eq "SI" && [regexp $pattern [[[$iterm getInst] getMaster] getName]]} {
-                    set next [$iterm getInst]
-                }
-            }
-            if {$next eq "" || [llength $seen] > 100000} {
-                break
-            }
-            set last $next
-            dict set seen [clock_port_of $next] 1
-            set net [[$next findITerm QN] getNet]
-        }
-        set names [dict keys $seen]
+        set steps [lindex [follow_top_chain $chain $pattern $master $clock_pin $lane_lengths 100000] 0]
+        set names [lsort -unique [lmap step $steps {lindex $step 2}]]
         lappend clocks [join $names +]
         if {[llength $names] != 1} {
             lappend faults "chain $chain has clocks {$names}"
         }
-        if {$last ne "" && [is_first_sync_stage $last [lindex $names 0] $pattern]} {
+        lassign [lindex $steps end] last index
+        if {$last ne "" && $index < 0 && [is_first_sync_stage $last [lindex $names 0] $pattern]} {
             lappend faults "chain $chain ends on the synchronizer stage [$last getName]"
         }
     }

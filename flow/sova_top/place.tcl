@@ -91,7 +91,7 @@ check_constrained
 check_partitions $lane_master 10.0
 check_cell_areas [lmap area $areas {lrange $area 1 2}]
 check_supplies
-check_scan_chains $scan_chains $scan_flop
-check_chain_clocks $scan_chains $scan_flop
+check_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
+check_chain_clocks $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_legal
 end_checks

@@ -1,5 +1,7 @@
 # CHAINS
-stitch_scan_chains_by_clock $scan_chains $scan_flop
+# The partitions' chain lengths are read from the partition's own placement, which stitched them.
+set lane_chain_lengths [partition_chain_lengths build/sova_lane/place.log]
+stitch_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 
 # SCAN PORT BUFFERS
 # The scan inputs had no load, and the scan enable a constant value, when the other ports were buffered.
