@@ -175,6 +175,59 @@ Run 2 (10:48 to 11:12 UTC, with ``--record``) read the layout of 10:08, the mend
      - structure, sdc, lvs, drc, levels, record
      - drc, levels
 
+Supply grid via stacks
+----------------------
+
+The ``M6.W.2`` and ``V7.M7.EN.1`` markers of run 2 come from the way the grid filled each crossing of a 0.12 um M5 strap with a 1.6 um M8 strap. At the 0.078 um cut pitch that gave 20 rows of V5 and V6 and 21 of V7, so the M6 pad was 1.536 um tall, and the two outer V7 cuts of each stack stood beyond the M7 pad of the V6 array with no M7 around them.
+
+We made two changes in the top's grid:
+
+- Both M5 to M8 connections (the spine's straps and the partitions' M5 pins) are limited to 8 cut rows (``stack_rows``). Each stack then has 8 cuts on V5, V6 and V7, a 0.600 um M6 pad, and every V7 cut has 11 nm of M7 above and below it.
+- The M8 straps are 0.64 um wide at a 4 um pitch for each rail (``m8_width``, ``m8_pitch``), in place of 1.6 um at 10 um. The M8 copper per unit height stays the same, and each M5 strap meets 2.5 stacks every 10 um, so the total V7 count returns to that of the old grid. The M9 straps and the bump points are unchanged.
+
+The stacks were measured over the whole die of each merged GDS by a KLayout script (not committed) that reads the M6 pads under every stack and the M7 enclosure of every V7 cut. On the layout of run 2 (10:08 UTC) it found 3,227 pads over 0.64 um and 6,222 V7 cuts without enclosure, so it sees the faults that sign-off reported. The table compares rebuilds from the same synthesis and partition views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - old grid
+     - 8 rows only
+     - 8 rows, narrow M8 (kept)
+   * - M5 to M8 stacks
+     - 3,406
+     - 3,406
+     - 8,398
+   * - M6 pads over 0.64 um, tallest
+     - 3,288, 1.536 um
+     - 0, 0.600 um
+     - 0, 0.600 um
+   * - V7 cuts, without 11 nm of M7 on two opposite sides
+     - 68,238, 6,344
+     - 26,422, 0
+     - 66,372, 0
+   * - router violations after detailed routing
+     - 0
+     - 0
+     - 0
+   * - sign-off ``ir``, partitions without power (VDD, VSS)
+     - 0.203%, 0.175%
+     - 0.225%, 0.197%
+     - 0.239%, 0.134%
+   * - hand estimate with loaded partitions (VDD, VSS)
+     - 1.34%, 2.10%
+     - 1.47%, 2.23%
+     - 1.52%, 1.61%
+
+Sign-off's ``grid`` check passed on all three layouts (``--only ir,grid``), as did its ``ir`` check. Without the partition's own run under ``build/signoff``, that ``ir`` check gives the partitions no power, so it loads only the spine's 2.8 mW. For the hand estimate we ran sign-off's drop solver again with 23.2 mW on each partition (a quarter of the 92.9 mW of run 1), which the solver reports at one node at the partition's centre. How it spreads that current over the partition's pins was not checked, so the estimate serves only to compare grids. With 8 rows alone the worst estimate rose by 0.13 points, which on run 2's 1.85% would leave almost nothing of the 2.0% share, so the M8 straps were narrowed as well. Timing at the end of the flow moved by up to 5 ps (``sym_clk`` setup at SS +102.0 to +101.4 ps, hold at FF +15.3 to +13.6 ps, ``fab_clk`` hold at FF +15.0 to +10.3 ps).
+
+Open points of this change:
+
+- DRC was not run on the new GDS. Only our script and the router's own check were. The markers of run 2 stand until the next whole sign-off run.
+- The partition's IR sources in its sign-off configuration are written from the top's M8 crossings at the old 10 um pitch. They must be written again (``make power-sources-lane``) and the partition's run repeated.
+- The drop with the partitions' real power is known only from the next whole run.
+- 116 crossings at the south ends of the M5 straps (y = 4.356 um), where the lowest M8 strap overlaps them by 89 nm, get a stack of one cut on each layer. The old grid had the same stacks (83 nm overlap).
+
 Not done or not checked
 -----------------------
 

@@ -37,7 +37,12 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_pitch 2.16
 set mesh_width 1.6
-set mesh_pitch 10.0                      ;# per rail, on M8 and M9
+set mesh_pitch 10.0                      ;# per rail, on M9
+# Narrow M8 straps at a short pitch give 2.5 stacks of 8 rows every 10 um of each M5 strap, about the cut count
+# of one full 1.6 um stack, and keep the M8 copper of a 1.6 um strap every 10 um.
+set m8_width 0.64
+set m8_pitch 4.0                         ;# per rail
+set stack_rows 8                         ;# cut rows of an M5 to M8 stack, a 0.60 um M6 pad
 
 # SCAN
 set scan_chains 8
