@@ -77,7 +77,9 @@ class Connectivity:
                     continue
                 master = self.design.components[component].master
                 if component in partitions:
-                    reached.add((component, pin, count))
+                    # Scan chains join the spine's registers to the partitions in shift mode only.
+                    if not pin.startswith("scan_"):
+                        reached.add((component, pin, count))
                 elif REGISTER.match(master):
                     if forward and pin == "D":
                         pending += [(net, count + 1) for net in self.outputs(component)]

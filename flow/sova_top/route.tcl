@@ -25,6 +25,17 @@ set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
+# M7 OVER THE PARTITIONS
+# The crossing plan keeps the buses over the partitions on M6. Without a blockage the router takes short M7
+# jogs there to change tracks, so M7 is blocked over every partition and the jogs move to the spine and strips.
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create [ord::get_db_block] $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # GLOBAL ROUTE
 # The partitions block M1 to M5, so every wire over them, the crossings of the sample and soft-bit buses among
 # them, takes M6 east to west and M7 north to south.
