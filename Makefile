@@ -296,7 +296,7 @@ TOP_BACK_SETUP  := $(TOP_SETUP) $(FAST_CELL_LIBS) $(LANE_FAST_LIB)
 TOP_CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TOOL     := klayout
 
-.PHONY: cts-top route-top finish-top gds-top signoff-top
+.PHONY: cts-top route-top finish-top gds-top signoff-top picture-top
 
 cts-top: private PNR_THREADS = 4
 cts-top: place-top $(FAST_CELL_LIBS)
@@ -315,6 +315,10 @@ finish-top: route-top
 		flow/sova_top/route_picture.tcl,$(call run_pnr,flow/sova_top/finish.tcl,$(TOP_DIR)/finish.log) \
 		&& PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$(TOP_DIR)/final.png \
 		$(call run_view,flow/sova_top/route_picture.tcl,$(TOP_DIR)/final_picture.log))
+
+# The committed picture of the routed top is this one, reduced to 64 colours.
+picture-top: finish-top
+	convert $(TOP_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_route.png
 
 # The partition's routed layout is the master of its four instances.
 gds-top: finish-top

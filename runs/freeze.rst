@@ -35,4 +35,45 @@ The new outline placed the scan flops in another order, and the placement stage'
      - 124
      - 0
 
-Not done in this run: the partition's whole sign-off on the new outline, the top re-placed and routed around it, and the top's own DRC fix at the via stacks.
+Sign-off
+--------
+
+The first whole run on the freeze outline failed only because the DRC row of the old outline was still in the list of open items, with nothing failing under it. With the row removed, the partition's run at commit b566586 (IR feed points for the top's denser M8) gave SIGNOFF PASS, 27 checks passed (``sova_lane_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1150 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   SIGNOFF PASS sova_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-lane-2 (first outline)
+     - freeze outline, SIGNOFF PASS
+   * - setup WNS, func, SS / FF
+     - +47.7 / +338.6 ps
+     - +60.5 / +356.0 ps
+   * - hold WNS, func, SS / FF
+     - +37.7 / +13.3 ps
+     - +21.9 / +10.5 ps
+   * - setup WNS, shift, SS
+     - +8,753 ps
+     - +8,766 ps
+   * - clock skew / latency / clock slew
+     - 11.1 ps / 216 ps / 30.5 ps
+     - 13.0 ps / 218 ps / 28.5 ps
+   * - IR drop
+     - 0.162%
+     - 0.155%
+   * - power
+     - 23.2 mW
+     - 23.2 mW
+   * - DRC rules failing
+     - M5.AUX.3 (30)
+     - none
+   * - die
+     - 127.98 x 66.15 um
+     - 130.68 x 67.50 um (8,820.9 um2)
+

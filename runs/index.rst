@@ -87,15 +87,25 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 30 (deck, M5.AUX.3)
      - 3,223.6
    * - route-lane-freeze
-     - 78a2559
+     - b566586
      - ``sova_lane``
-     - GDS, freeze outline (not signed off)
-     - +44.3
+     - GDS, freeze outline, SIGNOFF PASS
+     - +60.5
      - 0
-     - +24.0
+     - +21.9, +10.5 at FF
      - not read
-     - 0 (router)
-     - not read
+     - 0
+     - 3,213.0
+   * - route-top-final
+     - b566586
+     - ``sova_top``
+     - GDS, sign-off FAIL (drc: M4.S.2 inside the partitions)
+     - +116.7
+     - 0
+     - +12.7 at FF
+     - 0
+     - 12 (deck, M4.S.2)
+     - 1,235.5
 
 Records of the runs that decided something:
 

@@ -239,3 +239,34 @@ Not done or not checked
 
 Every other check passed in run 1: slack (setup +111.0 ps at SS, hold +13.4 ps at FF), clocks, electrical, crossings (8 entries, none unlisted), routing (0 violations), grid, ir (1.85% against the top's 2.0%, fed at the 66 bump points of the configuration), power (95.6 mW, of which 92.9 mW is the four partitions by their own run), equiv, rtl, bench, gatesim and mutants.
 
+Final round
+-----------
+
+The top was placed, routed and signed off once more at commit b566586, around the partition's freeze outline (SIGNOFF PASS at its own level), with the partitions' scan chains joined into the top's chains, the via stacks of eight cut rows under 0.64 um M8 straps at a 4 um pitch, and an M7 blockage over the partitions that keeps the crossings on M6. The run (``sova_top_signoff.txt``) passed 28 checks, and ``levels`` now passes on the partition's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - final round
+   * - die
+     - 288.144 x 140.400 um
+     - 293.328 x 144.720 um
+   * - setup WNS, func, SS
+     - +79.2 ps
+     - +116.7 ps
+   * - hold WNS, FF
+     - +11.8 ps
+     - +12.7 ps
+   * - setup WNS, shift, SS
+     - +7.50 ns
+     - +7.42 ns
+   * - IR drop
+     - 1.85%
+     - 1.61%
+   * - DRC rules failing
+     - M6.W.2 (723), V7.M7.EN.1 (190), M5.AUX.3 (34), M4.S.2 (6)
+     - M4.S.2 (12)
+
+The M4.S.2 markers lie inside ``u_lane0`` and ``u_lane2`` at the same place of the partition's layout, at the pin edge of its fourth macro. The partition's own run samples 36 of its 91 windows and did not draw that one, so its PASS stands on the windows it read. The fix belongs in the partition's routing near the macro pins, and is listed as open.

@@ -4,45 +4,40 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 ![Routed top: four partitions around the spine](runs/sova_top_route.png)
 
-The design is **not signed off**. Both levels have been taken to GDS and through the whole sign-off run, and every check passes at both levels except DRC (and, at the top, the `levels` check that rests on the partition's DRC). The misses are listed in `signoff/pending`. The RTL is frozen as of commit 4760820.
+The design is **not signed off** as a whole. The partition `sova_lane` gives SIGNOFF PASS. The top `sova_top` passes every check of its whole sign-off run but DRC, where the deck finds 12 M4 spacing markers inside one partition instance, in windows that the partition's own run does not sample. That miss is listed in `signoff/pending`. The RTL is frozen as of commit 4760820.
 
 ## Targets and results
 
-Timing, power, IR drop and the check verdicts come from the recorded sign-off runs of both levels (`runs/signoff.csv`, layouts built from commit cf0e354 with the partition's first outline of 127.98 x 66.15 um), with extracted parasitics, 5% on-chip variation and the specification's uncertainties. The bench figures come from the same runs. The partition's outline at freeze (commit 78a2559) has been routed but not yet signed off again.
+The figures come from the last whole sign-off run of each level, both on commit b566586 (`runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_signoff.txt`), with extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF. Flat timing, scan shift, SLVT share, floorplan figures, IR sum and crossings come from the project's own checks (`make own-checks`) on the same layouts.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| `sym_clk` | 800 MHz, uncertainty 30 / 8 ps | setup +47.7 ps partition, +79.2 ps top (SS); hold +13.3 ps partition, +11.8 ps top (FF) | met in sign-off |
-| `fab_clk` | 400 MHz, asynchronous, uncertainty 75 / 8 ps | included in the top's slack check, which passes in both modes at SS, TT and FF | met in sign-off |
-| scan shift | 100 MHz | setup +8.75 ns partition, +7.50 ns top; hold as above | met in sign-off |
-| flat timing across both levels | clean | setup +46.3 ps, hold +12.5 ps at FF (own check on the routed netlists and parasitics) | met |
+| `sym_clk` | 800 MHz, uncertainty 30 / 8 ps | partition setup +60.5 ps (SS), hold +10.5 ps (FF); top setup +116.7 ps (SS), hold +12.7 ps (FF) | met |
+| `fab_clk` | 400 MHz, asynchronous, uncertainty 75 / 8 ps | in the top's slack check, which passes in both modes at every corner | met |
+| scan shift | 100 MHz | setup +8.77 ns partition, +7.42 ns top | met |
+| flat timing across both levels | clean | setup +56.2 ps, hold +10.5 ps (FF), both modes | met |
 | throughput | 3.2 Gsym/s | 3.2 Gsym/s (bench, workload run) | met |
 | latency at the planned window | at most 84 cycles, equal for all pairs | 71 cycles at `U = 20`, 67 at `U = 16`, spread 0 over every symbol of every pair | met |
 | port budgets | 500 ps in, 560 ps out, AHB-Lite 1.25 ns | sign-off's `sdc` check passes at both levels | met |
-| partition starting utilization | 52% | 51.9% at the freeze outline (54.2% on the first outline) | met at freeze |
-| channels between partitions | at most 10 um | 2.97 um | met |
-| SLVT share | at most 32% of cells | 4.6% partition, 2.1% top (routed) | met |
-| static IR drop | 3% per rail | 0.16% partition plus 1.85% top; own sum 1.69% VDD, 2.01% VSS | met |
-| DRC | no marker beyond a stock block's | partition: 30 M5 bends (fixed in the flow at freeze, not yet re-signed); top: 723 M6 and 190 V7 markers at the M5 to M8 via stacks | open |
+| partition starting utilization | 52% | 51.9% of the floorplan (cells, scan flops, taps, macros) | met |
+| channels between partitions | at most 10 um | 3.78 um | met |
+| SLVT share | at most 32% of cells | 4.7% partition, 3.0% top | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | 0.155% partition, 1.61% top; sum 1.64% VDD, 1.76% VSS | met |
+| DRC | no marker beyond a stock block's | partition clean in its sampled windows; top: 12 M4 spacing markers inside `u_lane0` and `u_lane2`, at one place of the partition | open |
 | LVS | clean | passes at both levels | met |
-| scan | every chain shifts, no chain mixes clocks | 4 chains in the partition and 8 at the top shift; the partitions' chains are not yet joined to the top's | open |
-| crossing plan | routes on M6 over the partitions | 13 crossing nets have short M7 jogs over a partition | open |
+| scan | every chain shifts, no chain mixes clocks | 4 chains of 823 flops in the partition, 8 at the top with 14,683 flops through the partitions | met |
+| crossing plan | buses on M6 over the partitions, stations as planned, no feedthrough ports | every bus matches (`doc/crossing_plan.rst`) | met |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; top 28 of 30 and 16 of 20, partition 26 of 30 and 17 of 20 | met |
 | partition cells | 22,000 estimated | 20,651 synthesized at `U = 20` | nearest value of `U` |
-| top's own cells | 12,000 estimated | 7,497 synthesized | below the estimate |
+| top's own cells | 12,000 estimated | 7,476 synthesized | below the estimate |
 
-The outline at freeze is a core of 126.36 x 63.18 um and a die of 130.68 x 67.50 um (8,821 um2) for the partition, for 52% of the floorplan's cells, scan flops, taps and macros (4,144 um2).
+The outline at freeze is a core of 126.36 x 63.18 um and a die of 130.68 x 67.50 um (8,820.9 um2) for the partition, and a die of 293.328 x 144.720 um (42,450.4 um2) for the top.
 
 ## Closed and open
 
-Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels (frozen), the self-checking testbench (eleven runs), constraints by mode, the flow of both levels to GDS with hand-off views (abstract LEF, SS, TT and FF Liberty, netlist, SPEF, GDS), and the project's own checks.
+Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels (frozen), the self-checking testbench (eleven runs), constraints by mode, the flow of both levels to GDS with hand-off views (abstract LEF, SS, TT and FF Liberty, netlist, SPEF, GDS), the crossing plan and the budgets, and the project's own checks.
 
-Open, each in `signoff/pending` or listed above:
-
-- DRC at the top's via stacks from M5 to M8, which need M6 pads of at most 0.64 um.
-- The partition's sign-off on its freeze outline, and the top re-placed around it.
-- The partitions' scan chains joined into the top's chains, which needs the top's RTL to connect the partitions' scan ports.
-- The short M7 jogs of 13 crossing nets over the partitions.
+Open, in `signoff/pending`: the M4 spacing markers that the top's DRC finds inside the partition instances at the pin edge of the fourth memory macro, which the partition's flow must clear and its own run did not sample.
 
 ## Layout of the repository
 
