@@ -66,7 +66,8 @@ Cells and threshold voltages
      - held by
    * - cells
      - 22,000 estimated, 44,000 in the limits file
-     - 12,000 estimated, 24,000 in the limits file
+     - 7,500 (first estimate 12,000, corrected after the first synthesis gave 7,476), 15,000 in the limits
+       file
      - sign-off's size check, on the synthesized netlist
    * - SLVT share
      - at most 32% of cells

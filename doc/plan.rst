@@ -124,7 +124,8 @@ Budgets
    * - partition cells
      - 22,000 estimated, 44,000 limit
    * - top's own cells
-     - 12,000 estimated, 24,000 limit
+     - 7,500, corrected from the first estimate of 12,000 because the first synthesis gave 7,476 cells with
+       every spine unit present; 15,000 limit
    * - SLVT share
      - at most 32% of cells at each level
    * - partition utilization

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.075]
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 130.68 x 67.50 um, 52% starting utilization
+max = 8821.0

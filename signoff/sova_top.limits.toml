@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000                      # twice the top's own estimate of 12,000
+cells = 15000                      # twice the top's own size of 7,500, measured at first synthesis
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% static drop; the partition holds 1.0%
@@ -72,3 +72,7 @@ max = 84
 [[goal]]
 figure = "bench_latency_spread_cycles"   # largest minus smallest latency over pairs and symbols
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 293.328 x 144.720 um
+max = 42451.0
