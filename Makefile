@@ -97,13 +97,13 @@ check-floorplan: place-lane
 	$(call run_view,checks/floorplan_check.tcl,$(LANE_DIR)/floorplan_check.log) && cat $(LANE_DIR)/floorplan_check.log
 
 # The case breaks the placed partition in the check's own session. The target passes only if the check runs to
-# its end and fails on each of the three faults; a crash is no detection.
+# its end and fails on each of the four faults; a crash is no detection.
 check-floorplan-bad: place-lane
 	FLOORPLAN_CASE=tests/cases/floorplan_bad.tcl $(call run_view_status,checks/floorplan_check.tcl,$(LANE_DIR)/floorplan_bad.log) \
 		&& { echo "floorplan check passed a broken floorplan"; exit 1; } || true
 	grep -E '^CHECK|^FAIL' $(LANE_DIR)/floorplan_bad.log
 	grep -q '^FAIL floorplan check' $(LANE_DIR)/floorplan_bad.log
-	for check in macros keep_outs pins; do grep -q "^CHECK $$check .*FAIL" $(LANE_DIR)/floorplan_bad.log; done
+	for check in macros keep_outs pins pin_edges; do grep -q "^CHECK $$check .*FAIL" $(LANE_DIR)/floorplan_bad.log; done
 	echo "floorplan check failed on the broken floorplan as it should"
 
 # The placement stage's own checks on a broken copy of the placed partition. Each of them must fail.

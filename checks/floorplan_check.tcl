@@ -5,7 +5,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $build_dir/place.def
+set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/place.def"}]
+read_def $def_file
 if {[info exists ::env(FLOORPLAN_CASE)]} {
     puts "applying $::env(FLOORPLAN_CASE)"
     source $::env(FLOORPLAN_CASE)
@@ -88,6 +89,45 @@ if {[llength $macros] == 4} {
     }
 }
 check_result macro_row [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "west half, centred, channels $macro_channel um"}]
+
+# MACRO PIN EDGES
+# No supply via reaches the M4 bars of a macro within the clearance of its pin edge, where the via's M4 pad
+# would stand closer than the deck's 40 nm to the pin ends.
+set faults {}
+set reach [expr {round($pin_edge_clearance * $dbu)}]
+set nearest ""
+foreach inst $macros {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach via_box [$swire getWires] {
+                if {![$via_box isVia]} {
+                    continue
+                }
+                set via [$via_box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$via_box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4" || [$via_box yMin] < [$box yMin] || [$via_box yMax] > [$box yMax]} {
+                    continue
+                }
+                set distance [expr {max([$via_box xMin] - $edge, $edge - [$via_box xMax])}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+                if {$distance < $reach} {
+                    lappend faults [format "%s via at %.3f um from the pin edge of %s" $net_name [um $distance] [$inst getName]]
+                }
+            }
+        }
+    }
+}
+if {$nearest eq ""} {
+    lappend faults "no supply via on any macro"
+}
+set detail [expr {[llength $faults] ? "[llength $faults] vias, first: [lindex $faults 0]" : [format "nearest supply via %.3f um from a pin edge" [um $nearest]]}]
+check_result pin_edges [expr {![llength $faults]}] $detail
 
 # KEEP-OUTS
 # No cell in the read bus strips above and below the row, from the first channel to the row's east end.

@@ -39,6 +39,7 @@ set rail_width 0.018
 set strap_width 0.12
 set strap_pitch 2.16
 set macro_strap_width 0.312
+set pin_edge_clearance 0.2              ;# no supply via on M4 this close to a macro's pin edge
 
 # SCAN
 set scan_chains 4

@@ -1,5 +1,6 @@
 # A broken floorplan for the floorplan check: the second macro turned to face west, one decision pin moved
-# to the west edge and one cell dropped into the read bus strip above the macro row.
+# to the west edge, one cell dropped into the read bus strip above the macro row and a supply via put on the
+# fourth macro's bars next to its pin edge.
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -26,5 +27,17 @@ foreach inst [$block getInsts] {
         set bounds [$second getBBox]
         $inst setLocation [expr {[$bounds xMin] + 2000}] [expr {[$bounds yMax] + 1080}]
         break
+    }
+}
+
+set fourth [lindex [lsort -integer -index 0 $macros] 3 1]
+set edge [[$fourth getBBox] xMin]
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [$box yMin] > [[$fourth getBBox] yMin]
+            && [$box yMax] < [[$fourth getBBox] yMax]} {
+            odb::dbSBox_create $swire [$box getBlockVia] [expr {$edge + 80}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+            break
+        }
     }
 }
