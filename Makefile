@@ -335,15 +335,74 @@ gds-top: finish-top
 signoff-top: gds-top
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top.toml -j 6 $(SIGNOFF_ARGS)
 
-# Both levels from a clean checkout to GDS, the whole sign-off run of each, then the project's own checks.
+# Both levels from a clean checkout to GDS, the whole sign-off run of each, the hand-off views, then the project's
+# own checks.
 # Every part runs, and the target fails if any part did.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ===========================================================================
+# HAND-OFF
+# ===========================================================================
+# Every view that chip integration takes, of the delivered top and of the partition, in one folder. The kit's
+# extraction rules hold a single model, so each level's parasitics are copied once for each corner that sign-off
+# times. The constraints are written out by the timer from those that sign-off reads, so that they stand alone.
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_SDC     := flow/common/handoff_sdc.tcl
+LANE_VIEWS      := $(LANE_DIR)/abstract/sova_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_DIR)/abstract/sova_lane_$(corner).lib)
+
+.PHONY: views-top sdc-lane sdc-top handoff
+
+views-top sdc-lane sdc-top: private PNR_THREADS = 4
+
+# The top's abstract, and its timing views with the partitions inside, each corner in a session of its own.
+views-top: finish-top views-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call staged,$(TOP_DIR)/abstract/sova_top.lef,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SETUP) \
+		$(LANE_VIEWS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) flow/sova_top/abstract.tcl,\
+		for corner in $(HANDOFF_CORNERS); do \
+			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log); \
+		done)
+
+# sdc_stage LEVEL_DIR,LEVEL,INPUTS: one session for each mode
+sdc_stage = $(call staged,$(1)/handoff_sdc/$(2)_func.sdc,$(1)/final.odb $(1)/final.spef $(3) $(TYPICAL_CELL_LIBS) \
+	$(FAST_CELL_LIBS) $(HANDOFF_SDC),\
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode $(call run_pnr,$(HANDOFF_SDC),$(1)/handoff_sdc_$$mode.log); \
+	done)
+
+sdc-lane: finish-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call sdc_stage,$(LANE_DIR),sova_lane,$(LANE_SETUP))
+
+sdc-top: finish-top views-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call sdc_stage,$(TOP_DIR),sova_top,$(TOP_SETUP) $(LANE_VIEWS))
+
+# The folder is filled beside its place and renamed at the end, so a failed run leaves no partial hand-off.
+handoff: gds-lane views-lane gds-top views-top sdc-lane sdc-top
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).part
+	mkdir -p $(HANDOFF_DIR).part
+	for level in sova_lane sova_top; do \
+		cp build/$$level/final.gds $(HANDOFF_DIR).part/$$level.gds; \
+		cp build/$$level/abstract/$$level.lef $(HANDOFF_DIR).part/$$level.lef; \
+		cp build/$$level/final.v $(HANDOFF_DIR).part/$$level.v; \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR).part/$${level}_$$corner.lib; \
+			cp build/$$level/final.spef $(HANDOFF_DIR).part/$${level}_$$corner.spef; \
+		done; \
+		for mode in $(HANDOFF_MODES); do \
+			cp build/$$level/handoff_sdc/$${level}_$$mode.sdc $(HANDOFF_DIR).part/$${level}_$$mode.sdc; \
+		done; \
+	done
+	cd $(HANDOFF_DIR).part && sha256sum * > SHA256SUMS
+	mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR)
 
 # ===========================================================================
 # OWN CHECKS
