@@ -1,0 +1,297 @@
+Integration notes
+=================
+
+The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
+
+The block is not signed off as a whole. The partition's own sign-off run passed, and the top's run at commit b566586 passed every check but DRC, where 12 M4 spacing markers remain inside ``u_lane0`` and ``u_lane2``. That item is open in the pending list of sign-off. Figures below name the run they come from. Where a figure moves with the layout, the release run fills it again.
+
+Outline and pins
+----------------
+
+The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off at commit b566586 (run records Top from placement to GDS, section Final round, and Outline at RTL freeze). Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``rx0_*`` to ``rx3_*``
+     - 48
+     - M4
+   * - east
+     - ``dec0_*`` to ``dec3_*``
+     - 104
+     - M4
+   * - north
+     - AHB-Lite, both clocks and both resets, over the spine
+     - 90
+     - M5
+   * - south
+     - ``scan_in``, ``scan_en``, ``scan_out``, over the spine
+     - 17
+     - M5
+
+The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check at commit b566586).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - setup uncertainty, functional and shift
+     - hold uncertainty
+   * - ``sym_clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - 30 ps, 75 ps
+     - 8 ps
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps, 75 ps
+     - 8 ps
+
+The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
+
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The release run fills those delays here from its views.
+
+Resets
+------
+
+``sym_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks. The block has no reset synchronizer, so the chip must assert and release each at an edge of its clock, and hold it for at least four cycles of that clock.
+
+- At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values only when each domain sees the other's reset during its own.
+- A reset of one domain alone clears that domain and leaves the other running. A sym reset clears the detectors, stations and counters and keeps the committed configuration. A fab reset clears the staging registers, ``CONTROL`` and any queued request, and keeps ``ERRORS<p>`` and ``SATURATIONS<p>``.
+- The first cycle after a reset starts at the first edge that samples the reset high. A slot at the ``rx<p>`` pins and a bus transfer are both accepted in that cycle. Slots presented during the sym reset are dropped.
+- A commit or snapshot written while the sym domain is in reset waits for the end of that reset, and the first symbols after it use the previous configuration until the commit lands.
+
+Interface, section Resets of one domain, gives the full table.
+
+AHB-Lite slave
+--------------
+
+The slave runs on ``fab_clk`` and takes single 32-bit words only (``hsize`` = 2, ``haddr[1:0]`` = 0). Its register map is in Interface, section Register map.
+
+- IDLE and BUSY get a zero-wait OKAY.
+- An accepted NONSEQ or SEQ transfer (``hsel``, ``htrans[1]`` and ``hready`` high at an edge) completes with zero wait states and OKAY.
+- An unmapped or unaligned address, an ``hsize`` other than 2 and a write to a read-only register get the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then both high). An erroneous write changes nothing.
+- Read data are registered in the address phase, so a read right after a write to the same register returns the new value. ``hrdata``, ``hreadyout`` and ``hresp`` come straight from registers.
+- During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits, and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset through another slave's ``hready`` gets ERROR once the reset ends.
+- ``htrans[0]`` and ``hwdata[31:24]`` are not read.
+
+A commit or snapshot written to ``CONTROL`` completes within 16 ``fab_clk`` cycles while the sym domain runs, and ``STATUS`` shows it busy until then.
+
+Port budgets
+------------
+
+Each budget is the largest part of the period that the chip may use outside the pin, counted from the mean clock arrival at the top's registers. The block's constraints hold every port to it with a BUFx2_ASAP7_75t_R driving each input and 5 fF on each output, and the minimum delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - ``rx<p>_*``, ``sym_rst_n``
+     - ``sym_clk``
+     - 500 ps
+     -
+   * - ``dec<p>_*``
+     - ``sym_clk``
+     -
+     - 560 ps
+   * - AHB-Lite inputs, ``fab_rst_n``
+     - ``fab_clk``
+     - 1,250 ps
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``fab_clk``
+     -
+     - 1,250 ps
+   * - ``scan_in``, ``scan_out``
+     - both
+     - a fifth of the ``sym_clk`` period, 250 ps functional and 2,000 ps in shift
+     - the same
+
+The AHB-Lite budgets also hold in shift, and so do those of the sample and soft-bit ports. Every data input has a buffer next to its pin, so the chip sees one known load on each. A scan port carries both clocks, and only the clock of its own chain finds paths.
+
+Scan
+----
+
+The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high for shift. No chain mixes the clocks and none has a lockup latch. The clock gates pass the clock while ``scan_en`` is high. In shift both clocks run at 10 ns, and the tester keeps a fifth of that period (2 ns) on each side of the scan ports. The longest chain sets the shift at 2,469 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - at ``scan_out``
+   * - 0
+     - ``fab_clk``
+     - 566
+     - upright
+   * - 1, 2
+     - ``sym_clk``
+     - 2,469 each
+     - inverted
+   * - 3 to 6
+     - ``sym_clk``
+     - 1,836 each
+     - upright
+   * - 7
+     - ``sym_clk``
+     - 1,835
+     - inverted
+
+The lengths and polarities come from ``make scan-shift`` on the routed netlists of commit 24b99dd, which shifted 14,683 flops through all eight chains and passed. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains (four of 823 flops each), which Top-level floorplan, section Scan, lists. Sign-off timed the shift mode at SS with +7.42 ns of setup slack at the top and +8.77 ns in the partition, at commit b566586.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V at TT. Its supply pins are the M9 straps of the mesh. The chip's bumps or grid connect to them from above, and nothing of the block reaches the chip below M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - use
+   * - M9
+     - vertical, full height
+     - 1.6 um
+     - 10 um
+     - the block's supply pins, 29 straps per rail, VDD and VSS 5 um apart
+   * - M8
+     - horizontal
+     - 0.64 um
+     - 4 um
+     - mesh under M9
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.16 um
+     - straps of the spine and the edge strips, and the partitions' own supply pins
+   * - M1, M2
+     - along the rows
+     - 0.018 um
+     - row
+     - rails
+
+M6 and M7 carry no supply and stay free for the crossing buses. Via stacks join M5 to M8 wherever they cross, with eight cut rows, and the partitions' M5 straps are fed the same way. Top-level floorplan, section Power, derives the grid.
+
+The drop was measured with the block fed at the bumps that we planned: 16 um flip-chip bumps, each rail on a 50 um grid in three rows at y = 20, 70 and 120 um, the two rails 25 um apart in x. VDD bumps stand at x = 23.58 um and every 50 um after it (six a row), VSS bumps at x = 48.58 um and every 50 um after it (five a row), and each feeds the two M9 straps of its rail beneath it. No package drawing stands behind this plan. The chip's bumps or grid must reach the M9 straps at least this densely, because the drop below is valid only for it.
+
+The specification allows 3% of static drop per rail. We share it as 1.0% inside the partition, from the crossings of the top's M8 straps with its M5 supply pins down to its cells, and 2.0% at the top, from the bumps down to the spine's cells and the partitions' pins. Each level's sign-off holds its own share, and the project's ``make ir-sum`` holds their sum per rail. The drop is measured from ideal supplies at the bumps, so whatever drops ahead of the bumps is outside the block's 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - static drop
+     - power (TT, workload)
+   * - ``sova_lane``
+     - 1.0%
+     - 0.155%
+     - 23.2 mW
+   * - ``sova_top``
+     - 2.0%
+     - 1.61%
+     - 95.7 mW, of which 92.9 mW in the four partitions
+   * - sum per rail
+     - 3.0%
+     - 1.64% VDD, 1.76% VSS
+     -
+
+The level figures come from the whole sign-off runs of both levels at commit b566586, and the sums from ``make ir-sum`` on their reports.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M9 and the threshold-voltage implant layers over the whole outline, so the chip routes nothing over the block and places nothing inside it. The M9 obstruction also covers the supply pins, which the chip reaches from the bump layer above, and the signal pins are reached from outside the outline. The outline holds a margin of 1.08 um between its edge and the block's rows, which carries only the pins and the ends of the supply mesh. The abstract gives no halo of its own, so the chip's rules for spacing to a hard block apply.
+
+Inside the block, M7 is blocked over the partitions so that the crossings stay on M6, and the partitions carry nothing above M5.
+
+Budgets and crossings inside the block
+--------------------------------------
+
+The chip does not need these to place the block, but they tie the block's figures to their sources:
+
+- The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
+- The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. ``make signoff`` runs it after the sign-off runs of both levels. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``sova_top.gds``
+     - the routed top with the four partition instances merged from the partition's GDS
+     - ``gds-top``
+   * - ``sova_lane.gds``
+     - the routed partition alone
+     - ``gds-lane``
+   * - ``sova_top.lef``
+     - the top's abstract: pins by edge, the M9 supply pins, M1 to M9 blocked over the outline
+     - ``views-top``
+   * - ``sova_lane.lef``
+     - the partition's abstract: signal pins on M4 along its spine edge, M5 supply pins, M1 to M5 blocked
+     - ``views-lane``
+   * - ``sova_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the top's timing views: its ports against ``sym_clk`` and ``fab_clk``, with the partitions timed by their own view of the same corner
+     - ``views-top``
+   * - ``sova_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the partition's timing views
+     - ``views-lane``
+   * - ``sova_top.v``
+     - the top's routed netlist, with the partitions as instances of ``sova_lane``
+     - ``finish-top``
+   * - ``sova_lane.v``
+     - the partition's routed netlist
+     - ``finish-lane``
+   * - ``sova_top_SS.spef`` and the others
+     - each level's parasitics, one file for each corner that sign-off times
+     - ``finish-top``, ``finish-lane``
+   * - ``sova_top_func.sdc``, ``_shift.sdc`` and the partition's
+     - each level's constraints in each mode, written out by the timer
+     - ``sdc-top``, ``sdc-lane``
+
+Notes on the views:
+
+- Each timing view is written in a session of its own with one corner loaded, from constraints without the port drivers, which name the slow library. The views hold the functional mode only. ``scan_en`` has no arcs because case analysis holds it, and the unread ``htrans[0]`` and ``hwdata[31:24]`` have none either.
+- The timer warns that the model leaves out exceptions with ``-through`` or ``-to``. At the top those are the bounds between the two clocks. In the written views every port relates to one clock (``scan_in[0]`` and ``scan_out[0]`` to ``fab_clk``, the other scan ports to ``sym_clk``), so no crossing is timed through a view.
+- The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. They are the router's extraction with the kit's via resistances. Sign-off extracts its own with OpenROAD from the same rules, and the two were not compared.
+- The SDC files are in ps and fF, with propagated clocks, and need no other file. Each port delay counts from one register clock pin that the constraints choose, in one session with all three corners loaded, for its nearness to the mean arrival at every corner. Sign-off reads the source constraints once per corner and may choose another pin at each. In a hand run of OpenSTA at SS on the layouts of commit 24b99dd, both readings gave the same worst setup and hold slack in the partition in both modes, and the same setup slack at the top. The top's worst hold read +37.3 ps from the written file against +36.4 ps from the source constraints. On the layouts of commit d40843e the partition's worst hold in shift had differed more, +32.6 ps against +21.2 ps on the port path from ``cfg_tap1[4]``.
+
+What rests on estimates
+-----------------------
+
+- The survivor memory ``fakeregfile_128x64`` has only a typical view, which every corner uses with a 10% derate on its delays, so every path through it and its power are estimates. The kit has no layout for it: each of the 16 instances is an empty cell in the GDS, which DRC and LVS treat as a black box.
+- The partition's drop is measured with ideal supplies at the crossings of the top's M8 straps with its M5 pins, and the top's with ideal supplies at the planned bumps. At the top each partition counts with its own run's power, and how that current spreads over the partition's pins was not checked.
+- The bumps are our own plan, as above.
+- Power and drop are static, at TT, on the workload's activity. Glitches and dynamic drop are not counted, and the kit sets no current-density limit, so none was judged.
+
+What the checks did not cover
+-----------------------------
+
+- The DRC deck reads sampled windows of 10 um, not the whole die (87 of 435 at the top in its run 2, and 36 of the partition's 91, as the run record Top from placement to GDS gives in its sections Not done or not checked and Final round). The 12 open M4 markers lie in a window that the partition's own run does not draw. The release run states its own count.
+- The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
+- Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.
