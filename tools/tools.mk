@@ -23,8 +23,11 @@ PNR_THREADS ?= 6
 # fanout although case analysis holds it.
 export PNR_OPTIONS := tools/pnr_options.tcl
 
-# Options of its own for the clock tree and the repair on extracted wires after the route.
+# Options of its own for the clock tree.
 export PNR_BACKEND_OPTIONS := tools/pnr_backend.tcl
+
+# Options of its own for the repair of the post-route ECO at both levels.
+export PNR_ECO_OPTIONS := tools/pnr_eco.tcl
 
 # run_pnr SCRIPT,LOG
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 \
