@@ -237,9 +237,9 @@ LANE_BACKEND_LIB := flow/common/backend.tcl $(PNR_BACKEND_OPTIONS)
 LANE_GDS_FILES   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SIGNOFF_LOCK     ?= build/signoff.lock
 
-.PHONY: cts-lane route-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane
+.PHONY: cts-lane route-lane eco-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane
 
-cts-lane route-lane finish-lane views-lane: private PNR_THREADS = 6
+cts-lane route-lane eco-lane finish-lane views-lane: private PNR_THREADS = 6
 
 cts-lane: place-lane
 	$(call staged,$(LANE_DIR)/cts.odb,$(LANE_DIR)/place.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
@@ -249,8 +249,14 @@ route-lane: cts-lane
 	$(call staged,$(LANE_DIR)/route.odb,$(LANE_DIR)/cts.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
 		flow/sova_lane/route.tcl,$(call run_pnr,flow/sova_lane/route.tcl,$(LANE_DIR)/route.log))
 
-finish-lane: route-lane
-	$(call staged,$(LANE_DIR)/final.odb,$(LANE_DIR)/route.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
+# The post-route ECO repairs what the route left, places and routes only the cells and nets that it changed,
+# and writes what it changed and the worst paths to reports/eco.rpt and reports/eco_paths.rpt.
+eco-lane: route-lane
+	$(call staged,$(LANE_DIR)/eco.odb,$(LANE_DIR)/route.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) $(PNR_ECO_OPTIONS) \
+		flow/common/eco.tcl flow/sova_lane/eco.tcl,$(call run_pnr,flow/sova_lane/eco.tcl,$(LANE_DIR)/eco.log))
+
+finish-lane: eco-lane
+	$(call staged,$(LANE_DIR)/final.odb,$(LANE_DIR)/eco.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
 		flow/sova_lane/finish.tcl,$(call run_pnr,flow/sova_lane/finish.tcl,$(LANE_DIR)/finish.log))
 
 # The GDS is merged by KLayout from the final DEF and the kit's cell layouts. The memory macro has no layout
@@ -296,7 +302,7 @@ TOP_BACK_SETUP  := $(TOP_SETUP) $(FAST_CELL_LIBS) $(LANE_FAST_LIB)
 TOP_CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_TOOL     := klayout
 
-.PHONY: cts-top route-top finish-top gds-top signoff-top picture-top
+.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top picture-top
 
 cts-top: private PNR_THREADS = 4
 cts-top: place-top $(FAST_CELL_LIBS)
@@ -308,10 +314,15 @@ route-top: cts-top
 	$(call staged,$(TOP_DIR)/route.odb,$(TOP_DIR)/cts.odb $(TOP_BACK_SETUP) flow/sova_top/route.tcl,\
 		$(call run_pnr,flow/sova_top/route.tcl,$(TOP_DIR)/route.log))
 
+eco-top: private PNR_THREADS = 4
+eco-top: route-top
+	$(call staged,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb $(TOP_BACK_SETUP) $(PNR_ECO_OPTIONS) flow/common/eco.tcl \
+		flow/sova_top/eco.tcl,$(call run_pnr,flow/sova_top/eco.tcl,$(TOP_DIR)/eco.log))
+
 # The picture of the routed top is the one in runs/.
 finish-top: private PNR_THREADS = 4
-finish-top: route-top
-	$(call staged,$(TOP_DIR)/final.odb,$(TOP_DIR)/route.odb $(TOP_BACK_SETUP) flow/sova_top/finish.tcl \
+finish-top: eco-top
+	$(call staged,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb $(TOP_BACK_SETUP) flow/sova_top/finish.tcl \
 		flow/sova_top/route_picture.tcl,$(call run_pnr,flow/sova_top/finish.tcl,$(TOP_DIR)/finish.log) \
 		&& PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$(TOP_DIR)/final.png \
 		$(call run_view,flow/sova_top/route_picture.tcl,$(TOP_DIR)/final_picture.log))

@@ -1,7 +1,5 @@
-# Options of the clock tree and the router that only some tools take come from the tool set-up, and are empty
-# elsewhere.
+# Options of the clock tree that only some tools take come from the tool set-up, and are empty elsewhere.
 set clock_tree_options {}
-set routed_repair {}
 if {[info exists ::env(PNR_BACKEND_OPTIONS)]} {
     source $::env(PNR_BACKEND_OPTIONS)
 }

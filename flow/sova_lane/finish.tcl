@@ -7,7 +7,7 @@ set reports $build_dir/reports
 file mkdir $reports
 
 read_views $slow_corner_libs $macro_libs
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

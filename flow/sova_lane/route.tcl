@@ -44,8 +44,6 @@ check_antennas -report_file $reports/antenna.rpt
 
 # EXTRACTED TIMING
 extract_for_timing $build_dir/route.spef
-{*}$routed_repair
-extract_for_timing $build_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -16,7 +16,7 @@ read_views_by_corner [dict create \
     slow [concat $::env(SLOW_CELL_LIBS) $::env(SLOW_MACRO_LIBS) [dict get $lane_views slow]] \
     fast [concat $::env(FAST_CELL_LIBS) $::env(SLOW_MACRO_LIBS) [dict get $lane_views fast]]]
 read_lef $lane_lef
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set_wire_model $routing_layers
 
 # FILL

@@ -1,0 +1,101 @@
+source flow/sova_top/setup.tcl
+source flow/common/design.tcl
+source flow/common/checks.tcl
+source flow/common/top_checks.tcl
+source flow/common/top_clock.tcl
+source flow/common/eco.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+file mkdir $reports
+
+# VIEWS
+set lane_views [dict create \
+    slow [file join [file dirname $lane_lib] ${lane_master}_SS.lib] \
+    fast [file join [file dirname $lane_lib] ${lane_master}_FF.lib]]
+read_views_by_corner [dict create \
+    slow [concat $::env(SLOW_CELL_LIBS) $::env(SLOW_MACRO_LIBS) [dict get $lane_views slow]] \
+    fast [concat $::env(FAST_CELL_LIBS) $::env(SLOW_MACRO_LIBS) [dict get $lane_views fast]]]
+read_lef $lane_lef
+read_db $build_dir/route.odb
+set_wire_model $routing_layers
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+# The design is timed once on estimated wires before the constraints are read, as in the route stage. The
+# warnings of the first timing, on the kit's fast XNOR2 and XOR2 views and on the partition's model, then pass
+# before read_constraints, which stops on any warning.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+# Units of the spine and the partitions by the instance path at the front of a name, for the worst-path report
+set detector_units {
+    {^u_lane[0-3]}                           sova_lane
+    {^pair\[[0-3]\]\.(input|output)_station} station
+    {^pair\[[0-3]\]\.scaling}                llr_scale
+    {^pair\[[0-3]\]\.counters}               pair_counters
+    {^registers}                             ahb_regs
+    {^commit}                                config_crossing
+    {^snapshot}                              snapshot_crossing
+    {^(sym|fab)_reset_sync}                  sync_2ff
+}
+set setup_margin 5
+set hold_margin 10
+set eco_stage eco
+
+# A case may change the margins or the stage name here, so that its run writes beside the flow's own.
+if {[info exists ::env(ECO_CASE)]} {
+    source $::env(ECO_CASE)
+}
+
+# TIMING BEFORE
+extract_for_corners $build_dir/${eco_stage}_before.spef {slow fast}
+set before [timing_figures {slow fast}]
+set snapshot [layout_snapshot]
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+
+# PLACE WHAT CHANGED
+# Hold repair can shift a neighbour to make room for its buffer. Such a cell counts as changed, is left
+# unlocked and has its nets routed again.
+set repaired [changed_cells [layout_changes $snapshot]]
+set locked [lock_cells_except $repaired]
+detailed_placement
+release_cells $locked
+global_connect
+set changes [layout_changes $snapshot]
+
+# ROUTE WHAT CHANGED
+global_route -end_incremental -congestion_report_file $reports/${eco_stage}_congestion.rpt
+puts "wires cleared from [destroy_wires [dict get $changes nets]] nets that the global route left wired"
+detailed_route -output_drc $reports/${eco_stage}_drc.rpt -verbose 1
+set violations [route_violations $reports/${eco_stage}_drc.rpt]
+
+# Extraction drops the router's patches from the database, so the layout is written first.
+write_stage $build_dir $eco_stage
+
+# TIMING AFTER
+extract_for_corners $build_dir/$eco_stage.spef {slow fast}
+set after [timing_figures {slow fast}]
+
+# REPORTS
+set summary [eco_summary $design $changes $before $after $violations]
+puts $summary
+set handle [open $reports/$eco_stage.rpt w]
+puts $handle $summary
+close $handle
+write_worst_paths $reports/${eco_stage}_paths.rpt $design $detector_units 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_limits.rpt
+report_cell_mix $reports/${eco_stage}_cells.rpt
+
+# CHECKS
+check_eco $after $violations $repaired $changes
+check_constrained
+check_supplies
+check_legal
+end_checks
