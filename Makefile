@@ -237,9 +237,10 @@ LANE_BACKEND_LIB := flow/common/backend.tcl $(PNR_BACKEND_OPTIONS)
 LANE_GDS_FILES   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SIGNOFF_LOCK     ?= build/signoff.lock
 
-.PHONY: cts-lane route-lane eco-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane
+.PHONY: cts-lane route-lane eco-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane \
+	check-eco-repair check-eco-bad
 
-cts-lane route-lane eco-lane finish-lane views-lane: private PNR_THREADS = 6
+cts-lane route-lane eco-lane finish-lane views-lane check-eco-repair check-eco-bad: private PNR_THREADS = 6
 
 cts-lane: place-lane
 	$(call staged,$(LANE_DIR)/cts.odb,$(LANE_DIR)/place.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
@@ -254,6 +255,26 @@ route-lane: cts-lane
 eco-lane: route-lane
 	$(call staged,$(LANE_DIR)/eco.odb,$(LANE_DIR)/route.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) $(PNR_ECO_OPTIONS) \
 		flow/common/eco.tcl flow/sova_lane/eco.tcl,$(call run_pnr,flow/sova_lane/eco.tcl,$(LANE_DIR)/eco.log))
+
+# The ECO with a hold margin above the worst hold slack at FF must add buffers, place and route them without a
+# router violation, and move no cell that the repair left alone. It writes eco_case.* beside the flow's files.
+check-eco-repair: eco-lane
+	ECO_CASE=tests/cases/eco/hold_margin.tcl $(call run_pnr,flow/sova_lane/eco.tcl,$(LANE_DIR)/eco_case.log)
+	sed -n '3,14p' $(LANE_DIR)/reports/eco_case.rpt
+	grep -Eq '^cells added +[1-9]' $(LANE_DIR)/reports/eco_case.rpt
+	grep -Eq '^nets rerouted +[1-9]' $(LANE_DIR)/reports/eco_case.rpt
+	grep -q '^router violations after the ECO: 0$$' $(LANE_DIR)/reports/eco_case.rpt
+	grep -q '^CHECK kept_cells .*PASS' $(LANE_DIR)/eco_case.log
+	echo "the ECO placed and routed its repair as it should"
+
+# The ECO's own checks on a broken copy of its layout. Each must fail.
+check-eco-bad: eco-lane
+	$(call run_pnr_status,tests/cases/eco_checks_bad.tcl,$(LANE_DIR)/eco_bad.log) \
+		&& { echo "the ECO checks passed a broken layout"; exit 1; } || true
+	grep '^CHECK' $(LANE_DIR)/eco_bad.log
+	for check in slack_slow slack_fast routing kept_cells; do grep -q "^CHECK $$check .*FAIL" $(LANE_DIR)/eco_bad.log; done
+	grep -q 'failed checks' $(LANE_DIR)/eco_bad.log
+	echo "the ECO checks failed on the broken layout as they should"
 
 finish-lane: eco-lane
 	$(call staged,$(LANE_DIR)/final.odb,$(LANE_DIR)/eco.odb $(LANE_SETUP) $(LANE_BACKEND_LIB) \
