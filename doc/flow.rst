@@ -205,13 +205,59 @@ The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, f
 Back end
 --------
 
-After placement the partition goes through ``cts-lane``, ``route-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``finish.tcl``), and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database, one corner a session. The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
+After placement the partition goes through ``cts-lane``, ``route-lane``, ``eco-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``eco.tcl``, ``finish.tcl``), and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database, one corner a session. The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
 
 - A buffer stands at every data input whose net reaches logic, so each port that switches has one.
 - The clock tree is built on LVT buffers with clock wires estimated on M5. Each macro's read and write clock pins sit behind their ICGs and land within 3 ps of the flops' mean insertion delay.
 - The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival. Setup and hold are repaired at SS and FF together.
 - Routing uses M2 to M5. The GDS is merged with the kit's layer map, and the macro, which has no layout in the kit, stays a black box.
 - The IR run is fed only where the top's M8 straps cross the partition's M5 straps (``flow/sova_lane/ir_sources.py`` writes the points into the sign-off configuration).
+
+Post-route ECO
+--------------
+
+The ECO stage sits between the route and the finish stage at both levels (``eco-lane`` and ``eco-top``, with ``flow/sova_lane/eco.tcl``, ``flow/sova_top/eco.tcl`` and the procedures in ``flow/common/eco.tcl``). It reads ``route.odb``, extracts parasitics and times SS and FF in one session. The route stage itself ends with its extraction and reports and repairs nothing after the detailed route.
+
+- Slew, capacitance and fanout are repaired first, then setup and hold with the level's margins (10 ps and 10 ps in the partition, 5 ps and 10 ps at the top).
+- Only the cells that the repair added, resized or moved are legalized. Every other placed cell is locked for the legalizer and placed again afterwards.
+- The nets of those cells, and every net whose pins changed, lose their wires and are routed again by an incremental global route and the detailed router.
+- The stage writes ``eco.odb`` with its DEF, netlist, SDC and SPEF, and the finish stage reads it.
+
+The stage fails when setup or hold is negative at SS or FF after the ECO, when the router leaves a violation, when a cell that the repair did not change has moved, or when the placement is not legal. It writes two reports in ``build/LEVEL/reports/``. ``eco.rpt`` lists the cells added, removed, resized and moved, the nets routed again, setup WNS and TNS and the worst hold slack at SS and FF before and after, and the router's violation count, and says so plainly when nothing was changed. ``eco_paths.rpt`` gives the five worst setup paths at SS and the five worst hold paths at FF by start and end pin, with the units of the detector that each path crosses. A unit is read from the instance path at the front of a register's name (``u_bmu`` to ``u_output_stage`` in the partition, and ``u_lane0`` to ``u_lane3``, ``pair[N].input_station``, ``pair[N].scaling``, ``pair[N].output_station``, ``pair[N].counters``, ``registers``, ``commit`` and ``snapshot`` at the top). A register outside every unit belongs to the level itself.
+
+On the runs of ``make gds-lane views-lane`` and ``make gds-top`` of 21 December 2026 (the partition's ECO at 14:25 UTC, the top's at 14:29 UTC), the route left one hold endpoint of the partition under the margin at FF, the scan input of ``u_bmu.point[65]`` at +9.3 ps. The ECO added one buffer in front of it, and the worst hold path is then the one from the port ``cfg_tap1[1]`` to ``tap1[1]``. At the top it buffered three spine nets that run into or over the partitions and resized three drivers, to sharpen their edges, although no slew limit was broken. Timing at the top stayed the same to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells added
+     - cells resized
+     - nets routed again
+     - setup WNS at SS
+     - hold WNS at FF
+     - router violations
+   * - ``sova_lane``
+     - 1
+     - 0
+     - 2
+     - +37.7 ps before and after
+     - +9.3 ps before, +10.5 ps after
+     - 0
+   * - ``sova_top``
+     - 3
+     - 3
+     - 11
+     - +111.7 ps before and after
+     - +12.0 ps before and after
+     - 0
+
+Sign-off's timing check read the same final layouts at 14:41 and 14:45 UTC (``--only timing``, in ``build/signoff/eco_lane_timing`` and ``eco_top_timing``). Its worst setup path at SS is the stage's worst at both levels, at +45.7 ps in the partition and +118.2 ps at the top, 8.0 ps and 6.5 ps above the stage. Its worst hold path at FF is the stage's worst at the top, at +13.1 ps against +12.0 ps. In the partition sign-off's worst hold is +10.3 ps, from ``u_bmu.point[23]`` to the SI pin of ``u_bmu.point[22]``, which the stage reads at +11.0 ps, mainly because the launching flop's clock-to-output is 0.6 ps shorter in sign-off. The stage's hold margin of 10 ps covers that. In the partition three of the five worst hold paths at FF end on a scan input (SI) and two start at an input port. At the top all five end on a scan input, two of them from a ``scan_in`` port.
+
+Two targets exercise the stage on the partition:
+
+- ``make check-eco-repair`` runs it with a hold margin of 16 ps (``tests/cases/eco/hold_margin.tcl``) and writes ``eco_case.*``. It must add cells and route them without a router violation. On the run above it added 138 buffers, resized 6 cells, moved 12 neighbours to make room and routed 322 nets again. Hold at FF went from +9.3 to +16.0 ps, and setup at SS from +37.7 to +37.6 ps. The router started from 10 violations and ended with none.
+- ``make check-eco-bad`` breaks a copy of ``eco.odb`` (``tests/cases/eco_checks_bad.tcl``) with 200 ps more setup and 30 ps more hold uncertainty and a cell laid over another. It passes only if the slack checks at both corners, the routing check and the kept cell check all fail, which they did (6 shorts on M1).
 
 Not done
 --------
