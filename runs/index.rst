@@ -106,6 +106,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 0
      - 12 (deck, M4.S.2)
      - 1,235.5
+   * - pin-edge-vias
+     - 24b99dd
+     - ``sova_lane``
+     - GDS, SIGNOFF PASS (28 checks)
+     - +45.7
+     - 0
+     - +11.2 at FF
+     - not read
+     - 0
+     - 3,239.4
+   * - pin-edge-vias
+     - 24b99dd
+     - ``sova_top``
+     - GDS, SIGNOFF PASS (29 checks)
+     - +76.4
+     - 0
+     - +13.0 at FF
+     - 0
+     - 0
+     - 1,224.1
 
 Records of the runs that decided something:
 
@@ -114,3 +134,4 @@ Records of the runs that decided something:
 - ``sova_top_route.rst``: the top from placement to GDS and its first sign-off runs
 - ``sova_lane_route.rst``: the partition from placement to GDS and its first sign-off runs
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
+- ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
