@@ -497,6 +497,39 @@ flat-timing-bad: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 		grep -q "^FAIL $$item" $(CHECKS_DIR)/flat_timing_bad.log; done
 	echo "flat timing failed on the case as it should"
 
+# VIEW ACCURACY
+# The top timed with the partition's timing view against flat timing of both netlists, at every partition pin,
+# setup at SS and hold at FF, one corner a session. The comparison runs in plain Tcl once all four are written.
+VIEW_ACCURACY_DIR := $(CHECKS_DIR)/view_accuracy
+
+# view_accuracy DIR,CASE: a session that stops early leaves its result file without its last line, which the
+# comparison fails
+view_accuracy = mkdir -p $(1) && rm -f $(1)/*.txt && for side in view flat; do for corner in SS FF; do \
+		VIEW_ACCURACY_SIDE=$$side VIEW_ACCURACY_CORNER=$$corner VIEW_ACCURACY_DIR=$(1) $(2) \
+			$(call run_pnr_status,checks/view_accuracy.tcl,$(1)/$${side}_$$corner.log) || tail -3 $(1)/$${side}_$$corner.log; \
+	done; done; VIEW_ACCURACY_SIDE=compare VIEW_ACCURACY_DIR=$(1) tclsh checks/view_accuracy.tcl
+
+.PHONY: view-accuracy view-accuracy-bad
+
+view-accuracy: private PNR_THREADS = 1
+view-accuracy: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	$(call view_accuracy,$(VIEW_ACCURACY_DIR),)
+
+# The case reads the slow view at the fast corner. Every hold row of registers and the early insertion delay
+# must fail, and the setup rows must pass.
+view-accuracy-bad: private PNR_THREADS = 1
+view-accuracy-bad: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) | $(CHECKS_DIR)
+	$(call view_accuracy,$(VIEW_ACCURACY_DIR)_bad,VIEW_ACCURACY_CASE=tests/cases/view_accuracy/slow_view.tcl) \
+		> $(CHECKS_DIR)/view_accuracy_bad.log && { cat $(CHECKS_DIR)/view_accuracy_bad.log; \
+		echo "the view check passed the slow view at FF"; exit 1; } || true
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/view_accuracy_bad.log
+	for group in smp cfg rst_n det scan; do \
+		grep -q "^FAIL $$group hold FF reg exact" $(CHECKS_DIR)/view_accuracy_bad.log; \
+		grep -q "^PASS $$group setup SS reg exact" $(CHECKS_DIR)/view_accuracy_bad.log; done
+	grep -q '^FAIL sym_clk insertion min FF' $(CHECKS_DIR)/view_accuracy_bad.log
+	grep -q '^FAIL view accuracy' $(CHECKS_DIR)/view_accuracy_bad.log
+	echo "the view check failed on the case as it should"
+
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
 # At the top the partitions are simulated from their own netlist, since the top's chains pass through them.
@@ -629,7 +662,7 @@ xcheck-bad:
 
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
-OWN_CHECKS := flat-timing scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
+OWN_CHECKS := flat-timing view-accuracy scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:

@@ -1,0 +1,405 @@
+set side $::env(VIEW_ACCURACY_SIDE)
+set out_dir $::env(VIEW_ACCURACY_DIR)
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set groups {smp smp_* cfg cfg_* rst_n rst_n det det_* scan scan_*}
+set checks {setup SS max hold FF min}
+set bound 5.0                            ;# ps, on view slack less flat slack
+set shared_margin 10.0                   ;# ps, the partition's hold margin at its outputs
+
+# A level's netlist and the SPEF that belongs to its layout, in the order of the flat timing check: sign-off's
+# extraction of the corner, then the flow's.
+proc level_files {level corner} {
+    set netlist build/$level/final.v
+    if {![file exists $netlist]} {
+        error "missing $netlist; the check compares routed levels only"
+    }
+    foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/final_$corner.spef \
+            build/$level/final.spef] {
+        if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $netlist] - 300} {
+            return [list $netlist $candidate]
+        }
+    }
+    error "$netlist has no extracted $corner parasitics of its own layout"
+}
+
+# Linear interpolation in a one-dimensional Liberty table, held at its end points.
+proc lookup {index values x} {
+    set last [expr {[llength $index] - 1}]
+    if {$x <= [lindex $index 0]} {
+        return [lindex $values 0]
+    }
+    for {set i 1} {$i <= $last} {incr i} {
+        set x1 [lindex $index $i]
+        if {$x <= $x1 || $i == $last} {
+            set x0 [lindex $index [expr {$i - 1}]]
+            set y0 [lindex $values [expr {$i - 1}]]
+            set y1 [lindex $values $i]
+            if {$x > $x1} {
+                return $y1
+            }
+            return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+
+# The rising clock tree path of the view's clock pin, as {index values}, for min or max.
+proc view_tree_path {lib_file kind} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set start [string first {pin("sym_clk")} $text]
+    if {$start < 0} {
+        error "$lib_file: no sym_clk pin"
+    }
+    set pin_text [string range $text $start [string first "\n    \}" $text $start]]
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+    if {![regexp $pattern $pin_text -> template values]} {
+        error "$lib_file: no ${kind}_clock_tree_path on sym_clk"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
+    if {![regexp $pattern $text -> index]} {
+        error "$lib_file: no index for $template"
+    }
+    list [split $index ,] [split $values ,]
+}
+
+# COMPARISON
+# Reads the four result files and judges every pin group. Runs in plain tclsh after the timing sessions.
+# An error is the view's figure less the flat one, so a positive error is optimism in the view.
+proc shared_outputs {lib_file} {
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    set shared {}
+    foreach {-> pin twin} [regexp -all -inline {pin\("([^"]+)"\) \{[^\}]*?same_signal : "=([^"]+)"} $text] {
+        lappend shared $pin $twin
+    }
+    lsort -unique $shared
+}
+
+proc read_results {file name} {
+    upvar $name results
+    if {![file exists $file]} {
+        error "$file is missing"
+    }
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    if {[lindex $lines end] ne "done"} {
+        error "$file did not run to its end"
+    }
+    foreach line [lrange $lines 0 end-1] {
+        lassign $line check lane pin kind value
+        dict set results $check $lane $pin $kind $value
+    }
+}
+
+if {$side eq "compare"} {
+    set failures 0
+    foreach name {view flat} {
+        set $name {}
+        foreach corner {SS FF} {
+            if {[catch {read_results $out_dir/${name}_$corner.txt $name} found]} {
+                puts "FAIL view accuracy: $found"
+                exit 1
+            }
+        }
+    }
+    set shared [shared_outputs build/sova_lane/abstract/sova_lane_SS.lib]
+
+    foreach {group pattern} $groups {
+        foreach {check corner delay} $checks {
+            set rows {}
+            foreach lane $lanes {
+                dict for {pin view_kinds} [dict get $view $check $lane] {
+                    if {![string match $pattern $pin]} {
+                        continue
+                    }
+                    set flat_kinds [dict get $flat $check $lane $pin]
+                    if {[lsort [dict keys $view_kinds]] ne [lsort [dict keys $flat_kinds]]} {
+                        puts "FAIL $group $check $corner: $lane/$pin has paths of kinds [dict keys $view_kinds] by view and\
+                            [dict keys $flat_kinds] flat"
+                        incr failures
+                        continue
+                    }
+                    dict for {kind value} $view_kinds {
+                        if {$kind eq "none"} {
+                            puts "NOTE $group $check $corner: $lane/$pin has no timed path on either side"
+                            continue
+                        }
+                        set flat_value [dict get $flat_kinds $kind]
+                        set error [expr {$value - $flat_value}]
+                        # A loop loses the common clock path inside the instance, so only optimism is judged. A
+                        # crossing bound ignores clock latency, which the view's arcs hold from its clock pin, so
+                        # it is judged by the flat slack. An output whose port net drives other outputs gets
+                        # arcs for the twin port unloaded (early) or at its largest load (late), so its optimism is
+                        # held to the partition's hold margin and its pessimism is not judged.
+                        switch -- [expr {$kind in {loop bound} ? $kind : ($pin in $shared ? "shared" : "exact")}] {
+                            loop {
+                                set ok [expr {$error <= $bound}]
+                                set rule optimism
+                            }
+                            bound {
+                                set ok [expr {$flat_value >= 0}]
+                                set rule "flat slack"
+                            }
+                            shared {
+                                set ok [expr {$error <= $shared_margin}]
+                                set rule "shared net"
+                            }
+                            default {
+                                set ok [expr {abs($error) <= $bound}]
+                                set rule exact
+                            }
+                        }
+                        dict lappend rows "$kind $rule" [list $ok $error $value $flat_value $lane/$pin]
+                    }
+                }
+            }
+            if {![dict size $rows]} {
+                puts "FAIL $group $check $corner: no pin of the group is timed"
+                incr failures
+                continue
+            }
+            dict for {key items} $rows {
+                set failed [lsearch -all -inline -index 0 $items 0]
+                set pool [expr {[llength $failed] ? $failed : $items}]
+                set worst [lindex [lsort -real -decreasing -index 0 [lmap item $pool {
+                    list [expr {abs([lindex $item 1])}] {*}$item}]] 0]
+                lassign $worst size ok error value flat_value where
+                if {!$ok} {
+                    incr failures
+                }
+                set line [format "%s %s %s %s %s: view %+.1f, flat %+.1f, error %+.1f ps at %s, %d pins" \
+                    [expr {$ok ? "PASS" : "FAIL"}] $group $check $corner $key $value $flat_value $error $where \
+                    [llength $items]]
+                if {[lindex $key 1] ne "exact"} {
+                    lassign [lindex [lsort -real -decreasing -index 1 $items] 0] -> most -> -> at
+                    append line [format ", most optimistic %+.1f ps at %s" $most $at]
+                }
+                puts $line
+            }
+        }
+    }
+
+    foreach {check corner delay} $checks {
+        set worst ""
+        foreach lane $lanes {
+            set value [dict get $view insertion $lane sym_clk $delay]
+            set flat_value [dict get $flat insertion $lane sym_clk $delay]
+            set error [expr {$value - $flat_value}]
+            if {$worst eq "" || abs($error) > abs([lindex $worst 0])} {
+                set worst [list $error $value $flat_value $lane]
+            }
+        }
+        lassign $worst error value flat_value where
+        set ok [expr {abs($error) <= $bound}]
+        if {!$ok} {
+            incr failures
+        }
+        puts [format "%s sym_clk insertion %s %s: view %.1f, flat %.1f, error %+.1f ps at %s, without derates" \
+            [expr {$ok ? "PASS" : "FAIL"}] $delay $corner $value $flat_value $error $where]
+    }
+
+    puts "NOTE exact: error within $bound ps either way; optimism: view at most $bound ps optimistic; flat slack:\
+        crossing bound met in flat timing; shared net: view at most $shared_margin ps optimistic\
+        ([join $shared {, }])"
+    if {$failures} {
+        puts "FAIL view accuracy: $failures items"
+        exit 1
+    }
+    puts "PASS view accuracy"
+    exit 0
+}
+
+# TIMING SESSION
+# One corner a session, so that no delay of the other corner mixes in.
+set corner $::env(VIEW_ACCURACY_CORNER)
+set delay [dict get {SS max FF min} $corner]
+set check [dict get {SS setup FF hold} $corner]
+set lane_view build/sova_lane/abstract/sova_lane_$corner.lib
+if {[info exists ::env(VIEW_ACCURACY_CASE)]} {
+    puts "applying $::env(VIEW_ACCURACY_CASE)"
+    source $::env(VIEW_ACCURACY_CASE)
+}
+
+set cell_libs [dict get {SS CHECK_SLOW_LIBS FF CHECK_FAST_LIBS} $corner]
+foreach lib [concat $::env($cell_libs) $::env(SLOW_MACRO_LIBS)] {
+    read_liberty $lib
+}
+lassign [level_files sova_top $corner] top_netlist top_spef
+lassign [level_files sova_lane $corner] lane_netlist lane_spef
+if {$side eq "view"} {
+    if {![file exists $lane_view]} {
+        error "missing $lane_view"
+    }
+    read_liberty $lane_view
+    puts "view: $lane_view; top $top_netlist, $top_spef"
+} else {
+    read_verilog $lane_netlist
+    puts "flat: $lane_netlist, $lane_spef; top $top_netlist, $top_spef"
+}
+read_verilog $top_netlist
+link_design sova_top
+
+# Each side must hold the partition as it says: four Liberty cells, or four linked netlists.
+set hierarchical [llength [lmap lane $lanes {expr {[get_property [get_cells $lane] is_hierarchical] ? 1 : [continue]}}]]
+if {$hierarchical != ($side eq "flat" ? 4 : 0)} {
+    error "$side side: $hierarchical of 4 partition instances linked from the netlist"
+}
+
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc sdc/sova_top.sdc
+set_propagated_clock [all_clocks]
+read_spef $top_spef
+if {$side eq "flat"} {
+    foreach lane $lanes {
+        read_spef -path $lane $lane_spef
+    }
+}
+
+set stream [open $out_dir/${side}_$corner.txt w]
+
+# SLACK AT EACH PARTITION PIN
+# The worst path across the pin in each of four kinds, which the two sides must agree on:
+#   reg    from a register to a register, judged by slack
+#   loop   the same, leaving and entering one instance
+#   port   from or to a port of the top, whose delay counts from the mean clock arrival; the two sides choose
+#          that reference among different registers, so an output is judged by its arrival and an input by its
+#          slack without the arrival at the port
+#   bound  a crossing bound, which ignores clock latency
+# With the view an input pin is the endpoint of its path, and with the netlist the path runs through it.
+proc instance_of {name} {
+    expr {[regexp {^(u_lane\d)/} $name -> lane] ? $lane : ""}
+}
+
+# Early or late arrival of a rising edge at a pin, for one clock.
+proc rise_arrival {pin clock delay} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {$delay eq "max" ? $late : $early}
+}
+
+# Slack without the arrival at the input port where a path of a clock group starts, from its report.
+proc port_path_value {start end delay} {
+    with_output_to_variable text [list report_checks -from $start -to $end -path_delay $delay -digits 3]
+    foreach block [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
+        if {[string match "*Path Group: path delay*" $block]} {
+            continue
+        }
+        if {[regexp -line {^\s*[-0-9.]+\s+([-0-9.]+) [\^v] \S+ \(in\)$} $block -> port_arrival]
+                && [regexp -line {^\s*([-0-9.]+)\s+slack} $block -> slack]} {
+            return [expr {$delay eq "max" ? $slack + $port_arrival : $slack - $port_arrival}]
+        }
+    }
+    error "no report of a clocked path from [get_full_name $start] to [get_full_name $end]"
+}
+
+proc path_kinds {paths delay} {
+    set found {}
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        if {[$path is_path_delay]} {
+            set kind bound
+            set value [get_property $path slack]
+        } elseif {[string first / $end] < 0} {
+            set kind port
+            set value [expr {$delay eq "max" ? -[get_property $path arrival] : [get_property $path arrival]}]
+        } elseif {[string first / $start] < 0} {
+            set kind port
+            # Path points are not readable once many paths are held, so the arrival at the port comes from the
+            # report of the same path.
+            set value [port_path_value [get_property $path startpoint] [get_property $path endpoint] $delay]
+        } elseif {[instance_of $start] ne "" && [instance_of $start] eq [instance_of $end]} {
+            set kind loop
+            set value [get_property $path slack]
+        } else {
+            set kind reg
+            set value [get_property $path slack]
+        }
+        if {![dict exists $found $kind] || $value < [dict get $found $kind]} {
+            dict set found $kind $value
+        }
+    }
+    return $found
+}
+
+set lane_pins [lsort [lmap pin [get_pins u_lane0/*] {
+    set name [string range [get_full_name $pin] [string length u_lane0/] end]
+    expr {$name in {sym_clk scan_en} || [get_property $pin direction] ni {input output} ? [continue] : $name}
+}]]
+proc pin_paths {side lane name delay} {
+    set pin [get_pins $lane/$name]
+    set option [expr {$side eq "view" && [get_property $pin direction] eq "input" ? "-to" : "-through"}]
+    find_timing_paths $option $pin -path_delay $delay -group_path_count 200 -endpoint_path_count 1
+}
+
+# Port paths are taken again without CRPR, since the common clock path to the reference register differs too.
+set measured {}
+foreach lane $lanes {
+    foreach name $lane_pins {
+        dict set measured $lane $name [dict remove [path_kinds [pin_paths $side $lane $name $delay] $delay] port]
+    }
+}
+set ::sta_crpr_enabled 0
+foreach lane $lanes {
+    foreach name $lane_pins {
+        set kinds [path_kinds [pin_paths $side $lane $name $delay] $delay]
+        if {[dict exists $kinds port]} {
+            dict set measured $lane $name port [dict get $kinds port]
+        }
+    }
+}
+set ::sta_crpr_enabled 1
+
+dict for {lane pins} $measured {
+    dict for {name kinds} $pins {
+        if {![dict size $kinds]} {
+            puts $stream [list $check $lane $name none none]
+        }
+        dict for {kind value} $kinds {
+            puts $stream [list $check $lane $name $kind [format %.2f $value]]
+        }
+    }
+}
+
+# CLOCK INSERTION
+# The view's clock tree path, read at the slew that reaches its clock pin, is the delay without derates, as
+# are its arcs, which the top derates. The netlist side is timed without derates to match.
+if {$side eq "flat"} {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+}
+foreach lane $lanes {
+    set clock_pin [get_pins $lane/sym_clk]
+    if {$side eq "view"} {
+        lassign [view_tree_path $lane_view $delay] index values
+        set insertion [lookup $index $values [get_property $clock_pin slew_${delay}_rise]]
+    } else {
+        set start [rise_arrival $clock_pin sym_clk $delay]
+        set arrivals {}
+        foreach pin [all_registers -clock_pins] {
+            if {[instance_of [get_full_name $pin]] ne $lane || [string match ICG* [get_property [$pin instance] ref_name]]} {
+                continue
+            }
+            set arrival [rise_arrival $pin sym_clk $delay]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {$start eq "" || ![llength $arrivals]} {
+            error "$lane: no sym_clk arrival at its clock pin or its registers"
+        }
+        set edge [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+        set insertion [expr {$edge - $start}]
+    }
+    puts $stream [list insertion $lane sym_clk $delay [format %.2f $insertion]]
+}
+
+puts $stream done
+close $stream
+puts "wrote $out_dir/${side}_$corner.txt"
