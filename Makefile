@@ -500,20 +500,25 @@ flat-timing-bad: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 # VIEW ACCURACY
 # The top timed with the partition's timing view against flat timing of both netlists, at every partition pin,
 # setup at SS and hold at FF, one corner a session. The comparison runs in plain Tcl once all four are written.
+# The top's own view is compared with the top's timing at its ports in the same way, once the flow writes it.
 VIEW_ACCURACY_DIR := $(CHECKS_DIR)/view_accuracy
 
-# view_accuracy DIR,CASE: a session that stops early leaves its result file without its last line, which the
+# view_accuracy DIR,SETTINGS: a session that stops early leaves its result file without its last line, which the
 # comparison fails
 view_accuracy = mkdir -p $(1) && rm -f $(1)/*.txt && for side in view flat; do for corner in SS FF; do \
 		VIEW_ACCURACY_SIDE=$$side VIEW_ACCURACY_CORNER=$$corner VIEW_ACCURACY_DIR=$(1) $(2) \
 			$(call run_pnr_status,checks/view_accuracy.tcl,$(1)/$${side}_$$corner.log) || tail -3 $(1)/$${side}_$$corner.log; \
-	done; done; VIEW_ACCURACY_SIDE=compare VIEW_ACCURACY_DIR=$(1) tclsh checks/view_accuracy.tcl
+	done; done; VIEW_ACCURACY_SIDE=compare VIEW_ACCURACY_DIR=$(1) $(2) tclsh checks/view_accuracy.tcl
 
-.PHONY: view-accuracy view-accuracy-bad
+.PHONY: view-accuracy view-accuracy-top view-accuracy-bad
 
 view-accuracy: private PNR_THREADS = 1
 view-accuracy: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 	$(call view_accuracy,$(VIEW_ACCURACY_DIR),)
+
+view-accuracy-top: private PNR_THREADS = 1
+view-accuracy-top: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	$(call view_accuracy,$(VIEW_ACCURACY_DIR)_top,VIEW_ACCURACY_LEVEL=sova_top)
 
 # The case reads the slow view at the fast corner. Every hold row of registers and the early insertion delay
 # must fail, and the setup rows must pass.

@@ -1,10 +1,28 @@
 set side $::env(VIEW_ACCURACY_SIDE)
 set out_dir $::env(VIEW_ACCURACY_DIR)
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set groups {smp smp_* cfg cfg_* rst_n rst_n det det_* scan scan_*}
+set level [expr {[info exists ::env(VIEW_ACCURACY_LEVEL)] ? $::env(VIEW_ACCURACY_LEVEL) : "sova_lane"}]
 set checks {setup SS max hold FF min}
-set bound 5.0                            ;# ps, on view slack less flat slack
-set shared_margin 10.0                   ;# ps, the partition's hold margin at its outputs
+set bound 5.0                            ;# ps, on view slack less the other side's
+set shared_margin 10.0                   ;# ps, the partition's hold margin
+
+# LEVELS
+# The partition is judged at the pins of its four instances against flat timing of both netlists, and the top at
+# its ports against its own timing, with the partition's views.
+if {$level eq "sova_lane"} {
+    set instances {u_lane0 u_lane1 u_lane2 u_lane3}
+    set clocks {sym_clk}
+    set groups {smp {smp_*} cfg {cfg_*} rst_n {rst_n} det {det_*} scan {scan_*}}
+    set reference flat
+} elseif {$level eq "sova_top"} {
+    set instances {sova_top}
+    set clocks {sym_clk fab_clk}
+    set groups {rx {rx* sym_rst_n} dec {dec*} bus_in {hsel haddr* htrans* hwrite hsize* hwdata* hready fab_rst_n}
+        bus_out {hrdata* hreadyout hresp} scan {scan_*}}
+    set reference own
+} else {
+    error "unknown level $level"
+}
+set view_dir build/$level/abstract
 
 # A level's netlist and the SPEF that belongs to its layout, in the order of the flat timing check: sign-off's
 # extraction of the corner, then the flow's.
@@ -42,19 +60,19 @@ proc lookup {index values x} {
     }
 }
 
-# The rising clock tree path of the view's clock pin, as {index values}, for min or max.
-proc view_tree_path {lib_file kind} {
+# The rising clock tree path at a clock pin of the view, as {index values}, for min or max.
+proc view_tree_path {lib_file clock kind} {
     set stream [open $lib_file]
     set text [read $stream]
     close $stream
-    set start [string first {pin("sym_clk")} $text]
+    set start [string first "pin(\"$clock\")" $text]
     if {$start < 0} {
-        error "$lib_file: no sym_clk pin"
+        error "$lib_file: no $clock pin"
     }
     set pin_text [string range $text $start [string first "\n    \}" $text $start]]
     set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
     if {![regexp $pattern $pin_text -> template values]} {
-        error "$lib_file: no ${kind}_clock_tree_path on sym_clk"
+        error "$lib_file: no ${kind}_clock_tree_path on $clock"
     }
     set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
     if {![regexp $pattern $text -> index]} {
@@ -100,25 +118,25 @@ if {$side eq "compare"} {
         set $name {}
         foreach corner {SS FF} {
             if {[catch {read_results $out_dir/${name}_$corner.txt $name} found]} {
-                puts "FAIL view accuracy: $found"
+                puts "FAIL view accuracy $level: $found"
                 exit 1
             }
         }
     }
-    set shared [shared_outputs build/sova_lane/abstract/sova_lane_SS.lib]
+    set shared [shared_outputs $view_dir/${level}_SS.lib]
 
     foreach {group pattern} $groups {
         foreach {check corner delay} $checks {
             set rows {}
-            foreach lane $lanes {
+            foreach lane $instances {
                 dict for {pin view_kinds} [dict get $view $check $lane] {
-                    if {![string match $pattern $pin]} {
+                    if {![llength [lmap one $pattern {expr {[string match $one $pin] ? 1 : [continue]}}]]} {
                         continue
                     }
                     set flat_kinds [dict get $flat $check $lane $pin]
                     if {[lsort [dict keys $view_kinds]] ne [lsort [dict keys $flat_kinds]]} {
                         puts "FAIL $group $check $corner: $lane/$pin has paths of kinds [dict keys $view_kinds] by view and\
-                            [dict keys $flat_kinds] flat"
+                            [dict keys $flat_kinds] $reference"
                         incr failures
                         continue
                     }
@@ -141,7 +159,7 @@ if {$side eq "compare"} {
                             }
                             bound {
                                 set ok [expr {$flat_value >= 0}]
-                                set rule "flat slack"
+                                set rule "$reference slack"
                             }
                             shared {
                                 set ok [expr {$error <= $shared_margin}]
@@ -170,9 +188,9 @@ if {$side eq "compare"} {
                 if {!$ok} {
                     incr failures
                 }
-                set line [format "%s %s %s %s %s: view %+.1f, flat %+.1f, error %+.1f ps at %s, %d pins" \
-                    [expr {$ok ? "PASS" : "FAIL"}] $group $check $corner $key $value $flat_value $error $where \
-                    [llength $items]]
+                set line [format "%s %s %s %s %s: view %+.1f, %s %+.1f, error %+.1f ps at %s, %d pins" \
+                    [expr {$ok ? "PASS" : "FAIL"}] $group $check $corner $key $value $reference $flat_value $error \
+                    $where [llength $items]]
                 if {[lindex $key 1] ne "exact"} {
                     lassign [lindex [lsort -real -decreasing -index 1 $items] 0] -> most -> -> at
                     append line [format ", most optimistic %+.1f ps at %s" $most $at]
@@ -182,33 +200,35 @@ if {$side eq "compare"} {
         }
     }
 
-    foreach {check corner delay} $checks {
-        set worst ""
-        foreach lane $lanes {
-            set value [dict get $view insertion $lane sym_clk $delay]
-            set flat_value [dict get $flat insertion $lane sym_clk $delay]
-            set error [expr {$value - $flat_value}]
-            if {$worst eq "" || abs($error) > abs([lindex $worst 0])} {
-                set worst [list $error $value $flat_value $lane]
+    foreach clock $clocks {
+        foreach {check corner delay} $checks {
+            set worst ""
+            foreach lane $instances {
+                set value [dict get $view insertion $lane $clock $delay]
+                set flat_value [dict get $flat insertion $lane $clock $delay]
+                set error [expr {$value - $flat_value}]
+                if {$worst eq "" || abs($error) > abs([lindex $worst 0])} {
+                    set worst [list $error $value $flat_value $lane]
+                }
             }
+            lassign $worst error value flat_value where
+            set ok [expr {abs($error) <= $bound}]
+            if {!$ok} {
+                incr failures
+            }
+            puts [format "%s %s insertion %s %s: view %.1f, %s %.1f, error %+.1f ps at %s, without derates" \
+                [expr {$ok ? "PASS" : "FAIL"}] $clock $delay $corner $value $reference $flat_value $error $where]
         }
-        lassign $worst error value flat_value where
-        set ok [expr {abs($error) <= $bound}]
-        if {!$ok} {
-            incr failures
-        }
-        puts [format "%s sym_clk insertion %s %s: view %.1f, flat %.1f, error %+.1f ps at %s, without derates" \
-            [expr {$ok ? "PASS" : "FAIL"}] $delay $corner $value $flat_value $error $where]
     }
 
-    puts "NOTE exact: error within $bound ps either way; optimism: view at most $bound ps optimistic; flat slack:\
-        crossing bound met in flat timing; shared net: view at most $shared_margin ps optimistic\
+    puts "NOTE exact: error within $bound ps either way; optimism: view at most $bound ps optimistic; $reference\
+        slack: crossing bound met without the view; shared net: view at most $shared_margin ps optimistic\
         ([join $shared {, }])"
     if {$failures} {
-        puts "FAIL view accuracy: $failures items"
+        puts "FAIL view accuracy $level: $failures items"
         exit 1
     }
-    puts "PASS view accuracy"
+    puts "PASS view accuracy $level"
     exit 0
 }
 
@@ -217,10 +237,41 @@ if {$side eq "compare"} {
 set corner $::env(VIEW_ACCURACY_CORNER)
 set delay [dict get {SS max FF min} $corner]
 set check [dict get {SS setup FF hold} $corner]
+set view_file $view_dir/${level}_$corner.lib
 set lane_view build/sova_lane/abstract/sova_lane_$corner.lib
 if {[info exists ::env(VIEW_ACCURACY_CASE)]} {
     puts "applying $::env(VIEW_ACCURACY_CASE)"
     source $::env(VIEW_ACCURACY_CASE)
+}
+foreach file [list $view_file $lane_view] {
+    if {![file exists $file]} {
+        error "missing $file"
+    }
+}
+
+# The top with a port of its own for each port of the top's netlist, around one instance of the top's view.
+proc write_wrapper {netlist wrapper} {
+    set stream [open $netlist]
+    set text [read $stream]
+    close $stream
+    set declarations [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w$]+)\s*;} $text]
+    if {![llength $declarations]} {
+        error "$netlist: no port declarations"
+    }
+    set names {}
+    set lines {}
+    set connections {}
+    foreach {-> direction range name} $declarations {
+        lappend names $name
+        lappend lines "  $direction $range $name;"
+        lappend connections ".$name\($name\)"
+    }
+    set stream [open $wrapper w]
+    puts $stream "module sova_top_view ([join $names {, }]);"
+    puts $stream [join $lines \n]
+    puts $stream "  sova_top u_top ([join $connections {, }]);"
+    puts $stream endmodule
+    close $stream
 }
 
 set cell_libs [dict get {SS CHECK_SLOW_LIBS FF CHECK_FAST_LIBS} $corner]
@@ -228,48 +279,64 @@ foreach lib [concat $::env($cell_libs) $::env(SLOW_MACRO_LIBS)] {
     read_liberty $lib
 }
 lassign [level_files sova_top $corner] top_netlist top_spef
-lassign [level_files sova_lane $corner] lane_netlist lane_spef
-if {$side eq "view"} {
-    if {![file exists $lane_view]} {
-        error "missing $lane_view"
+if {$level eq "sova_lane"} {
+    lassign [level_files sova_lane $corner] lane_netlist lane_spef
+    if {$side eq "view"} {
+        read_liberty $view_file
+        puts "view: $view_file; top $top_netlist, $top_spef"
+    } else {
+        read_verilog $lane_netlist
+        puts "flat: $lane_netlist, $lane_spef; top $top_netlist, $top_spef"
     }
-    read_liberty $lane_view
-    puts "view: $lane_view; top $top_netlist, $top_spef"
-} else {
-    read_verilog $lane_netlist
-    puts "flat: $lane_netlist, $lane_spef; top $top_netlist, $top_spef"
-}
-read_verilog $top_netlist
-link_design sova_top
+    read_verilog $top_netlist
+    link_design sova_top
 
-# Each side must hold the partition as it says: four Liberty cells, or four linked netlists.
-set hierarchical [llength [lmap lane $lanes {expr {[get_property [get_cells $lane] is_hierarchical] ? 1 : [continue]}}]]
-if {$hierarchical != ($side eq "flat" ? 4 : 0)} {
-    error "$side side: $hierarchical of 4 partition instances linked from the netlist"
+    # Each side must hold the partition as it says: four Liberty cells, or four linked netlists.
+    set hierarchical [llength [lmap lane $instances {
+        expr {[get_property [get_cells $lane] is_hierarchical] ? 1 : [continue]}}]]
+    if {$hierarchical != ($side eq "flat" ? 4 : 0)} {
+        error "$side side: $hierarchical of 4 partition instances linked from the netlist"
+    }
+} else {
+    # The partitions are their own view on both sides.
+    read_liberty $lane_view
+    if {$side eq "view"} {
+        read_liberty $view_file
+        write_wrapper $top_netlist $out_dir/sova_top_view.v
+        read_verilog $out_dir/sova_top_view.v
+        link_design sova_top_view
+        puts "view: $view_file around its own ports"
+    } else {
+        read_verilog $top_netlist
+        link_design sova_top
+        puts "own: $top_netlist, $top_spef, $lane_view"
+    }
 }
 
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc sdc/sova_top.sdc
 set_propagated_clock [all_clocks]
-read_spef $top_spef
-if {$side eq "flat"} {
-    foreach lane $lanes {
+if {$level eq "sova_lane" || $side ne "view"} {
+    read_spef $top_spef
+}
+if {$level eq "sova_lane" && $side eq "flat"} {
+    foreach lane $instances {
         read_spef -path $lane $lane_spef
     }
 }
 
 set stream [open $out_dir/${side}_$corner.txt w]
 
-# SLACK AT EACH PARTITION PIN
+# SLACK AT EACH PIN
 # The worst path across the pin in each of four kinds, which the two sides must agree on:
 #   reg    from a register to a register, judged by slack
 #   loop   the same, leaving and entering one instance
 #   port   from or to a port of the top, whose delay counts from the mean clock arrival; the two sides choose
-#          that reference among different registers, so an output is judged by its arrival and an input by its
-#          slack without the arrival at the port
+#          that reference among different registers, or have none, so an output is judged by its arrival and an
+#          input by its slack without the arrival at the port
 #   bound  a crossing bound, which ignores clock latency
-# With the view an input pin is the endpoint of its path, and with the netlist the path runs through it.
+# With the partition's view an input pin is the endpoint of its path, and with the netlist the path runs through.
 proc instance_of {name} {
     expr {[regexp {^(u_lane\d)/} $name -> lane] ? $lane : ""}
 }
@@ -283,19 +350,32 @@ proc rise_arrival {pin clock delay} {
     expr {$delay eq "max" ? $late : $early}
 }
 
-# Slack without the arrival at the input port where a path of a clock group starts, from its report.
-proc port_path_value {start end delay} {
-    with_output_to_variable text [list report_checks -from $start -to $end -path_delay $delay -digits 3]
+# A path from or to a port, less the arrival at the input port where it starts, from the report of the worst
+# clocked path between its ends. Path points are not readable once many paths are held, hence the report.
+proc port_path_value {path start end delay} {
+    set from_port [expr {[string first / $start] < 0}]
+    set to_port [expr {[string first / $end] < 0}]
+    if {!$from_port} {
+        set arrival [get_property $path arrival]
+        return [expr {$delay eq "max" ? -$arrival : $arrival}]
+    }
+    with_output_to_variable text [list report_checks -from [get_property $path startpoint] \
+        -to [get_property $path endpoint] -path_delay $delay -digits 3]
     foreach block [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
         if {[string match "*Path Group: path delay*" $block]} {
             continue
         }
         if {[regexp -line {^\s*[-0-9.]+\s+([-0-9.]+) [\^v] \S+ \(in\)$} $block -> port_arrival]
+                && [regexp -line {^\s*([-0-9.]+)\s+data arrival time} $block -> arrival]
                 && [regexp -line {^\s*([-0-9.]+)\s+slack} $block -> slack]} {
+            if {$to_port} {
+                set through [expr {$arrival - $port_arrival}]
+                return [expr {$delay eq "max" ? -$through : $through}]
+            }
             return [expr {$delay eq "max" ? $slack + $port_arrival : $slack - $port_arrival}]
         }
     }
-    error "no report of a clocked path from [get_full_name $start] to [get_full_name $end]"
+    error "no report of a clocked path from $start to $end"
 }
 
 proc path_kinds {paths delay} {
@@ -306,14 +386,9 @@ proc path_kinds {paths delay} {
         if {[$path is_path_delay]} {
             set kind bound
             set value [get_property $path slack]
-        } elseif {[string first / $end] < 0} {
+        } elseif {[string first / $start] < 0 || [string first / $end] < 0} {
             set kind port
-            set value [expr {$delay eq "max" ? -[get_property $path arrival] : [get_property $path arrival]}]
-        } elseif {[string first / $start] < 0} {
-            set kind port
-            # Path points are not readable once many paths are held, so the arrival at the port comes from the
-            # report of the same path.
-            set value [port_path_value [get_property $path startpoint] [get_property $path endpoint] $delay]
+            set value [port_path_value $path $start $end $delay]
         } elseif {[instance_of $start] ne "" && [instance_of $start] eq [instance_of $end]} {
             set kind loop
             set value [get_property $path slack]
@@ -328,76 +403,106 @@ proc path_kinds {paths delay} {
     return $found
 }
 
-set lane_pins [lsort [lmap pin [get_pins u_lane0/*] {
-    set name [string range [get_full_name $pin] [string length u_lane0/] end]
-    expr {$name in {sym_clk scan_en} || [get_property $pin direction] ni {input output} ? [continue] : $name}
-}]]
-proc pin_paths {side lane name delay} {
-    set pin [get_pins $lane/$name]
-    set option [expr {$side eq "view" && [get_property $pin direction] eq "input" ? "-to" : "-through"}]
+proc level_pin {level instance name} {
+    expr {$level eq "sova_lane" ? [get_pins $instance/$name] : [get_ports $name]}
+}
+
+proc pin_paths {level side instance name delay} {
+    set pin [level_pin $level $instance $name]
+    set input [expr {[get_property $pin direction] eq "input"}]
+    if {$level eq "sova_top"} {
+        set option [expr {$input ? "-from" : "-to"}]
+    } else {
+        set option [expr {$side eq "view" && $input ? "-to" : "-through"}]
+    }
     find_timing_paths $option $pin -path_delay $delay -group_path_count 200 -endpoint_path_count 1
 }
 
+if {$level eq "sova_lane"} {
+    set pins [get_pins u_lane0/*]
+} else {
+    set pins [concat [all_inputs] [all_outputs]]
+}
+set names [lsort [lmap pin $pins {
+    set name [lindex [split [get_full_name $pin] /] end]
+    expr {$name in [concat $clocks scan_en] || [get_property $pin direction] ni {input output} ? [continue] : $name}
+}]]
+
 # Port paths are taken again without CRPR, since the common clock path to the reference register differs too.
 set measured {}
-foreach lane $lanes {
-    foreach name $lane_pins {
-        dict set measured $lane $name [dict remove [path_kinds [pin_paths $side $lane $name $delay] $delay] port]
+foreach instance $instances {
+    foreach name $names {
+        set kinds [path_kinds [pin_paths $level $side $instance $name $delay] $delay]
+        dict set measured $instance $name [dict remove $kinds port]
     }
 }
 set ::sta_crpr_enabled 0
-foreach lane $lanes {
-    foreach name $lane_pins {
-        set kinds [path_kinds [pin_paths $side $lane $name $delay] $delay]
+foreach instance $instances {
+    foreach name $names {
+        set kinds [path_kinds [pin_paths $level $side $instance $name $delay] $delay]
         if {[dict exists $kinds port]} {
-            dict set measured $lane $name port [dict get $kinds port]
+            dict set measured $instance $name port [dict get $kinds port]
         }
     }
 }
 set ::sta_crpr_enabled 1
 
-dict for {lane pins} $measured {
+dict for {instance pins} $measured {
     dict for {name kinds} $pins {
         if {![dict size $kinds]} {
-            puts $stream [list $check $lane $name none none]
+            puts $stream [list $check $instance $name none none]
         }
         dict for {kind value} $kinds {
-            puts $stream [list $check $lane $name $kind [format %.2f $value]]
+            puts $stream [list $check $instance $name $kind [format %.2f $value]]
         }
     }
 }
 
 # CLOCK INSERTION
 # The view's clock tree path, read at the slew that reaches its clock pin, is the delay without derates, as
-# are its arcs, which the top derates. The netlist side is timed without derates to match.
-if {$side eq "flat"} {
+# are its arcs, which the level above derates. The other side is timed without derates to match, from the clock
+# pin to the earliest or latest register.
+if {$side ne "view"} {
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
 }
-foreach lane $lanes {
-    set clock_pin [get_pins $lane/sym_clk]
-    if {$side eq "view"} {
-        lassign [view_tree_path $lane_view $delay] index values
-        set insertion [lookup $index $values [get_property $clock_pin slew_${delay}_rise]]
-    } else {
-        set start [rise_arrival $clock_pin sym_clk $delay]
-        set arrivals {}
-        foreach pin [all_registers -clock_pins] {
-            if {[instance_of [get_full_name $pin]] ne $lane || [string match ICG* [get_property [$pin instance] ref_name]]} {
-                continue
+foreach instance $instances {
+    foreach clock $clocks {
+        if {$side eq "view"} {
+            set clock_pin [expr {$level eq "sova_lane" ? [get_pins $instance/$clock] : [get_pins u_top/$clock]}]
+            lassign [view_tree_path $view_file $clock $delay] index values
+            set insertion [lookup $index $values [get_property $clock_pin slew_${delay}_rise]]
+        } else {
+            set clock_pin [level_pin $level $instance $clock]
+            if {$level eq "sova_top"} {
+                # The arrival at a port leaves out its driving cell, which the view's table does not hold either,
+                # so the top's insertion counts from the one pin that the clock port drives.
+                set clock_pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"]
+                if {[llength $clock_pin] != 1} {
+                    error "$clock drives [llength $clock_pin] pins, not one"
+                }
             }
-            set arrival [rise_arrival $pin sym_clk $delay]
-            if {$arrival ne ""} {
-                lappend arrivals $arrival
+            set start [rise_arrival $clock_pin $clock $delay]
+            set arrivals {}
+            foreach pin [all_registers -clock_pins] {
+                set cell [get_property [$pin instance] ref_name]
+                if {[string match ICG* $cell] || $cell eq "sova_lane"
+                        || ($level eq "sova_lane" && [instance_of [get_full_name $pin]] ne $instance)} {
+                    continue
+                }
+                set arrival [rise_arrival $pin $clock $delay]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
             }
+            if {$start eq "" || ![llength $arrivals]} {
+                error "$instance: no $clock arrival at its clock pin or its registers"
+            }
+            set edge [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+            set insertion [expr {$edge - $start}]
         }
-        if {$start eq "" || ![llength $arrivals]} {
-            error "$lane: no sym_clk arrival at its clock pin or its registers"
-        }
-        set edge [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
-        set insertion [expr {$edge - $start}]
+        puts $stream [list insertion $instance $clock $delay [format %.2f $insertion]]
     }
-    puts $stream [list insertion $lane sym_clk $delay [format %.2f $insertion]]
 }
 
 puts $stream done
