@@ -302,10 +302,10 @@ picture-lane: finish-lane
 		$(call run_view,flow/common/route_picture.tcl,$(LANE_DIR)/final_picture.log)
 	convert $(LANE_DIR)/final.png -resize 900x -colors 64 PNG8:runs/sova_lane_route.png
 
-# The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script
-# rewrites the generated block of sign-off's [power] table.
+# The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script finds
+# them for every instance, takes the worst-fed one and rewrites the generated block of sign-off's [power] table.
 power-sources-lane: finish-lane place-top
-	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def u_lane0 $(LANE_DIR)/final.def signoff/sova_lane.toml
+	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane.toml
 
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
 # passes more options, such as --record after a change that moves the figures.
