@@ -500,7 +500,7 @@ flat-timing-bad: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
 # VIEW ACCURACY
 # The top timed with the partition's timing view against flat timing of both netlists, at every partition pin,
 # setup at SS and hold at FF, one corner a session. The comparison runs in plain Tcl once all four are written.
-# The top's own view is compared with the top's timing at its ports in the same way, once the flow writes it.
+# The top's own views, from views-top, are compared with the top's timing at its ports in the same way.
 VIEW_ACCURACY_DIR := $(CHECKS_DIR)/view_accuracy
 
 # view_accuracy DIR,SETTINGS: a session that stops early leaves its result file without its last line, which the
@@ -667,7 +667,7 @@ xcheck-bad:
 
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
-OWN_CHECKS := flat-timing view-accuracy scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
+OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
