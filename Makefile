@@ -510,7 +510,7 @@ view_accuracy = mkdir -p $(1) && rm -f $(1)/*.txt && for side in view flat; do f
 			$(call run_pnr_status,checks/view_accuracy.tcl,$(1)/$${side}_$$corner.log) || tail -3 $(1)/$${side}_$$corner.log; \
 	done; done; VIEW_ACCURACY_SIDE=compare VIEW_ACCURACY_DIR=$(1) $(2) tclsh checks/view_accuracy.tcl
 
-.PHONY: view-accuracy view-accuracy-top view-accuracy-bad
+.PHONY: view-accuracy view-accuracy-top view-accuracy-bad view-accuracy-top-bad
 
 view-accuracy: private PNR_THREADS = 1
 view-accuracy: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
@@ -534,6 +534,22 @@ view-accuracy-bad: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) | $(CHECKS_DIR)
 	grep -q '^FAIL sym_clk insertion min FF' $(CHECKS_DIR)/view_accuracy_bad.log
 	grep -q '^FAIL view accuracy' $(CHECKS_DIR)/view_accuracy_bad.log
 	echo "the view check failed on the case as it should"
+
+# The case reads the top's slow view at the fast corner. Every hold row and the early insertion delays must fail,
+# and the setup rows of the ports must pass.
+view-accuracy-top-bad: private PNR_THREADS = 1
+view-accuracy-top-bad: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) | $(CHECKS_DIR)
+	$(call view_accuracy,$(VIEW_ACCURACY_DIR)_top_bad,VIEW_ACCURACY_LEVEL=sova_top \
+		VIEW_ACCURACY_CASE=tests/cases/view_accuracy/slow_top_view.tcl) > $(CHECKS_DIR)/view_accuracy_top_bad.log \
+		&& { cat $(CHECKS_DIR)/view_accuracy_top_bad.log; echo "the view check passed the top's slow view at FF"; \
+		exit 1; } || true
+	grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/view_accuracy_top_bad.log
+	for group in rx dec bus_in bus_out scan; do \
+		grep -q "^FAIL $$group hold FF port exact" $(CHECKS_DIR)/view_accuracy_top_bad.log; \
+		grep -q "^PASS $$group setup SS port exact" $(CHECKS_DIR)/view_accuracy_top_bad.log; done
+	for clock in sym_clk fab_clk; do grep -q "^FAIL $$clock insertion min FF" $(CHECKS_DIR)/view_accuracy_top_bad.log; done
+	grep -q '^FAIL view accuracy sova_top' $(CHECKS_DIR)/view_accuracy_top_bad.log
+	echo "the top's view check failed on the case as it should"
 
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.

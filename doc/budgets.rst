@@ -38,7 +38,7 @@ Paths are compared by kind, since not every kind can agree:
 
 The bound of 5 ps is half the partition's hold margin, so that the view's own error leaves at least half of that margin for the flat effects it is kept for. It is also more than three times the largest error of any register or port path (1.5 ps), which is what the table interpolation of the views costs. The views are written from the constraints without their port drivers. A view written with the drivers in, as a probe, was the same as the committed one but for its header line, so the arcs do not count the clock port's driving cell. ``make view-accuracy-bad`` reads the slow view at the fast corner. Every hold row and the early insertion delay then fail, and every setup row passes.
 
-``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. The top's views come from ``make views-top``. The figures below come from views that the same script wrote by hand on the same layout, one corner a session, before the target was in the flow.
+``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``. The figures below come from views that the same script wrote by hand on the same layout, one corner a session, before the target was in the flow.
 
 The figures come from ``make view-accuracy`` at 14:58 UTC and ``make view-accuracy-top`` at 15:00 UTC, on both levels built from commit 24b99dd at 13:44 UTC. Neither level had sign-off parasitics, so both sides read the flow's ``final.spef``. Each row gives the pin with the largest error over the four instances. An error is the view's figure less the flat one, so a positive error is optimism in the view.
 
