@@ -303,9 +303,15 @@ picture-lane: finish-lane
 	convert $(LANE_DIR)/final.png -resize 900x -colors 64 PNG8:runs/sova_lane_route.png
 
 # The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script finds
-# them for every instance, takes the worst-fed one and rewrites the generated block of sign-off's [power] table.
+# them for every instance and rewrites the generated block of sign-off's [power] table with those of one. The
+# mirrored instances share their row neighbours' points. Fed as the north row, the partition's run gave the
+# larger drop on both rails (doc/budgets.rst, section Static IR drop), although the south row has fewer VDD
+# points, so the north row's u_lane0 feeds it.
+IR_FEED_INSTANCE ?= u_lane0
+
 power-sources-lane: finish-lane place-top
-	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane.toml
+	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane.toml \
+		$(IR_FEED_INSTANCE)
 
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
 # passes more options, such as --record after a change that moves the figures.
@@ -480,6 +486,7 @@ FLAT_ESTIMATES := $(foreach level,sova_lane sova_top,$(if $(wildcard build/$(lev
 
 flat-timing: private PNR_THREADS = 1
 flat-timing: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
+	@mkdir -p $(CHECKS_DIR)/spef
 	@status=0; for mode in func shift; do \
 		SIGNOFF_MODE=$$mode CHECK_SPEF_DIR=$(CHECKS_DIR)/spef \
 			$(call run_pnr_status,checks/flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$$mode.log) || status=1; \

@@ -146,7 +146,7 @@ The two runs divide the supply network at the partition's M5 straps, where the t
 
 The grid is a resistive network, so the drop at a cell of a partition is its drop in the partition's run plus a mean of the drops at the feed points in the whole network, with positive weights that add up to one. That mean is at most the largest drop at a feed point. The sum of the two runs therefore bounds the real drop wherever the top's run reads at least the largest drop at the partition's feed points. Drawing the whole partition at one node sends its current through fewer straps near that node than the real spread does, which is why we take the top's figure as that bound. No run here has measured the drops at the feed points themselves.
 
-Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, and feeds the partition's run as the worst-fed instance by a geometric rule: the fewest points, then the longest reach (the longest stretch of M5 strap from its nearest feed point), then the first name.
+Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, prints their count and reach (the longest stretch of M5 strap from its nearest feed point), and feeds the partition's run as the instance that ``make power-sources-lane`` names.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ Each instance meets the top's M8 straps at its own offset in y. Every M8 strap r
      - 870, 3.769 um
      - 944, 2.000 um
 
-In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. The partition's run is now fed as ``u_lane2``. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC.
+In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. We fed the partition's run as each row in turn. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ In the south row the lowest VDD strap passes below the ends of the M5 straps, so
      - 0.121% (0.85 mV at ``clkbuf_0__03557_``)
      - 0.148% (1.03 mV at ``clkbuf_0__03561_``)
 
-The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run fed as ``u_lane2`` understates the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. Both figures lie far below the share of 1.0%.
+The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run is fed as ``u_lane0``. Fed as ``u_lane2`` by the count of points alone, it would understate the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. The row neighbours' points are exactly equal, so no further run is needed for the mirrored instances.
 
 Cells and threshold voltages
 ----------------------------

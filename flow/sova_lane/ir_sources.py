@@ -101,9 +101,9 @@ def reach(points, straps):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: ir_sources.py TOP_DEF PARTITION_DEF CONFIG")
-    top_def, lane_def, config = sys.argv[1:4]
+    if len(sys.argv) != 5:
+        sys.exit("usage: ir_sources.py TOP_DEF PARTITION_DEF CONFIG INSTANCE")
+    top_def, lane_def, config, instance_name = sys.argv[1:5]
     top_text = read_def(top_def)
     lane_text = read_def(lane_def)
     top_units = units(top_text)
@@ -136,12 +136,16 @@ def main():
               + ", ".join(f"{net} {len(sources[net])} points, reach {reach(sources[net], lane_straps[net]):.3f} um"
                           for net in sorted(sources)))
 
-    # The partition's own run must bound the drop of every instance, so it is fed as the worst-fed one: the
-    # fewest feed points, then the longest strap from a feed point, then the first name.
-    count, _, placement, sources = min(candidates, key=lambda item: item[:2] + (item[2][0],))
+    # The instance that feeds the partition's run is named on the command line, so that its choice rests on the
+    # drops that the runs measured and not on the count or spacing of the points alone.
+    chosen = [item for item in candidates if item[2][0] == instance_name]
+    if not chosen:
+        sys.exit(f"{instance_name} is not a placed instance of the partition")
+    count, _, placement, sources = chosen[0]
     alike = all(item[3] == sources for item in candidates)
+    twins = [item[2][0] for item in candidates if item[3] == sources]
     instance, place_x, place_y, orient = placement
-    reason = "all instances give the same points" if alike else "fewest feed points, then longest reach"
+    reason = "all instances give the same points" if alike else f"the same points as {', '.join(twins)}"
     print(f"feeding the partition's run as {instance} ({reason})")
 
     where = f"{ORIENTATIONS[orient]} at ({place_x / top_units:.3f}, {place_y / top_units:.3f})"

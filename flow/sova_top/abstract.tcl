@@ -20,6 +20,10 @@ read_spef $build_dir/final.spef
 set ::SIGNOFF_MODE func
 set sdc_port_drivers 0
 set ::clock_tree_built 1
+
+# The design is timed once before the constraints are read, so that the warnings of the first timing (the
+# partition's model sees one top net on two of its inputs where a scan chain enters) do not stop read_constraints.
+report_worst_slack -max
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
