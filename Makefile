@@ -189,11 +189,13 @@ vectors-check:
 	for case in $$(ls $(MODEL_DIR)/cases); do diff -r tests/cases/$$case $(MODEL_DIR)/cases/$$case || exit 1; done
 	echo "vectors equal their generator"
 
+# The bench's runs and the coverage they reach share one run for each level, which reads the design once and
+# takes the two checks side by side. Coverage is held from RTL freeze on.
 bench-top:
-	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_top
+	$(SIGNOFF) run signoff/sova_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_top
 
 bench-lane:
-	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_lane
+	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_lane
 
 mutants-top:
 	$(SIGNOFF) run signoff/sova_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(RUN_DIR)/mutants_top
