@@ -207,25 +207,37 @@ early-lane: place-lane
 early-top: synth-top
 	$(SIGNOFF) run signoff/sova_top.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES)
 
-# Every step runs, and the summary line counts them.
-# The mutant check takes most of the time and runs beside the other steps, on cores of its own.
-CI_STEPS := model-check vectors-check bench-top bench-lane place-lane check-floorplan check-floorplan-bad \
-	check-stage-bad equiv-lane early-lane early-top
-CI_MUTANT_CORES ?= 6
+# CONTINUOUS INTEGRATION
+# The mutant check takes longest and runs beside the other steps, which follow one another. The two chains hold
+# 15 cores between them. The flow's own stages keep the thread counts that they pin, six at most.
+CI_DIR          := build/ci
+CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-stage-bad \
+	equiv-lane early-lane early-top bench-top bench-lane
+CI_CORES        ?= 6
+CI_MUTANT_CORES ?= 9
 
+# ci_step STEP,CORES: the step's log and its exit status and seconds go to CI_DIR
+ci_step = step_begin=$$(date +%s); \
+	$(MAKE) --no-print-directory $(1) SIGNOFF_CORES=$(2) > $(CI_DIR)/$(1).log 2>&1 && status=0 || status=$$?; \
+	seconds=$$(( $$(date +%s) - step_begin )); echo "$$status $$seconds" > $(CI_DIR)/$(1).status; \
+	echo "ci: $(1) ended with exit $$status after $$seconds s"
+
+# A step that left no status did not run, and fails.
 ci:
-	@mkdir -p $(RUN_DIR); \
-	$(MAKE) --no-print-directory mutants-top SIGNOFF_CORES=$(CI_MUTANT_CORES) > $(RUN_DIR)/ci_mutants.log 2>&1 & \
-	mutants=$$!; \
-	passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); ci_begin=$$(date +%s); \
+	{ $(call ci_step,mutants-top,$(CI_MUTANT_CORES)); } & \
+	for step in $(CI_STEPS); do $(call ci_step,$$step,$(CI_CORES)); done; \
+	wait; \
+	for step in $(CI_STEPS) mutants-top; do echo "=== $$step"; cat $(CI_DIR)/$$step.log || true; done; \
+	passed=0; failed=0; failures=""; echo "=== step times"; \
+	for step in $(CI_STEPS) mutants-top; do \
+		status=none; seconds=0; \
+		if [ -f $(CI_DIR)/$$step.status ]; then read status seconds < $(CI_DIR)/$$step.status || status=unread; fi; \
+		if [ "$$status" = 0 ]; then passed=$$((passed + 1)); result=pass; \
+		else failed=$$((failed + 1)); failures="$$failures $$step"; result="fail ($$status)"; fi; \
+		printf '%-20s %6s s  %s\n' $$step $$seconds "$$result"; \
 	done; \
-	echo "=== mutants-top"; \
-	if wait $$mutants; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures mutants-top"; fi; \
-	cat $(RUN_DIR)/ci_mutants.log; \
+	echo "wall time $$(( $$(date +%s) - ci_begin )) s"; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
