@@ -264,3 +264,77 @@ Not done
 
 - The shift mode is not timed in the flow. An ICG whose SE is held high passes no edge in OpenSTA, so shift is left to sign-off.
 - The macro has a typical view only, so every path through it is an estimate.
+
+CI
+--
+
+``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs twelve steps in two chains side by side, which hold the machine's 15 cores between them:
+
+- the mutant check at the top (``mutants-top``), on nine cores (``CI_MUTANT_CORES``)
+- the other eleven steps one after another, on six cores (``CI_CORES``)
+
+The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, and last the bench of each level. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
+
+The bench and its coverage share one sign-off run at each level (``bench-top``, ``bench-lane``, ``--only lock,design,bench,coverage``). The run reads the design once and takes both checks side by side. Coverage is held at both levels, as in the whole runs, from RTL freeze on.
+
+Each step leaves its log, exit status and seconds in ``build/ci/``. When both chains have ended, the logs are printed in order, followed by a table of step times, the failed steps and the line ``N passed, M failed``. A step that left no status counts as failed, and ``make ci`` fails if any step failed.
+
+Step times
+~~~~~~~~~~
+
+The runs below were made on a machine shared with other runs (load average 3 to 23). Runs A, B and C started from an empty build folder and an empty home folder. The whole CI runs were held to six of the 15 cores (``taskset -c 0-5``), so both chains shared those six.
+
+- Run A: each step of the former ``make ci`` alone, one after another, at six cores (``SIGNOFF_CORES=6``), on commit d40843e, from 13:33 UTC.
+- Run B: the former ``.ci/run`` whole, on commit d40843e, from 14:26 UTC. It passed 12 of 12 steps in 887 s.
+- Run C: the new ``.ci/run`` whole, on the commit "Run CI in two chains, the mutant check on nine cores beside the rest on six" on top of a383c80, from 15:16 UTC. It passed 12 of 12 steps in 832 s, with 4,125 s of user time and 183 s of system time. Two earlier runs of it, on top of d40843e and 24b99dd, also passed 12 of 12, in 940 s and 881 s.
+- Run D: sign-off runs alone at six cores, on commit d40843e, from 13:57 UTC. Coverage took 108 s at the top and 103 s at the partition, and the bench of the top with its coverage in one run took 107 s.
+- Run E: sign-off runs alone at six cores, on top of 24b99dd, from 15:01 UTC (load average 3 to 8). The bench of the partition with its coverage took 98 s, and the mutant check at the top took 665 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run A (s)
+     - run C (s)
+   * - ``model-check``
+     - 9
+     - 10
+   * - ``vectors-check``
+     - 17
+     - 18
+   * - ``place-lane``
+     - 29
+     - 35
+   * - ``check-floorplan``
+     - 5
+     - 7
+   * - ``check-floorplan-bad``
+     - 5
+     - 6
+   * - ``check-stage-bad``
+     - 3
+     - 4
+   * - ``equiv-lane``
+     - 16
+     - 27
+   * - ``early-lane``
+     - 100
+     - 112
+   * - ``early-top``
+     - 108
+     - 186
+   * - ``bench-top``
+     - 59 (without coverage)
+     - 223
+   * - ``bench-lane``
+     - 63 (without coverage)
+     - 159
+   * - ``mutants-top``
+     - 761
+     - 832
+
+``early-top`` includes the partition's clock tree, route, ECO and views and the top's synthesis, which it needs for the top's netlist. The ECO stage came in after run A and took 14 s in run C. Runs B and C took about as long because both chains shared six cores, and run C measured coverage at both levels, which run B did not.
+
+The mutant check is the longest step. In run E it spent 268 s in preparation on one to three cores (reading and mutating the RTL, the proof model and the bench build), 374 s on the mutants' runs and proofs on all six cores, and 20 s at the end. With nine cores the middle part shrinks by a third, which gives about 540 s for the check. The other chain takes about 510 s at six cores by runs A, C, D and E. On an idle machine with all 15 cores we therefore expect about 9 min for the whole CI. This is an estimate, since the whole CI has not been run on 15 free cores.
+
+Note that the partition has its own mutant draw, which runs only in its whole sign-off run. The mutant check in CI draws over the RTL of every module at the top, the partition's included.
