@@ -8,6 +8,8 @@ module sova_top_tb;
   localparam int MAX_CANDIDATES = 32;
   localparam int MAX_ERRORS = 8;
   localparam int VECTOR_WINDOW = 20;        // U of every case, from its meta.txt
+  localparam int PLANNED_WINDOW = 16;       // U at which the latency bound is set
+  localparam int LATENCY_BOUND = 84;        // sym cycles at the planned window
   localparam int POWERUP_FAB_CYCLES = 12;
   localparam int COMMIT_TIMEOUT = 64;       // STATUS reads
   localparam int COMMIT_CYCLES = 16;
@@ -309,6 +311,7 @@ module sova_top_tb;
   int latency_reference;
   int latency_min;
   int latency_max;
+  int pair_latency_max [PAIRS];
   int valid_out_count [PAIRS];
   int first_output_edge;
   int throughput_start;
@@ -345,6 +348,8 @@ module sova_top_tb;
       latency_min = latency;
     if (latency > latency_max)
       latency_max = latency;
+    if (valid_out_count[p] == 1 || latency > pair_latency_max[p])
+      pair_latency_max[p] = latency;
     if (latency != latency_reference)
       fail($sformatf("pair %0d slot %0d: latency %0d cycles, earlier symbols %0d", p, slot, latency, latency_reference));
     for (int c = 0; c < candidate_count; c++) begin
@@ -959,6 +964,11 @@ module sova_top_tb;
     expect_counts_equal(counts, candidate, what);
   endtask
 
+  // The latency moves by one cycle per symbol of U, so a latency is taken back to the planned window.
+  function automatic int planned_latency(int latency);
+    return latency - int'(update_window[7:0]) + PLANNED_WINDOW;
+  endfunction
+
   // WORKLOAD
   task automatic test_workload();
     real throughput;
@@ -974,11 +984,22 @@ module sova_top_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     $display("FIGURE update_window %0d", update_window[7:0]);
+    for (int p = 0; p < PAIRS; p++)
+      if (valid_out_count[p] > 0)
+        $display("FIGURE latency_pair%0d_cycles %0d", p, planned_latency(pair_latency_max[p]));
     if (throughput_symbols != PAIRS * THROUGHPUT_CYCLES)
       fail($sformatf("%0d valid symbols in %0d cycles of the sustained stream, expected one per pair and cycle",
                      throughput_symbols, THROUGHPUT_CYCLES));
-    if (latency_max - int'(update_window[7:0]) + 16 > 84)
-      fail($sformatf("latency %0d cycles at U = %0d exceeds 84 at U = 16", latency_max, update_window[7:0]));
+    if (planned_latency(latency_max) > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles at U = %0d exceeds %0d at U = %0d", latency_max, update_window[7:0],
+                     LATENCY_BOUND, PLANNED_WINDOW));
+    for (int p = 0; p < PAIRS; p++)
+      if (valid_out_count[p] == 0)
+        fail($sformatf("pair %0d: no valid output, so its latency is unknown", p));
+      else if (planned_latency(pair_latency_max[p]) > LATENCY_BOUND)
+        fail($sformatf("pair %0d: latency %0d cycles at U = %0d, %0d at U = %0d, exceeds %0d", p,
+                       pair_latency_max[p], update_window[7:0], planned_latency(pair_latency_max[p]),
+                       PLANNED_WINDOW, LATENCY_BOUND));
   endtask
 
   // GAPS AND WINDOW EDGE
@@ -1489,6 +1510,7 @@ module sova_top_tb;
     update_window = 0;
     for (int p = 0; p < PAIRS; p++) begin
       valid_out_count[p] = 0;
+      pair_latency_max[p] = 0;
       staging_taps[p] = 0;
       staging_scale[p] = 0;
     end
