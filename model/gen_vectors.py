@@ -5,6 +5,7 @@ import random
 import sys
 
 from channel import flush, level_runs, transmit
+from lone_merge import build_stream
 from sova_model import detect, spine
 
 PAIRS = 4
@@ -253,6 +254,26 @@ def case_reliability_edge(root):
     build(os.path.join(root, "reliability_edge"), streams, taps, scales, meta)
 
 
+# Each pair's stream is built sample by sample, four rows seven rows apart, so that the top symbol of each row has
+# one competing path and its reliability is set by that path's merges alone: either every merge at 15, or the last
+# merge that reaches the whole row at exactly 8 and every earlier one at 9 or more. The competitor is in state 0
+# in the first two rows and in another state in the last two. Seeds were found with lone_merge.py --search.
+def case_lone_merge(root):
+    taps = [(109, 63, 8), (-112, 91, 119), (103, 110, 103), (114, 9, 51)]
+    others = [1, 2, 3, 1]
+    scales = [8] * PAIRS
+    streams = []
+    for p in range(PAIRS):
+        segments = [("edge", 0, 1), ("top", 0, 1), ("edge", others[p], 1), ("top", others[p], 1)]
+        samples = build_stream(taps[p], segments, WINDOW)
+        slots = [(y, 1, int(k % 64 == 0)) for k, y in enumerate(samples)]
+        streams.append(flush(slots, FLUSH))
+    meta = base_meta(streams, "1", taps, scales,
+                     "rows whose top symbol has one competing path, with every merge at 15, or with the last merge "
+                     "reaching the whole row at exactly 8 and earlier ones above it, at scale 8")
+    build(os.path.join(root, "lone_merge"), streams, taps, scales, meta)
+
+
 def switch_inputs(folder, streams, taps_a, scales_a, taps_b, scales_b):
     os.makedirs(folder, exist_ok=True)
     write_inputs(folder, streams)
@@ -325,6 +346,7 @@ CASES = {
     "window_edge": case_window_edge,
     "reliability_edge": case_reliability_edge,
     "stress": case_stress,
+    "lone_merge": case_lone_merge,
 }
 
 
