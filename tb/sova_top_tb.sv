@@ -1002,7 +1002,8 @@ module sova_top_tb;
                        PLANNED_WINDOW, LATENCY_BOUND));
   endtask
 
-  // GAPS AND WINDOW EDGE
+  // GAPS, WINDOW EDGE AND RELIABILITY EDGE
+  // A second case restarts behind the commit of its own configuration and a short sym reset.
   task automatic test_plain(string name);
     load_case(name);
     start_stream(0);
@@ -1569,6 +1570,8 @@ module sova_top_tb;
     wait (started);
     if (test_name == "gaps" || test_name == "window_edge" || test_name == "reliability_edge") begin
       test_plain(test_name);
+      if (test_name == "reliability_edge")
+        test_plain("lone_merge");
       end_test();
     end
   end
