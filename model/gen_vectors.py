@@ -274,6 +274,58 @@ def case_lone_merge(root):
     build(os.path.join(root, "lone_merge"), streams, taps, scales, meta)
 
 
+# A held block of the stored lines stands for many slots: the bench plays lines first to first + length - 1
+# repeats more times before it goes on. Every pair sees one noise-free level with zero taps, so the outputs
+# repeat with the samples, and every valid symbol saturates at these scales. The saturation counters pass
+# 65,535 and carry into their third byte.
+def held_line(slot, first, length, repeats):
+    if slot < first + length:
+        return slot
+    if slot < first + length * (repeats + 1):
+        return first + (slot - first) % length
+    return slot - length * repeats
+
+
+def case_counter_carry(root):
+    folder = os.path.join(root, "counter_carry")
+    taps = [(0, 0, 0)] * PAIRS
+    scales = [255, 40, 16, 9]
+    level = 8 * (2 * 9 - 15)
+    first, length, repeats = 120, 8, 8200
+    stored = flush([(level, 1, 0)] * 228, FLUSH)
+    played = stored[:first + length] + stored[first:first + length] * repeats + stored[first + length:]
+    det = detect(played, taps[0], WINDOW)[3]
+
+    os.makedirs(folder, exist_ok=True)
+    write_inputs(folder, [stored] * PAIRS)
+    write_config(os.path.join(folder, "config.mem"), taps, scales)
+    counts = []
+    for p in range(PAIRS):
+        dec, errors, saturations = spine(det, scales[p])
+        words = [output_word(decision, output) for decision, output in zip(det, dec)]
+        lines = [None] * len(stored)
+        for slot, word in enumerate(words):
+            line = held_line(slot, first, length, repeats)
+            if lines[line] is None:
+                lines[line] = word
+            elif lines[line] != word:
+                raise ValueError(f"{folder}: pair {p} slot {slot} differs from the first slot of line {line}")
+            if played[slot][1] and det[slot] is None:
+                raise ValueError(f"{folder}: valid slot {slot} is not decided")
+        write_lines(os.path.join(folder, f"out_p{p}.mem"), [f"{word:013x}" for word in lines])
+        counts += [f"{errors:08x}", f"{saturations:08x}"]
+    write_lines(os.path.join(folder, "counts.mem"), counts)
+    write_lines(os.path.join(folder, "hold.mem"), [f"{first:08x}", f"{length:08x}", f"{repeats:08x}"])
+
+    streams = [played] * PAIRS
+    meta = base_meta(streams, "none", taps, scales,
+                     f"one noise-free level with zero taps for {len(played):,} slots, stored as {len(stored)} lines "
+                     f"with a block of {length} played {repeats + 1:,} times, so that every saturation counter "
+                     f"carries into its third byte")
+    meta += [("hold_first", first), ("hold_length", length), ("hold_repeats", repeats)]
+    write_meta(folder, meta)
+
+
 def switch_inputs(folder, streams, taps_a, scales_a, taps_b, scales_b):
     os.makedirs(folder, exist_ok=True)
     write_inputs(folder, streams)
@@ -347,6 +399,7 @@ CASES = {
     "reliability_edge": case_reliability_edge,
     "stress": case_stress,
     "lone_merge": case_lone_merge,
+    "counter_carry": case_counter_carry,
 }
 
 
