@@ -17,6 +17,8 @@ module sova_top_tb;
   localparam int QUEUED_READS = 48;
   localparam int DRAIN_TIMEOUT = 400;       // sym cycles after the last slot
   localparam int THROUGHPUT_CYCLES = 2048;
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int LONG_WATCHDOG_CYCLES = 90000;   // the saturation run, whose second case is 65,928 slots
   localparam bit [31:0] ID_VALUE = 32'h534F_5641;
 
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -163,6 +165,9 @@ module sova_top_tb;
   logic [31:0] case_config [2][2*PAIRS];
   logic [63:0] load_buffer [MAX_SLOTS];
   int stream_slots;
+  int hold_first;
+  int hold_length;
+  int hold_repeats;
   int candidate_count;
   int candidate_k [MAX_CANDIDATES];
   int candidate_mismatches [MAX_CANDIDATES];
@@ -229,12 +234,39 @@ module sova_top_tb;
     candidate_first[candidate] = "";
   endfunction
 
+  // A held case plays lines hold_first to hold_first + hold_length - 1 hold_repeats more times before it goes on,
+  // so stream slots and file lines differ from the end of the first block on.
+  function automatic int line_of(int slot);
+    if (slot < hold_first + hold_length)
+      return slot;
+    if (slot < hold_first + hold_length * (hold_repeats + 1))
+      return hold_first + (slot - hold_first) % hold_length;
+    return slot - hold_length * hold_repeats;
+  endfunction
+
+  function automatic void load_hold(string folder);
+    int lines;
+    hold_first = 0;
+    hold_length = 0;
+    hold_repeats = 0;
+    lines = load_file({folder, "/hold.mem"});
+    if (lines < 0)
+      return;
+    if (lines != 3 || load_buffer[1][31:0] == 0 || load_buffer[0][31:0] + load_buffer[1][31:0] > stream_slots)
+      finish_bench($sformatf("%s/hold.mem does not name a block of the stream", folder));
+    hold_first = int'(load_buffer[0][31:0]);
+    hold_length = int'(load_buffer[1][31:0]);
+    hold_repeats = int'(load_buffer[2][31:0]);
+    stream_slots += hold_length * hold_repeats;
+  endfunction
+
   function automatic void load_case(string name);
     string folder;
     folder = {"tests/cases/", name};
     load_inputs(folder);
     load_expected(folder, 0);
     load_config({folder, "/config.mem"}, 0);
+    load_hold(folder);
     candidate_count = 1;
     candidate_k[0] = -1;
   endfunction
@@ -244,6 +276,7 @@ module sova_top_tb;
     string folder;
     folder = {"tests/cases/", name};
     load_inputs(folder);
+    hold_repeats = 0;
     load_config({folder, "/config_a.mem"}, 0);
     load_config({folder, "/config_b.mem"}, 1);
     candidate_count = 0;
@@ -275,6 +308,8 @@ module sova_top_tb;
   function automatic void build_prefix_counts(int candidate);
     logic [50:0] expected;
     bit saturated;
+    if (hold_repeats > 0)
+      finish_bench("prefix counts of a held case");
     for (int p = 0; p < PAIRS; p++) begin
       prefix_errors[p][0] = 0;
       prefix_saturations[p][0] = 0;
@@ -353,7 +388,7 @@ module sova_top_tb;
     if (latency != latency_reference)
       fail($sformatf("pair %0d slot %0d: latency %0d cycles, earlier symbols %0d", p, slot, latency, latency_reference));
     for (int c = 0; c < candidate_count; c++) begin
-      expected = expect_out[c][p][slot];
+      expected = expect_out[c][p][line_of(slot)];
       if (&expected)
         fail($sformatf("pair %0d slot %0d: the vectors mark this valid slot undecided", p, slot));
       else if (expected[25:0] !== actual || expected[24] !== 1'b1) begin
@@ -371,7 +406,7 @@ module sova_top_tb;
   function automatic void drive_slot();
     logic [11:0] word;
     for (int p = 0; p < PAIRS; p++) begin
-      word = stream_in[p][stream_slot];
+      word = stream_in[p][line_of(stream_slot)];
       rx_valid[p] = word[10];
       rx_frame[p] = word[11];
       rx_data[p] = word[10] ? word[9:0] : 10'($urandom);
@@ -1040,6 +1075,11 @@ module sova_top_tb;
     end
     $display("saturation: snapshots in the stream matched the counts after slots%s", instants);
     finish_stream_counts(0, "saturation counters");
+
+    // every saturation counter carries into its third byte
+    load_case("counter_carry");
+    start_stream(0);
+    finish_stream_counts(0, "counter_carry counters");
   endtask
 
   // STRESS
@@ -1483,6 +1523,9 @@ module sova_top_tb;
     stream_armed = 0;
     stream_slot = -1;
     stream_slots = 0;
+    hold_first = 0;
+    hold_length = 0;
+    hold_repeats = 0;
     stream_start_edge = -1;
     check_outputs = 0;
     in_flight_window = 0;
@@ -1521,7 +1564,7 @@ module sova_top_tb;
     if (!$value$plusargs("period_ns=%f", sym_period))
       sym_period = 1.25;
     fab_period = 2.0 * sym_period;
-    watchdog_ns = 20000.0 * sym_period;
+    watchdog_ns = real'(test_name == "saturation" ? LONG_WATCHDOG_CYCLES : WATCHDOG_CYCLES) * sym_period;
 
     // fab_clk starts 0.3 sym periods late, so that no edges of the two clocks coincide
     fork
