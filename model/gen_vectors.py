@@ -5,7 +5,7 @@ import random
 import sys
 
 from channel import flush, level_runs, transmit
-from lone_merge import build_stream
+from lone_merge import build_stream, far_branch
 from sova_model import detect, spine
 
 PAIRS = 4
@@ -257,20 +257,28 @@ def case_reliability_edge(root):
 # Each pair's stream is built sample by sample, four rows seven rows apart, so that the top symbol of each row has
 # one competing path and its reliability is set by that path's merges alone: either every merge at 15, or the last
 # merge that reaches the whole row at exactly 8 and every earlier one at 9 or more. The competitor is in state 0
-# in the first two rows and in another state in the last two. Seeds were found with lone_merge.py --search.
+# in the first two rows and in another state in the last two. Pair 1 instead holds one branch at the slicer's
+# lower limit (an error of exactly -64) from state 3 into state 2 that only just loses, on the best path, and
+# invalid slots after it. Seeds were found with lone_merge.py --search and by trial.
 def case_lone_merge(root):
-    taps = [(109, 63, 8), (-112, 91, 119), (103, 110, 103), (114, 9, 51)]
-    others = [1, 2, 3, 1]
+    taps = [(109, 63, 8), (-29, 55, 111), (103, 110, 103), (114, 9, 51)]
+    others = [1, None, 3, 1]
     scales = [8] * PAIRS
     streams = []
     for p in range(PAIRS):
-        segments = [("edge", 0, 1), ("top", 0, 1), ("edge", others[p], 1), ("top", others[p], 1)]
-        samples = build_stream(taps[p], segments, WINDOW)
+        if others[p] is None:
+            samples = far_branch([], taps[p], 24, 3, 2, 2, WINDOW, 101)
+        else:
+            segments = [("edge", 0, 1), ("top", 0, 1), ("edge", others[p], 1), ("top", others[p], 1)]
+            samples = build_stream(taps[p], segments, WINDOW)
         slots = [(y, 1, int(k % 64 == 0)) for k, y in enumerate(samples)]
-        streams.append(flush(slots, FLUSH))
-    meta = base_meta(streams, "1", taps, scales,
+        streams.append(slots)
+    length = max(len(slots) for slots in streams)
+    streams = [flush(slots, length - len(slots) + FLUSH) for slots in streams]
+    meta = base_meta(streams, "1 101", taps, scales,
                      "rows whose top symbol has one competing path, with every merge at 15, or with the last merge "
-                     "reaching the whole row at exactly 8 and earlier ones above it, at scale 8")
+                     "reaching the whole row at exactly 8 and earlier ones above it; on pair 1 a branch at an error "
+                     "of -64 that only just loses on the best path; scale 8")
     build(os.path.join(root, "lone_merge"), streams, taps, scales, meta)
 
 

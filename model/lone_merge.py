@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import random
 
-from sova_model import ROW, STATES, acs, best_index, job_top
+from sova_model import ROW, STATES, acs, amplitude, best_index, branch, job_top, tap_term
 
 SAMPLES = range(-512, 512)
 
@@ -79,6 +79,79 @@ def lone_merge(samples, taps, row, competitor, last, differences, window, seed, 
                 if result is not None or count[0] > budget:
                     return result
             if found >= breadth:
+                break
+        return None
+
+    return search(len(samples), replay(samples, taps), None, None, None, samples)
+
+
+def far_branch(samples, taps, time, source, winner, target, window, seed, budget=20000, breadth=4, join=3):
+    """Extend samples so that at `time` the branch from `source` into `target` has an error of exactly -64.
+
+    The branch is taken when the last winner of `source` was `winner`, it loses the winner of `target` by less
+    than 4, and `target` is on the best path: every state takes its line within `join` symbols. The search is
+    depth first, in an order drawn from seed, for at most budget steps, and None is returned when it fails.
+    """
+    rng = random.Random(seed)
+    end = job_top((time - 1) // ROW, window) + 1
+    residual = 16 * target - 120 - 64
+    samples = list(samples)
+    if time - 4 < len(samples):
+        raise ValueError("the branch lies inside the given samples")
+    while len(samples) < time - 4:
+        samples.append(rng.randint(-200, 200))
+    count = [0]
+
+    # ancestor[s] is the state at `time` of the survivor of s
+    def search(k, state, records_before, path_state, ancestor, chosen):
+        count[0] += 1
+        if count[0] > budget:
+            return None
+        if k == end:
+            return chosen
+        if k == time:
+            h0, h1, h2 = state[1][source]
+            y = residual + sum(tap_term(tap, amplitude(n)) for tap, n in zip(taps, (h0, h1, h2)))
+            if not -512 <= y <= 511 or records_before is None or records_before[source].pred != winner:
+                return None
+            order = [y]
+        else:
+            order = list(SAMPLES)
+            rng.shuffle(order)
+        found = 0
+        limit = 1024 if k == time - 1 else (60 if k == time - 2 else breadth)
+        for y in order:
+            new_state, records = step(state, y, taps)
+            options = []
+            if k < time - 1:
+                options = [(None, None)]
+            elif k == time - 1:
+                if records[source].pred == winner:
+                    options = [(None, None)]
+            elif k == time:
+                best = records[target].pred
+                if best != source:
+                    metrics, survivors = state
+                    candidates = [(metrics[q] + branch(y, taps, survivors[q], target)[1]) % 512 for q in STATES]
+                    if (candidates[source] - candidates[best]) % 512 < 4:
+                        options = [(target, list(STATES))]
+            elif k <= time + join:
+                moved = [ancestor[records[s].pred] for s in STATES]
+                for b in STATES:
+                    if records[b].pred == path_state and (k < time + join or all(a == target for a in moved)):
+                        options.append((b, moved))
+            else:
+                b = best_index(new_state[0], STATES)
+                if records[b].pred == path_state:
+                    options = [(b, ancestor)]
+            if not options:
+                continue
+            found += 1
+            for b, moved in options:
+                result = search(k + 1, new_state, records, b, moved, chosen + [y])
+                if result is not None or count[0] > budget:
+                    return result
+            if found >= limit:
                 break
         return None
 
