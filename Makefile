@@ -303,8 +303,18 @@ gds-lane: finish-lane
 			-rd allow_empty='fakeregfile_.*' -rd out=$(LANE_DIR)/final.gds -r flow/common/stream_gds.py \
 			> $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; })
 
-views-lane: finish-lane
-	$(call staged,$(LANE_DIR)/abstract/sova_lane.lef,$(LANE_DIR)/final.odb $(LANE_DIR)/final.spef $(LANE_SETUP) \
+# The timing views and the hand-off take their parasitics from the open extractor, which reads the final DEF
+# with the kit's via resistances and rules, as sign-off does. The router's own extraction reads about 13% more
+# capacitance (tools/README.rst), which made the views up to 17 ps off at the top's ports.
+EXTRACT_INPUTS := flow/common/extract.tcl $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+extract-lane: finish-lane
+	$(call staged,$(LANE_DIR)/views.spef,$(LANE_DIR)/final.def $(EXTRACT_INPUTS),\
+		EXTRACT_DEF=$(LANE_DIR)/final.def EXTRACT_SPEF=$(LANE_DIR)/views.spef EXTRACT_LEFS= \
+		$(call run_view,flow/common/extract.tcl,$(LANE_DIR)/extract.log))
+
+views-lane: finish-lane extract-lane
+	$(call staged,$(LANE_DIR)/abstract/sova_lane.lef,$(LANE_DIR)/final.odb $(LANE_DIR)/views.spef $(LANE_SETUP) \
 		$(LANE_BACKEND_LIB) flow/sova_lane/abstract.tcl,\
 		for corner in SS TT FF; do \
 			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_lane/abstract.tcl,$(LANE_DIR)/abstract_$$corner.log); \
@@ -411,13 +421,18 @@ HANDOFF_MODES   := func shift
 HANDOFF_SDC     := flow/common/handoff_sdc.tcl
 LANE_VIEWS      := $(LANE_DIR)/abstract/sova_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(LANE_DIR)/abstract/sova_lane_$(corner).lib)
 
-.PHONY: views-top sdc-lane sdc-top handoff
+.PHONY: extract-lane extract-top views-top sdc-lane sdc-top handoff
 
 views-top sdc-lane sdc-top: private PNR_THREADS = 4
 
 # The top's abstract, and its timing views with the partitions inside, each corner in a session of its own.
-views-top: finish-top views-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
-	$(call staged,$(TOP_DIR)/abstract/sova_top.lef,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SETUP) \
+extract-top: finish-top views-lane
+	$(call staged,$(TOP_DIR)/views.spef,$(TOP_DIR)/final.def $(EXTRACT_INPUTS) $(LANE_ABSTRACT_LEF),\
+		EXTRACT_DEF=$(TOP_DIR)/final.def EXTRACT_SPEF=$(TOP_DIR)/views.spef EXTRACT_LEFS=$(LANE_ABSTRACT_LEF) \
+		$(call run_view,flow/common/extract.tcl,$(TOP_DIR)/extract.log))
+
+views-top: finish-top views-lane extract-top $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call staged,$(TOP_DIR)/abstract/sova_top.lef,$(TOP_DIR)/final.odb $(TOP_DIR)/views.spef $(TOP_SETUP) \
 		$(LANE_VIEWS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) flow/sova_top/abstract.tcl,\
 		for corner in $(HANDOFF_CORNERS); do \
 			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log); \
@@ -446,7 +461,7 @@ handoff: gds-lane views-lane gds-top views-top sdc-lane sdc-top
 		cp build/$$level/final.v $(HANDOFF_DIR).part/$$level.v; \
 		for corner in $(HANDOFF_CORNERS); do \
 			cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR).part/$${level}_$$corner.lib; \
-			cp build/$$level/final.spef $(HANDOFF_DIR).part/$${level}_$$corner.spef; \
+			cp build/$$level/views.spef $(HANDOFF_DIR).part/$${level}_$$corner.spef; \
 		done; \
 		for mode in $(HANDOFF_MODES); do \
 			cp build/$$level/handoff_sdc/$${level}_$$mode.sdc $(HANDOFF_DIR).part/$${level}_$$mode.sdc; \

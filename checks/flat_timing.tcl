@@ -20,8 +20,8 @@ proc level_views {level} {
         foreach corner $::corners {
             set found ""
             # A file more than five minutes older than the netlist belongs to an earlier layout.
-            foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/final_$corner.spef \
-                    build/$level/final.spef] {
+            foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/views.spef \
+                    build/$level/final_$corner.spef build/$level/final.spef] {
                 if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $final] - 300} {
                     set found $candidate
                     break

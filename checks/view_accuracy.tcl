@@ -25,14 +25,14 @@ if {$level eq "sova_lane"} {
 set view_dir build/$level/abstract
 
 # A level's netlist and the SPEF that belongs to its layout, in the order of the flat timing check: sign-off's
-# extraction of the corner, then the flow's.
+# extraction of the corner, then the open extraction that the views were written from, then the router's.
 proc level_files {level corner} {
     set netlist build/$level/final.v
     if {![file exists $netlist]} {
         error "missing $netlist; the check compares routed levels only"
     }
-    foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/final_$corner.spef \
-            build/$level/final.spef] {
+    foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/views.spef \
+            build/$level/final_$corner.spef build/$level/final.spef] {
         if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $netlist] - 300} {
             return [list $netlist $candidate]
         }

@@ -11,7 +11,7 @@ set corner $::env(ABSTRACT_CORNER)
 set corner_libs [dict get {SS SLOW_CELL_LIBS TT TYPICAL_CELL_LIBS FF FAST_CELL_LIBS} $corner]
 read_views $::env($corner_libs) $macro_libs
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef $build_dir/views.spef
 
 # The drivers of the constraints name the slow library, so the views are timed without them. The SPEF is read
 # again after the constraints because their output loads change the nets it annotates.
@@ -19,7 +19,7 @@ set sdc_port_drivers 0
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/views.spef
 
 report_worst_slack -max
 report_worst_slack -min

@@ -12,7 +12,7 @@ set lane_view [file join [file dirname $lane_lib] ${lane_master}_$corner.lib]
 read_views $::env($corner_libs) [concat $::env(SLOW_MACRO_LIBS) [list $lane_view]]
 read_lef $lane_lef
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef $build_dir/views.spef
 
 # The drivers of the constraints name the slow library, so the views are timed without them. The view is of the
 # functional mode. The SPEF is read again after the constraints because their output loads change the nets it
@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 report_worst_slack -max
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $build_dir/views.spef
 
 report_worst_slack -max
 report_worst_slack -min
