@@ -161,17 +161,20 @@ foreach clock {sym_clk fab_clk} {
 }
 
 # WORST PATHS
-# The five worst setup paths at SS and hold paths at FF, for the run records.
-set paths_file [open $::env(CHECK_SPEF_DIR)/worst_paths_$mode.txt w]
-foreach check {{max SS setup} {min FF hold}} {
-    lassign $check delay corner name
-    foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 5 \
-            -endpoint_path_count 1] {
-        puts $paths_file [format "%s %s %.1f ps  %s -> %s" $corner $name [expr {[$path slack] * 1e12}] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# The five worst setup paths at SS and hold paths at FF, for the run records. A broken case writes none, so
+# that the file keeps the last real run.
+if {![info exists ::env(FLAT_TIMING_CASE)]} {
+    set paths_file [open $::env(CHECK_SPEF_DIR)/worst_paths_$mode.txt w]
+    foreach check {{max SS setup} {min FF hold}} {
+        lassign $check delay corner name
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 5 \
+                -endpoint_path_count 1] {
+            puts $paths_file [format "%s %s %.1f ps  %s -> %s" $corner $name [expr {[$path slack] * 1e12}] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
     }
+    close $paths_file
 }
-close $paths_file
 
 if {$failures} {
     puts "FAIL flat timing, $mode mode: $failures items"
