@@ -23,6 +23,58 @@ Every partition pin is registered inside the partition, so each path across a pi
 
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
+The table below gives what each side keeps of its share in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), in the functional mode, setup at SS and hold at FF:
+
+- The partition's side is the worst slack of each pin in the partition's sign-off of the closing run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
+- The spine's side of a pin is the flat slack of the pin in the closing run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
+
+The partition's figure holds for all four instances, since they share one netlist and one extraction. The spine's figures are given per instance, ``u_lane0`` to ``u_lane3``, each for the worst pin of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - setup at SS, partition (ps)
+     - setup at SS, spine (ps)
+     - hold at FF, partition (ps)
+     - hold at FF, spine (ps)
+   * - ``smp``
+     - +330.9
+     - +583.2, +565.0, +570.1, +575.0
+     - +11.9
+     - +15.8, +20.5, +14.1, +17.1
+   * - ``cfg``
+     - +313.3
+     - +596.0, +549.4, +605.3, +575.5
+     - +11.5
+     - +17.3, +17.5, +16.1, +16.5
+   * - ``rst_n``
+     - +284.8
+     - +341.5, +436.7, +417.9, +542.2
+     - +15.7
+     - +119.8, +88.1, +87.2, +41.0
+   * - ``scan_in``
+     - +316.1
+     - none, +511.7, +563.4, +591.7
+     - +11.7
+     - none, +25.7, +30.5, +27.8
+   * - ``det``
+     - +245.9
+     - -161.3, -166.2, -198.7, -165.3
+     - +49.3
+     - -4.1, -2.1, -4.2, -18.6
+   * - ``scan_out``
+     - +229.7
+     - +614.6, none, none, none
+     - +67.5
+     - +4.8, none, none, none
+
+Notes on these figures:
+
+- The spine misses its setup share on ``det`` by up to 198.7 ps (``u_lane2/det_llr[11]``). The path from the pins through the LLR scaling to the scaling registers takes up to 949 ps against the spine's 750 ps. The partition keeps 245.9 ps or more on these outputs, so every path still closes, at +122.4 ps flat at that pin, and the top's sign-off reads +118.2 ps from the same pin. The partition's sign-off holds the partition to its 470 ps alone, so a partition that used more of its share on ``det`` would still pass there. Only flat timing and the top's sign-off would catch it.
+- On ``det`` the spine's hold side is negative by up to 18.6 ps (``u_lane3/det_valid``). The output minimum of 0 ps leaves the hold time of the spine's capture register and the clock offset between the levels to the partition's side, whose 49.3 ps covers them.
+- The scan inputs of ``u_lane0`` come from the top's scan ports and from its own chains, and the scan outputs of ``u_lane1`` to ``u_lane3`` and three of ``u_lane0`` go to the top's ports or back into a partition. Those paths have no spine register at the other end, so they have no spine share here. The view check compares them as port, loop and crossing-bound paths, and flat timing times them whole.
+
 Timing views
 ------------
 
@@ -40,7 +92,7 @@ The bound of 5 ps is half the partition's hold margin, so that the view's own er
 
 ``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``. The figures below come from views that the same script wrote by hand on the same layout, one corner a session, before the target was in the flow.
 
-The figures come from ``make view-accuracy`` at 14:58 UTC and ``make view-accuracy-top`` at 15:00 UTC, on both levels built from commit 24b99dd at 13:44 UTC. Neither level had sign-off parasitics, so both sides read the flow's ``final.spef``. Each row gives the pin with the largest error over the four instances. An error is the view's figure less the flat one, so a positive error is optimism in the view.
+The figures below are being replaced by those of the release run, whose views are written from an extraction equivalent to sign-off's. The figures come from ``make view-accuracy`` at 14:58 UTC and ``make view-accuracy-top`` at 15:00 UTC, on both levels built from commit 24b99dd at 13:44 UTC. Neither level had sign-off parasitics, so both sides read the flow's ``final.spef``. Each row gives the pin with the largest error over the four instances. An error is the view's figure less the flat one, so a positive error is optimism in the view.
 
 .. list-table::
    :header-rows: 1
@@ -119,20 +171,27 @@ The specification allows 84 ``sym_clk`` cycles from the west ports to the east p
    * - level
      - registers on the path
      - cycles
+     - at the built ``U = 20``
    * - top, input side
      - input station
+     - 1
      - 1
    * - partition
      - input register to output register
      - ``48 + U``
+     - 68
    * - top, output side
      - LLR scaling register and output station
+     - 2
      - 2
    * - total
      -
      - ``51 + U``, 67 at ``U = 16``
+     - 71
 
 The remaining 17 cycles at ``U = 16`` are kept for stations that closure may add, always to all four pairs. The testbench measures the total for every symbol of every pair (sign-off's bench check). ``make crossing-check`` counts the registers between each port and the partition pins in the routed top, one for ``rx<p>`` and two for ``dec<p>``, against the table of the Crossing plan.
+
+In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the bench of each level measured 71 cycles at ``U = 20`` for every symbol of every pair, with no spread, and 67 cycles for each pair taken back to ``U = 16``. The crossing check of the closing run found one register on every ``rx<p>`` bit and two on every ``dec<p>`` bit. The partition's own 68 cycles are not measured apart, because the partition's bench runs inside the top, so the split between the levels rests on the register counts.
 
 Static IR drop
 --------------
@@ -146,7 +205,7 @@ The two runs divide the supply network at the partition's M5 straps, where the t
 
 The grid is a resistive network, so the drop at a cell of a partition is its drop in the partition's run plus a mean of the drops at the feed points in the whole network, with positive weights that add up to one. That mean is at most the largest drop at a feed point. The sum of the two runs therefore bounds the real drop wherever the top's run reads at least the largest drop at the partition's feed points. Drawing the whole partition at one node sends its current through fewer straps near that node than the real spread does, which is why we take the top's figure as that bound. No run here has measured the drops at the feed points themselves.
 
-Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, prints their count and reach (the longest stretch of M5 strap from its nearest feed point), and feeds the partition's run as the instance that ``make power-sources-lane`` names.
+Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, prints their count and reach (the longest stretch of M5 strap from its nearest feed point), and feeds the partition's run as the instance that ``make power-sources-lane`` names. The table gives what it printed on the layouts of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), which are the points that the closing run's partition run was fed.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +231,7 @@ Each instance meets the top's M8 straps at its own offset in y. Every M8 strap r
      - 870, 3.769 um
      - 944, 2.000 um
 
-In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. We fed the partition's run as each row in turn. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC.
+In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. We fed the partition's run as each row in turn. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built from commit 24b99dd at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC. The partition's run in the closing run, fed as ``u_lane0``, read the same drops at the same cells.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +247,30 @@ In the south row the lowest VDD strap passes below the ends of the M5 straps, so
      - 0.148% (1.03 mV at ``clkbuf_0__03561_``)
 
 The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run is fed as ``u_lane0``. Fed as ``u_lane2`` by the count of points alone, it would understate the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. The row neighbours' points are exactly equal, so no further run is needed for the mirrored instances.
+
+The closing run gave these drops per level and per rail. Each level's figure is its own sign-off's, and the sum is that of ``make ir-sum`` in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+   * - ``sova_lane``, fed as ``u_lane0``
+     - 1.0%
+     - 0.124% (0.87 mV at ``clkbuf_0__03557_``)
+     - 0.155% (1.09 mV at ``clkbuf_leaf_1_sym_clk``)
+   * - ``sova_top``
+     - 2.0%
+     - 1.517% (10.6 mV at ``u_lane0``)
+     - 1.609% (11.3 mV at ``u_lane0``)
+   * - sum
+     - 3.0%
+     - 1.641%
+     - 1.764%
+
+The top's worst point on both rails is the node at which it draws ``u_lane0``, at (71.82, 107.19) um. The partition counts there with the 23.25 mW of its own run.
 
 Cells and threshold voltages
 ----------------------------
@@ -208,8 +291,16 @@ Cells and threshold voltages
      - at most 32% of cells
      - at most 32% of cells
      - ``make slvt-share``, on each level's routed netlist, or the placed one before routing
+   * - cells in the closing run
+     - 20,641
+     - 7,557
+     - buffers and ties aside, as the size check counts them
+   * - SLVT share in the closing run
+     - 6.2% (1,443 of 23,427 cells)
+     - 4.8% (405 of 8,460 cells)
+     - on the routed netlists
 
-The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
+The closing run is make signoff at commit a9a626a, 15:59 to 16:53 UTC. Its synthesized netlists hold 20,651 and 7,566 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
 
 Floorplan
 ---------
@@ -219,7 +310,7 @@ The partition starts at 52% utilization and the channel between the two partitio
 Results
 -------
 
-The figures below come from ``make own-checks`` at 10:26 UTC on the routed data of both levels (the top's ``final.v`` and ``final.def`` of 10:08 UTC, the partition's of 09:37 UTC). The partition's parasitics come from its sign-off run of 10:04 UTC and the top's from the flow's ``final.spef``. The drops come from the partition's sign-off report of 10:26 UTC and the top's of 10:04 UTC.
+The figures below come from the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), which built both levels from a clean clone, ran sign-off on each and then the own checks on the same data. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of the closing run.
 
 .. list-table::
    :header-rows: 1
@@ -229,37 +320,48 @@ The figures below come from ``make own-checks`` at 10:26 UTC on the routed data 
      - top
      - state
    * - flat setup WNS at SS, ``sym_clk``
-     - 46.3 ps over both levels
+     - +44.6 ps over both levels (functional), +7,535.7 ps (shift)
      -
      - met
-   * - flat hold WNS at SS and FF, ``sym_clk`` (func and shift)
-     - 33.1 ps and 13.3 ps over both levels
+   * - flat hold WNS at SS and FF, ``sym_clk`` (functional and shift)
+     - +20.7 ps and +10.3 ps over both levels
      -
      - met
    * - flat setup and hold WNS, ``fab_clk``
      -
-     - 478.4 ps, 35.6 ps (SS), 12.5 ps (FF)
+     - +460.1 ps, +44.1 ps (SS), +14.5 ps (FF)
+     - met
+   * - latency
+     - 71 cycles at ``U = 20``, 67 at ``U = 16``
+     -
+     - met, 84 allowed
+   * - cells
+     - 20,641
+     - 7,557
      - met
    * - SLVT share
-     - 4.6% (1,071 of 23,529 cells)
-     - 2.1% (173 of 8,382 cells)
+     - 6.2% (1,443 of 23,427 cells)
+     - 4.8% (405 of 8,460 cells)
      - met
    * - utilization at the floorplan, now
-     - 54.2%, 57.4%
+     - 51.9%, 54.8%
      -
-     - missed at the floorplan
+     - met
    * - channels
      -
-     - 2.970 um on both sides
+     - 3.780 um on both sides
      - met
    * - static IR drop, VDD and VSS
-     - 0.141%, 0.162%
-     - 1.551%, 1.849%
-     - met, 1.692% and 2.011% together
+     - 0.124%, 0.155%
+     - 1.517%, 1.609%
+     - met, 1.641% and 1.764% together
+   * - timing views against flat timing
+     - 3 items over 5 ps
+     - 7 items over 5 ps
+     - missed, section Timing views
 
 Notes on these figures:
 
-- The partition's floorplan starts at 54.2% because the outline was fixed at 52% from the first synthesis at ``U = 16``. The present RTL at ``U = 20``, the scan flops swapped in after the floorplan and the taps fill the 7,645.9 um2 core to 54.2%.
-- In the flat run the port delays of the top count from the mean clock arrival over the registers of both levels, most of them in the partitions. The top's sign-off counts its own registers alone, so the two runs give the ports slightly different references.
-- The top's parasitics are the flow's single extraction, read at both SS and FF, because the top's sign-off files were older than its last route.
-- The top's drop was measured on its layout before the route of 10:08 UTC, and the partition's on its layout of 09:37 UTC.
+- The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. The closing run's list of worst paths was overwritten by the check's broken case, so these paths come from a repeat of the flat timing script in the functional mode on the closing run's data, which gave the same slacks.
+- In the closing run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
+- The view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Its broken cases failed too, because they expect those setup rows to pass. The views were written from the router's extraction, which reads more capacitance than sign-off's.
