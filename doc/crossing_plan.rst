@@ -83,22 +83,83 @@ The crossing check reads the table below and holds the routed top to it. For eac
 Results
 -------
 
-``make crossing-check`` at 10:26 UTC on the routed top (``build/sova_top/final.def`` of 10:08 UTC) and the routed partition (``build/sova_lane/final.def`` of 09:37 UTC):
+We ran the crossing check (``checks/crossing_check.py`` with the table above, as ``make crossing-check`` runs it) on the layouts of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC): the routed top ``final.def`` and the routed partition ``final.def`` of that run's build. It passed every row, as it did inside the closing run. Alongside it, a probe with the check's own DEF reader (not committed) measured where each crossing bit runs its longest straight wire, which the check does not judge.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - result
-   * - registers, ``rx<p>``
-     - every one of the 48 sample ports reaches its partition's ``smp`` pins through exactly one register
-   * - registers, ``dec<p>``
-     - every one of the 104 soft-bit ports goes back to its partition's ``det`` pins through exactly two registers
-   * - ``det``, ``cfg`` and ``rst_n`` nets
-     - none runs over a partition
-   * - feedthrough ports
-     - none among the 78 ports of the partition
-   * - layers over the crossed partition
-     - missed: 13 crossing nets of ``rx0``, ``rx1`` and ``dec0`` to ``dec3`` have a piece of M7 over the partition, the rest of their wiring there is on M6
+   * - bus
+     - bits
+     - crossed partition
+     - layers over it
+     - registers between port and pins
+     - crossing and spine nets
+     - bits whose long leg runs beside the partition
+   * - ``rx0``
+     - 12
+     - ``u_lane0``
+     - M6
+     - ``pair[0].input_station``
+     - 47, 25
+     - 5 in the channel (4 on M6, 1 on M4), 1 north of the row on M6
+   * - ``rx1``
+     - 12
+     - ``u_lane0``
+     - M6
+     - ``pair[1].input_station``
+     - 49, 24
+     - 6 north of the row (3 on M6, 3 on M4)
+   * - ``rx2``
+     - 12
+     - ``u_lane2``
+     - M6
+     - ``pair[2].input_station``
+     - 48, 24
+     - 1 south of the row on M6
+   * - ``rx3``
+     - 12
+     - ``u_lane2``
+     - M6
+     - ``pair[3].input_station``
+     - 48, 24
+     - 1 in the channel on M6
+   * - ``dec0``
+     - 26
+     - ``u_lane1``
+     - M6
+     - ``pair[0].output_station``, ``pair[0].scaling``
+     - 121, 705
+     - 5 in the channel (3 on M6, 2 on M4)
+   * - ``dec1``
+     - 26
+     - ``u_lane1``
+     - M6
+     - ``pair[1].output_station``, ``pair[1].scaling``
+     - 109, 717
+     - 6 north of the row on M6
+   * - ``dec2``
+     - 26
+     - ``u_lane3``
+     - M6
+     - ``pair[2].output_station``, ``pair[2].scaling``
+     - 114, 719
+     - 6 south of the row (3 on M6, 3 on M4)
+   * - ``dec3``
+     - 26
+     - ``u_lane3``
+     - M6
+     - ``pair[3].output_station``, ``pair[3].scaling``
+     - 125, 746
+     - 5 in the channel (2 on M6, 3 on M4)
 
-Each of the 13 M7 pieces is a vertical jog of 0.1 um to 1 um, where the router moves a crossing from one M6 track to another. Twelve lie within 3.7 um of the partition edge at which the crossing enters or leaves it, and one (on ``dec1``) 15 um inside ``u_lane1``. M7 carries nothing of the partitions, so the jogs short nothing, but the route differs from the plan. Either the routing stage keeps the crossing nets' jogs off the partitions or the plan allows M7 there. Until then the check fails on them.
+Every other row passed as planned:
+
+- The ``det``, ``cfg`` and ``rst_n`` nets of all four partitions (31, 24 and 1 per partition) stay in the spine, and none runs over a partition.
+- The partition has 78 ports in its routed DEF. No input reaches an output through logic alone, and every port is one that the plan names, so it has no feedthrough port.
+- Over the partitions the crossings use M6 alone. The M7 jogs over the partitions that the layouts before commit b566586 had are gone, because M7 is blocked there.
+
+Notes on these figures:
+
+- A bus's crossing nets run from the port to the first register, and its spine nets from the last register to the partition's pins. The spine nets of a ``dec<p>`` bus hold the LLR scaling logic in front of the scaling register.
+- 116 of the 152 crossing bits run their long leg over the crossed partition on M6, as planned. The other 36 run it beside the partition instead: 16 in the 3.78 um channel between the rows and 20 along the north or south edge of the core, outside the partition rows, 24 of them on M6 and 12 on M4. The check only judges wire over a partition, so it passes them. None of them runs over a partition on a layer other than M6.
+- Every crossing has a strong driver that the placement's repair added at its start: a BUFx8 or BUFx10 after the port buffer in the west strip on 47 of the 48 sample bits, and a BUFx6f to BUFx12 after the output station in the spine on all 104 soft-bit bits. The wire itself has no repeater.
