@@ -364,4 +364,4 @@ Notes on these figures:
 
 - The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. The closing run's list of worst paths was overwritten by the check's broken case, so these paths come from a repeat of the flat timing script in the functional mode on the closing run's data, which gave the same slacks.
 - In the closing run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
-- The view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Its broken cases failed too, because they expect those setup rows to pass. The views were written from the router's extraction, which reads more capacitance than sign-off's.
+- The view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Its broken cases failed too, because they expect those setup rows to pass. The views were written from the router's extraction, which reads more capacitance than sign-off's. Since commit 6cd12d8 they are written from an extraction equal to sign-off's.

@@ -205,7 +205,7 @@ The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, f
 Back end
 --------
 
-After placement the partition goes through ``cts-lane``, ``route-lane``, ``eco-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``eco.tcl``, ``finish.tcl``), and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database, one corner a session. The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
+After placement the partition goes through ``cts-lane``, ``route-lane``, ``eco-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``eco.tcl``, ``finish.tcl``). ``extract-lane`` extracts the final DEF with the kit's rules and via resistances, as sign-off does, and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database with those parasitics, one corner a session (since commit 6cd12d8, before which the views read the router's extraction). The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
 
 - A buffer stands at every data input whose net reaches logic, so each port that switches has one.
 - The clock tree is built on LVT buffers with clock wires estimated on M5. Each macro's read and write clock pins sit behind their ICGs. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) they land 0.1 ps to 7.5 ps after the flops' mean insertion delay at SS (235.2 ps), and -0.1 ps to 7.0 ps from it at FF.

@@ -269,7 +269,7 @@ Hand-off views
      - ``finish-lane``
    * - ``sova_top_SS.spef`` and the others
      - each level's parasitics, one file for each corner that sign-off times
-     - ``finish-top``, ``finish-lane``
+     - ``extract-top``, ``extract-lane``
    * - ``sova_top_func.sdc``, ``_shift.sdc`` and the partition's
      - each level's constraints in each mode, written out by the timer
      - ``sdc-top``, ``sdc-lane``
@@ -278,8 +278,8 @@ Notes on the views:
 
 - Each timing view is written in a session of its own with one corner loaded, from constraints without the port drivers, which name the slow library. The views hold the functional mode only. ``scan_en`` has no arcs because case analysis holds it, and the unread ``htrans[0]`` and ``hwdata[31:24]`` have none either.
 - The timer warns that the model leaves out exceptions with ``-through`` or ``-to``. At the top those are the bounds between the two clocks. In the written views every port relates to one clock (``scan_in[0]`` and ``scan_out[0]`` to ``fab_clk``, the other scan ports to ``sym_clk``), so no crossing is timed through a view.
-- The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. They are the router's extraction with the kit's via resistances. Sign-off extracts its own with OpenROAD from the same rules. In the closing run the router's files held 10.3% more net capacitance than sign-off's in the partition (22.70 pF against 20.58 pF) and 8.0% more at the top (10.11 pF against 9.36 pF), summed over every net. Timing with these files reads paths slower than sign-off does, which is pessimistic for setup and optimistic for hold.
-- The closing run's timing views were written from the router's extraction, and the project's view check found them off the timing that they stand for, on sign-off's parasitics, by more than 5 ps on 3 rows of the partition's view and 7 rows of the top's, by 5.3 ps to 16.7 ps (Budgets, section Results). The release run writes the views from an extraction equivalent to sign-off's.
+- The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. Since commit 6cd12d8 they are OpenROAD's extraction of the final DEF with the kit's rules and via resistances, as sign-off's are, and the timing views are written from the same files. Before it they were the router's extraction. In the closing run the router's files held 10.3% more net capacitance than sign-off's in the partition (22.70 pF against 20.58 pF) and 8.0% more at the top (10.11 pF against 9.36 pF), summed over every net, so timing with them read paths slower than sign-off does, which is pessimistic for setup and optimistic for hold.
+- The closing run's timing views were written from the router's extraction, and the project's view check found them off the timing that they stand for, on sign-off's parasitics, by more than 5 ps on 3 rows of the partition's view and 7 rows of the top's, by 5.3 ps to 16.7 ps (Budgets, section Results). The release run writes them from the new extraction.
 - The SDC files are in ps and fF, with propagated clocks, and need no other file. Each port delay counts from one register clock pin that the constraints choose, in one session with all three corners loaded, for its nearness to the mean arrival at every corner. Sign-off reads the source constraints once per corner and may choose another pin at each. In a hand run of OpenSTA at SS on the layouts of commit 24b99dd, both readings gave the same worst setup and hold slack in the partition in both modes, and the same setup slack at the top. The top's worst hold read +37.3 ps from the written file against +36.4 ps from the source constraints. On the layouts of commit d40843e the partition's worst hold in shift had differed more, +32.6 ps against +21.2 ps on the port path from ``cfg_tap1[4]``.
 
 What rests on estimates
