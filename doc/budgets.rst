@@ -300,7 +300,7 @@ Cells and threshold voltages
      - 4.8% (405 of 8,460 cells)
      - on the routed netlists
 
-The closing run is make signoff at commit a9a626a, 15:59 to 16:53 UTC. Its synthesized netlists hold 20,651 and 7,566 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
+The closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) gave the last two rows, and its synthesized netlists hold 20,651 and 7,566 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
 
 Floorplan
 ---------
