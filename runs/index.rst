@@ -126,6 +126,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 0
      - 0
      - 1,224.1
+   * - closing-1
+     - a9a626a
+     - ``sova_lane``, ``sova_top``
+     - GDS, SIGNOFF PASS at both; own checks 14 passed, 4 failed (timing views)
+     - +45.7, +118.2
+     - 0
+     - +10.3, +13.1 at FF
+     - not read
+     - 0
+     - 3,213.2, 1,228.7
+   * - closing-2
+     - 6cd12d8
+     - ``sova_lane``, ``sova_top``
+     - GDS, SIGNOFF PASS at both, hand-off views, own checks 18 passed
+     - +45.7, +84.8
+     - 0
+     - +10.3, +13.4 at FF
+     - not read
+     - 0
+     - 3,213.2, 1,221.4
 
 Records of the runs that decided something:
 
@@ -135,3 +155,4 @@ Records of the runs that decided something:
 - ``sova_lane_route.rst``: the partition from placement to GDS and its first sign-off runs
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
+- ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
