@@ -83,7 +83,7 @@ The crossing check reads the table below and holds the routed top to it. For eac
 Results
 -------
 
-We ran the crossing check (``checks/crossing_check.py`` with the table above, as ``make crossing-check`` runs it) on the layouts of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC): the routed top ``final.def`` and the routed partition ``final.def`` of that run's build. It passed every row, as it did inside the closing run. Alongside it, a probe with the check's own DEF reader (not committed) measured where each crossing bit runs its longest straight wire, which the check does not judge.
+We ran the crossing check (``checks/crossing_check.py`` with the table above, as ``make crossing-check`` runs it) on copies of the layouts of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC): the routed top ``final.def`` and the routed partition ``final.def`` of that run's build. It passed every row, as it did inside that run. Alongside it, a probe with the check's own DEF reader (not committed) measured where each crossing bit runs its longest straight wire, which the check does not judge.
 
 .. list-table::
    :header-rows: 1
@@ -100,56 +100,56 @@ We ran the crossing check (``checks/crossing_check.py`` with the table above, as
      - ``u_lane0``
      - M6
      - ``pair[0].input_station``
-     - 47, 25
-     - 5 in the channel (4 on M6, 1 on M4), 1 north of the row on M6
+     - 50, 24
+     - 2 in the channel (1 on M6, 1 on M4)
    * - ``rx1``
      - 12
      - ``u_lane0``
      - M6
      - ``pair[1].input_station``
-     - 49, 24
-     - 6 north of the row (3 on M6, 3 on M4)
+     - 48, 24
+     - 4 north of the row (3 on M6, 1 on M4)
    * - ``rx2``
      - 12
      - ``u_lane2``
      - M6
      - ``pair[2].input_station``
-     - 48, 24
-     - 1 south of the row on M6
+     - 51, 24
+     - 4 south of the row (2 on M6, 2 on M4), 1 in the channel on M6
    * - ``rx3``
      - 12
      - ``u_lane2``
      - M6
      - ``pair[3].input_station``
      - 48, 24
-     - 1 in the channel on M6
+     - 6 in the channel (4 on M6, 2 on M4)
    * - ``dec0``
      - 26
      - ``u_lane1``
      - M6
      - ``pair[0].output_station``, ``pair[0].scaling``
-     - 121, 705
-     - 5 in the channel (3 on M6, 2 on M4)
+     - 121, 711
+     - 4 in the channel (3 on M6, 1 on M4)
    * - ``dec1``
      - 26
      - ``u_lane1``
      - M6
      - ``pair[1].output_station``, ``pair[1].scaling``
-     - 109, 717
-     - 6 north of the row on M6
+     - 106, 710
+     - 8 north of the row (4 on M6, 4 on M4)
    * - ``dec2``
      - 26
      - ``u_lane3``
      - M6
      - ``pair[2].output_station``, ``pair[2].scaling``
-     - 114, 719
-     - 6 south of the row (3 on M6, 3 on M4)
+     - 123, 701
+     - 8 south of the row (5 on M6, 3 on M4)
    * - ``dec3``
      - 26
      - ``u_lane3``
      - M6
      - ``pair[3].output_station``, ``pair[3].scaling``
-     - 125, 746
+     - 115, 707
      - 5 in the channel (2 on M6, 3 on M4)
 
 Every other row passed as planned:
@@ -161,5 +161,5 @@ Every other row passed as planned:
 Notes on these figures:
 
 - A bus's crossing nets run from the port to the first register, and its spine nets from the last register to the partition's pins. The spine nets of a ``dec<p>`` bus hold the LLR scaling logic in front of the scaling register.
-- 116 of the 152 crossing bits run their long leg over the crossed partition on M6, as planned. The other 36 run it beside the partition instead: 16 in the 3.78 um channel between the rows and 20 along the north or south edge of the core, outside the partition rows, 24 of them on M6 and 12 on M4. The check only judges wire over a partition, so it passes them. None of them runs over a partition on a layer other than M6.
-- Every crossing has a strong driver that the placement's repair added at its start: a BUFx8 or BUFx10 after the port buffer in the west strip on 47 of the 48 sample bits, and a BUFx6f to BUFx12 after the output station in the spine on all 104 soft-bit bits. The wire itself has no repeater.
+- 110 of the 152 crossing bits run their long leg over the crossed partition on M6, as planned. The other 42 run it beside the partition instead: 18 in the 3.78 um channel between the rows and 24 along the north or south edge of the core, outside the partition rows, 25 of them on M6 and 17 on M4. The check only judges wire over a partition, so it passes them. None of them runs over a partition on a layer other than M6.
+- In the placed netlist every crossing net that the placement lists is driven by a buffer: a BUFx6f to BUFx12 on the 48 sample bits (BUFx10 on 46) and a BUFx3 to BUFx10 on the 104 soft-bit bits (BUFx10 on 90). The wire itself has no repeater.
