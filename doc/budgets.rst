@@ -23,10 +23,10 @@ Every partition pin is registered inside the partition, so each path across a pi
 
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
-The table below gives what each side keeps of its share in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), in the functional mode, setup at SS and hold at FF:
+The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), in the functional mode, setup at SS and hold at FF:
 
-- The partition's side is the worst slack of each pin in the partition's sign-off of the closing run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
-- The spine's side of a pin is the flat slack of the pin in the closing run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
+- The partition's side is the worst slack of each pin in the partition's sign-off of that run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
+- The spine's side of a pin is the flat slack of the pin in the same run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
 
 The partition's figure holds for all four instances, since they share one netlist and one extraction. The spine's figures are given per instance, ``u_lane0`` to ``u_lane3``, each for the worst pin of the group.
 
@@ -40,39 +40,39 @@ The partition's figure holds for all four instances, since they share one netlis
      - hold at FF, spine (ps)
    * - ``smp``
      - +330.9
-     - +583.2, +565.0, +570.1, +575.0
+     - +582.0, +572.8, +575.2, +597.0
      - +11.9
-     - +15.8, +20.5, +14.1, +17.1
+     - +14.5, +19.6, +13.1, +18.6
    * - ``cfg``
      - +313.3
-     - +596.0, +549.4, +605.3, +575.5
+     - +604.9, +569.9, +604.2, +583.5
      - +11.5
-     - +17.3, +17.5, +16.1, +16.5
+     - +16.4, +16.1, +15.4, +16.0
    * - ``rst_n``
      - +284.8
-     - +341.5, +436.7, +417.9, +542.2
+     - +238.1, +456.1, +451.4, +480.4
      - +15.7
-     - +119.8, +88.1, +87.2, +41.0
+     - +163.0, +78.5, +80.9, +69.9
    * - ``scan_in``
      - +316.1
-     - none, +511.7, +563.4, +591.7
+     - none, +513.3, +555.2, +587.8
      - +11.7
-     - none, +25.7, +30.5, +27.8
+     - none, +28.9, +23.5, +24.1
    * - ``det``
      - +245.9
-     - -161.3, -166.2, -198.7, -165.3
+     - -238.9, -210.8, -217.5, -196.6
      - +49.3
-     - -4.1, -2.1, -4.2, -18.6
+     - -1.9, -0.9, -2.6, +1.9
    * - ``scan_out``
      - +229.7
-     - +614.6, none, none, none
+     - +616.2, none, none, none
      - +67.5
-     - +4.8, none, none, none
+     - +4.0, none, none, none
 
 Notes on these figures:
 
-- The spine misses its setup share on ``det`` by up to 198.7 ps (``u_lane2/det_llr[11]``). The path from the pins through the LLR scaling to the scaling registers takes up to 949 ps against the spine's 750 ps. The partition keeps 245.9 ps or more on these outputs, so every path still closes, at +122.4 ps flat at that pin, and the top's sign-off reads +118.2 ps from the same pin. The partition's sign-off holds the partition to its 470 ps alone, so a partition that used more of its share on ``det`` would still pass there. Only flat timing and the top's sign-off would catch it.
-- On ``det`` the spine's hold side is negative by up to 18.6 ps (``u_lane3/det_valid``). The output minimum of 0 ps leaves the hold time of the spine's capture register and the clock offset between the levels to the partition's side, whose 49.3 ps covers them.
+- The spine misses its setup share on ``det`` by up to 238.9 ps (``u_lane0/det_llr[23]``). The path from the pins through the LLR scaling to the scaling registers takes up to 989 ps against the spine's 750 ps. The partition keeps 245.9 ps or more on these outputs, so every path still closes, at +80.3 ps flat at that pin, and the top's sign-off reads +84.8 ps from the same pin. The partition's sign-off holds the partition to its 470 ps alone, so a partition that used more of its share on ``det`` would still pass there. Only flat timing and the top's sign-off would catch it.
+- On ``det`` the spine's hold side is negative by up to 2.6 ps (``u_lane2/det_hard[2]``). The output minimum of 0 ps leaves the hold time of the spine's capture register and the clock offset between the levels to the partition's side, whose 49.3 ps covers them.
 - The scan inputs of ``u_lane0`` come from the top's scan ports and from its own chains, and the scan outputs of ``u_lane1`` to ``u_lane3`` and three of ``u_lane0`` go to the top's ports or back into a partition. Those paths have no spine register at the other end, so they have no spine share here. The view check compares them as port, loop and crossing-bound paths, and flat timing times them whole.
 
 Timing views
@@ -86,13 +86,13 @@ Paths are compared by kind, since not every kind can agree:
 - From or to a port of the top. The top's port delays count from the mean clock arrival, and the flat run takes that reference among the registers of both levels, so an output is compared by its arrival and an input by its slack less its arrival at the port, both without CRPR. They must agree within 5 ps.
 - Out of an instance and back into it, as the scan chains run. The view has no clock path below its clock pin, so the CRPR inside the partition is lost and the view reads up to 37 ps pessimistic. The view may not be optimistic by more than 5 ps.
 - Crossing bounds. The scan ports carry both clocks, so the paths between a partition's scan pins and the top's scan ports also fall under the bound between the clocks, which ignores clock latency. The view's arcs hold the partition's insertion delay, which such a bound cannot take out, so the view is off by about that delay in either direction. These rows are judged by the flat slack, which must not be negative.
-- Outputs that share a port net. In the routed partition the net of ``det_llr[0]`` also feeds the port buffers of ``det_valid``, ``det_llr[6]``, ``det_llr[12]`` and ``det_llr[18]``, and the view marks the five as one signal. An arc cannot depend on the load of another pin, and the tables show that the view takes ``det_llr[0]`` unloaded in the early arcs and near its largest load (46 fF) in the late ones. The late arcs of the four are about 300 ps pessimistic, and the early ones are off by -9.3 to +5.1 ps. Their optimism is held to the partition's hold margin of 10 ps, which covers it, and their pessimism is not judged. A cell of its own behind each of these outputs in the partition would make their arcs exact.
+- Outputs that share a port net. In the routed partition the net of ``det_llr[0]`` also feeds the port buffers of ``det_valid``, ``det_llr[6]``, ``det_llr[12]`` and ``det_llr[18]``, and the view marks the five as one signal. An arc cannot depend on the load of another pin, and the tables show that the view takes ``det_llr[0]`` unloaded in the early arcs and near its largest load (46 fF) in the late ones. The late arcs of the four are about 300 ps pessimistic, and the early ones are off by -4.5 to +2.7 ps. Their optimism is held to the partition's hold margin of 10 ps, which covers it, and their pessimism is not judged. A cell of its own behind each of these outputs in the partition would make their arcs exact.
 
-The bound of 5 ps is half the partition's hold margin, so that the view's own error leaves at least half of that margin for the flat effects it is kept for. It is also more than three times the largest error of any register or port path (1.5 ps), which is what the table interpolation of the views costs. The views are written from the constraints without their port drivers. A view written with the drivers in, as a probe, was the same as the committed one but for its header line, so the arcs do not count the clock port's driving cell. ``make view-accuracy-bad`` reads the slow view at the fast corner. Every hold row and the early insertion delay then fail, and every setup row passes.
+The bound of 5 ps is half the partition's hold margin, so that the view's own error leaves at least half of that margin for the flat effects it is kept for. It is also more than three times the largest error of any register or port path (1.6 ps), which is what the table interpolation of the views costs. The views are written from the constraints without their port drivers. A view written with the drivers in, as a probe, was the same as the committed one but for its header line, so the arcs do not count the clock port's driving cell. ``make view-accuracy-bad`` reads the slow view at the fast corner. Every hold row and the early insertion delay then fail, and every setup row passes.
 
-``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``. The figures below come from views that the same script wrote by hand on the same layout, one corner a session, before the target was in the flow.
+``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``.
 
-The figures below are being replaced by those of the release run, whose views are written from an extraction equivalent to sign-off's. The figures come from ``make view-accuracy`` at 14:58 UTC and ``make view-accuracy-top`` at 15:00 UTC, on both levels built from commit 24b99dd at 13:44 UTC. Neither level had sign-off parasitics, so both sides read the flow's ``final.spef``. Each row gives the pin with the largest error over the four instances. An error is the view's figure less the flat one, so a positive error is optimism in the view.
+The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`` in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on views written from the extraction that sign-off uses. Both checks passed on every item. Each row gives the pin with the largest error over the four instances, or over the top's ports of the group. An error is the view's figure less the flat or own one, so a positive error is optimism in the view.
 
 .. list-table::
    :header-rows: 1
@@ -101,35 +101,66 @@ The figures below are being replaced by those of the release run, whose views ar
      - setup at SS, view / flat / error (ps)
      - hold at FF, view / flat / error (ps)
    * - ``smp``
-     - 874.1 / 874.0 / +0.0
-     - 64.6 / 64.7 / -0.1
+     - 904.0 / 904.0 / +0.0
+     - 35.4 / 35.5 / -0.1
    * - ``cfg``
-     - 844.6 / 844.6 / +0.1
-     - 67.0 / 67.2 / -0.1
+     - 899.7 / 899.6 / +0.1
+     - 54.7 / 54.8 / -0.1
    * - ``rst_n``
-     - 633.4 / 633.3 / +0.1
-     - 179.0 / 179.1 / -0.1
+     - 741.0 / 740.9 / +0.1
+     - 96.5 / 96.7 / -0.1
    * - ``det``
-     - 85.1 / 86.4 / -1.3
-     - 85.3 / 84.8 / +0.5
+     - 78.7 / 80.3 / -1.6
+     - 80.6 / 80.2 / +0.4
    * - ``det``, shared port net
-     - 162.4 / 478.8 / -316.4
-     - 71.9 / 81.2 / -9.3, at most +5.1
+     - 108.5 / 414.7 / -306.2, at most -0.4
+     - 77.4 / 81.9 / -4.5, at most +2.7
    * - ``scan``, registers
-     - 799.8 / 800.0 / -0.3
-     - 72.6 / 72.8 / -0.1
+     - 845.5 / 845.9 / -0.3
+     - 57.6 / 57.8 / -0.1
    * - ``scan``, top ports (arrival or slack less port arrival)
-     - -691.8 / -690.4 / -1.5
-     - 296.2 / 295.6 / +0.6
+     - -702.6 / -701.1 / -1.5
+     - 291.9 / 291.5 / +0.4
    * - ``scan``, out and back in
-     - 819.8 / 856.7 / -36.9
-     - 106.4 / 124.6 / -18.2
+     - 856.4 / 893.4 / -37.0, at most -15.9
+     - 89.6 / 108.0 / -18.4, at most -9.1
    * - ``scan``, crossing bound
-     - 483.4 / 714.2 / -230.9, at most +192.4
+     - 486.3 / 716.4 / -230.1, at most +191.5
      - no hold check
    * - ``sym_clk`` insertion delay, without derates
-     - 221.8 / 221.2 / +0.6
+     - 222.8 / 222.2 / +0.6
      - 115.4 / 114.9 / +0.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - setup at SS, view / own / error (ps)
+     - hold at FF, view / own / error (ps)
+   * - ``rx``
+     - 1,345.0 / 1,345.0 / -0.1
+     - -144.7 / -144.5 / -0.2
+   * - ``dec``
+     - -646.8 / -646.1 / -0.7
+     - 298.4 / 298.6 / -0.2
+   * - bus inputs
+     - 2,022.8 / 2,023.5 / -0.7
+     - -65.6 / -65.4 / -0.2
+   * - bus outputs
+     - -382.3 / -381.9 / -0.4
+     - 164.8 / 164.9 / -0.1
+   * - ``scan``, ports
+     - 1,409.4 / 1,408.5 / +0.9
+     - 284.6 / 284.8 / -0.2
+   * - ``scan``, crossing bound
+     - 1,001.1 / 513.6 / +487.5
+     - no hold check
+   * - ``sym_clk`` insertion delay, without derates
+     - 334.4 / 334.0 / +0.4
+     - 169.0 / 168.7 / +0.4
+   * - ``fab_clk`` insertion delay, without derates
+     - 150.5 / 150.2 / +0.3
+     - 77.4 / 77.1 / +0.3
 
 .. list-table::
    :header-rows: 1
@@ -139,21 +170,28 @@ The figures below are being replaced by those of the release run, whose views ar
      - insertion delay
      - other kinds
    * - ``sova_lane_SS`` (setup)
-     - -1.5 ps
+     - -1.6 ps (``det_llr[23]``)
      - +0.6 ps
-     - out and back in -36.9 ps, crossing bound -230.9 to +192.4 ps, shared port net -316.4 ps
+     - out and back in -37.0 ps, crossing bound -230.1 to +191.5 ps, shared port net -306.2 ps
    * - ``sova_lane_FF`` (hold)
-     - +0.6 ps
+     - +0.4 ps (``det_llr[11]``, ``scan_out[2]``)
      - +0.5 ps
-     - out and back in -18.2 ps, shared port net -9.3 to +5.1 ps
+     - out and back in -18.4 ps, shared port net -4.5 to +2.7 ps
    * - ``sova_top_SS`` (setup)
-     - -1.0 ps (``dec1_llr[18]``)
-     - +0.7 ps ``sym_clk``, +0.3 ps ``fab_clk``
-     - crossing bound +499.3 ps, with 476.8 ps of the top's own slack
+     - +0.9 ps (``scan_in[5]``)
+     - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
+     - crossing bound +487.5 ps, with 513.6 ps of the top's own slack
    * - ``sova_top_FF`` (hold)
-     - -0.4 ps (``scan_in[3]``)
-     - +0.7 ps ``sym_clk``, +0.3 ps ``fab_clk``
+     - -0.2 ps (``sym_rst_n``, ``dec2_hard[0]``, ``hwrite``, ``scan_out[6]``)
+     - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
      - none
+
+The rows outside the 5 ps bound are covered as follows:
+
+- Shared port net. The five outputs on the net of ``det_llr[0]`` are at most 2.7 ps optimistic at FF (``u_lane0/det_llr[18]``), inside the 10 ps allowed, and none is optimistic at SS.
+- Scan loops. The paths out of an instance and back into it are pessimistic in the view on every pin, by at least 15.9 ps at SS and 9.1 ps at FF, so none comes near the 5 ps of optimism allowed.
+- Crossing bounds. The view reads up to 191.5 ps optimistic at the partition's scan pins and 487.5 ps at the top's ``scan_in[0]``. These rows are judged by the slack without the view, which is +716.4 ps flat at the partition pin with the largest error and +513.6 ps in the top's own timing.
+- Nine bus inputs (``htrans[0]`` and ``hwdata[24]`` to ``hwdata[31]``) have no timed path on either side, so they are not compared.
 
 Notes on these figures:
 
