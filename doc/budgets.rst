@@ -229,7 +229,7 @@ The specification allows 84 ``sym_clk`` cycles from the west ports to the east p
 
 The remaining 17 cycles at ``U = 16`` are kept for stations that closure may add, always to all four pairs. The testbench measures the total for every symbol of every pair (sign-off's bench check). ``make crossing-check`` counts the registers between each port and the partition pins in the routed top, one for ``rx<p>`` and two for ``dec<p>``, against the table of the Crossing plan.
 
-In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the bench of each level measured 71 cycles at ``U = 20`` for every symbol of every pair, with no spread, and 67 cycles for each pair taken back to ``U = 16``. The crossing check of the closing run found one register on every ``rx<p>`` bit and two on every ``dec<p>`` bit. The partition's own 68 cycles are not measured apart, because the partition's bench runs inside the top, so the split between the levels rests on the register counts.
+In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the bench of each level measured 71 cycles at ``U = 20`` for every symbol of every pair, with no spread, and 67 cycles for each pair taken back to ``U = 16``. The crossing check of the same run found one register on every ``rx<p>`` bit and two on every ``dec<p>`` bit. The partition's own 68 cycles are not measured apart, because the partition's bench runs inside the top, so the split between the levels rests on the register counts.
 
 Static IR drop
 --------------
@@ -243,7 +243,7 @@ The two runs divide the supply network at the partition's M5 straps, where the t
 
 The grid is a resistive network, so the drop at a cell of a partition is its drop in the partition's run plus a mean of the drops at the feed points in the whole network, with positive weights that add up to one. That mean is at most the largest drop at a feed point. The sum of the two runs therefore bounds the real drop wherever the top's run reads at least the largest drop at the partition's feed points. Drawing the whole partition at one node sends its current through fewer straps near that node than the real spread does, which is why we take the top's figure as that bound. No run here has measured the drops at the feed points themselves.
 
-Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, prints their count and reach (the longest stretch of M5 strap from its nearest feed point), and feeds the partition's run as the instance that ``make power-sources-lane`` names. The table gives what it printed on the layouts of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), which are the points that the closing run's partition run was fed.
+Each instance meets the top's M8 straps at its own offset in y. Every M8 strap runs across the whole partition and crosses every M5 strap of its net, so a mirrored instance has exactly the points of the unmirrored one in its row. ``flow/sova_lane/ir_sources.py`` finds the points of all four instances, mirroring x into the partition's frame for MY, prints their count and reach (the longest stretch of M5 strap from its nearest feed point), and feeds the partition's run as the instance that ``make power-sources-lane`` names. The table gives what it printed on the layouts of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), which are the points that the partition's run was fed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ Each instance meets the top's M8 straps at its own offset in y. Every M8 strap r
      - 870, 3.769 um
      - 944, 2.000 um
 
-In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. We fed the partition's run as each row in turn. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built from commit 24b99dd at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC. The partition's run in the closing run, fed as ``u_lane0``, read the same drops at the same cells.
+In the south row the lowest VDD strap passes below the ends of the M5 straps, so that row has one VDD feed row less and a longer reach at both ends. We fed the partition's run as each row in turn. The drops below come from ``signoff run signoff/sova_lane.toml --only ir`` on the partition built from commit 24b99dd at 13:44 UTC, fed as ``u_lane0`` at 14:45 UTC and as ``u_lane2`` at 14:55 UTC. The partition's run in the second closing run, fed as ``u_lane0``, read the same drops at the same cells.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ In the south row the lowest VDD strap passes below the ends of the M5 straps, so
 
 The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run is fed as ``u_lane0``. Fed as ``u_lane2`` by the count of points alone, it would understate the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. The row neighbours' points are exactly equal, so no further run is needed for the mirrored instances.
 
-The closing run gave these drops per level and per rail. Each level's figure is its own sign-off's, and the sum is that of ``make ir-sum`` in the same run.
+The second closing run gave these drops per level and per rail. Each level's figure is its own sign-off's, and the sum is that of ``make ir-sum`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +301,11 @@ The closing run gave these drops per level and per rail. Each level's figure is 
      - 0.155% (1.09 mV at ``clkbuf_leaf_1_sym_clk``)
    * - ``sova_top``
      - 2.0%
-     - 1.517% (10.6 mV at ``u_lane0``)
+     - 1.518% (10.6 mV at ``u_lane0``)
      - 1.609% (11.3 mV at ``u_lane0``)
    * - sum
      - 3.0%
-     - 1.641%
+     - 1.642%
      - 1.764%
 
 The top's worst point on both rails is the node at which it draws ``u_lane0``, at (71.82, 107.19) um. The partition counts there with the 23.25 mW of its own run.
@@ -329,16 +329,16 @@ Cells and threshold voltages
      - at most 32% of cells
      - at most 32% of cells
      - ``make slvt-share``, on each level's routed netlist, or the placed one before routing
-   * - cells in the closing run
+   * - cells in the second closing run
      - 20,641
-     - 7,557
+     - 7,456
      - buffers and ties aside, as the size check counts them
-   * - SLVT share in the closing run
+   * - SLVT share in the second closing run
      - 6.2% (1,443 of 23,427 cells)
-     - 4.8% (405 of 8,460 cells)
+     - 3.7% (312 of 8,340 cells)
      - on the routed netlists
 
-The closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) gave the last two rows, and its synthesized netlists hold 20,651 and 7,566 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
+The last two rows come from the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), and its synthesized netlists hold 20,651 and 7,465 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
 
 Floorplan
 ---------
@@ -348,7 +348,7 @@ The partition starts at 52% utilization and the channel between the two partitio
 Results
 -------
 
-The figures below come from the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), which built both levels from a clean clone, ran sign-off on each and then the own checks on the same data. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of the closing run.
+The figures below come from the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), which built both levels from a clean clone, ran sign-off on each and then the own checks on the same data. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of that run.
 
 .. list-table::
    :header-rows: 1
@@ -358,16 +358,16 @@ The figures below come from the closing run (make signoff at commit a9a626a, 15:
      - top
      - state
    * - flat setup WNS at SS, ``sym_clk``
-     - +44.6 ps over both levels (functional), +7,535.7 ps (shift)
+     - +44.6 ps over both levels (functional), +7,514.4 ps (shift)
      -
      - met
    * - flat hold WNS at SS and FF, ``sym_clk`` (functional and shift)
-     - +20.7 ps and +10.3 ps over both levels
+     - +26.9 ps and +10.3 ps over both levels
      -
      - met
    * - flat setup and hold WNS, ``fab_clk``
      -
-     - +460.1 ps, +44.1 ps (SS), +14.5 ps (FF)
+     - +580.9 ps, +47.7 ps (SS), +14.5 ps (FF)
      - met
    * - latency
      - 71 cycles at ``U = 20``, 67 at ``U = 16``
@@ -375,11 +375,11 @@ The figures below come from the closing run (make signoff at commit a9a626a, 15:
      - met, 84 allowed
    * - cells
      - 20,641
-     - 7,557
+     - 7,456
      - met
    * - SLVT share
      - 6.2% (1,443 of 23,427 cells)
-     - 4.8% (405 of 8,460 cells)
+     - 3.7% (312 of 8,340 cells)
      - met
    * - utilization at the floorplan, now
      - 51.9%, 54.8%
@@ -391,15 +391,15 @@ The figures below come from the closing run (make signoff at commit a9a626a, 15:
      - met
    * - static IR drop, VDD and VSS
      - 0.124%, 0.155%
-     - 1.517%, 1.609%
-     - met, 1.641% and 1.764% together
+     - 1.518%, 1.609%
+     - met, 1.642% and 1.764% together
    * - timing views against flat timing
-     - 3 items over 5 ps
-     - 7 items over 5 ps
-     - missed, section Timing views
+     - no register or port error over 1.6 ps
+     - no port error over 0.9 ps
+     - met, section Timing views
 
 Notes on these figures:
 
-- The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. The closing run's list of worst paths was overwritten by the check's broken case, so these paths come from a repeat of the flat timing script in the functional mode on the closing run's data, which gave the same slacks.
-- In the closing run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
-- The view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Its broken cases failed too, because they expect those setup rows to pass. The views were written from the router's extraction, which reads more capacitance than sign-off's. Since commit 6cd12d8 they are written from an extraction equal to sign-off's.
+- The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. Both paths are the first of the check's list of worst paths in the same run, in all four instances.
+- In the second closing run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
+- In the first closing run (make signoff at commit a9a626a) the views were written from the router's extraction, and the view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Since commit 6cd12d8 they are written from an extraction equal to sign-off's.
