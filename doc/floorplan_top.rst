@@ -50,7 +50,7 @@ Sizes
 
 Across x, from west to east, the die holds a margin of 1.08 um to the core, the west strip (4.32 um), a halo of 0.864 um, the west partitions, a halo, the spine, a halo, the east partitions, a halo, the east strip and the margin. Across y it holds the margin, 1.08 um of core below the south row, the south partitions, the channel, the north partitions, 1.08 um of core above the north row and the margin. The halo keeps rows and cells off each partition edge. Snapping the partition corners adds up to one grid step to a gap, and the die's height snaps to 2.16 um as well, which leaves more margin above the core than below it.
 
-The partition's abstract is 130.68 um by 67.50 um, its outline since RTL freeze. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the floorplan placed the outline as follows (um).
+The partition's abstract is 130.68 um by 67.50 um, its outline since RTL freeze. In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the floorplan placed the outline as follows (um).
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +86,17 @@ The spine holds every cell of the top except the port buffers of the strips. Its
 
 The north end of the spine must also take 90 pins (AHB-Lite, both clocks and both resets) at a pitch of at least 0.192 um, four M5 tracks, so ``S`` is at least 17.28 um.
 
-In the closing run the synthesized top has 7,566 cells of its own, 1,515 of them flops, in 1,017.1 um2. On a core height of 140.94 um the area gives 14.4 um, so the pin count sets the width. Snapping the east column to its 0.432 um grid widens the spine's rows to 17.496 um, and the gap between the partition columns is 19.224 um. The synthesized cells then fill 41.2% of the spine's rows, and 49.4% once placed.
+In the second closing run the synthesized top has 7,465 cells of its own, 1,515 of them flops, in 1,009.5 um2. On a core height of 140.94 um the area gives 14.3 um, so the pin count sets the width. Snapping the east column to its 0.432 um grid widens the spine's rows to 17.496 um, and the gap between the partition columns is 19.224 um. The synthesized cells then fill 40.9% of the spine's rows, and 49.2% once placed.
 
 Channels
 ~~~~~~~~
 
-Every partition pin faces the spine and the crossings are planned over the partitions, so the plan gives no signal to the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping. In the closing run both channels come out at 3.78 um, well inside the limit of 10 um. There are no rows in the channels. The router still took 16 of the 152 crossing bits along the channel instead of over a partition in the closing run (Crossing plan, section Results).
+Every partition pin faces the spine and the crossings are planned over the partitions, so the plan gives no signal to the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping. In the second closing run both channels come out at 3.78 um, well inside the limit of 10 um. There are no rows in the channels. The router still took 18 of the 152 crossing bits along the channel instead of over a partition in that run (Crossing plan, section Results).
 
 Strips
 ~~~~~~
 
-Each strip is 4.32 um (80 sites) wide and holds the buffers of its edge's ports, 48 on the west edge and 104 on the east edge. Placed, they fill 7.2% of the west strip and 6.2% of the east strip in the closing run, so the width is set by the M5 straps (two pairs) and the tap cells at the row ends rather than by the buffers.
+Each strip is 4.32 um (80 sites) wide and holds the buffers of its edge's ports, 48 on the west edge and 104 on the east edge. Placed, they fill 7.2% of the west strip and 6.2% of the east strip in the second closing run, so the width is set by the M5 straps (two pairs) and the tap cells at the row ends rather than by the buffers.
 
 Rows exist only in the strips and the spine, which keeps every cell of the top out of the partitions and the channels. The buffers of the sample and soft-bit ports are fenced into their strip by an exclusive region, so no other cell uses the strips.
 
@@ -142,7 +142,7 @@ Pins are spread evenly over their span in the order of the table, bits in index 
 Crossings
 ---------
 
-Each sample bus runs about 130 um from its port to the spine's input station, and each soft-bit bus about 130 um from the spine's output station to its port. Neither has a repeater, since the partitions leave no rows under them. On the soft-bit side a flop of the smallest drive slews past the 320 ps limit on this length (the design review's note on crossings), so the placement's repair puts a buffer after each output station in the spine, which drives the whole wire. The repair must see the full length, so cells that the placer leaves in a strip are legalized into the spine before it runs. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the repair put a BUFx6f to BUFx12 (BUFx10 on 87 bits) after every output station, and a BUFx8 or BUFx10 after the port buffer in the west strip on 47 of the 48 sample bits.
+Each sample bus runs about 130 um from its port to the spine's input station, and each soft-bit bus about 130 um from the spine's output station to its port. Neither has a repeater, since the partitions leave no rows under them. On the soft-bit side a flop of the smallest drive slews past the 320 ps limit on this length (the design review's note on crossings), so the placement's repair puts a buffer after each output station in the spine, which drives the whole wire. The repair must see the full length, so cells that the placer leaves in a strip are legalized into the spine before it runs. In the placed netlist of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) every crossing net that the placement lists is driven by a buffer, a BUFx3 to BUFx10 on the soft-bit bits (BUFx10 on 90 of 104) and a BUFx6f to BUFx12 on the sample bits (BUFx10 on 46 of 48).
 
 The top routes signals on M2 to M7. The crossings are meant for M6 over the partitions and M7 along the spine. At placement the rows alone guide them. The placement stage lists the 152 nets that join a strip to the spine (48 west, 104 east) for the routing stage, which is to hold them to M6 and M7. OpenROAD itself sets routing layers only for all nets at once. Since commit b566586 the routing stage blocks M7 over the partitions, so the crossings stay on M6 there.
 
@@ -179,7 +179,7 @@ Power
 
 Via stacks join the M5 straps of the top and the partitions' M5 pins to M8 wherever they cross. With an M8 pitch of 4 um per rail, a partition's M5 strap is fed every 4 um along its length, closer than the pitch of about 10 um that the implementation plan, section Power, assumed when it shared the IR-drop limit. The partition's own IR run is fed at the crossings themselves. VDD and VSS straps alternate every 2 um on M8 and every 5 um on M9. The stacks from M5 to M8 use a cut pitch of 0.078 um and at most eight cut rows, which keeps their M6 pads at 0.60 um against the 0.64 um that M6 allows. The stacks from M8 to M9 use a cut pitch of 0.114 um, because the default via arrays break the V6 spacing rule and fail the stream-out at V8. M8 and M9 get the resistance of the extraction rules, since the platform gives them none. The grid passed the connectivity check of the placement stage.
 
-The M8 straps were 1.6 um wide at a 10 um pitch until commit ed333d5. On that grid, run 2 of the run record Top from placement to GDS (on the code of commit 95175ec) read a static drop of 1.85% against the top's 2.0%, and its DRC deck found M6 pads of the M5 to M8 stacks taller than M6 allows. The narrower straps at the shorter pitch keep the copper and the cut count of the old grid. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the top read 1.517% on VDD and 1.609% on VSS, and its DRC deck found no violation in the 90 of 450 windows that it drew.
+The M8 straps were 1.6 um wide at a 10 um pitch until commit ed333d5. On that grid, run 2 of the run record Top from placement to GDS (on the code of commit 95175ec) read a static drop of 1.85% against the top's 2.0%, and its DRC deck found M6 pads of the M5 to M8 stacks taller than M6 allows. The narrower straps at the shorter pitch keep the copper and the cut count of the old grid. In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the top read 1.518% on VDD and 1.609% on VSS, and its DRC deck found no violation in the 90 of 450 windows that it drew.
 
 Scan
 ----
@@ -244,11 +244,11 @@ The longest chain is set by the partitions. Sixteen partition chains on seven to
      - ``u_lane3`` 2, 3
      - 1,835
 
-The lengths are those of the placement in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), and in the same run ``make scan-shift`` shifted every chain through the partitions' own routed netlist (14,683 flops, all eight chains pass). The placement stage follows each chain through the partition instances and stops on a fork, an open, a chain that ends elsewhere than its ``scan_out``, a scan flop or partition chain left out, a chain of two clocks, and a ``fab_clk`` chain that ends on a synchronizer's first stage.
+The lengths are those of the placement in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), and in the same run ``make scan-shift`` shifted every chain through the partitions' own routed netlist (14,683 flops, all eight chains pass). The placement stage follows each chain through the partition instances and stops on a fork, an open, a chain that ends elsewhere than its ``scan_out``, a scan flop or partition chain left out, a chain of two clocks, and a ``fab_clk`` chain that ends on a synchronizer's first stage.
 
 When the chains were first joined, at commit 8990b3d, the placement's worst setup slack was +95.1 ps on ``sym_clk`` and +491.7 ps on ``fab_clk``, against +98.3 ps and +541.3 ps from the same flow and inputs with the spine's chains alone. Both worst paths are functional (a partition into the LLR scaling register, and ``haddr`` into the read data register).
 
-Hold on the hops between partition chains, and on the hops from the spine into a partition, is timed after routing by the top's sign-off (with the partitions' views) and by flat timing, in both modes. In the closing run no hold path of the top's sign-off was below +13.1 ps at FF (the worst runs from ``scan_in[4]`` to the scan input of an input station flop), and flat timing read at least +10.3 ps at FF in both modes, its worst on a hop inside the partition.
+Hold on the hops between partition chains, and on the hops from the spine into a partition, is timed after routing by the top's sign-off (with the partitions' views) and by flat timing, in both modes. In the second closing run no hold path of the top's sign-off was below +13.4 ps at FF (the worst runs from ``scan_in[6]`` to the scan input of a snapshot flop), and flat timing read at least +10.3 ps at FF in both modes, its worst on a hop inside the partition.
 
 Placement
 ---------
@@ -265,7 +265,7 @@ The flow stops on an unconstrained endpoint, a warning while the constraints are
 Results
 -------
 
-The figures come from the placement of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), on the partition's abstract and slow view of the same run (reports ``place_summary.rpt``, ``place_areas.rpt``, ``place_cells.rpt`` and the crossing reports in ``build/sova_top/reports``). Timing is at the slow corner (0.63 V, 100 C) with 5% derates, the specified uncertainties and ideal clocks, with the partitions timed by their Liberty view, so paths inside a partition are not included.
+The figures come from the placement of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on the partition's abstract and slow view of the same run (reports ``place_summary.rpt``, ``place_areas.rpt``, ``place_cells.rpt`` and the crossing reports in ``build/sova_top/reports``). Timing is at the slow corner (0.63 V, 100 C) with 5% derates, the specified uncertainties and ideal clocks, with the partitions timed by their Liberty view, so paths inside a partition are not included.
 
 .. list-table::
    :header-rows: 1
@@ -279,22 +279,22 @@ The figures come from the placement of the closing run (make signoff at commit a
    * - channels
      - 3.780 um
    * - spine utilization, synthesized and placed
-     - 41.2%, 49.4%
+     - 40.9%, 49.2%
    * - strip utilization, placed
      - 7.2% west, 6.2% east
    * - placed cells of the top (no taps), SLVT share
-     - 8,312, 3.2%
+     - 8,225, 2.5%
    * - scan chains (clock, flops)
      - 1 of ``fab_clk`` (566), 7 of ``sym_clk`` (2,469, 2,469, 1,836, 1,836, 1,836, 1,836, 1,835)
    * - ``sym_clk`` worst setup slack, total negative slack
-     - +90.7 ps, 0
+     - +24.8 ps, 0
    * - ``fab_clk`` worst setup slack, total negative slack
-     - +538.0 ps, 0
+     - +532.4 ps, 0
    * - worst sample crossing (port to input station)
-     - +297.7 ps
+     - +294.0 ps
    * - worst soft-bit crossing (output station to port)
-     - +284.8 ps
+     - +287.8 ps
    * - slew, capacitance and fanout violations
      - none
 
-The worst ``sym_clk`` path runs from a scale register of the committed configuration through the LLR scaling into the scaling register of pair 3. These slacks hold before the clock tree and before routing, so they are estimates. The routed top's figures are in Budgets, section Results.
+The worst ``sym_clk`` path runs from ``u_lane0`` through the LLR scaling into the scaling register of pair 0 (``pair[0].scaling.llr[16]``), timed with the partition's view. These slacks hold before the clock tree and before routing, so they are estimates. The routed top's figures are in Budgets, section Results.
