@@ -3,12 +3,12 @@ Integration notes
 
 The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
 
-Both levels are signed off. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) sign-off gave SIGNOFF PASS for the partition with 27 checks passed and for the top with 28, and the release run repeats it at the release commit. In the same run the project's own checks passed but for the two that compare the timing views with the timing they stand for, and their broken cases (section Hand-off views). Figures below come from the closing run unless they name another run. Where a figure moves with the layout, the release run fills it again.
+Both levels are signed off. In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) sign-off gave SIGNOFF PASS for the partition with 28 checks passed and for the top with 29, and the project's own checks all passed. The released layouts are those of this run. Figures below come from it unless they name another run.
 
 Outline and pins
 ----------------
 
-The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC). The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
+The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the second closing run. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.6
      - 17
      - M5
 
-The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the closing run).
+The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the second closing run).
 
 Clocks
 ------
@@ -152,7 +152,7 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` 
      - 1,835
      - inverted
 
-The lengths and polarities come from ``make scan-shift`` on the routed netlists of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), which shifted 14,683 flops through all eight chains and passed. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains (four of 823 flops each), which Top-level floorplan, section Scan, lists. In the closing run sign-off timed the shift mode at SS with +7.42 ns of setup slack at the top and +8.75 ns in the partition, and hold at FF with +13.1 ps at the top and +10.3 ps in the partition.
+The lengths and polarities come from ``make scan-shift`` on the routed netlists of the second closing run, which shifted 14,683 flops through all eight chains and passed. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains (four of 823 flops each), which Top-level floorplan, section Scan, lists. In the same run sign-off timed the shift mode at SS with +7.40 ns of setup slack at the top and +8.75 ns in the partition, and hold at FF with +13.4 ps at the top and +10.3 ps in the partition.
 
 Power
 -----
@@ -207,14 +207,14 @@ The specification allows 3% of static drop per rail. We share it as 1.0% inside 
      - 23.25 mW
    * - ``sova_top``
      - 2.0%
-     - 1.517%, 1.609%
-     - 95.75 mW, of which 93.01 mW in the four partitions
+     - 1.518%, 1.609%
+     - 95.76 mW, of which 93.01 mW in the four partitions
    * - sum per rail
      - 3.0%
-     - 1.641%, 1.764%
+     - 1.642%, 1.764%
      -
 
-The level figures come from the sign-off runs of both levels in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), and the sums from ``make ir-sum`` on their reports in the same run.
+The level figures come from the sign-off runs of both levels in the second closing run, and the sums from ``make ir-sum`` on their reports in the same run.
 
 Keep-outs
 ---------
@@ -230,12 +230,12 @@ The chip does not need these to place the block, but they tie the block's figure
 
 - The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
 - The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
-- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) 36 of the 152 crossing bits ran beside their partition instead of over it (Crossing plan, section Results).
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the second closing run 42 of the 152 crossing bits ran beside their partition instead of over it (Crossing plan, section Results).
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. ``make signoff`` runs it after the sign-off runs of both levels. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) it was written at 16:47 UTC, after both levels had passed sign-off.
+``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. ``make signoff`` runs it after the sign-off runs of both levels. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the second closing run it was written at 17:50 UTC, after both levels had passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +278,8 @@ Notes on the views:
 
 - Each timing view is written in a session of its own with one corner loaded, from constraints without the port drivers, which name the slow library. The views hold the functional mode only. ``scan_en`` has no arcs because case analysis holds it, and the unread ``htrans[0]`` and ``hwdata[31:24]`` have none either.
 - The timer warns that the model leaves out exceptions with ``-through`` or ``-to``. At the top those are the bounds between the two clocks. In the written views every port relates to one clock (``scan_in[0]`` and ``scan_out[0]`` to ``fab_clk``, the other scan ports to ``sym_clk``), so no crossing is timed through a view.
-- The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. Since commit 6cd12d8 they are OpenROAD's extraction of the final DEF with the kit's rules and via resistances, as sign-off's are, and the timing views are written from the same files. Before it they were the router's extraction. In the closing run the router's files held 10.3% more net capacitance than sign-off's in the partition (22.70 pF against 20.58 pF) and 8.0% more at the top (10.11 pF against 9.36 pF), summed over every net, so timing with them read paths slower than sign-off does, which is pessimistic for setup and optimistic for hold.
-- The closing run's timing views were written from the router's extraction, and the project's view check found them off the timing that they stand for, on sign-off's parasitics, by more than 5 ps on 3 rows of the partition's view and 7 rows of the top's, by 5.3 ps to 16.7 ps (Budgets, section Results). The release run writes them from the new extraction.
+- The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics. Since commit 6cd12d8 they are OpenROAD's extraction of the final DEF with the kit's rules and via resistances, as sign-off's are, and the timing views are written from the same files. Before it they were the router's extraction. In the first closing run (make signoff at commit a9a626a) the router's files held 10.3% more net capacitance than sign-off's in the partition (22.70 pF against 20.58 pF) and 8.0% more at the top (10.11 pF against 9.36 pF), summed over every net, so timing with them read paths slower than sign-off does, which is pessimistic for setup and optimistic for hold.
+- The first closing run's timing views were written from the router's extraction, and the project's view check found them off the timing that they stand for, on sign-off's parasitics, by 5.3 ps to 16.7 ps on 3 rows of the partition's view and 7 rows of the top's. The second closing run wrote them from the new extraction, and no register or port row was off by more than 1.6 ps (Budgets, section Timing views).
 - The SDC files are in ps and fF, with propagated clocks, and need no other file. Each port delay counts from one register clock pin that the constraints choose, in one session with all three corners loaded, for its nearness to the mean arrival at every corner. Sign-off reads the source constraints once per corner and may choose another pin at each. In a hand run of OpenSTA at SS on the layouts of commit 24b99dd, both readings gave the same worst setup and hold slack in the partition in both modes, and the same setup slack at the top. The top's worst hold read +37.3 ps from the written file against +36.4 ps from the source constraints. On the layouts of commit d40843e the partition's worst hold in shift had differed more, +32.6 ps against +21.2 ps on the port path from ``cfg_tap1[4]``.
 
 What rests on estimates
@@ -293,6 +293,6 @@ What rests on estimates
 What the checks did not cover
 -----------------------------
 
-- The DRC deck reads sampled windows of 10 um, not the whole die. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) it read 90 of the top's 450 windows and 36 of the partition's 98, and found no violation in either. Markers of the rules that stock blocks break too (18,754 in the partition and 70,501 at the top) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge). The release run states its own count.
+- The DRC deck reads sampled windows of 10 um, not the whole die. In the second closing run it read 90 of the top's 450 windows and 36 of the partition's 98, and found no violation in either. Markers of the rules that stock blocks break too (18,754 in the partition and 70,700 at the top) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
 - The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
 - Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.
