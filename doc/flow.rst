@@ -61,7 +61,7 @@ The outline was first sized from the first synthesis of the partition RTL (``mak
    * - die
      - 130.68 x 67.50 um (8,820.9 um2)
 
-The core margin is 2.16 um on every side, which is a whole number of sites (40), rows (8) and M4 tracks (45). The top places the partition on a 2.16 um grid in y, so the pins stay on the top's M4 tracks in both orientations. The outline is fixed at freeze. The project's check of the top's floorplan figures holds the partition's floorplan to 52%, and the flow's floorplan check holds the placed partition under 65%. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the floorplan held 4,145.9 um2, 51.9% of the core.
+The core margin is 2.16 um on every side, which is a whole number of sites (40), rows (8) and M4 tracks (45). The top places the partition on a 2.16 um grid in y, so the pins stay on the top's M4 tracks in both orientations. The outline is fixed at freeze. The project's check of the top's floorplan figures holds the partition's floorplan to 52%, and the flow's floorplan check holds the placed partition under 65%. In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the floorplan held 4,145.9 um2, 51.9% of the core.
 
 Macros and channels
 -------------------
@@ -168,12 +168,12 @@ Of the 1,220 ps that a path has after the setup uncertainty, the spine keeps 750
      - 0 ps
      - the hold of the spine's capture register is checked at the top
 
-In the routed partition of the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), sign-off left at least +284.8 ps of the partition's share on every input (``rst_n``) and +229.7 ps on every output (``scan_out[3]``) at SS, and at least +11.5 ps of hold at FF. The spine did not keep to its 750 ps on the ``det`` pins, where the LLR scaling takes up to 949 ps, and the partition's slack closes those paths. Budgets, section Timing at the partition pins, gives both sides for every group of pins.
+In the routed partition of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), sign-off left at least +284.8 ps of the partition's share on every input (``rst_n``) and +229.7 ps on every output (``scan_out[3]``) at SS, and at least +11.5 ps of hold at FF. The spine did not keep to its 750 ps on the ``det`` pins, where the LLR scaling takes up to 989 ps, and the partition's slack closes those paths. Budgets, section Timing at the partition pins, gives both sides for every group of pins.
 
 Results
 -------
 
-The partition's synthesis and placement in the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC), at SS with 5% derates, 10% on the macro, the uncertainties and ideal clocks:
+The partition's synthesis and placement in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), at SS with 5% derates, 10% on the macro, the uncertainties and ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ The partition's synthesis and placement in the closing run (make signoff at comm
      -
      - +22.4 ps
 
-The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, fed from the BMU's point registers (``u_bmu.point[65]`` at +26.4 ps) and the ACS decisions. Stage times in the closing run were 9 s for synthesis, 1 s for the floorplan, 11 s for placement with its picture and 9 s for the abstract and the three timing views. The closing run does not run the flow's equivalence proof of the placed netlist, and sign-off's equivalence check of the routed netlist passed in it. In the first run of ``make lane`` (08:18 UTC, at ``U = 16`` on the code of commit 4b02e33) that proof took 20 s and passed, and a copy of the candidate with one inverter turned into a buffer was found not equivalent in a hand run.
+The worst setup endpoints are the branch metric registers ``u_bmu.metric[*]``, fed from the BMU's point registers (``u_bmu.point[65]`` at +26.4 ps) and the ACS decisions. Stage times in that run were 10 s for synthesis, 2 s for the floorplan, 13 s for placement with its picture and 10 s for the abstract and the three timing views. The closing runs do not run the flow's equivalence proof of the placed netlist, and sign-off's equivalence check of the routed netlist passed in it. In the first run of ``make lane`` (08:18 UTC, at ``U = 16`` on the code of commit 4b02e33) that proof took 20 s and passed, and a copy of the candidate with one inverter turned into a buffer was found not equivalent in a hand run.
 
 Back end
 --------
@@ -208,7 +208,7 @@ Back end
 After placement the partition goes through ``cts-lane``, ``route-lane``, ``eco-lane``, ``finish-lane`` and ``gds-lane`` (``flow/sova_lane/cts.tcl``, ``route.tcl``, ``eco.tcl``, ``finish.tcl``). ``extract-lane`` extracts the final DEF with the kit's rules and via resistances, as sign-off does, and ``views-lane`` writes the abstract and the SS, TT and FF timing views from the routed database with those parasitics, one corner a session (since commit 6cd12d8, before which the views read the router's extraction). The run record Partition from placement to GDS gives the clock tree, the repair and the sign-off figures.
 
 - A buffer stands at every data input whose net reaches logic, so each port that switches has one.
-- The clock tree is built on LVT buffers with clock wires estimated on M5. Each macro's read and write clock pins sit behind their ICGs. In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) they land 0.1 ps to 7.5 ps after the flops' mean insertion delay at SS (235.2 ps), and -0.1 ps to 7.0 ps from it at FF.
+- The clock tree is built on LVT buffers with clock wires estimated on M5. Each macro's read and write clock pins sit behind their ICGs. In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) they land 0.1 ps to 7.5 ps after the flops' mean insertion delay at SS (235.2 ps), and -0.1 ps to 7.0 ps from it at FF.
 - The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival. Setup and hold are repaired at SS and FF together.
 - Routing uses M2 to M5. The GDS is merged with the kit's layer map, and the macro, which has no layout in the kit, stays a black box.
 - The IR run is fed only where the top's M8 straps cross the partition's M5 straps (``flow/sova_lane/ir_sources.py`` writes the points into the sign-off configuration).
@@ -225,7 +225,7 @@ The ECO stage sits between the route and the finish stage at both levels (``eco-
 
 The stage fails when setup or hold is negative at SS or FF after the ECO, when the router leaves a violation, when a cell that the repair did not change has moved, or when the placement is not legal. It writes two reports in ``build/LEVEL/reports/``. ``eco.rpt`` lists the cells added, removed, resized and moved, the nets routed again, setup WNS and TNS and the worst hold slack at SS and FF before and after, and the router's violation count, and says so plainly when nothing was changed. ``eco_paths.rpt`` gives the five worst setup paths at SS and the five worst hold paths at FF by start and end pin, with the units of the detector that each path crosses. A unit is read from the instance path at the front of a register's name (``u_bmu`` to ``u_output_stage`` in the partition, and ``u_lane0`` to ``u_lane3``, ``pair[N].input_station``, ``pair[N].scaling``, ``pair[N].output_station``, ``pair[N].counters``, ``registers``, ``commit`` and ``snapshot`` at the top). A register outside every unit belongs to the level itself.
 
-In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the route left one hold endpoint of the partition under the margin at FF, the scan input of ``u_bmu.point[65]`` at +9.3 ps. The ECO added one buffer in front of it, and the worst hold path is then the one from the port ``cfg_tap1[1]`` to ``tap1[1]``. At the top it buffered three spine nets that run into or over the partitions and resized three drivers, to sharpen their edges, although no slew limit was broken. Timing at the top stayed the same to 0.1 ps. The stage's first runs, at 14:25 and 14:29 UTC on the code of commit d1d14f3, gave the same figures.
+In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the route left one hold endpoint of the partition under the margin at FF, the scan input of ``u_bmu.point[65]`` at +9.3 ps. The ECO added one buffer in front of it, and the worst hold path is then the one from the port ``cfg_tap1[1]`` to ``tap1[1]``. At the top it found nothing to change. In the first closing run (make signoff at commit a9a626a) it had buffered three spine nets of the top and resized three drivers, with timing unchanged to 0.1 ps. The stage's first runs, at 14:25 and 14:29 UTC on the code of commit d1d14f3, gave the partition's figures above.
 
 .. list-table::
    :header-rows: 1
@@ -252,12 +252,12 @@ In the closing run (make signoff at commit a9a626a, 15:59 to 16:53 UTC) the rout
      - +12.0 ps before and after
      - 0
 
-In the closing run sign-off's worst setup path at SS is the stage's worst at both levels, at +45.7 ps in the partition and +118.2 ps at the top, 8.0 ps and 6.5 ps above the stage. Its worst hold path at FF is the stage's worst at the top, at +13.1 ps against +12.0 ps. In the partition sign-off's worst hold is +10.3 ps, from ``u_bmu.point[23]`` to the SI pin of ``u_bmu.point[22]``, which is not among the stage's five worst (+10.5 ps to +11.0 ps). Sign-off's timing check on the layouts of the stage's first runs (``--only timing`` at 14:41 and 14:45 UTC) gave the same slacks, and there the stage read that path at +11.0 ps, mainly because the launching flop's clock-to-output is 0.6 ps shorter in sign-off. The stage's hold margin of 10 ps covers that. In the partition three of the five worst hold paths at FF end on a scan input (SI) and two start at an input port. At the top all five end on a scan input, two of them from a ``scan_in`` port.
+In the second closing run sign-off's worst setup path at SS is the stage's worst at both levels, at +45.7 ps in the partition and +84.8 ps at the top (``u_lane0/det_llr[23]`` into ``pair[0].scaling.llr[16]``), 8.0 ps and 13.9 ps above the stage. Its worst hold path at FF at the top, +13.4 ps from ``scan_in[6]``, is among the stage's five worst, at +14.8 ps, and the stage's worst reads +14.6 ps. In the partition sign-off's worst hold is +10.3 ps, from ``u_bmu.point[23]`` to the SI pin of ``u_bmu.point[22]``, which is not among the stage's five worst (+10.5 ps to +11.0 ps). Sign-off's timing check on the layouts of the stage's first runs (``--only timing`` at 14:41 and 14:45 UTC) gave the same slacks, and there the stage read that path at +11.0 ps, mainly because the launching flop's clock-to-output is 0.6 ps shorter in sign-off. The stage's hold margin of 10 ps covers that. In the partition three of the five worst hold paths at FF end on a scan input (SI) and two start at an input port. At the top all five end on a scan input, three of them from a ``scan_in`` port.
 
 Two targets exercise the stage on the partition:
 
 - ``make check-eco-repair`` runs it with a hold margin of 16 ps (``tests/cases/eco/hold_margin.tcl``) and writes ``eco_case.*``. It must add cells and route them without a router violation. On the layout of the stage's first run (14:30 UTC, code of commit d1d14f3) it added 138 buffers, resized 6 cells, moved 12 neighbours to make room and routed 322 nets again. Hold at FF went from +9.3 to +16.0 ps, and setup at SS from +37.7 to +37.6 ps. The router started from 10 violations and ended with none.
-- ``make check-eco-bad`` breaks a copy of ``eco.odb`` (``tests/cases/eco_checks_bad.tcl``) with 200 ps more setup and 30 ps more hold uncertainty and a cell laid over another. It passes only if the slack checks at both corners, the routing check and the kept cell check all fail, which they did on the same layout (6 shorts on M1). Neither target is part of the closing run.
+- ``make check-eco-bad`` breaks a copy of ``eco.odb`` (``tests/cases/eco_checks_bad.tcl``) with 200 ps more setup and 30 ps more hold uncertainty and a cell laid over another. It passes only if the slack checks at both corners, the routing check and the kept cell check all fail, which they did on the same layout (6 shorts on M1). Neither target is part of the closing runs.
 
 Not done
 --------
