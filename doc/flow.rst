@@ -245,11 +245,11 @@ In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) t
      - +9.3 ps before, +10.5 ps after
      - 0
    * - ``sova_top``
-     - 3
-     - 3
-     - 11
-     - +111.7 ps before and after
-     - +12.0 ps before and after
+     - 0
+     - 0
+     - 0
+     - +70.9 ps before and after
+     - +14.6 ps before and after
      - 0
 
 In the second closing run sign-off's worst setup path at SS is the stage's worst at both levels, at +45.7 ps in the partition and +84.8 ps at the top (``u_lane0/det_llr[23]`` into ``pair[0].scaling.llr[16]``), 8.0 ps and 13.9 ps above the stage. Its worst hold path at FF at the top, +13.4 ps from ``scan_in[6]``, is among the stage's five worst, at +14.8 ps, and the stage's worst reads +14.6 ps. In the partition sign-off's worst hold is +10.3 ps, from ``u_bmu.point[23]`` to the SI pin of ``u_bmu.point[22]``, which is not among the stage's five worst (+10.5 ps to +11.0 ps). Sign-off's timing check on the layouts of the stage's first runs (``--only timing`` at 14:41 and 14:45 UTC) gave the same slacks, and there the stage read that path at +11.0 ps, mainly because the launching flop's clock-to-output is 0.6 ps shorter in sign-off. The stage's hold margin of 10 ps covers that. In the partition three of the five worst hold paths at FF end on a scan input (SI) and two start at an input port. At the top all five end on a scan input, three of them from a ``scan_in`` port.
