@@ -146,6 +146,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,213.2, 1,221.4
+   * - release-1.0
+     - ce42a35
+     - ``sova_lane``, ``sova_top``
+     - GDS, SIGNOFF PASS at both with ``--release``, hand-off views, own checks 18 passed
+     - +45.7, +84.8
+     - 0
+     - +10.3, +13.4 at FF
+     - not read
+     - 0
+     - 3,213.2, 1,221.4
 
 Records of the runs that decided something:
 
@@ -156,3 +166,4 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
+- ``release.rst``: the release run of 1.0

@@ -4,7 +4,7 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 <img src="runs/sova_top_route.png" alt="Routed top: four partitions around the spine" width="600">
 
-**Release 1.0 is commit ce42a35.** Both levels are signed off: `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane` (28 checks) and `sova_top` (29 checks), wrote the hand-off views and passed all 18 of the project's own checks, first with `--record` at commit 6cd12d8 (the second closing run, `runs/closure.rst`) and again with `--release` at ce42a35, which holds that run's figures (`runs/release.rst`). The RTL is frozen as of commit 4760820.
+**Release 1.0 is commit ce42a35.** Both levels are signed off: `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane` and `sova_top` (29 and 30 checks in the release run, the record check among them), wrote the hand-off views and passed all 18 of the project's own checks, first with `--record` at commit 6cd12d8 (the second closing run, `runs/closure.rst`) and again with `--release` at ce42a35, which holds that run's figures, from 17:53 to 18:45 UTC (`runs/release.rst`). The RTL is frozen as of commit 4760820.
 
 ## Targets and results
 
