@@ -42,6 +42,10 @@ Open, and listed rather than signed off:
 - The survivor memory's timing view is typical only and its layout is empty, so its figures (IR, macro timing) are estimates.
 - Mutant survivors that no test at the ports can see are listed with their reasons in `tb/README.rst`.
 - `config_crossing` and `snapshot_crossing` share the same handshake code, which could become one module. The RTL is frozen, so it stays as it is.
+- In the released top, 42 of the 152 crossing bits run beside their partition (in the channel or along the core edge, partly on M4) rather than over it. The crossing check does not judge that leg (`doc/crossing_plan.rst`).
+- The top's abstract has its supply pins on M9 only, with M8 under the obstruction.
+- The partition drives four LLR bits and `det_valid` from one port net, which makes those arcs of its timing view pessimistic (`doc/budgets.rst`, section Timing views).
+- The two ECO scripts share about 30 lines that could move into the common ECO library.
 - `signoff/pending` holds nothing.
 
 ## Layout of the repository
