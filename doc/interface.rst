@@ -134,7 +134,7 @@ Offsets are byte addresses on ``haddr``. Pair ``p`` has the block at ``0x10 + 0x
      - ``CONTROL``
      - WO, reads 0
      - 0x0
-     - write 1 to [0] to commit the configuration, 1 to [1] to take a counter snapshot
+     - write 1 to [0] to commit the configuration, 1 to [1] to take a counter snapshot, 1 to [2] to take a counter snapshot and clear the counters (new in 1.1)
    * - 0x010 + 0x10p
      - ``TAPS<p>``
      - RW
@@ -173,7 +173,18 @@ Requests can meet as follows:
 Counter snapshot
 ----------------
 
-Each pair has a 32-bit error counter (valid symbols with a revised decision) and a 32-bit saturation counter (valid symbols in which any LLR saturated to the decoder's 5-bit range). Both stop at 0xFFFFFFFF and are cleared only by a sym reset. A snapshot copies all eight counters in one ``sym_clk`` cycle into holding registers, and then into the ``ERRORS<p>`` and ``SATURATIONS<p>`` registers on ``fab_clk``. A read of those registers never sees a partly updated value. Snapshots queue and wait for a sym reset as commits do. ``ERRORS<p>`` and ``SATURATIONS<p>`` keep their values through a reset of either domain alone.
+Each pair has a 32-bit error counter (valid symbols with a revised decision) and a 32-bit saturation counter (valid symbols in which any LLR saturated to the decoder's 5-bit range). Both stop at 0xFFFFFFFF. A snapshot copies all eight counters in one ``sym_clk`` cycle, the copy cycle, into holding registers, and then into the ``ERRORS<p>`` and ``SATURATIONS<p>`` registers on ``fab_clk``. The copy holds the events of the cycles before the copy cycle. A read of those registers never sees a partly updated value. Snapshots queue and wait for a sym reset as commits do. ``ERRORS<p>`` and ``SATURATIONS<p>`` keep their values through a reset of either domain alone.
+
+A plain snapshot (``CONTROL[1]``) leaves the counters running. A clearing snapshot (``CONTROL[2]``) also clears all eight counters in the copy cycle: each counter restarts from the event of the copy cycle alone, so it reads 0 or 1 after that cycle, and that event is in the next snapshot. Over any sequence of clearing snapshots without a reset between them, the values read add up to exactly the events counted, provided that no counter reached 0xFFFFFFFF in between. A counter that has stopped at 0xFFFFFFFF is copied as 0xFFFFFFFF and counts again from its clear. Only a clearing snapshot and a sym reset clear the counters.
+
+Snapshot requests can meet as follows:
+
+- Bits 1 and 2 in one write make one clearing snapshot.
+- A snapshot written while another is busy is queued, and several queued together make one snapshot, which clears if any of them asked to clear. A clearing snapshot queued behind a busy plain one, or a plain one behind a busy clearing one, runs after it as written.
+- A clearing snapshot written while the sym domain is in reset completes after the reset ends, and copies and clears the counters from their restart.
+- A sym reset alone that meets a clearing snapshot in flight clears the counters. If the copy cycle came before the reset, the snapshot holds the counts from before the reset; otherwise it waits for the reset to end as above.
+- A fab reset drops a queued snapshot, which then neither copies nor clears. A snapshot already requested may still be taken by the sym side: a clearing one then clears the counters while ``ERRORS<p>`` and ``SATURATIONS<p>`` keep the previous snapshot, so the counts of that interval are lost. Firmware that needs exact totals does not reset the fab domain while ``STATUS[1]`` is high.
+- A ``CONTROL`` write in the first cycle after either reset is accepted and handled as in any other cycle.
 
 Resets of one domain
 --------------------
@@ -185,11 +196,11 @@ Resets of one domain
      - sym domain
      - fab domain
    * - ``sym_rst_n`` alone
-     - detectors, stations and counters cleared; committed configuration and holding registers kept; input slots dropped during the reset
+     - detectors, stations and counters cleared; committed configuration and holding registers kept; input slots dropped during the reset; a snapshot or commit requested during the reset completes after it
      - unaffected; ``STATUS[2]`` reads high while the reset is seen
    * - ``fab_rst_n`` alone
      - unaffected; detectors keep the committed configuration
-     - ``TAPS<p>``, ``SCALE<p>``, ``CONTROL`` state and queued requests return to reset values; ``ERRORS<p>`` and ``SATURATIONS<p>`` kept; AHB as above
+     - ``TAPS<p>``, ``SCALE<p>``, ``CONTROL`` state and queued requests, plain and clearing, return to reset values; ``ERRORS<p>`` and ``SATURATIONS<p>`` kept; AHB as above
    * - both together
      - as above, and the committed configuration returns to taps 0 and scale 16
      - as above, and ``ERRORS<p>`` and ``SATURATIONS<p>`` read 0
