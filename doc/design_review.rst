@@ -108,3 +108,48 @@ Second review
      - medium
      - A commit or snapshot written while one is busy is queued and started with the latest values; reads use ``fab_clk`` copies taken on the acknowledge.
      - bench run ``test=commit`` (second commit while busy, reads during a snapshot)
+
+Counter clear (release 1.1)
+---------------------------
+
+The clearing snapshot of release 1.1 (Counter clear) adds a request bit to the snapshot crossing, so its plan was read in the same way before the RTL change was written, against the requirements, Interface and the change's plan alone. The cases were worked cycle by cycle through the crossing, the collisions of requests and the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A second snapshot queued behind a clearing one overwrites ``ERRORS<p>`` before firmware can read it, so the claimed sum over any sequence of clearing snapshots does not hold.
+     - high
+     - The sum is stated with its conditions: each snapshot is read after ``STATUS[1]`` reads low and before the next request, with no counter at 0xFFFFFFFF and no reset in between. The overwrite is given as the outcome of a queued snapshot.
+     - bench run ``test=clear`` (sum over a long run of read-out clearing snapshots, and a clearing snapshot queued behind a clearing one)
+   * - E2
+     - If a counter byte were clock-gated on its increment, a clear in a cycle without an event would not reach it, and the counts would be reported twice.
+     - high
+     - None needed in the RTL: the top has no clock gate, and its counters hold by a multiplexer. The ECO script stops if a counter register or a new flip-flop is clocked through a gate.
+     - the ECO script's clock check, and sign-off's equivalence check of the ECO's layout
+   * - E3
+     - If the acknowledge fell with a sym reset just after the copy cycle, the fab side could miss it and take a second copy of the restarted counters.
+     - medium
+     - None needed: both handshakes keep their state through a sym reset alone. Interface now says so, in sections Counter snapshot and Resets of one domain.
+     - bench runs ``test=clear`` and ``test=sym_reset`` (sym resets just after a snapshot)
+   * - E4
+     - A write in the cycle in which a queued snapshot starts could lose its clear or leave a stale one, depending on which update wins.
+     - medium
+     - ``clear_pending`` has the priority of ``snapshot_pending``, so such a write is queued behind the starting snapshot with its own clear bit.
+     - bench run ``test=clear`` (clearing writes at every offset into a busy snapshot) and the equivalence of the ECO's layout with the patched RTL
+   * - E5
+     - The ECO steps did not name the clear of ``held_clear`` when both resets are seen, the source of bit 0's event, the ``STATUS[1]`` read path, or the netlist and views of the result.
+     - low
+     - Added to the ECO steps in Counter clear.
+     - sign-off's equivalence and netlist simulation of the ECO's top, and ``make handoff``
+   * - E6
+     - A commit and a clearing snapshot in one write have no stated order, so the configuration of the symbols around the copy cycle is open.
+     - low
+     - Interface states that the two run independently and their order is free.
+     - none needed; the bench accepts either order

@@ -175,14 +175,18 @@ Counter snapshot
 
 Each pair has a 32-bit error counter (valid symbols with a revised decision) and a 32-bit saturation counter (valid symbols in which any LLR saturated to the decoder's 5-bit range). Both stop at 0xFFFFFFFF. A snapshot copies all eight counters in one ``sym_clk`` cycle, the copy cycle, into holding registers, and then into the ``ERRORS<p>`` and ``SATURATIONS<p>`` registers on ``fab_clk``. The copy holds the events of the cycles before the copy cycle. A read of those registers never sees a partly updated value. Snapshots queue and wait for a sym reset as commits do. ``ERRORS<p>`` and ``SATURATIONS<p>`` keep their values through a reset of either domain alone.
 
-A plain snapshot (``CONTROL[1]``) leaves the counters running. A clearing snapshot (``CONTROL[2]``) also clears all eight counters in the copy cycle: each counter restarts from the event of the copy cycle alone, so it reads 0 or 1 after that cycle, and that event is in the next snapshot. Over any sequence of clearing snapshots without a reset between them, the values read add up to exactly the events counted, provided that no counter reached 0xFFFFFFFF in between. A counter that has stopped at 0xFFFFFFFF is copied as 0xFFFFFFFF and counts again from its clear. Only a clearing snapshot and a sym reset clear the counters.
+A plain snapshot (``CONTROL[1]``) leaves the counters running. A clearing snapshot (``CONTROL[2]``) also clears all eight counters in the copy cycle: each counter restarts from the event of the copy cycle alone, so it reads 0 or 1 after that cycle, and that event is in the next snapshot. A counter that has stopped at 0xFFFFFFFF is copied as 0xFFFFFFFF and counts again from its clear. Only a clearing snapshot and a sym reset clear the counters.
+
+Each clearing snapshot holds the events from the previous clear (the previous clearing copy cycle, inclusive, or the end of the last sym reset) to the cycle before its own copy cycle. So the values read add up to exactly the events counted, none lost and none counted twice, when firmware reads all eight registers after ``STATUS[1]`` reads low and before it writes the next snapshot request. The sum does not hold over a counter that reached 0xFFFFFFFF, over a sym reset, over a fab reset while ``STATUS[1]`` is high, or where a snapshot queued behind a busy one overwrote the registers before they were read.
 
 Snapshot requests can meet as follows:
 
 - Bits 1 and 2 in one write make one clearing snapshot.
-- A snapshot written while another is busy is queued, and several queued together make one snapshot, which clears if any of them asked to clear. A clearing snapshot queued behind a busy plain one, or a plain one behind a busy clearing one, runs after it as written.
+- A snapshot written while another is busy is queued, and several queued together make one snapshot, which clears if any of them asked to clear. A clearing snapshot queued behind a busy plain one, or a plain one behind a busy clearing one, runs after it as written, and its values replace those of the first when it completes.
+- A write in the cycle in which a queued snapshot starts is queued behind that snapshot, with its own clear bit.
+- A commit and a snapshot in one write (bits 0 and 2, say) run independently, and their order is free: the symbols counted in the interval around the copy cycle may have been decided with either configuration.
 - A clearing snapshot written while the sym domain is in reset completes after the reset ends, and copies and clears the counters from their restart.
-- A sym reset alone that meets a clearing snapshot in flight clears the counters. If the copy cycle came before the reset, the snapshot holds the counts from before the reset; otherwise it waits for the reset to end as above.
+- A sym reset alone that meets a clearing snapshot in flight clears the counters. The handshake keeps its state through a sym reset alone, so if the copy cycle came before the reset, the snapshot completes with the counts from before the reset; otherwise it waits for the reset to end as above.
 - A fab reset drops a queued snapshot, which then neither copies nor clears. A snapshot already requested may still be taken by the sym side: a clearing one then clears the counters while ``ERRORS<p>`` and ``SATURATIONS<p>`` keep the previous snapshot, so the counts of that interval are lost. Firmware that needs exact totals does not reset the fab domain while ``STATUS[1]`` is high.
 - A ``CONTROL`` write in the first cycle after either reset is accepted and handled as in any other cycle.
 
@@ -196,7 +200,7 @@ Resets of one domain
      - sym domain
      - fab domain
    * - ``sym_rst_n`` alone
-     - detectors, stations and counters cleared; committed configuration and holding registers kept; input slots dropped during the reset; a snapshot or commit requested during the reset completes after it
+     - detectors, stations and counters cleared; committed configuration, holding registers and the state of both handshakes kept; input slots dropped during the reset; a snapshot or commit requested during the reset completes after it
      - unaffected; ``STATUS[2]`` reads high while the reset is seen
    * - ``fab_rst_n`` alone
      - unaffected; detectors keep the committed configuration
