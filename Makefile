@@ -397,6 +397,58 @@ gds-top: finish-top
 signoff-top: gds-top
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top.toml -j 6 $(SIGNOFF_ARGS)
 
+# ===========================================================================
+# RELEASE 1.1: COUNTER CLEAR BY ECO
+# ===========================================================================
+# The 1.0 sources stay as they are. The change's RTL and bench are a patch that is applied to a copy, whose
+# synthesis is the netlist that the ECO's layout must equal. The ECO itself edits the released top's routed
+# database from the post-route ECO stage.
+ECO1_DIR     := build/sova_top_eco1
+ECO1_PATCH   := eco/counter_clear.patch
+ECO1_SOURCE  := $(ECO1_DIR)/source
+ECO1_DESIGN  := $(ECO1_DIR)/sova_top.json
+ECO1_COPIED  := $(sort $(wildcard rtl/*.sv tb/*.sv) designs/sova_top.json)
+ECO1_NETLIST := $(ECO1_DIR)/synth/sova_top.v
+
+.PHONY: eco1-source synth-eco1
+
+# The copy is made beside its place and renamed, so a patch that does not apply leaves no copy.
+eco1-source:
+	$(call staged,$(ECO1_DESIGN),$(ECO1_PATCH) $(ECO1_COPIED) flow/common/patched_design.py,\
+		rm -rf $(ECO1_SOURCE) $(ECO1_SOURCE).part && mkdir -p $(ECO1_SOURCE).part \
+		&& cp --parents $(ECO1_COPIED) $(ECO1_SOURCE).part \
+		&& patch -s -p1 -d $(ECO1_SOURCE).part < $(ECO1_PATCH) \
+		&& mv $(ECO1_SOURCE).part $(ECO1_SOURCE) \
+		&& python3 flow/common/patched_design.py $(ECO1_SOURCE)/designs/sova_top.json $(ECO1_SOURCE) $(ECO1_DESIGN))
+
+synth-eco1: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
+synth-eco1: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
+synth-eco1: eco1-source abstract-lane $(SLOW_CELL_LIBS)
+	@mkdir -p $(ECO1_DIR)/synth
+	printf '%s\n' $(addprefix $(ECO1_SOURCE)/,$(SPINE_RTL)) > $(ECO1_DIR)/synth/sova_top.f
+	$(call staged,$(ECO1_NETLIST),$(ECO1_DIR)/synth/sova_top.f $(ECO1_PATCH) tools/synth.tcl sdc/sova_top.sdc \
+		$(SLOW_CELL_LIBS) $(LANE_ABSTRACT_LIB) $(LANE_ABSTRACT_LEF),\
+		$(call run_synth,sova_top,$(ECO1_DIR)/synth,sdc/sova_top.sdc,$(ECO1_DIR)/synth/sova_top.f))
+
+# The ECO reads the database of the 1.0 post-route ECO stage and writes its own final database with fill, its
+# netlist and parasitics, and reports/eco1.rpt with what it changed and the slack before and after.
+.PHONY: eco1 gds-eco1
+
+eco1: private PNR_THREADS = 4
+eco1: eco-top $(FAST_CELL_LIBS)
+	$(call staged,$(ECO1_DIR)/final.odb,$(TOP_DIR)/eco.odb $(TOP_BACK_SETUP) $(PNR_ECO_OPTIONS) flow/common/eco.tcl \
+		flow/common/top_scan.tcl flow/sova_top/eco1.tcl,$(call run_pnr,flow/sova_top/eco1.tcl,$(ECO1_DIR)/eco1.log))
+
+gds-eco1: eco1 gds-lane
+	$(call staged,$(ECO1_DIR)/final.gds,$(ECO1_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+		flow/common/top_stream.py,\
+		$(STREAM_TOOL) -zz -rd def_file=$(ECO1_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
+			-rd block_gds="sova_lane=$(LANE_GDS)" \
+			-rd out_file=$(ECO1_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+			> $(ECO1_DIR)/stream.log 2>&1 || { tail -20 $(ECO1_DIR)/stream.log; exit 1; }; \
+		mv $(ECO1_DIR)/final.gds.part $(ECO1_DIR)/final.gds)
+
 # Both levels from a clean checkout to GDS, the whole sign-off run of each, the hand-off views, then the project's
 # own checks.
 # Every part runs, and the target fails if any part did.
