@@ -1,4 +1,4 @@
-include = "signoff/sova_top.limits.toml"
+include = ["signoff/sova_top.limits.toml", "signoff/sova_top_common.toml"]
 design = "designs/sova_top.json"
 patience = 3
 
@@ -6,156 +6,3 @@ patience = 3
 synth = "build/sova_top/synth.v"
 def = "build/sova_top/final.def"
 gds = "build/sova_top/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/sova_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/sova_top.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "sova_lane"
-lef = "build/sova_lane/abstract/sova_lane.lef"
-gds = "build/sova_lane/final.gds"
-lib = { slow = "build/sova_lane/abstract/sova_lane_SS.lib", typical = "build/sova_lane/abstract/sova_lane_TT.lib", fast = "build/sova_lane/abstract/sova_lane_FF.lib" }
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan, and the top's chains pass through the partitions' scan pins, which the RTL ties low; with scan_en low the partitions' flops ignore those pins, so the functional comparison holds them at the RTL's 0"
-
-# PORT BUDGETS IN SHIFT
-# Scan shift keeps the functional port delays in ns, so the ports are budgeted as in the functional mode.
-[[timing.port]]
-name = ["rx*", "sym_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 0.500]
-
-[[timing.port]]
-name = ["dec*"]
-modes = ["shift"]
-output_ns = [0.0, 0.560]
-
-[[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "fab_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = ["hrdata", "hreadyout", "hresp"]
-modes = ["shift"]
-output_ns = [0.0, 1.25]
-
-# CLOCK DOMAIN CROSSINGS
-# The reset flags carry each domain's reset to the other. In shift the scan enable holds every flop on its scan
-# input, and no chain mixes the clocks, so these crossings exist in the functional mode alone.
-[[crossing]]
-scheme = "synchroniser"
-from = ["sym_reset_flag"]
-to = ["sym_reset_sync.capture"]
-modes = ["func"]
-reason = "sym reset indicator into fab_clk, two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["fab_reset_flag"]
-to = ["fab_reset_sync.capture"]
-modes = ["func"]
-reason = "fab reset indicator into sym_clk, two flops"
-
-# Four-phase handshakes of the configuration commit and the counter snapshot.
-[[crossing]]
-scheme = "synchroniser"
-from = ["commit.request", "snapshot.request"]
-to = ["commit.request_sync.capture", "snapshot.request_sync.capture"]
-modes = ["func"]
-reason = "request of a four-phase handshake into sym_clk, two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["commit.acknowledge", "snapshot.acknowledge"]
-to = ["commit.acknowledge_sync.capture", "snapshot.acknowledge_sync.capture"]
-modes = ["func"]
-reason = "acknowledge of a four-phase handshake into fab_clk, two flops"
-
-# Held data: only a transfer writes it, and it stays still from the request until the acknowledge is seen.
-[[crossing]]
-scheme = "qualified"
-from = ["commit.held_taps", "commit.held_scales"]
-to = ["commit.config_taps", "commit.config_scales"]
-modes = ["func"]
-reason = "staged configuration, loaded in sym_clk by the synchronized commit request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["snapshot.error_holding", "snapshot.saturation_holding"]
-to = ["snapshot.error_copies", "snapshot.saturation_copies"]
-modes = ["func"]
-reason = "counter snapshot, copied in fab_clk by the synchronized snapshot acknowledge"
-
-# POWER
-# Flip-chip bumps of 16 um, each rail on a 50 um grid and the two rails 25 um apart in x, in three rows. Each bump
-# feeds the two M9 straps of its rail that lie under it.
-[power]
-sources.VDD = [
-    ["M9", 18.58, 20.0], ["M9", 28.58, 20.0], ["M9", 68.58, 20.0], ["M9", 78.58, 20.0], ["M9", 118.58, 20.0],
-    ["M9", 128.58, 20.0], ["M9", 168.58, 20.0], ["M9", 178.58, 20.0], ["M9", 218.58, 20.0], ["M9", 228.58, 20.0],
-    ["M9", 268.58, 20.0], ["M9", 278.58, 20.0],
-    ["M9", 18.58, 70.0], ["M9", 28.58, 70.0], ["M9", 68.58, 70.0], ["M9", 78.58, 70.0], ["M9", 118.58, 70.0],
-    ["M9", 128.58, 70.0], ["M9", 168.58, 70.0], ["M9", 178.58, 70.0], ["M9", 218.58, 70.0], ["M9", 228.58, 70.0],
-    ["M9", 268.58, 70.0], ["M9", 278.58, 70.0],
-    ["M9", 18.58, 120.0], ["M9", 28.58, 120.0], ["M9", 68.58, 120.0], ["M9", 78.58, 120.0], ["M9", 118.58, 120.0],
-    ["M9", 128.58, 120.0], ["M9", 168.58, 120.0], ["M9", 178.58, 120.0], ["M9", 218.58, 120.0], ["M9", 228.58, 120.0],
-    ["M9", 268.58, 120.0], ["M9", 278.58, 120.0],
-]
-sources.VSS = [
-    ["M9", 43.58, 20.0], ["M9", 53.58, 20.0], ["M9", 93.58, 20.0], ["M9", 103.58, 20.0], ["M9", 143.58, 20.0],
-    ["M9", 153.58, 20.0], ["M9", 193.58, 20.0], ["M9", 203.58, 20.0], ["M9", 243.58, 20.0], ["M9", 253.58, 20.0],
-    ["M9", 43.58, 70.0], ["M9", 53.58, 70.0], ["M9", 93.58, 70.0], ["M9", 103.58, 70.0], ["M9", 143.58, 70.0],
-    ["M9", 153.58, 70.0], ["M9", 193.58, 70.0], ["M9", 203.58, 70.0], ["M9", 243.58, 70.0], ["M9", 253.58, 70.0],
-    ["M9", 43.58, 120.0], ["M9", 53.58, 120.0], ["M9", 93.58, 120.0], ["M9", 103.58, 120.0], ["M9", 143.58, 120.0],
-    ["M9", 153.58, 120.0], ["M9", 193.58, 120.0], ["M9", 203.58, 120.0], ["M9", 243.58, 120.0], ["M9", 253.58, 120.0],
-]
-
-# SCAN PORT BUDGETS
-# The tester keeps a fifth of the mode's sym_clk period on each side of the scan ports.
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 0.25]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 0.25]
-
-[[timing.port]]
-name = ["scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and every accepted transfer is a single word"
-
-[[allow]]
-what = "unread_input"
-names = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "no register of the block is wider than 24 bits, so the top byte of a write is dropped"

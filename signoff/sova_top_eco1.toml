@@ -1,0 +1,31 @@
+include = ["signoff/sova_top_eco1.limits.toml", "signoff/sova_top_common.toml"]
+design = "build/sova_top_eco1/sova_top.json"
+patience = 3
+
+[files]
+synth = "build/sova_top_eco1/synth/sova_top.v"
+def = "build/sova_top_eco1/final.def"
+gds = "build/sova_top_eco1/final.gds"
+
+# RELEASED LAYOUT
+# The ECO starts from the 1.0 top's post-route ECO database, before fill.
+[frozen]
+start = "build/sova_top/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds the counter clear to the released top, placing only new cells in free sites"
+
+# The ceilings come from the change's synthesized difference of 60 cells (runs/eco1.rst, section Ceilings).
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
+
+# CLEAR BIT
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot.held_clear"]
+modes = ["func"]
+reason = "clear bit of a counter snapshot, written at the start of the request and read by the counters only in the copy cycle, which the synchronized request opens"
