@@ -722,13 +722,14 @@ top-floorplan-figures-bad: | $(CHECKS_DIR)
 	echo "the floorplan figures failed on the case as they should"
 
 # CROSSINGS
-# The routed top against the table of the crossing plan. A placed top has no wires, so its layer items fail.
+# The routed top against the table of the crossing plan. A placed top has no wires, so its route items fail.
 crossing-check:
 	python3 checks/crossing_check.py --plan doc/crossing_plan.rst --top-def $(call level_layout,sova_top) \
 		--lane-def $(call level_layout,sova_lane) --lef $(LAYOUT_LEFS)
 
-# The case's sample bus passes two stations and drops to M5 over the partition, a decision net runs over it on
-# M7, and the partition passes an input straight to an output.
+# The case's sample bus passes two stations and drops to M5 over the partition, a second sample bit runs along
+# the north edge strip on M2 and a third along the south edge strip of the other row, a decision net runs over
+# the partition on M7, and the partition passes an input straight to an output.
 crossing-check-bad: | $(CHECKS_DIR)
 	python3 checks/crossing_check.py --plan tests/cases/crossing_check/plan.rst \
 		--top-def tests/cases/crossing_check/top.def --lane-def tests/cases/crossing_check/lane.def \
@@ -736,8 +737,9 @@ crossing-check-bad: | $(CHECKS_DIR)
 		> $(CHECKS_DIR)/crossing_bad.log && { cat $(CHECKS_DIR)/crossing_bad.log; \
 		echo "the crossing check passed a broken top"; exit 1; } || true
 	cat $(CHECKS_DIR)/crossing_bad.log
-	for item in 'rx0 registers:.*after 2 registers' 'rx0 layers:.*uses M5' 'det0 layers:.*runs over u_lane0' \
-		'feedthrough ports:.*smp_data\[0\] to det_valid'; do \
+	for item in 'rx0 registers:.*after 2 registers' 'rx0 route:.*sample on M5 .* over u_lane0' \
+		'rx0 route:.*edge_leg on M2 .* in the west north edge' 'rx0 route:.*south_leg on M4 .* in the west south edge' \
+		'det0 route:.*decision on M7 .* over u_lane0' 'feedthrough ports:.*smp_data\[0\] to det_valid'; do \
 		grep -q "^FAIL $$item" $(CHECKS_DIR)/crossing_bad.log; done
 	echo "the crossing check failed on the case as it should"
 

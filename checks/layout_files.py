@@ -189,7 +189,3 @@ def box_of(component, macro, units):
     if component.orient in ("E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"):
         width, height = height, width
     return (component.x, component.y, component.x + width, component.y + height)
-
-
-def overlaps(box, other):
-    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]

@@ -5,11 +5,19 @@ DIVIDERCHAR "/" ;
 MACRO sova_lane
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 100 BY 50 ;
+  SIZE 40 BY 24 ;
   PIN smp_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
   END smp_data[0]
+  PIN smp_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END smp_data[1]
+  PIN smp_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END smp_data[2]
   PIN det_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
