@@ -138,83 +138,130 @@ The check also prints, for each bus, where each bit runs its longest straight wi
 Results
 -------
 
-We ran the crossing check (``checks/crossing_check.py`` with the table above, as ``make crossing-check`` runs it) on copies of the layouts of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC): the routed top ``final.def`` and the routed partition ``final.def`` of that run's build. It passed every row, as it did inside that run. Alongside it, a probe with the check's own DEF reader (not committed) measured where each crossing bit runs its longest straight wire, which the check does not judge.
+We ran the crossing check of commit 30691fa (``make crossing-check``) on copies of the layouts of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC): the routed top ``final.def``, the routed partition ``final.def`` and the partition's abstract of that run's build. It passed every row. The check that ran inside that run, the version before commit 30691fa, judged only the wire over a partition and passed as well. On its broken case (``make crossing-check-bad``) the check of commit 30691fa failed on every item that the target expects.
 
 .. list-table::
    :header-rows: 1
 
    * - bus
      - bits
-     - crossed partition
-     - layers over it
+     - regions of its crossing nets
      - registers between port and pins
      - crossing and spine nets
      - bits whose long leg runs beside the partition
    * - ``rx0``
      - 12
-     - ``u_lane0``
-     - M6
+     - west strip, over ``u_lane0``, west channel, spine
      - ``pair[0].input_station``
      - 50, 24
-     - 2 in the channel (1 on M6, 1 on M4)
+     - 2 in the west channel (1 on M6, 1 on M4)
    * - ``rx1``
      - 12
-     - ``u_lane0``
-     - M6
+     - west strip, over ``u_lane0``, west north edge strip, spine
      - ``pair[1].input_station``
      - 48, 24
-     - 4 north of the row (3 on M6, 1 on M4)
+     - 4 in the west north edge strip (3 on M6, 1 on M4)
    * - ``rx2``
      - 12
-     - ``u_lane2``
-     - M6
+     - west strip, over ``u_lane2``, west channel, west south edge strip, spine
      - ``pair[2].input_station``
      - 51, 24
-     - 4 south of the row (2 on M6, 2 on M4), 1 in the channel on M6
+     - 4 in the west south edge strip (2 on M6, 2 on M4), 1 in the west channel on M6
    * - ``rx3``
      - 12
-     - ``u_lane2``
-     - M6
+     - west strip, over ``u_lane2``, west channel, spine
      - ``pair[3].input_station``
      - 48, 24
-     - 6 in the channel (4 on M6, 2 on M4)
+     - 6 in the west channel (4 on M6, 2 on M4)
    * - ``dec0``
      - 26
-     - ``u_lane1``
-     - M6
+     - spine, over ``u_lane1``, east channel, east strip
      - ``pair[0].output_station``, ``pair[0].scaling``
-     - 121, 711
-     - 4 in the channel (3 on M6, 1 on M4)
+     - 121, 764
+     - 4 in the east channel (3 on M6, 1 on M4)
    * - ``dec1``
      - 26
-     - ``u_lane1``
-     - M6
+     - spine, over ``u_lane1``, east north edge strip, east strip
      - ``pair[1].output_station``, ``pair[1].scaling``
-     - 106, 710
-     - 8 north of the row (4 on M6, 4 on M4)
+     - 106, 766
+     - 8 in the east north edge strip (4 on M6, 4 on M4)
    * - ``dec2``
      - 26
-     - ``u_lane3``
-     - M6
+     - spine, over ``u_lane3``, east south edge strip, east strip
      - ``pair[2].output_station``, ``pair[2].scaling``
-     - 123, 701
-     - 8 south of the row (5 on M6, 3 on M4)
+     - 123, 757
+     - 8 in the east south edge strip (5 on M6, 3 on M4)
    * - ``dec3``
      - 26
-     - ``u_lane3``
-     - M6
+     - spine, over ``u_lane3``, east channel, east strip
      - ``pair[3].output_station``, ``pair[3].scaling``
-     - 115, 707
-     - 5 in the channel (2 on M6, 3 on M4)
+     - 115, 763
+     - 5 in the east channel (2 on M6, 3 on M4)
+
+Every crossing net keeps to the regions of its bus and to their layers. 110 of the 152 crossing bits run their long leg over the crossed partition on M6. The other 42 run it beside the partition, 18 in a channel and 24 in an edge strip, 25 of them on M6 and 17 on M4. No crossing net runs over a partition on a layer other than M6, over a partition that it does not cross, or on M1 to M3 beside a partition.
+
+The channels and edge strips keep most of their tracks free. The table counts the tracks of each layer whose centre line lies between the outlines, from the top's TRACKS, and a track as taken when a wire of that layer runs east-west along it there. No other signal or supply wire runs east-west on M4 or M6 in these regions, so every track that the crossing bits leave is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - M4 tracks
+     - M4 tracks taken
+     - M6 tracks
+     - M6 tracks taken
+   * - west channel
+     - 3.78
+     - 78
+     - 5
+     - 59
+     - 6
+   * - west north edge strip
+     - 3.78
+     - 78
+     - 2
+     - 59
+     - 3
+   * - west south edge strip
+     - 2.16
+     - 45
+     - 2
+     - 34
+     - 2
+   * - east channel
+     - 3.78
+     - 78
+     - 4
+     - 59
+     - 5
+   * - east north edge strip
+     - 3.78
+     - 78
+     - 4
+     - 59
+     - 5
+   * - east south edge strip
+     - 2.16
+     - 45
+     - 6
+     - 34
+     - 6
 
 Every other row passed as planned:
 
-- The ``det``, ``cfg`` and ``rst_n`` nets of all four partitions (31, 24 and 1 per partition) stay in the spine, and none runs over a partition.
+- The ``det``, ``cfg`` and ``rst_n`` nets of all four partitions (31, 24 and 1 per partition) stay in the spine.
 - The partition has 78 ports in its routed DEF. No input reaches an output through logic alone, and every port is one that the plan names, so it has no feedthrough port.
-- Over the partitions the crossings use M6 alone. The M7 jogs over the partitions that the layouts before commit b566586 had are gone, because M7 is blocked there.
+- The M7 jogs over the partitions that the layouts before commit b566586 had are gone, because M7 is blocked there.
 
 Notes on these figures:
 
-- A bus's crossing nets run from the port to the first register, and its spine nets from the last register to the partition's pins. The spine nets of a ``dec<p>`` bus hold the LLR scaling logic in front of the scaling register.
-- 110 of the 152 crossing bits run their long leg over the crossed partition on M6, as planned. The other 42 run it beside the partition instead: 18 in the 3.78 um channel between the rows and 24 along the north or south edge of the core, outside the partition rows, 25 of them on M6 and 17 on M4. The check only judges wire over a partition, so it passes them. None of them runs over a partition on a layer other than M6.
+- A bus's crossing nets run from the port to the first register, and its spine nets from that register to the partition's pins. The spine nets of a ``dec<p>`` bus hold the LLR scaling logic and, since commit 30691fa, the nets between the output station and the scaling register, which the earlier check did not judge.
+- Beside a partition M5 and M7 carry only short track changes of these legs. A probe with the check's own DEF reader on the same layouts (not committed) found none longer than 0.3 um, M7 on three ``dec1`` and ``dec2`` bits in the east edge strips and M5 on ``rx1``, ``rx3``, ``dec1`` and ``dec2`` bits.
 - In the placed netlist every crossing net that the placement lists is driven by a buffer: a BUFx6f to BUFx12 on the 48 sample bits (BUFx10 on 46) and a BUFx3 to BUFx10 on the 104 soft-bit bits (BUFx10 on 90). The wire itself has no repeater.
+
+What the check does not judge:
+
+- Wires are judged by their centre lines and patches, not by their drawn width, and a wire up to 1 um inside a partition counts as beside it.
+- The regions assume two columns of two partitions. Another floorplan makes the check fail rather than be judged.
+- The tracks are counted on M4 and M6 alone. M5 and M7 run north-south across the channels and edge strips and are not counted there.
