@@ -91,7 +91,7 @@ In the second closing run the synthesized top has 7,465 cells of its own, 1,515 
 Channels
 ~~~~~~~~
 
-Every partition pin faces the spine and the crossings are planned over the partitions, so the plan gives no signal to the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping. In the second closing run both channels come out at 3.78 um, well inside the limit of 10 um. There are no rows in the channels. The router still took 18 of the 152 crossing bits along the channel instead of over a partition in that run (Crossing plan, section Results).
+Every partition pin faces the spine and the crossings are planned over the partitions, so the plan gives no signal to the channel between the two partitions of one side. It is kept at the least value that separates the two outlines by the halo on each side, 2.16 um before snapping. In the second closing run both channels come out at 3.78 um, well inside the limit of 10 um. There are no rows in the channels. The router still took 18 of the 152 crossing bits along the channel instead of over a partition in that run, and the crossing plan now allows such legs on M4 to M7 (Crossing plan, sections Regions and Results).
 
 Strips
 ~~~~~~

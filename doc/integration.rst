@@ -230,7 +230,7 @@ The chip does not need these to place the block, but they tie the block's figure
 
 - The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
 - The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
-- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the second closing run 42 of the 152 crossing bits ran beside their partition instead of over it (Crossing plan, section Results).
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the second closing run 42 of the 152 crossing bits ran their long leg beside their partition instead, in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results).
 
 Hand-off views
 --------------
