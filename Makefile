@@ -127,6 +127,11 @@ equiv-lane: place-lane
 # placed around four copies of the partition's abstract. Both views can be pointed at a provisional pair on
 # the command line until the partition has been placed.
 TOP_DIR           := build/sova_top
+# The top that is handed off and held to the own checks: the ECO's from release 1.1 on, or sova_top for 1.0.
+DELIVERED_TOP     ?= sova_top_eco1
+DELIVERED_DIR     := build/$(DELIVERED_TOP)
+DELIVERED_GDS     := $(if $(filter sova_top,$(DELIVERED_TOP)),gds-top,gds-eco1)
+export DELIVERED_TOP
 TOP_RTL           := $(call design_files,designs/sova_top.json)
 SPINE_RTL         := $(filter-out $(LANE_RTL),$(TOP_RTL))
 TOP_LIST          := $(TOP_DIR)/synth/sova_top.f
@@ -175,7 +180,7 @@ SIGNOFF_CORES ?= 8
 MODEL_DIR     := build/model
 RUN_DIR       := build/signoff
 
-.PHONY: model-check vectors-check bench-top bench-lane mutants-top early-lane early-top ci
+.PHONY: model-check vectors-check bench-top bench-lane bench-eco1 mutants-top early-lane early-top ci
 
 # The model's own tests and the reliability bound against the per-loser reference.
 model-check:
@@ -197,6 +202,11 @@ bench-top:
 bench-lane:
 	$(SIGNOFF) run signoff/sova_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(RUN_DIR)/bench_lane
 
+# The ECO's bench and coverage on its patched copy.
+bench-eco1: eco1-source
+	$(SIGNOFF) run signoff/sova_top_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/bench_eco1
+
 mutants-top:
 	$(SIGNOFF) run signoff/sova_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(RUN_DIR)/mutants_top
 
@@ -212,7 +222,7 @@ early-top: synth-top
 # 15 cores between them. The flow's own stages keep the thread counts that they pin, six at most.
 CI_DIR          := build/ci
 CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-stage-bad \
-	equiv-lane early-lane early-top bench-top bench-lane
+	equiv-lane early-lane early-top bench-top bench-lane bench-eco1
 CI_CORES        ?= 6
 CI_MUTANT_CORES ?= 9
 
@@ -432,7 +442,7 @@ synth-eco1: eco1-source abstract-lane $(SLOW_CELL_LIBS)
 
 # The ECO reads the database of the 1.0 post-route ECO stage and writes its own final database with fill, its
 # netlist and parasitics, and reports/eco1.rpt with what it changed and the slack before and after.
-.PHONY: eco1 gds-eco1
+.PHONY: eco1 gds-eco1 signoff-eco1
 
 eco1: private PNR_THREADS = 4
 eco1: eco-top $(FAST_CELL_LIBS)
@@ -449,14 +459,18 @@ gds-eco1: eco1 gds-lane
 			> $(ECO1_DIR)/stream.log 2>&1 || { tail -20 $(ECO1_DIR)/stream.log; exit 1; }; \
 		mv $(ECO1_DIR)/final.gds.part $(ECO1_DIR)/final.gds)
 
-# Both levels from a clean checkout to GDS, the whole sign-off run of each, the hand-off views, then the project's
-# own checks.
-# Every part runs, and the target fails if any part did.
+# Its levels check reads the partition's own run, and its frozen check the 1.0 top's ECO layout.
+signoff-eco1: gds-eco1 synth-eco1
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco1.toml -j 6 $(SIGNOFF_ARGS)
+
+# Both levels and the ECO from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
+# delivered top, then the project's own checks. Every part runs, and the target fails if any part did.
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -478,45 +492,48 @@ LANE_VIEWS      := $(LANE_DIR)/abstract/sova_lane.lef $(foreach corner,$(HANDOFF
 views-top sdc-lane sdc-top: private PNR_THREADS = 4
 
 # The top's abstract, and its timing views with the partitions inside, each corner in a session of its own.
-extract-top: finish-top views-lane
-	$(call staged,$(TOP_DIR)/views.spef,$(TOP_DIR)/final.def $(EXTRACT_INPUTS) $(LANE_ABSTRACT_LEF),\
-		EXTRACT_DEF=$(TOP_DIR)/final.def EXTRACT_SPEF=$(TOP_DIR)/views.spef EXTRACT_LEFS=$(LANE_ABSTRACT_LEF) \
-		$(call run_view,flow/common/extract.tcl,$(TOP_DIR)/extract.log))
+extract-top: $(DELIVERED_GDS) views-lane
+	$(call staged,$(DELIVERED_DIR)/views.spef,$(DELIVERED_DIR)/final.def $(EXTRACT_INPUTS) $(LANE_ABSTRACT_LEF),\
+		EXTRACT_DEF=$(DELIVERED_DIR)/final.def EXTRACT_SPEF=$(DELIVERED_DIR)/views.spef EXTRACT_LEFS=$(LANE_ABSTRACT_LEF) \
+		$(call run_view,flow/common/extract.tcl,$(DELIVERED_DIR)/extract.log))
 
-views-top: finish-top views-lane extract-top $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
-	$(call staged,$(TOP_DIR)/abstract/sova_top.lef,$(TOP_DIR)/final.odb $(TOP_DIR)/views.spef $(TOP_SETUP) \
-		$(LANE_VIEWS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) flow/sova_top/abstract.tcl,\
+views-top: $(DELIVERED_GDS) views-lane extract-top $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call staged,$(DELIVERED_DIR)/abstract/sova_top.lef,$(DELIVERED_DIR)/final.odb $(DELIVERED_DIR)/views.spef \
+		$(TOP_SETUP) $(LANE_VIEWS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) flow/sova_top/abstract.tcl,\
 		for corner in $(HANDOFF_CORNERS); do \
-			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_top/abstract.tcl,$(TOP_DIR)/abstract_$$corner.log); \
+			ABSTRACT_CORNER=$$corner LEVEL_BUILD_DIR=$(DELIVERED_DIR) \
+				$(call run_pnr,flow/sova_top/abstract.tcl,$(DELIVERED_DIR)/abstract_$$corner.log); \
 		done)
 
 # sdc_stage LEVEL_DIR,LEVEL,INPUTS: one session for each mode
 sdc_stage = $(call staged,$(1)/handoff_sdc/$(2)_func.sdc,$(1)/final.odb $(1)/final.spef $(3) $(TYPICAL_CELL_LIBS) \
 	$(FAST_CELL_LIBS) $(HANDOFF_SDC),\
 	for mode in $(HANDOFF_MODES); do \
-		HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode $(call run_pnr,$(HANDOFF_SDC),$(1)/handoff_sdc_$$mode.log); \
+		HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode LEVEL_BUILD_DIR=$(1) \
+			$(call run_pnr,$(HANDOFF_SDC),$(1)/handoff_sdc_$$mode.log); \
 	done)
 
 sdc-lane: finish-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
 	$(call sdc_stage,$(LANE_DIR),sova_lane,$(LANE_SETUP))
 
-sdc-top: finish-top views-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
-	$(call sdc_stage,$(TOP_DIR),sova_top,$(TOP_SETUP) $(LANE_VIEWS))
+sdc-top: $(DELIVERED_GDS) views-lane $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	$(call sdc_stage,$(DELIVERED_DIR),sova_top,$(TOP_SETUP) $(LANE_VIEWS))
 
 # The folder is filled beside its place and renamed at the end, so a failed run leaves no partial hand-off.
-handoff: gds-lane views-lane gds-top views-top sdc-lane sdc-top
+handoff: gds-lane views-lane $(DELIVERED_GDS) views-top sdc-lane sdc-top
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_DIR).part
 	mkdir -p $(HANDOFF_DIR).part
-	for level in sova_lane sova_top; do \
-		cp build/$$level/final.gds $(HANDOFF_DIR).part/$$level.gds; \
-		cp build/$$level/abstract/$$level.lef $(HANDOFF_DIR).part/$$level.lef; \
-		cp build/$$level/final.v $(HANDOFF_DIR).part/$$level.v; \
+	for level in sova_lane:$(LANE_DIR) sova_top:$(DELIVERED_DIR); do \
+		dir=$${level#*:}; level=$${level%%:*}; \
+		cp $$dir/final.gds $(HANDOFF_DIR).part/$$level.gds; \
+		cp $$dir/abstract/$$level.lef $(HANDOFF_DIR).part/$$level.lef; \
+		cp $$dir/final.v $(HANDOFF_DIR).part/$$level.v; \
 		for corner in $(HANDOFF_CORNERS); do \
-			cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF_DIR).part/$${level}_$$corner.lib; \
-			cp build/$$level/views.spef $(HANDOFF_DIR).part/$${level}_$$corner.spef; \
+			cp $$dir/abstract/$${level}_$$corner.lib $(HANDOFF_DIR).part/$${level}_$$corner.lib; \
+			cp $$dir/views.spef $(HANDOFF_DIR).part/$${level}_$$corner.spef; \
 		done; \
 		for mode in $(HANDOFF_MODES); do \
-			cp build/$$level/handoff_sdc/$${level}_$$mode.sdc $(HANDOFF_DIR).part/$${level}_$$mode.sdc; \
+			cp $$dir/handoff_sdc/$${level}_$$mode.sdc $(HANDOFF_DIR).part/$${level}_$$mode.sdc; \
 		done; \
 	done
 	cd $(HANDOFF_DIR).part && sha256sum * > SHA256SUMS
@@ -563,7 +580,8 @@ CHECK_SLOW_LIBS := $(call check_libs,$(SLOW_CELL_LIBS))
 CHECK_FAST_LIBS := $(call check_libs,$(FAST_CELL_LIBS))
 export CHECK_SLOW_LIBS CHECK_FAST_LIBS
 
-FLAT_ESTIMATES := $(foreach level,sova_lane sova_top,$(if $(wildcard build/$(level)/final.v),,$(CHECKS_DIR)/spef/$(level).spef))
+level_dir = build/$(if $(filter sova_top,$(1)),$(DELIVERED_TOP),$(1))
+FLAT_ESTIMATES := $(foreach level,sova_lane sova_top,$(if $(wildcard $(call level_dir,$(level))/final.v),,$(CHECKS_DIR)/spef/$(level).spef))
 
 flat-timing: private PNR_THREADS = 1
 flat-timing: $(FLAT_ESTIMATES) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS)
@@ -642,7 +660,7 @@ view-accuracy-top-bad: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) | $(CHECKS_DIR)
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
 # At the top the partitions are simulated from their own netlist, since the top's chains pass through them.
-level_netlist = $(firstword $(wildcard build/$(1)/final.v) build/$(1)/place.v)
+level_netlist = $(firstword $(wildcard $(call level_dir,$(1))/final.v) $(call level_dir,$(1))/place.v)
 SCAN_LIBS = $(SLOW_CELL_LIBS)
 need_simulator = $(if $(value run_sim_status),,$(error the tool set-up names no simulator (run_sim_status)))
 
@@ -676,7 +694,7 @@ scan-shift-bad: $(SCAN_LIBS) | $(CHECKS_DIR)
 	echo "scan shift failed on the broken chain as it should"
 
 # SLVT SHARE
-level_layout = $(firstword $(wildcard build/$(1)/final.def) build/$(1)/place.def)
+level_layout = $(firstword $(wildcard $(call level_dir,$(1))/final.def) $(call level_dir,$(1))/place.def)
 
 slvt-share:
 	python3 checks/slvt_share.py sova_lane=$(call level_netlist,sova_lane) sova_top=$(call level_netlist,sova_top)
@@ -691,7 +709,7 @@ slvt-share-bad: | $(CHECKS_DIR)
 # STATIC IR DROP OF BOTH LEVELS
 # Each level's sign-off measures its own drop. The drops add, so their sum per rail is held to the limit.
 ir-sum:
-	python3 checks/ir_sum.py sova_lane=$(RUN_DIR)/sova_lane/report.json sova_top=$(RUN_DIR)/sova_top/report.json
+	python3 checks/ir_sum.py sova_lane=$(RUN_DIR)/sova_lane/report.json sova_top=$(RUN_DIR)/$(DELIVERED_TOP)/report.json
 
 ir-sum-bad: | $(CHECKS_DIR)
 	python3 checks/ir_sum.py sova_lane=tests/cases/ir_sum/sova_lane.json sova_top=tests/cases/ir_sum/sova_top.json \
@@ -745,8 +763,10 @@ crossing-check-bad: | $(CHECKS_DIR)
 
 # FOUR-STATE RESET CHECK
 # The top's RTL with the memory and clock gate models, from a power-up with every input defined. The bench
-# prints its own verdict, which must be there and be a pass.
-XCHECK_FILES := $(TOP_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v checks/xcheck_tb.sv
+# prints its own verdict, which must be there and be a pass. The ECO's top is checked on its patched copy.
+XCHECK_SOURCE := $(if $(filter sova_top,$(DELIVERED_TOP)),,eco1-source)
+XCHECK_RTL    := $(if $(XCHECK_SOURCE),$(addprefix $(ECO1_SOURCE)/,$(TOP_RTL)),$(TOP_RTL))
+XCHECK_FILES  := $(XCHECK_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v checks/xcheck_tb.sv
 
 # xcheck NAME,FILES
 xcheck = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
@@ -754,17 +774,17 @@ xcheck = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/
 	&& grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/$(1)/sim.log; \
 	grep -q '^XCHECK DONE' $(CHECKS_DIR)/$(1)/sim.log && grep -q '^PASS xcheck' $(CHECKS_DIR)/$(1)/sim.log
 
-xcheck:
+xcheck: $(XCHECK_SOURCE)
 	$(need_simulator)
 	$(call xcheck,xcheck,$(XCHECK_FILES))
 
 # The case takes the reset off the output ring's read pointer, so the decisions read unknown ring entries.
-xcheck-bad:
+xcheck-bad: $(XCHECK_SOURCE)
 	$(need_simulator)
 	rm -rf $(CHECKS_DIR)/xcheck_bad && mkdir -p $(CHECKS_DIR)/xcheck_bad/rtl
 	cp rtl/output_stage.sv $(CHECKS_DIR)/xcheck_bad/rtl/
 	patch -s -d $(CHECKS_DIR)/xcheck_bad -p1 < tests/cases/xcheck/lost_reset.patch
-	$(call xcheck,xcheck_bad,$(subst rtl/output_stage.sv,$(CHECKS_DIR)/xcheck_bad/rtl/output_stage.sv,$(XCHECK_FILES))) \
+	$(call xcheck,xcheck_bad,$(patsubst %rtl/output_stage.sv,$(CHECKS_DIR)/xcheck_bad/rtl/output_stage.sv,$(XCHECK_FILES))) \
 		&& { echo "the reset check passed a ring pointer without reset"; exit 1; } || true
 	grep -q '^XCHECK DONE' $(CHECKS_DIR)/xcheck_bad/sim.log
 	grep -q '^FAIL dec[0-3]_.* unknown' $(CHECKS_DIR)/xcheck_bad/sim.log

@@ -4,6 +4,14 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set corners {SS FF}
 set failures 0
 
+# The delivered top can be an ECO's layout, whose build folder is also the name of its sign-off run.
+proc level_folder {level} {
+    if {$level eq "sova_top" && [info exists ::env(DELIVERED_TOP)]} {
+        return $::env(DELIVERED_TOP)
+    }
+    return $level
+}
+
 proc result {ok text} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
     if {!$ok} {
@@ -14,14 +22,15 @@ proc result {ok text} {
 # A level's netlist and the parasitics that go with it, for one corner. The routed netlist needs the
 # extracted SPEF of sign-off or of the flow, and the placed one the estimate written beside this check.
 proc level_views {level} {
-    set final build/$level/final.v
+    set final build/[level_folder $level]/final.v
     if {[file exists $final]} {
         set spefs {}
         foreach corner $::corners {
             set found ""
             # A file more than five minutes older than the netlist belongs to an earlier layout.
-            foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/views.spef \
-                    build/$level/final_$corner.spef build/$level/final.spef] {
+            set folder [level_folder $level]
+            foreach candidate [list build/signoff/$folder/parasitics/$corner.spef build/$folder/views.spef \
+                    build/$folder/final_$corner.spef build/$folder/final.spef] {
                 if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $final] - 300} {
                     set found $candidate
                     break
@@ -34,7 +43,7 @@ proc level_views {level} {
         }
         return [list $final $spefs routed]
     }
-    set placed build/$level/place.v
+    set placed build/[level_folder $level]/place.v
     set estimate $::env(CHECK_SPEF_DIR)/$level.spef
     foreach file [list $placed $estimate] {
         if {![file exists $file]} {

@@ -5,6 +5,14 @@ set checks {setup SS max hold FF min}
 set bound 5.0                            ;# ps, on view slack less the other side's
 set shared_margin 10.0                   ;# ps, the partition's hold margin
 
+# The delivered top can be an ECO's layout, whose build folder is also the name of its sign-off run.
+proc level_folder {level} {
+    if {$level eq "sova_top" && [info exists ::env(DELIVERED_TOP)]} {
+        return $::env(DELIVERED_TOP)
+    }
+    return $level
+}
+
 # LEVELS
 # The partition is judged at the pins of its four instances against flat timing of both netlists, and the top at
 # its ports against its own timing, with the partition's views.
@@ -22,17 +30,18 @@ if {$level eq "sova_lane"} {
 } else {
     error "unknown level $level"
 }
-set view_dir build/$level/abstract
+set view_dir build/[level_folder $level]/abstract
 
 # A level's netlist and the SPEF that belongs to its layout, in the order of the flat timing check: sign-off's
 # extraction of the corner, then the open extraction that the views were written from, then the router's.
 proc level_files {level corner} {
-    set netlist build/$level/final.v
+    set folder [level_folder $level]
+    set netlist build/$folder/final.v
     if {![file exists $netlist]} {
         error "missing $netlist; the check compares routed levels only"
     }
-    foreach candidate [list build/signoff/$level/parasitics/$corner.spef build/$level/views.spef \
-            build/$level/final_$corner.spef build/$level/final.spef] {
+    foreach candidate [list build/signoff/$folder/parasitics/$corner.spef build/$folder/views.spef \
+            build/$folder/final_$corner.spef build/$folder/final.spef] {
         if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $netlist] - 300} {
             return [list $netlist $candidate]
         }

@@ -1,4 +1,9 @@
 source flow/$::env(HANDOFF_LEVEL)/setup.tcl
+
+# The delivered top can be an ECO's layout in a folder of its own.
+if {[info exists ::env(LEVEL_BUILD_DIR)]} {
+    set build_dir $::env(LEVEL_BUILD_DIR)
+}
 source flow/common/design.tcl
 
 # VIEWS

@@ -1,6 +1,11 @@
 source flow/sova_top/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+
+# The delivered top can be an ECO's layout in a folder of its own.
+if {[info exists ::env(LEVEL_BUILD_DIR)]} {
+    set build_dir $::env(LEVEL_BUILD_DIR)
+}
 set reports $build_dir/reports
 file mkdir $reports
 
