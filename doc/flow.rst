@@ -259,6 +259,18 @@ Two targets exercise the stage on the partition:
 - ``make check-eco-repair`` runs it with a hold margin of 16 ps (``tests/cases/eco/hold_margin.tcl``) and writes ``eco_case.*``. It must add cells and route them without a router violation. On the layout of the stage's first run (14:30 UTC, code of commit d1d14f3) it added 138 buffers, resized 6 cells, moved 12 neighbours to make room and routed 322 nets again. Hold at FF went from +9.3 to +16.0 ps, and setup at SS from +37.7 to +37.6 ps. The router started from 10 violations and ended with none.
 - ``make check-eco-bad`` breaks a copy of ``eco.odb`` (``tests/cases/eco_checks_bad.tcl``) with 200 ps more setup and 30 ps more hold uncertainty and a cell laid over another. It passes only if the slack checks at both corners, the routing check and the kept cell check all fail, which they did on the same layout (6 shorts on M1). Neither target is part of the closing runs.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the clearing counter snapshot (Counter clear) to the released top without running its flow again. The 1.0 sources and scripts stay as they are, so ``make`` still builds the 1.0 databases of both levels.
+
+- ``make eco1-source`` applies ``eco/counter_clear.patch`` to a copy of the RTL, the bench and the design description under ``build/sova_top_eco1/source/``. The copy's description (``build/sova_top_eco1/sova_top.json``) points at the patched files.
+- ``make synth-eco1`` synthesizes the patched spine as ``synth-top`` does. Its netlist is the reference of sign-off's equivalence check for the ECO's layout.
+- ``make eco1`` runs ``flow/sova_top/eco1.tcl`` on ``build/sova_top/eco.odb``, the output of the 1.0 post-route ECO stage, and writes ``build/sova_top_eco1/final.*`` with fill, netlist and parasitics. ``make gds-eco1`` merges its GDS with the partition's.
+- ``make signoff-eco1`` runs sign-off on ``signoff/sova_top_eco1.toml``, which holds the top's limits, freezes ports, pins, pin order, outline and placement against ``build/sova_top/eco.def``, and bounds the cells added and nets routed again.
+
+The script finds every object by query and builds the change from the synthesized 1.0 logic (Counter clear, section Delivery as an ECO). It clears the counters through their own reset logic, so the change costs a gate per reset net rather than one per counter register. Only the new cells are placed, next to the cells that they connect, and every released cell is locked for the legalizer and kept from the repair, which may add buffers and size new cells only. The two new flip-flops join the ``fab_clk`` chain after its nearest member and take their clock from the nearest ``fab_clk`` leaf buffer with room. The stage writes ``reports/eco1.rpt`` and ``eco1_paths.rpt`` as the post-route ECO does, and checks the scan chains as the top's placement does. It fails on negative slack at SS or FF, a router violation, a released cell that changed, an illegal placement, or a chain that is broken or mixes clocks. ``runs/eco1.rst`` gives its figures.
+
 Not done
 --------
 

@@ -639,6 +639,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_cell_mix $reports/eco1_cells.rpt
 
 # CHECKS
+# The chains as the top's placement checks them, with the fab_clk chain two flops longer than in 1.0.
+set lane_chain_lengths [partition_chain_lengths build/sova_lane/place.log]
+check_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
+check_chain_clocks $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_eco $after $violations $changed $changes
 check_constrained
 check_supplies
