@@ -1,0 +1,124 @@
+ECO 1: counter clear on the released top
+========================================
+
+Release 1.1 adds the clearing counter snapshot (Counter clear) as an ECO on the released top. The change is ``eco/counter_clear.patch`` on a copy of the 1.0 sources, and ``flow/sova_top/eco1.tcl`` edits the database of the 1.0 post-route ECO stage (``build/sova_top/eco.odb``, commit ce42a35's layout). The partitions are not touched.
+
+Synthesized difference
+----------------------
+
+``make synth-eco1`` synthesized the patched spine with the 1.0 script and settings. Against the 1.0 netlist it has 60 more cells, two of them registers (``snapshot.clear_pending`` and ``snapshot.held_clear``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - RVT
+     - LVT
+     - SLVT
+     - cell area (um2)
+   * - 1.0 (``synth-top``)
+     - 7,465
+     - 1,515
+     - 6,664
+     - 566
+     - 235
+     - 1,009.52
+   * - 1.1 (``synth-eco1``)
+     - 7,525
+     - 1,517
+     - 6,524
+     - 752
+     - 249
+     - 1,011.75
+
+Synthesis folds the clear into each counter byte's reset gating. The threshold mix moves by a few hundred cells because the run maps the whole spine afresh, which an ECO does not do.
+
+Ceilings
+--------
+
+The ceilings in ``signoff/sova_top_eco1.toml`` come from the synthesized difference of 60 cells alone:
+
+- ``cells_added`` at most 120, twice the difference. An ECO cannot fold the clear into the existing gates the way synthesis does without removing cells, which the frozen placement forbids, so it may need more gates, and the repair may buffer the new nets.
+- ``nets_rerouted`` at most 240, four nets per cell of the difference: the new net that each added cell drives, and up to three existing nets whose pins change because a new cell reads them or takes one of their loads.
+
+They were written into the configuration while the script was being developed, after its first complete runs (below), and were not changed after them.
+
+What the ECO did
+----------------
+
+The script found the snapshot strobe as the one gate in the fan-in of ``snapshot.snapshot_pending`` with an input on ``hwdata[1]`` (``_08344_``, an AND2 with the ``CONTROL`` write decode), checked that it also reaches ``registers.hrdata[1]``, and widened it with an OR of ``hwdata[1]`` and ``hwdata[2]`` at that input. It walked each pair's reset tree from ``pair[p].delayed_reset_n`` and moved 336 gate inputs (82, 85, 85 and 84 in pairs 0 to 3) that reach only that pair's counters onto 25 new nets, one per tree net. One gate of pair 3 (the AND of ``valid`` and the reset feeding both the output station's valid bit and a counter) was cloned for the counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells added
+   * - clear strobe, widened snapshot strobe, ``clear_pending`` and ``held_clear`` with their next-state logic
+     - 14 (2 of them scan flip-flops)
+   * - ``counter_clear`` and its complement
+     - 3
+   * - reset tree nets of the counters (9 with the reset level, 16 with the run level)
+     - 25
+   * - cloned reset gate
+     - 1
+   * - copy-cycle event into bit 0 of each counter's low byte (restart, event and OR)
+     - 20
+   * - buffers added by the repair
+     - 2
+   * - total
+     - 65
+
+No released cell was removed, resized or moved. The two new flip-flops joined the ``fab_clk`` chain after ``commit.held_taps[24]``, whose chain grew from 566 to 568 flops, and take their clock from ``clknet_leaf_10_fab_clk``. The other seven chains kept their lengths (2,469, 2,469, 1,836, 1,836, 1,836, 1,836 and 1,835). The stage's own report (``build/sova_top_eco1/reports/eco1.rpt``):
+
+.. code-block:: text
+
+   cells added        65
+   cells removed       0
+   cells resized       0
+   cells moved         0
+   nets rerouted     127
+
+   corner timing   setup_wns    setup_tns   hold_wns
+   SS     before        70.9          0.0       42.8
+   SS     after         71.5          0.0       26.9
+   FF     before       458.5          0.0       14.6
+   FF     after        457.6          0.0       11.6
+
+   pins over a slew, capacitance or fanout limit: 0 before, 0 after
+   router violations after the ECO: 0
+
+The stage's timing uses the router's extraction, which reads about 15% more capacitance than sign-off's (tools/README.rst). Its worst setup path at SS is the 1.0 one, ``u_lane0/det_llr[23]`` into ``pair[0].scaling.llr[16]``. Its worst hold path at FF is new: ``fab_rst_n`` into the D pin of ``snapshot.clear_pending`` at +11.6 ps.
+
+What failed on the way
+----------------------
+
+The script's first runs on the same start database, before the commit that added it, each changed the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cause and fix
+   * - 1
+     - stopped at the strobe query
+     - The database keeps the escapes of bus indices in names (``registers.hrdata\[1\]``), so the query for ``hrdata[1]`` found nothing. The queries now compare names with the escapes removed.
+   * - 2
+     - stopped at placement
+     - ``clear_pending`` connects only to other new cells, so it had no placed neighbour to start from. New cells are now placed in passes.
+   * - 3
+     - 73 cells added, 88 removed, 967 resized, 11 moved, 2,322 nets rerouted, setup +66.7 ps, one fanout of 26
+     - The repair ran on estimated parasitics for every net, read 118 setup violations that the extracted layout does not have, and rebuilt buffer chains across the spine. The released nets now keep their extracted parasitics, and every released cell is held from the repair. The new flip-flops had joined a clock leaf of 24 loads; they now go on the nearest leaf with room.
+   * - 4
+     - stopped at the first edit
+     - Holding the released cells through the timer before the edits also locked their pins against the edits. They are now held in the database after the edits, for the repair alone.
+   * - 5
+     - 64 cells added, none removed, setup -167.9 ps at SS
+     - The clear took ``sym_rst_n`` from its port (500 ps input delay) into every counter's reset logic. The patch now leaves the sym reset out of ``counter_clear``: a clear in the first reset cycle is followed by the counters' own reset one station later, before any copy, so no read can tell the difference.
+   * - 6
+     - 65 cells added, every check of the stage passed
+     - none
+
+A netlist written from run 6 could not be read by sign-off's tools, because each new cell and its output net had the same name. Nets of new cells now end in ``_out``, which changed no cell or wire.
