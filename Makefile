@@ -553,7 +553,8 @@ $(CHECKS_DIR):
 	mkdir -p $@
 
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
-	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad
+	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
+	counter-saturation counter-saturation-bad
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -791,9 +792,37 @@ xcheck-bad: $(XCHECK_SOURCE)
 	grep -q '^FAIL xcheck' $(CHECKS_DIR)/xcheck_bad/sim.log
 	echo "the reset check failed on the case as it should"
 
+# COUNTER STOP AND CLEAR
+# A unit bench of one pair's counters from the patched copy, which deposits counts near 0xFFFFFFFF that the top's
+# bench cannot reach. Its last line is the verdict, so a bench that stops early has none.
+COUNTER_FILES := $(ECO1_SOURCE)/rtl/pair_counters.sv $(ECO1_SOURCE)/tb/counter_saturation_tb.sv
+
+# counter_saturation NAME,FILES
+counter_saturation = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,counter_saturation_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
+	&& grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/$(1)/sim.log; \
+	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^PASS counter saturation'
+
+counter-saturation: eco1-source
+	$(need_simulator)
+	$(call counter_saturation,counter_saturation,$(COUNTER_FILES))
+
+# The case drops the stop, so a counter wraps from 0xFFFFFFFF to 0.
+counter-saturation-bad: eco1-source
+	$(need_simulator)
+	rm -rf $(CHECKS_DIR)/counter_saturation_bad && mkdir -p $(CHECKS_DIR)/counter_saturation_bad/rtl
+	cp $(ECO1_SOURCE)/rtl/pair_counters.sv $(CHECKS_DIR)/counter_saturation_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/counter_saturation_bad -p1 < tests/cases/counter_saturation/wrap.patch
+	$(call counter_saturation,counter_saturation_bad,$(patsubst %rtl/pair_counters.sv,$(CHECKS_DIR)/counter_saturation_bad/rtl/pair_counters.sv,$(COUNTER_FILES))) \
+		&& { echo "the counter bench passed a counter that wraps"; exit 1; } || true
+	tail -1 $(CHECKS_DIR)/counter_saturation_bad/sim.log | grep -q '^FAIL counter saturation'
+	grep -q '^FAIL stop with five more events' $(CHECKS_DIR)/counter_saturation_bad/sim.log
+	echo "the counter bench failed on the case as it should"
+
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
-OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum crossing-check
+OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
+	crossing-check counter-saturation
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
