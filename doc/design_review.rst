@@ -127,7 +127,7 @@ The clearing snapshot of release 1.1 (Counter clear) adds a request bit to the s
      - A second snapshot queued behind a clearing one overwrites ``ERRORS<p>`` before firmware can read it, so the claimed sum over any sequence of clearing snapshots does not hold.
      - high
      - The sum is stated with its conditions: each snapshot is read after ``STATUS[1]`` reads low and before the next request, with no counter at 0xFFFFFFFF and no reset in between. The overwrite is given as the outcome of a queued snapshot.
-     - bench run ``test=clear`` (sum over a long run of read-out clearing snapshots, and a clearing snapshot queued behind a clearing one)
+     - bench run ``test=clear`` (sums over 30 back-to-back and 16 spaced clearing snapshots against the model's totals, and the readings of a clearing snapshot queued behind a plain one and of a plain one behind a clearing one)
    * - E2
      - If a counter byte were clock-gated on its increment, a clear in a cycle without an event would not reach it, and the counts would be reported twice.
      - high
@@ -137,12 +137,12 @@ The clearing snapshot of release 1.1 (Counter clear) adds a request bit to the s
      - If the acknowledge fell with a sym reset just after the copy cycle, the fab side could miss it and take a second copy of the restarted counters.
      - medium
      - None needed: both handshakes keep their state through a sym reset alone. Interface now says so, in sections Counter snapshot and Resets of one domain.
-     - bench runs ``test=clear`` and ``test=sym_reset`` (sym resets just after a snapshot)
+     - bench runs ``test=clear`` (sym resets 2, 4, 6 and 8 cycles after a clearing write, the copy landing before the reset in three of them) and ``test=sym_reset``
    * - E4
      - A write in the cycle in which a queued snapshot starts could lose its clear or leave a stale one, depending on which update wins.
      - medium
      - ``clear_pending`` has the priority of ``snapshot_pending``, so such a write is queued behind the starting snapshot with its own clear bit.
-     - bench run ``test=clear`` (clearing writes at every offset into a busy snapshot) and the equivalence of the ECO's layout with the patched RTL
+     - sign-off's equivalence of the ECO's layout with the patched RTL, in which ``clear_pending`` has the logic of ``snapshot_pending``; the bench's queued cases (``test=clear``) do not aim a write at the start cycle itself
    * - E5
      - The ECO steps did not name the clear of ``held_clear`` when both resets are seen, the source of bit 0's event, the ``STATUS[1]`` read path, or the netlist and views of the result.
      - low
