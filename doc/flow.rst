@@ -280,14 +280,14 @@ Not done
 CI
 --
 
-``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs twelve steps in two chains side by side, which hold the machine's 15 cores between them:
+``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs thirteen steps in two chains side by side, which hold the machine's 15 cores between them:
 
 - the mutant check at the top (``mutants-top``), on nine cores (``CI_MUTANT_CORES``)
-- the other eleven steps one after another, on six cores (``CI_CORES``)
+- the other twelve steps one after another, on six cores (``CI_CORES``)
 
-The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, and last the bench of each level. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
+The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, and last the bench of each level and of the ECO's top. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
 
-The bench and its coverage share one sign-off run at each level (``bench-top``, ``bench-lane``, ``--only lock,design,bench,coverage``). The run reads the design once and takes both checks side by side. Coverage is held at both levels, as in the whole runs, from RTL freeze on.
+The bench and its coverage share one sign-off run at each level (``bench-top``, ``bench-lane``, ``--only lock,design,bench,coverage``). ``bench-eco1`` does the same for the ECO's configuration on the patched copy, which it makes first, so it judges the 1.1 RTL with the clear run. The run reads the design once and takes both checks side by side. Coverage is held at both levels, as in the whole runs, from RTL freeze on.
 
 Each step leaves its log, exit status and seconds in ``build/ci/``. When both chains have ended, the logs are printed in order, followed by a table of step times, the failed steps and the line ``N passed, M failed``. A step that left no status counts as failed, and ``make ci`` fails if any step failed.
 
@@ -301,6 +301,7 @@ The runs below were made on a machine shared with other runs (load average 3 to 
 - Run C: the new ``.ci/run`` whole, on the commit "Run CI in two chains, the mutant check on nine cores beside the rest on six" on top of a383c80, from 15:16 UTC. It passed 12 of 12 steps in 832 s, with 4,125 s of user time and 183 s of system time. Two earlier runs of it, on top of d40843e and 24b99dd, also passed 12 of 12, in 940 s and 881 s.
 - Run D: sign-off runs alone at six cores, on commit d40843e, from 13:57 UTC. Coverage took 108 s at the top and 103 s at the partition, and the bench of the top with its coverage in one run took 107 s.
 - Run E: sign-off runs alone at six cores, on top of 24b99dd, from 15:01 UTC (load average 3 to 8). The bench of the partition with its coverage took 98 s, and the mutant check at the top took 665 s.
+- Run F: ``.ci/run``'s ``make ci`` whole with the ECO's bench, from a clean clone of commit 097eb60 on all 15 cores beside a whole ``make signoff`` run, from 21:06 UTC. It passed 13 of 13 steps in 696 s. ``bench-eco1`` took 72 s, ``bench-top`` 84 s, ``bench-lane`` 73 s and ``mutants-top`` 544 s.
 
 .. list-table::
    :header-rows: 1

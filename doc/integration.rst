@@ -88,6 +88,8 @@ The slave runs on ``fab_clk`` and takes single 32-bit words only (``hsize`` = 2,
 
 A commit or snapshot written to ``CONTROL`` completes within 16 ``fab_clk`` cycles while the sym domain runs, and ``STATUS`` shows it busy until then.
 
+From release 1.1 a write of 1 to ``CONTROL[2]`` takes a snapshot that also clears the eight counters in the cycle in which they are copied (Interface, section Counter snapshot). Firmware that adds up clearing snapshots reads all eight ``ERRORS<p>`` and ``SATURATIONS<p>`` registers after ``STATUS[1]`` reads low and before it writes the next request, and does not reset the fab domain while ``STATUS[1]`` is high, or the counts of that interval can be lost. Release 1.0 ignores the bit.
+
 Port budgets
 ------------
 
