@@ -6,7 +6,7 @@ Release 1.1 adds the clearing counter snapshot (Counter clear) as an ECO on the 
 Synthesized difference
 ----------------------
 
-``make synth-eco1`` synthesized the patched spine with the 1.0 script and settings. Against the 1.0 netlist it has 60 more cells, two of them registers (``snapshot.clear_pending`` and ``snapshot.held_clear``):
+``make synth-eco1`` synthesizes the patched spine with the 1.0 script and settings. The patch as first written, with ``sym_rst_n`` in ``counter_clear``, synthesized to 60 more cells than 1.0. The patch as released, without it (What failed on the way, run 5), synthesizes to 10 more, two of them the new registers ``snapshot.clear_pending`` and ``snapshot.held_clear``:
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +25,32 @@ Synthesized difference
      - 566
      - 235
      - 1,009.52
-   * - 1.1 (``synth-eco1``)
+   * - patch as first written
      - 7,525
      - 1,517
      - 6,524
      - 752
      - 249
      - 1,011.75
+   * - patch as released (``synth-eco1``)
+     - 7,475
+     - 1,517
+     - 6,552
+     - 708
+     - 215
+     - 1,010.04
 
-Synthesis folds the clear into each counter byte's reset gating. The threshold mix moves by a few hundred cells because the run maps the whole spine afresh, which an ECO does not do.
+Synthesis folds the clear into each counter byte's reset gating, rebuilding those gates, so the count moves little. The threshold mix moves by some hundred cells because each run maps the whole spine afresh, which an ECO does not do.
 
 Ceilings
 --------
 
-The ceilings in ``signoff/sova_top_eco1.toml`` come from the synthesized difference of 60 cells alone:
+The ceilings in ``signoff/sova_top_eco1.toml`` come from the difference of the patch as first written, 60 cells. They were written into the configuration while the script was being developed, after its first complete runs (What failed on the way):
 
 - ``cells_added`` at most 120, twice the difference. An ECO cannot fold the clear into the existing gates the way synthesis does without removing cells, which the frozen placement forbids, so it may need more gates, and the repair may buffer the new nets.
 - ``nets_rerouted`` at most 240, four nets per cell of the difference: the new net that each added cell drives, and up to three existing nets whose pins change because a new cell reads them or takes one of their loads.
 
-They were written into the configuration while the script was being developed, after its first complete runs (below), and were not changed after them.
+They were not changed after those runs. The released patch's difference of 10 cells would give 20 and 40, which an additive ECO of this change cannot meet: it needs one gate for each of the 25 reset nets that reach the counters, besides the new registers and their logic.
 
 What the ECO did
 ----------------

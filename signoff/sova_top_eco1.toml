@@ -14,7 +14,8 @@ start = "build/sova_top/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the counter clear to the released top, placing only new cells in free sites"
 
-# The ceilings come from the change's synthesized difference of 60 cells (runs/eco1.rst, section Ceilings).
+# The ceilings come from the synthesized difference of the patch as first written, 60 cells (runs/eco1.rst,
+# section Ceilings).
 [[goal]]
 figure = "cells_added"
 max = 120
