@@ -41,3 +41,25 @@ sova_top,setup_slack_ns,0.084817
 sova_top,synth_cells,7465
 sova_top,timed_endpoints,6680
 sova_top,wire_length_um,67810.8
+sova_top_eco1,bench_latency_cycles,71
+sova_top_eco1,bench_latency_pair0_cycles,67
+sova_top_eco1,bench_latency_pair1_cycles,67
+sova_top_eco1,bench_latency_pair2_cycles,67
+sova_top_eco1,bench_latency_pair3_cycles,67
+sova_top_eco1,bench_latency_spread_cycles,0
+sova_top_eco1,bench_throughput_gsym_per_s,3.2
+sova_top_eco1,bench_update_window,20
+sova_top_eco1,cell_area_um2,1228.09
+sova_top_eco1,core_area_um2,41037.2
+sova_top_eco1,die_area_um2,42450.4
+sova_top_eco1,excepted_endpoints,2776
+sova_top_eco1,exceptions,5
+sova_top_eco1,hold_slack_ns,0.010517
+sova_top_eco1,latency_at_planned_window_cycles,67
+sova_top_eco1,max_delays_ns,11.25
+sova_top_eco1,period_ns,1.25
+sova_top_eco1,power_mw,95.7662
+sova_top_eco1,setup_slack_ns,0.085195
+sova_top_eco1,synth_cells,7475
+sova_top_eco1,timed_endpoints,6688
+sova_top_eco1,wire_length_um,69248.4
