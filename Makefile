@@ -442,7 +442,7 @@ synth-eco1: eco1-source abstract-lane $(SLOW_CELL_LIBS)
 
 # The ECO reads the database of the 1.0 post-route ECO stage and writes its own final database with fill, its
 # netlist and parasitics, and reports/eco1.rpt with what it changed and the slack before and after.
-.PHONY: eco1 gds-eco1 signoff-eco1
+.PHONY: eco1 gds-eco1 signoff-eco1 picture-eco1
 
 eco1: private PNR_THREADS = 4
 eco1: eco-top $(FAST_CELL_LIBS)
@@ -458,6 +458,12 @@ gds-eco1: eco1 gds-lane
 			-rd out_file=$(ECO1_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
 			> $(ECO1_DIR)/stream.log 2>&1 || { tail -20 $(ECO1_DIR)/stream.log; exit 1; }; \
 		mv $(ECO1_DIR)/final.gds.part $(ECO1_DIR)/final.gds)
+
+# The committed picture of the delivered top, reduced to 64 colours.
+picture-eco1: eco1
+	PICTURE_DEF=$(ECO1_DIR)/final.def PICTURE_PNG=$(ECO1_DIR)/final.png \
+		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO1_DIR)/final_picture.log)
+	convert $(ECO1_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco1_route.png
 
 # Its levels check reads the partition's own run, and its frozen check the 1.0 top's ECO layout.
 signoff-eco1: gds-eco1 synth-eco1
