@@ -23,7 +23,7 @@ Every partition pin is registered inside the partition, so each path across a pi
 
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
-The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), in the functional mode, setup at SS and hold at FF:
+The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on the layouts of release 1.0, in the functional mode, setup at SS and hold at FF. It was not derived again for release 1.1, whose partition is the same. The 1.1 view check (section Timing views) moved the flat slack of ``rst_n`` by -96.9 ps at SS, so the spine keeps about that much less on ``rst_n`` in 1.1, and of the scan inputs by -7.4 ps at FF.
 
 - The partition's side is the worst slack of each pin in the partition's sign-off of that run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
 - The spine's side of a pin is the flat slack of the pin in the same run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
@@ -92,7 +92,7 @@ The bound of 5 ps is half the partition's hold margin, so that the view's own er
 
 ``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``.
 
-The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`` in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on views written from the extraction that sign-off uses. Both checks passed on every item. Each row gives the pin with the largest error over the four instances, or over the top's ports of the group. An error is the view's figure less the flat or own one, so a positive error is optimism in the view.
+The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`` in the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), on views written from the extraction that sign-off uses, with the delivered top of release 1.1 as the top. Both checks passed on every item. Each row gives the pin with the largest error over the four instances, or over the top's ports of the group. An error is the view's figure less the flat or own one, so a positive error is optimism in the view.
 
 .. list-table::
    :header-rows: 1
@@ -101,34 +101,34 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - setup at SS, view / flat / error (ps)
      - hold at FF, view / flat / error (ps)
    * - ``smp``
-     - 904.0 / 904.0 / +0.0
-     - 35.4 / 35.5 / -0.1
+     - 903.8 / 903.8 / +0.0
+     - 35.7 / 35.9 / -0.1
    * - ``cfg``
-     - 899.7 / 899.6 / +0.1
-     - 54.7 / 54.8 / -0.1
+     - 930.3 / 930.2 / +0.1
+     - 55.3 / 55.4 / -0.1
    * - ``rst_n``
-     - 741.0 / 740.9 / +0.1
-     - 96.5 / 96.7 / -0.1
+     - 644.0 / 644.0 / -0.0
+     - 96.1 / 96.2 / -0.1
    * - ``det``
-     - 78.7 / 80.3 / -1.6
-     - 80.6 / 80.2 / +0.4
+     - 79.1 / 80.7 / -1.6
+     - 80.5 / 80.1 / +0.4
    * - ``det``, shared port net
-     - 108.5 / 414.7 / -306.2, at most -0.4
-     - 77.4 / 81.9 / -4.5, at most +2.7
+     - 108.9 / 415.1 / -306.2, at most -0.4
+     - 77.3 / 81.8 / -4.5, at most +2.7
    * - ``scan``, registers
-     - 845.5 / 845.9 / -0.3
-     - 57.6 / 57.8 / -0.1
+     - 845.4 / 845.7 / -0.3
+     - 50.3 / 50.4 / -0.1
    * - ``scan``, top ports (arrival or slack less port arrival)
-     - -702.6 / -701.1 / -1.5
-     - 291.9 / 291.5 / +0.4
+     - -702.9 / -701.4 / -1.5
+     - 292.4 / 292.0 / +0.5
    * - ``scan``, out and back in
      - 856.4 / 893.4 / -37.0, at most -15.9
      - 89.6 / 108.0 / -18.4, at most -9.1
    * - ``scan``, crossing bound
-     - 486.3 / 716.4 / -230.1, at most +191.5
+     - 485.4 / 715.5 / -230.1, at most +191.5
      - no hold check
    * - ``sym_clk`` insertion delay, without derates
-     - 222.8 / 222.2 / +0.6
+     - 222.8 / 222.3 / +0.5
      - 115.4 / 114.9 / +0.5
 
 .. list-table::
@@ -138,29 +138,29 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - setup at SS, view / own / error (ps)
      - hold at FF, view / own / error (ps)
    * - ``rx``
-     - 1,345.0 / 1,345.0 / -0.1
-     - -144.7 / -144.5 / -0.2
+     - 1,345.4 / 1,345.4 / -0.1
+     - -145.1 / -144.9 / -0.2
    * - ``dec``
-     - -646.8 / -646.1 / -0.7
-     - 298.4 / 298.6 / -0.2
+     - -647.2 / -646.4 / -0.7
+     - 298.6 / 298.8 / -0.2
    * - bus inputs
-     - 2,022.8 / 2,023.5 / -0.7
-     - -65.6 / -65.4 / -0.2
+     - 2,022.2 / 2,022.9 / -0.7
+     - -67.2 / -67.0 / -0.2
    * - bus outputs
-     - -382.3 / -381.9 / -0.4
-     - 164.8 / 164.9 / -0.1
+     - -382.8 / -382.3 / -0.4
+     - 165.0 / 165.1 / -0.1
    * - ``scan``, ports
-     - 1,409.4 / 1,408.5 / +0.9
-     - 284.6 / 284.8 / -0.2
+     - 1,411.2 / 1,410.3 / +0.9
+     - 284.8 / 285.0 / -0.2
    * - ``scan``, crossing bound
-     - 1,001.1 / 513.6 / +487.5
+     - 1,001.4 / 513.3 / +488.1
      - no hold check
    * - ``sym_clk`` insertion delay, without derates
-     - 334.4 / 334.0 / +0.4
-     - 169.0 / 168.7 / +0.4
+     - 335.6 / 335.2 / +0.4
+     - 169.2 / 168.9 / +0.4
    * - ``fab_clk`` insertion delay, without derates
-     - 150.5 / 150.2 / +0.3
-     - 77.4 / 77.1 / +0.3
+     - 150.7 / 150.4 / +0.3
+     - 77.5 / 77.2 / +0.3
 
 .. list-table::
    :header-rows: 1
@@ -171,16 +171,16 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - other kinds
    * - ``sova_lane_SS`` (setup)
      - -1.6 ps (``det_llr[23]``)
-     - +0.6 ps
+     - +0.5 ps
      - out and back in -37.0 ps, crossing bound -230.1 to +191.5 ps, shared port net -306.2 ps
    * - ``sova_lane_FF`` (hold)
-     - +0.4 ps (``det_llr[11]``, ``scan_out[2]``)
+     - +0.5 ps (``scan_out[2]``)
      - +0.5 ps
      - out and back in -18.4 ps, shared port net -4.5 to +2.7 ps
    * - ``sova_top_SS`` (setup)
      - +0.9 ps (``scan_in[5]``)
      - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
-     - crossing bound +487.5 ps, with 513.6 ps of the top's own slack
+     - crossing bound +488.1 ps, with 513.3 ps of the top's own slack
    * - ``sova_top_FF`` (hold)
      - -0.2 ps (``sym_rst_n``, ``dec2_hard[0]``, ``hwrite``, ``scan_out[6]``)
      - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
@@ -190,8 +190,9 @@ The rows outside the 5 ps bound are covered as follows:
 
 - Shared port net. The five outputs on the net of ``det_llr[0]`` are at most 2.7 ps optimistic at FF (``u_lane0/det_llr[18]``), inside the 10 ps allowed, and none is optimistic at SS.
 - Scan loops. The paths out of an instance and back into it are pessimistic in the view on every pin, by at least 15.9 ps at SS and 9.1 ps at FF, so none comes near the 5 ps of optimism allowed.
-- Crossing bounds. The view reads up to 191.5 ps optimistic at the partition's scan pins and 487.5 ps at the top's ``scan_in[0]``. These rows are judged by the slack without the view, which is +716.4 ps flat at the partition pin with the largest error and +513.6 ps in the top's own timing.
+- Crossing bounds. The view reads up to 191.5 ps optimistic at the partition's scan pins and 488.1 ps at the top's ``scan_in[0]``. These rows are judged by the slack without the view, which is +715.5 ps flat at the partition pin with the largest error and +513.3 ps in the top's own timing.
 - Nine bus inputs (``htrans[0]`` and ``hwdata[24]`` to ``hwdata[31]``) have no timed path on either side, so they are not compared.
+- Against release 1.0 (the second closing run, make signoff at commit 6cd12d8) the largest errors are the same to 0.6 ps. The flat slacks of the partition's pins moved where the ECO loaded the top's nets: ``rst_n`` by -96.9 ps at SS (its reset register now also drives the counters' new reset gates) and ``scan`` registers by -7.4 ps at FF, both still far from zero.
 
 Notes on these figures:
 
@@ -229,12 +230,12 @@ The specification allows 84 ``sym_clk`` cycles from the west ports to the east p
 
 The remaining 17 cycles at ``U = 16`` are kept for stations that closure may add, always to all four pairs. The testbench measures the total for every symbol of every pair (sign-off's bench check). ``make crossing-check`` counts the registers between each port and the partition pins in the routed top, one for ``rx<p>`` and two for ``dec<p>``, against the table of the Crossing plan.
 
-In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC) the bench of each level measured 71 cycles at ``U = 20`` for every symbol of every pair, with no spread, and 67 cycles for each pair taken back to ``U = 16``. The crossing check of the same run found one register on every ``rx<p>`` bit and two on every ``dec<p>`` bit. The partition's own 68 cycles are not measured apart, because the partition's bench runs inside the top, so the split between the levels rests on the register counts.
+In the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), and again on the delivered top's bench with its twelve runs in the 1.1 record run (commit 9c73272), the bench of each level measured 71 cycles at ``U = 20`` for every symbol of every pair, with no spread, and 67 cycles for each pair taken back to ``U = 16``. The crossing check of the same run found one register on every ``rx<p>`` bit and two on every ``dec<p>`` bit. The partition's own 68 cycles are not measured apart, because the partition's bench runs inside the top, so the split between the levels rests on the register counts.
 
 Static IR drop
 --------------
 
-The 3% per rail is shared as 1.0% in the partition and 2.0% at the top (the implementation plan, section Power). Each share stands as ``ir_drop_pct`` in the level's limits file, so each level's sign-off holds its own. ``make ir-sum`` reads the drop per rail from both sign-off reports (``build/signoff/sova_lane/report.json`` and ``build/signoff/sova_top/report.json``) and holds their sum per rail to 3%. A missing report, check or rail fails it.
+The 3% per rail is shared as 1.0% in the partition and 2.0% at the top (the implementation plan, section Power). Each share stands as ``ir_drop_pct`` in the level's limits file, so each level's sign-off holds its own. ``make ir-sum`` reads the drop per rail from the sign-off reports of the partition and the delivered top (``build/signoff/sova_lane/report.json`` and ``build/signoff/sova_top_eco1/report.json``) and holds their sum per rail to 3%. A missing report, check or rail fails it.
 
 The two runs divide the supply network at the partition's M5 straps, where the top's M8 straps reach them through via stacks:
 
@@ -286,7 +287,7 @@ In the south row the lowest VDD strap passes below the ends of the M5 straps, so
 
 The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run is fed as ``u_lane0``. Fed as ``u_lane2`` by the count of points alone, it would understate the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. The row neighbours' points are exactly equal, so no further run is needed for the mirrored instances.
 
-The second closing run gave these drops per level and per rail. Each level's figure is its own sign-off's, and the sum is that of ``make ir-sum`` in the same run.
+The 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC) gave these drops per level and per rail, the same as the second closing run on release 1.0. Each level's figure is its own sign-off's, the top's that of the delivered top, and the sum is that of ``make ir-sum`` in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -329,16 +330,16 @@ Cells and threshold voltages
      - at most 32% of cells
      - at most 32% of cells
      - ``make slvt-share``, on each level's routed netlist, or the placed one before routing
-   * - cells in the second closing run
+   * - cells in the 1.1 record run
      - 20,641
-     - 7,456
+     - 7,466
      - buffers and ties aside, as the size check counts them
-   * - SLVT share in the second closing run
+   * - SLVT share in the 1.1 record run
      - 6.2% (1,443 of 23,427 cells)
-     - 3.7% (312 of 8,340 cells)
+     - 3.7% (313 of 8,405 cells)
      - on the routed netlists
 
-The last two rows come from the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), and its synthesized netlists hold 20,651 and 7,465 cells with the buffers and ties, and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
+The last two rows come from the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), with the delivered top, and its synthesized netlists hold 20,651 and 7,475 cells with the buffers and ties (7,465 in the 1.0 top), and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
 
 Floorplan
 ---------
@@ -348,7 +349,7 @@ The partition starts at 52% utilization and the channel between the two partitio
 Results
 -------
 
-The figures below come from the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), which built both levels from a clean clone, ran sign-off on each and then the own checks on the same data. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of that run.
+The figures below come from the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), which built both levels and the ECO from a clean clone, ran sign-off on each and then the own checks on the partition and the delivered top. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of that run.
 
 .. list-table::
    :header-rows: 1
@@ -362,12 +363,12 @@ The figures below come from the second closing run (make signoff at commit 6cd12
      -
      - met
    * - flat hold WNS at SS and FF, ``sym_clk`` (functional and shift)
-     - +26.9 ps and +10.3 ps over both levels
+     - +25.4 ps and +10.3 ps over both levels
      -
      - met
    * - flat setup and hold WNS, ``fab_clk``
      -
-     - +580.9 ps, +47.7 ps (SS), +14.5 ps (FF)
+     - +579.6 ps, +25.6 ps (SS), +10.8 ps (FF)
      - met
    * - latency
      - 71 cycles at ``U = 20``, 67 at ``U = 16``
@@ -375,11 +376,11 @@ The figures below come from the second closing run (make signoff at commit 6cd12
      - met, 84 allowed
    * - cells
      - 20,641
-     - 7,456
+     - 7,466
      - met
    * - SLVT share
      - 6.2% (1,443 of 23,427 cells)
-     - 3.7% (312 of 8,340 cells)
+     - 3.7% (313 of 8,405 cells)
      - met
    * - utilization at the floorplan, now
      - 51.9%, 54.8%
@@ -401,5 +402,6 @@ The figures below come from the second closing run (make signoff at commit 6cd12
 Notes on these figures:
 
 - The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. Both paths are the first of the check's list of worst paths in the same run, in all four instances.
-- In the second closing run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
+- The ECO's only new worst path is the top's hold from ``fab_rst_n`` into ``snapshot.clear_pending``, at +10.5 ps at FF in the top's sign-off, which sets the flat ``fab_clk`` hold at FF (+14.5 ps in release 1.0).
+- In the 1.1 record run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
 - In the first closing run (make signoff at commit a9a626a) the views were written from the router's extraction, and the view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Since commit 6cd12d8 they are written from an extraction equal to sign-off's.

@@ -140,6 +140,8 @@ Results
 
 We ran the crossing check of commit 30691fa (``make crossing-check``) on copies of the layouts of the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC): the routed top ``final.def``, the routed partition ``final.def`` and the partition's abstract of that run's build. It passed every row. The check that ran inside that run, the version before commit 30691fa, judged only the wire over a partition and passed as well. On its broken case (``make crossing-check-bad``) the check of commit 30691fa failed on every item that the target expects.
 
+In the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC) the same check ran inside ``make own-checks`` on the delivered top, the layout of the counter clear ECO, and passed every row with the figures below. The ECO routed only the nets that it changed in the spine and moved no crossing net, so every row reads as on release 1.0.
+
 .. list-table::
    :header-rows: 1
 
