@@ -156,6 +156,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,213.2, 1,221.4
+   * - eco1-first
+     - 1368f4b
+     - ``sova_top_eco1``
+     - ECO, GDS, whole sign-off: 25 passed; bench, coverage, mutants and gatesim failed on the 1.0 bench's reserved-bit step, levels on an older partition run
+     - +85.2
+     - 0
+     - +10.5 at FF
+     - not read
+     - 0
+     - 1,228.1
+   * - record-1.1
+     - 9c73272
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``
+     - GDS, SIGNOFF PASS at all three with ``--record``, hand-off views, own checks 20 passed
+     - +45.7, +84.8, +85.2
+     - 0
+     - +10.3, +13.4, +10.5 at FF
+     - not read
+     - 0
+     - 3,213.2, 1,221.4, 1,228.1
 
 Records of the runs that decided something:
 
@@ -166,4 +186,5 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release run of 1.0
+- ``release.rst``: the release runs of 1.0 and 1.1
+- ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
