@@ -98,6 +98,67 @@ No released cell was removed, resized or moved. The two new flip-flops joined th
 
 The stage's timing uses the router's extraction, which reads about 15% more capacitance than sign-off's (tools/README.rst). Its worst setup path at SS is the 1.0 one, ``u_lane0/det_llr[23]`` into ``pair[0].scaling.llr[16]``. Its worst hold path at FF is new: ``fab_rst_n`` into the D pin of ``snapshot.clear_pending`` at +11.6 ps.
 
+Sign-off
+--------
+
+In the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC, from a clean clone) the ECO ran on that run's own rebuild of the 1.0 top and gave the figures above to the last digit. Sign-off of ``signoff/sova_top_eco1.toml`` then passed 30 checks (``runs/sova_top_eco1_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 47 s
+   PASS  equiv        6 of 6 items passed, 149 s
+   PASS  crossings    9 of 9 items passed, 78 s
+   PASS  bench        16 of 16 items passed, 170 s
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 top (``sova_top``)
+     - ECO top (``sova_top_eco1``)
+   * - setup WNS, functional, SS
+     - +84.8 ps
+     - +85.2 ps
+   * - hold WNS, functional, FF
+     - +13.4 ps
+     - +10.5 ps (``fab_rst_n`` to ``snapshot.clear_pending``)
+   * - setup WNS, shift, SS
+     - +7.40 ns
+     - +7.40 ns
+   * - synthesized, placed cells
+     - 7,465, 8,340
+     - 7,475, 8,405
+   * - cell area
+     - 1,221.4 um2
+     - 1,228.1 um2
+   * - power (workload run)
+     - 95.76 mW
+     - 95.77 mW
+   * - static IR drop, VDD and VSS
+     - 1.518%, 1.609%
+     - 1.518%, 1.609%
+   * - frozen: ports, pins, pin order, outline, placement
+     -
+     - 0 changes each
+   * - cells added, removed, resized, moved
+     -
+     - 65, 0, 0, 0 (ceiling 120 added)
+   * - nets rerouted
+     -
+     - 138 (ceiling 240)
+   * - mutants caught, all, control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100% (510 of 510), 100% (189 of 189)
+
+Sign-off counts 138 nets rerouted where the stage counts 127: the stage counts a net once it has lost its wires, and sign-off also counts the nets whose wires the router touched beside them. The new worst hold path at FF is the fab reset port into the new ``clear_pending`` register, 10.5 ps above zero, against the 8 ps of hold uncertainty already in the figure. Its crossing entry held the new ``held_clear`` bit as qualified data into 288 counter registers, and the frozen check found no released cell moved or removed. The mutant draw of the patched RTL holds no mutant in the clearing logic (``tb/README.rst``).
+
+The own checks of the same run passed 20 of 20 on the partition and the delivered top, among them scan shift through all eight chains (chain 0 with 568 flops), flat timing (setup +44.6 ps, hold +10.3 ps at FF, ``fab_clk`` hold +10.8 ps at FF), the four-state reset check on the patched RTL, the crossing check and the counter unit bench.
+
 What failed on the way
 ----------------------
 
@@ -127,5 +188,8 @@ The script's first runs on the same start database, before the commit that added
    * - 6
      - 65 cells added, every check of the stage passed
      - none
+   * - first sign-off of run 6
+     - 25 checks passed; bench, coverage, mutants and gatesim failed, and levels
+     - The patch held the RTL alone, and the 1.0 bench writes ``CONTROL[2]`` as a reserved bit and expects no snapshot. The patch now holds the 1.1 bench. The levels check failed because that working build's partition run was older than its partition GDS; a clean build runs the partition first.
 
 A netlist written from run 6 could not be read by sign-off's tools, because each new cell and its output net had the same name. Nets of new cells now end in ``_out``, which changed no cell or wire.
