@@ -155,7 +155,7 @@ In the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 t
      - 100%, 100%
      - 100% (510 of 510), 100% (189 of 189)
 
-Sign-off counts 138 nets rerouted where the stage counts 127: the stage counts a net once it has lost its wires, and sign-off also counts the nets whose wires the router touched beside them. The new worst hold path at FF is the fab reset port into the new ``clear_pending`` register, 10.5 ps above zero, against the 8 ps of hold uncertainty already in the figure. Its crossing entry held the new ``held_clear`` bit as qualified data into 288 counter registers, and the frozen check found no released cell moved or removed. The mutant draw of the patched RTL holds no mutant in the clearing logic (``tb/README.rst``).
+Sign-off counts 138 nets rerouted where the stage counts 127. The stage counts the nets whose pins changed or whose cells were added, and sign-off compares the wires with the start database; the eleven nets between the two counts were not traced. The new worst hold path at FF is the fab reset port into the new ``clear_pending`` register, 10.5 ps above zero, against the 8 ps of hold uncertainty already in the figure. Its crossing entry held the new ``held_clear`` bit as qualified data into 288 counter registers, and the frozen check found no released cell moved or removed. The mutant draw of the patched RTL holds no mutant in the clearing logic (``tb/README.rst``).
 
 The own checks of the same run passed 20 of 20 on the partition and the delivered top, among them scan shift through all eight chains (chain 0 with 568 flops), flat timing (setup +44.6 ps, hold +10.3 ps at FF, ``fab_clk`` hold +10.8 ps at FF), the four-state reset check on the patched RTL, the crossing check and the counter unit bench.
 
