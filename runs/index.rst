@@ -176,6 +176,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,213.2, 1,221.4, 1,228.1
+   * - release-1.1
+     - edb69ed
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``
+     - GDS, SIGNOFF PASS at all three with ``--release``, hand-off views, own checks 20 passed
+     - +45.7, +84.8, +85.2
+     - 0
+     - +10.3, +13.4, +10.5 at FF
+     - not read
+     - 0
+     - 3,213.2, 1,221.4, 1,228.1
 
 Records of the runs that decided something:
 

@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ce42a35. It was built and judged from a clean clone with an empty build folder, beside the locked limits, with one command:
 
@@ -55,8 +58,8 @@ The flow is the one of the second closing run and runs at pinned thread counts. 
      - 8,820.9 um2
      - 42,450.4 um2
 
-Own checks
-----------
+Own checks of 1.0
+~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -77,10 +80,122 @@ Own checks
    PASS crossing check
    18 passed, 0 failed
 
-Not run
--------
+Not run in 1.0
+~~~~~~~~~~~~~~
 
 - The DRC deck judged its sampled windows only (36 of 98 in the partition, 90 of 450 at the top). The M4 class that an earlier draw found is fixed for every pin of every macro, as the floorplan check's ``pin_edges`` item shows on the routed DEF.
 - Antenna rules: the kit's technology LEF has none, so sign-off's check had nothing to judge.
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
 - CI was not part of this run. It ran separately at a9a626a (12 of 12 steps, 14 minutes).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit edb69ed. It adds the clearing counter snapshot (Counter clear) as an ECO on the routed top of release 1.0, and the delivered top is the ECO's, ``sova_top_eco1``. It was built and judged from a clean clone with an empty build folder and an empty home folder, beside the locked limits, with one command:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS=--release
+
+The run went from 22:17:48 to 23:25:56 UTC. It rebuilt the partition and the 1.0 top from the RTL to GDS, applied the patch to a copy and synthesized it, ran the ECO on the 1.0 top's post-route ECO database, ran the whole sign-off of ``sova_lane``, ``sova_top`` and ``sova_top_eco1`` with the release bars (nothing open, the goals held, every figure within 2% of ``signoff.csv``, which the 1.1 record run had written at commit 9c73272), wrote the hand-off views of the partition and the delivered top at 23:21:44 UTC, and ran the project's own checks on them.
+
+.. code-block:: text
+
+   sova_lane: PASS  lock 2 of 2, PASS  goals 1 of 1, PASS  record 22 of 22
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   sova_top: PASS  lock 2 of 2, PASS  goals 4 of 4, PASS  record 24 of 24
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sova_top_eco1: PASS  lock 2 of 2, PASS  goals 6 of 6, PASS  record 24 of 24
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every level gave the record run's figures to the last digit that sign-off prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova_lane``
+     - ``sova_top`` (1.0)
+     - ``sova_top_eco1`` (delivered)
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup WNS, functional, SS
+     - +45.7 ps
+     - +84.8 ps
+     - +85.2 ps
+   * - hold WNS, functional, FF
+     - +10.3 ps
+     - +13.4 ps
+     - +10.5 ps
+   * - setup WNS, shift, SS
+     - +8.75 ns
+     - +7.40 ns
+     - +7.40 ns
+   * - static IR drop, worst rail
+     - 0.155% (VSS)
+     - 1.609% (VSS)
+     - 1.609% (VSS)
+   * - synthesized, placed cells
+     - 20,651, 23,427
+     - 7,465, 8,340
+     - 7,475, 8,405
+   * - cell area
+     - 3,213.2 um2
+     - 1,221.4 um2
+     - 1,228.1 um2
+   * - power (workload run)
+     - 23.3 mW
+     - 95.8 mW
+     - 95.8 mW
+   * - ECO: cells added, nets rerouted
+     -
+     -
+     - 65 (at most 120), 138 (at most 240)
+   * - frozen: ports, pins, pin order, outline, placement
+     -
+     -
+     - 0 changes each
+   * - mutants caught, all, control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - die
+     - 8,820.9 um2
+     - 42,450.4 um2
+     - 42,450.4 um2
+
+Own checks of 1.1
+~~~~~~~~~~~~~~~~~
+
+On the partition and the delivered top:
+
+.. code-block:: text
+
+   PASS flat timing, func mode
+   PASS flat timing, shift mode
+   PASS view accuracy sova_lane
+   PASS view accuracy sova_top
+   PASS scan shift sova_lane: 4 chains
+   PASS scan shift sova_top: 8 chains
+   PASS xcheck: 7753 output samples after both resets, none unknown
+   PASS sova_lane: 1443 SLVT of 23427 cells, 6.2% (at most 32%)
+   PASS sova_top: 313 SLVT of 8405 cells, 3.7% (at most 32%)
+   PASS partition utilization at the floorplan: 51.9% (4145.9 of 7983.4 um2, at most 52%)
+   PASS west channel between u_lane2 and u_lane0: 3.780 um (more than 0, at most 10 um)
+   PASS east channel between u_lane3 and u_lane1: 3.780 um (more than 0, at most 10 um)
+   PASS VDD: 0.124% (sova_lane) + 1.518% (sova_top) = 1.642% (at most 3%)
+   PASS VSS: 0.155% (sova_lane) + 1.609% (sova_top) = 1.764% (at most 3%)
+   PASS crossing check
+   PASS counter saturation: 12 checks
+   20 passed, 0 failed
+
+Not run in 1.1
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows only (36 of 98 in the partition, 90 of 450 at each top).
+- Antenna rules: the kit's technology LEF has none, so sign-off's check had nothing to judge.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
+- The mutant draw of the patched RTL holds no mutant in the clearing logic; two faults put into it by hand were caught by the clear run (``tb/README.rst``).
+- CI was not part of this run. It ran separately at commit 097eb60 (13 of 13 steps, 696 s).

@@ -4,7 +4,7 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 <img src="runs/sova_top_eco1_route.png" alt="Routed top of release 1.1: four partitions around the spine" width="600">
 
-**Release 1.1 is commit @REL@.** It adds the clearing counter snapshot (`CONTROL[2]`, `doc/counter_clear.rst`) to release 1.0 as an ECO on the released top's routed database: the RTL and bench change is `eco/counter_clear.patch`, applied to a copy under `build/`, and `flow/sova_top/eco1.tcl` edits the 1.0 top's post-route ECO database by query (`runs/eco1.rst`). The delivered top is the ECO's, `build/sova_top_eco1/final.*`, signed off as `sova_top_eco1`. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top` (1.0) and `sova_top_eco1`, wrote the hand-off views of the partition and the ECO's top, and passed all 20 of the project's own checks, first with `--record` at commit 9c73272 (21:06 to 22:14 UTC) and again with `--release` at @REL@ (@RELTIME@ UTC, `runs/release.rst`).
+**Release 1.1 is commit edb69ed.** It adds the clearing counter snapshot (`CONTROL[2]`, `doc/counter_clear.rst`) to release 1.0 as an ECO on the released top's routed database: the RTL and bench change is `eco/counter_clear.patch`, applied to a copy under `build/`, and `flow/sova_top/eco1.tcl` edits the 1.0 top's post-route ECO database by query (`runs/eco1.rst`). The delivered top is the ECO's, `build/sova_top_eco1/final.*`, signed off as `sova_top_eco1`. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top` (1.0) and `sova_top_eco1`, wrote the hand-off views of the partition and the ECO's top, and passed all 20 of the project's own checks, first with `--record` at commit 9c73272 (21:06 to 22:14 UTC) and again with `--release` at edb69ed (22:17 to 23:26 UTC, `runs/release.rst`).
 
 Release 1.0 is commit ce42a35 and stays buildable from the same checkout: its RTL, bench and flow scripts are unchanged, `make signoff-top` builds and signs off its top, and `make handoff DELIVERED_TOP=sova_top` writes its views.
 
