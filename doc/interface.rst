@@ -228,7 +228,7 @@ Scan
      - 8
      - chain outputs
 
-No chain mixes the two clocks. Clock gates pass the clock while ``scan_en`` is high.
+No chain mixes the two clocks. Clock gates pass the clock while ``scan_en`` is high. Shifting loads every register, so both resets must be asserted, as at power-up, before functional use after scan.
 
 Partition ``sova_lane``
 -----------------------

@@ -62,7 +62,9 @@ Each partition runs the following stages for its pair. The cycle counts are thos
 
 The two loops that set the clock are the ACS (branch-metric select, add, four-way wrapped compare, survivor select) and the BMU's second stage (first-tap select, subtract, slice). Everything else is off these loops.
 
-The survivor memory is four ``fakeregfile_128x64`` macros behind the wrapper ``sram_1r1w_128x64``. A 64-bit word holds two symbols' records, and one address across the four macros is a row of eight symbols, so the 128 rows form a circular buffer of 1,024 symbols. The traceback reads one row per cycle and decides one row per job, so a job at ``U = 16`` reads six rows in each eight-cycle period and one engine keeps up.
+The survivor memory is four ``fakeregfile_128x64`` macros behind the wrapper ``sram_1r1w_128x64``. One address across the four macros is a row of eight symbols, so the 128 rows form a circular buffer of 1,024 symbols. The traceback takes one row per cycle and decides one row per job, so a job at ``U = 16`` takes six rows in each eight-cycle period and one engine keeps up.
+
+From release 1.2 each macro holds one kind of field of a row: macro 0 the predecessors, macro 1 the points, macros 2 and 3 the metric differences of positions 0 to 3 and 4 to 7. A row is written whole to all four macros at the edge after its last record, and its first seven records wait in gated registers until then. A job reads only the fields that a row offset uses. The decided row needs every field, the rows that hold merges (offsets 1 to ``(U + 7) / 8``) need the predecessors and differences, and the rows above them only the predecessors. The newest row is not read at all, because its predecessors up to the entry symbol come from a short delay line of the record stream. At ``U = 20`` a job reads 15 macro words where release 1.1 read 27, and each read costs about 2.7 pJ of clock-pin energy (runs/power.rst). A row is written at least four cycles before a job first reads it, so no read meets a write of the same row.
 
 Latency and throughput
 ----------------------
@@ -111,7 +113,7 @@ The static IR-drop limit of 3% per rail is shared as 1.0% inside the partition a
 Scan and clock gating
 ---------------------
 
-Every register is on a scan chain: four chains in each partition and eight at the top, and no chain mixes ``sym_clk`` and ``fab_clk``. Clock gates are ASAP7 ICG cells behind the wrapper ``clock_gate``, with the test enable tied to ``scan_en``. They gate the memory's read and write clocks, the traceback engine in its idle cycles and the output ring. Every gate's enable includes its domain's reset.
+Every register is on a scan chain: four chains in each partition and eight at the top, and no chain mixes ``sym_clk`` and ``fab_clk``. Clock gates are ASAP7 ICG cells behind the wrapper ``clock_gate``, with the test enable tied to ``scan_en``. They gate the memory's read and write clocks, the memory's row buffer slot by slot, the traceback engine in its idle cycles and the output ring. Every gate's enable includes its domain's reset.
 
 Budgets
 -------

@@ -121,6 +121,7 @@ module sova_lane #(
   // SURVIVOR MEMORY AND TRACEBACK
   logic [9:0]   record_index;
   logic         read_request;
+  logic [3:0]   read_macros;
   logic [6:0]   read_row;
   logic [255:0] row_data;
   logic         decided_valid;
@@ -135,6 +136,7 @@ module sova_lane #(
     .rec_data     (rec_data),
     .record_index (record_index),
     .read_request (read_request),
+    .read_macros  (read_macros),
     .read_row     (read_row),
     .row_data     (row_data)
   );
@@ -150,6 +152,7 @@ module sova_lane #(
     .rec_data      (rec_data),
     .rec_best      (rec_best),
     .read_request  (read_request),
+    .read_macros   (read_macros),
     .read_row      (read_row),
     .row_data      (row_data),
     .decided_valid (decided_valid),
@@ -185,27 +188,32 @@ module sova_lane #(
   );
 
   // OUTPUT REGISTERS
-  // An LLR is odd whenever it is not zero. Its lowest bit is the valid flag and is taken from that register.
+  // An LLR is odd whenever it is not zero, so its lowest bit is the valid flag. Each of those bits has a register
+  // of its own beside det_valid, so that every output pin has its own driver.
   logic [3:0][4:0] llr_upper;
+  logic [3:0]      llr_lowest;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       det_hard <= '0;
       llr_upper <= '0;
+      llr_lowest <= '0;
       det_valid <= 1'b0;
       det_frame <= 1'b0;
       det_revised <= 1'b0;
     end else begin
       det_hard <= out_hard;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         llr_upper[i] <= out_llr[6 * i + 1 +: 5];
+        llr_lowest[i] <= out_valid;
+      end
       det_valid <= out_valid;
       det_frame <= out_frame;
       det_revised <= out_revised;
     end
 
   for (genvar i = 0; i < 4; i++) begin : g_llr
-    assign det_llr[6 * i +: 6] = {llr_upper[i], det_valid};
+    assign det_llr[6 * i +: 6] = {llr_upper[i], llr_lowest[i]};
   end
 
 endmodule

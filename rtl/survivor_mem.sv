@@ -1,4 +1,4 @@
-// Circular record buffer of 1,024 symbols in four register-file macros.
+// Circular record buffer of 1,024 symbols in four register-file macros, one kind of field in each.
 module survivor_mem (
   input  logic         clk,
   input  logic         reset_n,
@@ -9,6 +9,7 @@ module survivor_mem (
   output logic [9:0]   record_index,  // symbol number of the record at rec_data, modulo 1,024
 
   input  logic         read_request,
+  input  logic [3:0]   read_macros,   // macros that the request reads
   input  logic [6:0]   read_row,
   output logic [255:0] row_data       // symbol 8 * row + p in [32p+31:32p], two cycles after the request
 );
@@ -20,31 +21,50 @@ module survivor_mem (
     else if (rec_slot)
       record_index <= record_index + 10'd1;
 
-  // PAIRING
-  // The even symbol waits here, and the word is written when the odd symbol arrives.
-  logic [31:0] even_record;
+  // ROW BUFFER
+  // The first seven records of a row wait here, each in its own gated slot, and the row is written to all four
+  // macros when its last record arrives.
+  logic [6:0][31:0] row_buffer;
 
-  always_ff @(posedge clk)
-    if (rec_slot && !record_index[0])
-      even_record <= rec_data;
+  for (genvar p = 0; p < 7; p++) begin : g_slot
+    logic slot_clk;
 
-  logic [3:0] write_next;
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((rec_slot && record_index[2:0] == 3'(p)) | ~reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk)
+      row_buffer[p] <= rec_data;
+  end
+
+  // FIELD LAYOUT
+  // A record holds, for state s, the predecessor in [8s+1:8s], the point in [8s+3:8s+2] and the difference in
+  // [8s+7:8s+4]. Macro 0 takes the row's predecessors, macro 1 its points, macros 2 and 3 the differences of
+  // positions 0 to 3 and 4 to 7, so that a job reads only the fields that a row offset needs.
+  logic [7:0][31:0] row_records;
+  logic [3:0][63:0] write_word;
+
+  assign row_records = {rec_data, row_buffer};
+
+  always_comb
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 4; s++) begin
+        write_word[0][8 * p + 2 * s +: 2] = row_records[p][8 * s +: 2];
+        write_word[1][8 * p + 2 * s +: 2] = row_records[p][8 * s + 2 +: 2];
+        write_word[2 + p / 4][16 * (p % 4) + 4 * s +: 4] = row_records[p][8 * s + 4 +: 4];
+      end
+
+  // WRITE
+  // Every row is written whole, at the edge after its last record, so a job never reads a row in the cycle in
+  // which it is written.
+  logic       write_next;
   logic [6:0] write_row;
 
+  assign write_next = rec_slot && record_index[2:0] == 3'd7;
   assign write_row = record_index[9:3];
-
-  for (genvar m = 0; m < 4; m++) begin : g_write_select
-    assign write_next[m] = rec_slot && record_index[0] && record_index[2:1] == 2'(m);
-  end
-
-  // READ COLLISION
-  // A macro whose word at the same row is written at the same edge skips the read. That word is never one the
-  // traceback needs, since the schedule reads a word at least one cycle after it was written.
-  logic [3:0] read_next;
-
-  for (genvar m = 0; m < 4; m++) begin : g_read_select
-    assign read_next[m] = read_request && !(write_next[m] && write_row == read_row);
-  end
 
   // CHANNEL REGISTERS AND MACROS
   logic [3:0]       read_pending;
@@ -67,20 +87,20 @@ module survivor_mem (
         write_enable <= 1'b0;
         read_enable <= 1'b0;
       end else begin
-        write_enable <= write_next[m];
-        read_enable <= read_next[m];
+        write_enable <= write_next;
+        read_enable <= read_request && read_macros[m];
       end
 
     clock_gate u_write_register_gate (
       .clk         (clk),
-      .enable      (write_next[m] | ~reset_n),
+      .enable      (write_next | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
     always_ff @(posedge write_clk) begin
       write_address <= write_row;
-      write_data <= {rec_data, even_record};
+      write_data <= write_word[m];
     end
 
     sram_1r1w_128x64 u_sram (
@@ -103,7 +123,18 @@ module survivor_mem (
   end
 
   // READ DATA REGISTER
-  logic read_clk;
+  // The fields go back into records. A macro left out of a read keeps its last data, which the traceback does
+  // not use at that row offset.
+  logic [255:0] row_next;
+  logic         read_clk;
+
+  always_comb
+    for (int p = 0; p < 8; p++)
+      for (int s = 0; s < 4; s++) begin
+        row_next[32 * p + 8 * s +: 2] = macro_data[0][8 * p + 2 * s +: 2];
+        row_next[32 * p + 8 * s + 2 +: 2] = macro_data[1][8 * p + 2 * s +: 2];
+        row_next[32 * p + 8 * s + 4 +: 4] = macro_data[2 + p / 4][16 * (p % 4) + 4 * s +: 4];
+      end
 
   clock_gate u_read_register_gate (
     .clk         (clk),
@@ -113,6 +144,6 @@ module survivor_mem (
   );
 
   always_ff @(posedge read_clk)
-    row_data <= macro_data;
+    row_data <= row_next;
 
 endmodule

@@ -12,6 +12,7 @@ module traceback #(
   input  logic [1:0]   rec_best,
 
   output logic         read_request,
+  output logic [3:0]   read_macros,
   output logic [6:0]   read_row,
   input  logic [255:0] row_data,
 
@@ -105,6 +106,22 @@ module traceback #(
 
   assign read_request = job_active;
 
+  // Fields read by row offset. Macro 0 holds the predecessors, macro 1 the points and macros 2 and 3 the
+  // differences. The decided row needs all of them, rows with merges (offsets 1 to MERGE_TOP) the predecessors
+  // and differences, the rows above only the predecessors. The newest row is not read: its predecessors up to
+  // the entry symbol come from the record stream.
+  localparam int MERGE_TOP = (U + 7) / 8;
+
+  always_comb
+    if (job_step == 3'd0)
+      read_macros = 4'b0000;
+    else if (job_step == 3'(NEWEST))
+      read_macros = 4'b1111;
+    else if (job_step >= 3'(NEWEST - MERGE_TOP))
+      read_macros = 4'b1101;
+    else
+      read_macros = 4'b0001;
+
   // Read tags
   logic [3:0]      tag_valid;
   logic [3:0]      tag_newest;
@@ -140,13 +157,27 @@ module traceback #(
   logic [7:0][3:0][1:0] point;
   logic [7:0][3:0][3:0] diff;
 
+  // NEWEST ROW
+  // The launch comes with the record of symbol 8R + LAUNCH, and the newest row is used four cycles later, so
+  // the record at position p of that row is RECENT_LAST - p cycles old in the recent predecessors.
+  localparam int RECENT_LAST = LAUNCH - 8 * NEWEST + 3;
+
+  logic [RECENT_LAST:0][3:0][1:0] recent_pred;   // [age - 1][state]
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++)
+      recent_pred[0][s] <= rec_data[8 * s +: 2];
+    for (int age = 1; age <= RECENT_LAST; age++)
+      recent_pred[age] <= recent_pred[age - 1];
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_field
     for (genvar s = 0; s < 4; s++) begin : g_state
       // Above the entry symbol the newest row holds records not yet written, which become a straight path.
       if (p > ENTRY_POSITION) begin : g_above_entry
         assign pred[p][s] = row_newest ? 2'(s) : row_data[32 * p + 8 * s +: 2];
       end else begin : g_below_entry
-        assign pred[p][s] = row_data[32 * p + 8 * s +: 2];
+        assign pred[p][s] = row_newest ? recent_pred[RECENT_LAST - p][s] : row_data[32 * p + 8 * s +: 2];
       end
       assign point[p][s] = row_data[32 * p + 8 * s + 2 +: 2];
       assign diff[p][s] = row_data[32 * p + 8 * s + 4 +: 4];
