@@ -347,9 +347,23 @@ power-sources-lane: finish-lane place-top
 	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane.toml \
 		$(IR_FEED_INSTANCE)
 
+# The partition of release 1.1, built from the release commit's own files in a folder of its own. The partition's
+# sign-off holds the ports, pins and outline of the layout to it, so that its abstract stays as released.
+RELEASE_1_1  := edb69ed
+LANE_1_1_DIR := build/release_1.1
+LANE_1_1_DEF := $(LANE_1_1_DIR)/build/sova_lane/final.def
+
+.PHONY: lane-1.1
+
+lane-1.1:
+	$(call staged,$(LANE_1_1_DEF),,rm -rf $(LANE_1_1_DIR) && mkdir -p $(LANE_1_1_DIR) \
+		&& git archive $(RELEASE_1_1) | tar -x -C $(LANE_1_1_DIR) \
+		&& $(MAKE) --no-print-directory -C $(LANE_1_1_DIR) finish-lane > $(LANE_1_1_DIR).log 2>&1 \
+		|| { tail -20 $(LANE_1_1_DIR).log; exit 1; })
+
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
 # passes more options, such as --record after a change that moves the figures.
-signoff-lane: gds-lane views-lane
+signoff-lane: gds-lane views-lane lane-1.1
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane.toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================

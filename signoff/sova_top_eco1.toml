@@ -24,6 +24,13 @@ max = 120
 figure = "nets_rerouted"
 max = 240
 
+# POWER GOAL
+# Release 1.2: four partitions at their goal of 20.9 mW and the spine's 2.76 mW of release 1.1, which was 95.77 mW
+# in all with 93.01 mW in the partitions (runs/power.rst).
+[[goal]]
+figure = "power_mw"
+max = 86.4
+
 # CLEAR BIT
 [[crossing]]
 scheme = "qualified"
