@@ -367,6 +367,34 @@ signoff-lane: gds-lane views-lane lane-1.1
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane.toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
+# PARTITION POWER ESTIMATE
+# ===========================================================================
+# The workload run of the top-level testbench on the RTL gives the activity of u_lane0's registers, input ports
+# and the outputs of the macros and clock gates, named as in the placed netlist. The same file prices every
+# stage, so that two layouts differ only by what the flow did. The clock comes from the constraints, and the
+# logic and the clock gates' enables from propagation.
+POWER_DIR       := build/power
+POWER_VCD       := $(POWER_DIR)/lane0.vcd
+LANE_ACTIVITY   := $(POWER_DIR)/sova_lane_activity.tcl
+ACTIVITY_SOURCE := $(TOP_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/sova_top_tb.sv tb/lane_activity_tb.sv
+ACTIVITY_INPUTS := $(ACTIVITY_SOURCE) $(wildcard tests/cases/workload/*) flow/common/vcd_activity.py $(LANE_DIR)/place.v
+
+.PHONY: power-activity
+
+# The bench prints its own verdict, which must be a pass, since a failing run can stop anywhere. The gated clocks
+# are taken from the dump because the timer passes half of an enable's transitions on to the gated clock, where
+# the gate's latch blocks them.
+power-activity: place-lane
+	$(need_simulator)
+	$(call staged,$(LANE_ACTIVITY),$(ACTIVITY_INPUTS),\
+		mkdir -p $(POWER_DIR) && printf "%s\n" $(ACTIVITY_SOURCE) +test=workload +vcd=$(POWER_VCD) > $(POWER_DIR)/files.f \
+		&& { $(call run_sim_status,$(POWER_DIR)/files.f,lane_activity_tb,$(POWER_DIR)/sim.log) || true; } \
+		&& grep -qx "BENCH PASS" $(POWER_DIR)/sim.log \
+		&& python3 flow/common/vcd_activity.py --vcd $(POWER_VCD) --scope lane_activity_tb.bench.dut.u_lane0 \
+			--netlist $(LANE_DIR)/place.v --module sova_lane --cell-output fakeregfile_128x64/rdata_out \
+			--cell-output ICGx1_ASAP7_75t_R/GCLK --skip-port sym_clk --out $(LANE_ACTIVITY) | tee $(POWER_DIR)/activity.log)
+
+# ===========================================================================
 # TOP BACK END
 # ===========================================================================
 # The top from its placement to GDS. Each stage reads the database of the one before and times the slow and the
