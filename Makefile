@@ -379,7 +379,7 @@ LANE_ACTIVITY   := $(POWER_DIR)/sova_lane_activity.tcl
 ACTIVITY_SOURCE := $(TOP_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/sova_top_tb.sv tb/lane_activity_tb.sv
 ACTIVITY_INPUTS := $(ACTIVITY_SOURCE) $(wildcard tests/cases/workload/*) flow/common/vcd_activity.py $(LANE_DIR)/place.v
 
-.PHONY: power-activity
+.PHONY: power-activity power-lane
 
 # The bench prints its own verdict, which must be a pass, since a failing run can stop anywhere. The gated clocks
 # are taken from the dump because the timer passes half of an enable's transitions on to the gated clock, where
@@ -393,6 +393,19 @@ power-activity: place-lane
 		&& python3 flow/common/vcd_activity.py --vcd $(POWER_VCD) --scope lane_activity_tb.bench.dut.u_lane0 \
 			--netlist $(LANE_DIR)/place.v --module sova_lane --cell-output fakeregfile_128x64/rdata_out \
 			--cell-output ICGx1_ASAP7_75t_R/GCLK --skip-port sym_clk --out $(LANE_ACTIVITY) | tee $(POWER_DIR)/activity.log)
+
+# One stage of the partition (STAGE: place, cts, route, eco or final), or another database through POWER_DB.
+# POWER_SPEF replaces the estimated wires with an extraction.
+STAGE        ?= cts
+POWER_DB     ?= $(LANE_DIR)/$(STAGE).odb
+POWER_SPEF   ?=
+POWER_REPORT ?= $(POWER_DIR)/sova_lane_$(STAGE).rpt
+
+power-lane: power-activity $(TYPICAL_CELL_LIBS) $(SLOW_MACRO_LIBS)
+	POWER_SETUP=flow/sova_lane/setup.tcl POWER_STAGE=$(STAGE) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) \
+		POWER_ACTIVITY=$(LANE_ACTIVITY) POWER_LIMITS=signoff/sova_lane.limits.toml POWER_REPORT=$(POWER_REPORT) \
+		$(call run_pnr,flow/common/stage_power.tcl,$(POWER_REPORT:.rpt=.log))
+	cat $(POWER_REPORT)
 
 # ===========================================================================
 # TOP BACK END
