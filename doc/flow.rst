@@ -213,6 +213,21 @@ After placement the partition goes through ``cts-lane``, ``route-lane``, ``eco-l
 - Routing uses M2 to M5. The GDS is merged with the kit's layer map, and the macro, which has no layout in the kit, stays a black box.
 - The IR run is fed only where the top's M8 straps cross the partition's M5 straps (``flow/sova_lane/ir_sources.py`` writes the points into the sign-off configuration).
 
+Power estimate
+--------------
+
+Sign-off measures power only on the routed partition. To judge flow settings before routing, we price any stage's database with one fixed activity, so that two layouts differ only by what the flow did to them.
+
+- ``make power-activity`` runs the workload test of the top-level testbench on the RTL in the simulator, inside ``tb/lane_activity_tb.sv``, which dumps ``u_lane0``. ``flow/common/vcd_activity.py`` turns the dump into ``build/power/sova_lane_activity.tcl``, with the toggle rate per ns and the duty from the last release of ``rst_n`` to the end of the run. It covers every register at its QN and at its D pin, the read data of the macros, the gated clock of every ICG and every input port but ``sym_clk``, under the names of the placed netlist. It fails on a register or port that it cannot find in the dump.
+- ``make power-lane STAGE=cts`` reads ``build/sova_lane/cts.odb`` (or the database of ``place``, ``route``, ``eco`` or ``final``, or ``POWER_DB``) with the TT Liberty, the macro's view and the partition's constraints. Wires are estimated from the placement as in the flow's stages, unless ``POWER_SPEF`` names an extraction. ``flow/common/stage_power.tcl`` applies the activity, fails when a line of it finds no pin, and writes the power by group to ``build/power/sova_lane_STAGE.rpt``, with sign-off's 1.5 mW added for each survivor macro.
+
+The clock and the logic take their activity from the constraints and from propagation. Two places are taken from the dump instead, because propagation misses there:
+
+- A flop's data input takes each next state once in a simulation without glitches, so it has the register's own rate and duty. Propagated through the logic it doubled the sequential power.
+- The timer passes half of a clock gate enable's transitions on to the gated clock, which the gate's latch blocks. That read the macros 7% high.
+
+On the release 1.1 layout the clock, sequential and macro groups agree with sign-off to 1% on sign-off's parasitics, and the clock reads 3.7% high on estimated wires (run record Power estimate and clock tree settings). The combinational group reads ten times sign-off's, because propagated transition density counts every input transition that can flip a gate's output. That group, and the total with it, serves only to compare layouts of the same netlist.
+
 Post-route ECO
 --------------
 

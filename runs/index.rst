@@ -186,6 +186,36 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,213.2, 1,221.4, 1,228.1
+   * - cts-power-released
+     - cedcebc
+     - ``sova_lane``
+     - clock tree and repair, power estimate
+     - +45.7
+     - 0
+     - +10.0, worst of SS and FF
+     - not routed
+     - not routed
+     - 3,179.5
+   * - cts-power-skew50
+     - cedcebc
+     - ``sova_lane``
+     - clock tree and repair, power estimate
+     - +42.4
+     - 0
+     - +10.1, worst of SS and FF
+     - not routed
+     - not routed
+     - 3,171.9
+   * - cts-power-skew50-slew60
+     - cedcebc
+     - ``sova_lane``
+     - clock tree and repair, power estimate
+     - +37.9
+     - 0
+     - +10.0, worst of SS and FF
+     - not routed
+     - not routed
+     - 3,161.6
 
 Records of the runs that decided something:
 
@@ -198,3 +228,4 @@ Records of the runs that decided something:
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
 - ``release.rst``: the release runs of 1.0 and 1.1
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
+- ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
