@@ -1,6 +1,3 @@
-#!/usr/bin/env python3
-"""Toggle rate and duty of a partition's registers, kept cells and input ports from an RTL value dump."""
-
 import argparse
 import re
 import sys
@@ -14,7 +11,7 @@ TIME_UNITS_NS = {'s': 1e9, 'ms': 1e6, 'us': 1e3, 'ns': 1.0, 'ps': 1e-3, 'fs': 1e
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="toggle rate and duty of a partition's registers, kept cells and inputs")
     parser.add_argument('--vcd', required=True)
     parser.add_argument('--scope', required=True, help='the partition instance in the dump, dot-separated')
     parser.add_argument('--netlist', required=True, help='partition netlist whose names the commands use')
@@ -184,7 +181,7 @@ def main():
         sys.exit(f'no signal below {arguments.scope} in {arguments.vcd}')
 
     # MAPPING
-    # Each bit that gets an activity: (kind, timer name, signal code, position in the dumped value, inverted).
+    # Each bit that gets an activity: kind, timer name, (signal code, position in the dumped value, width), inverted.
     def position(path, name, bit):
         entry = signals.get((path, name))
         if entry is None:
