@@ -37,3 +37,11 @@ scheme = "qualified"
 from = ["snapshot.held_clear"]
 modes = ["func"]
 reason = "clear bit of a counter snapshot, written at the start of the request and read by the counters only in the copy cycle, which the synchronized request opens"
+
+# DIRECTED BENCH
+# Plain and clearing CONTROL writes one cycle before, in and one cycle after the start of a queued snapshot. The
+# coverage and mutant checks run it beside the design's bench, and the bench check runs only the design's bench.
+[[extra_bench]]
+top = "snapshot_start_tb"
+files = ["tb/snapshot_start_tb.sv"]
+plusargs = ["+test=snapshot_start"]
