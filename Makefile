@@ -615,7 +615,7 @@ $(CHECKS_DIR):
 
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
 	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
-	counter-saturation counter-saturation-bad
+	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -880,10 +880,44 @@ counter-saturation-bad: eco1-source
 	grep -q '^FAIL stop with five more events' $(CHECKS_DIR)/counter_saturation_bad/sim.log
 	echo "the counter bench failed on the case as it should"
 
+# SNAPSHOT START
+# The directed bench of CONTROL writes around the start of a queued snapshot, on the patched copy. Sign-off runs
+# it only in its coverage and mutant checks, so it runs here in the simulator too, beside its failing case.
+SNAPSHOT_START_FILES := $(addprefix $(ECO1_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	tb/snapshot_start_tb.sv
+
+# snapshot_start NAME,FILES
+snapshot_start = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,snapshot_start_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
+	&& grep -E '^(handshake|PASS|FAIL|BENCH)' $(CHECKS_DIR)/$(1)/sim.log; \
+	grep -q '^BENCH PASS$$' $(CHECKS_DIR)/$(1)/sim.log
+
+snapshot-start: eco1-source
+	$(need_simulator)
+	$(call snapshot_start,snapshot_start,$(SNAPSHOT_START_FILES))
+
+# The case lets the start of a queued snapshot clear clear_pending over a clear written in the same cycle, so
+# that write loses its clear. The two cases with a clearing write in the start cycle must fail on the counts
+# after the next clearing snapshot, and no other.
+snapshot-start-bad: eco1-source
+	$(need_simulator)
+	rm -rf $(CHECKS_DIR)/snapshot_start_bad && mkdir -p $(CHECKS_DIR)/snapshot_start_bad/rtl
+	cp $(ECO1_SOURCE)/rtl/snapshot_crossing.sv $(CHECKS_DIR)/snapshot_start_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/snapshot_start_bad -p1 < tests/cases/snapshot_start/lost_clear.patch
+	$(call snapshot_start,snapshot_start_bad,$(patsubst %rtl/snapshot_crossing.sv,$(CHECKS_DIR)/snapshot_start_bad/rtl/snapshot_crossing.sv,$(SNAPSHOT_START_FILES))) \
+		&& { echo "the snapshot start bench passed a write that loses its clear"; exit 1; } || true
+	grep -q '^BENCH FAIL' $(CHECKS_DIR)/snapshot_start_bad/sim.log
+	for queued in plain clearing; do \
+		grep -q "^FAIL clearing write in the start cycle of a queued $$queued snapshot:" $(CHECKS_DIR)/snapshot_start_bad/sim.log; \
+		grep -q "clearing write in the start cycle of a queued $$queued snapshot: SATURATIONS0 after the next clearing snapshot read" \
+			$(CHECKS_DIR)/snapshot_start_bad/sim.log; done
+	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/snapshot_start_bad/sim.log) -eq 2 ]
+	echo "the snapshot start bench failed on the case as it should"
+
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
 OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
-	crossing-check counter-saturation
+	crossing-check counter-saturation snapshot-start
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
