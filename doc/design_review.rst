@@ -142,7 +142,7 @@ The clearing snapshot of release 1.1 (Counter clear) adds a request bit to the s
      - A write in the cycle in which a queued snapshot starts could lose its clear or leave a stale one, depending on which update wins.
      - medium
      - ``clear_pending`` has the priority of ``snapshot_pending``, so such a write is queued behind the starting snapshot with its own clear bit.
-     - sign-off's equivalence of the ECO's layout with the patched RTL, in which ``clear_pending`` has the logic of ``snapshot_pending``; the bench's queued cases (``test=clear``) do not aim a write at the start cycle itself
+     - the ECO's extra bench ``snapshot_start_tb`` (``make snapshot-start``), which aims plain and clearing writes at the start cycle of a queued plain and of a queued clearing snapshot and at the cycles beside it, and fails on a copy in which such a write loses its clear (``make snapshot-start-bad``), and sign-off's equivalence of the ECO's layout with the patched RTL
    * - E5
      - The ECO steps did not name the clear of ``held_clear`` when both resets are seen, the source of bit 0's event, the ``STATUS[1]`` read path, or the netlist and views of the result.
      - low
