@@ -61,8 +61,8 @@ set fast_corner_libs $::env(FAST_CELL_LIBS)
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 25
-set clock_max_slew 45
+set clock_max_skew 50
+set clock_max_slew 60
 set setup_margin 10
 set hold_margin 10                       ;# room for hold inside the block reading worse in flat timing at the top
 
