@@ -153,3 +153,98 @@ The clearing snapshot of release 1.1 (Counter clear) adds a request bit to the s
      - low
      - Interface states that the two run independently and their order is free.
      - none needed; the bench accepts either order
+
+Partition power (release 1.2)
+-----------------------------
+
+Release 1.2 changes the survivor memory for power (Implementation plan, section Detector pipeline): each macro holds one kind of field of a row, a row is written whole from seven gated slots, a job reads only the fields that a row offset uses, and the newest row's predecessors come from a delay line of the record stream. The four lowest LLR bits get registers of their own. The change was read twice before it landed, by readers who had no part in it. The first reading took an earlier form, which opened only the entry macro for a job's first read and clock-gated the tap registers and the first-tap table. The tap gating was dropped after it (P5), and the partial read gave way to the field layout, which the second reading took. Both readings compared the 1.1 and the changed partition side by side in simulation at every ``U`` from 12 to 24 with ``scan_en`` low (the second 130 runs of 400,000 cycles, with random samples, gaps, frames, tap changes and 96,941 resets), checked the fields that each row offset uses inside the traceback, and saw each comparison fail on faults put into the change. Those benches are scratch work and are not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Port function at every ``U``, including the first jobs after a reset, resets of one to six cycles in mid-traffic, gaps, frames and tap changes. No output differed in 52,000,000 compared cycles, and no used field, exit state, merge slot or bank register differed in 37,850,173 rows.
+     - none
+     - None needed.
+     - the side-by-side simulation; the bench's 14 items at ``U = 20``; sign-off's equivalence and RTL checks of the routed partition
+   * - M2
+     - Age of the delay line. The launch comes with record ``8R + LAUNCH`` and the newest row reaches the row registers four cycles later, so position ``p`` of row ``R + NEWEST`` sits at index ``RECENT_LAST - p`` with ``RECENT_LAST = LAUNCH - 8 * NEWEST + 3`` (5 at ``U = 20``, 4 to 12 over the range). Every cycle from the first record to the use is a slot.
+     - none
+     - None needed.
+     - the side-by-side simulation, which failed on a line one longer and one shorter at ``U`` = 12, 17, 19, 20 and 24; the bench, which fails on a line one shorter in ``test=window_edge`` and ``test=reliability_edge``
+   * - M3
+     - The ports are a weak guard for the delay line and the field decode: with the line one off, 50,000 random cycles changed about 6,000 newest-row predecessors and no output. The bench runs only at ``U = 20``, and the RTL stated none of the conditions that the change rests on.
+     - low
+     - Elaboration checks in the traceback: the line reaches the entry, a row is written before it is read, and the newest row lies above every merge. Each was seen to fail once on a forced bad value. No committed run covers the other windows.
+     - the elaboration checks; the other windows rest on the side-by-side simulation alone (listed in Top-level testbench)
+   * - M4
+     - Unread and held fields. Points are used only by the decided row (offset 0), differences only at offsets 0 to ``(U + 7) / 8`` (at most 3), predecessors everywhere. A held macro's word enters the read data register at the other offsets and in the newest row (offset 5 or 6), and no register that a later row or the bank uses takes it.
+     - none
+     - None needed.
+     - the side-by-side simulation with the field comparison by offset, which failed on a decided row read without points and on merge rows read without differences
+   * - M5
+     - Order of writes and reads. A row is written two edges after its last record and first read ``RECENT_LAST`` edges later (4 at ``U = 19``), it is overwritten 1,024 records later, and a row cut short by a reset is never written or read.
+     - none
+     - None needed. The read collision rule of 1.1 is removed.
+     - the side-by-side simulation's read check (80,304,847 macro reads)
+   * - M6
+     - Clock-gate enables. The seven slot gates and every other gate of the memory include ``~reset_n``. The delay line has no gate and no reset and is full after 13 cycles, long before the first launch.
+     - none
+     - None needed.
+     - the four-state reset check
+   * - M7
+     - New mutant survivor: ``llr_lowest[0]`` stuck at 1 changes ``det_llr[0]`` only while ``det_valid`` is low, and the spine clears its outputs then, so no top-level run can see it.
+     - low
+     - A bench of the partition alone checks at its pins what Detector algorithm, section Outputs, states for cycles without a valid symbol.
+     - the partition bench ``tb/lane_outputs_tb.sv`` in the partition's sign-off, and its failing case
+   * - M8
+     - Budgets, section Timing views, still described the shared port net of ``det_llr[0]``.
+     - low
+     - Rewritten with the view accuracy of the five pins before and after.
+     - ``make view-accuracy``
+   * - M9
+     - The plan did not state the held words, why they are safe, the reads at other windows or the write-to-read margin.
+     - medium
+     - Implementation plan, sections Detector pipeline and Scan and clock gating. Detector algorithm now says that a job takes its newest row from the record stream.
+     - this reading of the plan against the RTL
+   * - M10
+     - The specification's survivor memory holds two symbols per word. A word now holds one field of eight symbols (or the differences of four).
+     - medium
+     - Implementation plan, section Detector pipeline, states the departure and its reason (read energy). Capacity, fields and the four 1R1W macros are unchanged, and nothing at the ports depends on the word format.
+     - this reading of the plan against the specification
+   * - M11
+     - The channels' derivation assumed 64 write nets shared by the four write registers. They now take 256 distinct nets from the slots.
+     - low
+     - Partition flow, section Macros and channels, gives the new contents (401 and 440 flops against 353 and 369). The layout routed with less congestion than 1.1.
+     - the floorplan check and the partition's routing check
+   * - M12
+     - Planned hazards. The write and read registers still drive the macro pins directly, the read data register still takes the macro outputs through wiring, and the new predecessor select did not lengthen the path from it (+224.4 ps against +199.1 ps with ideal clocks).
+     - none
+     - None needed.
+     - the partition's sign-off timing
+   * - M13
+     - All four macros now write at the same edge, with up to three reads, so 7 macro clock edges can fall in one cycle against 5. No target limits the peak, and static IR is averaged.
+     - none
+     - None needed.
+     - the partition's power and IR checks
+   * - M14
+     - Three comments were wrong: the delay line's age, the reason why no read meets a write, and the read data port's description.
+     - low
+     - Corrected.
+     - this reading
+   * - P1
+     - ``scan_en`` high for a cycle in mid-traffic changes later outputs of the first form against 1.1.
+     - low
+     - None in the RTL: shifting loads every register in both. Interface, section Scan, now requires both resets before functional use after scan.
+     - none needed
+   * - P5
+     - The tap gating of the first form put a 24-bit compare between the ``cfg_tap`` pins and the gate's enable, so those pins were no longer registered at the pin.
+     - low
+     - The tap gating was dropped (0.13 mW, run record Power of the partition).
+     - the partition's ``sdc`` and port budget checks

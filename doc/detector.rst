@@ -75,7 +75,7 @@ Row ``R`` is decided from time ``S = 8R + 31 + U`` downwards:
 
 Following the three losers as one set makes the reliability a lower bound: the recorded difference is the runner-up's, which no other loser beats, and a bit counts as disputed when any of the three paths disputes it. A merge within the decided row itself counts for the symbols below it, so each symbol of a row sees its own ``U`` merges.
 
-The job for row ``R`` needs records up to time ``S``, so it can start only once symbol ``S`` has been recorded. At ``U = 16`` it reads six rows of records and at ``U = 24`` seven.
+The job for row ``R`` needs records up to time ``S``, so it can start only once symbol ``S`` has been recorded. At ``U = 16`` it uses six rows of records and at ``U = 24`` seven. The newest of them is taken from the record stream and the others from the memory.
 
 Outputs
 -------

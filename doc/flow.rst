@@ -68,7 +68,7 @@ Macros and channels
 
 The four macros stand in one row on the west half, vertically centred, oriented MY, R0, MY, R0 from the west edge. Each macro has its pins on one long side, so the first two face a shared channel and so do the last two. The middle pair stand back to back, and the first macro stands against the core's west edge so that no short row is left behind it.
 
-- Each channel is 10.26 um (19 sites) from pin edge to pin edge. It holds the read and write registers of two macros, about 290 flops of 0.36 um2, which fill a third of its 345 um2. The rest leaves room for the hold buffers that the macro inputs will need after the clock tree (50 ps at every corner).
+- Each channel is 10.26 um (19 sites) from pin edge to pin edge. It holds the read and write registers of two macros, about 290 flops of 0.36 um2, which fill a third of its 345 um2. The rest leaves room for the hold buffers that the macro inputs will need after the clock tree (50 ps at every corner). From release 1.2 the four write registers take 256 distinct nets from the row buffer's seven slots, 128 into each channel, where they took the same 64 nets before. The routed partition of 1.2 holds 401 and 440 flops in the two channels (219 and 266 um2 of cells of 347 um2), against 353 and 369 flops in 1.1, and routed with less congestion before repair than 1.1.
 - Macros keep a halo of 0.54 um (two sites) against rows.
 - Columns snap to 0.108 um (two sites, three M1 and M3 pitches) and the row to 0.048 um, which puts every macro pin on an M4 track.
 

@@ -64,7 +64,11 @@ The two loops that set the clock are the ACS (branch-metric select, add, four-wa
 
 The survivor memory is four ``fakeregfile_128x64`` macros behind the wrapper ``sram_1r1w_128x64``. One address across the four macros is a row of eight symbols, so the 128 rows form a circular buffer of 1,024 symbols. The traceback takes one row per cycle and decides one row per job, so a job at ``U = 16`` takes six rows in each eight-cycle period and one engine keeps up.
 
-From release 1.2 each macro holds one kind of field of a row: macro 0 the predecessors, macro 1 the points, macros 2 and 3 the metric differences of positions 0 to 3 and 4 to 7. A row is written whole to all four macros at the edge after its last record, and its first seven records wait in gated registers until then. A job reads only the fields that a row offset uses. The decided row needs every field, the rows that hold merges (offsets 1 to ``(U + 7) / 8``) need the predecessors and differences, and the rows above them only the predecessors. The newest row is not read at all, because its predecessors up to the entry symbol come from a short delay line of the record stream. At ``U = 20`` a job reads 15 macro words where release 1.1 read 27, and each read costs about 2.7 pJ of clock-pin energy (runs/power.rst). A row is written at least four cycles before a job first reads it, so no read meets a write of the same row.
+From release 1.2 each macro holds one kind of field of a row: macro 0 the predecessors of its eight symbols, macro 1 their points, macros 2 and 3 the metric differences of positions 0 to 3 and 4 to 7. This departs from the specification's two symbols per word, where a word held two whole records, because a job then read every field of every row. Capacity, fields and the four 1R1W macros are unchanged, and nothing at the ports depends on the word format. A row is written whole to all four macros at the edge after its last record, and its first seven records wait in seven gated slots until then.
+
+A job reads only the fields that a row offset uses. Points are used only in the decided row (offset 0), for its hard bits and disputes, and differences only at offsets 0 to ``(U + 7) / 8``, where the merges lie. So the decided row reads all four macros, the rows with merges read the predecessors and differences, and the rows above them only the predecessors. The newest row (offset ``NEWEST``, at least 5 for every ``U``) is not read at all: its predecessors up to the entry symbol come from a short delay line of the record stream, and above the entry the path is straight as before. A macro left out of a read keeps its last word, which enters the read data register with the fields that were read, and nothing at that offset uses it. A row is written at least four edges before a job first reads it (4 at ``U = 19``, up to 12 at ``U = 18``), so no read meets a write of the same row, and the read collision rule of release 1.1 is gone.
+
+A job reads 12 macro words where release 1.1 read 23 or 24 for ``U`` from 12 to 16, 14 against 24 for 17 and 18, and 15 against 27 or 28 for 19 to 24, and the four writes per row are unchanged. Each read costs about 2.7 pJ of clock-pin energy, so at the built ``U = 20`` the memory's read clocks fall from 7.0 to 3.9 mW (run record Power of the partition).
 
 Latency and throughput
 ----------------------

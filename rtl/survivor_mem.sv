@@ -11,7 +11,8 @@ module survivor_mem (
   input  logic         read_request,
   input  logic [3:0]   read_macros,   // macros that the request reads
   input  logic [6:0]   read_row,
-  output logic [255:0] row_data       // symbol 8 * row + p in [32p+31:32p], two cycles after the request
+  output logic [255:0] row_data       // symbol 8 * row + p in [32p+31:32p], two cycles after the request,
+                                      // for the fields of the macros read
 );
 
   // RECORD COUNT
@@ -58,8 +59,8 @@ module survivor_mem (
       end
 
   // WRITE
-  // Every row is written whole, at the edge after its last record, so a job never reads a row in the cycle in
-  // which it is written.
+  // Every row is written whole at the edge after its last record. The traceback's schedule first reads a row at
+  // least four edges later, so no read meets a write.
   logic       write_next;
   logic [6:0] write_row;
 

@@ -159,8 +159,19 @@ module traceback #(
 
   // NEWEST ROW
   // The launch comes with the record of symbol 8R + LAUNCH, and the newest row is used four cycles later, so
-  // the record at position p of that row is RECENT_LAST - p cycles old in the recent predecessors.
+  // the record at position p of that row sits at index RECENT_LAST - p of the recent predecessors.
   localparam int RECENT_LAST = LAUNCH - 8 * NEWEST + 3;
+
+  // SCHEDULE CHECKS
+  // The delay line must reach the entry symbol, a row must be written before its first read (RECENT_LAST
+  // edges after its write), and the newest row must lie above every merge, whose fields it does not carry.
+  if (RECENT_LAST < ENTRY_POSITION || RECENT_LAST < 1) begin : g_line_check
+    $error("the newest row's delay line is too short for the schedule");
+  end
+
+  if (NEWEST <= MERGE_TOP) begin : g_merge_check
+    $error("the newest row holds a merge");
+  end
 
   logic [RECENT_LAST:0][3:0][1:0] recent_pred;   // [age - 1][state]
 
