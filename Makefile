@@ -615,7 +615,7 @@ $(CHECKS_DIR):
 
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
 	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
-	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad
+	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad lane-outputs lane-outputs-bad
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -914,10 +914,38 @@ snapshot-start-bad: eco1-source
 	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/snapshot_start_bad/sim.log) -eq 2 ]
 	echo "the snapshot start bench failed on the case as it should"
 
+# PARTITION OUTPUTS
+# The partition's own bench, on its RTL with the memory and clock gate models, once for each seed that sign-off
+# runs. Its last line is the verdict, so a bench that stops early has none.
+LANE_OUTPUT_FILES := $(LANE_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/lane_outputs_tb.sv
+
+# lane_outputs NAME,FILES,SEED
+lane_outputs = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) +seed=$(3) > $(CHECKS_DIR)/$(1)/files.f \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,lane_outputs_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
+	&& grep -E '^lane outputs|BENCH' $(CHECKS_DIR)/$(1)/sim.log; \
+	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^BENCH PASS'
+
+lane-outputs:
+	$(need_simulator)
+	$(call lane_outputs,lane_outputs_1,$(LANE_OUTPUT_FILES),1)
+	$(call lane_outputs,lane_outputs_2,$(LANE_OUTPUT_FILES),2)
+
+# The case holds the lowest bit of the first LLR at 1 outside reset, which the spine hides from the top's bench.
+lane-outputs-bad:
+	$(need_simulator)
+	rm -rf $(CHECKS_DIR)/lane_outputs_bad && mkdir -p $(CHECKS_DIR)/lane_outputs_bad/rtl
+	cp rtl/sova_lane.sv $(CHECKS_DIR)/lane_outputs_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/lane_outputs_bad -p1 < tests/cases/lane_outputs_bad/llr_lowest.patch
+	$(call lane_outputs,lane_outputs_bad,$(patsubst rtl/sova_lane.sv,$(CHECKS_DIR)/lane_outputs_bad/rtl/sova_lane.sv,$(LANE_OUTPUT_FILES)),1) \
+		&& { echo "the partition bench passed an LLR bit held at 1"; exit 1; } || true
+	tail -1 $(CHECKS_DIR)/lane_outputs_bad/sim.log | grep -q '^BENCH FAIL'
+	grep -q 'det_llr is 000001 in a cycle with det_valid low' $(CHECKS_DIR)/lane_outputs_bad/sim.log
+	echo "the partition bench failed on the case as it should"
+
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
 OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
-	crossing-check counter-saturation snapshot-start
+	crossing-check counter-saturation snapshot-start lane-outputs
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
