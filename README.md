@@ -86,8 +86,9 @@ make signoff-top       # the 1.0 top to GDS and its whole sign-off run
 make eco1-source       # the patched copy of release 1.1 under build/sova_top_eco1/source/
 make signoff-eco1      # the 1.1 ECO on the 1.0 top's routed database, its GDS and its whole sign-off run
 make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC of the partition and the delivered top in build/handoff/
-make own-checks        # flat timing, scan shift, reset check, counter unit bench, snapshot start bench, SLVT,
-                       # floorplan figures, IR sum, crossings, view accuracy, on the partition and the delivered top
+make own-checks        # flat timing, scan shift, reset check, counter unit bench, snapshot start bench, partition
+                       # bench, SLVT, floorplan figures, IR sum, crossings, view accuracy, on the partition and the
+                       # delivered top
 make signoff           # all of the above from a clean checkout; SIGNOFF_ARGS=--release for the release bars
 make ci                # the test command: model, vectors, bench and coverage, mutants, flow, equivalence, early sign-off
 ```
