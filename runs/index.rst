@@ -216,6 +216,36 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not routed
      - not routed
      - 3,161.6
+   * - power-first-read
+     - uncommitted, on 8b8b6f8
+     - ``sova_lane``
+     - GDS, the flow's own timing and sign-off's power alone (22.501 mW; first form of the change: entry macro alone in a job's first read, gated taps)
+     - +43.5
+     - 0
+     - +10.2 at FF
+     - not read
+     - 0
+     - not read
+   * - power-field-layout
+     - 2f4955c
+     - ``sova_lane``
+     - GDS, whole sign-off, all passed but the record (19.474 mW)
+     - +53.4
+     - 0
+     - +9.9 at FF
+     - not read
+     - 0
+     - 3,210.0
+   * - power-clock-tree
+     - 0f869f6
+     - ``sova_lane``
+     - GDS, whole sign-off, all passed but the record (19.274 mW)
+     - +61.9
+     - 0
+     - +9.1 at FF
+     - not read
+     - 0
+     - 3,202.0
 
 Records of the runs that decided something:
 
@@ -226,6 +256,7 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0 and 1.1
+- ``release.rst``: the release runs of 1.0, 1.1 and 1.2
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
+- ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it

@@ -122,3 +122,131 @@ What the breakdown shows
 - The macros' read clocks. A traceback job reads its seven rows from all four macros, 28 reads per eight cycles less one that the read collision rule skips. The read clocks take 7.0 mW and the write clocks 1.2 mW, and every other group is smaller than the read clocks alone.
 - Registers are clocked where their data change. Of the 3,292 registers only the first-tap table (144) and the tap registers (24) hold in every cycle without a gate, for 0.16 mW together. The traceback and output registers already sit behind their gates.
 - The clock tree is 295 LVT buffers for 1.25 mW, of which 0.62 mW is the switching of the registers' clock pins, which no tree avoids.
+
+Breakdown of release 1.2
+------------------------
+
+Read from the 1.2 record run (RECORD_RUN). The partition's total is 19.274 mW, 17.1% below release 1.1 and 1.63 mW inside the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 (mW)
+     - 1.2 (mW)
+     - change (mW)
+   * - clock network
+     - 1.277
+     - 1.109
+     - -0.168
+   * - sequential
+     - 3.218
+     - 3.124
+     - -0.094
+   * - combinational
+     - 4.007
+     - 3.391
+     - -0.616
+   * - macros
+     - 14.751
+     - 11.650
+     - -3.101
+   * - total
+     - 23.252
+     - 19.274
+     - -3.978
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 1.1 (mW)
+     - 1.2 (mW)
+   * - internal, with the macros' 6.0 mW
+     - 19.062
+     - 15.554
+   * - switching
+     - 3.658
+     - 3.193
+   * - leakage
+     - 0.532
+     - 0.527
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.1 (mW)
+     - 1.2 (mW)
+   * - ``survivor_mem``, macros included
+     - 15.368
+     - 12.125
+   * - ``bmu``
+     - 2.954
+     - 2.916
+   * - ``traceback``
+     - 2.344
+     - 1.823
+   * - clock tree
+     - 1.253
+     - 1.083
+   * - ``acs``
+     - 0.969
+     - 0.955
+   * - port and configuration registers
+     - 0.124
+     - 0.126
+   * - ``output_stage``
+     - 0.120
+     - 0.115
+   * - scan and tie cells
+     - 0.097
+     - 0.103
+   * - clock gates
+     - 0.024
+     - 0.026
+
+The macros' read clocks fell from 7.0 to 3.9 mW, since a job now reads 15 macro words where it read 27: macro 0 six times, macros 2 and 3 four times and macro 1 once. The write clocks are unchanged. The traceback's logic lost 0.53 mW because the fields that a row offset does not read no longer change in the read data register. The survivor memory gained 224 slot registers and the traceback 48 in its delay line, which are gated or small, so the memory's registers still fell from 0.513 to 0.412 mW with the collision logic and the waiting record gone. What limits the partition now is the macros: 6.0 mW of the specification's adder, 3.9 mW of read clocks and 1.2 mW of write clocks, 11.1 mW of the 19.3.
+
+Ideas and how each was judged
+-----------------------------
+
+Each RTL idea ran on a full build of the partition to a routed layout, since the partition's flow takes about three minutes, and was judged by sign-off's power check on that layout (``signoff run signoff/sova_lane.toml --only power``), because their effect lies in the macros' and registers' activity, which the layout does not change. Flow ideas were judged after the clock tree with the stage estimate (``make power-lane STAGE=cts``, run record Power estimate and clock tree settings), which uses the same activity file every time and prices clock, sequential and macro power within about 1% of sign-off, and then confirmed on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - idea
+     - judged at
+     - figure
+     - kept
+   * - first read of a job from the entry macro alone
+     - routed, sign-off power
+     - 23.252 to 22.501 mW; macros 14.751 to 14.224 mW. Only macros 2 and 3 gained, because the collision rule already skipped macro 1 in that read.
+     - replaced by the field layout
+   * - tap registers and first-tap table clock-gated
+     - routed, sign-off power
+     - ``bmu`` registers 1.267 to 1.134 mW
+     - no: the gate's enable put a 24-bit compare between the ``cfg_tap`` pins and their registers (review row P5), for 0.13 mW
+   * - one kind of field in each macro, fields read by row offset, newest row from the record stream
+     - routed, sign-off power; stage estimate after the tree
+     - 22.501 to 19.260 mW with the tap gating, 19.474 mW without it; macros 14.224 to 11.650 mW. Estimate at cts: macros 14.778 mW (1.1) to 11.594 mW.
+     - yes
+   * - clock tree with a 50 ps skew bound and a 60 ps slew aim
+     - stage estimate after the tree, then routed
+     - estimate 1.311 to 1.158 mW at cts; sign-off 1.282 to 1.109 mW, partition 19.474 to 19.274 mW
+     - yes
+   * - other tree settings (buffer list, RVT buffers, clustering, skew 75)
+     - stage estimate after the tree, on the 1.1 partition
+     - no better balanced tree (run record Power estimate and clock tree settings)
+     - no
+   * - power recovery by the repair, with 25 ps of setup kept
+     - after the tree
+     - no cell changed
+     - no
+   * - threshold mix
+     - not run
+     - leakage of all cells is 0.02 mW at TT, so nothing is to be gained
+     - no
+
+The goal of 20.9 mW was met by the field layout alone, so no further flow idea was routed. The register output inverters (about 3,300 ``INVx1`` behind the scan flops' ``QN``, 0.67 mW with their loads) and the data buffers that repair adds were read but not changed: their switching is the load of the nets, which stays with or without them.
