@@ -69,3 +69,5 @@ SIM_TOOL := poppy
 # run_sim_status FILE_LIST,TOP,LOG: four-state simulation, compiled and run at once; the exit status goes to the
 # caller, which judges the bench's own lines in the log
 run_sim_status = $(SIM_TOOL) sim -f $(1) --top $(2) > $(3) 2>&1
+# sim_parameter NAME,VALUE: a parameter of the bench's top, as words of its file list
+sim_parameter = -G $(1)=$(2)
