@@ -615,7 +615,8 @@ $(CHECKS_DIR):
 
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
 	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
-	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad lane-outputs lane-outputs-bad
+	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad lane-outputs lane-outputs-bad \
+	lane-windows
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -941,6 +942,30 @@ lane-outputs-bad:
 	tail -1 $(CHECKS_DIR)/lane_outputs_bad/sim.log | grep -q '^BENCH FAIL'
 	grep -q 'det_llr is 000001 in a cycle with det_valid low' $(CHECKS_DIR)/lane_outputs_bad/sim.log
 	echo "the partition bench failed on the case as it should"
+
+# PARTITION AT OTHER WINDOWS
+# The partition alone at update windows other than the built one, against the reference model's outputs at its
+# pins, once for each window and seed. The vectors are generated into the run's folder, and the run's last line
+# is its verdict, so a run that stops early has none.
+LANE_WINDOWS      := 12 16 18 19 24
+LANE_WINDOW_SEEDS := 1 2
+LANE_WINDOW_FILES := $(LANE_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/lane_window_tb.sv
+
+# lane_window DIR,FILES,WINDOW,SEED
+lane_window = rm -rf $(1) && mkdir -p $(1) && python3 checks/lane_windows.py --window $(3) --seed $(4) --out $(1) \
+	&& printf '%s\n' $(2) $(call sim_parameter,UPDATE_WINDOW,$(3)) +vectors=$(1) +seed=$(4) > $(1)/files.f \
+	&& { $(call run_sim_status,$(1)/files.f,lane_window_tb,$(1)/sim.log) || true; } \
+	&& grep -E '^lane window|^(PASS|FAIL) lane window' $(1)/sim.log; \
+	tail -1 $(1)/sim.log | grep -q '^PASS lane window'
+
+# lane_windows NAME,FILES: every window and seed runs, and a failed run fails the whole
+lane_windows = status=0; for window in $(LANE_WINDOWS); do for seed in $(LANE_WINDOW_SEEDS); do \
+		{ $(call lane_window,$(CHECKS_DIR)/$(1)/u$${window}_s$${seed},$(2),$$window,$$seed); } || status=1; \
+	done; done; [ $$status -eq 0 ]
+
+lane-windows:
+	$(need_simulator)
+	$(call lane_windows,lane_windows,$(LANE_WINDOW_FILES))
 
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
