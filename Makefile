@@ -616,7 +616,7 @@ $(CHECKS_DIR):
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
 	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
 	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad lane-outputs lane-outputs-bad \
-	lane-windows
+	lane-windows lane-windows-bad
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -967,10 +967,27 @@ lane-windows:
 	$(need_simulator)
 	$(call lane_windows,lane_windows,$(LANE_WINDOW_FILES))
 
+# The case takes one cycle off the newest row's delay line in the traceback. Every run must end with a verdict,
+# and some window must fail on a valid symbol's hard bits or LLRs.
+LANE_WINDOWS_BAD := $(CHECKS_DIR)/lane_windows_bad
+
+lane-windows-bad:
+	$(need_simulator)
+	rm -rf $(LANE_WINDOWS_BAD) && mkdir -p $(LANE_WINDOWS_BAD)/rtl
+	cp rtl/traceback.sv $(LANE_WINDOWS_BAD)/rtl/
+	patch -s -d $(LANE_WINDOWS_BAD) -p1 < tests/cases/lane_windows_bad/short_line.patch
+	$(call lane_windows,lane_windows_bad,$(patsubst rtl/traceback.sv,$(LANE_WINDOWS_BAD)/rtl/traceback.sv,$(LANE_WINDOW_FILES))) \
+		&& { echo "the window check passed a delay line one cycle short"; exit 1; } || true
+	for window in $(LANE_WINDOWS); do for seed in $(LANE_WINDOW_SEEDS); do \
+		tail -1 $(LANE_WINDOWS_BAD)/u$${window}_s$${seed}/sim.log | grep -qE '^(PASS|FAIL) lane window'; done; done
+	grep -hE '^FAIL lane window U = [0-9]+: [0-9]+ error\(s\), first: .*: det_(hard|llr) is [0-9a-f]+, the model gives [0-9a-f]+ for the valid slot of cycle' \
+		$(LANE_WINDOWS_BAD)/u*/sim.log
+	echo "the window check failed on the case as it should"
+
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
 OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
-	crossing-check counter-saturation snapshot-start lane-outputs
+	crossing-check counter-saturation snapshot-start lane-outputs lane-windows
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
