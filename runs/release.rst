@@ -199,3 +199,97 @@ Not run in 1.1
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
 - The mutant draw of the patched RTL holds no mutant in the clearing logic; two faults put into it by hand were caught by the clear run (``tb/README.rst``).
 - CI was not part of this run. It ran separately at commit 097eb60 (13 of 13 steps, 696 s).
+
+Release 1.2
+-----------
+
+Release 1.2 re-implements the partition for power (run record Power of the partition). Its partition's abstract is that of 1.1, the top's sources and scripts and the ECO are those of 1.1, and the bench, its vectors and the ECO's patch are locked.
+
+Record run
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 87c1c99 with an empty build folder and an empty ``HOME``, from 01:52:05 to 03:05:55 UTC. It built the partition of release 1.1 from its release commit for the ``[frozen]`` check, rebuilt the partition, the top and the ECO from the RTL to GDS, ran the whole sign-off of each, wrote the hand-off views at 02:59 UTC and ran the 24 own checks of that commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   24 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova_lane``
+     - ``sova_top``
+     - ``sova_top_eco1`` (delivered)
+   * - setup WNS, functional, SS
+     - +61.9 ps (+45.7 ps in 1.1)
+     - +141.7 ps (+84.8 ps)
+     - +117.5 ps (+85.2 ps)
+   * - hold WNS, functional, FF
+     - +9.1 ps (+10.3 ps)
+     - +13.0 ps (+13.4 ps)
+     - +12.9 ps (+10.5 ps)
+   * - setup WNS, shift, SS
+     - +8.77 ns
+     - +7.38 ns
+     - +7.36 ns
+   * - static IR drop, worst rail
+     - 0.120% (VSS)
+     - 1.337% (VSS)
+     - 1.337% (VSS)
+   * - synthesized, placed cells
+     - 19,967, 22,615
+     - 7,509, 8,472
+     - 7,511, 8,540
+   * - cell area
+     - 3,202.0 um2
+     - 1,237.3 um2
+     - 1,244.3 um2
+   * - power (workload run)
+     - 19.27 mW (23.25 mW)
+     - 79.96 mW (95.76 mW)
+     - 79.96 mW (95.77 mW)
+   * - frozen against 1.1's partition: ports, pins, pin order, outline
+     - 0 changes each
+     -
+     -
+   * - ECO: cells added, nets rerouted
+     -
+     -
+     - 68 (at most 120), 142 (at most 240)
+   * - frozen against the top before the ECO: ports, pins, pin order, outline, placement
+     -
+     -
+     - 0 changes each
+   * - goals
+     - two of two: die at most 8,821 um2, power at most 20.9 mW (19.27)
+     -
+     - seven of seven: throughput, latency and its spread, die, cells added, nets rerouted, power at most 86.4 mW (79.96)
+   * - mutants caught, all, control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+The own checks of that run:
+
+.. code-block:: text
+
+   PASS flat timing, func mode
+   PASS flat timing, shift mode
+   PASS view accuracy sova_lane
+   PASS view accuracy sova_top
+   PASS scan shift sova_lane: 4 chains
+   PASS scan shift sova_top: 8 chains
+   PASS xcheck: 7753 output samples after both resets, none unknown
+   PASS sova_lane: 684 SLVT of 22615 cells, 3.0% (at most 32%)
+   PASS sova_top: 842 SLVT of 8540 cells, 9.9% (at most 32%)
+   PASS partition utilization at the floorplan: 51.8% (4139.3 of 7983.4 um2, at most 52%)
+   PASS VDD: 0.084% (sova_lane) + 1.262% (sova_top) = 1.346% (at most 3%)
+   PASS VSS: 0.120% (sova_lane) + 1.337% (sova_top) = 1.457% (at most 3%)
+   PASS crossing check
+   PASS counter saturation: 12 checks
+   24 passed, 0 failed
+
