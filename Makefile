@@ -520,7 +520,7 @@ picture-eco1: eco1
 		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO1_DIR)/final_picture.log)
 	convert $(ECO1_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco1_route.png
 
-# Its levels check reads the partition's own run, and its frozen check the 1.0 top's ECO layout.
+# Its levels check reads the partition's own run, and its frozen check the top's post-route ECO layout.
 signoff-eco1: gds-eco1 synth-eco1
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco1.toml -j 6 $(SIGNOFF_ARGS)
 

@@ -23,7 +23,7 @@ Every partition pin is registered inside the partition, so each path across a pi
 
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
-The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on the layouts of release 1.0, in the functional mode, setup at SS and hold at FF. It was not derived again for release 1.1, whose partition is the same. The 1.1 view check (section Timing views) moved the flat slack of ``rst_n`` by -96.9 ps at SS, so the spine keeps about that much less on ``rst_n`` in 1.1, and of the scan inputs by -7.4 ps at FF.
+The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on the layouts of release 1.0, in the functional mode, setup at SS and hold at FF. It was not derived again for release 1.1, whose partition is the same, nor for release 1.2, whose partition was placed and routed anew. In the 1.2 record run the partition's sign-off held its side of every pin through the port delays above, with its worst input hold at FF on ``cfg_tap2[7]`` (+9.1 ps) and its worst output setup at SS on ``scan_out[3]`` (+196.8 ps), and flat timing closed every path across the pins (section Results). The 1.1 view check (section Timing views) moved the flat slack of ``rst_n`` by -96.9 ps at SS, so the spine keeps about that much less on ``rst_n`` in 1.1, and of the scan inputs by -7.4 ps at FF.
 
 - The partition's side is the worst slack of each pin in the partition's sign-off of that run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
 - The spine's side of a pin is the flat slack of the pin in the same run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
@@ -86,13 +86,13 @@ Paths are compared by kind, since not every kind can agree:
 - From or to a port of the top. The top's port delays count from the mean clock arrival, and the flat run takes that reference among the registers of both levels, so an output is compared by its arrival and an input by its slack less its arrival at the port, both without CRPR. They must agree within 5 ps.
 - Out of an instance and back into it, as the scan chains run. The view has no clock path below its clock pin, so the CRPR inside the partition is lost and the view reads up to 37 ps pessimistic. The view may not be optimistic by more than 5 ps.
 - Crossing bounds. The scan ports carry both clocks, so the paths between a partition's scan pins and the top's scan ports also fall under the bound between the clocks, which ignores clock latency. The view's arcs hold the partition's insertion delay, which such a bound cannot take out, so the view is off by about that delay in either direction. These rows are judged by the flat slack, which must not be negative.
-- Outputs that share a port net. In the routed partition the net of ``det_llr[0]`` also feeds the port buffers of ``det_valid``, ``det_llr[6]``, ``det_llr[12]`` and ``det_llr[18]``, and the view marks the five as one signal. An arc cannot depend on the load of another pin, and the tables show that the view takes ``det_llr[0]`` unloaded in the early arcs and near its largest load (46 fF) in the late ones. The late arcs of the four are about 300 ps pessimistic, and the early ones are off by -4.5 to +2.7 ps. Their optimism is held to the partition's hold margin of 10 ps, which covers it, and their pessimism is not judged. A cell of its own behind each of these outputs in the partition would make their arcs exact.
+- Outputs that the view marks as one signal. ``det_valid``, ``det_llr[0]``, ``det_llr[6]``, ``det_llr[12]`` and ``det_llr[18]`` always carry the same value, and the view marks the five as one signal. Up to release 1.1 they shared one port net, and an arc cannot depend on the load of another pin: the view took ``det_llr[0]`` unloaded in the early arcs and near its largest load (46 fF) in the late ones, so the late arcs of the four were about 300 ps pessimistic. From release 1.2 each pin has a register and an output cell of its own, and their arcs are as exact as any other output's (table below). Their optimism is still held to the partition's hold margin of 10 ps, and their pessimism is not judged.
 
-The bound of 5 ps is half the partition's hold margin, so that the view's own error leaves at least half of that margin for the flat effects it is kept for. It is also more than three times the largest error of any register or port path (1.6 ps), which is what the table interpolation of the views costs. The views are written from the constraints without their port drivers. A view written with the drivers in, as a probe, was the same as the committed one but for its header line, so the arcs do not count the clock port's driving cell. ``make view-accuracy-bad`` reads the slow view at the fast corner. Every hold row and the early insertion delay then fail, and every setup row passes.
+The bound of 5 ps is half the partition's hold margin, so that the view's own error leaves at least half of that margin for the flat effects it is kept for. It is also above the largest error of any register or port path (2.9 ps in 1.2, 1.6 ps in 1.1), which is what the table interpolation of the views costs. The views are written from the constraints without their port drivers. A view written with the drivers in, as a probe, was the same as the committed one but for its header line, so the arcs do not count the clock port's driving cell. ``make view-accuracy-bad`` reads the slow view at the fast corner. Every hold row and the early insertion delay then fail, and every setup row passes.
 
 ``make view-accuracy-top`` compares the top's own views in the same way. Each view is timed inside a shell that has the top's ports and constraints, against the top's own timing with the partition's views. All paths at the top's ports are port paths, and the crossing bounds of its scan ports are judged by the top's slack. ``make view-accuracy-top-bad`` reads the top's slow view at the fast corner, and every hold row and both early insertion delays then fail. The top's views come from ``make views-top``.
 
-The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`` in the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), on views written from the extraction that sign-off uses, with the delivered top of release 1.1 as the top. Both checks passed on every item. Each row gives the pin with the largest error over the four instances, or over the top's ports of the group. An error is the view's figure less the flat or own one, so a positive error is optimism in the view.
+The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`` in the 1.2 record run (make signoff with ``--record`` at commit 87c1c99), on views written from the extraction that sign-off uses, with the delivered top of release 1.2 as the top. Both checks passed on every item. Each row gives the pin with the largest error over the four instances, or over the top's ports of the group. An error is the view's figure less the flat or own one, so a positive error is optimism in the view.
 
 .. list-table::
    :header-rows: 1
@@ -101,35 +101,38 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - setup at SS, view / flat / error (ps)
      - hold at FF, view / flat / error (ps)
    * - ``smp``
-     - 903.8 / 903.8 / +0.0
-     - 35.7 / 35.9 / -0.1
+     - 951.2 / 951.3 / -0.1
+     - 49.0 / 49.0 / -0.1
    * - ``cfg``
-     - 930.3 / 930.2 / +0.1
-     - 55.3 / 55.4 / -0.1
+     - 888.8 / 888.8 / +0.0
+     - 57.8 / 57.9 / -0.1
    * - ``rst_n``
-     - 644.0 / 644.0 / -0.0
-     - 96.1 / 96.2 / -0.1
+     - 729.7 / 729.6 / +0.0
+     - 112.0 / 112.0 / -0.1
    * - ``det``
-     - 79.1 / 80.7 / -1.6
-     - 80.5 / 80.1 / +0.4
-   * - ``det``, shared port net
+     - 138.1 / 138.9 / -0.8
+     - 68.5 / 68.3 / +0.3
+   * - ``det``, the five pins of one signal, 1.2
+     - 274.0 / 274.5 / -0.5, at most -0.3
+     - 78.9 / 79.0 / -0.1, at most +0.0
+   * - ``det``, the same pins on one port net, 1.1
      - 108.9 / 415.1 / -306.2, at most -0.4
      - 77.3 / 81.8 / -4.5, at most +2.7
    * - ``scan``, registers
-     - 845.4 / 845.7 / -0.3
-     - 50.3 / 50.4 / -0.1
+     - 810.2 / 810.3 / -0.1
+     - 115.4 / 115.6 / -0.2
    * - ``scan``, top ports (arrival or slack less port arrival)
-     - -702.9 / -701.4 / -1.5
-     - 292.4 / 292.0 / +0.5
+     - -704.8 / -702.0 / -2.9
+     - 329.9 / 328.9 / +1.0
    * - ``scan``, out and back in
-     - 856.4 / 893.4 / -37.0, at most -15.9
-     - 89.6 / 108.0 / -18.4, at most -9.1
+     - 928.2 / 952.6 / -24.4, at most -17.5
+     - 62.1 / 76.0 / -13.9, at most -7.2
    * - ``scan``, crossing bound
-     - 485.4 / 715.5 / -230.1, at most +191.5
+     - 400.1 / 641.3 / -241.3, at most +196.3
      - no hold check
    * - ``sym_clk`` insertion delay, without derates
-     - 222.8 / 222.3 / +0.5
-     - 115.4 / 114.9 / +0.5
+     - 238.9 / 238.6 / +0.3
+     - 115.2 / 114.9 / +0.3
 
 .. list-table::
    :header-rows: 1
@@ -138,29 +141,29 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - setup at SS, view / own / error (ps)
      - hold at FF, view / own / error (ps)
    * - ``rx``
-     - 1,345.4 / 1,345.4 / -0.1
-     - -145.1 / -144.9 / -0.2
+     - 1,158.0 / 1,157.8 / +0.2
+     - -169.0 / -168.6 / -0.3
    * - ``dec``
-     - -647.2 / -646.4 / -0.7
-     - 298.6 / 298.8 / -0.2
+     - -663.0 / -662.1 / -0.9
+     - 289.8 / 289.6 / +0.2
    * - bus inputs
-     - 2,022.2 / 2,022.9 / -0.7
-     - -67.2 / -67.0 / -0.2
+     - 1,986.7 / 1,986.1 / +0.6
+     - -62.9 / -62.3 / -0.6
    * - bus outputs
-     - -382.8 / -382.3 / -0.4
-     - 165.0 / 165.1 / -0.1
+     - -393.5 / -392.8 / -0.8
+     - 164.4 / 164.1 / +0.3
    * - ``scan``, ports
-     - 1,411.2 / 1,410.3 / +0.9
-     - 284.8 / 285.0 / -0.2
+     - -702.2 / -701.4 / -0.8
+     - -153.9 / -153.4 / -0.5
    * - ``scan``, crossing bound
-     - 1,001.4 / 513.3 / +488.1
+     - 1,003.8 / 472.1 / +531.7
      - no hold check
    * - ``sym_clk`` insertion delay, without derates
-     - 335.6 / 335.2 / +0.4
-     - 169.2 / 168.9 / +0.4
+     - 362.6 / 361.7 / +0.8
+     - 179.2 / 183.7 / -4.5
    * - ``fab_clk`` insertion delay, without derates
-     - 150.7 / 150.4 / +0.3
-     - 77.5 / 77.2 / +0.3
+     - 156.5 / 155.7 / +0.9
+     - 79.2 / 78.3 / +0.8
 
 .. list-table::
    :header-rows: 1
@@ -170,29 +173,30 @@ The figures below come from ``make view-accuracy`` and ``make view-accuracy-top`
      - insertion delay
      - other kinds
    * - ``sova_lane_SS`` (setup)
-     - -1.6 ps (``det_llr[23]``)
-     - +0.5 ps
-     - out and back in -37.0 ps, crossing bound -230.1 to +191.5 ps, shared port net -306.2 ps
+     - -2.9 ps (``scan_out[1]``)
+     - +0.3 ps
+     - out and back in -24.4 ps, crossing bound -241.3 to +196.3 ps
    * - ``sova_lane_FF`` (hold)
-     - +0.5 ps (``scan_out[2]``)
-     - +0.5 ps
-     - out and back in -18.4 ps, shared port net -4.5 to +2.7 ps
+     - +1.0 ps (``scan_out[1]``)
+     - +0.3 ps
+     - out and back in -13.9 ps
    * - ``sova_top_SS`` (setup)
-     - +0.9 ps (``scan_in[5]``)
-     - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
-     - crossing bound +488.1 ps, with 513.3 ps of the top's own slack
+     - -0.9 ps (``dec0_llr[13]``)
+     - +0.8 ps ``sym_clk``, +0.9 ps ``fab_clk``
+     - crossing bound +531.7 ps, with 472.1 ps of the top's own slack
    * - ``sova_top_FF`` (hold)
-     - -0.2 ps (``sym_rst_n``, ``dec2_hard[0]``, ``hwrite``, ``scan_out[6]``)
-     - +0.4 ps ``sym_clk``, +0.3 ps ``fab_clk``
+     - -0.6 ps (``fab_rst_n``)
+     - -4.5 ps ``sym_clk``, +0.8 ps ``fab_clk``
      - none
 
 The rows outside the 5 ps bound are covered as follows:
 
-- Shared port net. The five outputs on the net of ``det_llr[0]`` are at most 2.7 ps optimistic at FF (``u_lane0/det_llr[18]``), inside the 10 ps allowed, and none is optimistic at SS.
-- Scan loops. The paths out of an instance and back into it are pessimistic in the view on every pin, by at least 15.9 ps at SS and 9.1 ps at FF, so none comes near the 5 ps of optimism allowed.
-- Crossing bounds. The view reads up to 191.5 ps optimistic at the partition's scan pins and 488.1 ps at the top's ``scan_in[0]``. These rows are judged by the slack without the view, which is +715.5 ps flat at the partition pin with the largest error and +513.3 ps in the top's own timing.
+- The five pins of one signal. In 1.2 they are at most 0.0 ps optimistic at FF and none is optimistic at SS. In 1.1, on one port net, they were at most 2.7 ps optimistic at FF (``u_lane0/det_llr[18]``) and 306.2 ps pessimistic at SS.
+- Scan loops. The paths out of an instance and back into it are pessimistic in the view on every pin, by at least 17.5 ps at SS and 7.2 ps at FF, so none comes near the 5 ps of optimism allowed.
+- Crossing bounds. The view reads up to 196.3 ps optimistic at the partition's scan pins and 531.7 ps at the top's ``scan_in[0]``. These rows are judged by the slack without the view, which is +641.3 ps flat at the partition pin with the largest error and +472.1 ps in the top's own timing.
+- The top's early ``sym_clk`` insertion delay reads 4.5 ps less in its fast view than in its own timing (+0.4 ps in 1.1), inside the 5 ps bound. Its cause was not traced.
 - Nine bus inputs (``htrans[0]`` and ``hwdata[24]`` to ``hwdata[31]``) have no timed path on either side, so they are not compared.
-- Against release 1.0 (the second closing run, make signoff at commit 6cd12d8) the largest errors are the same to 0.6 ps. The flat slacks of the partition's pins moved where the ECO loaded the top's nets: ``rst_n`` by -96.9 ps at SS (its reset register now also drives the counters' new reset gates) and ``scan`` registers by -7.4 ps at FF, both still far from zero.
+- Against release 1.0 (the second closing run, make signoff at commit 6cd12d8) the 1.1 errors were the same to 0.6 ps. In 1.1 the flat slacks of the partition's pins had moved where the ECO loaded the top's nets: ``rst_n`` by -96.9 ps at SS and ``scan`` registers by -7.4 ps at FF.
 
 Notes on these figures:
 
@@ -287,29 +291,33 @@ In the south row the lowest VDD strap passes below the ends of the M5 straps, so
 
 The south row reads the lower drop on both rails, although it has fewer points and the longer reach. The worst cells are clock buffers, and the drop at each follows its distance to the nearest feed row, which neither count nor reach measures. The worst VDD cell (``clkbuf_0__03557_``, 48.7 um up) lies 1.9 um from a north-row feed row and 1.2 um from a south-row one. The north row therefore bounds all four instances, and the partition's run is fed as ``u_lane0``. Fed as ``u_lane2`` by the count of points alone, it would understate the drop of ``u_lane0`` and ``u_lane1`` by 0.003% on VDD and 0.008% on VSS. The row neighbours' points are exactly equal, so no further run is needed for the mirrored instances.
 
-The 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC) gave these drops per level and per rail, the same as the second closing run on release 1.0. Each level's figure is its own sign-off's, the top's that of the delivered top, and the sum is that of ``make ir-sum`` in the same run.
+The 1.2 record run (make signoff with ``--record`` at commit 87c1c99) gave these drops per level and per rail, beside those of the 1.1 record run (commit 9c73272). Each level's figure is its own sign-off's, the top's that of the delivered top, and the sum is that of ``make ir-sum`` in the same run. The partition's run was fed as ``u_lane0`` in both.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - share
-     - VDD
-     - VSS
+     - VDD, 1.2
+     - VSS, 1.2
+     - VDD, VSS, 1.1
    * - ``sova_lane``, fed as ``u_lane0``
      - 1.0%
-     - 0.124% (0.87 mV at ``clkbuf_0__03557_``)
-     - 0.155% (1.09 mV at ``clkbuf_leaf_1_sym_clk``)
+     - 0.084% (0.58 mV at macro 0)
+     - 0.120% (0.84 mV at ``clkbuf_leaf_19_sym_clk``)
+     - 0.124%, 0.155%
    * - ``sova_top``
      - 2.0%
-     - 1.518% (10.6 mV at ``u_lane0``)
-     - 1.609% (11.3 mV at ``u_lane0``)
+     - 1.262% (8.84 mV at ``u_lane0``)
+     - 1.337% (9.36 mV at ``u_lane0``)
+     - 1.518%, 1.609%
    * - sum
      - 3.0%
-     - 1.642%
-     - 1.764%
+     - 1.346%
+     - 1.457%
+     - 1.642%, 1.764%
 
-The top's worst point on both rails is the node at which it draws ``u_lane0``, at (71.82, 107.19) um. The partition counts there with the 23.25 mW of its own run.
+The top's worst point on both rails is the node at which it draws ``u_lane0``, at (71.82, 107.19) um. The partition counts there with the 19.27 mW of its own run (23.25 mW in 1.1), which is why the top's drop fell by a sixth.
 
 Cells and threshold voltages
 ----------------------------
@@ -330,16 +338,16 @@ Cells and threshold voltages
      - at most 32% of cells
      - at most 32% of cells
      - ``make slvt-share``, on each level's routed netlist, or the placed one before routing
-   * - cells in the 1.1 record run
-     - 20,641
-     - 7,466
+   * - cells in the 1.2 record run
+     - 19,961 (20,641 in 1.1)
+     - 7,502 (7,466 in 1.1)
      - buffers and ties aside, as the size check counts them
-   * - SLVT share in the 1.1 record run
-     - 6.2% (1,443 of 23,427 cells)
-     - 3.7% (313 of 8,405 cells)
+   * - SLVT share in the 1.2 record run
+     - 3.0% (684 of 22,615 cells; 6.2% in 1.1)
+     - 9.9% (842 of 8,540 cells; 3.7% in 1.1)
      - on the routed netlists
 
-The last two rows come from the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), with the delivered top, and its synthesized netlists hold 20,651 and 7,475 cells with the buffers and ties (7,465 in the 1.0 top), and the top's estimate of 7,500 comes from the implementation plan, section Budgets. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
+The last two rows come from the 1.2 record run (make signoff with ``--record`` at commit 87c1c99), with the delivered top, and its synthesized netlists hold 19,967 and 7,511 cells with the buffers and ties. The 1.1 figures are those of its record run (commit 9c73272). The top's estimate of 7,500 comes from the implementation plan, section Budgets. The top's own RTL is that of 1.1, and it was synthesized and repaired anew against the partition's new views, which moved its count and its SLVT share. That move was not traced further. The limits files hold twice the estimate because synthesis settings alone move the count by half (Design review, C4). Sign-off's size check fails above one and a half times the figure of the limits file, 66,000 and 22,500 cells. ``make slvt-share`` counts standard cells by their name's threshold suffix and leaves out taps, filler and decap cells, which carry no logic. The top's count is its own cells, without the partitions.
 
 Floorplan
 ---------
@@ -349,59 +357,75 @@ The partition starts at 52% utilization and the channel between the two partitio
 Results
 -------
 
-The figures below come from the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC), which built both levels and the ECO from a clean clone, ran sign-off on each and then the own checks on the partition and the delivered top. Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of that run.
+The figures below come from the 1.2 record run (make signoff with ``--record`` at commit 87c1c99), which built both levels and the ECO from a clean clone, ran sign-off on each and then the own checks on the partition and the delivered top, beside those of the 1.1 record run (commit 9c73272). Flat timing and the view check read sign-off's extracted parasitics of both levels, and ``make ir-sum`` read both sign-off reports of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - partition
-     - top
+     - 1.2, partition
+     - 1.2, top
+     - 1.1
      - state
    * - flat setup WNS at SS, ``sym_clk``
-     - +44.6 ps over both levels (functional), +7,514.4 ps (shift)
+     - +61.1 ps over both levels (functional), +7,491.0 ps (shift)
      -
+     - +44.6 ps, +7,514.4 ps
      - met
    * - flat hold WNS at SS and FF, ``sym_clk`` (functional and shift)
-     - +25.4 ps and +10.3 ps over both levels
+     - +19.4 ps and +9.8 ps over both levels
      -
+     - +25.4 ps and +10.3 ps
      - met
    * - flat setup and hold WNS, ``fab_clk``
      -
-     - +579.6 ps, +25.6 ps (SS), +10.8 ps (FF)
+     - +509.8 ps, +44.5 ps (SS), +14.2 ps (FF)
+     - +579.6 ps, +25.6 ps, +10.8 ps
      - met
    * - latency
      - 71 cycles at ``U = 20``, 67 at ``U = 16``
      -
+     - the same
      - met, 84 allowed
    * - cells
-     - 20,641
-     - 7,466
+     - 19,961
+     - 7,502
+     - 20,641, 7,466
      - met
    * - SLVT share
-     - 6.2% (1,443 of 23,427 cells)
-     - 3.7% (313 of 8,405 cells)
+     - 3.0% (684 of 22,615 cells)
+     - 9.9% (842 of 8,540 cells)
+     - 6.2%, 3.7%
      - met
    * - utilization at the floorplan, now
-     - 51.9%, 54.8%
+     - 51.8%, 54.7%
      -
+     - 51.9%, 54.8%
      - met
    * - channels
      -
      - 3.780 um on both sides
+     - the same
      - met
    * - static IR drop, VDD and VSS
-     - 0.124%, 0.155%
-     - 1.518%, 1.609%
-     - met, 1.642% and 1.764% together
+     - 0.084%, 0.120%
+     - 1.262%, 1.337%
+     - 0.124%, 0.155%; 1.518%, 1.609%
+     - met, 1.346% and 1.457% together
+   * - power, workload at TT
+     - 19.27 mW
+     - 79.96 mW
+     - 23.25 mW, 95.77 mW
+     - met, goals 20.9 and 86.4 mW
    * - timing views against flat timing
-     - no register or port error over 1.6 ps
+     - no register or port error over 2.9 ps
      - no port error over 0.9 ps
+     - 1.6 ps, 0.9 ps
      - met, section Timing views
 
 Notes on these figures:
 
-- The flat worst setup path at SS runs inside the partition (``u_acs.decision[6]`` to ``u_bmu.metric[390]``), which the partition's own sign-off reads at +45.7 ps. The flat worst hold at FF is the partition's scan hop from ``u_bmu.point[23]`` to ``u_bmu.point[22]``, at +10.3 ps in both. Both paths are the first of the check's list of worst paths in the same run, in all four instances.
-- The ECO's only new worst path is the top's hold from ``fab_rst_n`` into ``snapshot.clear_pending``, at +10.5 ps at FF in the top's sign-off, which sets the flat ``fab_clk`` hold at FF (+14.5 ps in release 1.0).
-- In the 1.1 record run the partition's floorplan holds 4,145.9 um2 of cells, taps and macros in the 7,983.4 um2 core, and the spine between the partition columns is 19.224 um wide.
+- The flat worst setup path at SS runs inside the partition, from ``u_bmu.point[21]`` to ``u_bmu.metric[286]`` (+61.1 ps in all four instances), in the BMU's second stage as in 1.1. The flat worst hold at FF is the partition's scan hop from ``u_survivor_mem.row_buffer[187]`` to ``row_buffer[139]``, at +9.8 ps, against +9.1 ps in the partition's own sign-off. Both paths are the first of the check's list of worst paths in the same run.
+- The ECO's paths into the counters' clear are now the top's worst setup paths at SS: +117.5 ps in the delivered top's sign-off from ``snapshot.request_sync.stable`` and +160.0 ps flat from ``snapshot.held_clear``. In 1.1 the top's worst path came out of a partition's ``det`` pin (+85.2 ps).
+- The partition's floorplan holds 4,139.3 um2 of cells, taps and macros in the 7,983.4 um2 core (4,145.9 um2 in 1.1), and the spine between the partition columns is 19.224 um wide.
 - In the first closing run (make signoff at commit a9a626a) the views were written from the router's extraction, and the view check of each level failed on 3 and 7 register and port rows by 5.3 to 16.7 ps. Since commit 6cd12d8 they are written from an extraction equal to sign-off's.

@@ -5,7 +5,7 @@ Every copy of ``sova_lane`` has its pins on the edge that faces the spine, so ea
 
 Partitions route on M1 to M5 and carry nothing above M5, which leaves M6 and M7 for the top over them. We keep M7 for the north-south wiring of the spine and give the crossings M6, which runs east-west. M8 and M9 carry the power mesh.
 
-A crossing may also run its long leg beside the partition that it crosses, in the channel between the two partitions of its side or in the edge strip between its row and the die edge. The router of release 1.0 took part of the crossing bits there (section Results). That top is frozen, and a later functional ECO routes only the nets that it changes, so these legs stay and are part of the plan. Beside a partition the top has every layer up to M7. A leg there runs east-west on M4 or M6 and changes track on M5 or M7. M1 to M3 are not allowed beside a partition, because a leg of 130 um without a repeater needs the lower resistance of M4 and above (M2 and M3 have 1.8 to 2.3 times the resistance per um of M4 in the platform's RC settings).
+A crossing may also run its long leg beside the partition that it crosses, in the channel between the two partitions of its side or in the edge strip between its row and the die edge. The router of release 1.0 took part of the crossing bits there, and the top of release 1.2, routed again by the same scripts around the new partition, took about as many (section Results). A functional ECO routes only the nets that it changes, so these legs stay and are part of the plan. Beside a partition the top has every layer up to M7. A leg there runs east-west on M4 or M6 and changes track on M5 or M7. M1 to M3 are not allowed beside a partition, because a leg of 130 um without a repeater needs the lower resistance of M4 and above (M2 and M3 have 1.8 to 2.3 times the resistance per um of M4 in the platform's RC settings).
 
 Buses
 -----
@@ -201,6 +201,41 @@ In the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 t
      - 5 in the east channel (2 on M6, 3 on M4)
 
 Every crossing net keeps to the regions of its bus and to their layers. 110 of the 152 crossing bits run their long leg over the crossed partition on M6. The other 42 run it beside the partition, 18 in a channel and 24 in an edge strip, 25 of them on M6 and 17 on M4. No crossing net runs over a partition on a layer other than M6, over a partition that it does not cross, or on M1 to M3 beside a partition.
+
+In the 1.2 record run (make signoff with ``--record`` at commit 87c1c99) the check ran on the delivered top of release 1.2, which was placed and routed again by the same scripts around the new partition, and passed every row. Its long legs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - over the crossed partition, on M6
+     - beside the partition
+   * - ``rx0``
+     - 8
+     - 4 in the west channel (3 on M6, 1 on M4)
+   * - ``rx1``
+     - 8
+     - 4 in the west north edge strip (3 on M6, 1 on M4)
+   * - ``rx2``
+     - 11
+     - 1 in the west channel on M6
+   * - ``rx3``
+     - 2
+     - 6 in the west south edge strip (2 on M6, 4 on M4), 4 in the west channel (3 on M6, 1 on M4)
+   * - ``dec0``
+     - 22
+     - 4 in the east channel (3 on M6, 1 on M4)
+   * - ``dec1``
+     - 19
+     - 7 in the east north edge strip (4 on M6, 3 on M4)
+   * - ``dec2``
+     - 18
+     - 8 in the east south edge strip (4 on M6, 4 on M4)
+   * - ``dec3``
+     - 17
+     - 9 in the east channel (6 on M6, 3 on M4)
+
+105 of the 152 bits run their long leg over the crossed partition and 47 beside it (22 in a channel, 25 in an edge strip, 29 on M6 and 18 on M4), against 110 and 42 in 1.1. ``rx3`` now runs ten of its twelve bits beside ``u_lane2``, which the plan allows. The track counts below are those of 1.1 and were not counted again.
 
 The channels and edge strips keep most of their tracks free. The table counts the tracks of each layer whose centre line lies between the outlines, from the top's TRACKS, and a track as taken when a wire of that layer runs east-west along it there. No other signal or supply wire runs east-west on M4 or M6 in these regions, so every track that the crossing bits leave is free.
 

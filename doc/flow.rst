@@ -277,7 +277,7 @@ Two targets exercise the stage on the partition:
 Functional ECO of release 1.1
 -----------------------------
 
-Release 1.1 adds the clearing counter snapshot (Counter clear) to the released top without running its flow again. The 1.0 sources and scripts stay as they are, so ``make`` still builds the 1.0 databases of both levels.
+Release 1.1 adds the clearing counter snapshot (Counter clear) to the released top without running its flow again. The top's sources and scripts stay as they were in 1.0, so ``make`` builds the top before the ECO with them, and release 1.2 runs the same ECO on the top that they build around its new partition.
 
 - ``make eco1-source`` applies ``eco/counter_clear.patch`` to a copy of the RTL, the bench and the design description under ``build/sova_top_eco1/source/``. The copy's description (``build/sova_top_eco1/sova_top.json``) points at the patched files.
 - ``make synth-eco1`` synthesizes the patched spine as ``synth-top`` does. Its netlist is the reference of sign-off's equivalence check for the ECO's layout.
@@ -285,6 +285,13 @@ Release 1.1 adds the clearing counter snapshot (Counter clear) to the released t
 - ``make signoff-eco1`` runs sign-off on ``signoff/sova_top_eco1.toml``, which holds the top's limits, freezes ports, pins, pin order, outline and placement against ``build/sova_top/eco.def``, and bounds the cells added and nets routed again.
 
 The script finds every object by query and builds the change from the synthesized 1.0 logic (Counter clear, section Delivery as an ECO). It clears the counters through their own reset logic, so the change costs a gate per reset net rather than one per counter register. Only the new cells are placed, next to the cells that they connect, and every released cell is locked for the legalizer and kept from the repair, which may add buffers and size new cells only. The two new flip-flops join the ``fab_clk`` chain after its nearest member and take their clock from the nearest ``fab_clk`` leaf buffer with room. The stage writes ``reports/eco1.rpt`` and ``eco1_paths.rpt`` as the post-route ECO does, and checks the scan chains as the top's placement does. It fails on negative slack at SS or FF, a router violation, a released cell that changed, an illegal placement, or a chain that is broken or mixes clocks. ``runs/eco1.rst`` gives its figures.
+
+Partition for power, release 1.2
+--------------------------------
+
+Release 1.2 places and routes the partition anew for power, with the RTL change of Design review, section Partition power, and one flow setting: the partition's clock tree is built to a skew bound of 50 ps and a slew aim of 60 ps (25 and 45 ps before). At 25 ps the tree builder's own reserve for what legalizing and routing add took the whole bound, and the 45 ps aim stopped the leaves at a median of 13 sinks. The looser pair gives 259 buffers against 295 on a balanced tree, and 0.17 mW less clock power (run record Power of the partition). The floorplan, pins, grid and every other setting are those of 1.1.
+
+``make lane-1.1`` builds the partition of release 1.1 from the release commit's own files (``git archive`` into ``build/release_1.1/``), and the partition's sign-off keeps its ports, pins, pin order and outline against that layout (``[frozen]`` in ``signoff/sova_lane.toml``), so the abstract that the top reads stays as released. The top and the ECO then run their unchanged scripts on the new partition's views.
 
 Not done
 --------

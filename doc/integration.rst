@@ -3,12 +3,12 @@ Integration notes
 
 The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
 
-Both levels are signed off. The block delivered from release 1.1 is the top of its ECO, ``sova_top_eco1``: release 1.0's top with the clearing counter snapshot added by an ECO on its routed database (Counter clear), and the same outline, pins, partitions and placement. In the 1.1 record run (make signoff with ``--record`` at commit 9c73272, 21:06 to 22:14 UTC) sign-off gave SIGNOFF PASS for the partition with 28 checks passed, for the 1.0 top with 29 and for the delivered top with 30, and the project's own checks all passed on the partition and the delivered top. The delivered layouts are those of this run. Figures below come from it unless they name another run.
+Both levels are signed off. The block delivered from release 1.2 is the top of its ECO, ``sova_top_eco1``: the top built by the scripts of release 1.0 around the partition of release 1.2, with the clearing counter snapshot of release 1.1 added by the same ECO on its routed database (Counter clear). Release 1.2 re-implemented the partition for power with its function and abstract unchanged, so the block's outline, pins, ports and behaviour are those of 1.1, and its power on the bench's workload fell from 95.77 to 79.96 mW. In the 1.2 record run (make signoff with ``--record`` at commit 87c1c99, 01:52 to 03:06 UTC) sign-off gave SIGNOFF PASS for the partition, the top before the ECO and the delivered top, and the project's own checks all passed on the partition and the delivered top. The delivered layouts are those of this run. Figures below come from it unless they name another run, and the 1.1 figures beside them from the 1.1 record run (commit 9c73272).
 
 Outline and pins
 ----------------
 
-The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.1 record run. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
+The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.2 record run, the same as in 1.1. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.6
      - 17
      - M5
 
-The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the 1.1 record run).
+The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the 1.2 record run).
 
 Clocks
 ------
@@ -60,7 +60,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
 
-Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). In the 1.1 record run the view check read these delays from the delivered top's views, without derates, as 335.6 ps at SS and 169.2 ps at FF for ``sym_clk`` and 150.7 ps and 77.5 ps for ``fab_clk``.
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). In the 1.2 record run the view check read these delays from the delivered top's views, without derates, as 362.6 ps at SS and 179.2 ps at FF for ``sym_clk`` (335.6 and 169.2 ps in 1.1) and 156.5 ps and 79.2 ps for ``fab_clk`` (150.7 and 77.5 ps).
 
 Resets
 ------
@@ -128,7 +128,7 @@ The AHB-Lite budgets also hold in shift, and so do those of the sample and soft-
 Scan
 ----
 
-The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high for shift. No chain mixes the clocks and none has a lockup latch. The clock gates pass the clock while ``scan_en`` is high. In shift both clocks run at 10 ns, and the tester keeps a fifth of that period (2 ns) on each side of the scan ports. The longest chain sets the shift at 2,469 cycles.
+The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high for shift. No chain mixes the clocks and none has a lockup latch. The clock gates pass the clock while ``scan_en`` is high. In shift both clocks run at 10 ns, and the tester keeps a fifth of that period (2 ns) on each side of the scan ports. The longest chain sets the shift at 2,652 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -143,18 +143,18 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` 
      - upright
    * - 1, 2
      - ``sym_clk``
-     - 2,469 each
-     - inverted
+     - 2,652 each
+     - upright
    * - 3 to 6
      - ``sym_clk``
-     - 1,836 each
+     - 1,958 each
      - upright
    * - 7
      - ``sym_clk``
-     - 1,835
+     - 1,957
      - inverted
 
-The lengths and polarities come from ``make scan-shift`` on the routed netlists of the 1.1 record run, which shifted 14,685 flops through all eight chains and passed. The ECO added two flops to chain 0, which had 566 in release 1.0, and kept its polarity. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains (four of 823 flops each), which Top-level floorplan, section Scan, lists. In the same run sign-off timed the shift mode at SS with +7.40 ns of setup slack at the top and +8.75 ns in the partition, and hold at FF with +10.5 ps at the top and +10.3 ps in the partition.
+The lengths and polarities come from ``make scan-shift`` on the routed netlists of the 1.2 record run, which shifted 15,661 flops through all eight chains and passed (14,685 in 1.1). The partition has 244 more registers than in 1.1, so its four chains hold 884 flops each (823 in 1.1), and chains 1 and 2 are now upright. The ECO added two flops to chain 0, which has 566 without it. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains, which Top-level floorplan, section Scan, lists. In the same run sign-off timed the shift mode at SS with +7.36 ns of setup slack at the top and +8.77 ns in the partition, and hold at FF with +12.9 ps at the top and +9.1 ps in the partition.
 
 Power
 -----
@@ -205,18 +205,18 @@ The specification allows 3% of static drop per rail. We share it as 1.0% inside 
      - power (TT, workload)
    * - ``sova_lane``
      - 1.0%
-     - 0.124%, 0.155%
-     - 23.25 mW
+     - 0.084%, 0.120% (0.124%, 0.155% in 1.1)
+     - 19.27 mW (23.25 mW)
    * - ``sova_top``
      - 2.0%
-     - 1.518%, 1.609%
-     - 95.77 mW, of which 93.01 mW in the four partitions
+     - 1.262%, 1.337% (1.518%, 1.609%)
+     - 79.96 mW, of which 77.09 mW in the four partitions (95.77 mW, 93.01 mW)
    * - sum per rail
      - 3.0%
-     - 1.642%, 1.764%
+     - 1.346%, 1.457% (1.642%, 1.764%)
      -
 
-The level figures come from the sign-off runs of the partition and the delivered top in the 1.1 record run, and the sums from ``make ir-sum`` on their reports in the same run. They equal release 1.0's.
+The level figures come from the sign-off runs of the partition and the delivered top in the 1.2 record run, and the sums from ``make ir-sum`` on their reports in the same run.
 
 Keep-outs
 ---------
@@ -232,12 +232,12 @@ The chip does not need these to place the block, but they tie the block's figure
 
 - The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
 - The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
-- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the 1.1 record run, as in release 1.0, 42 of the 152 crossing bits ran their long leg beside their partition instead, in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results).
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the 1.2 record run 47 of the 152 crossing bits ran their long leg beside their partition instead (42 in 1.1), in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results).
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top. ``make signoff`` runs it after the sign-off runs of every level. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.1 record run it was written at 22:09 UTC, after all three runs had passed sign-off.
+``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top. ``make signoff`` runs it after the sign-off runs of every level. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.2 record run it was written at 02:59 UTC, after all three runs had passed sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +295,6 @@ What rests on estimates
 What the checks did not cover
 -----------------------------
 
-- The DRC deck reads sampled windows of 10 um, not the whole die. In the 1.1 record run it read 90 of the delivered top's 450 windows and 36 of the partition's 98, and found no violation in either. Markers of the rules that stock blocks break too (18,754 in the partition and 70,771 at the top) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
+- The DRC deck reads sampled windows of 10 um, not the whole die. In the 1.2 record run it read 90 of the delivered top's 450 windows and 36 of the partition's 98, and found no violation in either. Markers of the rules that stock blocks break too (19,052 in the partition and 70,376 at the top) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
 - The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
 - Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.

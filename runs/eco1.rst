@@ -193,3 +193,32 @@ The script's first runs on the same start database, before the commit that added
      - The patch held the RTL alone, and the 1.0 bench writes ``CONTROL[2]`` as a reserved bit and expects no snapshot. The patch now holds the 1.1 bench. The levels check failed because that working build's partition run was older than its partition GDS; a clean build runs the partition first.
 
 A netlist written from run 6 could not be read by sign-off's tools, because each new cell and its output net had the same name. Nets of new cells now end in ``_out``, which changed no cell or wire.
+
+On the top of release 1.2
+-------------------------
+
+Release 1.2 rebuilt the top by its unchanged scripts around the new partition, and ``make eco1`` ran the unchanged ECO script on that top's post-route ECO database. In the 1.2 record run (make signoff with ``--record`` at commit 87c1c99) its report read as follows, and the ECO's sign-off passed with the same ceilings and ``[frozen]`` table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - on the 1.1 top
+     - on the 1.2 top
+   * - cells added, removed, resized, moved (sign-off)
+     - 65, 0, 0, 0
+     - 68, 0, 0, 0
+   * - nets rerouted, stage report and sign-off
+     - 127, 138
+     - 131, 142
+   * - setup at SS before and after the ECO (stage report)
+     - +70.9 ps, +71.5 ps
+     - +131.9 ps, +75.8 ps
+   * - hold at FF before and after the ECO (stage report)
+     - +14.6 ps, +11.6 ps
+     - +13.8 ps, +14.1 ps
+   * - setup at SS and hold at FF in the ECO's sign-off
+     - +85.2 ps, +10.5 ps
+     - +117.5 ps, +12.9 ps
+
+Three more cells went in on the 1.2 top than on the 1.1 top, since the counters' reset tree that the clear takes over came out of the top's new synthesis and placement a little different. The ECO's new paths into the counters' clear are now the top's worst setup paths: the stage's own timing reads them at +75.8 ps on estimated parasitics of the new nets, and sign-off at +117.5 ps on the extraction.

@@ -126,7 +126,7 @@ What the breakdown shows
 Breakdown of release 1.2
 ------------------------
 
-Read from the 1.2 record run (RECORD_RUN). The partition's total is 19.274 mW, 17.1% below release 1.1 and 1.63 mW inside the goal.
+Read from the 1.2 record run (make signoff with ``--record`` at commit 87c1c99, from a clean clone). The partition's total is 19.274 mW, 17.1% below release 1.1 and 1.63 mW inside the goal.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ Each RTL idea ran on a full build of the partition to a routed layout, since the
      - no
    * - threshold mix
      - not run
-     - leakage of all cells is 0.02 mW at TT, so nothing is to be gained
+     - leakage of all cells is 0.02 mW at TT, the main thing that higher thresholds would save
      - no
 
-The goal of 20.9 mW was met by the field layout alone, so no further flow idea was routed. The register output inverters (about 3,300 ``INVx1`` behind the scan flops' ``QN``, 0.67 mW with their loads) and the data buffers that repair adds were read but not changed: their switching is the load of the nets, which stays with or without them.
+The field layout alone met the goal of 20.9 mW. The clock tree setting was kept beside it because it cost no timing (setup +61.9 ps at SS, hold +9.1 ps at FF in the partition's sign-off), and no further flow idea was routed. The register output inverters (about 3,300 ``INVx1`` behind the scan flops' ``QN``, 0.67 mW with their loads) and the data buffers that repair adds were read but not changed: their switching is the load of the nets, which stays with or without them.

@@ -8,7 +8,7 @@ def = "build/sova_top_eco1/final.def"
 gds = "build/sova_top_eco1/final.gds"
 
 # RELEASED LAYOUT
-# The ECO starts from the 1.0 top's post-route ECO database, before fill.
+# The ECO starts from the top's post-route ECO database, before fill.
 [frozen]
 start = "build/sova_top/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
