@@ -256,6 +256,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,202.0, 1,237.3, 1,244.3
+   * - release-1.2
+     - 18d4144
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``
+     - GDS, SIGNOFF PASS at all three with ``--release``, hand-off views, own checks 26 passed
+     - +61.9, +141.7, +117.5
+     - 0
+     - +9.1, +13.0, +12.9 at FF
+     - not read
+     - 0
+     - 3,202.0, 1,237.3, 1,244.3
 
 Records of the runs that decided something:
 

@@ -293,3 +293,29 @@ The own checks of that run:
    PASS counter saturation: 12 checks
    24 passed, 0 failed
 
+Release run
+~~~~~~~~~~~
+
+Release 1.2 is commit 18d4144. ``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of it with an empty build folder and an empty ``HOME``, from 03:23:29 to 04:34:02 UTC. It rebuilt everything as the record run did, ran the whole sign-off of the three configurations with the release bars (nothing open, the goals held, every figure within 2% of ``signoff.csv`` as the record run had written it), wrote the hand-off views at 04:28 UTC and ran the 26 own checks of that commit, with the window bench and its failing case added since the record run.
+
+.. code-block:: text
+
+   sova_lane: PASS  lock 3 of 3, PASS  goals 2 of 2, PASS  record 22 of 22
+   SIGNOFF PASS sova_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   sova_top: PASS  lock 3 of 3, PASS  goals 4 of 4, PASS  record 24 of 24
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   sova_top_eco1: PASS  lock 3 of 3, PASS  goals 7 of 7, PASS  record 24 of 24
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   26 passed, 0 failed
+
+Every figure of sign-off's reports equalled the record run's, apart from the time of the RTL simulation and the partition's mutant figure: at a release sign-off counts no extra bench, so mutant 7 (``llr_lowest[0]`` stuck at 1) survived and the partition caught 27 of 30 (90%, against 93.3% with its own bench in the record run), above the bar of 85%. The own check ``make lane-outputs`` caught the same fault in this run.
+
+Not run in 1.2
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows only (36 of 98 in the partition, 90 of 450 at each top).
+- Antenna rules: the kit's technology LEF has none, so sign-off's check had nothing to judge.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
+- The comparison of the 1.2 and 1.1 partitions at every update window was a simulation outside the repository (Design review, section Partition power). The window bench covers ``U`` = 12, 16, 18, 19 and 24 against the reference model.
+- CI was not part of these runs. It ran separately at commit 18d4144 (13 of 13 steps, 763 s).
+

@@ -4,13 +4,13 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 <img src="runs/sova_top_eco1_route.png" alt="Routed top of release 1.2: four partitions around the spine" width="600">
 
-**Release 1.2** re-implements the partition for power with its function and abstract as released in 1.1. Each survivor macro now holds one kind of field of a row, and a traceback job reads only the fields that a row offset uses, so a job reads 15 macro words where it read 27 (Implementation plan, section Detector pipeline; run record Power of the partition). The clock tree of the partition is built to a looser skew bound for fewer buffers. On the bench's workload at TT the partition takes 19.27 mW against 23.25 mW in 1.1 (goal 20.9 mW), and the delivered top 79.96 mW against 95.77 mW (goal 86.4 mW). The partition's ports, pins, pin order and outline equal those of the 1.1 partition, which `make lane-1.1` builds from the release commit, and the top and the 1.1 ECO run unchanged on the new partition. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top` and `sova_top_eco1`, wrote the hand-off views and passed all 24 of the project's own checks with `--record` at commit 87c1c99 (01:52 to 03:06 UTC). The release run with `--release` follows from this commit (run record Releases).
+**Release 1.2 is commit 18d4144.** It re-implements the partition for power with its function and abstract as released in 1.1. Each survivor macro now holds one kind of field of a row, and a traceback job reads only the fields that a row offset uses, so a job reads 15 macro words where it read 27 (Implementation plan, section Detector pipeline; run record Power of the partition). The clock tree of the partition is built to a looser skew bound for fewer buffers. On the bench's workload at TT the partition takes 19.27 mW against 23.25 mW in 1.1 (goal 20.9 mW), and the delivered top 79.96 mW against 95.77 mW (goal 86.4 mW). The partition's ports, pins, pin order and outline equal those of the 1.1 partition, which `make lane-1.1` builds from the release commit, and the top and the 1.1 ECO run unchanged on the new partition. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top` and `sova_top_eco1`, wrote the hand-off views and passed every own check of its commit, first with `--record` at commit 87c1c99 (01:52 to 03:06 UTC, 24 own checks) and again with `--release` at 18d4144 (03:23 to 04:34 UTC, 26 own checks with the window bench; run record Releases).
 
 | release | commit | delivered databases | command |
 |---|---|---|---|
 | 1.0 | ce42a35 | `build/sova_lane/final.*`, `build/sova_top/final.*` | `git checkout ce42a35 && make signoff` |
 | 1.1 | edb69ed | `build/sova_lane/final.*`, `build/sova_top_eco1/final.*` | `git checkout edb69ed && make signoff` |
-| 1.2 | this commit | `build/sova_lane/final.*`, `build/sova_top_eco1/final.*` | `make signoff` |
+| 1.2 | 18d4144 | `build/sova_lane/final.*`, `build/sova_top_eco1/final.*` | `git checkout 18d4144 && make signoff` |
 
 Each release builds from its own commit. A sign-off run at 1.0's commit compares today's locked files, and its lock check fails on the two that release 1.1 added (the ECO's patch and limits).
 
@@ -58,7 +58,7 @@ The outline is unchanged, so utilization follows the cell area. Synthesis of the
 
 ## Closed and open
 
-Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the snapshot start bench of the ECO and the partition bench, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 as a reviewed patch and a scripted ECO with its own sign-off configuration, the power re-implementation of the partition in 1.2 with its review (Design review, section Partition power) and power record (run record Power of the partition), the partition's stage power estimate (`make power-lane`), the hand-off views (`make handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC of the partition and the delivered top) and the integration notes, the crossing plan and its check, the budgets, the project's own checks, and CI with coverage (`make ci`).
+Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the snapshot start bench of the ECO and the partition bench, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 as a reviewed patch and a scripted ECO with its own sign-off configuration, the power re-implementation of the partition in 1.2 with its review (Design review, section Partition power) and power record (run record Power of the partition), the partition's stage power estimate (`make power-lane`), the hand-off views (`make handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC of the partition and the delivered top) and the integration notes, the crossing plan and its check, the budgets, the project's own checks, and CI with coverage (`make ci`, 13 steps, 763 s from a clean clone at 18d4144).
 
 Open, and listed rather than signed off:
 
