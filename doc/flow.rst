@@ -293,6 +293,65 @@ Release 1.2 places and routes the partition anew for power, with the RTL change 
 
 ``make lane-1.1`` builds the partition of release 1.1 from the release commit's own files (``git archive`` into ``build/release_1.1/``), and the partition's sign-off keeps its ports, pins, pin order and outline against that layout (``[frozen]`` in ``signoff/sova_lane.toml``), so the abstract that the top reads stays as released. The top and the ECO then run their unchanged scripts on the new partition's views.
 
+Spare cells, release 1.3
+------------------------
+
+From release 1.3 both levels carry spare cells in their base layers, so that a fix found after the masks are made can be wired in metal alone. They are not design cells, and no size figure of the project counts them (cells, area and utilization are given without them, with the spares beside).
+
+Contents of a group
+~~~~~~~~~~~~~~~~~~~
+
+A group holds what a small metal fix usually needs, in RVT, side by side in one row (74 sites, 4.00 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - use in a fix
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1.350
+     - a new register, with scan
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - 0.324 each
+     - decode and gating
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 0.162 each
+     - polarity, a flop's true output
+   * - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 1 each
+     - 0.324, 0.378
+     - set and clear terms of a flag, a term added to a mux
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 0.648
+     - compare, parity, a 2:1 select with the NAND
+   * - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 0.162 each
+     - the group's constants, now and after a fix
+
+A group is 1.079 um2. The NAND inputs and the XOR inputs are tied high and every other input low, so each tie cell has loads and every output sits at a known level. Outputs stay open. The cells are not from the repair's don't-use list (the ``xp`` sizes), and all are RVT because a spare leaks for the whole life of the part while a fix that needs speed can take the nearest group.
+
+Scan and clock of the spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flop sits in a scan chain, with its data input tied low and its enable on ``scan_en``. A fix that uses it then keeps full scan without a change to the chains, which a metal fix could not stitch cleanly, and the flop costs no more than one chain position. Its clock pin is on the tree of the clock of the logic around it, so the tree builder balances it with its neighbours. A fix then needs no clock wire and sees the same skew as the design's own registers. A tied clock would save about 1 uW a flop but would leave a later fix with an unbalanced clock and a route into the tree. In the partition that clock is ``sym_clk``. At the top each group takes the clock of the unit that it serves: ``fab_clk`` by the AHB-Lite register block and ``sym_clk`` by the counters and stations.
+
+Count, pitch and places
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The count is set by area, about 1.5% of each level's cell area, and the places by where the logic lies after the first placement by wire length, which the flow already runs to cut the scan chains.
+
+- Partition. Release 1.2 has 22,615 cells of 3,202.0 um2 (release run at commit 18d4144), so 1.5% is 48 um2, or 44 groups. The core is cut into bins of 12.96 um (240 sites) by 10.80 um (40 rows), 10 columns by 6 rows. A bin gets one group if the first placement puts design cells on at least a quarter of its free area. The macro row with its halo, the read-bus strips above and below it and a band of 4.32 um along the pin edge are not free, and their bins get no group. Of the 60 bins about 45 hold logic, which gives one group every 130 um2 of logic, at most 13 um from any cell.
+- Top. The top's own cells (release 1.2 top before its ECO) are 8,472 cells of 1,237.3 um2, so 1.5% is 18.6 um2, or 17 groups. They go where a fix is most likely: five across the AHB-Lite register block with its crossings and reset synchronizers (``registers``, ``commit``, ``snapshot`` and ``*_reset_sync``), one by each pair's counters, and one by each pair's input station and output station with its scaling. A unit with several groups has them at the centres of bands of equal cell count along the spine.
+
+Each group goes to the nearest run of 74 free sites in the rows around its point, clear of taps, macros, blockages, fences and other groups. The script (``flow/common/spare_cells.tcl``) places the groups after the first placement and before the scan chains are cut, so the spare flops join the chains by location, and marks every spare cell FIXED and every spare cell but the flop, and every tie net, don't-touch, so the timing-driven placement, the repair, the clock tree and the fill leave them alone. A spare flop is left free of don't-touch because the tree builder stops on one. The spare cells are named ``spare_<group>_<cell>``, and a check at the end of every later stage fails if any of them has moved, changed its master or lost a tie.
+
 Not done
 --------
 

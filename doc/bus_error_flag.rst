@@ -1,0 +1,62 @@
+Bus error flag (release 1.3)
+============================
+
+Release 1.3 adds one sticky status bit. ``STATUS[3]`` reads 1 once the AHB-Lite slave has answered a transfer with ERROR, whatever the cause (Interface, section AHB-Lite slave), until firmware writes 1 to ``CONTROL[3]``. A fab reset clears it and a sym reset alone keeps it. Firmware can then poll one bit to learn that some access of a sequence went wrong, without watching ``hresp`` on every transfer. The change is made in metal alone, on spare cells that release 1.3 places in the base layers of the top (Partition flow, section Spare cells). Everything else behaves as in release 1.2.
+
+What a user sees is specified in Interface, sections Register map and Bus error flag. This note gives the intent of the RTL change and the steps of the ECO.
+
+Function
+--------
+
+The flag is set at the end of the first cycle of each ERROR response (``hresp`` high with ``hreadyout`` low). That cycle exists for every cause, including a transfer accepted during a fab reset, which is answered once the reset ends. A clearing write is a ``CONTROL`` write that completes with OKAY and has bit 3 set. It clears the flag at the end of its data phase. The other ``CONTROL`` bits act as before in the same write. ``CONTROL`` still reads 0.
+
+A ``STATUS`` read returns the value that the flag takes at the end of the read's address phase, as ``STATUS[1:0]`` already show a request written in that cycle. The outcomes where the events meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - ``STATUS`` read accepted in the second cycle of an ERROR response (the earliest cycle in which the bus can present one)
+     - reads 1
+   * - ``STATUS`` read accepted in the data phase of a clearing write
+     - reads 0, unless an ERROR response started in that cycle, which cannot happen since the clearing write completed with OKAY
+   * - ERROR response to the transfer that directly follows a clearing write
+     - its first cycle comes one cycle after the clear, so the flag is set again and a later read returns 1
+   * - clearing write accepted in the second cycle of an ERROR response
+     - the error came first, so the write clears it
+   * - clearing write and the first cycle of an ERROR response in the same cycle
+     - cannot occur on one slave: the first cycle of an ERROR holds ``hreadyout`` low, so no transfer completes with OKAY in it; were both present, the error would win
+   * - erroneous ``CONTROL`` write with bit 3 set (wrong ``hsize``, misaligned)
+     - answered with ERROR, clears nothing and sets the flag
+   * - ``CONTROL`` write with bit 3 and bits 0, 1 or 2
+     - each bit acts as alone
+   * - fab reset alone
+     - the flag reads 0 after it; a transfer accepted during the reset is answered with ERROR after it, which sets the flag
+   * - access in the first cycle after a fab reset ends
+     - accepted as in any other cycle; a ``STATUS`` read there returns 0 unless an error has started since
+   * - sym reset alone
+     - the flag is kept, and ``STATUS[2]`` reads 1 during the reset as before
+   * - access in the first cycle after a sym reset ends
+     - accepted as in any other cycle; the flag is unchanged
+
+Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set, so no error is lost between a read and the clear that follows it.
+
+RTL intent
+----------
+
+The change touches ``ahb_regs`` alone and adds one flip-flop, ``error_flag``, with a synchronous fab reset. Its next value is ``error_start`` or ``error_flag`` without ``flag_clear``, where ``error_start`` is the first cycle of an ERROR (``hresp`` and not ``hreadyout``, both registers) and ``flag_clear`` is the ``CONTROL`` write decode with ``hwdata[3]``. ``STATUS[3]`` reads that next value. The patch sits on the 1.1 copy, after the counter clear (``eco/counter_clear.patch``, then ``eco/bus_error_flag.patch``), together with the testbench's model of the bit.
+
+Delivery as a metal-only ECO
+----------------------------
+
+``flow/sova_top/eco2.tcl`` starts from the delivered 1.1 ECO top's final database, fill included, as the base layers would be made. It adds, removes, resizes and moves no cell, and adds no tie cell. It does the following:
+
+#. Finds by query the nets of the change: the first-cycle terms (the ``hresp`` register's complement and the level that drives the ``hreadyout`` port), the ``CONTROL`` write decode (the other input of the 1.1 clear strobe, ``eco1_clear_strobe``), ``hwdata[3]`` and the fab reset level after their port buffers, the next state of ``hrdata[3]``, and the read decode of ``STATUS``: the accepted error-free read (the term that ``write_active`` takes with ``hwrite`` inverted) and the two index terms of ``haddr[6:2]`` = 1. Where a signal stands behind buffers, the copy nearest to the spares is taken.
+#. Takes the nearest free spare of each kind from the groups by the AHB-Lite register block, and a flop whose clock is ``fab_clk``: an INV gives the flag's true level, a NOR2 ``error_start``, a NAND2 the clear's complement, an AO21 the next value, and an OA21 with one input left on its tie gives it the fab reset. A second group's NAND2, NOR2 and AO21, with the first group's second INV, add the flag to ``hrdata[3]``'s next state under the ``STATUS`` read decode.
+#. Unties those inputs and wires them, leaving every input that the fix does not use on its tie.
+#. Routes the changed nets alone. Every other net is held as it is: in a scratch session its wires become fixed shapes, the changed nets are routed around them, and their wiring is put back into the database, so no other wire or via moves.
+#. Writes its own database, DEF, netlist, parasitics and GDS. The hand-off views of the delivered top are written from these.
+
+About 23 nets change: nine new ones between the spares, ten existing nets that gain a load or lose one (the flop's output, the five sources of the flag, the three decode terms and the old next state of ``hrdata[3]``), and up to four tie nets that lose a load. The ceiling of ``nets_rerouted`` is 30. The masks that change are the routing layers and vias that those nets use, which the run record names. The ECO's sign-off configuration keeps the base layers, ports, pins, pin order and outline against the start database, and the routing layers that the change leaves alone.
