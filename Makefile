@@ -944,44 +944,66 @@ lane-outputs-bad:
 	echo "the partition bench failed on the case as it should"
 
 # PARTITION AT OTHER WINDOWS
-# The partition alone at update windows other than the built one, against the reference model's outputs at its
-# pins, once for each window and seed. The vectors are generated into the run's folder, and the run's last line
-# is its verdict, so a run that stops early has none.
-LANE_WINDOWS      := 12 16 18 19 24
+# The partition alone at every update window that the specification accepts, against the reference model's
+# outputs at its pins, once for each window and seed. The vectors are generated into the run's folder, and the
+# run's last line is its verdict, so a run that stops early has none.
+LANE_WINDOWS      := 12 13 14 15 16 17 18 19 20 21 22 23 24
 LANE_WINDOW_SEEDS := 1 2
+LANE_WINDOW_JOBS  := 4
+LANE_WINDOW_RUNS  := $(foreach window,$(LANE_WINDOWS),$(foreach seed,$(LANE_WINDOW_SEEDS),u$(window)_s$(seed)))
 LANE_WINDOW_FILES := $(LANE_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/lane_window_tb.sv
 
-# lane_window DIR,FILES,WINDOW,SEED
+# lane_window DIR,FILES,WINDOW,SEED: never fails, so that a sub-make runs every run, and the verdict is judged
+# from the log afterwards
 lane_window = rm -rf $(1) && mkdir -p $(1) && python3 checks/lane_windows.py --window $(3) --seed $(4) --out $(1) \
 	&& printf '%s\n' $(2) $(call sim_parameter,UPDATE_WINDOW,$(3)) +vectors=$(1) +seed=$(4) > $(1)/files.f \
 	&& { $(call run_sim_status,$(1)/files.f,lane_window_tb,$(1)/sim.log) || true; } \
-	&& grep -E '^lane window|^(PASS|FAIL) lane window' $(1)/sim.log; \
-	tail -1 $(1)/sim.log | grep -q '^PASS lane window'
+	&& grep -E '^lane window|^(PASS|FAIL) lane window' $(1)/sim.log || true
 
-# lane_windows NAME,FILES: every window and seed runs, and a failed run fails the whole
-lane_windows = status=0; for window in $(LANE_WINDOWS); do for seed in $(LANE_WINDOW_SEEDS); do \
-		{ $(call lane_window,$(CHECKS_DIR)/$(1)/u$${window}_s$${seed},$(2),$$window,$$seed); } || status=1; \
-	done; done; [ $$status -eq 0 ]
+# A run folder is named u<window>_s<seed>.
+run_window = $(patsubst u%,%,$(word 1,$(subst _, ,$(1))))
+run_seed   = $(patsubst s%,%,$(word 2,$(subst _, ,$(1))))
+
+# lane_windows NAME: every run of the folder NAME, LANE_WINDOW_JOBS side by side, each one's output kept together
+lane_windows = $(MAKE) --no-print-directory -j $(LANE_WINDOW_JOBS) --output-sync=target \
+	$(foreach run,$(LANE_WINDOW_RUNS),$(CHECKS_DIR)/$(1)/$(run)/sim.log)
+
+.PHONY: FORCE
+FORCE:
+
+$(CHECKS_DIR)/lane_windows/%/sim.log: FORCE
+	@$(call lane_window,$(@D),$(LANE_WINDOW_FILES),$(call run_window,$*),$(call run_seed,$*))
 
 lane-windows:
 	$(need_simulator)
-	$(call lane_windows,lane_windows,$(LANE_WINDOW_FILES))
+	@start=$$(date +%s); $(call lane_windows,lane_windows); \
+	passed=0; for run in $(LANE_WINDOW_RUNS); do \
+		if tail -1 $(CHECKS_DIR)/lane_windows/$$run/sim.log 2>/dev/null | grep -q '^PASS lane window'; then \
+			passed=$$((passed + 1)); else echo "FAIL lane window run $$run: no PASS verdict"; fi; \
+	done; \
+	echo "lane windows: $$passed of $(words $(LANE_WINDOW_RUNS)) runs passed in $$(( $$(date +%s) - start )) s"; \
+	[ $$passed -eq $(words $(LANE_WINDOW_RUNS)) ]
 
 # The case takes one cycle off the newest row's delay line in the traceback. Every run must end with a verdict,
 # and some window must fail on a valid symbol's hard bits or LLRs.
-LANE_WINDOWS_BAD := $(CHECKS_DIR)/lane_windows_bad
+LANE_WINDOWS_BAD      := $(CHECKS_DIR)/lane_windows_bad
+LANE_WINDOW_BAD_FILES := $(patsubst rtl/traceback.sv,$(LANE_WINDOWS_BAD)/rtl/traceback.sv,$(LANE_WINDOW_FILES))
+
+$(LANE_WINDOWS_BAD)/%/sim.log: FORCE
+	@$(call lane_window,$(@D),$(LANE_WINDOW_BAD_FILES),$(call run_window,$*),$(call run_seed,$*))
 
 lane-windows-bad:
 	$(need_simulator)
 	rm -rf $(LANE_WINDOWS_BAD) && mkdir -p $(LANE_WINDOWS_BAD)/rtl
 	cp rtl/traceback.sv $(LANE_WINDOWS_BAD)/rtl/
 	patch -s -d $(LANE_WINDOWS_BAD) -p1 < tests/cases/lane_windows_bad/short_line.patch
-	$(call lane_windows,lane_windows_bad,$(patsubst rtl/traceback.sv,$(LANE_WINDOWS_BAD)/rtl/traceback.sv,$(LANE_WINDOW_FILES))) \
-		&& { echo "the window check passed a delay line one cycle short"; exit 1; } || true
-	for window in $(LANE_WINDOWS); do for seed in $(LANE_WINDOW_SEEDS); do \
-		tail -1 $(LANE_WINDOWS_BAD)/u$${window}_s$${seed}/sim.log | grep -qE '^(PASS|FAIL) lane window'; done; done
+	@start=$$(date +%s); $(call lane_windows,lane_windows_bad); \
+	echo "lane windows with the short line: $(words $(LANE_WINDOW_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+	for run in $(LANE_WINDOW_RUNS); do \
+		tail -1 $(LANE_WINDOWS_BAD)/$$run/sim.log | grep -qE '^(PASS|FAIL) lane window'; done
 	grep -hE '^FAIL lane window U = [0-9]+: [0-9]+ error\(s\), first: .*: det_(hard|llr) is [0-9a-f]+, the model gives [0-9a-f]+ for the valid slot of cycle' \
-		$(LANE_WINDOWS_BAD)/u*/sim.log
+		$(foreach run,$(LANE_WINDOW_RUNS),$(LANE_WINDOWS_BAD)/$(run)/sim.log) \
+		|| { echo "the window check passed a delay line one cycle short"; exit 1; }
 	echo "the window check failed on the case as it should"
 
 # ALL OWN CHECKS
