@@ -181,8 +181,8 @@ Release 1.2 changes the survivor memory for power (Implementation plan, section 
    * - M3
      - The ports are a weak guard for the delay line and the field decode: with the line one off, 50,000 random cycles changed about 6,000 newest-row predecessors and no output. The bench runs only at ``U = 20``, and the RTL stated none of the conditions that the change rests on.
      - low
-     - Elaboration checks in the traceback: the line reaches the entry, a row is written before it is read, and the newest row lies above every merge. Each was seen to fail once on a forced bad value. The window bench runs the partition against the model at ``U`` = 12, 16, 18, 19 and 24.
-     - the elaboration checks; ``make lane-windows`` and its failing case, a line one shorter (Top-level testbench, section Window bench); the other windows rest on the side-by-side simulation alone
+     - Elaboration checks in the traceback: the line reaches the entry, a row is written before it is read, and the newest row lies above every merge. Each was seen to fail once on a forced bad value. The window bench runs the partition against the model at every ``U`` from 12 to 24.
+     - the elaboration checks; ``make lane-windows`` at every ``U`` from 12 to 24 on two seeds, 26 runs passed at commit 242a0f4, and its failing case, a line one shorter, which failed at every window, each run first in edge block 233 (Top-level testbench, section Window bench); resets with symbols in flight and tap changes within a stream rest on the side-by-side simulation
    * - M4
      - Unread and held fields. Points are used only by the decided row (offset 0), differences only at offsets 0 to ``(U + 7) / 8`` (at most 3), predecessors everywhere. A held macro's word enters the read data register at the other offsets and in the newest row (offset 5 or 6), and no register that a later row or the bank uses takes it.
      - none

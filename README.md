@@ -65,7 +65,7 @@ Open, and listed rather than signed off:
 - The DRC deck judges a sample of windows at each level. A clean run does not cover the whole die.
 - The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates.
 - Mutant survivors that no test at the ports can see are listed with their reasons in Top-level testbench. Sign-off counts the partition bench in its mutant check but not at a release, so the partition's figure at a release is 27 of 30.
-- The survivor memory change of 1.2 was compared with 1.1 at every update window from 12 to 24 in a side-by-side simulation that is not in the repository. Of the committed checks, the window bench (`make lane-windows`) runs the partition against the reference model at `U` = 12, 16, 18, 19 and 24, and catches a delay line one cycle short on one of its streams only; the other windows rest on that simulation and on the traceback's elaboration checks.
+- The survivor memory change of 1.2 was compared with 1.1 at every update window from 12 to 24 in a side-by-side simulation that is not in the repository. The window bench (`make lane-windows`) now runs the partition against the reference model at every window from 12 to 24 on two seeds, and all 26 runs passed at commit 242a0f4. It catches a delay line one cycle short at every window, but each time in the same edge block, and no other stream was seen to catch it (Top-level testbench, section Window bench). Resets with symbols in flight, tap changes within a stream and the memory's fields and reads inside the traceback are still compared only by that simulation (Design review, section Partition power).
 - A memory word now holds one kind of field of eight symbols, where the specification speaks of two symbols per word. Capacity and ports are unchanged (Implementation plan, section Detector pipeline).
 - The stage power estimate prices clock, sequential and macro power within about 1% of sign-off, but its logic power is ten times too high, so it compares only layouts of one netlist (run record Power estimate and clock tree settings).
 - Some outcomes of the clearing snapshot cannot be told apart at the ports; Top-level testbench lists them. The interface gives the outcome of a write in the start cycle of a queued snapshot but not where that cycle lies, so the snapshot start bench measures it.
