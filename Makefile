@@ -57,7 +57,7 @@ SYNTH_DIR := build/synth
 LANE_DIR  := build/sova_lane
 LANE_RTL  := $(call design_files,designs/sova_lane.json)
 LANE_LIST := $(SYNTH_DIR)/sova_lane.f
-FLOW_LIB  := flow/common/design.tcl flow/common/floorplan.tcl flow/common/checks.tcl
+FLOW_LIB  := flow/common/design.tcl flow/common/floorplan.tcl flow/common/checks.tcl flow/common/spare_cells.tcl
 
 $(LANE_LIST): designs/sova_lane.json
 	@mkdir -p $(dir $@)

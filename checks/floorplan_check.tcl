@@ -41,18 +41,25 @@ if {$tap_distance > $tap_rule} {
 check_result settings [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "layers $routing_layers, pins on $pin_layer"}]
 
 # OUTLINE AND UTILIZATION
-# Cells, taps and macros over the core. The outline was set at 52% from the first synthesis, and scan, repair
+# Cells, taps and macros over the core, without the spare cells. The outline was set at 52% from the first synthesis, and scan, repair
 # and later RTL move it; the placement is held under 65%, above which legalization starts to cost timing.
 set width [um [expr {[$core xMax] - [$core xMin]}]]
 set height [um [expr {[$core yMax] - [$core yMin]}]]
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 set utilization [expr {100 * $cell_area / ($width * $height)}]
 set ok [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001 && $utilization <= 65}]
-check_result outline $ok [format "core %.2f x %.2f um, utilization %.1f%%" $width $height $utilization]
+check_result outline $ok [format "core %.2f x %.2f um, utilization %.1f%% without %.1f um2 of spare cells" $width $height \
+    $utilization $spare_area]
 
 # MACROS
 check_macros $macro_master $macro_orients

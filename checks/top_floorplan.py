@@ -12,7 +12,7 @@ FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 def utilization(path, macros):
-    """Cells and macros over the core, which is the extent of the rows; filler and decap cells are left out."""
+    """Cells and macros over the core, which is the extent of the rows; filler, decap and spare cells are left out."""
     design = read_def(path, wires=False, sites=macros)
     if not design.rows:
         raise LayoutError(f"{path}: no rows")
@@ -20,8 +20,8 @@ def utilization(path, macros):
             max(row[2] for row in design.rows), max(row[3] for row in design.rows)]
     area = 0.0
     unknown = set()
-    for component in design.components.values():
-        if FILL.match(component.master):
+    for name, component in design.components.items():
+        if FILL.match(component.master) or name.startswith("spare_"):
             continue
         macro = macros.get(component.master)
         if macro is None:

@@ -1,6 +1,7 @@
 source flow/sova_lane/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/backend.tcl
 set_thread_count $threads
 set reports $build_dir/reports
@@ -64,4 +65,5 @@ check_constrained
 check_macros $macro_master $macro_orients
 check_supplies
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

@@ -1,6 +1,7 @@
 source flow/sova_lane/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
 set_thread_count $threads
@@ -81,4 +82,5 @@ check_eco $after $violations $repaired $changes
 check_macros $macro_master $macro_orients
 check_supplies
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

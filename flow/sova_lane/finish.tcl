@@ -1,6 +1,7 @@
 source flow/sova_lane/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/backend.tcl
 set_thread_count $threads
 set reports $build_dir/reports
@@ -40,4 +41,5 @@ report_timing_summary $reports/final_summary.rpt
 # CHECKS
 check_macros $macro_master $macro_orients
 check_supplies
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

@@ -2,6 +2,7 @@ source flow/sova_lane/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
 source flow/sova_lane/scan.tcl
+source flow/common/spare_cells.tcl
 set_thread_count $threads
 set reports $build_dir/reports
 file mkdir $reports
@@ -16,6 +17,18 @@ set_max_fanout $max_fanout [current_design]
 # FIRST PLACEMENT
 # A quick placement by wire length alone gives the scan flops the places by which the chains are cut.
 global_placement -density $place_density -skip_io {*}$placement_options
+
+# SPARE CELLS
+# One group at the centre of the logic of each bin that the first placement fills to a quarter, clear of the pin
+# edge. They are fixed before the chains are cut, so the spare flops join the chains by location.
+set core [[ord::get_db_block] getCoreArea]
+set pin_band [list [list [expr {[$core xMax] - [ord::microns_to_dbu $spare_pin_band]}] [$core yMin] [$core xMax] [$core yMax]]]
+set clock_net [[ord::get_db_block] findNet sym_clk]
+set spare_points {}
+foreach point [logic_bins [ord::microns_to_dbu $spare_bin_width] [ord::microns_to_dbu $spare_bin_height] $spare_share $pin_band] {
+    lappend spare_points [list {*}$point $clock_net]
+}
+place_spare_groups $spare_points $macro_halo $pin_band $build_dir/spare_cells.txt
 stitch_scan_chains $scan_chains $scan_flop
 
 # TIMING-DRIVEN PLACEMENT
@@ -47,5 +60,6 @@ check_constrained
 check_macros $macro_master $macro_orients
 check_supplies
 check_scan_chains $scan_chains $scan_flop
+check_spare_cells $build_dir/spare_cells.txt
 check_legal
 end_checks

@@ -78,3 +78,9 @@ foreach vt {R L SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# SPARE CELLS
+set spare_bin_width 12.96                ;# 240 sites
+set spare_bin_height 10.80               ;# 40 rows
+set spare_share 0.25                     ;# least cell area of a bin's free rows that gets a group
+set spare_pin_band 4.32                  ;# no group this close to the pin edge

@@ -1,6 +1,7 @@
 source flow/sova_top/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/top_checks.tcl
 source flow/common/top_clock.tcl
 set_thread_count $threads
@@ -87,4 +88,5 @@ check_constrained
 check_partitions $lane_master 10.0
 check_supplies
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

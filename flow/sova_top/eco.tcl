@@ -1,6 +1,7 @@
 source flow/sova_top/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/top_checks.tcl
 source flow/common/top_clock.tcl
 source flow/common/eco.tcl
@@ -98,4 +99,5 @@ check_eco $after $violations $repaired $changes
 check_constrained
 check_supplies
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

@@ -1,6 +1,7 @@
 source flow/sova_top/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/top_floorplan.tcl
 source flow/common/top_scan.tcl
 source flow/common/top_checks.tcl
@@ -49,6 +50,25 @@ fence_port_buffers east_strip [list [expr {$core_right - $strip_width}] $core_bo
 # FIRST PLACEMENT
 # A quick placement by wire length alone gives the scan flops the places by which the chains are cut.
 global_placement -density $place_density -skip_io {*}$placement_options
+
+# SPARE CELLS
+# Groups by the units where a fix is most likely (Partition flow, section Spare cells), each on the clock of
+# its unit, fixed before the chains are cut so that the spare flops join them.
+set fab_clock [$block findNet fab_clk]
+set sym_clock [$block findNet sym_clk]
+set spare_units [list {^(registers|commit|snapshot)\.|^(sym|fab)_reset_sync\.} $spare_ahb_groups $fab_clock]
+for {set pair 0} {$pair < 4} {incr pair} {
+    lappend spare_units "^pair\\\[$pair\\\]\\.counters\\." 1 $sym_clock
+    lappend spare_units "^pair\\\[$pair\\\]\\.input_station\\." 1 $sym_clock
+    lappend spare_units "^pair\\\[$pair\\\]\\.(output_station|scaling)\\." 1 $sym_clock
+}
+set spare_points {}
+foreach {pattern count clock_net} $spare_units {
+    foreach point [unit_points $pattern $count] {
+        lappend spare_points [list {*}$point $clock_net]
+    }
+}
+place_spare_groups $spare_points $lane_halo {} $build_dir/spare_cells.txt
 source flow/sova_top/scan.tcl
 
 # TIMING-DRIVEN PLACEMENT
@@ -94,4 +114,5 @@ check_supplies
 check_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_chain_clocks $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

@@ -1,6 +1,7 @@
 source flow/sova_top/setup.tcl
 source flow/common/design.tcl
 source flow/common/checks.tcl
+source flow/common/spare_cells.tcl
 source flow/common/top_checks.tcl
 source flow/common/top_clock.tcl
 source flow/common/top_route.tcl
@@ -68,4 +69,5 @@ puts "crossing wire by layer: [report_net_layers $reports/place_crossing_nets.tx
 check_constrained
 check_supplies
 check_legal
+check_spare_cells $build_dir/spare_cells.txt
 end_checks

@@ -58,3 +58,10 @@ set max_fanout 24
 set slow_corner_libs $::env(SLOW_CELL_LIBS)
 # The memory's view is not used at the top, but the constraints derate it by name.
 set macro_libs [concat $::env(SLOW_MACRO_LIBS) [list $lane_lib]]
+
+# SPARE CELLS
+set spare_ahb_groups 5                   ;# across the AHB-Lite register block, one more for each pair's counters and stations
+
+# METAL-ONLY ECO
+set eco2_routing_layers M2-M4            ;# the spine's lower layers, so M5 and above keep their masks
+set eco2_top_level 4                     ;# highest routing level of a net that the change may take a copy of
