@@ -127,10 +127,11 @@ equiv-lane: place-lane
 # placed around four copies of the partition's abstract. Both views can be pointed at a provisional pair on
 # the command line until the partition has been placed.
 TOP_DIR           := build/sova_top
-# The top that is handed off and held to the own checks: the ECO's from release 1.1 on, or sova_top for 1.0.
-DELIVERED_TOP     ?= sova_top_eco1
+# The top that is handed off and held to the own checks: the 1.3 ECO's, or the 1.1 ECO's or sova_top for the
+# releases before.
+DELIVERED_TOP     ?= sova_top_eco2
 DELIVERED_DIR     := build/$(DELIVERED_TOP)
-DELIVERED_GDS     := $(if $(filter sova_top,$(DELIVERED_TOP)),gds-top,gds-eco1)
+DELIVERED_GDS     := $(if $(filter sova_top,$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
 export DELIVERED_TOP
 TOP_RTL           := $(call design_files,designs/sova_top.json)
 SPINE_RTL         := $(filter-out $(LANE_RTL),$(TOP_RTL))
@@ -140,7 +141,8 @@ LANE_ABSTRACT_LEF ?= $(LANE_DIR)/abstract/sova_lane.lef
 LANE_ABSTRACT_LIB ?= $(LANE_DIR)/abstract/sova_lane_SS.lib
 export LANE_ABSTRACT_LEF LANE_ABSTRACT_LIB
 
-TOP_FLOW_LIB := flow/common/design.tcl flow/common/checks.tcl $(wildcard flow/common/top_*.tcl) flow/sova_lane/scan.tcl
+TOP_FLOW_LIB := flow/common/design.tcl flow/common/checks.tcl flow/common/spare_cells.tcl $(wildcard flow/common/top_*.tcl) \
+	flow/sova_lane/scan.tcl
 TOP_SETUP    := flow/sova_top/setup.tcl $(TOP_FLOW_LIB) sdc/sova_top.sdc $(PNR_OPTIONS) $(LANE_ABSTRACT_LEF) $(LANE_ABSTRACT_LIB)
 
 .PHONY: top synth-top floorplan-top place-top
@@ -524,7 +526,51 @@ picture-eco1: eco1
 signoff-eco1: gds-eco1 synth-eco1
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco1.toml -j 6 $(SIGNOFF_ARGS)
 
-# Both levels and the ECO from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
+# ===========================================================================
+# RELEASE 1.3: BUS ERROR FLAG ON SPARE CELLS, LAYOUT
+# ===========================================================================
+# The metal-only ECO takes the delivered 1.1 top's final database with its fill. The first session rewires the
+# spare cells and writes the layout with the changed nets unrouted, the second routes those nets alone in a
+# scratch copy in which every other wire is held, and the third takes the layout with their wiring spliced in
+# and writes the ECO's database, netlist, parasitics and reports/eco2.rpt.
+ECO2_LAYOUT_DIR := build/sova_top_eco2
+ECO2_SCRIPTS    := flow/sova_top/eco2.tcl flow/sova_top/eco2_route.tcl flow/sova_top/eco2_finish.tcl \
+	flow/common/splice_nets.py flow/common/eco.tcl flow/common/top_scan.tcl
+
+.PHONY: eco2 gds-eco2 signoff-eco2 picture-eco2
+
+eco2: private PNR_THREADS = 4
+eco2: eco1
+	$(call staged,$(ECO2_LAYOUT_DIR)/final.odb,$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(TOP_BACK_SETUP) \
+		$(TOP_DIR)/spare_cells.txt $(ECO2_SCRIPTS),\
+		mkdir -p $(ECO2_LAYOUT_DIR)/reports \
+		&& $(call run_pnr,flow/sova_top/eco2.tcl,$(ECO2_LAYOUT_DIR)/eco2.log) \
+		&& $(call run_pnr,flow/sova_top/eco2_route.tcl,$(ECO2_LAYOUT_DIR)/eco2_route.log) \
+		&& python3 flow/common/splice_nets.py --base $(ECO2_LAYOUT_DIR)/edit.def --routed $(ECO2_LAYOUT_DIR)/routed.def \
+			--nets $(ECO2_LAYOUT_DIR)/eco2_nets.txt --branches $(ECO2_LAYOUT_DIR)/eco2_branches.txt --out $(ECO2_LAYOUT_DIR)/spliced.def \
+		&& $(call run_pnr,flow/sova_top/eco2_finish.tcl,$(ECO2_LAYOUT_DIR)/eco2_finish.log))
+
+gds-eco2: eco2 gds-lane
+	$(call staged,$(ECO2_LAYOUT_DIR)/final.gds,$(ECO2_LAYOUT_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+		flow/common/top_stream.py,\
+		$(STREAM_TOOL) -zz -rd def_file=$(ECO2_LAYOUT_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
+			-rd block_gds="sova_lane=$(LANE_GDS)" \
+			-rd out_file=$(ECO2_LAYOUT_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+			> $(ECO2_LAYOUT_DIR)/stream.log 2>&1 || { tail -20 $(ECO2_LAYOUT_DIR)/stream.log; exit 1; }; \
+		mv $(ECO2_LAYOUT_DIR)/final.gds.part $(ECO2_LAYOUT_DIR)/final.gds)
+
+# The committed picture of the delivered top, reduced to 64 colours.
+picture-eco2: eco2
+	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/final.png \
+		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO2_LAYOUT_DIR)/final_picture.log)
+	convert $(ECO2_LAYOUT_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco2_route.png
+
+# Its levels check reads the partition's own run, and its frozen check the delivered 1.1 top.
+signoff-eco2: gds-eco2 synth-eco2
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco2.toml -j 6 $(SIGNOFF_ARGS)
+
+# Both levels and the ECOs from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
 # delivered top, then the project's own checks. Every part runs, and the target fails if any part did.
 .PHONY: signoff
 signoff:
@@ -532,6 +578,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

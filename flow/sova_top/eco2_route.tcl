@@ -1,0 +1,165 @@
+source flow/sova_top/setup.tcl
+set_thread_count $threads
+set build_dir build/sova_top_eco2
+set reports $build_dir/reports
+
+# SCRATCH COPY
+# The router draws only the changed nets. Every other wire becomes fixed shapes of a special net, which the
+# router keeps clear of and never moves, and only the changed nets' wiring is taken back into the layout.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [list $lane_lef]] {
+    read_lef $lef
+}
+read_def $build_dir/edit.def
+set block [ord::get_db_block]
+
+set handle [open $build_dir/eco2_nets.txt]
+set changed [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+    dict set changed $name 1
+}
+close $handle
+
+# The wire of a net as fixed shapes of its own, all but one box, if given.
+proc hold_wire {net {left_out {}}} {
+    set special [odb::dbSWire_create $net ROUTED]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] \
+                [expr {[$shape yMin] - [$origin yMin]}] NONE
+        } elseif {[list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] ne $left_out} {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+}
+
+# BRANCHES
+# A net that gained a pin keeps its old wire as fixed shapes of its own and lends the new pin to a branch net.
+# The old wire's segment nearest to the new pin, of at least ten tracks on the change's layers, becomes the
+# branch's terminal instead, so the router draws only the branch from the new pin to that segment and lands on
+# it. In this copy the segment's ends touch the old wire's vias, which reads as shorts between the branch and
+# its net that the layout does not have, since both are one net there.
+proc nearest_segment {net x y} {
+    set best ""
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {$level < 2 || $level > $::eco2_top_level || $length < 10 * [[$shape getTechLayer] getPitch]} {
+            continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lassign $box x0 y0 x1 y1
+        set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list [$shape getTechLayer] {*}$box]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "[$net getName] has no wire on the routing layers of the change"
+    }
+    return $best
+}
+
+set handle [open $build_dir/eco2_branches.txt]
+set branch 0
+set joins {}
+foreach line [split [string trim [read $handle]] \n] {
+    lassign [split $line " "] name new_pin
+    set net [$block findNet $name]
+    set cut [string last / $new_pin]
+    set iterm [[$block findInst [string range $new_pin 0 [expr {$cut - 1}]]] findITerm [string range $new_pin [expr {$cut + 1}] end]]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [nearest_segment $net $pin_x $pin_y] layer x0 y0 x1 y1
+
+    set branch_net [odb::dbNet_create $block eco2_branch_$branch]
+    $iterm disconnect
+    $iterm connect $branch_net
+    hold_wire $net [list $layer $x0 $y0 $x1 $y1]
+    set terminal [list $x0 $y0 $x1 $y1]
+    set tap [odb::dbBTerm_create $branch_net eco2_branch_${branch}_tap]
+    $tap setIoType INOUT
+    set tap_pin [odb::dbBPin_create $tap]
+    odb::dbBox_create $tap_pin $layer {*}$terminal
+    $tap_pin setPlacementStatus FIRM
+    dict set changed [$branch_net getName] 1
+    lappend joins [list [$branch_net getName] $name [$layer getName] {*}$terminal]
+    incr branch
+}
+close $handle
+
+# HELD WIRES
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    hold_wire $net $net
+    incr held
+}
+puts "held the wires of $held nets, routing [dict size $changed] nets of which $branch are branches"
+
+# ROUTE THE CHANGE
+# The change stays on M2 to M4 in the spine, so the layers above keep their masks.
+set_routing_layers -signal $eco2_routing_layers
+global_route -verbose -congestion_report_file $reports/eco2_congestion.rpt
+detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
+write_def $build_dir/routed.def
+
+# JOINS
+# Where a branch lands, this copy has the old segment cut out of its net, so its ends show as shorts, end-of-line
+# and area faults between the branch and its net, or of the net's stubs alone. The layout has the segment and
+# the branch as one net. A fault of those nets alone, inside the terminal widened by a tenth of a micron, is
+# therefore one of these, and the report of every other fault is what the ECO is judged by.
+set handle [open $reports/eco2_drc.rpt]
+set text [read $handle]
+close $handle
+set margin [ord::microns_to_dbu 0.1]
+set others {}
+set joined [dict create]
+foreach fault [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set expected 0
+    if {[regexp {srcs:((?: net:\S+)+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $fault -> sources \
+            x0 y0 x1 y1]} {
+        set nets [lmap source [split [string trim $sources]] {string range $source 4 end}]
+        foreach join $joins {
+            lassign $join branch_name net_name join_layer left bottom right top
+            set own 1
+            foreach net $nets {
+                if {$net ni [list $branch_name $net_name]} {
+                    set own 0
+                }
+            }
+            if {$own && [ord::microns_to_dbu $x0] >= $left - $margin && [ord::microns_to_dbu $x1] <= $right + $margin \
+                    && [ord::microns_to_dbu $y0] >= $bottom - $margin && [ord::microns_to_dbu $y1] <= $top + $margin} {
+                set expected 1
+                dict incr joined $branch_name
+            }
+        }
+    }
+    if {!$expected} {
+        lappend others "violation type:$fault"
+    }
+}
+set handle [open $reports/eco2_drc_other.rpt w]
+puts -nonewline $handle [join $others ""]
+close $handle
+puts "router report: [dict size $joined] branch landings, [llength $others] other violations"
