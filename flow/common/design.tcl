@@ -1,6 +1,7 @@
 # Options that only some place-and-route tools take come from the tool set-up, and are empty elsewhere.
 set placement_options {}
 set design_repair_options {}
+set setup_repair_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }

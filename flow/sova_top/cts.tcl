@@ -62,7 +62,7 @@ puts [format "partition boundary skew before repair %.1f ps" $boundary_skew]
 # REPAIR
 # Setup at the slow corner and hold at the fast one, both in one session. The hold margin covers the drop from
 # estimated to extracted wires on the short paths between neighbouring flops.
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 {*}$setup_repair_options
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_connect
