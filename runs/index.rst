@@ -266,6 +266,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0
      - 3,202.0, 1,237.3, 1,244.3
+   * - slvt-top-1.1
+     - edb69ed
+     - ``sova_top``, ``sova_top_eco1``
+     - final and ECO 1 databases rebuilt for their stage netlists, no sign-off (flow's own timing, router's extraction)
+     - +71.0, +71.5
+     - 0
+     - +13.9, +11.6 at FF
+     - not read
+     - 0 (router)
+     - 1,221.4, 1,228.1
+   * - slvt-top-repair
+     - cd59eaa
+     - ``sova_top``, ``sova_top_eco1``
+     - final and ECO 1 databases, sign-off slack and electrical passed at both (PARTIAL), own SLVT and flat timing checks passed
+     - +51.2, +51.9
+     - 0
+     - +11.4, +12.1 at FF
+     - not read
+     - 0 (router)
+     - 1,235.6, 1,242.5
 
 Records of the runs that decided something:
 
@@ -280,3 +300,4 @@ Records of the runs that decided something:
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
+- ``slvt_top.rst``: the top's SLVT share by stage in 1.1 and 1.2, the tree stage's setup repair that raised it, and the setting that keeps that repair to failing paths
