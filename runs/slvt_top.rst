@@ -40,7 +40,7 @@ SLVT by stage
      - 842 of 8,540 (9.9%)
      - 259 of 8,539 (3.0%)
 
-The whole rise lies in the clock tree stage, whose setup repair added 583 SLVT cells in 1.2 against 110 in 1.1. The route stage and both ECOs added none.
+Nearly all of the rise lies in the clock tree stage, whose setup repair added 583 SLVT cells in 1.2 against 110 in 1.1. The placed netlists differ by 0.6 points, and the route stage and both ECOs added no SLVT cell.
 
 Where the cells went
 --------------------
