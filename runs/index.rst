@@ -277,7 +277,7 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 0 (router)
      - 1,221.4, 1,228.1
    * - slvt-top-repair
-     - cd59eaa
+     - 93a9b14
      - ``sova_top``, ``sova_top_eco1``
      - final and ECO 1 databases, sign-off slack and electrical passed at both (PARTIAL), own SLVT and flat timing checks passed
      - +51.2, +51.9

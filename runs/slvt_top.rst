@@ -14,7 +14,7 @@ SLVT by stage
    * - stage
      - 1.1 (edb69ed)
      - 1.2 (18d4144)
-     - 1.2 with the fix (cd59eaa)
+     - 1.2 with the fix (93a9b14)
    * - synthesis
      - 235 of 7,465 (3.1%)
      - 347 of 7,509 (4.6%)
@@ -107,7 +107,7 @@ The tree stage's setup repair now takes ``setup_repair_options`` from the tool s
 
 A second option of the tool set-up, which leaves out the last steps of setup repair, was tried on the same placement and changed nothing. The final sizing still ran, and the tree stage again ended with 841 SLVT cells (Tools, section Notes).
 
-Sign-off figures come from ``signoff run --only slack,electrical`` on each top at cd59eaa (both groups passed, SIGNOFF PARTIAL), and for 1.2 and 1.1 from their release runs. The flow's figures come from the stages' own reports, with the router's extraction.
+Sign-off figures come from ``signoff run --only slack,electrical`` on each top at 93a9b14 (both groups passed, SIGNOFF PARTIAL), and for 1.2 and 1.1 from their release runs. The flow's figures come from the stages' own reports, with the router's extraction.
 
 .. list-table:: Delivered top (``sova_top_eco1``), before and after
    :header-rows: 1
@@ -115,7 +115,7 @@ Sign-off figures come from ``signoff run --only slack,electrical`` on each top a
    * - figure
      - 1.1 (edb69ed)
      - 1.2 (18d4144)
-     - fix (cd59eaa)
+     - fix (93a9b14)
    * - SLVT share
      - 3.7%
      - 9.9%
