@@ -262,13 +262,18 @@ proc logic_bins {bin_width bin_height share keep_outs} {
 }
 
 # Points for a unit of the top: the centres of bands of equal cell count along the spine, from south to north.
-proc unit_points {pattern count} {
+# With a clock, only the unit's flops of that clock count.
+proc unit_points {pattern count {clock ""}} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $pattern [plain_name $inst]] && [$inst getPlacementStatus] ni {NONE}} {
-            lassign [$inst getLocation] x y
-            lappend cells [list $x $y]
+        if {![regexp $pattern [plain_name $inst]] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
         }
+        if {$clock ne "" && (![regexp $::scan_flop [[$inst getMaster] getName]] || [clock_port_of $inst] ne $clock)} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend cells [list $x $y]
     }
     if {[llength $cells] < $count} {
         error "[llength $cells] cells match $pattern, too few for $count spare groups"
@@ -288,6 +293,48 @@ proc unit_points {pattern count} {
         lappend points [list [ord::dbu_to_microns [expr {$sum_x / $members}]] [ord::dbu_to_microns [expr {$sum_y / $members}]]]
     }
     return $points
+}
+
+# The spare flops are left free for the tree builder, which stops on a don't-touch sink, and held once it ran.
+proc hold_spare_flops {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+# The largest distance from a design cell to the nearest spare group, in um.
+proc report_spare_reach {} {
+    set groups {}
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match spare_*_flop [$inst getName]]} {
+            lappend groups [$inst getLocation]
+        } elseif {![string match spare_* [$inst getName]] && ![$master isBlock] \
+                && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            lappend cells [list [$inst getName] {*}[$inst getLocation]]
+        }
+    }
+    set farthest 0
+    set far_cell ""
+    foreach cell $cells {
+        lassign $cell name x y
+        set nearest ""
+        foreach group $groups {
+            set distance [expr {abs([lindex $group 0] - $x) + abs([lindex $group 1] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set far_cell $name
+        }
+    }
+    puts [format "spare reach: every design cell within %.1f um of a spare group, the farthest %s" \
+        [ord::dbu_to_microns $farthest] $far_cell]
 }
 
 # SPARE CHECK

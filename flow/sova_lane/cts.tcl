@@ -25,6 +25,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+# The spare flops join the tree as sinks, and from here on no repair may size them.
+hold_spare_flops
 estimate_parasitics -placement
 
 # The macros' read and write clocks come from clock gates, whose branches the tree balances against the flops.

@@ -60,6 +60,7 @@ check_constrained
 check_macros $macro_master $macro_orients
 check_supplies
 check_scan_chains $scan_chains $scan_flop
+report_spare_reach
 check_spare_cells $build_dir/spare_cells.txt
 check_legal
 end_checks

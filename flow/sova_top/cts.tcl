@@ -32,6 +32,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list $clock_buffers -sink_clustering_enable \
     -max_skew 20 -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The spare flops join the tree as sinks, and from here on no repair may size them.
+hold_spare_flops
 detailed_placement
 estimate_parasitics -placement
 

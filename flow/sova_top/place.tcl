@@ -56,15 +56,19 @@ global_placement -density $place_density -skip_io {*}$placement_options
 # its unit, fixed before the chains are cut so that the spare flops join them.
 set fab_clock [$block findNet fab_clk]
 set sym_clock [$block findNet sym_clk]
-set spare_units [list {^(registers|commit|snapshot)\.|^(sym|fab)_reset_sync\.} $spare_ahb_groups $fab_clock]
+# The register block's groups stand by its fab_clk flops, and two more by the sym sides of its crossings.
+set spare_units [list \
+    {^(registers|commit|snapshot)\.|^(sym|fab)_reset_sync\.} $spare_fab_groups fab_clk \
+    {^(commit|snapshot)\.} $spare_crossing_groups sym_clk]
 for {set pair 0} {$pair < 4} {incr pair} {
-    lappend spare_units "^pair\\\[$pair\\\]\\.counters\\." 1 $sym_clock
-    lappend spare_units "^pair\\\[$pair\\\]\\.input_station\\." 1 $sym_clock
-    lappend spare_units "^pair\\\[$pair\\\]\\.(output_station|scaling)\\." 1 $sym_clock
+    lappend spare_units "^pair\\\[$pair\\\]\\.counters\\." 1 "" \
+        "^pair\\\[$pair\\\]\\.input_station\\." 1 "" \
+        "^pair\\\[$pair\\\]\\.(output_station|scaling)\\." 1 ""
 }
 set spare_points {}
-foreach {pattern count clock_net} $spare_units {
-    foreach point [unit_points $pattern $count] {
+foreach {pattern count clock} $spare_units {
+    set clock_net [expr {$clock eq "fab_clk" ? $fab_clock : $sym_clock}]
+    foreach point [unit_points $pattern $count $clock] {
         lappend spare_points [list {*}$point $clock_net]
     }
 }
@@ -114,5 +118,6 @@ check_supplies
 check_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_chain_clocks $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 check_legal
+report_spare_reach
 check_spare_cells $build_dir/spare_cells.txt
 end_checks

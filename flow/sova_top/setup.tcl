@@ -60,7 +60,8 @@ set slow_corner_libs $::env(SLOW_CELL_LIBS)
 set macro_libs [concat $::env(SLOW_MACRO_LIBS) [list $lane_lib]]
 
 # SPARE CELLS
-set spare_ahb_groups 5                   ;# across the AHB-Lite register block, one more for each pair's counters and stations
+set spare_fab_groups 3                   ;# by the AHB-Lite register block's fab_clk flops
+set spare_crossing_groups 2              ;# by the sym sides of its crossings; one more by each pair's counters and stations
 
 # METAL-ONLY ECO
 set eco2_routing_layers M2-M4            ;# the spine's lower layers, so M5 and above keep their masks
