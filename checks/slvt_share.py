@@ -5,15 +5,20 @@ from pathlib import Path
 
 LIMIT = 32.0                            # percent of cells, at each level
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-CELL = re.compile(r"^\s*([A-Za-z]\w*_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
+CELL = re.compile(r"^\s*([A-Za-z]\w*_ASAP7_75t_(R|L|SL))\s+(\S+)\s*\(", re.M)
+SPARE = re.compile(r"^\\?spare_")
 
 
 def share(path):
+    """Design cells by threshold voltage; spare cells are counted apart, as no size figure holds them."""
     counts = {"R": 0, "L": 0, "SL": 0}
-    for master, flavour in CELL.findall(Path(path).read_text()):
-        if not PHYSICAL.match(master):
+    spares = 0
+    for master, flavour, name in CELL.findall(Path(path).read_text()):
+        if SPARE.match(name):
+            spares += 1
+        elif not PHYSICAL.match(master):
             counts[flavour] += 1
-    return counts
+    return counts, spares
 
 
 def main():
@@ -24,7 +29,7 @@ def main():
     for entry in arguments.netlists:
         level, _, path = entry.partition("=")
         try:
-            counts = share(path)
+            counts, spares = share(path)
         except OSError as error:
             print(f"FAIL {level}: {error}")
             failures += 1
@@ -38,7 +43,7 @@ def main():
         ok = percent <= LIMIT
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'} {level}: {counts['SL']} SLVT of {total} cells, {percent:.1f}% "
-              f"(at most {LIMIT:g}%), {path}")
+              f"(at most {LIMIT:g}%), {spares} spare cells apart, {path}")
     return 1 if failures else 0
 
 
