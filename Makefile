@@ -224,7 +224,7 @@ early-top: synth-top
 # 15 cores between them. The flow's own stages keep the thread counts that they pin, six at most.
 CI_DIR          := build/ci
 CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-stage-bad \
-	equiv-lane early-lane early-top bench-top bench-lane bench-eco1
+	equiv-lane early-lane early-top bench-top bench-lane bench-eco1 bench-eco2
 CI_CORES        ?= 6
 CI_MUTANT_CORES ?= 9
 
@@ -527,13 +527,48 @@ signoff-eco1: gds-eco1 synth-eco1
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco1.toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
+# RELEASE 1.3: BUS ERROR FLAG BY A METAL-ONLY ECO
+# ===========================================================================
+# The change's RTL and bench are a second patch, applied after the 1.1 patch to a copy of the same sources. Its
+# synthesis is the netlist that the layout of the metal-only ECO must equal.
+ECO2_DIR     := build/sova_top_eco2
+ECO2_PATCH   := eco/bus_error_flag.patch
+ECO2_SOURCE  := $(ECO2_DIR)/source
+ECO2_DESIGN  := $(ECO2_DIR)/sova_top.json
+ECO2_NETLIST := $(ECO2_DIR)/synth/sova_top.v
+
+.PHONY: eco2-source synth-eco2 bench-eco2
+
+eco2-source:
+	$(call staged,$(ECO2_DESIGN),$(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_COPIED) flow/common/patched_design.py,\
+		rm -rf $(ECO2_SOURCE) $(ECO2_SOURCE).part && mkdir -p $(ECO2_SOURCE).part \
+		&& cp --parents $(ECO1_COPIED) $(ECO2_SOURCE).part \
+		&& patch -s -p1 -d $(ECO2_SOURCE).part < $(ECO1_PATCH) \
+		&& patch -s -p1 -d $(ECO2_SOURCE).part < $(ECO2_PATCH) \
+		&& mv $(ECO2_SOURCE).part $(ECO2_SOURCE) \
+		&& python3 flow/common/patched_design.py $(ECO2_SOURCE)/designs/sova_top.json $(ECO2_SOURCE) $(ECO2_DESIGN))
+
+synth-eco2: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
+synth-eco2: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
+synth-eco2: eco2-source abstract-lane $(SLOW_CELL_LIBS)
+	@mkdir -p $(ECO2_DIR)/synth
+	printf '%s\n' $(addprefix $(ECO2_SOURCE)/,$(SPINE_RTL)) > $(ECO2_DIR)/synth/sova_top.f
+	$(call staged,$(ECO2_NETLIST),$(ECO2_DIR)/synth/sova_top.f $(ECO1_PATCH) $(ECO2_PATCH) tools/synth.tcl \
+		sdc/sova_top.sdc $(SLOW_CELL_LIBS) $(LANE_ABSTRACT_LIB) $(LANE_ABSTRACT_LEF),\
+		$(call run_synth,sova_top,$(ECO2_DIR)/synth,sdc/sova_top.sdc,$(ECO2_DIR)/synth/sova_top.f))
+
+# The patched bench and coverage on the copy, with the directed bench of the flag beside it.
+bench-eco2: eco2-source
+	$(SIGNOFF) run signoff/sova_top_eco2.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/bench_eco2
+
+# ===========================================================================
 # RELEASE 1.3: BUS ERROR FLAG ON SPARE CELLS, LAYOUT
 # ===========================================================================
 # The metal-only ECO takes the delivered 1.1 top's final database with its fill. The first session rewires the
 # spare cells and writes the layout with the changed nets unrouted, the second routes those nets alone in a
 # scratch copy in which every other wire is held, and the third takes the layout with their wiring spliced in
 # and writes the ECO's database, netlist, parasitics and reports/eco2.rpt.
-ECO2_LAYOUT_DIR := build/sova_top_eco2
 ECO2_SCRIPTS    := flow/sova_top/eco2.tcl flow/sova_top/eco2_route.tcl flow/sova_top/eco2_finish.tcl \
 	flow/common/splice_nets.py flow/common/eco.tcl flow/common/top_scan.tcl
 
@@ -541,30 +576,30 @@ ECO2_SCRIPTS    := flow/sova_top/eco2.tcl flow/sova_top/eco2_route.tcl flow/sova
 
 eco2: private PNR_THREADS = 4
 eco2: eco1
-	$(call staged,$(ECO2_LAYOUT_DIR)/final.odb,$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(TOP_BACK_SETUP) \
+	$(call staged,$(ECO2_DIR)/final.odb,$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(TOP_BACK_SETUP) \
 		$(TOP_DIR)/spare_cells.txt $(ECO2_SCRIPTS),\
-		mkdir -p $(ECO2_LAYOUT_DIR)/reports \
-		&& $(call run_pnr,flow/sova_top/eco2.tcl,$(ECO2_LAYOUT_DIR)/eco2.log) \
-		&& $(call run_pnr,flow/sova_top/eco2_route.tcl,$(ECO2_LAYOUT_DIR)/eco2_route.log) \
-		&& python3 flow/common/splice_nets.py --base $(ECO2_LAYOUT_DIR)/edit.def --routed $(ECO2_LAYOUT_DIR)/routed.def \
-			--nets $(ECO2_LAYOUT_DIR)/eco2_nets.txt --branches $(ECO2_LAYOUT_DIR)/eco2_branches.txt --out $(ECO2_LAYOUT_DIR)/spliced.def \
-		&& $(call run_pnr,flow/sova_top/eco2_finish.tcl,$(ECO2_LAYOUT_DIR)/eco2_finish.log))
+		mkdir -p $(ECO2_DIR)/reports \
+		&& $(call run_pnr,flow/sova_top/eco2.tcl,$(ECO2_DIR)/eco2.log) \
+		&& $(call run_pnr,flow/sova_top/eco2_route.tcl,$(ECO2_DIR)/eco2_route.log) \
+		&& python3 flow/common/splice_nets.py --base $(ECO2_DIR)/edit.def --routed $(ECO2_DIR)/routed.def \
+			--nets $(ECO2_DIR)/eco2_nets.txt --branches $(ECO2_DIR)/eco2_branches.txt --out $(ECO2_DIR)/spliced.def \
+		&& $(call run_pnr,flow/sova_top/eco2_finish.tcl,$(ECO2_DIR)/eco2_finish.log))
 
 gds-eco2: eco2 gds-lane
-	$(call staged,$(ECO2_LAYOUT_DIR)/final.gds,$(ECO2_LAYOUT_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+	$(call staged,$(ECO2_DIR)/final.gds,$(ECO2_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
 		flow/common/top_stream.py,\
-		$(STREAM_TOOL) -zz -rd def_file=$(ECO2_LAYOUT_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(STREAM_TOOL) -zz -rd def_file=$(ECO2_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
 			-rd block_gds="sova_lane=$(LANE_GDS)" \
-			-rd out_file=$(ECO2_LAYOUT_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
-			> $(ECO2_LAYOUT_DIR)/stream.log 2>&1 || { tail -20 $(ECO2_LAYOUT_DIR)/stream.log; exit 1; }; \
-		mv $(ECO2_LAYOUT_DIR)/final.gds.part $(ECO2_LAYOUT_DIR)/final.gds)
+			-rd out_file=$(ECO2_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+			> $(ECO2_DIR)/stream.log 2>&1 || { tail -20 $(ECO2_DIR)/stream.log; exit 1; }; \
+		mv $(ECO2_DIR)/final.gds.part $(ECO2_DIR)/final.gds)
 
 # The committed picture of the delivered top, reduced to 64 colours.
 picture-eco2: eco2
-	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/final.png \
-		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO2_LAYOUT_DIR)/final_picture.log)
-	convert $(ECO2_LAYOUT_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco2_route.png
+	PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE_PNG=$(ECO2_DIR)/final.png \
+		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO2_DIR)/final_picture.log)
+	convert $(ECO2_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco2_route.png
 
 # Its levels check reads the partition's own run, and its frozen check the delivered 1.1 top.
 signoff-eco2: gds-eco2 synth-eco2
