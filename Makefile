@@ -997,6 +997,39 @@ snapshot-start-bad: eco1-source
 	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/snapshot_start_bad/sim.log) -eq 2 ]
 	echo "the snapshot start bench failed on the case as it should"
 
+# BUS ERROR FLAG
+# The directed bench of the flag on the copy with both patches. Sign-off runs it only in the coverage and mutant
+# checks of the second ECO, so it runs here in the simulator too, beside its failing case.
+BUS_ERROR_FLAG_FILES := $(addprefix $(ECO2_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+	tb/bus_error_flag_tb.sv
+
+# bus_error_flag NAME,FILES
+bus_error_flag = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,bus_error_flag_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
+	&& grep -E '^(PASS|FAIL|BENCH|[0-9]+ cases)' $(CHECKS_DIR)/$(1)/sim.log; \
+	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^BENCH PASS$$'
+
+bus-error-flag: eco2-source
+	$(need_simulator)
+	$(call bus_error_flag,bus_error_flag,$(BUS_ERROR_FLAG_FILES))
+
+# The case decodes the clear from the CONTROL index and hwdata[3] alone, without the OKAY write, so the second
+# cycle of an ERROR to a CONTROL write with bit 3 clears the flag. The two cases of such a write must fail on the
+# STATUS read directly behind it, and no other.
+bus-error-flag-bad: eco2-source
+	$(need_simulator)
+	rm -rf $(CHECKS_DIR)/bus_error_flag_bad && mkdir -p $(CHECKS_DIR)/bus_error_flag_bad/rtl
+	cp $(ECO2_SOURCE)/rtl/ahb_regs.sv $(CHECKS_DIR)/bus_error_flag_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/bus_error_flag_bad -p1 < tests/cases/bus_error_flag/write_qualifier.patch
+	$(call bus_error_flag,bus_error_flag_bad,$(patsubst %rtl/ahb_regs.sv,$(CHECKS_DIR)/bus_error_flag_bad/rtl/ahb_regs.sv,$(BUS_ERROR_FLAG_FILES))) \
+		&& { echo "the bus error flag bench passed a clear by an erroneous write"; exit 1; } || true
+	tail -1 $(CHECKS_DIR)/bus_error_flag_bad/sim.log | grep -q '^BENCH FAIL'
+	for write in 'erroneous CONTROL write with bit 3 and hsize 1' 'misaligned CONTROL write with bit 3'; do \
+		grep -q "^FAIL $$write: .* first: STATUS directly behind it read 00000000 at edge [0-9]*, expected 00000008" \
+			$(CHECKS_DIR)/bus_error_flag_bad/sim.log; done
+	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/bus_error_flag_bad/sim.log) -eq 2 ]
+	echo "the bus error flag bench failed on the case as it should"
+
 # PARTITION OUTPUTS
 # The partition's own bench, on its RTL with the memory and clock gate models, once for each seed that sign-off
 # runs. Its last line is the verdict, so a bench that stops early has none.
@@ -1091,7 +1124,7 @@ lane-windows-bad:
 # ALL OWN CHECKS
 # Every check and every case runs, and the summary line counts them.
 OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
-	crossing-check counter-saturation snapshot-start lane-outputs lane-windows
+	crossing-check counter-saturation snapshot-start bus-error-flag lane-outputs lane-windows
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
