@@ -1,0 +1,57 @@
+include = ["signoff/sova_top_eco2.limits.toml", "signoff/sova_top_common.toml"]
+design = "build/sova_top_eco2/sova_top.json"
+patience = 3
+
+[files]
+synth = "build/sova_top_eco2/synth/sova_top.v"
+def = "build/sova_top_eco2/final.def"
+gds = "build/sova_top_eco2/final.gds"
+
+# DELIVERED LAYOUT
+# The metal-only ECO starts from the delivered 1.1 ECO top's final database, fill included.
+[frozen]
+start = "build/sova_top_eco1/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 adds the bus error flag in metal alone, wiring spare cells that the base layers already hold"
+
+# The flag wires about 23 nets (Bus error flag, section Delivery as a metal-only ECO).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
+# POWER GOAL
+# The delivered top's goal of release 1.2.
+[[goal]]
+figure = "power_mw"
+max = 86.4
+
+# CLEAR BIT
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot.held_clear"]
+modes = ["func"]
+reason = "clear bit of a counter snapshot, written at the start of the request and read by the counters only in the copy cycle, which the synchronized request opens"
+
+# DIRECTED BENCH
+# Every cause of ERROR, the clear, the meetings of an error, a clear and a read, and each reset alone. The
+# coverage and mutant checks run it beside the design's bench, and the bench check runs only the design's bench.
+[[extra_bench]]
+top = "bus_error_flag_tb"
+files = ["tb/bus_error_flag_tb.sv"]
+plusargs = ["+test=bus_error_flag"]
