@@ -124,7 +124,7 @@ Offsets are byte addresses on ``haddr``. Pair ``p`` has the block at ``0x10 + 0x
      - ``STATUS``
      - RO
      - 0x0
-     - [0] commit busy, [1] snapshot busy, [2] sym domain in reset
+     - [0] commit busy, [1] snapshot busy, [2] sym domain in reset, [3] bus error flag (new in 1.3)
    * - 0x008
      - ``PARAM``
      - RO
@@ -134,7 +134,7 @@ Offsets are byte addresses on ``haddr``. Pair ``p`` has the block at ``0x10 + 0x
      - ``CONTROL``
      - WO, reads 0
      - 0x0
-     - write 1 to [0] to commit the configuration, 1 to [1] to take a counter snapshot, 1 to [2] to take a counter snapshot and clear the counters (new in 1.1)
+     - write 1 to [0] to commit the configuration, 1 to [1] to take a counter snapshot, 1 to [2] to take a counter snapshot and clear the counters (new in 1.1), 1 to [3] to clear the bus error flag (new in 1.3)
    * - 0x010 + 0x10p
      - ``TAPS<p>``
      - RW
@@ -190,6 +190,42 @@ Snapshot requests can meet as follows:
 - A fab reset drops a queued snapshot, which then neither copies nor clears. A snapshot already requested may still be taken by the sym side: a clearing one then clears the counters while ``ERRORS<p>`` and ``SATURATIONS<p>`` keep the previous snapshot, so the counts of that interval are lost. Firmware that needs exact totals does not reset the fab domain while ``STATUS[1]`` is high.
 - A ``CONTROL`` write in the first cycle after either reset is accepted and handled as in any other cycle.
 
+Bus error flag
+--------------
+
+From release 1.3 ``STATUS[3]`` keeps a record of ERROR responses. The first cycle of every ERROR response (``hresp`` high with ``hreadyout`` low) sets it, whatever the cause, including a transfer accepted during a fab reset. A ``CONTROL`` write with bit 3 that completes with OKAY clears it at the end of its data phase, and the other bits of that write act as they would alone. A fab reset clears the flag, and a sym reset alone keeps it. A ``STATUS`` read returns the value that the flag takes at the end of the read's address phase, in the way ``STATUS[1:0]`` show a request written in that cycle.
+
+Events meet as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - ``STATUS`` read accepted in the second cycle of an ERROR response, the earliest cycle in which the bus can present one
+     - reads 1
+   * - ``STATUS`` read accepted in the data phase of a clearing write
+     - reads 0
+   * - ERROR response to the transfer directly behind a clearing write
+     - its first cycle comes one cycle after the clear, so the flag is set again and a later read returns 1
+   * - clearing write accepted in the second cycle of an ERROR response
+     - clears the flag, since the error came first
+   * - erroneous ``CONTROL`` write with bit 3 (wrong ``hsize``, misaligned)
+     - answered with ERROR, clears nothing and sets the flag
+   * - ``CONTROL`` write with bit 3 and bits 0, 1 or 2
+     - each bit acts as alone
+   * - fab reset alone
+     - the flag reads 0 after it, unless a transfer accepted during the reset is answered with ERROR after it, which sets the flag
+   * - access in the first cycle after a fab reset
+     - accepted as in any other cycle, and a ``STATUS`` read there returns 0 unless an error has started since
+   * - sym reset alone
+     - the flag is kept, and ``STATUS[2]`` reads 1 during the reset as before
+   * - access in the first cycle after a sym reset
+     - accepted as in any other cycle, with the flag unchanged
+
+A clearing write and the first cycle of an ERROR response never fall in the same cycle, because no transfer completes with OKAY while ``hreadyout`` is low. Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set, and no error is lost between a read and the clear that follows it.
+
 Resets of one domain
 --------------------
 
@@ -204,7 +240,7 @@ Resets of one domain
      - unaffected; ``STATUS[2]`` reads high while the reset is seen
    * - ``fab_rst_n`` alone
      - unaffected; detectors keep the committed configuration
-     - ``TAPS<p>``, ``SCALE<p>``, ``CONTROL`` state and queued requests, plain and clearing, return to reset values; ``ERRORS<p>`` and ``SATURATIONS<p>`` kept; AHB as above
+     - ``TAPS<p>``, ``SCALE<p>``, ``CONTROL`` state, queued requests, plain and clearing, and the bus error flag return to reset values; ``ERRORS<p>`` and ``SATURATIONS<p>`` kept; AHB as above
    * - both together
      - as above, and the committed configuration returns to taps 0 and scale 16
      - as above, and ``ERRORS<p>`` and ``SATURATIONS<p>`` read 0
