@@ -14,7 +14,7 @@ start = "build/sova_top_eco1/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 adds the bus error flag in metal alone, wiring spare cells that the base layers already hold"
 
-# The flag wires about 23 nets (Bus error flag, section Delivery as a metal-only ECO).
+# About 23 nets change and no cell (Bus error flag, section Delivery as a metal-only ECO).
 [[goal]]
 figure = "cells_added"
 max = 0
