@@ -8,10 +8,13 @@ def = "build/sova_top_eco2/final.def"
 gds = "build/sova_top_eco2/final.gds"
 
 # DELIVERED LAYOUT
-# The metal-only ECO starts from the delivered 1.1 ECO top's final database, fill included.
+# The metal-only ECO starts from the delivered 1.1 ECO top's final database, fill included. The change is routed
+# on M2 to M4 and joins wires above M4 only by branches on M4 and below, so M1 to M4 and the vias V1 to V3 are
+# the masks that change, and the layers from V4 up keep theirs.
 [frozen]
 start = "build/sova_top_eco1/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V4"]
 reason = "release 1.3 adds the bus error flag in metal alone, wiring spare cells that the base layers already hold"
 
 # About 23 nets change and no cell (Bus error flag, section Delivery as a metal-only ECO).
