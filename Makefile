@@ -909,8 +909,9 @@ crossing-check-bad: | $(CHECKS_DIR)
 # FOUR-STATE RESET CHECK
 # The top's RTL with the memory and clock gate models, from a power-up with every input defined. The bench
 # prints its own verdict, which must be there and be a pass. The ECO's top is checked on its patched copy.
-XCHECK_SOURCE := $(if $(filter sova_top,$(DELIVERED_TOP)),,eco1-source)
-XCHECK_RTL    := $(if $(XCHECK_SOURCE),$(addprefix $(ECO1_SOURCE)/,$(TOP_RTL)),$(TOP_RTL))
+XCHECK_SOURCE := $(if $(filter sova_top,$(DELIVERED_TOP)),,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),eco1-source,eco2-source))
+XCHECK_COPY   := $(if $(filter eco1-source,$(XCHECK_SOURCE)),$(ECO1_SOURCE),$(ECO2_SOURCE))
+XCHECK_RTL    := $(if $(XCHECK_SOURCE),$(addprefix $(XCHECK_COPY)/,$(TOP_RTL)),$(TOP_RTL))
 XCHECK_FILES  := $(XCHECK_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v checks/xcheck_tb.sv
 
 # xcheck NAME,FILES

@@ -41,7 +41,7 @@ A ``STATUS`` read returns the value that the flag takes at the end of the read's
    * - access in the first cycle after a sym reset ends
      - accepted as in any other cycle; the flag is unchanged
 
-Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set, so no error is lost between a read and the clear that follows it.
+Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set. A clear removes every error before it, including those of transfers between the ``STATUS`` read and the clear, so firmware that must see every error issues the clearing write as the next transfer to this slave after the read that found the flag set.
 
 RTL intent
 ----------
@@ -51,12 +51,12 @@ The change touches ``ahb_regs`` alone and adds one flip-flop, ``error_flag``, wi
 Delivery as a metal-only ECO
 ----------------------------
 
-``flow/sova_top/eco2.tcl`` starts from the delivered 1.1 ECO top's final database, fill included, as the base layers would be made. It adds, removes, resizes and moves no cell, and adds no tie cell. It does the following:
+``flow/sova_top/eco2.tcl`` starts from the final database of the counter-clear top of release 1.3 (``build/sova_top_eco1/final.odb``), fill included, as the base layers would be made. It adds, removes, resizes and moves no cell, and adds no tie cell. It does the following:
 
-#. Finds by query the nets of the change: the first-cycle terms (the ``hresp`` register's complement and the level that drives the ``hreadyout`` port), the ``CONTROL`` write decode (the other input of the 1.1 clear strobe, ``eco1_clear_strobe``), ``hwdata[3]`` and the fab reset level after their port buffers, the next state of ``hrdata[3]``, and the read decode of ``STATUS``: the accepted error-free read (the term that ``write_active`` takes with ``hwrite`` inverted) and the two index terms of ``haddr[6:2]`` = 1. Where a signal stands behind buffers, the copy nearest to the spares is taken.
-#. Takes the nearest free spare of each kind from the groups by the AHB-Lite register block, and a flop whose clock is ``fab_clk``: an INV gives the flag's true level, a NOR2 ``error_start``, a NAND2 the clear's complement, an AO21 the next value, and an OA21 with one input left on its tie gives it the fab reset. A second group's NAND2, NOR2 and AO21, with the first group's second INV, add the flag to ``hrdata[3]``'s next state under the ``STATUS`` read decode.
+#. Finds by query the nets of the change: the first-cycle terms (the ``hresp`` register's complement and the level that drives the ``hreadyout`` port buffer), the ``CONTROL`` write decode (the other input of the 1.1 clear strobe, ``eco1_clear_strobe``), ``hwdata[3]`` and the fab reset level behind their port buffers, the next state of ``hrdata[3]``, and the ``STATUS`` read decode. The accepted, error-free read is the term that ``write_active`` takes with ``hwrite`` inverted, NORed with ``hwrite`` (a NOR2, or an OR2 and an inverter, as synthesis left it). The index ``haddr[6:2]`` = 1 is taken from two gates whose inputs carry ``haddr[4:2]`` = 1 and ``haddr[6:5]`` = 0, in whichever polarity synthesis left them. Where a signal stands behind buffers, the copy whose wire stays on M4 and below and lies nearest to the spares is taken.
+#. Takes the nearest free spare of each kind to ``hrdata[3]``, and a flop whose clock is ``fab_clk``. An INV gives the flag's true level, a NOR2 ``error_start``, a NAND2 the clear's complement, an AO21 the next value, and an OA21 with its A2 left on the low tie gives the fab reset. For ``STATUS[3]`` a NAND2 of the read term and the low index, a NOR2 of that and the high index's complement, and an AO21 add the flag's next value to ``hrdata[3]``'s next state. A spare INV is taken where an index term has the other polarity.
 #. Unties those inputs and wires them, leaving every input that the fix does not use on its tie.
-#. Routes the changed nets alone. Every other net is held as it is: in a scratch session its wires become fixed shapes, the changed nets are routed around them, and their wiring is put back into the database, so no other wire or via moves.
-#. Writes its own database, DEF, netlist, parasitics and GDS. The hand-off views of the delivered top are written from these.
+#. Routes the changed nets alone, on M2 to M4. In a scratch copy of the layout every other wire becomes fixed shapes that the router cannot move. A new net, a net that lost a pin and a net whose wire stays on M4 and below are routed whole. A net that only gained a pin and has wire above M4 keeps its wire, and a branch is drawn from the new pin to its nearest segment of ten tracks or more on M2 to M4, which the branch lands on. Only the changed nets' wiring is put back into the layout, so no other wire or via moves. The router's report on the scratch copy counts as faults every violation but those that its cut segment makes at the landing.
+#. Writes its own database, DEF, netlist, parasitics, GDS and ``reports/eco2.rpt``. The hand-off views of the delivered top are written from these.
 
-About 23 nets change: nine new ones between the spares, ten existing nets that gain a load or lose one (the flop's output, the five sources of the flag, the three decode terms and the old next state of ``hrdata[3]``), and up to four tie nets that lose a load. The ceiling of ``nets_rerouted`` is 30. The masks that change are the routing layers and vias that those nets use, which the run record names. The ECO's sign-off configuration keeps the base layers, ports, pins, pin order and outline against the start database, and the routing layers that the change leaves alone.
+The ceiling of ``nets_rerouted`` was set at 30 before the first run: nine new nets between the spares, ten existing nets that gain a load or lose one (the flop's output, the five sources of the flag, the three decode terms and the old next state of ``hrdata[3]``) and up to four tie nets that lose a load, 23 in all. The change is drawn on M2 to M4 with vias V1 to V3 and the cells' M1 pins, so the masks of M1 to M4 and V1 to V3 change. The ECO's sign-off configuration keeps the base layers, ports, pins, pin order and outline against the start database, and the layers V4 to M9.

@@ -340,17 +340,49 @@ A group is 1.079 um2. The NAND inputs and the XOR inputs are tied high and every
 Scan and clock of the spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flop sits in a scan chain, with its data input tied low and its enable on ``scan_en``. A fix that uses it then keeps full scan without a change to the chains, which a metal fix could not stitch cleanly, and the flop costs no more than one chain position. Its clock pin is on the tree of the clock of the logic around it, so the tree builder balances it with its neighbours. A fix then needs no clock wire and sees the same skew as the design's own registers. A tied clock would save about 1 uW a flop but would leave a later fix with an unbalanced clock and a route into the tree. In the partition that clock is ``sym_clk``. At the top each group takes the clock of the unit that it serves: ``fab_clk`` by the AHB-Lite register block and ``sym_clk`` by the counters and stations.
+The spare flop sits in a scan chain, with its data input tied low and its enable on ``scan_en``. A fix that uses it then keeps full scan without a change to the chains, which a metal fix could not stitch cleanly, and the flop costs no more than one chain position. Its clock pin is on the tree of the clock of the logic around it, so the tree builder balances it with its neighbours. A fix then needs no clock wire and sees the same skew as the design's own registers. A tied clock would save about 1 uW a flop but would leave a later fix with an unbalanced clock and a route into the tree. In the partition that clock is ``sym_clk``. At the top each group takes the clock of the flops that it stands by: ``fab_clk`` by the register file and ``sym_clk`` by the sym sides of the crossings, the counters and the stations.
 
 Count, pitch and places
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The count is set by area, about 1.5% of each level's cell area, and the places by where the logic lies after the first placement by wire length, which the flow already runs to cut the scan chains.
+The places follow where the logic lies after the first placement by wire length, which the flow already runs to cut the scan chains, and the count follows from the places. Both were sized to give about 1.5% of each level's cell area.
 
-- Partition. Release 1.2 has 22,615 cells of 3,202.0 um2 (release run at commit 18d4144), so 1.5% is 48 um2, or 44 groups. The core is cut into bins of 12.96 um (240 sites) by 10.80 um (40 rows), 10 columns by 6 rows. A bin gets one group if the first placement puts design cells on at least a quarter of its free area. The macro row with its halo, the read-bus strips above and below it and a band of 4.32 um along the pin edge are not free, and their bins get no group. Of the 60 bins about 45 hold logic, which gives one group every 130 um2 of logic, at most 13 um from any cell.
-- Top. The top's own cells (release 1.2 top before its ECO) are 8,472 cells of 1,237.3 um2, so 1.5% is 18.6 um2, or 17 groups. They go where a fix is most likely: five across the AHB-Lite register block with its crossings and reset synchronizers (``registers``, ``commit``, ``snapshot`` and ``*_reset_sync``), one by each pair's counters, and one by each pair's input station and output station with its scaling. A unit with several groups has them at the centres of bands of equal cell count along the spine.
+- Partition. The core is cut into bins of 12.96 um (240 sites) by 10.80 um (40 rows), 10 columns by 6 rows, with the last column 9.72 um and the last row 9.18 um wide. A bin's free area is its row area outside the macros with their halo, the read-bus strips and a band of 4.32 um along the pin edge, which the port registers and the pin access need. Every bin whose free area the first placement covers to at least a quarter with design cells gets one group, at the centre of those cells, so the channels between the macros get groups as well. On release 1.2's 22,615 cells of 3,202.0 um2 a group every 73 um2 of cells is 1.5%.
+- Top. The top's own cells of release 1.2 (8,472 cells, 1,237.3 um2) give 17 groups at 1.5%. They go where a fix is most likely: three by the ``fab_clk`` flops of the AHB-Lite register block with its crossings and reset synchronizers (``registers``, ``commit``, ``snapshot`` and ``*_reset_sync``), two by the ``sym_clk`` flops of the sym sides of its two crossings, and one by each pair's counters, each pair's input station and each pair's output station with its scaling. A unit with several groups has them at the centres of bands of equal cell count along the spine.
 
-Each group goes to the nearest run of 74 free sites in the rows around its point, clear of taps, macros, blockages, fences and other groups. The script (``flow/common/spare_cells.tcl``) places the groups after the first placement and before the scan chains are cut, so the spare flops join the chains by location, and marks every spare cell FIXED and every spare cell but the flop, and every tie net, don't-touch, so the timing-driven placement, the repair, the clock tree and the fill leave them alone. A spare flop is left free of don't-touch because the tree builder stops on one. The spare cells are named ``spare_<group>_<cell>``, and a check at the end of every later stage fails if any of them has moved, changed its master or lost a tie.
+Each group goes to the nearest run of 74 free sites in the rows around its point, clear of taps, macros, blockages, fences and other groups. The script (``flow/common/spare_cells.tcl``) places the groups after the first placement and before the scan chains are cut, so the spare flops join the chains by location, and marks every spare cell FIXED and every spare cell but the flop, and every tie net, don't-touch, so the timing-driven placement, the repair, the clock tree and the fill leave them alone. The spare flops are left free of don't-touch until the clock tree is built, because the tree builder stops on a don't-touch sink, and are held from then on. The spare cells are named ``spare_<group>_<cell>``. The placement writes their list, and a check at the end of every later stage fails if any of them has moved, changed its master or lost a tie. The metal-only ECO passes the spares that it uses to that check, which then holds those to their places and masters only.
+
+The build of commit 0c2e2b6 (``make eco2`` from a copy of the 1.2 build) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - spare area
+     - design cells (1.2)
+     - share
+     - utilization (1.2)
+     - farthest design cell
+   * - ``sova_lane``
+     - 47
+     - 470
+     - 50.7 um2
+     - 22,375 cells, 3,183.0 um2 (22,615, 3,202.0)
+     - 1.59%
+     - 51.8% at the floorplan (51.8%), 52.8% placed and 54.5% routed without the spares
+     - 24.2 um
+   * - ``sova_top``
+     - 17
+     - 170
+     - 18.3 um2
+     - 8,438 cells, 1,226.9 um2 (8,472, 1,237.3)
+     - 1.49%
+     - not held; the spine's rows are about half filled
+     - 165.5 um (a port buffer in the east strip)
+
+In the partition the farthest design cell from a spare flop, a repair buffer (``rebuffer83``), is 24.2 um away, as the placement log measures it. At the top the strips hold only the port buffers, which no fix on spares would rewire, and every spine cell lies closer. Utilization and the cell counts of the documents leave the spare cells out, as does the SLVT share. Sign-off's own cell count and area include them.
 
 Not done
 --------
