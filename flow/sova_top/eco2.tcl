@@ -155,7 +155,7 @@ proc distance_to {inst x y} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
-# The highest routing level that a net's wire reaches, 0 for a net without one.
+# The highest routing level that a net's wire or its vias reach, 0 for a net without one.
 proc top_level_of {net} {
     set wire [$net getWire]
     set level 0
@@ -166,9 +166,16 @@ proc top_level_of {net} {
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-        if {![$shape isVia]} {
-            set level [expr {max($level, [[$shape getTechLayer] getRoutingLevel])}]
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
         }
+        set level [expr {max($level, [$layer getRoutingLevel])}]
     }
     return $level
 }
@@ -399,11 +406,30 @@ wire_input $select_gate A $low_n
 wire_input $select_gate B $index_high_n
 set status_read [wire_output $select_gate status_read]
 
+# The term joins hrdata[3]'s next state at an input of the OR gate that forms it, where that input's wire stays
+# on the change's layers, since the net that loses the pin is routed again whole. Else it joins at the D pin.
 set data_gate [nearest_spare ao21 $anchor_x $anchor_y]
 wire_input $data_gate A1 $flag_next
 wire_input $data_gate A2 $status_read
-wire_input $data_gate B $hrdata3_next
-wire_input $hrdata3 D [wire_output $data_gate hrdata3_next]
+set or_gate [net_driver [source_of $hrdata3_next]]
+set joined ""
+if {$or_gate ne "" && [regexp {^OR[2-5]x} [master_of $or_gate]]} {
+    foreach iterm [$or_gate getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [top_level_of $net] <= $eco2_top_level && $joined eq ""} {
+            set joined $iterm
+        }
+    }
+}
+if {$joined ne ""} {
+    wire_input $data_gate B [$joined getNet]
+    wire_input $or_gate [[$joined getMTerm] getName] [wire_output $data_gate hrdata3_term]
+    puts "STATUS\[3\] joins [$or_gate getName]/[[$joined getMTerm] getName]"
+} else {
+    wire_input $data_gate B $hrdata3_next
+    wire_input $hrdata3 D [wire_output $data_gate hrdata3_next]
+    puts "STATUS\[3\] joins [$hrdata3 getName]/D"
+}
 
 foreach name $used {
     set inst [$block findInst $name]
