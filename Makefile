@@ -111,7 +111,7 @@ check-stage-bad: place-lane
 	$(call run_pnr_status,tests/cases/stage_checks_bad.tcl,$(LANE_DIR)/stage_checks_bad.log) \
 		&& { echo "the stage checks passed a broken placement"; exit 1; } || true
 	grep '^CHECK' $(LANE_DIR)/stage_checks_bad.log
-	for check in constrained macros supply_pins scan_chains placement; do \
+	for check in constrained macros supply_pins scan_chains spare_cells placement; do \
 		grep -q "^CHECK $$check .*FAIL" $(LANE_DIR)/stage_checks_bad.log; done
 	grep -q 'failed checks' $(LANE_DIR)/stage_checks_bad.log
 	echo "the stage checks failed on the broken placement as they should"

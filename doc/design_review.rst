@@ -267,22 +267,22 @@ Release 1.3 places spare cells in the base layers of both levels and then adds t
      - The partition's count has two rules that disagree. On the placed 1.2 partition 48 bins hold design cells on at least a quarter of their free area, against the 44 groups of the 1.5% rule and the "about 45" of the plan, and nothing says which bins go without. Read literally, "their bins get no group" drops every bin that touches the macro row, its halo or the strips, which leaves the 24 bins east of x = 67 um and puts the first channel more than 45 um and the second more than 19 um from any group, though the two hold 401 and 440 flops. Even with a group at the nearest free run to the centre of each of the 48 bins, a write address register of the second macro (at 19.2, 57.2 um) is 17.5 um from a group, against "at most 13 um". The 10 by 6 bins (129.6 by 64.8 um) overrun the 126.36 by 63.18 um core, the partition has no band along its pin edge (4.32 um is the width of the top's port strips), and 130 um2 is the area of a bin, not the logic per group (3,202.0 um2 over 44 groups is 73 um2).
      - medium
      - One rule sets the count. A bin's free area is its part of the core outside the macros with their halo and the strips, channel bins included, and every bin whose free area the first placement covers to a quarter gets a group. The count is what the rule gives (48 groups, 51.8 um2 or 1.6% of the cell area, on the 1.2 placement), and the 1.5% is given as the expected result. The last column (9.72 um) and row (9.18 um) are stated as partial, the pin-edge band is dropped, and the distance claim is replaced by the largest distance that the placement script prints.
-     - the spare placement's report in the placement log (groups per bin, largest distance from a design cell to a group), and the floorplan check with a broken case in which a qualifying bin has no group
+     - the placement log of each level (each group with its point and clock, the count, and the largest distance from a design cell to a spare flop) and the run record Bus error flag by a metal-only ECO; the broken floorplan case with a qualifying bin left empty was not built
    * - S2
      - The stage check fails the flag's ECO by construction. It fails when a spare has lost a tie, and the ECO unties 19 inputs of ten spares (seven of the first group, and the NAND2, NOR2 and AO21 of the second). The spare flop, left without don't-touch for the tree builder, also stays open to the sizing of the repair in the clock tree, route and post-route ECO stages, which the check would only report afterwards.
      - medium
      - The ECO script writes the list of spares that it uses, and the stage check holds those to their places and masters only, and every other spare to its ties as well. The spare flops are set don't-touch as soon as the clock tree is built.
-     - ``make check-stage-bad`` with three more broken cases (a moved spare, a resized spare flop, an untied input of an unused spare), and the stage check of the ECO's own run with its list
+     - ``make check-stage-bad``, whose broken placement now also moves a spare, resizes a spare flop and unties an input of a spare gate, so that the spare check fails with three faults; the ECO's own stage check with its list of used spares
    * - S3
      - At the top, every group by the AHB-Lite register block takes ``fab_clk``, but that unit with its crossings and reset synchronizers holds 567 flops on ``fab_clk`` and 392 on ``sym_clk`` in the 1.2 netlist (the sym sides of the commit and snapshot crossings, 131 and 259, and the fab reset synchronizer). A fix on the sym side of a crossing, where the copy-cycle clear of release 1.1 sits, finds no spare register of its clock in that unit.
      - low
      - Two of the five groups take ``sym_clk`` and stand by the sym sides of the two crossings, and three take ``fab_clk`` by the register file. The placement log lists each group with its clock.
-     - the top's placement log, and the top's scan check, which must find the sym spares in chains of the partitions' clock and the fab spares in the ``fab_clk`` chain
+     - the top's placement log (groups 3 and 4 on ``sym_clk``) and the top's chain clock check, which passes with every spare flop in a chain of its own clock
    * - E1
      - "No error is lost between a read and the clear that follows it" does not hold when another transfer to the slave lies between them. A ``STATUS`` read returns 1, the next transfer writes ``TAPS0`` with ``hsize`` = 1 and its ERROR sets the flag in its first cycle, and a ``CONTROL`` write of 0x8 accepted in the ERROR's second cycle clears it at the end of its data phase. A later ``STATUS`` read returns 0, and that error was never seen in the flag.
      - medium
      - Bus error flag and Interface state that the clear removes every error so far, including those of transfers between the read and the clear. Firmware that must keep them issues the clearing write as the next transfer to this slave after the read. Only then does every error that it has not read stay in the flag.
-     - the flag's directed bench (see E3), with both orders: read, erroneous write, clear (flag reads 0), and read followed directly by the clear and an erroneous write (flag reads 1)
+     - the flag's directed bench (Top-level testbench, section Bus error flag), whose clear and meeting cases read the flag after a clear with and without a later error
    * - E2
      - The plan sends users to Interface, sections Register map and Bus error flag, but Interface has no such section, its register map still gives ``STATUS`` and ``CONTROL`` as bits 2 to 0, and it says that reserved bits of a writable register are ignored on writes. A bench written from Interface would expect ``STATUS[3]`` to read 0 after every ERROR, and firmware of 1.2 that writes ``CONTROL`` with bit 3 set now clears the flag.
      - medium
@@ -297,11 +297,11 @@ Release 1.3 places spare cells in the base layers of both levels and then adds t
      - The ECO starts from "the delivered 1.1 ECO top's final database", but the delivered top of release 1.2 holds no spare cell (no instance named ``spare_`` in its DEF), so step 2 finds none. The spares exist only in the 1.3 build of the counter-clear top.
      - low
      - The ECO starts from the final DEF of the counter-clear top built in release 1.3, with its spares and fill, and the ECO's ``[frozen]`` start names that DEF. The script stops when a kind of spare that it needs is missing from the groups by the register block.
-     - the ECO's sign-off frozen check against that DEF, and the script's stop on a missing spare
+     - the ECO's sign-off frozen check, which holds V4 to M9; its first check in a working build failed on a VIA45 of a cut net, after which the term joins below M4 (run record Bus error flag by a metal-only ECO) against that DEF, and the script's stop (``no free spare``) when a kind is missing
    * - E5
      - The configuration holds "the routing layers that the change leaves alone", which the run record names after routing. If the router took M5 or M6 for one of the 23 nets, that layer would be named as changed and the frozen check would still pass, so nothing bounds the masks of the ECO.
      - low
      - The layers that may change are set before the run (M2 to M4 and the vias up to M4, from the places of the two groups and the nets they reach), and the configuration holds M1, M5 to M9 and the vias above M4.
-     - the ECO's sign-off frozen check
+     - the ECO's sign-off frozen check, which holds V4 to M9; its first check in a working build failed on a VIA45 of a cut net, after which the term joins below M4 (run record Bus error flag by a metal-only ECO)
 
 Worked and held: the group of 3.996 um (1.079 um2) and the 44 and 17 groups at 1.48% of 3,202.0 and 1,237.3 um2, the nets that step 1 queries (all present in the 1.2 netlist, with the read term and the index terms for ``haddr[4:2]`` = 1 and ``haddr[6:5]`` = 0), both gate sets against the RTL intent with only the OA21's A2 left on its low tie, the count of 23 changed nets (9 new, 10 existing, 4 tie nets) under the ceiling of 30, every row of the outcome table cycle by cycle including ``hready`` held low by another slave, and timing at 400 MHz as an estimate from the 1.2 sign-off (0.51 ns of setup slack at SS from ``haddr`` to ``hrdata`` and 0.84 ns from ``hwdata`` to the staging registers, against about five added gates, and +24 ps of hold slack at FF on the one-gate path from ``fab_rst_n`` to ``clear_pending``, which has the shape of the new reset input).
