@@ -224,7 +224,7 @@ Events meet as follows:
    * - access in the first cycle after a sym reset
      - accepted as in any other cycle, with the flag unchanged
 
-A clearing write and the first cycle of an ERROR response never fall in the same cycle, because no transfer completes with OKAY while ``hreadyout`` is low. Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set, and no error is lost between a read and the clear that follows it.
+A clearing write and the first cycle of an ERROR response never fall in the same cycle, because no transfer completes with OKAY while ``hreadyout`` is low. Every ERROR response that starts after a clearing write has been accepted therefore leaves the flag set. A clear removes every error before it, including those of transfers between the ``STATUS`` read and the clear, so firmware that must see every error issues the clearing write as the next transfer to this slave after the read that found the flag set. Before release 1.3 ``CONTROL[3]`` was a reserved bit and was ignored.
 
 Resets of one domain
 --------------------
