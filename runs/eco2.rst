@@ -1,0 +1,91 @@
+Bus error flag by a metal-only ECO
+==================================
+
+Release 1.3 adds ``STATUS[3]``, the sticky bus error flag (Bus error flag (release 1.3)), to the delivered top in metal alone. ``make eco2`` runs ``flow/sova_top/eco2.tcl`` on the final database of the counter-clear top with its fill, routes the change in a scratch copy (``eco2_route.tcl``), splices the changed nets' wiring into the layout (``flow/common/splice_nets.py``) and writes the result (``eco2_finish.tcl``). The figures below come from the working build of commit 76ef63a, whose layout the 1.3 record run rebuilt unchanged (section Sign-off).
+
+Spares chosen
+-------------
+
+The script takes the nearest free spare of each kind to ``registers.hrdata[3]``, and for the flag a flop on ``fab_clk`` that already sits in the ``fab_clk`` chain. Two of the three groups by the register file's ``fab_clk`` flops served: group 1, 13.7 um from ``hrdata[3]``, for the flag, and group 5, 5.5 to 6.4 um from it, for the read term. Group 5 is one of the two groups by the sym sides of the crossings, and only its gates were used, so its flop's clock did not matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_01_flop`` (SDFHx1)
+     - ``error_flag``, in the ``fab_clk`` chain as placed
+     - D from ``spare_01_oa21``
+   * - ``spare_01_inv0``
+     - the flag's true level
+     - the flop's QN
+   * - ``spare_01_nor``
+     - ``error_start``
+     - the level at the ``hreadyout`` port buffer, ``hresp``'s QN
+   * - ``spare_01_nand``
+     - the clear's complement
+     - the ``CONTROL`` write decode, ``hwdata[3]``
+   * - ``spare_01_ao21``
+     - ``error_flag_next``
+     - flag, clear's complement, ``error_start``
+   * - ``spare_01_oa21``
+     - the fab reset of the next value
+     - ``error_flag_next``, the fab reset level (A2 left on the low tie)
+   * - ``spare_05_inv1``
+     - complement of the high index term
+     - ``haddr[6:5]`` = 0, which synthesis left true
+   * - ``spare_05_nand``
+     - accepted read and low index
+     - the read term, ``haddr[4:2]`` = 1
+   * - ``spare_05_nor``
+     - the ``STATUS`` read select
+     - the NAND, the high index's complement
+   * - ``spare_05_ao21``
+     - the term of ``STATUS[3]``
+     - ``error_flag_next``, the read select, and the OR input of ``hrdata[3]``'s next state that it replaces
+
+The term joins ``hrdata[3]``'s next state at input A of its final OR gate (``_08368_``), whose wire stays on M4 and below. In the first trial it joined at the flop's D pin, and the old next-state net that lost that pin had to be routed again whole. Its wire held a VIA45, which sign-off's frozen check found gone:
+
+.. code-block:: text
+
+   FAIL  frozen       13 of 15 items passed, 58 s
+           fail layer/M5: 1 changes: _02030_ (VIA45 gone from 148.524 78.108)
+           fail layer/V4: 1 changes: _02030_ (VIA45 gone from 148.524 78.108)
+
+Joining at the OR input cuts a net that stays on M4 and below instead, and the frozen check then passed with 15 of 15 items.
+
+Nets cut and made
+-----------------
+
+23 nets changed against the ceiling of 30 set before the first run, and no cell was added, removed, resized or moved.
+
+- Nine new nets between the spares and to the OR input (``eco2_flag``, ``eco2_flag_clear_n``, ``eco2_error_start``, ``eco2_flag_next``, ``eco2_flag_d``, ``eco2_status_index_high_n``, ``eco2_status_low_n``, ``eco2_status_read``, ``eco2_hrdata3_term``), routed whole.
+- Six existing nets that changed a pin and whose wire stays on M4 and below, routed whole: the ``hresp`` complement, the ``hreadyout`` level, the read term, the high index term, the OR input that the term replaces, and the spare flop's chain net.
+- Four tie nets of the two groups that lost loads, routed whole.
+- Four existing nets that gained a load and have wire above M4 (``hwdata[3]``, the fab reset level, the ``CONTROL`` write decode and the low index term) kept their wire, and a branch from the new pin lands on their nearest segment of ten tracks or more on M2 to M4.
+
+The scratch copy held the wires of 9,151 other nets as fixed shapes. The router's report had no fault but those of the four landings, where the cut-out segment reads as shorts and end-of-line faults between a branch and its own net.
+
+Masks
+-----
+
+Against the start DEF, wiring changed on M1 to M4 only, with vias V1 to V3 (42 VIA12, 102 VIA23 and 122 VIA34 added or removed), and the components, special nets, pins and vias sections are unchanged. The masks of M1 to M4 and V1 to V3 change, and those of V4 to M9 and the base layers stay. Sign-off's frozen check holds V4 to M9 and the base layers.
+
+New paths
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - placed, estimated wires
+     - routed, extracted
+   * - worst setup at SS through the new cells (``haddr[5]`` to ``registers.hrdata[3]``)
+     - +398.3 ps
+     - +374.1 ps
+   * - worst hold at FF through the new cells (into ``spare_01_flop``)
+     - +57.6 ps (from ``fab_rst_n``)
+     - +53.2 ps (from ``hwdata[3]``)
+
+The ECO's own report read setup +53.7 ps and hold +10.8 ps over the whole top before the change and +55.4 ps and +10.7 ps after it, on the flow's extraction. The new paths are on ``fab_clk`` and far from the worst.
