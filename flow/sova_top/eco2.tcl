@@ -347,6 +347,15 @@ proc wire_output {inst name} {
     return $net
 }
 
+# The nearest free spare gate of a kind, with its inputs wired, and its output on a new net.
+proc spare_gate {cell x y inputs name} {
+    set gate [nearest_spare $cell $x $y]
+    foreach {pin net} $inputs {
+        wire_input $gate $pin $net
+    }
+    return [wire_output $gate $name]
+}
+
 # FLAG
 # error_flag <= fab run & (error_start | error_flag & !flag_clear), on a spare flop of fab_clk that sits in a
 # chain already, so the fix keeps full scan.
@@ -354,32 +363,13 @@ set flop [nearest_spare flop $anchor_x $anchor_y fab_clk]
 lassign [$flop getLocation] flop_x flop_y
 set flag_n [net_at $flop QN]
 
-set flag_inverter [nearest_spare inv? $flop_x $flop_y]
-wire_input $flag_inverter A $flag_n
-set flag [wire_output $flag_inverter flag]
-
-set clear_gate [nearest_spare nand $flop_x $flop_y]
-wire_input $clear_gate A $write_decode
-wire_input $clear_gate B $hwdata3
-set clear_n [wire_output $clear_gate flag_clear_n]
-
-set start_gate [nearest_spare nor $flop_x $flop_y]
-wire_input $start_gate A $hreadyout_level
-wire_input $start_gate B $hresp_n
-set error_start [wire_output $start_gate error_start]
-
-set next_gate [nearest_spare ao21 $flop_x $flop_y]
-wire_input $next_gate A1 $flag
-wire_input $next_gate A2 $clear_n
-wire_input $next_gate B $error_start
-set flag_next [wire_output $next_gate flag_next]
+set flag [spare_gate inv? $flop_x $flop_y [list A $flag_n] flag]
+set clear_n [spare_gate nand $flop_x $flop_y [list A $write_decode B $hwdata3] flag_clear_n]
+set error_start [spare_gate nor $flop_x $flop_y [list A $hreadyout_level B $hresp_n] error_start]
+set flag_next [spare_gate ao21 $flop_x $flop_y [list A1 $flag A2 $clear_n B $error_start] flag_next]
 
 # OA21 with A2 left on its tie: (flag_next | 0) & fab run
-set reset_gate [nearest_spare oa21 $flop_x $flop_y]
-wire_input $reset_gate A1 $flag_next
-wire_input $reset_gate B $fab_run
-set flag_d [wire_output $reset_gate flag_d]
-wire_input $flop D $flag_d
+wire_input $flop D [spare_gate oa21 $flop_x $flop_y [list A1 $flag_next B $fab_run] flag_d]
 
 # STATUS[3]
 # hrdata[3] <= its next state | flag_next & accepted read & index = 1. The index is the AND of a low part, taken
@@ -388,23 +378,14 @@ proc polarity {net true wanted name x y} {
     if {$true == $wanted} {
         return $net
     }
-    set inverter [nearest_spare inv? $x $y]
-    wire_input $inverter A $net
-    return [wire_output $inverter $name]
+    return [spare_gate inv? $x $y [list A $net] $name]
 }
 
 set index_low [polarity $index_low $index_low_true 1 status_index_low $anchor_x $anchor_y]
 set index_high_n [polarity $index_high $index_high_true 0 status_index_high_n $anchor_x $anchor_y]
 
-set low_gate [nearest_spare nand $anchor_x $anchor_y]
-wire_input $low_gate A $read_accepted
-wire_input $low_gate B $index_low
-set low_n [wire_output $low_gate status_low_n]
-
-set select_gate [nearest_spare nor $anchor_x $anchor_y]
-wire_input $select_gate A $low_n
-wire_input $select_gate B $index_high_n
-set status_read [wire_output $select_gate status_read]
+set low_n [spare_gate nand $anchor_x $anchor_y [list A $read_accepted B $index_low] status_low_n]
+set status_read [spare_gate nor $anchor_x $anchor_y [list A $low_n B $index_high_n] status_read]
 
 # The term joins hrdata[3]'s next state at an input of the OR gate that forms it, where that input's wire stays
 # on the change's layers, since the net that loses the pin is routed again whole. Else it joins at the D pin.
