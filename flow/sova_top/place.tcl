@@ -85,6 +85,29 @@ estimate_parasitics -placement
 # REPAIR
 # The scan enable is held by case analysis in the functional mode, so its tree is built here by fanout.
 repair_design {*}$design_repair_options
+
+# PORT BUFFERS AGAIN
+# The timing-driven placement can take a port's buffer out of its path and leave logic on the port (sym_rst_n
+# in the first build of release 1.3), so such a port gets a buffer back at its pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength [lsearch -all -inline -not -regexp $loads {^BUFx}]] || [llength $loads] > 1} {
+        set buffer [buffer_input_port [$bterm getName] $port_buffer]
+        set pin [$bterm getBBox]
+        $buffer setLocation [$pin xMin] [$pin yMin]
+        $buffer setPlacementStatus PLACED
+        puts "port [$bterm getName] met [llength $loads] loads and gets [$buffer getName]"
+    }
+}
 detailed_placement
 global_connect
 estimate_parasitics -placement
