@@ -286,6 +286,17 @@ Release 1.1 adds the clearing counter snapshot (Counter clear) to the released t
 
 The script finds every object by query and builds the change from the synthesized 1.0 logic (Counter clear, section Delivery as an ECO). It clears the counters through their own reset logic, so the change costs a gate per reset net rather than one per counter register. Only the new cells are placed, next to the cells that they connect, and every released cell is locked for the legalizer and kept from the repair, which may add buffers and size new cells only. The two new flip-flops join the ``fab_clk`` chain after its nearest member and take their clock from the nearest ``fab_clk`` leaf buffer with room. The stage writes ``reports/eco1.rpt`` and ``eco1_paths.rpt`` as the post-route ECO does, and checks the scan chains as the top's placement does. It fails on negative slack at SS or FF, a router violation, a released cell that changed, an illegal placement, or a chain that is broken or mixes clocks. ``runs/eco1.rst`` gives its figures.
 
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the bus error flag (Bus error flag (release 1.3)) to the delivered top on spare cells, so that only metal changes.
+
+- ``make eco2-source`` applies ``eco/counter_clear.patch`` and then ``eco/bus_error_flag.patch`` to a copy under ``build/sova_top_eco2/source/``, and ``make synth-eco2`` synthesizes it as the reference of sign-off's equivalence check.
+- ``make eco2`` runs three sessions on ``build/sova_top_eco1/final.odb``. ``flow/sova_top/eco2.tcl`` finds the nets and the spares and rewires them, ``flow/sova_top/eco2_route.tcl`` routes the changed nets alone in a scratch copy with every other wire held, ``flow/common/splice_nets.py`` puts their wiring into the layout, and ``flow/sova_top/eco2_finish.tcl`` writes ``build/sova_top_eco2/final.*`` with parasitics and ``reports/eco2.rpt``. ``make gds-eco2`` merges its GDS with the partition's.
+- ``make signoff-eco2`` runs sign-off on ``signoff/sova_top_eco2.toml``, which holds the top's limits, freezes the base layers, ports, pins, pin order, outline and the layers V4 to M9 against the 1.1 ECO's final DEF, and holds cells added, removed, resized and moved to 0 and nets rerouted to 30.
+
+The first session fails when a cell was added, removed, resized or moved, when more than 30 nets changed or when a spare that it did not use has left its place or its tie. The scratch session fails on a router fault other than those of its branch landings, and the last on negative slack at SS or FF, an illegal placement or an open supply. ``runs/eco2.rst`` gives its figures.
+
 Partition for power, release 1.2
 --------------------------------
 
