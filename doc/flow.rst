@@ -295,7 +295,7 @@ Release 1.3 adds the bus error flag (Bus error flag (release 1.3)) to the delive
 - ``make eco2`` runs three sessions on ``build/sova_top_eco1/final.odb``. ``flow/sova_top/eco2.tcl`` finds the nets and the spares and rewires them, ``flow/sova_top/eco2_route.tcl`` routes the changed nets alone in a scratch copy with every other wire held, ``flow/common/splice_nets.py`` puts their wiring into the layout, and ``flow/sova_top/eco2_finish.tcl`` writes ``build/sova_top_eco2/final.*`` with parasitics and ``reports/eco2.rpt``. ``make gds-eco2`` merges its GDS with the partition's.
 - ``make signoff-eco2`` runs sign-off on ``signoff/sova_top_eco2.toml``, which holds the top's limits, freezes the base layers, ports, pins, pin order, outline and the layers V4 to M9 against the 1.1 ECO's final DEF, and holds cells added, removed, resized and moved to 0 and nets rerouted to 30.
 
-The first session fails when a cell was added, removed, resized or moved, when more than 30 nets changed or when a spare that it did not use has left its place or its tie. The scratch session fails on a router fault other than those of its branch landings, and the last on negative slack at SS or FF, an illegal placement or an open supply. ``runs/eco2.rst`` gives its figures.
+The first session fails when a cell was added, removed, resized or moved, when more than 30 nets changed or when a spare that it did not use has left its place or its tie. The last fails on a router fault other than those of the branch landings, on negative slack at SS or FF, an illegal placement or an open supply. ``runs/eco2.rst`` gives its figures.
 
 Partition for power, release 1.2
 --------------------------------
