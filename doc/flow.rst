@@ -393,7 +393,7 @@ The build of commit 0c2e2b6 (``make eco2`` from a copy of the 1.2 build) gave:
      - not held; the spine's rows are about half filled
      - 165.5 um (a port buffer in the east strip)
 
-In the partition the farthest design cell from a spare flop, a repair buffer (``rebuffer83``), is 24.2 um away, as the placement log measures it. At the top the strips hold only the port buffers, which no fix on spares would rewire, and every spine cell lies closer. Utilization and the cell counts of the documents leave the spare cells out, as does the SLVT share. Sign-off's own cell count and area include them.
+In the partition the farthest design cell from a spare flop, a repair buffer (``rebuffer83``), is 24.2 um away, as the placement log measures it. At the top the strips hold only the port buffers, which no fix on spares would rewire, and every spine cell lies closer. Utilization and the cell counts of the documents leave the spare cells out, as does the SLVT share. Sign-off's own cell count and area include them. Sign-off needed no entry for the spares at either level: its structure check takes their open outputs and tied inputs as they are, and the scan chains and clock trees hold them as any other flop.
 
 Not done
 --------
