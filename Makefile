@@ -802,6 +802,26 @@ view-accuracy-top-bad: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) | $(CHECKS_DIR)
 	grep -q '^FAIL view accuracy sova_top' $(CHECKS_DIR)/view_accuracy_top_bad.log
 	echo "the top's view check failed on the case as it should"
 
+# PIN BUDGETS
+# The rows of the per-pin table in Budgets, from one run's partition sign-off and view check. Sign-off lists one
+# path per endpoint, so the worst path from each input pin is also timed in a session on sign-off's netlist,
+# extraction and written constraints. This is a report generator, not a check, so it has no broken case.
+# PIN_BUDGETS_RUN is the run's build folder.
+PIN_BUDGETS_RUN ?= build
+PIN_BUDGETS_DIR := $(CHECKS_DIR)/pin_budgets
+
+.PHONY: pin-budgets
+
+pin-budgets: private PNR_THREADS = 1
+pin-budgets: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(SLOW_MACRO_LIBS)
+	@mkdir -p $(PIN_BUDGETS_DIR)
+	rm -f $(PIN_BUDGETS_DIR)/inputs_*.txt
+	for corner in SS FF; do \
+		PIN_BUDGETS_RUN=$(PIN_BUDGETS_RUN) PIN_BUDGETS_CORNER=$$corner PIN_BUDGETS_OUT=$(PIN_BUDGETS_DIR)/inputs_$$corner.txt \
+			$(call run_pnr,checks/pin_budgets.tcl,$(PIN_BUDGETS_DIR)/inputs_$$corner.log); \
+	done
+	python3 checks/pin_budgets.py --run $(PIN_BUDGETS_RUN) --inputs $(PIN_BUDGETS_DIR) | tee $(PIN_BUDGETS_DIR)/rows.txt
+
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
 # At the top the partitions are simulated from their own netlist, since the top's chains pass through them.
