@@ -286,6 +286,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0 (router)
      - 1,235.6, 1,242.5
+   * - drc-windows-1.3
+     - b15242b
+     - ``sova_lane``, ``sova_top_eco2``
+     - GDS, sign-off's drc alone (``--only drc``) on seeds 1 to 9 and 1 to 6, 69 of 98 and 281 of 450 windows judged (PARTIAL)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (deck)
+     - not read
 
 Records of the runs that decided something:
 
@@ -301,3 +311,4 @@ Records of the runs that decided something:
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
 - ``slvt_top.rst``: the top's SLVT share by stage in 1.1 and 1.2, the tree stage's setup repair that raised it, and the setting that keeps that repair to failing paths
+- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, and the windows that no draw judged

@@ -1,0 +1,269 @@
+DRC windows of release 1.3
+==========================
+
+The DRC check of sign-off does not run the deck on the whole die. It runs the flow's KLayout deck on a draw of windows of about 10 um, and ``--seed`` draws others. We drew it repeatedly on the two layouts that release 1.3 delivers, the partition ``sova_lane`` and the metal-only ECO top ``sova_top_eco2``, both built from commit b15242b. Every run was ``signoff run <level> --only drc --seed N -j 2``, outside the release runs, with its own output folder, so each ended as SIGNOFF PARTIAL with the drc check alone. Three runs went side by side at a time, in the order partition seeds 1 to 6, top seeds 1 to 6, partition seeds 7 to 9.
+
+How a draw is chosen
+--------------------
+
+Sign-off's help gives the count only: a die of more than 36 windows is checked on 36 of them or a fifth, whichever is more. Each run's report gives the figure in a note:
+
+.. code-block:: text
+
+   note: the deck ran on 36 of the die's 98 windows; --seed draws others
+   note: the deck ran on 90 of the die's 450 windows; --seed draws others
+
+The run's drc folder holds a cut of the GDS for every window judged (``windowN.gds``, with its marker database and log). The number gives the order within the draw and not the place, so we read the place from each cut's extent. The vias of each cut lie in one tile of the die divided evenly, or less than 0.65 um outside it, which is the cut's halo:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - windows
+     - window (um)
+   * - ``sova_lane``
+     - 130.680 x 67.500
+     - 14 x 7 = 98
+     - 9.334 x 9.643
+   * - ``sova_top_eco2``
+     - 293.328 x 144.720
+     - 30 x 15 = 450
+     - 9.778 x 9.648
+
+Every cut of every run fell into exactly one tile, and no run judged a tile twice. A window is named cCrR below, with the column counted from the west edge and the row from the south edge, both from 0.
+
+The draw is not uniform. At the partition, the windows of the standard-cell field east of the macros came up in most draws, while the west column beside and over the first macro (c0) never came up, and the other macro columns (c2, c3 and c5) and the east column (c13) rarely did. At the top, rows r2 to r12 of the spine's two columns (c14 and c15) were judged in every draw. The help does not say how windows are weighted, so we cannot tell whether a window that was never drawn can be drawn at all. Times each window was drawn, partition, seeds 1 to 9:
+
+.. code-block:: text
+
+   r6    .  .  .  .  1  .  5  5  7  6  5  4  .  .
+   r5    .  .  .  .  1  .  6  8  7  6  7  5  3  .
+   r4    .  8  1  .  5  1  3  7  4  3  5  5  7  .
+   r3    .  3  2  .  5  .  3  5  6  3  7  3  6  4
+   r2    .  5  1  .  5  .  3  5  5  5  7  6  9  3
+   r1    .  1  .  1  2  4  8  6  7  7  4  1  4  .
+   r0    .  4  4  7  7  7  4  4  3  7  6  .  .  .
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - start (UTC)
+     - time (s)
+     - windows judged first
+     - judged so far
+     - ``drc_violations``
+     - stock markers, not judged
+   * - ``sova_lane``
+     - 1
+     - 05:49:03
+     - 1,210
+     - 36
+     - 36 of 98
+     - 0
+     - 20,598
+   * - ``sova_lane``
+     - 2
+     - 05:49:03
+     - 1,252
+     - 15
+     - 51 of 98
+     - 0
+     - 21,366
+   * - ``sova_lane``
+     - 3
+     - 05:49:03
+     - 1,301
+     - 6
+     - 57 of 98
+     - 0
+     - 21,043
+   * - ``sova_lane``
+     - 4
+     - 06:13:14
+     - 1,205
+     - 4
+     - 61 of 98
+     - 0
+     - 20,327
+   * - ``sova_lane``
+     - 5
+     - 06:13:14
+     - 1,253
+     - 4
+     - 65 of 98
+     - 0
+     - 20,252
+   * - ``sova_lane``
+     - 6
+     - 06:13:14
+     - 1,262
+     - 0
+     - 65 of 98
+     - 0
+     - 20,314
+   * - ``sova_lane``
+     - 7
+     - 08:02:03
+     - 1,230
+     - 2
+     - 67 of 98
+     - 0
+     - 20,910
+   * - ``sova_lane``
+     - 8
+     - 08:02:03
+     - 1,251
+     - 1
+     - 68 of 98
+     - 0
+     - 21,109
+   * - ``sova_lane``
+     - 9
+     - 08:02:03
+     - 1,259
+     - 1
+     - 69 of 98
+     - 0
+     - 20,787
+   * - ``sova_top_eco2``
+     - 1
+     - 06:34:25
+     - 2,503
+     - 90
+     - 90 of 450
+     - 0
+     - 67,944
+   * - ``sova_top_eco2``
+     - 2
+     - 06:34:25
+     - 2,554
+     - 52
+     - 142 of 450
+     - 0
+     - 69,245
+   * - ``sova_top_eco2``
+     - 3
+     - 06:34:25
+     - 2,590
+     - 40
+     - 182 of 450
+     - 0
+     - 70,323
+   * - ``sova_top_eco2``
+     - 4
+     - 07:17:49
+     - 2,648
+     - 41
+     - 223 of 450
+     - 0
+     - 74,983
+   * - ``sova_top_eco2``
+     - 5
+     - 07:17:49
+     - 2,603
+     - 32
+     - 255 of 450
+     - 0
+     - 73,041
+   * - ``sova_top_eco2``
+     - 6
+     - 07:17:49
+     - 2,573
+     - 26
+     - 281 of 450
+     - 0
+     - 72,407
+
+The drc check passed in every run with its three items (``gds/wires``, ``gds/cells`` and ``deck``). Times are wall clock for the whole run, with three runs sharing the machine.
+
+Coverage
+--------
+
+Each window shows the seed of the draw that first judged it, and a dot marks a window that no draw judged.
+
+``sova_lane``, seeds 1 to 9:
+
+.. code-block:: text
+
+   r6    .  .  .  .  9  .  1  5  1  1  3  2  .  .
+   r5    .  .  .  .  5  .  1  1  1  1  2  2  1  .
+   r4    .  1  7  .  2  2  1  1  1  1  2  1  2  .
+   r3    .  3  1  .  2  .  5  1  1  3  1  2  1  5
+   r2    .  1  4  .  1  .  3  2  3  1  1  1  1  2
+   r1    .  4  .  4  7  1  1  1  1  1  3  8  1  .
+   r0    .  2  2  2  2  1  1  4  1  1  1  .  .  .
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+``sova_top_eco2``, seeds 1 to 6:
+
+.. code-block:: text
+
+   r14   1  2  2  .  .  .  .  6  2  .  .  2  4  .  1  1  2  .  .  2  5  1  6  .  .  1  6  6  1  1
+   r13   3  .  3  .  1  3  1  1  .  .  2  2  .  .  2  1  .  .  2  6  .  5  .  2  2  .  .  1  .  1
+   r12   .  .  4  4  .  3  1  4  .  .  5  .  2  1  1  1  .  1  .  3  .  2  5  2  5  3  1  2  3  4
+   r11   1  .  .  5  6  1  1  .  .  4  .  1  .  4  1  1  .  .  .  .  .  .  .  .  2  2  3  3  .  4
+   r10   4  3  .  1  .  3  1  .  .  3  .  6  .  1  1  1  .  .  1  .  2  2  .  2  2  2  3  4  4  1
+   r9    4  1  .  4  3  .  .  2  3  .  4  .  .  1  1  1  .  6  .  3  5  .  5  1  5  .  6  1  1  3
+   r8    1  4  1  3  5  .  4  5  .  3  .  .  1  1  1  1  2  4  .  .  .  2  4  .  5  2  5  1  4  6
+   r7    5  .  .  2  5  .  .  1  2  .  .  .  .  1  1  1  4  3  2  3  1  .  4  3  .  .  3  1  6  1
+   r6    3  6  2  .  5  5  3  3  .  4  1  4  .  .  1  1  .  1  .  4  3  3  .  4  .  6  1  2  2  .
+   r5    3  3  3  .  .  .  6  1  1  .  .  .  1  6  1  1  5  6  1  2  .  3  .  5  1  .  .  1  6  2
+   r4    .  5  4  .  2  .  5  4  .  .  4  .  5  .  1  1  .  6  6  2  5  4  1  .  .  2  .  4  .  .
+   r3    .  .  1  .  1  .  2  3  .  6  4  .  2  .  1  1  .  .  .  3  3  .  .  .  .  4  5  .  .  .
+   r2    .  .  1  .  .  .  3  5  .  1  .  .  4  5  1  1  3  3  .  4  .  1  .  4  .  .  .  4  .  .
+   r1    2  4  .  4  1  .  2  6  5  .  .  5  .  6  1  2  .  6  1  6  5  3  4  2  5  .  .  .  2  1
+   r0    1  2  3  2  2  6  .  .  .  1  5  6  1  2  1  1  2  4  1  .  .  .  .  5  1  4  2  .  2  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+Markers
+-------
+
+None. No run reported a ``drc_violations`` figure above 0 or a failed item. The markers in each run's ``violations.txt`` all lie in rules that stock blocks break too, which sign-off counts as ``drc_stock_markers`` and does not judge: 9 rules at the partition (LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, V0.S.1, V2.M3.AUX.2 and V4.M5.AUX.2) and 12 at the top (those, M5.S.5, V5.M6.AUX.2 and V7.M8.AUX.2).
+
+Not judged
+----------
+
+We stopped before 40 draws of either level to keep within the time available, so neither die was covered. The partition stopped after 9 draws, of which the last four added 4 windows between them, and the top after 6 draws, whose last one still added 26.
+
+- ``sova_lane``: 29 of 98 windows were not judged. They are c0r0, c0r1, c0r2, c0r3, c0r4, c0r5, c0r6, c1r5, c1r6, c2r1, c2r5, c2r6, c3r2, c3r3, c3r4, c3r5, c3r6, c5r2, c5r3, c5r5, c5r6, c11r0, c12r0, c12r6, c13r0, c13r1, c13r4, c13r5, c13r6.
+- ``sova_top_eco2``: 169 of 450 windows were not judged, listed below by column.
+- The top's windows over the four partition instances also judge the partition's layout in the top's context. We did not map them onto the partition's own windows, and the partition's unjudged windows count as unjudged.
+- The SRAM macros have no layout in either GDS. The deck sees their LEF pins only.
+
+.. code-block:: text
+
+   c0   r2 r3 r4 r12
+   c1   r2 r3 r7 r11 r12 r13
+   c2   r1 r7 r9 r10 r11
+   c3   r2 r3 r4 r5 r6 r13 r14
+   c4   r2 r5 r10 r12 r14
+   c5   r1 r2 r3 r4 r5 r7 r8 r9 r14
+   c6   r0 r7 r9 r14
+   c7   r0 r10 r11
+   c8   r0 r2 r3 r4 r6 r8 r10 r11 r12 r13
+   c9   r1 r4 r5 r7 r9 r12 r13 r14
+   c10  r1 r2 r5 r7 r8 r10 r11 r14
+   c11  r2 r3 r4 r5 r7 r8 r9 r12
+   c12  r1 r6 r7 r9 r10 r11 r13
+   c13  r3 r4 r6 r13 r14
+   c16  r1 r3 r4 r6 r9 r10 r11 r12 r13
+   c17  r3 r10 r11 r13 r14
+   c18  r2 r3 r6 r8 r9 r11 r12 r14
+   c19  r0 r8 r10 r11
+   c20  r0 r2 r5 r8 r11 r12 r13
+   c21  r0 r3 r7 r9 r11
+   c22  r0 r2 r3 r5 r6 r10 r11 r13
+   c23  r3 r4 r8 r11 r14
+   c24  r2 r3 r4 r6 r7 r14
+   c25  r1 r2 r5 r7 r9 r13
+   c26  r1 r2 r4 r5 r13
+   c27  r0 r1 r3
+   c28  r2 r3 r4 r11 r13
+   c29  r2 r3 r4 r6
