@@ -23,7 +23,7 @@ Every partition pin is registered inside the partition, so each path across a pi
 
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
-The table below gives what each side keeps of its share in the second closing run (make signoff at commit 6cd12d8, 16:56 to 17:57 UTC), on the layouts of release 1.0, in the functional mode, setup at SS and hold at FF. It was not derived again for release 1.1, whose partition is the same, nor for release 1.2, whose partition was placed and routed anew. In the 1.2 record run the partition's sign-off held its side of every pin through the port delays above, with its worst input hold at FF on ``cfg_tap2[7]`` (+9.1 ps) and its worst output setup at SS on ``scan_out[3]`` (+196.8 ps), and flat timing closed every path across the pins (section Results). The 1.1 view check (section Timing views) moved the flat slack of ``rst_n`` by -96.9 ps at SS, so the spine keeps about that much less on ``rst_n`` in 1.1, and of the scan inputs by -7.4 ps at FF.
+The table below gives what each side keeps of its share in the 1.3 record run (``make signoff SIGNOFF_ARGS=--record`` at commit 933b137, 09:16 to 11:15 UTC), in the functional mode, setup at SS and hold at FF. ``make pin-budgets PIN_BUDGETS_RUN=<build folder>`` derives it from that run's partition sign-off and view check (``checks/pin_budgets.py``); until release 1.3 the table was that of the second closing run of release 1.0 at commit 6cd12d8. In the 1.3 run the partition's worst input hold at FF is on ``cfg_tap1[7]`` (+13.7 ps) and its worst output setup at SS on ``scan_out[3]`` (+198.3 ps), and flat timing closed every path across the pins (section Results).
 
 - The partition's side is the worst slack of each pin in the partition's sign-off of that run. Sign-off lists one path per endpoint, and at the sample registers that path starts at ``rst_n``, so the setup slack of ``smp`` comes from a timing session of our own on the same netlist, parasitics and written constraints. That session agrees with sign-off within 0.1 ps on every input path that sign-off lists.
 - The spine's side of a pin is the flat slack of the pin in the same run's view check (``make view-accuracy``, register paths) less the partition's slack of the same pin. It is what the spine leaves of its 750 ps for setup, and for hold what its own path has beyond the minimum delay of the pin (20 ps on inputs, 0 ps on outputs).
@@ -39,40 +39,40 @@ The partition's figure holds for all four instances, since they share one netlis
      - hold at FF, partition (ps)
      - hold at FF, spine (ps)
    * - ``smp``
-     - +330.9
-     - +582.0, +572.8, +575.2, +597.0
-     - +11.9
-     - +14.5, +19.6, +13.1, +18.6
+     - +331.1
+     - +595.6, +557.5, +561.4, +572.9
+     - +16.3
+     - +18.9, +24.2, +13.7, +17.2
    * - ``cfg``
-     - +313.3
-     - +604.9, +569.9, +604.2, +583.5
-     - +11.5
-     - +16.4, +16.1, +15.4, +16.0
+     - +324.0
+     - +564.9, +545.1, +589.2, +574.1
+     - +13.7
+     - +23.2, +31.9, +18.1, +17.9
    * - ``rst_n``
-     - +284.8
-     - +238.1, +456.1, +451.4, +480.4
-     - +15.7
-     - +163.0, +78.5, +80.9, +69.9
+     - +288.7
+     - +502.2, +499.3, +398.7, +387.8
+     - +15.5
+     - +67.4, +59.7, +101.2, +97.9
    * - ``scan_in``
-     - +316.1
-     - none, +513.3, +555.2, +587.8
-     - +11.7
-     - none, +28.9, +23.5, +24.1
+     - +307.9
+     - none, +489.8, +567.6, +586.3
+     - +18.7
+     - none, +35.6, +33.7, +23.9
    * - ``det``
-     - +245.9
-     - -238.9, -210.8, -217.5, -196.6
-     - +49.3
-     - -1.9, -0.9, -2.6, +1.9
+     - +317.7
+     - -255.5, -222.8, -262.4, -263.3
+     - +46.1
+     - +0.0, +0.2, +2.1, +0.6
    * - ``scan_out``
-     - +229.7
-     - +616.2, none, none, none
-     - +67.5
-     - +4.0, none, none, none
+     - +198.3
+     - +618.1, none, none, none
+     - +58.3
+     - +9.1, none, none, none
 
 Notes on these figures:
 
-- The spine misses its setup share on ``det`` by up to 238.9 ps (``u_lane0/det_llr[23]``). The path from the pins through the LLR scaling to the scaling registers takes up to 989 ps against the spine's 750 ps. The partition keeps 245.9 ps or more on these outputs, so every path still closes, at +80.3 ps flat at that pin, and the top's sign-off reads +84.8 ps from the same pin. The partition's sign-off holds the partition to its 470 ps alone, so a partition that used more of its share on ``det`` would still pass there. Only flat timing and the top's sign-off would catch it.
-- On ``det`` the spine's hold side is negative by up to 2.6 ps (``u_lane2/det_hard[2]``). The output minimum of 0 ps leaves the hold time of the spine's capture register and the clock offset between the levels to the partition's side, whose 49.3 ps covers them.
+- The spine misses its setup share on ``det`` by up to 263.3 ps (``u_lane3/det_llr[11]``). The path from the pins through the LLR scaling to the scaling registers takes more than the spine's 750 ps. The partition keeps 317.7 ps or more on these outputs, so every path still closes, at +60.9 ps flat or more at the worst pin of each instance. The partition's sign-off holds the partition to its 470 ps alone, so a partition that used more of its share on ``det`` would still pass there. Only flat timing and the top's sign-off would catch it.
+- On ``det`` the spine's hold side is +0.0 ps at its least (``u_lane0/det_revised``). The output minimum of 0 ps leaves the hold time of the spine's capture register and the clock offset between the levels to the partition's side, whose 46.1 ps covers them.
 - The scan inputs of ``u_lane0`` come from the top's scan ports and from its own chains, and the scan outputs of ``u_lane1`` to ``u_lane3`` and three of ``u_lane0`` go to the top's ports or back into a partition. Those paths have no spine register at the other end, so they have no spine share here. The view check compares them as port, loop and crossing-bound paths, and flat timing times them whole.
 
 Timing views

@@ -267,3 +267,111 @@ We stopped before 40 draws of either level to keep within the time available, so
    c27  r0 r1 r3
    c28  r2 r3 r4 r11 r13
    c29  r2 r3 r4 r6
+
+Further draws on the 1.3 record layouts
+---------------------------------------
+
+The top's layout changed after the draws above: commit 52f5cc8 gives a port its buffer back after placement, so the top draws above judged a layout that is not delivered. The partition's flow inputs are the same at b15242b and at the record commit 933b137, and its draws above stand. The further draws ran on the layouts of the 1.3 record run (commit 933b137), copied from that run's build folder into a folder of their own: the partition's GDS has SHA-256 aea6c1a2...066b and the second ECO top's 721ff789...fb3e. Each was again ``signoff run <level> --only drc --seed N -j 2`` with its own output folder, three partition draws and two top draws at a time beside the record and release runs, at a lower priority. ``runs/drc_windows.py`` reads each draw's cuts and writes the maps below (window place from the bounding box of the cut's vias); it stopped with an error on its first version, which took the bounding box of the whole cut and so put two windows of one draw on the same place.
+
+- ``sova_lane``: seeds 10 to 40, 31 draws, 22 to 28 minutes each; with seeds 1 to 9 above, 40 draws in all. Every drc item passed in every draw, with no marker judged. 84 of 98 windows were judged; the first map counts seeds 1 to 9 from the map above.
+- ``sova_top_eco2``: seeds 1 to 4 on the record layout, 47 to 51 minutes each, 223 of 450 windows judged, every drc item passed and no marker judged. Seeds 5 and 6 were stopped unfinished to leave the machine to the release run and CI, and are not counted. We did not reach 40 draws at the top in the time available; 227 windows were not judged.
+
+``sova_lane``, seeds 1 to 40 (``python3 runs/drc_windows.py --def build/sova_lane/final.def --earlier MAP DRAWS``; counts from seeds 1 to 9 are given as 1):
+
+.. code-block:: text
+
+   seed of the draw that first judged each window ('.' none):
+   r6   24 22 28  .  9  .  1  5  1  1  3  2 13  .
+   r5    .  . 24  .  5 14  1  1  1  1  2  2  1  .
+   r4   14  1  7  .  2  2  1  1  1  1  2  1  2 30
+   r3    .  3  1 22  2 38  5  1  1  3  1  2  1  5
+   r2    .  1  4  .  1 13  3  2  3  1  1  1  1  2
+   r1    .  4 21  4  7  1  1  1  1  1  3  8  1 13
+   r0   35  2  2  2  2  1  1  4  1  1  1  .  . 29
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+   times each window was judged:
+   r6    2  1  2  .  4  . 11 15 18  8 14 14  2  .
+   r5    .  .  3  . 14  1 12 17 20 21 24 22 11  .
+   r4    2 13  6  . 18  6 15 23 19 27 17 16 24  3
+   r3    . 18  8  1 20  1 12 20 19 26 27 18 22  5
+   r2    . 12  4  . 17  1 16 19 17 27 16 18 23 10
+   r1    .  9  1  2 13 10 28 15 23 27 27 12 18  3
+   r0    1  9 22 23 22 22 17 18 12 25 23  .  .  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+Not judged after 40 draws of the partition, 14 of 98 windows: c0r1, c0r2, c0r3, c0r5, c1r5, c3r2, c3r4, c3r5, c3r6, c5r6, c11r0, c12r0, c13r5, c13r6. Seeds 23 to 40 added 6 windows, and most of the windows left lie over or beside the macros of the west columns (c0, c3, c5) and at the east edge, which the draw weights least.
+
+``sova_top_eco2`` (record layout), seeds 1 to 4:
+
+.. code-block:: text
+
+   seed of the draw that first judged each window ('.' none):
+   r14   1  2  2  .  .  .  .  .  2  .  .  2  4  .  1  1  2  .  .  2  .  1  .  .  .  1  .  .  1  1
+   r13   3  .  3  .  1  3  1  1  .  .  2  2  .  .  2  1  .  .  2  .  .  .  .  2  2  .  .  1  .  1
+   r12   .  .  4  4  .  3  1  4  .  .  .  .  2  1  1  1  .  1  .  3  .  2  .  2  .  3  1  2  3  4
+   r11   1  .  .  .  .  1  1  .  .  4  .  1  .  4  1  1  .  .  .  .  .  .  .  .  2  2  3  3  .  4
+   r10   4  3  .  1  .  3  1  .  .  3  .  .  .  1  1  1  .  .  1  .  2  2  .  2  2  2  3  4  4  1
+   r9    4  1  .  4  3  .  .  2  3  .  4  .  .  1  1  1  .  .  .  3  .  .  .  1  .  .  .  1  1  3
+   r8    1  4  1  3  .  .  4  .  .  3  .  .  1  1  1  1  2  4  .  .  .  2  4  .  .  2  .  1  4  .
+   r7    .  .  .  2  .  .  .  1  2  .  .  .  .  1  1  1  4  3  2  3  1  .  4  3  .  .  3  1  .  1
+   r6    3  .  2  .  .  .  3  3  .  4  1  4  .  .  1  1  .  1  .  4  3  3  .  4  .  .  1  2  2  .
+   r5    3  3  3  .  .  .  .  1  1  .  .  .  1  .  1  1  .  .  1  2  .  3  .  .  1  .  .  1  .  2
+   r4    .  .  4  .  2  .  .  4  .  .  4  .  .  .  1  1  .  .  .  2  .  4  1  .  .  2  .  4  .  .
+   r3    .  .  1  .  1  .  2  3  .  .  4  .  2  .  1  1  .  .  .  3  3  .  .  .  .  4  .  .  .  .
+   r2    .  .  1  .  .  .  3  .  .  1  .  .  4  .  1  1  3  3  .  4  .  1  .  4  .  .  .  4  .  .
+   r1    2  4  .  4  1  .  2  .  .  .  .  .  .  .  1  2  .  .  1  .  .  3  4  2  .  .  .  .  2  1
+   r0    1  2  3  2  2  .  .  .  .  1  .  .  1  2  1  1  2  4  1  .  .  .  .  .  1  4  2  .  2  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   times each window was judged:
+   r14   3  1  1  .  .  .  .  .  2  .  .  1  1  .  4  3  1  .  .  1  .  1  .  .  .  1  .  .  1  2
+   r13   2  .  1  .  1  1  1  2  .  .  1  1  .  .  2  4  .  .  1  .  .  .  .  2  1  .  .  2  .  1
+   r12   .  .  1  1  .  1  1  1  .  .  .  .  1  1  4  4  .  2  .  1  .  2  .  1  .  1  1  1  1  1
+   r11   1  .  .  .  .  1  2  .  .  1  .  2  .  1  4  4  .  .  .  .  .  .  .  .  1  2  1  1  .  1
+   r10   1  1  .  1  .  1  2  .  .  1  .  .  .  1  4  4  .  .  2  .  1  1  .  1  1  2  1  1  1  1
+   r9    1  1  .  1  2  .  .  1  2  .  1  .  .  1  4  4  .  .  .  1  .  .  .  1  .  .  .  2  1  1
+   r8    3  1  1  1  .  .  1  .  .  1  .  .  1  2  4  4  3  1  .  .  .  2  1  .  .  1  .  1  1  .
+   r7    .  .  .  1  .  .  .  2  2  .  .  .  .  1  4  4  1  1  2  1  2  .  1  2  .  .  1  1  .  2
+   r6    2  .  2  .  .  .  1  1  .  1  1  1  .  .  4  4  .  2  .  1  1  1  .  1  .  .  3  1  2  .
+   r5    1  1  1  .  .  .  .  1  2  .  .  .  2  .  4  4  .  .  1  1  .  1  .  .  2  .  .  1  .  2
+   r4    .  .  1  .  2  .  .  1  .  .  1  .  .  .  4  4  .  .  .  2  .  1  1  .  .  1  .  1  .  .
+   r3    .  .  1  .  2  .  1  1  .  .  1  .  1  .  4  4  .  .  .  1  1  .  .  .  .  1  .  .  .  .
+   r2    .  .  1  .  .  .  2  .  .  1  .  .  1  .  4  4  1  1  .  1  .  1  .  1  .  .  .  1  .  .
+   r1    2  1  .  1  1  .  1  .  .  .  .  .  .  .  3  3  .  .  2  .  .  1  1  3  .  .  .  .  1  2
+   r0    2  2  1  1  1  .  .  .  .  1  .  .  2  2  3  1  1  1  1  .  .  .  .  .  2  1  1  .  1  2
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+Not judged after 4 draws of the top, 227 of 450 windows:
+
+.. code-block:: text
+
+   not judged: 227 of 450
+   c0   r2 r3 r4 r7 r12
+   c1   r2 r3 r4 r6 r7 r11 r12 r13
+   c2   r1 r7 r9 r10 r11
+   c3   r2 r3 r4 r5 r6 r11 r13 r14
+   c4   r2 r5 r6 r7 r8 r10 r11 r12 r14
+   c5   r0 r1 r2 r3 r4 r5 r6 r7 r8 r9 r14
+   c6   r0 r4 r5 r7 r9 r14
+   c7   r0 r1 r2 r8 r10 r11 r14
+   c8   r0 r1 r2 r3 r4 r6 r8 r10 r11 r12 r13
+   c9   r1 r3 r4 r5 r7 r9 r12 r13 r14
+   c10  r0 r1 r2 r5 r7 r8 r10 r11 r12 r14
+   c11  r0 r1 r2 r3 r4 r5 r7 r8 r9 r10 r12
+   c12  r1 r4 r6 r7 r9 r10 r11 r13
+   c13  r1 r2 r3 r4 r5 r6 r13 r14
+   c16  r1 r3 r4 r5 r6 r9 r10 r11 r12 r13
+   c17  r1 r3 r4 r5 r9 r10 r11 r13 r14
+   c18  r2 r3 r4 r6 r8 r9 r11 r12 r14
+   c19  r0 r1 r8 r10 r11 r13
+   c20  r0 r1 r2 r4 r5 r8 r9 r11 r12 r13 r14
+   c21  r0 r3 r7 r9 r11 r13
+   c22  r0 r2 r3 r5 r6 r9 r10 r11 r12 r13 r14
+   c23  r0 r3 r4 r5 r8 r11 r14
+   c24  r1 r2 r3 r4 r6 r7 r8 r9 r12 r14
+   c25  r1 r2 r5 r6 r7 r9 r13
+   c26  r1 r2 r3 r4 r5 r8 r9 r13 r14
+   c27  r0 r1 r3 r14
+   c28  r2 r3 r4 r5 r7 r11 r13
+   c29  r2 r3 r4 r6 r8
