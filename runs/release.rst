@@ -319,3 +319,105 @@ Not run in 1.2
 - The comparison of the 1.2 and 1.1 partitions at every update window was a simulation outside the repository (Design review, section Partition power). The window bench covers ``U`` = 12, 16, 18, 19 and 24 against the reference model.
 - CI was not part of these runs. It ran separately at commit 18d4144 (13 of 13 steps, 763 s).
 
+
+Release 1.3
+-----------
+
+Release 1.3 places spare cells in the base layers of both levels (Partition flow, section Spare cells, release 1.3) and adds the bus error flag ``STATUS[3]`` to the delivered top in metal alone (run record Bus error flag by a metal-only ECO). Its delivered databases are ``build/sova_lane/final.*`` and ``build/sova_top_eco2/final.*``.
+
+Record run
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 933b137 with an empty build folder and an empty ``HOME``, from 09:16:11 to 11:14:33 UTC, beside draws of the DRC check at a lower priority (run record DRC windows of release 1.3). It built the partition of release 1.1 from its release commit for the ``[frozen]`` checks, rebuilt the partition, the top, the 1.1 ECO and the metal-only ECO from the RTL to GDS, ran the whole sign-off of each, wrote the hand-off views and ran the 28 own checks. A first record attempt at commit 6bb64f1 failed sign-off's port buffer item at the top on ``sym_rst_n`` and was stopped; commit 52f5cc8 fixed its cause in the top's placement.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   28 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova_lane``
+     - ``sova_top``
+     - ``sova_top_eco1``
+     - ``sova_top_eco2`` (delivered)
+   * - setup WNS, functional, SS
+     - +52.2 ps (+61.9 ps in 1.2)
+     - +64.5 ps (+141.7 ps)
+     - +63.8 ps (+117.5 ps)
+     - +65.8 ps
+   * - hold WNS, functional, FF
+     - +10.0 ps (+9.1 ps)
+     - +13.8 ps (+13.0 ps)
+     - +9.6 ps (+12.9 ps)
+     - +9.6 ps
+   * - setup WNS, shift, SS
+     - +8.76 ns
+     - +7.38 ns
+     - +7.38 ns
+     - +7.38 ns
+   * - static IR drop, worst rail
+     - 0.143% (VSS)
+     - 1.343%
+     - 1.343%
+     - 1.343%
+   * - synthesized cells; placed cells with spares
+     - 19,967; 22,845 (470 spares)
+     - 7,487; 8,620 (170 spares)
+     - 7,502; 8,685
+     - 7,512; 8,685
+   * - cell area with spares
+     - 3,233.8 um2 (spares 50.7)
+     - 1,250.2 um2 (spares 18.3)
+     - 1,256.9 um2
+     - 1,256.9 um2
+   * - power (workload run)
+     - 19.364 mW (19.27 mW)
+     - 80.279 mW (79.96 mW)
+     - 80.285 mW
+     - 80.286 mW (goal 86.4)
+   * - ECO: cells added, nets rerouted
+     -
+     -
+     - 65 (at most 120), 138 (at most 240)
+     - 0 (at most 0), 23 (at most 30)
+   * - goals
+     - 2 of 2
+     -
+     - 7 of 7
+     - 10 of 10
+   * - mutants caught, all, control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The own checks of that run, in short: flat timing in both modes (functional ``sym_clk`` setup +52.2 ps at SS, hold +10.0 ps at FF; ``fab_clk`` +386.9 ps, +9.5 ps), view accuracy at both levels, scan shift of the partition's 4 chains and the top's 8, the four-state reset check (7,753 output samples, none unknown), SLVT 3.2% of the partition's 22,375 cells and 1.5% of the top's 8,515 (spares apart), partition utilization at the floorplan 51.8%, IR sum 1.372% (VDD) and 1.487% (VSS), the crossing check, the counter saturation bench, the snapshot start bench, the partition bench, the window bench (26 of 26 runs) and the bus error flag bench, each with its failing case.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of commit 0709707, which holds the record run's ``signoff.csv``, with an empty build folder and an empty ``HOME``, from 12:06:34 to 14:04:36 UTC, beside DRC draws at a lower priority. It rebuilt everything as the record run did, ran the whole sign-off of the four configurations with the release bars, wrote the hand-off views and ran the 28 own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+
+Lock 3 of 3 and the record check (22 or 24 of 24 figures) passed at each configuration, and the goals 2 of 2, 4 of 4, 7 of 7 and 10 of 10. Setup, hold and power equalled the record run's at every configuration. At a release sign-off counts no extra bench, so the partition's mutant figure is 27 of 30 (90%) against 28 of 30 in the record run, as in 1.2.
+
+Not run in 1.3
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows in each sign-off run. Further draws judged 84 of 98 windows of the partition in 40 draws and 223 of 450 of the top in 4 (run record DRC windows of release 1.3); the rest were never judged.
+- Antenna rules: the kit's technology LEF has none.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
+- CI was not part of these runs. It ran separately from a clean clone (section CI of the README).
