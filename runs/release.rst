@@ -328,7 +328,7 @@ Release 1.3 places spare cells in the base layers of both levels (Partition flow
 Record run
 ~~~~~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 933b137 with an empty build folder and an empty ``HOME``, from 09:16:11 to 11:14:33 UTC, beside draws of the DRC check at a lower priority (run record DRC windows of release 1.3). It built the partition of release 1.1 from its release commit for the ``[frozen]`` checks, rebuilt the partition, the top, the 1.1 ECO and the metal-only ECO from the RTL to GDS, ran the whole sign-off of each, wrote the hand-off views and ran the 28 own checks. A first record attempt at commit 6bb64f1 failed sign-off's port buffer item at the top on ``sym_rst_n`` and was stopped; commit 52f5cc8 fixed its cause in the top's placement.
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 933b137 with an empty build folder and an empty ``HOME``, from 09:16:11 to 11:14:33 UTC, beside draws of the DRC check at a lower priority (run record DRC windows of release 1.3). It built the partition of release 1.1 from its release commit for the ``[frozen]`` checks, rebuilt the partition, the top, the 1.1 ECO and the metal-only ECO from the RTL to GDS, ran the whole sign-off of each, wrote the hand-off views and ran the 28 own checks. A first record attempt, at a commit before 52f5cc8, failed sign-off's port buffer item at the top on ``sym_rst_n`` and was stopped; commit 52f5cc8 fixed its cause in the top's placement. A second attempt at 52f5cc8 had passed the sign-off of the first three configurations when its machine was replaced, and its results were lost.
 
 .. code-block:: text
 
@@ -420,4 +420,4 @@ Not run in 1.3
 - The DRC deck judged its sampled windows in each sign-off run. Further draws judged 84 of 98 windows of the partition in 40 draws and 223 of 450 of the top in 4 (run record DRC windows of release 1.3); the rest were never judged.
 - Antenna rules: the kit's technology LEF has none.
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
-- CI was not part of these runs. It ran separately from a clean clone (section CI of the README).
+- CI was not part of these runs. It ran separately from a clean clone (README, section Closed and open).
