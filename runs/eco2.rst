@@ -1,7 +1,7 @@
 Bus error flag by a metal-only ECO
 ==================================
 
-Release 1.3 adds ``STATUS[3]``, the sticky bus error flag (Bus error flag (release 1.3)), to the delivered top in metal alone. ``make eco2`` runs ``flow/sova_top/eco2.tcl`` on the final database of the counter-clear top with its fill, routes the change in a scratch copy (``eco2_route.tcl``), splices the changed nets' wiring into the layout (``flow/common/splice_nets.py``) and writes the result (``eco2_finish.tcl``). The figures below come from the working build of commit 76ef63a, whose layout the 1.3 record run rebuilt unchanged (section Sign-off).
+Release 1.3 adds ``STATUS[3]``, the sticky bus error flag (Bus error flag (release 1.3)), to the delivered top in metal alone. ``make eco2`` runs ``flow/sova_top/eco2.tcl`` on the final database of the counter-clear top with its fill, routes the change in a scratch copy (``eco2_route.tcl``), splices the changed nets' wiring into the layout (``flow/common/splice_nets.py``) and writes the result (``eco2_finish.tcl``). The figures below come from the working build of commit 76ef63a; where the 1.3 record run at 933b137, whose top was placed anew after commit 52f5cc8, gave other figures, they are given beside them. The record run chose the same ten spares and changed the same 23 nets.
 
 Spares chosen
 -------------
@@ -83,9 +83,14 @@ New paths
      - routed, extracted
    * - worst setup at SS through the new cells (``haddr[5]`` to ``registers.hrdata[3]``)
      - +398.3 ps
-     - +374.1 ps
+     - +374.1 ps (record run: +371.7 ps)
    * - worst hold at FF through the new cells (into ``spare_01_flop``)
      - +57.6 ps (from ``fab_rst_n``)
-     - +53.2 ps (from ``hwdata[3]``)
+     - +53.2 ps from ``hwdata[3]`` (record run: +53.3 ps)
 
-The ECO's own report read setup +53.7 ps and hold +10.8 ps over the whole top before the change and +55.4 ps and +10.7 ps after it, on the flow's extraction. The new paths are on ``fab_clk`` and far from the worst.
+The ECO's own report read setup +53.7 ps and hold +10.8 ps over the whole top before the change and +55.4 ps and +10.7 ps after it, on the flow's extraction (record run: SS setup +55.1 ps before and +56.8 ps after, FF hold +10.5 ps both). The new paths are on ``fab_clk`` and far from the worst.
+
+Sign-off
+--------
+
+In the 1.3 record run (commit 933b137) and the release run (0709707), ``signoff run signoff/sova_top_eco2.toml`` gave SIGNOFF PASS: frozen 15 of 15 items (base layers, V4 to M9, ports, pins, pin order, outline), goals 10 of 10 with cells added, removed, resized and moved 0 and nets rerouted 23 (ceiling 30), power 80.286 mW (goal 86.4 mW), setup +65.8 ps at SS, hold +9.6 ps at FF, IR 1.343%, equivalence and RTL checks, the bench and the bus error flag bench (``runs/sova_top_eco2_signoff.txt``).
