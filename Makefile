@@ -50,11 +50,35 @@ define staged
 	fi
 endef
 
+# SPEED GRADES
+# GRADE=900 builds the 900 MHz grade with the same scripts and constraints, in folders of its own. Each level's
+# functional sym_clk period is a variable of the grade's sign-off configuration, which the flow reads from there,
+# and both levels must give the same one. The grade implements the function of release 1.3, so its top is
+# synthesized from the copy with both ECO patches (eco2-source).
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_SOURCE := build/sova_top_eco2/source
+GRADE_LANE_DESIGN := build/sova_lane$(GRADE_SUFFIX)/sova_lane.json
+GRADE_TOP_DESIGN  := build/sova_top$(GRADE_SUFFIX)/sova_top.json
+export GRADE
+
+# mode_variable CONFIGURATION,NAME: the variable of the configuration's functional mode
+mode_variable = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; 	print(next(mode["vars"][sys.argv[2]] for mode in modes if mode["name"] == "func"))' $(1) $(2))
+
+ifneq ($(GRADE),)
+LANE_PERIOD_NS := $(call mode_variable,signoff/sova_lane$(GRADE_SUFFIX).toml,SYM_PERIOD_NS)
+TOP_PERIOD_NS  := $(call mode_variable,signoff/sova_top$(GRADE_SUFFIX).toml,SYM_PERIOD_NS)
+ifneq ($(LANE_PERIOD_NS),$(TOP_PERIOD_NS))
+$(error grade $(GRADE): the partition's period '$(LANE_PERIOD_NS)' and the top's '$(TOP_PERIOD_NS)' differ)
+endif
+export SYM_PERIOD_NS := $(LANE_PERIOD_NS)
+endif
+
 # SOURCES
 # The RTL file lists are those of the design descriptions, written one a line for the tools.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-SYNTH_DIR := build/synth
-LANE_DIR  := build/sova_lane
+SYNTH_DIR := build/synth$(GRADE_SUFFIX)
+LANE_DIR  := build/sova_lane$(GRADE_SUFFIX)
 LANE_RTL  := $(call design_files,designs/sova_lane.json)
 LANE_LIST := $(SYNTH_DIR)/sova_lane.f
 FLOW_LIB  := flow/common/design.tcl flow/common/floorplan.tcl flow/common/checks.tcl flow/common/spare_cells.tcl
@@ -126,15 +150,18 @@ equiv-lane: place-lane
 # The top is synthesized with the partition as a black box from its slow timing view, and floorplanned and
 # placed around four copies of the partition's abstract. Both views can be pointed at a provisional pair on
 # the command line until the partition has been placed.
-TOP_DIR           := build/sova_top
+TOP_DIR           := build/sova_top$(GRADE_SUFFIX)
 # The top that is handed off and held to the own checks: the 1.3 ECO's, or the 1.1 ECO's or sova_top for the
-# releases before.
-DELIVERED_TOP     ?= sova_top_eco2
+# releases before. A grade delivers its own top and partition.
+DELIVERED_TOP     ?= $(if $(GRADE),sova_top$(GRADE_SUFFIX),sova_top_eco2)
+DELIVERED_LANE    := sova_lane$(GRADE_SUFFIX)
 DELIVERED_DIR     := build/$(DELIVERED_TOP)
-DELIVERED_GDS     := $(if $(filter sova_top,$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
-export DELIVERED_TOP
+DELIVERED_GDS     := $(if $(filter sova_top$(GRADE_SUFFIX),$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
+export DELIVERED_TOP DELIVERED_LANE
 TOP_RTL           := $(call design_files,designs/sova_top.json)
-SPINE_RTL         := $(filter-out $(LANE_RTL),$(TOP_RTL))
+SPINE_FILES       := $(filter-out $(LANE_RTL),$(TOP_RTL))
+SPINE_RTL         := $(addprefix $(if $(GRADE),$(GRADE_SOURCE)/),$(SPINE_FILES))
+GRADE_SOURCE_STEP := $(if $(GRADE),eco2-source)
 TOP_LIST          := $(TOP_DIR)/synth/sova_top.f
 TOP_NETLIST       := $(TOP_DIR)/synth/sova_top.v
 LANE_ABSTRACT_LEF ?= $(LANE_DIR)/abstract/sova_lane.lef
@@ -149,7 +176,7 @@ TOP_SETUP    := flow/sova_top/setup.tcl $(TOP_FLOW_LIB) sdc/sova_top.sdc $(PNR_O
 
 top: place-top
 
-$(TOP_LIST): designs/sova_top.json designs/sova_lane.json
+$(TOP_LIST): designs/sova_top.json designs/sova_lane.json $(GRADE_SOURCE_STEP)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(SPINE_RTL) > $@
 
@@ -182,7 +209,8 @@ SIGNOFF_CORES ?= 8
 MODEL_DIR     := build/model
 RUN_DIR       := build/signoff
 
-.PHONY: model-check vectors-check bench-top bench-lane bench-eco1 mutants-top early-lane early-top ci
+.PHONY: model-check vectors-check bench-top bench-lane bench-eco1 mutants-top early-lane early-top early-lane-900 \
+	early-top-900 ci
 
 # The model's own tests and the reliability bound against the per-loser reference.
 model-check:
@@ -212,19 +240,25 @@ bench-eco1: eco1-source
 mutants-top:
 	$(SIGNOFF) run signoff/sova_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(RUN_DIR)/mutants_top
 
-# Constraints and taps before routing: the placed partition, and the top's synthesized netlist.
-early-lane: place-lane
-	$(SIGNOFF) run signoff/sova_lane.toml --early $(LANE_DIR)/place.def -j $(SIGNOFF_CORES)
+# Constraints and taps before routing: the placed partition, and the top's synthesized netlist, of the 800 MHz
+# build or of the grade that GRADE names.
+early-lane: place-lane $(if $(GRADE),$(GRADE_LANE_DESIGN))
+	$(SIGNOFF) run signoff/sova_lane$(GRADE_SUFFIX).toml --early $(LANE_DIR)/place.def -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/early_lane$(GRADE_SUFFIX)
 
-early-top: synth-top
-	$(SIGNOFF) run signoff/sova_top.toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES)
+early-top: synth-top $(if $(GRADE),$(GRADE_TOP_DESIGN))
+	$(SIGNOFF) run signoff/sova_top$(GRADE_SUFFIX).toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/early_top$(GRADE_SUFFIX)
+
+early-lane-900 early-top-900:
+	$(MAKE) --no-print-directory GRADE=900 $(@:-900=)
 
 # CONTINUOUS INTEGRATION
 # The mutant check takes longest and runs beside the other steps, which follow one another. The two chains hold
 # 15 cores between them. The flow's own stages keep the thread counts that they pin, six at most.
 CI_DIR          := build/ci
 CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-stage-bad \
-	equiv-lane early-lane early-top bench-top bench-lane bench-eco1 bench-eco2
+	equiv-lane early-lane early-top early-lane-900 early-top-900 bench-top bench-lane bench-eco1 bench-eco2
 CI_CORES        ?= 6
 CI_MUTANT_CORES ?= 9
 
@@ -346,7 +380,7 @@ picture-lane: finish-lane
 IR_FEED_INSTANCE ?= u_lane0
 
 power-sources-lane: finish-lane place-top
-	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane.toml \
+	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane_common.toml \
 		$(IR_FEED_INSTANCE)
 
 # The partition of release 1.1, built from the release commit's own files in a folder of its own. The partition's
@@ -363,10 +397,24 @@ lane-1.1:
 		&& $(MAKE) --no-print-directory -C $(LANE_1_1_DIR) finish-lane > $(LANE_1_1_DIR).log 2>&1 \
 		|| { tail -20 $(LANE_1_1_DIR).log; exit 1; })
 
+# A grade's partition keeps the ports, pins and outline of the 800 MHz partition of the same checkout, which its
+# sign-off compares with that partition's final layout. Its design description is that of the partition with the
+# grade's period, its bench on the copy with both patches.
+LANE_FROZEN_STEP  := $(if $(GRADE),lane-800 $(GRADE_LANE_DESIGN),lane-1.1)
+
+.PHONY: lane-800 $(GRADE_LANE_DESIGN)
+
+lane-800:
+	$(MAKE) --no-print-directory GRADE= finish-lane
+
+$(GRADE_LANE_DESIGN): eco2-source
+	@mkdir -p $(dir $@)
+	python3 flow/common/patched_design.py designs/sova_lane.json $(GRADE_SOURCE) $@ --period $(SYM_PERIOD_NS)
+
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
 # passes more options, such as --record after a change that moves the figures.
-signoff-lane: gds-lane views-lane lane-1.1
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane.toml -j 6 $(SIGNOFF_ARGS)
+signoff-lane: gds-lane views-lane $(LANE_FROZEN_STEP)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane$(GRADE_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # PARTITION POWER ESTIMATE
@@ -450,7 +498,7 @@ picture-top: finish-top
 	convert $(TOP_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_route.png
 
 # The partition's routed layout is the master of its four instances.
-gds-top: finish-top
+gds-top: finish-top gds-lane
 	$(call staged,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
 		flow/common/top_stream.py,\
 		$(STREAM_TOOL) -zz -rd def_file=$(TOP_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -460,9 +508,17 @@ gds-top: finish-top
 			> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }; \
 		mv $(TOP_DIR)/final.gds.part $(TOP_DIR)/final.gds)
 
-# The levels check reads the partition's own run, which must come first.
-signoff-top: gds-top
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top.toml -j 6 $(SIGNOFF_ARGS)
+# The levels check reads the partition's own run, which must come first. A grade's top is described as the copy
+# with both patches, at the grade's period.
+.PHONY: $(GRADE_TOP_DESIGN)
+
+$(GRADE_TOP_DESIGN): eco2-source
+	@mkdir -p $(dir $@)
+	python3 flow/common/patched_design.py $(GRADE_SOURCE)/designs/sova_top.json $(GRADE_SOURCE) $@ \
+		--period $(SYM_PERIOD_NS)
+
+signoff-top: gds-top $(if $(GRADE),$(GRADE_TOP_DESIGN))
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top$(GRADE_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # RELEASE 1.1: COUNTER CLEAR BY ECO
@@ -492,7 +548,7 @@ synth-eco1: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
 synth-eco1: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
 synth-eco1: eco1-source abstract-lane $(SLOW_CELL_LIBS)
 	@mkdir -p $(ECO1_DIR)/synth
-	printf '%s\n' $(addprefix $(ECO1_SOURCE)/,$(SPINE_RTL)) > $(ECO1_DIR)/synth/sova_top.f
+	printf '%s\n' $(addprefix $(ECO1_SOURCE)/,$(SPINE_FILES)) > $(ECO1_DIR)/synth/sova_top.f
 	$(call staged,$(ECO1_NETLIST),$(ECO1_DIR)/synth/sova_top.f $(ECO1_PATCH) tools/synth.tcl sdc/sova_top.sdc \
 		$(SLOW_CELL_LIBS) $(LANE_ABSTRACT_LIB) $(LANE_ABSTRACT_LEF),\
 		$(call run_synth,sova_top,$(ECO1_DIR)/synth,sdc/sova_top.sdc,$(ECO1_DIR)/synth/sova_top.f))
@@ -552,7 +608,7 @@ synth-eco2: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
 synth-eco2: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
 synth-eco2: eco2-source abstract-lane $(SLOW_CELL_LIBS)
 	@mkdir -p $(ECO2_DIR)/synth
-	printf '%s\n' $(addprefix $(ECO2_SOURCE)/,$(SPINE_RTL)) > $(ECO2_DIR)/synth/sova_top.f
+	printf '%s\n' $(addprefix $(ECO2_SOURCE)/,$(SPINE_FILES)) > $(ECO2_DIR)/synth/sova_top.f
 	$(call staged,$(ECO2_NETLIST),$(ECO2_DIR)/synth/sova_top.f $(ECO1_PATCH) $(ECO2_PATCH) tools/synth.tcl \
 		sdc/sova_top.sdc $(SLOW_CELL_LIBS) $(LANE_ABSTRACT_LIB) $(LANE_ABSTRACT_LEF),\
 		$(call run_synth,sova_top,$(ECO2_DIR)/synth,sdc/sova_top.sdc,$(ECO2_DIR)/synth/sova_top.f))
@@ -606,14 +662,28 @@ signoff-eco2: gds-eco2 synth-eco2
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco2.toml -j 6 $(SIGNOFF_ARGS)
 
 # Both levels and the ECOs from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
-# delivered top, then the project's own checks. Every part runs, and the target fails if any part did.
-.PHONY: signoff
+# delivered top, then the project's own checks, and the same for each speed grade. Every part runs, and the target
+# fails if any part did.
+GRADES := 900
+
+.PHONY: signoff signoff-grade
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE= signoff-lane || status=1; \
+	$(MAKE) --no-print-directory GRADE= signoff-top || status=1; \
+	$(MAKE) --no-print-directory GRADE= signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory GRADE= signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory GRADE= handoff || status=1; \
+	$(MAKE) --no-print-directory GRADE= own-checks || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
+	exit $$status
+
+# One speed grade: both levels to GDS, their sign-off runs, hand-off views and own checks.
+signoff-grade:
+	@[ -n "$(GRADE)" ] || { echo "signoff-grade needs GRADE"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -624,7 +694,7 @@ signoff:
 # Every view that chip integration takes, of the delivered top and of the partition, in one folder. The kit's
 # extraction rules hold a single model, so each level's parasitics are copied once for each corner that sign-off
 # times. The constraints are written out by the timer from those that sign-off reads, so that they stand alone.
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     := build/handoff$(GRADE_SUFFIX)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_SDC     := flow/common/handoff_sdc.tcl
@@ -688,7 +758,7 @@ handoff: gds-lane views-lane $(DELIVERED_GDS) views-top sdc-lane sdc-top
 # ===========================================================================
 # What sign-off does not measure. Each check prints a PASS or FAIL line per item and fails on anything it
 # cannot read. Each has a target CHECK-bad that passes only when the check fails on its case in tests/cases/.
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 
 $(CHECKS_DIR)/%: private PNR_THREADS = 1
 
@@ -725,7 +795,7 @@ CHECK_SLOW_LIBS := $(call check_libs,$(SLOW_CELL_LIBS))
 CHECK_FAST_LIBS := $(call check_libs,$(FAST_CELL_LIBS))
 export CHECK_SLOW_LIBS CHECK_FAST_LIBS
 
-level_dir = build/$(if $(filter sova_top,$(1)),$(DELIVERED_TOP),$(1))
+level_dir = build/$(if $(filter sova_top,$(1)),$(DELIVERED_TOP),$(DELIVERED_LANE))
 FLAT_ESTIMATES := $(foreach level,sova_lane sova_top,$(if $(wildcard $(call level_dir,$(level))/final.v),,$(CHECKS_DIR)/spef/$(level).spef))
 
 flat-timing: private PNR_THREADS = 1
@@ -822,6 +892,22 @@ pin-budgets: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(SLOW_MACRO_LIBS)
 	done
 	python3 checks/pin_budgets.py --run $(PIN_BUDGETS_RUN) --inputs $(PIN_BUDGETS_DIR) | tee $(PIN_BUDGETS_DIR)/rows.txt
 
+# WORST PATHS BY GROUP
+# The worst setup path of each group at SS in one stage of a level (PATH_LEVEL sova_lane or sova_top, PATH_STAGE
+# place, cts or final), with its cell and wire delay, for the closing notes of a grade. A report, not a check.
+PATH_LEVEL  ?= sova_lane
+PATH_STAGE  ?= cts
+PATH_REPORT := $(CHECKS_DIR)/paths/$(PATH_LEVEL)_$(PATH_STAGE).txt
+
+.PHONY: path-groups
+
+path-groups: private PNR_THREADS = 4
+path-groups: $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS)
+	@mkdir -p $(dir $(PATH_REPORT))
+	PATH_GROUPS_LEVEL=$(PATH_LEVEL) PATH_GROUPS_STAGE=$(PATH_STAGE) PATH_GROUPS_OUT=$(PATH_REPORT) \
+		$(call run_pnr,flow/common/path_groups.tcl,$(PATH_REPORT:.txt=.log))
+	cat $(PATH_REPORT)
+
 # SCAN SHIFT
 # Every chain of each level's netlist, shifted in the simulator with cell models written from the kit's Liberty.
 # At the top the partitions are simulated from their own netlist, since the top's chains pass through them.
@@ -874,7 +960,7 @@ slvt-share-bad: | $(CHECKS_DIR)
 # STATIC IR DROP OF BOTH LEVELS
 # Each level's sign-off measures its own drop. The drops add, so their sum per rail is held to the limit.
 ir-sum:
-	python3 checks/ir_sum.py sova_lane=$(RUN_DIR)/sova_lane/report.json sova_top=$(RUN_DIR)/$(DELIVERED_TOP)/report.json
+	python3 checks/ir_sum.py sova_lane=$(RUN_DIR)/$(DELIVERED_LANE)/report.json sova_top=$(RUN_DIR)/$(DELIVERED_TOP)/report.json
 
 ir-sum-bad: | $(CHECKS_DIR)
 	python3 checks/ir_sum.py sova_lane=tests/cases/ir_sum/sova_lane.json sova_top=tests/cases/ir_sum/sova_top.json \

@@ -9,6 +9,9 @@ proc level_folder {level} {
     if {$level eq "sova_top" && [info exists ::env(DELIVERED_TOP)]} {
         return $::env(DELIVERED_TOP)
     }
+    if {$level eq "sova_lane" && [info exists ::env(DELIVERED_LANE)]} {
+        return $::env(DELIVERED_LANE)
+    }
     return $level
 }
 

@@ -10,6 +10,9 @@ proc level_folder {level} {
     if {$level eq "sova_top" && [info exists ::env(DELIVERED_TOP)]} {
         return $::env(DELIVERED_TOP)
     }
+    if {$level eq "sova_lane" && [info exists ::env(DELIVERED_LANE)]} {
+        return $::env(DELIVERED_LANE)
+    }
     return $level
 }
 
@@ -247,7 +250,7 @@ set corner $::env(VIEW_ACCURACY_CORNER)
 set delay [dict get {SS max FF min} $corner]
 set check [dict get {SS setup FF hold} $corner]
 set view_file $view_dir/${level}_$corner.lib
-set lane_view build/sova_lane/abstract/sova_lane_$corner.lib
+set lane_view build/[level_folder sova_lane]/abstract/sova_lane_$corner.lib
 if {[info exists ::env(VIEW_ACCURACY_CASE)]} {
     puts "applying $::env(VIEW_ACCURACY_CASE)"
     source $::env(VIEW_ACCURACY_CASE)

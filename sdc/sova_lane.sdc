@@ -11,7 +11,15 @@ if {$mode ni {func shift}} {
 set shift [expr {$mode eq "shift"}]
 
 # CLOCK
-set sym_period [expr {$shift ? 10000 : 1250}]
+# A speed grade gives its functional period in ns, from its sign-off configuration or the flow.
+if {[info exists ::SYM_PERIOD_NS]} {
+    set functional_period [expr {round(1000 * $::SYM_PERIOD_NS)}]
+} elseif {[info exists ::env(SYM_PERIOD_NS)] && $::env(SYM_PERIOD_NS) ne ""} {
+    set functional_period [expr {round(1000 * $::env(SYM_PERIOD_NS))}]
+} else {
+    set functional_period 1250
+}
+set sym_period [expr {$shift ? 10000 : $functional_period}]
 create_clock -name sym_clk -period $sym_period [get_ports sym_clk]
 set_clock_uncertainty -setup [expr {$shift ? 75 : 30}] [get_clocks sym_clk]
 set_clock_uncertainty -hold 8 [get_clocks sym_clk]
@@ -43,9 +51,10 @@ source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival sym_clk]
 
 # A spine register drives every input and captures every output, so each path across the pin runs between two
-# registers. The spine keeps 750 ps of it. An input changes no sooner than the fastest clock-to-output of a
-# spine register at FF, 24.8 ps.
-set_input_delay {*}$spine -max 750 $data_inputs
+# registers. The spine keeps 60% of the functional period (750 ps at 800 MHz), in both modes. An input changes
+# no sooner than the fastest clock-to-output of a spine register at FF, 24.8 ps.
+set spine_share [expr {round(0.6 * $functional_period)}]
+set_input_delay {*}$spine -max $spine_share $data_inputs
 set_input_delay {*}$spine -min 20 $data_inputs
-set_output_delay {*}$spine -max 750 $data_outputs
+set_output_delay {*}$spine -max $spine_share $data_outputs
 set_output_delay {*}$spine -min 0 $data_outputs

@@ -12,7 +12,15 @@ set shift [expr {$mode eq "shift"}]
 
 # CLOCKS
 # Both clocks run at 100 MHz in scan shift.
-set sym_period [expr {$shift ? 10000 : 1250}]
+# A speed grade gives its functional period in ns, from its sign-off configuration or the flow.
+if {[info exists ::SYM_PERIOD_NS]} {
+    set functional_period [expr {round(1000 * $::SYM_PERIOD_NS)}]
+} elseif {[info exists ::env(SYM_PERIOD_NS)] && $::env(SYM_PERIOD_NS) ne ""} {
+    set functional_period [expr {round(1000 * $::env(SYM_PERIOD_NS))}]
+} else {
+    set functional_period 1250
+}
+set sym_period [expr {$shift ? 10000 : $functional_period}]
 set fab_period [expr {$shift ? 10000 : 2500}]
 create_clock -name sym_clk -period $sym_period [get_ports sym_clk]
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
@@ -76,9 +84,9 @@ set_output_delay {*}$fab -min 0 $bus_outputs
 
 # SCAN PORTS
 # A chain holds registers of one clock, and which chain holds which is fixed by stitching, so every scan port
-# carries both clocks and only the clock of its own chain finds paths. The tester keeps a fifth of the mode's
-# sym_clk period on each side.
-set scan_budget [expr {$sym_period / 5}]
+# carries both clocks and only the clock of its own chain finds paths. The tester keeps 250 ps on each side at
+# speed and 2 ns in shift, in every speed grade.
+set scan_budget [expr {$shift ? 2000 : 250}]
 set_input_delay {*}$sym -max $scan_budget $scan_inputs
 set_input_delay {*}$sym -min 0 $scan_inputs
 set_input_delay {*}$fab -max $scan_budget -add_delay $scan_inputs

@@ -1,22 +1,15 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/sova_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/sova_top.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# Each configuration names the partition's build and sign-off run as the variable lane.
 [[macro]]
 name = "sova_lane"
-lef = "build/sova_lane/abstract/sova_lane.lef"
-gds = "build/sova_lane/final.gds"
-lib = { slow = "build/sova_lane/abstract/sova_lane_SS.lib", typical = "build/sova_lane/abstract/sova_lane_TT.lib", fast = "build/sova_lane/abstract/sova_lane_FF.lib" }
+lef = "build/$lane/abstract/sova_lane.lef"
+gds = "build/$lane/final.gds"
+lib = { slow = "build/$lane/abstract/sova_lane_SS.lib", typical = "build/$lane/abstract/sova_lane_TT.lib", fast = "build/$lane/abstract/sova_lane_FF.lib" }
+report = "build/signoff/$lane/report.json"
 
 # SCAN
 [[inserted]]
@@ -119,7 +112,7 @@ sources.VSS = [
 ]
 
 # SCAN PORT BUDGETS
-# The tester keeps a fifth of the mode's sym_clk period on each side of the scan ports.
+# The tester keeps 250 ps on each side of the scan ports at speed and 2 ns in shift, in every speed grade.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]

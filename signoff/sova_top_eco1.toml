@@ -2,10 +2,22 @@ include = ["signoff/sova_top_eco1.limits.toml", "signoff/sova_top_common.toml"]
 design = "build/sova_top_eco1/sova_top.json"
 patience = 3
 
+[vars]
+lane = "sova_lane"
+
 [files]
 synth = "build/sova_top_eco1/synth/sova_top.v"
 def = "build/sova_top_eco1/final.def"
 gds = "build/sova_top_eco1/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/sova_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sova_top.sdc"]
 
 # RELEASED LAYOUT
 # The ECO starts from the top's post-route ECO database, before fill.

@@ -2,10 +2,22 @@ include = ["signoff/sova_top_eco2.limits.toml", "signoff/sova_top_common.toml"]
 design = "build/sova_top_eco2/sova_top.json"
 patience = 3
 
+[vars]
+lane = "sova_lane"
+
 [files]
 synth = "build/sova_top_eco2/synth/sova_top.v"
 def = "build/sova_top_eco2/final.def"
 gds = "build/sova_top_eco2/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/sova_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sova_top.sdc"]
 
 # DELIVERED LAYOUT
 # The metal-only ECO starts from the delivered 1.1 ECO top's final database, fill included. The change is routed

@@ -1,19 +1,31 @@
+import argparse
 import json
-import sys
 
 # The design description of a patched copy: every source that the copy holds is read from the copy, and the
-# rest (cases, model, specification) from the checkout.
-source, copy_root, target = sys.argv[1:4]
-with open(source) as handle:
+# rest (cases, model, specification) from the checkout. A speed grade also gives its sym_clk period.
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("copy_root")
+parser.add_argument("target")
+parser.add_argument("--period", type=float, help="functional sym_clk period in ns")
+arguments = parser.parse_args()
+
+with open(arguments.source) as handle:
     design = json.load(handle)
 
 
 def in_copy(path):
-    return f"{copy_root}/{path}" if path.startswith(("rtl/", "tb/")) else path
+    return f"{arguments.copy_root}/{path}" if path.startswith(("rtl/", "tb/")) else path
 
 
 design["files"] = [in_copy(path) for path in design["files"]]
 design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
-with open(target, "w") as handle:
+if arguments.period is not None:
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "sym_clk"]
+    if len(clocks) != 1:
+        raise SystemExit(f"{arguments.source}: no single sym_clk clock")
+    clocks[0]["period_ns"] = arguments.period
+    clocks[0]["target_ns"] = arguments.period
+with open(arguments.target, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

@@ -1,6 +1,8 @@
 set design sova_lane
-set build_dir build/sova_lane
-set synth_netlist build/synth/sova_lane.v
+# A speed grade builds in folders of its own from the same scripts and constraints.
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set build_dir build/sova_lane$grade_suffix
+set synth_netlist build/synth$grade_suffix/sova_lane.v
 set sdc_file sdc/sova_lane.sdc
 
 set threads 6

@@ -1,6 +1,6 @@
 # CHAINS
 # The partitions' chain lengths are read from the partition's own placement, which stitched them.
-set lane_chain_lengths [partition_chain_lengths build/sova_lane/place.log]
+set lane_chain_lengths [partition_chain_lengths $lane_build_dir/place.log]
 stitch_top_scan_chains $scan_chains $scan_flop $lane_master sym_clk $lane_chain_lengths
 
 # SCAN PORT BUFFERS

@@ -1,6 +1,9 @@
 set design sova_top
-set build_dir build/sova_top
-set synth_netlist build/sova_top/synth/sova_top.v
+# A speed grade builds in folders of its own from the same scripts and constraints.
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set build_dir build/sova_top$grade_suffix
+set synth_netlist $build_dir/synth/sova_top.v
+set lane_build_dir build/sova_lane$grade_suffix
 set sdc_file sdc/sova_top.sdc
 # The partition's abstract and slow timing view, or a provisional pair before the partition is placed.
 set lane_lef $::env(LANE_ABSTRACT_LEF)

@@ -1,0 +1,99 @@
+# LEVEL AND STAGE
+set level $::env(PATH_GROUPS_LEVEL)
+set stage $::env(PATH_GROUPS_STAGE)
+set out_file $::env(PATH_GROUPS_OUT)
+source flow/$level/setup.tcl
+source flow/common/design.tcl
+set_thread_count $threads
+
+if {$level eq "sova_top"} {
+    read_views $slow_corner_libs [concat $macro_libs $lane_lib]
+} else {
+    read_views $slow_corner_libs $macro_libs
+}
+read_db $build_dir/$stage.odb
+set_wire_model $routing_layers
+if {$stage in {place floorplan}} {
+    read_constraints $sdc_file
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+    if {$stage eq "cts"} {
+        estimate_parasitics -placement
+    } else {
+        read_spef $build_dir/$stage.spef
+    }
+}
+
+# GROUPS
+# Each group is named by where its paths end or start, in the order of the grade's closing notes.
+proc registers_of {pattern} {
+    get_cells -quiet $pattern
+}
+
+if {$level eq "sova_lane"} {
+    set groups [list \
+        "ACS loop" [list -to [registers_of u_acs.*]] \
+        "BMU first-tap recurrence" [list -to [registers_of u_bmu.*]] \
+        "memory read into the reliability update" [list -to [registers_of u_traceback.*]] \
+        "memory write and row buffer" [list -to [registers_of u_survivor_mem.*]] \
+        "output stage" [list -to [registers_of u_output_stage.*]] \
+        "input pins" [list -from [all_inputs -no_clocks]] \
+        "output pins" [list -to [all_outputs]]]
+} else {
+    set groups [list \
+        "partition outputs into the LLR scaling" [list -to [registers_of pair*.scaling.*]] \
+        "sample crossings" [list -from [get_ports rx*]] \
+        "decision crossings" [list -to [get_ports dec*]] \
+        "partition inputs" [list -to [get_pins -quiet {u_lane*/smp_* u_lane*/cfg_* u_lane*/rst_n}]] \
+        "sym_clk to fab_clk" [list -from [get_clocks sym_clk] -to [get_clocks fab_clk]] \
+        "fab_clk to sym_clk" [list -from [get_clocks fab_clk] -to [get_clocks sym_clk]] \
+        "AHB ports" [list -from [get_ports {h* fab_rst_n}]] \
+        "counters and stations" [list -to [registers_of {pair*.counters.* pair*.*station.*}]]]
+}
+
+# WORST PATH OF EACH GROUP
+# Cell delay is counted from each input pin to the output pin after it, wire delay from an output pin to the
+# next input pin.
+proc split_delays {path_end} {
+    set cell 0.0
+    set wire 0.0
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+            set step [expr {$arrival - [lindex $previous 1]}]
+            if {[get_property $pin direction] eq "input"} {
+                set wire [expr {$wire + $step}]
+            } else {
+                set cell [expr {$cell + $step}]
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+    list $cell $wire [llength [get_property $path_end points]]
+}
+
+set handle [open $out_file w]
+puts $handle "$level at $stage, period [get_property [get_clocks sym_clk] period] ps, setup at SS"
+puts $handle [format "%-40s %9s %8s %8s %6s  %-40s %s" group slack_ps cell_ps wire_ps points startpoint endpoint]
+foreach {name arguments} $groups {
+    if {[lsearch -exact $arguments {}] >= 0} {
+        puts $handle [format "%-40s %9s" $name "no pins"]
+        continue
+    }
+    set ends [find_timing_paths -path_delay max {*}$arguments -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        puts $handle [format "%-40s %9s" $name "no path"]
+        continue
+    }
+    set end [lindex $ends 0]
+    lassign [split_delays $end] cell wire points
+    puts $handle [format "%-40s %9.1f %8.1f %8.1f %6d  %-40s %s" $name [get_property $end slack] $cell $wire \
+        $points [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+close $handle
+puts [exec cat $out_file]

@@ -1,0 +1,52 @@
+include = ["signoff/sova_top_900.limits.toml", "signoff/sova_top_common.toml"]
+design = "build/sova_top_900/sova_top.json"
+patience = 3
+
+[vars]
+lane = "sova_lane_900"
+
+[files]
+synth = "build/sova_top_900/synth/sova_top.v"
+def = "build/sova_top_900/final.def"
+gds = "build/sova_top_900/final.gds"
+
+# MODES
+# The grade's functional period, which the constraints and the flow read from here.
+[[mode]]
+name = "func"
+sdc = ["sdc/sova_top.sdc"]
+vars = { SYM_PERIOD_NS = "1.111" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sova_top.sdc"]
+vars = { SYM_PERIOD_NS = "1.111" }
+
+# OUTLINE OF BOTH GRADES
+# The grade's top is a new full-mask build of the delivered function of release 1.3. It keeps the ports, pins,
+# pin order and outline of the 800 MHz top of the same checkout, so that chip integration can take either grade
+# into the same place.
+[frozen]
+start = "build/sova_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "both grades fit the same place in the chip"
+
+# CLEAR BIT
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot.held_clear"]
+modes = ["func"]
+reason = "clear bit of a counter snapshot, written at the start of the request and read by the counters only in the copy cycle, which the synchronized request opens"
+
+# DIRECTED BENCHES
+# The start of a queued snapshot and every cause of the bus error flag. The coverage and mutant checks run them
+# beside the design's bench, and the bench check runs only the design's bench.
+[[extra_bench]]
+top = "snapshot_start_tb"
+files = ["tb/snapshot_start_tb.sv"]
+plusargs = ["+test=snapshot_start"]
+
+[[extra_bench]]
+top = "bus_error_flag_tb"
+files = ["tb/bus_error_flag_tb.sv"]
+plusargs = ["+test=bus_error_flag"]
