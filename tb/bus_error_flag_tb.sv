@@ -1,5 +1,5 @@
 // Directed AHB-Lite traffic around the bus error flag, STATUS[3].
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module bus_error_flag_tb;
 

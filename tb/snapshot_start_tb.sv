@@ -1,5 +1,5 @@
 // Directed CONTROL writes around the start cycle of a queued counter snapshot.
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module snapshot_start_tb;
 
