@@ -33,12 +33,13 @@ $(LIB_DIR)/%.lib:
 libs: $(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(SLOW_MACRO_LIBS)
 
 # STAGE STAMPS
-# A stage runs again only when the content of its inputs or its command changes. The stamp is a sha256 over
-# both, kept as OUTPUT.hash beside the stage output.
+# A stage runs again only when the content of its inputs, its command or a grade's periods change. The stamp is
+# a sha256 over them, kept as OUTPUT.hash beside the stage output.
 # staged OUTPUT,INPUT_FILES,COMMAND
 define staged
 	@mkdir -p $(dir $(1))
-	@digest=$$( { sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	@digest=$$( { sha256sum $(sort $(2)); echo '$(3)'; echo 'periods $(SYM_PERIOD_NS) $(FAB_PERIOD_NS)'; } \
+		| sha256sum | cut -c1-64 ); \
 	if [ -f $(1) ] && [ -f $(1).hash ] && [ "$$(cat $(1).hash)" = "$$digest" ]; then \
 		echo "$(notdir $(1)) is up to date"; \
 	else \
@@ -53,13 +54,15 @@ endef
 # SPEED GRADES
 # GRADE=900 builds the 900 MHz grade with the same scripts and constraints, in folders of its own. Each level's
 # functional sym_clk period is a variable of the grade's sign-off configuration, which the flow reads from there,
-# and both levels must give the same one. The grade implements the function of release 1.3, so its top is
+# and both levels must give the same one. The top's configuration also gives fab_clk's. The grade implements the function of release 1.3, so its top is
 # synthesized from the copy with both ECO patches (eco2-source).
 GRADE        ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_SOURCE := build/sova_top_eco2/source
 GRADE_LANE_DESIGN := build/sova_lane$(GRADE_SUFFIX)/sova_lane.json
 GRADE_TOP_DESIGN  := build/sova_top$(GRADE_SUFFIX)/sova_top.json
+# The benches of the project's own checks run at the grade's period.
+GRADE_PLUSARGS     = $(if $(GRADE),+period_ns=$(SYM_PERIOD_NS))
 export GRADE
 
 # mode_variable CONFIGURATION,NAME: the variable of the configuration's functional mode
@@ -72,6 +75,11 @@ ifneq ($(LANE_PERIOD_NS),$(TOP_PERIOD_NS))
 $(error grade $(GRADE): the partition's period '$(LANE_PERIOD_NS)' and the top's '$(TOP_PERIOD_NS)' differ)
 endif
 export SYM_PERIOD_NS := $(LANE_PERIOD_NS)
+export FAB_PERIOD_NS := $(call mode_variable,signoff/sova_top$(GRADE_SUFFIX).toml,FAB_PERIOD_NS)
+else
+# A build of the 800 MHz levels, also from inside a grade's make, must not inherit the grade's periods.
+export SYM_PERIOD_NS :=
+export FAB_PERIOD_NS :=
 endif
 
 # SOURCES
@@ -515,7 +523,7 @@ gds-top: finish-top gds-lane
 $(GRADE_TOP_DESIGN): eco2-source
 	@mkdir -p $(dir $@)
 	python3 flow/common/patched_design.py $(GRADE_SOURCE)/designs/sova_top.json $(GRADE_SOURCE) $@ \
-		--period $(SYM_PERIOD_NS)
+		--period $(SYM_PERIOD_NS) --fab-period $(FAB_PERIOD_NS)
 
 signoff-top: gds-top $(if $(GRADE),$(GRADE_TOP_DESIGN))
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top$(GRADE_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
@@ -1077,7 +1085,7 @@ SNAPSHOT_START_FILES := $(addprefix $(ECO1_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_
 	tb/snapshot_start_tb.sv
 
 # snapshot_start NAME,FILES
-snapshot_start = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+snapshot_start = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) $(GRADE_PLUSARGS) > $(CHECKS_DIR)/$(1)/files.f \
 	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,snapshot_start_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
 	&& grep -E '^(handshake|PASS|FAIL|BENCH)' $(CHECKS_DIR)/$(1)/sim.log; \
 	grep -q '^BENCH PASS$$' $(CHECKS_DIR)/$(1)/sim.log
@@ -1111,7 +1119,7 @@ BUS_ERROR_FLAG_FILES := $(addprefix $(ECO2_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_
 	tb/bus_error_flag_tb.sv
 
 # bus_error_flag NAME,FILES
-bus_error_flag = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) > $(CHECKS_DIR)/$(1)/files.f \
+bus_error_flag = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) $(GRADE_PLUSARGS) > $(CHECKS_DIR)/$(1)/files.f \
 	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,bus_error_flag_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
 	&& grep -E '^(PASS|FAIL|BENCH|[0-9]+ cases)' $(CHECKS_DIR)/$(1)/sim.log; \
 	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^BENCH PASS$$'
@@ -1143,7 +1151,7 @@ bus-error-flag-bad: eco2-source
 LANE_OUTPUT_FILES := $(LANE_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v tb/lane_outputs_tb.sv
 
 # lane_outputs NAME,FILES,SEED
-lane_outputs = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) +seed=$(3) > $(CHECKS_DIR)/$(1)/files.f \
+lane_outputs = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) +seed=$(3) $(GRADE_PLUSARGS) > $(CHECKS_DIR)/$(1)/files.f \
 	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,lane_outputs_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
 	&& grep -E '^lane outputs|BENCH' $(CHECKS_DIR)/$(1)/sim.log; \
 	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^BENCH PASS'
@@ -1178,7 +1186,7 @@ LANE_WINDOW_FILES := $(LANE_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.
 # lane_window DIR,FILES,WINDOW,SEED: never fails, so that a sub-make runs every run, and the verdict is judged
 # from the log afterwards
 lane_window = rm -rf $(1) && mkdir -p $(1) && python3 checks/lane_windows.py --window $(3) --seed $(4) --out $(1) \
-	&& printf '%s\n' $(2) $(call sim_parameter,UPDATE_WINDOW,$(3)) +vectors=$(1) +seed=$(4) > $(1)/files.f \
+	&& printf '%s\n' $(2) $(call sim_parameter,UPDATE_WINDOW,$(3)) +vectors=$(1) +seed=$(4) $(GRADE_PLUSARGS) > $(1)/files.f \
 	&& { $(call run_sim_status,$(1)/files.f,lane_window_tb,$(1)/sim.log) || true; } \
 	&& grep -E '^lane window|^(PASS|FAIL) lane window' $(1)/sim.log || true
 

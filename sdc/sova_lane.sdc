@@ -16,9 +16,12 @@ if {[info exists ::SYM_PERIOD_NS]} {
     set functional_period [expr {round(1000 * $::SYM_PERIOD_NS)}]
 } elseif {[info exists ::env(SYM_PERIOD_NS)] && $::env(SYM_PERIOD_NS) ne ""} {
     set functional_period [expr {round(1000 * $::env(SYM_PERIOD_NS))}]
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    error "[file tail [info script]]: grade $::env(GRADE) gives no SYM_PERIOD_NS"
 } else {
     set functional_period 1250
 }
+puts "[file tail [info script]]: sym_clk functional period $functional_period ps"
 set sym_period [expr {$shift ? 10000 : $functional_period}]
 create_clock -name sym_clk -period $sym_period [get_ports sym_clk]
 set_clock_uncertainty -setup [expr {$shift ? 75 : 30}] [get_clocks sym_clk]

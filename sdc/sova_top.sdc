@@ -17,11 +17,23 @@ if {[info exists ::SYM_PERIOD_NS]} {
     set functional_period [expr {round(1000 * $::SYM_PERIOD_NS)}]
 } elseif {[info exists ::env(SYM_PERIOD_NS)] && $::env(SYM_PERIOD_NS) ne ""} {
     set functional_period [expr {round(1000 * $::env(SYM_PERIOD_NS))}]
+} elseif {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    error "[file tail [info script]]: grade $::env(GRADE) gives no SYM_PERIOD_NS"
 } else {
     set functional_period 1250
 }
 set sym_period [expr {$shift ? 10000 : $functional_period}]
-set fab_period [expr {$shift ? 10000 : 2500}]
+# The testbench runs fab_clk at twice the sym_clk period, so a grade whose sym_clk is faster than 800 MHz times
+# fab_clk at the bench's period, which is shorter than the specification's 2.5 ns.
+if {[info exists ::FAB_PERIOD_NS]} {
+    set fab_functional_period [expr {round(1000 * $::FAB_PERIOD_NS)}]
+} elseif {[info exists ::env(FAB_PERIOD_NS)] && $::env(FAB_PERIOD_NS) ne ""} {
+    set fab_functional_period [expr {round(1000 * $::env(FAB_PERIOD_NS))}]
+} else {
+    set fab_functional_period 2500
+}
+set fab_period [expr {$shift ? 10000 : $fab_functional_period}]
+puts "[file tail [info script]]: sym_clk functional period $functional_period ps, fab_clk $fab_functional_period ps"
 create_clock -name sym_clk -period $sym_period [get_ports sym_clk]
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup [expr {$shift ? 75 : 30}] [get_clocks sym_clk]

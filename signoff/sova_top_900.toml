@@ -11,16 +11,18 @@ def = "build/sova_top_900/final.def"
 gds = "build/sova_top_900/final.gds"
 
 # MODES
-# The grade's functional period, which the constraints and the flow read from here.
+# The grade's functional periods, which the constraints and the flow read from here. The testbench runs fab_clk
+# at twice the sym_clk period, so fab_clk is timed at 2.222 ns, shorter than the specification's 2.5 ns, and the
+# bench, the power workload and timing agree on it.
 [[mode]]
 name = "func"
 sdc = ["sdc/sova_top.sdc"]
-vars = { SYM_PERIOD_NS = "1.111" }
+vars = { SYM_PERIOD_NS = "1.111", FAB_PERIOD_NS = "2.222" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/sova_top.sdc"]
-vars = { SYM_PERIOD_NS = "1.111" }
+vars = { SYM_PERIOD_NS = "1.111", FAB_PERIOD_NS = "2.222" }
 
 # OUTLINE OF BOTH GRADES
 # The grade's top is a new full-mask build of the delivered function of release 1.3. It keeps the ports, pins,
