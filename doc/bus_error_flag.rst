@@ -59,4 +59,4 @@ Delivery as a metal-only ECO
 #. Routes the changed nets alone, on M2 to M4. In a scratch copy of the layout every other wire becomes fixed shapes that the router cannot move. A new net, a net that lost a pin and a net whose wire stays on M4 and below are routed whole. A net that only gained a pin and has wire above M4 keeps its wire, and a branch is drawn from the new pin to its nearest segment of ten tracks or more on M2 to M4, which the branch lands on. Only the changed nets' wiring is put back into the layout, so no other wire or via moves. The router's report on the scratch copy counts as faults every violation but those that its cut segment makes at the landing.
 #. Writes its own database, DEF, netlist, parasitics, GDS and ``reports/eco2.rpt``. The hand-off views of the delivered top are written from these.
 
-The ceiling of ``nets_rerouted`` was set at 30 before the first run: nine new nets between the spares, ten existing nets that gain a load or lose one (the flop's output, the five sources of the flag, the three decode terms and the old next state of ``hrdata[3]``) and up to four tie nets that lose a load, 23 in all. The change is drawn on M2 to M4 with vias V1 to V3 and the cells' M1 pins, so the masks of M1 to M4 and V1 to V3 change. The ECO's sign-off configuration keeps the base layers, ports, pins, pin order and outline against the start database, and the layers V4 to M9.
+The ceiling of ``nets_rerouted`` was set at 30 before the first run: nine new nets between the spares, ten existing nets that gain a load or lose one (the flop's output, the five sources of the flag, the three decode terms and the old next state of ``hrdata[3]``) and up to four tie nets that lose a load, 23 in all. The change is drawn on M2 to M4 with vias V1 to V3, which land inside the cells' M1 pins, so the masks of M2 to M4 and V1 to V3 change and M1 keeps its shapes. The ECO's sign-off configuration keeps the base layers, ports, pins, pin order and outline against the start database, and the layers V4 to M9. It does not hold M1, because sign-off's frozen check counts a via on the metal below it as well, so every new V1 via would read as an M1 change (run record Bus error flag by a metal-only ECO, section Masks).

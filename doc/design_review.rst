@@ -278,30 +278,87 @@ Release 1.3 places spare cells in the base layers of both levels and then adds t
      - low
      - Two of the five groups take ``sym_clk`` and stand by the sym sides of the two crossings, and three take ``fab_clk`` by the register file. The placement log lists each group with its clock.
      - the top's placement log (groups 3 and 4 on ``sym_clk``) and the top's chain clock check, which passes with every spare flop in a chain of its own clock
-   * - E1
+   * - F1
      - "No error is lost between a read and the clear that follows it" does not hold when another transfer to the slave lies between them. A ``STATUS`` read returns 1, the next transfer writes ``TAPS0`` with ``hsize`` = 1 and its ERROR sets the flag in its first cycle, and a ``CONTROL`` write of 0x8 accepted in the ERROR's second cycle clears it at the end of its data phase. A later ``STATUS`` read returns 0, and that error was never seen in the flag.
      - medium
      - Bus error flag and Interface state that the clear removes every error so far, including those of transfers between the read and the clear. Firmware that must keep them issues the clearing write as the next transfer to this slave after the read. Only then does every error that it has not read stay in the flag.
      - the flag's directed bench (Top-level testbench, section Bus error flag), whose clear and meeting cases read the flag after a clear with and without a later error
-   * - E2
+   * - F2
      - The plan sends users to Interface, sections Register map and Bus error flag, but Interface has no such section, its register map still gives ``STATUS`` and ``CONTROL`` as bits 2 to 0, and it says that reserved bits of a writable register are ignored on writes. A bench written from Interface would expect ``STATUS[3]`` to read 0 after every ERROR, and firmware of 1.2 that writes ``CONTROL`` with bit 3 set now clears the flag.
      - medium
      - Interface gets the two fields (``STATUS[3]`` error flag, RO, reset 0, and ``CONTROL[3]`` write 1 to clear), a section Bus error flag with the outcome table, and a note that ``CONTROL[3]`` was ignored before 1.3. The change's note keeps only the RTL intent and the ECO steps.
      - the top bench on the patched copy, and the flag's directed bench
-   * - E3
+   * - F3
      - The 1.2 bench reads exact ``STATUS`` words after ERROR responses. ``test=ahb`` expects 0x0 after erroneous writes to ``CONTROL`` and to the read-only registers ("STATUS after ERROR writes to CONTROL"), and ``test=fab_reset`` answers a transfer accepted in the reset with ERROR. With the flag these reads give 0x8, and no run of the plan aims at the cases of the outcome table.
      - low
      - The patch makes those expectations follow the model of the bit, and the ECO's sign-off configuration takes a directed bench of the flag as an extra bench. It covers every cause of ERROR, a read and a clear in the second ERROR cycle, an ERROR directly after a clear, an erroneous ``CONTROL`` write with bit 3, a transfer accepted in a fab reset, an access in the first cycle after each reset, and a reset of each domain alone in mid-traffic. Its failing case is a copy in which ``STATUS[3]`` reads the flag register instead of its next value, so that a read in the data phase of a clearing write returns 1.
      - the ECO's bench step in CI and the bench, coverage and mutant checks of the ECO's sign-off run
-   * - E4
+   * - F4
      - The ECO starts from "the delivered 1.1 ECO top's final database", but the delivered top of release 1.2 holds no spare cell (no instance named ``spare_`` in its DEF), so step 2 finds none. The spares exist only in the 1.3 build of the counter-clear top.
      - low
      - The ECO starts from the final DEF of the counter-clear top built in release 1.3, with its spares and fill, and the ECO's ``[frozen]`` start names that DEF. The script stops when a kind of spare that it needs is missing from the groups by the register block.
      - the ECO's sign-off frozen check, which holds V4 to M9; its first check in a working build failed on a VIA45 of a cut net, after which the term joins below M4 (run record Bus error flag by a metal-only ECO) against that DEF, and the script's stop (``no free spare``) when a kind is missing
-   * - E5
+   * - F5
      - The configuration holds "the routing layers that the change leaves alone", which the run record names after routing. If the router took M5 or M6 for one of the 23 nets, that layer would be named as changed and the frozen check would still pass, so nothing bounds the masks of the ECO.
      - low
-     - The layers that may change are set before the run (M2 to M4 and the vias up to M4, from the places of the two groups and the nets they reach), and the configuration holds M1, M5 to M9 and the vias above M4.
-     - the ECO's sign-off frozen check, which holds V4 to M9; its first check in a working build failed on a VIA45 of a cut net, after which the term joins below M4 (run record Bus error flag by a metal-only ECO)
+     - The layers that may change are set before the run (M2 to M4 and the vias V1 to V3, from the places of the two groups and the nets they reach), and the configuration holds M5 to M9 and the vias V4 to V8. M1 is not held. The change draws no wire on M1, but it adds and removes VIA12s at cell pins, and the frozen check reports a via on its metal layer as well (it reported the first trial's VIA45 on M5 and V4), so a held M1 would fail. The M1 enclosure of each of these VIA12s lies inside the cell's M1 pin, so the M1 shapes do not change.
+     - the ECO's sign-off frozen check, which holds V4 to M9; its first check in a working build failed on a VIA45 of a cut net, after which the term joins below M4. The changed nets' wires and vias counted by layer in the start and the ECO's DEF, and M1 compared with the cells' pins (run record Bus error flag by a metal-only ECO, section Masks)
 
 Worked and held: the group of 3.996 um (1.079 um2) and the 44 and 17 groups at 1.48% of 3,202.0 and 1,237.3 um2, the nets that step 1 queries (all present in the 1.2 netlist, with the read term and the index terms for ``haddr[4:2]`` = 1 and ``haddr[6:5]`` = 0), both gate sets against the RTL intent with only the OA21's A2 left on its low tie, the count of 23 changed nets (9 new, 10 existing, 4 tie nets) under the ceiling of 30, every row of the outcome table cycle by cycle including ``hready`` held low by another slave, and timing at 400 MHz as an estimate from the 1.2 sign-off (0.51 ns of setup slack at SS from ``haddr`` to ``hrdata`` and 0.84 ns from ``hwdata`` to the staging registers, against about five added gates, and +24 ps of hold slack at FF on the one-gate path from ``fab_rst_n`` to ``clear_pending``, which has the shape of the new reset input).
+
+900 MHz grade (release 1.4)
+---------------------------
+
+The grade's plan (Implementation plan, section 900 MHz grade) was read before the grade's closure work, against the requirements, the rest of the plan, Interface, Budgets, Crossing plan, Partition flow, Detector algorithm, the RTL, the constraints and the run records of release 1.3. The reading recomputed every budget at 1.111 ns from the 1.3 record figures and worked the loops, the memory read, the crossing legs, the port paths, the clock gate enables, scan, hold and the crossing bounds through it. The build folders of the grade were not read. Cases that held are listed below the table. The last column gives the grade's working sign-off runs (run record 900 MHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan leaves the ACS loop and the BMU's first-tap recurrence to synthesis and repair at 1.111 ns with no case that shows they close. Both are one-cycle recurrences that no station can cut. The partition's worst path had +52.2 ps at 1.25 ns in the 1.3 record run, so the same netlist reads -86.8 ps at 1.111 ns, and the cells must make the loops about 97 ps faster with the repair's 10 ps margin.
+     - high
+     - The partition is synthesized and placed at 1.111 ns before anything else, and its loop slack, SLVT share and area are recorded at placement, after the tree and after routing. The plan names the fallback that keeps function and latency (copies of the ACS decision registers by each quarter of the branch-metric registers).
+     - ``make GRADE=900 path-groups``: the ACS loop and the recurrence at +26.4 and +4.8 ps placed, +44.0 and +42.2 ps after the tree; the partition's sign-off +37.2 ps at SS. The fallback was not needed.
+   * - G2
+     - The outline is fixed, and a netlist synthesized for a tighter clock is larger. The 1.3 partition's floorplan stood at 51.8% (4,139.3 of 7,983.4 um2), so 52% leaves 12.1 um2, about 100 cells.
+     - high
+     - Utilization at the floorplan is measured on the grade's partition. Should it pass 52%, synthesis is held to the 1.3 area and threshold swaps, which keep the footprint, close the rest.
+     - ``make GRADE=900 top-floorplan-figures``: 51.9% (4,142.3 um2). Synthesis at 1.111 ns gave 19,869 cells against 19,967 at 1.25 ns.
+   * - G3
+     - The ``det`` leg into the LLR scaling cannot keep the 667 ps share. In the 1.3 record run it took up to 1,013 ps behind ``u_lane3/det_llr[11]`` with +60.9 ps flat at 1.25 ns, which is -78.1 ps at 1.111 ns, and the partition's own sign-off would pass a partition that spends its whole 414 ps on ``det``.
+     - medium
+     - The plan says that flat timing judges the leg, and names the fallbacks: a per-pair table of scaled magnitudes written at each commit, which takes the multiplier off the leg, or a ``det`` station on every pair (68 cycles).
+     - The top synthesized at the grade's periods: the leg at +46.4 ps in the routed top's own timing (``make GRADE=900 path-groups``, 844.8 ps of cells), the top's sign-off and ``make GRADE=900 flat-timing``.
+   * - G4
+     - The plan gives the memory read into the reliability update +52 ps, but that is the partition's worst path, no record holds the read path's own slack, and paths through the survivor macro rest on its typical-only view.
+     - medium
+     - The plan marks these paths as estimates. The read path's slack is reported by group at every stage.
+     - ``make path-groups``: +102.4 ps at 1.25 ns and +85.1 ps at 1.111 ns in the routed partitions' own timing. A run with a larger derate on the macro was not made.
+   * - G5
+     - The plan lets repair use SLVT "where a path needs it", but the partition's setup repairs run without the option that limits them to failing paths, whose last pass at the 1.2 top's tree stage moved 923 cells to another threshold for one endpoint 3.75 ps short.
+     - medium
+     - The SLVT share is counted at every stage of the grade. A trial gave the partition's repairs the limiting option.
+     - The grade's SLVT comes from synthesis (2,451 SLVT cells in the 1.111 ns netlist against 1,822 at 1.25 ns), and the route stage's power recovery brings the routed partition to 8.8%. With the limiting option the routed partition held 10.6% at +35.9 ps against 8.8% at +29.0 ps in the flow's own timing, so the option was not adopted. ``make GRADE=900 slvt-share``.
+   * - G6
+     - Both constraint files fall back to 1.25 ns when the grade's period is not set, and nothing shows which period a session timed. A grade session without it would pass any miss down to -139 ps.
+     - medium
+     - The constraints print the periods that they apply and stop when a grade is named without its period. The stage stamps include the periods, so a stage built at another period is built again.
+     - Every stage log of the grade (``sym_clk functional period 1111 ps``); the own checks run under ``make GRADE=900``, which sets the period from the configurations.
+   * - G7
+     - The scan port budget at speed is a fifth of the period in Partition flow, but 250 ps in the top's constraints. At 1.111 ns a fifth is 222 ps, below the 250 ps that sign-off holds the top's scan ports to.
+     - low
+     - 250 ps at speed and 2 ns in shift in both grades, stated in the plan, Partition flow and the constraints.
+     - The top's ``sdc`` check in the grade's sign-off.
+   * - G8
+     - The plan's IR sum adds the partition's VSS drop to the top's VDD drop and leaves out the worse rail. Scaled by 900/800 the VSS sum is 1.67%, not 1.54%.
+     - low
+     - The plan gives both rails, VSS as the worse.
+     - ``make GRADE=900 ir-sum``.
+
+Cases worked that held: every pin group but ``det`` keeps at least +142 ps on the partition's side and +305 ps on the spine's at 414 and 667 ps; the ``rx`` and ``dec`` legs need about 130 to 150 ps of their 581 and 521 ps; the crossing bound of 1.111 ns leaves the scan rows and the held clear bit positive on the 1.2 figures; every clock gate enable is a register or a short decode with the reset; nothing in hold depends on the period; power scales to about 21.8 and 90.3 mW against 23.5 and 97.2 mW; shift at 10 ns is unchanged; latency in cycles and the throughput arithmetic hold. Not worked: whether the testbench runs at 1.111 ns, the macro's own minimum period and pulse width, the fanout of ``sym_rst_n`` and the tap table into the BMU's first stage.

@@ -139,7 +139,7 @@ Constraints
 
 Hold uncertainty is 8 ps. Derates are 5% early and late on cells and nets, and 10% on the macro. Every port is driven by BUFx2_ASAP7_75t_R and every output loads 5 fF. The driver names the slow library, so the timing views are written with the Tcl variable ``sdc_port_drivers`` at 0, which leaves it out.
 
-At the top, paths between the clocks are the synchronizer inputs and the held data of the two handshakes. Each direction keeps a bound of one period of the faster clock with ``-ignore_clock_latency``, and has no hold check. Which top chain holds which clock is fixed by the top's stitching, so each scan port gets an input or output delay on both clocks, and only the clock of its own chain finds paths. The scan ports leave a fifth of the mode's sym_clk period (2,000 ps in shift) to the tester.
+At the top, paths between the clocks are the synchronizer inputs and the held data of the two handshakes. Each direction keeps a bound of one period of the faster clock with ``-ignore_clock_latency``, and has no hold check. Which top chain holds which clock is fixed by the top's stitching, so each scan port gets an input or output delay on both clocks, and only the clock of its own chain finds paths. The scan ports leave 250 ps to the tester at speed and 2,000 ps in shift, in both speed grades (250 ps was a fifth of the 800 MHz period).
 
 Port budgets
 ------------

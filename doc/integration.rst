@@ -3,12 +3,14 @@ Integration notes
 
 The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
 
-Both levels are signed off. The block delivered from release 1.2 is the top of its ECO, ``sova_top_eco1``: the top built by the scripts of release 1.0 around the partition of release 1.2, with the clearing counter snapshot of release 1.1 added by the same ECO on its routed database (Counter clear). Release 1.2 re-implemented the partition for power with its function and abstract unchanged, so the block's outline, pins, ports and behaviour are those of 1.1, and its power on the bench's workload fell from 95.77 to 79.96 mW. In the 1.2 record run (make signoff with ``--record`` at commit 87c1c99, 01:52 to 03:06 UTC) sign-off gave SIGNOFF PASS for the partition, the top before the ECO and the delivered top, and the project's own checks all passed on the partition and the delivered top. The delivered layouts are those of this run. Figures below come from it unless they name another run, and the 1.1 figures beside them from the 1.1 record run (commit 9c73272).
+Both levels are signed off. The block delivered from release 1.3 is the top of its second ECO, ``sova_top_eco2`` (``build/sova_top_eco2/final.*``). Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]`` and ``CONTROL[3]`` the block behaves as in 1.2. On the bench's workload the delivered top takes 80.286 mW, against 79.96 mW in 1.2.
+
+In the 1.3 record run (make signoff with ``--record`` at commit 933b137, 09:16 to 11:15 UTC) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top, and all 28 own checks passed. The release run (make signoff with ``--release`` at commit 0709707, 12:07 to 14:05 UTC) passed the same and gave the same setup, hold and power. Commit 0709707 differs from 933b137 only in run records, so both runs built from the same inputs, and the delivered layouts are those that make signoff builds at 0709707. Figures below come from the 1.3 record run unless they name another run, and the 1.2 figures beside them from the 1.2 record run (commit 87c1c99).
 
 Outline and pins
 ----------------
 
-The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.2 record run, the same as in 1.1. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
+The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.3 record run, the same as in 1.1 and 1.2. The ECO of 1.3 changed no port, pin, pin order or outline of the counter-clear top, as sign-off's frozen check found. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.6
      - 17
      - M5
 
-The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the 1.2 record run).
+The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the 1.3 record run).
 
 Clocks
 ------
@@ -60,7 +62,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
 
-Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). In the 1.2 record run the view check read these delays from the delivered top's views, without derates, as 362.6 ps at SS and 179.2 ps at FF for ``sym_clk`` (335.6 and 169.2 ps in 1.1) and 156.5 ps and 79.2 ps for ``fab_clk`` (150.7 and 77.5 ps).
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The view check of the 1.3 record run passed at both levels, but the delays that it read were not recorded. In the 1.2 record run they were, without derates, 362.6 ps at SS and 179.2 ps at FF for ``sym_clk`` and 156.5 ps and 79.2 ps for ``fab_clk``. The top has since been placed and its trees built again around the spare groups, so the chip must take the delays from the 1.3 views.
 
 Resets
 ------
@@ -68,7 +70,7 @@ Resets
 ``sym_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks. The block has no reset synchronizer, so the chip must assert and release each at an edge of its clock, and hold it for at least four cycles of that clock.
 
 - At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values only when each domain sees the other's reset during its own.
-- A reset of one domain alone clears that domain and leaves the other running. A sym reset clears the detectors, stations and counters and keeps the committed configuration. A fab reset clears the staging registers, ``CONTROL`` and any queued request, and keeps ``ERRORS<p>`` and ``SATURATIONS<p>``.
+- A reset of one domain alone clears that domain and leaves the other running. A sym reset clears the detectors, stations and counters and keeps the committed configuration. A fab reset clears the staging registers, ``CONTROL``, any queued request and the bus error flag, and keeps ``ERRORS<p>`` and ``SATURATIONS<p>``.
 - The first cycle after a reset starts at the first edge that samples the reset high. A slot at the ``rx<p>`` pins and a bus transfer are both accepted in that cycle. Slots presented during the sym reset are dropped.
 - A commit or snapshot written while the sym domain is in reset waits for the end of that reset, and the first symbols after it use the previous configuration until the commit lands.
 
@@ -81,7 +83,7 @@ The slave runs on ``fab_clk`` and takes single 32-bit words only (``hsize`` = 2,
 
 - IDLE and BUSY get a zero-wait OKAY.
 - An accepted NONSEQ or SEQ transfer (``hsel``, ``htrans[1]`` and ``hready`` high at an edge) completes with zero wait states and OKAY.
-- An unmapped or unaligned address, an ``hsize`` other than 2 and a write to a read-only register get the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then both high). An erroneous write changes nothing.
+- An unmapped or unaligned address, an ``hsize`` other than 2 and a write to a read-only register get the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then both high). An erroneous write changes no register, although its ERROR sets the bus error flag.
 - Read data are registered in the address phase, so a read right after a write to the same register returns the new value. ``hrdata``, ``hreadyout`` and ``hresp`` come straight from registers.
 - During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits, and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset through another slave's ``hready`` gets ERROR once the reset ends.
 - ``htrans[0]`` and ``hwdata[31:24]`` are not read.
@@ -89,6 +91,26 @@ The slave runs on ``fab_clk`` and takes single 32-bit words only (``hsize`` = 2,
 A commit or snapshot written to ``CONTROL`` completes within 16 ``fab_clk`` cycles while the sym domain runs, and ``STATUS`` shows it busy until then.
 
 From release 1.1 a write of 1 to ``CONTROL[2]`` takes a snapshot that also clears the eight counters in the cycle in which they are copied (Interface, section Counter snapshot). Firmware that adds up clearing snapshots reads all eight ``ERRORS<p>`` and ``SATURATIONS<p>`` registers after ``STATUS[1]`` reads low and before it writes the next request, and does not reset the fab domain while ``STATUS[1]`` is high, or the counts of that interval can be lost. Release 1.0 ignores the bit.
+
+From release 1.3 the slave keeps a sticky bus error flag (Interface, sections Register map and Bus error flag):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - access, reset
+     - function
+   * - ``STATUS`` (0x004)
+     - [3]
+     - RO, 0
+     - bus error flag, set by the first cycle of every ERROR response whatever the cause, kept by a sym reset alone and cleared by a fab reset
+   * - ``CONTROL`` (0x00C)
+     - [3]
+     - WO, reads 0
+     - a write of 1 that completes with OKAY clears the flag at the end of its data phase, and the other bits of that write act as they would alone
+
+A ``STATUS`` read returns the value that the flag takes at the end of the read's address phase. A clear removes every error before it, including those of transfers between the read and the clear, so firmware that must see every error issues the clearing write as the next transfer to this slave after the read that found the flag set. Before 1.3 ``CONTROL[3]`` was reserved and ignored, so firmware of 1.2 that writes it as 1 now clears the flag.
 
 Port budgets
 ------------
@@ -128,33 +150,38 @@ The AHB-Lite budgets also hold in shift, and so do those of the sample and soft-
 Scan
 ----
 
-The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high for shift. No chain mixes the clocks and none has a lockup latch. The clock gates pass the clock while ``scan_en`` is high. In shift both clocks run at 10 ns, and the tester keeps a fifth of that period (2 ns) on each side of the scan ports. The longest chain sets the shift at 2,652 cycles.
+The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high for shift. No chain mixes the clocks and none has a lockup latch. The clock gates pass the clock while ``scan_en`` is high. In shift both clocks run at 10 ns, and the tester keeps a fifth of that period (2 ns) on each side of the scan ports. The longest chain sets the length of the shift.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
-     - at ``scan_out``
+     - flops, 1.2
+     - at ``scan_out``, 1.2
+     - flops and polarity, 1.3
    * - 0
      - ``fab_clk``
      - 568
      - upright
+     - not recorded
    * - 1, 2
      - ``sym_clk``
      - 2,652 each
      - upright
+     - not recorded
    * - 3 to 6
      - ``sym_clk``
      - 1,958 each
      - upright
+     - not recorded
    * - 7
      - ``sym_clk``
      - 1,957
      - inverted
+     - not recorded
 
-The lengths and polarities come from ``make scan-shift`` on the routed netlists of the 1.2 record run, which shifted 15,661 flops through all eight chains and passed (14,685 in 1.1). The partition has 244 more registers than in 1.1, so its four chains hold 884 flops each (823 in 1.1), and chains 1 and 2 are now upright. The ECO added two flops to chain 0, which has 566 without it. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. Chains 1 to 7 pass through the partitions' own chains, which Top-level floorplan, section Scan, lists. In the same run sign-off timed the shift mode at SS with +7.36 ns of setup slack at the top and +8.77 ns in the partition, and hold at FF with +12.9 ps at the top and +9.1 ps in the partition.
+In the 1.3 record run ``make scan-shift`` shifted the partition's 4 chains and the top's 8 on the routed netlists and passed, but the lengths and polarities that it found were not recorded. The 1.2 figures come from the same check in the 1.2 record run, which shifted 15,661 flops through all eight chains. They do not hold for 1.3. The spare flops now sit in the chains, each in a chain of its own clock (section Spare cells), and both levels were placed and stitched again. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. The chip's test program must therefore take lengths and polarities from the delivered netlist. Chains 1 to 7 pass through the partitions' own chains, which Top-level floorplan, section Scan, lists. In the 1.3 record run sign-off timed the shift mode at SS with +7.38 ns of setup slack at the delivered top and +8.76 ns in the partition. The records give no hold figure for the shift mode alone.
 
 Power
 -----
@@ -205,18 +232,18 @@ The specification allows 3% of static drop per rail. We share it as 1.0% inside 
      - power (TT, workload)
    * - ``sova_lane``
      - 1.0%
-     - 0.084%, 0.120% (0.124%, 0.155% in 1.1)
-     - 19.27 mW (23.25 mW)
+     - 0.104%, 0.143% (0.084%, 0.120% in 1.2)
+     - 19.364 mW (19.27 mW)
    * - ``sova_top``
      - 2.0%
-     - 1.262%, 1.337% (1.518%, 1.609%)
-     - 79.96 mW, of which 77.09 mW in the four partitions (95.77 mW, 93.01 mW)
+     - 1.268%, 1.343% (1.262%, 1.337%)
+     - 80.286 mW, each partition counted with the 19.36 mW of its own run (79.96 mW)
    * - sum per rail
      - 3.0%
-     - 1.346%, 1.457% (1.642%, 1.764%)
+     - 1.372%, 1.487% (1.346%, 1.457%)
      -
 
-The level figures come from the sign-off runs of the partition and the delivered top in the 1.2 record run, and the sums from ``make ir-sum`` on their reports in the same run.
+The level figures come from the sign-off runs of the partition and the delivered top in the 1.3 record run, and the sums from ``make ir-sum`` on their reports in the same run.
 
 Keep-outs
 ---------
@@ -225,6 +252,32 @@ The abstract blocks M1 to M9 and the threshold-voltage implant layers over the w
 
 Inside the block, M7 is blocked over the partitions so that the crossings stay on M6, and the partitions carry nothing above M5.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold spare cells in their base layers, so that a later fix can be made in metal alone (Partition flow, section Spare cells, release 1.3). A group is ten RVT cells side by side in one row: a scan flop, a NAND2, a NOR2, two inverters, an AO21, an OA21, an XOR2 and a high and a low tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - area
+     - places
+   * - ``sova_lane``, in each instance
+     - 47
+     - 470
+     - 50.7 um2
+     - one group in every bin whose free area the first placement covers to a quarter with design cells
+   * - ``sova_top``, in the spine
+     - 17
+     - 170
+     - 18.3 um2
+     - three by the ``fab_clk`` flops of the register block, two by the sym sides of the crossings, and one by each pair's counters, input station and output station
+
+The spares are named ``spare_<group>_<cell>`` in the netlists. An unused spare has every input on a tie of its group and its output open. The bus error flag uses ten of them at the top, six of group 1 and four of group 5 (run record Bus error flag by a metal-only ECO). Every spare flop is clocked by the clock of the logic around it and sits in a scan chain of that clock, so a fix that uses one keeps full scan. A chip-level check of the netlist will see the unused spares as cells with tied inputs and open outputs. Sign-off's cell count and area include them, and so do the areas of the 1.3 record run (3,233.8 um2 in the partition with 50.7 um2 of spares, 1,256.9 um2 at the delivered top with 18.3 um2).
+
 Budgets and crossings inside the block
 --------------------------------------
 
@@ -232,12 +285,12 @@ The chip does not need these to place the block, but they tie the block's figure
 
 - The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
 - The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
-- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. In the 1.2 record run 47 of the 152 crossing bits ran their long leg beside their partition instead (42 in 1.1), in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results).
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. Some crossing bits run their long leg beside their partition instead, in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results). The crossing check passed every row in the 1.3 record run, but the legs were last counted in the 1.2 record run, where 47 of the 152 bits ran beside their partition.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top. ``make signoff`` runs it after the sign-off runs of every level. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.2 record run it was written at 02:59 UTC, after all three runs had passed sign-off.
+``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top, ``sova_top_eco2``. ``make signoff`` runs it after the sign-off runs of every configuration. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.3 record run it was written after all four sign-off runs had passed, and its time was not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +299,8 @@ Hand-off views
      - contents
      - made by
    * - ``sova_top.gds``
-     - the routed top with the four partition instances merged from the partition's GDS
-     - ``gds-top``
+     - the delivered top with the four partition instances merged from the partition's GDS
+     - ``gds-eco2``
    * - ``sova_lane.gds``
      - the routed partition alone
      - ``gds-lane``
@@ -264,8 +317,8 @@ Hand-off views
      - the partition's timing views
      - ``views-lane``
    * - ``sova_top.v``
-     - the top's routed netlist, with the partitions as instances of ``sova_lane``
-     - ``finish-top``
+     - the delivered top's netlist, with the partitions as instances of ``sova_lane``
+     - ``eco2``
    * - ``sova_lane.v``
      - the partition's routed netlist
      - ``finish-lane``
@@ -284,6 +337,11 @@ Notes on the views:
 - The first closing run's timing views were written from the router's extraction, and the project's view check found them off the timing that they stand for, on sign-off's parasitics, by 5.3 ps to 16.7 ps on 3 rows of the partition's view and 7 rows of the top's. The second closing run wrote them from the new extraction, and no register or port row was off by more than 1.6 ps (Budgets, section Timing views).
 - The SDC files are in ps and fF, with propagated clocks, and need no other file. Each port delay counts from one register clock pin that the constraints choose, in one session with all three corners loaded, for its nearness to the mean arrival at every corner. Sign-off reads the source constraints once per corner and may choose another pin at each. In a hand run of OpenSTA at SS on the layouts of commit 24b99dd, both readings gave the same worst setup and hold slack in the partition in both modes, and the same setup slack at the top. The top's worst hold read +37.3 ps from the written file against +36.4 ps from the source constraints. On the layouts of commit d40843e the partition's worst hold in shift had differed more, +32.6 ps against +21.2 ps on the port path from ``cfg_tap1[4]``.
 
+Speed grades
+------------
+
+A 900 MHz grade of the block is being added. Its views will be written to a folder of their own, ``build/handoff_900``, beside ``build/handoff``. Every figure in these notes is that of the 800 MHz block.
+
 What rests on estimates
 -----------------------
 
@@ -295,6 +353,7 @@ What rests on estimates
 What the checks did not cover
 -----------------------------
 
-- The DRC deck reads sampled windows of 10 um, not the whole die. In the 1.2 record run it read 90 of the delivered top's 450 windows and 36 of the partition's 98, and found no violation in either. Markers of the rules that stock blocks break too (19,052 in the partition and 70,376 at the top) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
+- The DRC deck reads sampled windows of 10 um, not the whole die. In the 1.3 record run it read 90 of the delivered top's 450 windows and 36 of the partition's 98, and found no violation in either. Further draws, 40 of the partition and 4 of the delivered top, judged 84 of the 98 and 223 of the 450 windows with no marker (run record DRC windows of release 1.3). The other windows were never judged. Markers of the rules that stock blocks break too (19,374 in the partition and 71,179 at the delivered top in the record run) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
 - The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
 - Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.
+- The bus error flag bench cannot see the ``hreadyout`` term of the flag's set condition, since a flag set by ``hresp`` alone also passes it (Top-level testbench).

@@ -148,7 +148,7 @@ The update window ``U`` is the sizing parameter: planned at 16 and accepted from
 900 MHz grade
 -------------
 
-The 900 MHz grade is the delivered function of release 1.3 with ``sym_clk`` at 1.111 ns, on the outlines, pins and floorplan of the 800 MHz build, so that chip integration can take either grade into the same place. Its sources are the 1.0 sources with the counter clear and the bus error flag patches applied (``make eco2-source``). It is a new full-mask build, so both changes enter by synthesis, and both levels carry spare groups placed as in release 1.3. The same constraints and scripts build it: ``make GRADE=900 ...`` reads the grade's period from the functional mode of ``signoff/sova_lane_900.toml`` and ``signoff/sova_top_900.toml`` and builds in folders of its own (``build/sova_lane_900``, ``build/sova_top_900``).
+The 900 MHz grade is the delivered function of release 1.3 with ``sym_clk`` at 1.111 ns, on the outlines, pins and floorplan of the 800 MHz build, so that chip integration can take either grade into the same place. Its sources are the 1.0 sources with the counter clear and the bus error flag patches applied (``make eco2-source``). It is a new full-mask build, so both changes enter by synthesis, and both levels carry spare groups placed as in release 1.3. The same constraints and scripts build it: ``make GRADE=900 ...`` reads the grade's period from the functional mode of ``signoff/sova_lane_900.toml`` and ``signoff/sova_top_900.toml`` and builds in folders of its own (``build/sova_lane_900``, ``build/sova_top_900``). The constraints print the period that they apply, and stop when a grade is named without its period, so that no session of the grade times 1.25 ns unseen. The scan ports keep 250 ps at speed and 2 ns in shift in both grades.
 
 What changes with the clock:
 
@@ -192,14 +192,14 @@ What changes with the clock:
      - 20.9 mW, 86.4 mW
      - 23.5 mW, 97.2 mW
 
-The port budgets of the partition follow from the same rule as at 800 MHz: every pin is registered inside the partition, the spine keeps 60% of the period and the partition the rest after the uncertainty. In the 1.3 record run the partition used at most 272 ps of its 470 ps (``scan_out[3]``, +198.3 ps), so 414 ps leaves it about 140 ps. The spine's side is what it was at 800 MHz less 139 ps. Its longest leg is the LLR scaling behind the ``det`` pins, which took up to 1,013 ps of the 800 MHz path in the 1.3 record run (Budgets, section Timing at the partition pins), 263 ps more than its share, and closed only because the partition left 318 ps. At 1.111 ns the same netlist would miss by about 80 ps flat, so the scaling must be synthesized and placed for the grade's clock. Synthesis at 1.111 ns gives the spine a netlist of its own, so that leg is judged on the grade's layout.
+The port budgets of the partition follow from the same rule as at 800 MHz: every pin is registered inside the partition, the spine keeps 60% of the period and the partition the rest after the uncertainty. In the 1.3 record run the partition used at most 272 ps of its 470 ps (``scan_out[3]``, +198.3 ps), so 414 ps leaves it about 140 ps. The spine's side is what it was at 800 MHz less 139 ps. Its longest leg is the LLR scaling behind the ``det`` pins, which took up to 1,013 ps of the 800 MHz path in the 1.3 record run (Budgets, section Timing at the partition pins), 263 ps more than its share, and closed only because the partition left 318 ps. At 1.111 ns the same netlist would miss by about 80 ps flat, so the scaling must be synthesized and placed for the grade's clock. Synthesis at 1.111 ns gives the spine a netlist of its own, so that leg is judged on the grade's layout by flat timing, since the partition's own sign-off holds only its 414 ps. Should it not close, the fallback without a station is a per-pair table of the scaled magnitudes, written at each commit in place of the scale, which takes the multiplier off the leg. A station on the ``det`` bus of every pair would also serve, at 68 cycles.
 
 The crossings keep their stations: one spine register on each ``rx<p>`` bus and two (scaling and output station) on each ``dec<p>`` bus, with no repeater over the crossed partition. The west leg keeps 581 ps for a port buffer, about 130 um of M6 and the station's setup, and the east leg 521 ps for the station's clock-to-output, its buffer and the same wire. No station is added, so the latency stays 67 cycles for every pair at ``U = 16`` (71 at the built ``U = 20``) with no spread, and 3.6 Gsym/s is one symbol per pair and cycle.
 
 The clock trees keep their targets: the partition's tree is built to a skew bound of 50 ps and a slew aim of 60 ps on LVT buffers with M5 wires, and the top's tree balances the partitions' ``sym_clk`` pins against the spine's registers by the insertion delay of the partition's view. The insertion delay (about 235 ps at SS in the partition) does not depend on the period. The skew of 50 ps is 4.5% of the grade's period. Sign-off holds registers on port paths within 5% of the period of the mean arrival (55 ps), which the 800 MHz trees met.
 
-The two loops that set the partition's clock, the ACS and the BMU's second stage, and the path from a macro read into the reliability update lose 139 ps each. In the 1.3 record run they had +52 ps at SS. They are closed by synthesis at the grade's period and by the flow's repair, which may use SLVT cells where a path needs them, within 32% of the cells at each level and the power goals. Hold depends on the clock tree and the corner and not on the period, so the hold margins at FF are expected as at 800 MHz.
+The two loops that set the partition's clock, the ACS and the BMU's second stage, and the path from a macro read into the reliability update lose 139 ps each. In the 1.3 record run the partition's worst path had +52 ps at SS, so the same netlist would miss by about 87 ps. They are closed by synthesis at the grade's period and by the flow's repair, which may use SLVT cells where a path needs them, within 32% of the cells at each level and the power goals. The loops are one-cycle recurrences that no station can cut. Should synthesis and repair not close them, the fallback that keeps the function and the latency is a copy of the ACS decision registers beside each quarter of the branch-metric registers. Paths through the survivor macro rest on its typical-only view with a 10% derate, so their slack is an estimate at both grades. Hold depends on the clock tree and the corner and not on the period, so the hold margins at FF are expected as at 800 MHz.
 
-Power rises with the clock. The partition's 19.36 mW of the 1.3 record run scales to about 21.8 mW, below its goal of 23.5 mW, before any cell that the tighter clock adds. The static IR drop scales with the current, so the partition's 0.143% and the top's 1.23% (VDD, 1.3 record run) become about 0.16% and 1.38%, and their sum about 1.54% of the 3%. The grid, its straps and the feed points of the partition's run are those of the 800 MHz build.
+Power rises with the clock. The partition's 19.36 mW of the 1.3 record run scales to about 21.8 mW, below its goal of 23.5 mW, before any cell that the tighter clock adds. The static IR drop scales with the current. In the 1.3 record run the partition dropped 0.104% on VDD and 0.143% on VSS and the top 1.268% and 1.343%, summed 1.372% and 1.487%. Scaled by 900/800 the sums become about 1.54% on VDD and 1.67% on VSS, VSS being the worse rail, and the top's VSS share about 1.51% of its 2.0%. The grid, its straps and the feed points of the partition's run are those of the 800 MHz build.
 
 What stays as at 800 MHz: the RTL of the 1.3 function at ``U = 20``, the outlines (130.68 um by 67.50 um and 293.328 um by 144.720 um), the pins and their order, which the grade's sign-off compares with the 800 MHz partition and top of the same checkout, the macro row, the grid, the floorplan and crossing plan, the scan chains and the 100 MHz shift, the AHB budget on ``fab_clk``, and the port delays outside in ns (500 ps, 560 ps, 1.25 ns).

@@ -70,7 +70,79 @@ The scratch copy held the wires of 9,151 other nets as fixed shapes. The router'
 Masks
 -----
 
-Against the start DEF, wiring changed on M1 to M4 only, with vias V1 to V3 (42 VIA12, 102 VIA23 and 122 VIA34 added or removed), and the components, special nets, pins and vias sections are unchanged. The masks of M1 to M4 and V1 to V3 change, and those of V4 to M9 and the base layers stay. Sign-off's frozen check holds V4 to M9 and the base layers.
+The change is wired on M2 to M4 with vias V1 to V3, and nowhere else. The router is held to M2 to M4, so it draws no wire on M1, and M1 appears in the changed nets only as the lower layer of a VIA12 at a cell pin. The M1 enclosure of every VIA12 that the change adds or removes lies inside the M1 pin of its cell, so the M1 shapes stay as they were. The masks of V1, M2, V2, M3, V3 and M4 change, and those of M1, V4 to M9 and the base layers do not. For the working build of 76ef63a this record gave 42 VIA12, 102 VIA23 and 122 VIA34 added or removed. That build was not counted again.
+
+Sign-off's frozen check holds V4 to M9 and the base layers. It cannot hold M1, because it reports a via on its metal layer too (the first trial's VIA45 failed on M5 as well as on V4), so it would count every VIA12 of the change as an M1 change.
+
+We measured the layers on ``build/sova_top_eco1/final.def`` and ``build/sova_top_eco2/final.def`` of a later build in the build folder, whose commit was not recorded, and not on the record run's files. That build chose the same ten spares and changed the same 23 nets as the record run, and its ECO report reads the record run's timing before and after (setup +55.1 and +56.8 ps at SS, hold +10.5 ps at FF). The two DEF files are equal outside the NETS section, and inside it they differ in those 23 nets alone. A short script, scratch work that is not in the repository, split each changed net's ``ROUTED`` wiring in both files into wire segments, vias and patches (``RECT``) by layer, and compared them net by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - start DEF
+     - ECO's DEF
+     - added
+     - removed
+   * - M1 wires and patches
+     - 0
+     - 0
+     - 0
+     - 0
+   * - VIA12
+     - 88
+     - 97
+     - 38
+     - 29
+   * - M2 wires, patches
+     - 85, 15
+     - 136, 26
+     - 85, 11
+     - 34, 0
+   * - VIA23
+     - 75
+     - 187
+     - 127
+     - 15
+   * - M3 wires, patches
+     - 67, 3
+     - 165, 7
+     - 112, 4
+     - 14, 0
+   * - VIA34
+     - 42
+     - 120
+     - 82
+     - 4
+   * - M4 wires, patches
+     - 33, 3
+     - 73, 6
+     - 42, 3
+     - 2, 0
+   * - VIA45, VIA56, VIA67
+     - 19, 10, 20
+     - 19, 10, 20
+     - 0
+     - 0
+   * - M5 wires, patches
+     - 15, 12
+     - 15, 12
+     - 0
+     - 0
+   * - M6 wires, patches
+     - 15, 2
+     - 15, 2
+     - 0
+     - 0
+   * - M7 wires
+     - 11
+     - 11
+     - 0
+     - 0
+
+Every M1 statement of these nets (88 in the start DEF, 97 in the ECO's) is a VIA12 at a point. The wiring on M5 to M7 belongs to the four nets that kept their wire and gained a branch, and is the same in both files. No changed net reaches M8 or M9.
+
+We then read both DEF files into KLayout with the technology LEF and the cell LEFs, cell pins and obstructions included, and took the XOR of each layer after merging. It was empty on M1 and on every layer from V4 up, and held 57 polygons on V1, 88 on M2, 138 on V2, 107 on M3, 84 on V3 and 42 on M4. Without the cells' shapes the M1 XOR held 57 polygons of 0.0226 um2 together, the size of 57 VIA12 enclosures. A second pass of the script found the M1 enclosure (18 by 22 nm) of each of the 38 added and 29 removed VIA12s inside one M1 pin rectangle of a cell on its net. The cells' GDS was not compared, so the M1 result rests on their LEF pins matching their drawn M1.
 
 New paths
 ---------

@@ -286,6 +286,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0 (router)
      - 1,235.6, 1,242.5
+   * - eco2-first-trial
+     - not recorded, before 76ef63a
+     - ``sova_top_eco2``
+     - metal-only ECO with the ``STATUS[3]`` term at the D pin of ``hrdata[3]``, sign-off's frozen check FAIL (13 of 15 items: a VIA45 of ``_02030_`` gone on M5 and V4)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - eco2-working
+     - 76ef63a
+     - ``sova_top_eco2``
+     - metal-only ECO with the term at an OR input, 0 cells changed, 23 nets rerouted, frozen 15 of 15 items and equivalence passed
+     - +55.4 (ECO report, flow's extraction)
+     - 0
+     - +10.7 at FF (ECO report, flow's extraction)
+     - not recorded
+     - 0 (router, besides the four branch landings)
+     - not recorded
    * - drc-windows-1.3
      - b15242b
      - ``sova_lane``, ``sova_top_eco2``
@@ -296,6 +316,56 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not read
      - 0 (deck)
      - not read
+   * - record-1.3-first
+     - not recorded, before 52f5cc8
+     - ``sova_top``, others not recorded
+     - sign-off's port buffer item FAIL at the top on ``sym_rst_n``, run stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - record-1.3-second
+     - 52f5cc8
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``
+     - sign-off passed at the first three configurations, then the machine was replaced and the results were lost
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - record-1.3
+     - 933b137
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``
+     - GDS, SIGNOFF PASS at all four with ``--record``, hand-off views, own checks 28 passed
+     - +52.2, +64.5, +63.8, +65.8
+     - 0
+     - +10.0, +13.8, +9.6, +9.6 at FF
+     - not recorded
+     - 0 (deck)
+     - 3,233.8, 1,250.2, 1,256.9, 1,256.9 with the spare cells
+   * - drc-windows-1.3-record
+     - 933b137
+     - ``sova_lane``, ``sova_top_eco2``
+     - the 1.3 record run's GDS, sign-off's drc alone (``--only drc``) on seeds 10 to 40 and 1 to 4, 84 of 98 windows judged with seeds 1 to 9 above, and 223 of 450 (PARTIAL), with top seeds 5 and 6 stopped unfinished and not counted
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (deck)
+     - not read
+   * - release-1.3
+     - 0709707
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``
+     - GDS, SIGNOFF PASS at all four with ``--release``, hand-off views, own checks 28 passed
+     - +52.2, +64.5, +63.8, +65.8
+     - 0
+     - +10.0, +13.8, +9.6, +9.6 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed, record check passed
 
 Records of the runs that decided something:
 
@@ -306,9 +376,10 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0, 1.1 and 1.2
+- ``release.rst``: the release runs of 1.0 to 1.3, and the two earlier record attempts of 1.3
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
 - ``slvt_top.rst``: the top's SLVT share by stage in 1.1 and 1.2, the tree stage's setup repair that raised it, and the setting that keeps that repair to failing paths
-- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, and the windows that no draw judged
+- ``eco2.rst``: the metal-only ECO of release 1.3, its first trial, and the layers that its wires and vias take
+- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b and of the 1.3 record run, and the windows that no draw judged

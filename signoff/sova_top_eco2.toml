@@ -20,9 +20,10 @@ name = "shift"
 sdc = ["sdc/sova_top.sdc"]
 
 # DELIVERED LAYOUT
-# The metal-only ECO starts from the delivered 1.1 ECO top's final database, fill included. The change is routed
-# on M2 to M4 and joins wires above M4 only by branches on M4 and below, so M1 to M4 and the vias V1 to V3 are
-# the masks that change, and the layers from V4 up keep theirs.
+# The metal-only ECO starts from the counter-clear top as this release builds it, spares and fill included. Its
+# wires lie on M2 to M4 with vias V1 to V3, and it joins wires above M4 only by branches on M4 and below, so V4
+# to M9 keep their masks. M1 is left out because the check would count each VIA12 of a rewired pin on M1 too,
+# although the VIA12s land inside the cells' M1 pins and the M1 shapes stay as they were.
 [frozen]
 start = "build/sova_top_eco1/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]

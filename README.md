@@ -4,7 +4,7 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 <img src="runs/sova_top_eco2_route.png" alt="Routed top of release 1.3, the delivered top with the bus error flag: four partitions around the spine" width="600">
 
-**Release 1.3 is commit 0709707.** It places spare cells in the base layers of both levels, 47 groups of ten cells in the partition (470 cells, 50.7 um2, 1.6% of its cell area) and 17 groups at the top (170 cells, 18.3 um2, 1.5%), each group a scan flop, NAND2, NOR2, two inverters, AO21, OA21, XOR2 and tie cells, placed as fixed cells before the design's placement (Partition flow, section Spare cells, release 1.3). It then adds the bus error flag `STATUS[3]`, cleared by a write of 1 to `CONTROL[3]` (Interface, section Bus error flag), to the delivered top in metal alone: `make eco2` wires ten spare cells of two groups, changes 23 nets on M1 to M4 and V1 to V3, and adds, removes, resizes or moves no cell (run record Bus error flag by a metal-only ECO). `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top`, `sova_top_eco1` and `sova_top_eco2`, wrote the hand-off views of the delivered top and passed all 28 own checks, first with `--record` at commit 933b137 (09:16 to 11:15 UTC) and again with `--release` at 0709707 (12:07 to 14:05 UTC; run record Releases).
+**Release 1.3 is commit 0709707.** It places spare cells in the base layers of both levels, 47 groups of ten cells in the partition (470 cells, 50.7 um2, 1.6% of its cell area) and 17 groups at the top (170 cells, 18.3 um2, 1.5%), each group a scan flop, NAND2, NOR2, two inverters, AO21, OA21, XOR2 and tie cells, placed as fixed cells before the design's placement (Partition flow, section Spare cells, release 1.3). It then adds the bus error flag `STATUS[3]`, cleared by a write of 1 to `CONTROL[3]` (Interface, section Bus error flag), to the delivered top in metal alone: `make eco2` wires ten spare cells of two groups, changes 23 nets on M2 to M4 and V1 to V3, with M1's shapes unchanged, and adds, removes, resizes or moves no cell (run record Bus error flag by a metal-only ECO). `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top`, `sova_top_eco1` and `sova_top_eco2`, wrote the hand-off views of the delivered top and passed all 28 own checks, first with `--record` at commit 933b137 (09:16 to 11:15 UTC) and again with `--release` at 0709707 (12:07 to 14:05 UTC; run record Releases).
 
 **Release 1.2 is commit 18d4144.** It re-implements the partition for power with its function and abstract as released in 1.1. Each survivor macro now holds one kind of field of a row, and a traceback job reads only the fields that a row offset uses, so a job reads 15 macro words where it read 27 (Implementation plan, section Detector pipeline; run record Power of the partition). The clock tree of the partition is built to a looser skew bound for fewer buffers. On the bench's workload at TT the partition takes 19.27 mW against 23.25 mW in 1.1 (goal 20.9 mW), and the delivered top 79.96 mW against 95.77 mW (goal 86.4 mW). The partition's ports, pins, pin order and outline equal those of the 1.1 partition, which `make lane-1.1` builds from the release commit, and the top and the 1.1 ECO run unchanged on the new partition. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top` and `sova_top_eco1`, wrote the hand-off views and passed every own check of its commit, first with `--record` at commit 87c1c99 (01:52 to 03:06 UTC, 24 own checks) and again with `--release` at 18d4144 (03:23 to 04:34 UTC, 26 own checks with the window bench; run record Releases).
 
