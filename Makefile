@@ -776,7 +776,7 @@ $(CHECKS_DIR):
 .PHONY: own-checks flat-timing flat-timing-bad scan-shift scan-shift-bad slvt-share slvt-share-bad ir-sum ir-sum-bad \
 	top-floorplan-figures top-floorplan-figures-bad crossing-check crossing-check-bad xcheck xcheck-bad \
 	counter-saturation counter-saturation-bad snapshot-start snapshot-start-bad lane-outputs lane-outputs-bad \
-	lane-windows lane-windows-bad
+	lane-windows lane-windows-bad abstracts-equal abstracts-equal-bad
 
 # FLAT TIMING
 # Both levels' netlists linked together, each partition with its own parasitics, in both modes. Until a level
@@ -1236,10 +1236,27 @@ lane-windows-bad:
 		|| { echo "the window check passed a delay line one cycle short"; exit 1; }
 	echo "the window check failed on the case as it should"
 
+# ABSTRACTS OF BOTH GRADES
+# A grade's partition and top must have the abstracts of the 800 MHz hand-off, pin for pin and shape for shape,
+# whatever order the files list them in. Both hand-off folders must have been written.
+abstracts-equal:
+	python3 checks/abstracts_equal.py build/handoff/sova_lane.lef=$(HANDOFF_DIR)/sova_lane.lef \
+		build/handoff/sova_top.lef=$(HANDOFF_DIR)/sova_top.lef
+
+# The case lists the supply pin last and moves one output pin by a track. Only that pin may fail.
+abstracts-equal-bad: | $(CHECKS_DIR)
+	python3 checks/abstracts_equal.py tests/cases/abstracts/block.lef=tests/cases/abstracts/moved_pin.lef \
+		> $(CHECKS_DIR)/abstracts_bad.log && { cat $(CHECKS_DIR)/abstracts_bad.log; \
+		echo "the abstract comparison passed a moved pin"; exit 1; } || true
+	cat $(CHECKS_DIR)/abstracts_bad.log
+	grep -q '^FAIL block: 1 difference(s), first: pin data_out differs' $(CHECKS_DIR)/abstracts_bad.log
+	echo "the abstract comparison failed on the case as it should"
+
 # ALL OWN CHECKS
-# Every check and every case runs, and the summary line counts them.
+# Every check and every case runs, and the summary line counts them. A grade adds the comparison of its abstracts.
 OWN_CHECKS := flat-timing view-accuracy view-accuracy-top scan-shift xcheck slvt-share top-floorplan-figures ir-sum \
-	crossing-check counter-saturation snapshot-start bus-error-flag lane-outputs lane-windows
+	crossing-check counter-saturation snapshot-start bus-error-flag lane-outputs lane-windows \
+	$(if $(GRADE),abstracts-equal)
 OWN_CHECK_CASES := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks:
