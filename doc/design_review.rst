@@ -360,5 +360,10 @@ The grade's plan (Implementation plan, section 900 MHz grade) was read before th
      - low
      - The plan gives both rails, VSS as the worse.
      - ``make GRADE=900 ir-sum``.
+   * - G9
+     - Found by the grade's first sign-off run of the top, not by the reading. The plan keeps ``fab_clk`` at 2.5 ns, but the testbench, which is locked, runs it at twice the ``sym_clk`` period, 2.222 ns at the grade. Sign-off's bench check then fails on ``fab_clk`` (the runs apply 2.222 ns), and its power check cannot price the workload, which leaves the power, IR and power goal items without a figure.
+     - high
+     - The grade's configuration times ``fab_clk`` at 2.222 ns (a variable of its modes, which the constraints read), so the bench, the workload and timing agree. This is shorter than the specification's period, so every ``fab_clk`` figure of the grade is conservative.
+     - the bench, power, ir and goals items of the grade's top sign-off
 
 Cases worked that held: every pin group but ``det`` keeps at least +142 ps on the partition's side and +305 ps on the spine's at 414 and 667 ps; the ``rx`` and ``dec`` legs need about 130 to 150 ps of their 581 and 521 ps; the crossing bound of 1.111 ns leaves the scan rows and the held clear bit positive on the 1.2 figures; every clock gate enable is a register or a short decode with the reset; nothing in hold depends on the period; power scales to about 21.8 and 90.3 mW against 23.5 and 97.2 mW; shift at 10 ns is unchanged; latency in cycles and the throughput arithmetic hold. Not worked: whether the testbench runs at 1.111 ns, the macro's own minimum period and pulse width, the fanout of ``sym_rst_n`` and the tap table into the BMU's first stage.

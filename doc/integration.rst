@@ -340,7 +340,44 @@ Notes on the views:
 Speed grades
 ------------
 
-A 900 MHz grade of the block is being added. Its views will be written to a folder of their own, ``build/handoff_900``, beside ``build/handoff``. Every figure in these notes is that of the 800 MHz block.
+From release 1.4 the block comes in two speed grades on the same outline and pins, so that the chip can take either into the same place. The 800 MHz grade is the delivered top described above. The 900 MHz grade is the same function (release 1.3 with the counter clear and the bus error flag), built anew with ``sym_clk`` at 1.111 ns, both changes entering by synthesis and spare groups at both levels (Implementation plan, section 900 MHz grade). ``make handoff`` writes the 800 MHz views to ``build/handoff`` and ``make GRADE=900 handoff`` the 900 MHz views to ``build/handoff_900``, each with the same file names.
+
+The abstracts of the two grades are equal. Both levels' LEF files hold the same pins, shapes and obstructions, line for line once sorted. The partition's files are equal byte for byte, and the top's list the two supply pins at another place in the file. What differs is timing and power:
+
+- The timing views. Each grade's Liberty holds its own arcs, and its constraints (``sova_top_func.sdc``) its own periods. The 900 MHz grade times ``fab_clk`` at 2.222 ns, the period at which the testbench runs it, which is shorter than the 2.5 ns of the specification, so its ``fab_clk`` figures are conservative.
+- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the views of a working build at commit 0f0ed8c, without derates).
+- The power and the IR drop, which rise with the clock (Budgets, section Static IR drop, and the README's targets of each grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - 800 MHz, SS
+     - 800 MHz, FF
+     - 900 MHz, SS
+     - 900 MHz, FF
+   * - ``sym_clk``, latest
+     - 335.5 ps
+     - 195.7 ps
+     - 350.0 ps
+     - 209.4 ps
+   * - ``sym_clk``, earliest
+     - 283.0 ps
+     - 165.1 ps
+     - 309.3 ps
+     - 177.7 ps
+   * - ``fab_clk``, latest
+     - 152.3 ps
+     - 86.1 ps
+     - 151.2 ps
+     - 85.5 ps
+   * - ``fab_clk``, earliest
+     - 139.3 ps
+     - 79.0 ps
+     - 139.2 ps
+     - 79.0 ps
+
+The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 26 ps.
 
 What rests on estimates
 -----------------------

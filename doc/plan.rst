@@ -179,6 +179,9 @@ What changes with the clock:
    * - east output leg before the 560 ps outside (station, buffer, crossing)
      - 660 ps
      - 521 ps
+   * - ``fab_clk`` period in timing and power
+     - 2.5 ns
+     - 2.222 ns, twice the ``sym_clk`` period
    * - crossing bound between the clocks (one period of the faster clock)
      - 1,250 ps
      - 1,111 ps
@@ -202,4 +205,6 @@ The two loops that set the partition's clock, the ACS and the BMU's second stage
 
 Power rises with the clock. The partition's 19.36 mW of the 1.3 record run scales to about 21.8 mW, below its goal of 23.5 mW, before any cell that the tighter clock adds. The static IR drop scales with the current. In the 1.3 record run the partition dropped 0.104% on VDD and 0.143% on VSS and the top 1.268% and 1.343%, summed 1.372% and 1.487%. Scaled by 900/800 the sums become about 1.54% on VDD and 1.67% on VSS, VSS being the worse rail, and the top's VSS share about 1.51% of its 2.0%. The grid, its straps and the feed points of the partition's run are those of the 800 MHz build.
 
-What stays as at 800 MHz: the RTL of the 1.3 function at ``U = 20``, the outlines (130.68 um by 67.50 um and 293.328 um by 144.720 um), the pins and their order, which the grade's sign-off compares with the 800 MHz partition and top of the same checkout, the macro row, the grid, the floorplan and crossing plan, the scan chains and the 100 MHz shift, the AHB budget on ``fab_clk``, and the port delays outside in ns (500 ps, 560 ps, 1.25 ns).
+The testbench runs ``fab_clk`` at twice the ``sym_clk`` period, so at 1.111 ns it runs the register block at 2.222 ns (450 MHz). Sign-off holds the bench's clocks to those of timing and power, so the grade times ``fab_clk`` at 2.222 ns, shorter than the specification's 2.5 ns. Every ``fab_clk`` figure of the grade is therefore conservative for a system that runs the register block at 400 MHz, its power included. The AHB-Lite port delays stay 1.25 ns, which leaves 897 ps in and out of the register block after the 75 ps uncertainty.
+
+What stays as at 800 MHz: the RTL of the 1.3 function at ``U = 20``, the outlines (130.68 um by 67.50 um and 293.328 um by 144.720 um), the pins and their order, which the grade's sign-off compares with the 800 MHz partition and top of the same checkout, the macro row, the grid, the floorplan and crossing plan, the scan chains and the 100 MHz shift, and the port delays outside in ns (500 ps, 560 ps, 1.25 ns).

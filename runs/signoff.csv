@@ -19,6 +19,26 @@ sova_lane,setup_slack_ns,0.052165
 sova_lane,synth_cells,19967
 sova_lane,timed_endpoints,14968
 sova_lane,wire_length_um,116813
+sova_lane_900,bench_latency_cycles,71
+sova_lane_900,bench_latency_pair0_cycles,67
+sova_lane_900,bench_latency_pair1_cycles,67
+sova_lane_900,bench_latency_pair2_cycles,67
+sova_lane_900,bench_latency_pair3_cycles,67
+sova_lane_900,bench_latency_spread_cycles,0
+sova_lane_900,bench_throughput_gsym_per_s,3.6004
+sova_lane_900,bench_update_window,20
+sova_lane_900,cell_area_um2,3274.46
+sova_lane_900,core_area_um2,7983.42
+sova_lane_900,die_area_um2,8820.9
+sova_lane_900,excepted_endpoints,0
+sova_lane_900,exceptions,1
+sova_lane_900,hold_slack_ns,0.009659
+sova_lane_900,period_ns,1.111
+sova_lane_900,power_mw,21.9391
+sova_lane_900,setup_slack_ns,0.037215
+sova_lane_900,synth_cells,19869
+sova_lane_900,timed_endpoints,14964
+sova_lane_900,wire_length_um,115760
 sova_top,bench_latency_cycles,71
 sova_top,bench_latency_pair0_cycles,67
 sova_top,bench_latency_pair1_cycles,67
@@ -41,6 +61,28 @@ sova_top,setup_slack_ns,0.064455
 sova_top,synth_cells,7487
 sova_top,timed_endpoints,6714
 sova_top,wire_length_um,68988.2
+sova_top_900,bench_latency_cycles,71
+sova_top_900,bench_latency_pair0_cycles,67
+sova_top_900,bench_latency_pair1_cycles,67
+sova_top_900,bench_latency_pair2_cycles,67
+sova_top_900,bench_latency_pair3_cycles,67
+sova_top_900,bench_latency_spread_cycles,0
+sova_top_900,bench_throughput_gsym_per_s,3.6004
+sova_top_900,bench_update_window,20
+sova_top_900,cell_area_um2,1249.9
+sova_top_900,core_area_um2,41037.2
+sova_top_900,die_area_um2,42450.4
+sova_top_900,excepted_endpoints,2776
+sova_top_900,exceptions,5
+sova_top_900,hold_slack_ns,0.014058
+sova_top_900,latency_at_planned_window_cycles,67
+sova_top_900,max_delays_ns,11.111
+sova_top_900,period_ns,1.111
+sova_top_900,power_mw,90.9418
+sova_top_900,setup_slack_ns,0.053746
+sova_top_900,synth_cells,7497
+sova_top_900,timed_endpoints,6726
+sova_top_900,wire_length_um,69559.5
 sova_top_eco1,bench_latency_cycles,71
 sova_top_eco1,bench_latency_pair0_cycles,67
 sova_top_eco1,bench_latency_pair1_cycles,67
