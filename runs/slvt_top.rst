@@ -107,7 +107,7 @@ The tree stage's setup repair now takes ``setup_repair_options`` from the tool s
 
 A second option of the tool set-up, which leaves out the last steps of setup repair, was tried on the same placement and changed nothing. The final sizing still ran, and the tree stage again ended with 841 SLVT cells (Tools, section Notes).
 
-Sign-off figures come from ``signoff run --only slack,electrical`` on each top at 93a9b14 (both groups passed, SIGNOFF PARTIAL), and for 1.2 and 1.1 from their release runs. The flow's figures come from the stages' own reports, with the router's extraction.
+Sign-off figures come from ``signoff run --only slack,electrical`` on each top at 93a9b14 (both groups passed, SIGNOFF PARTIAL), and for 1.2 and 1.1 from their release runs. The column headed 93a9b14 is the 1.2 top with the fix alone, on 1.2's placement without spare cells (8,290 placed cells), and not a build of that commit, which places spare groups. A later build of 1.2 with the fix gave the same figures (run record Setup margin of the delivered top, release 1.2 against 1.3). The flow's figures come from the stages' own reports, with the router's extraction.
 
 .. list-table:: Delivered top (``sova_top_eco1``), before and after
    :header-rows: 1

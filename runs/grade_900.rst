@@ -1,0 +1,201 @@
+900 MHz grade
+=============
+
+The 900 MHz grade builds the function of release 1.3 with ``sym_clk`` at 1.111 ns on the 800 MHz outlines and pins (Implementation plan, section 900 MHz grade). This record covers the working runs of the grade on 22 December, from the first build to whole sign-off runs that passed at both levels. All builds ran in the working checkout with ``make GRADE=900``, and the 800 MHz levels beside them with plain ``make``, on the code of commits 177f836 to 0f0ed8c. The release runs of 1.4 are recorded in Releases.
+
+Worst paths by group
+--------------------
+
+``make path-groups`` reports the worst setup path of each group at SS, with scan flops, clock gates, 5% OCV and the uncertainty in, on the stage's database: with estimated wires and ideal clocks at placement, estimated wires and the built tree after the clock tree, and the flow's extraction on the final database. Slacks are in ps, and the cell and wire columns split the data path's delay. The tables give the 800 MHz levels (the top before either ECO) and the grade's first build, before any change was made for the grade.
+
+Partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 800 placed
+     - 800 tree
+     - 800 final
+     - 900 placed
+     - 900 tree
+     - 900 final
+   * - ACS loop
+     - +81.1
+     - +49.2
+     - +66.3
+     - +26.4
+     - +44.0
+     - +28.9
+   * - BMU first-tap recurrence
+     - +48.6
+     - +41.6
+     - +43.9
+     - +4.8
+     - +42.2
+     - +33.4
+   * - memory read into the reliability update
+     - +128.0
+     - +41.9
+     - +102.4
+     - +25.4
+     - +68.8
+     - +85.1
+   * - input pins
+     - +328.2
+     - +283.1
+     - +294.0
+     - +278.3
+     - +228.3
+     - +234.1
+   * - output pins
+     - +217.6
+     - +185.4
+     - +162.5
+     - +128.9
+     - +118.3
+     - +122.7
+
+The worst path of the partition at 900 MHz runs from an ACS decision register (``u_acs.decision[2]``) into the branch metrics (``u_bmu.metric[160]``), the first-tap recurrence, at +4.8 ps placed, and through the same loop after routing. Synthesis at 1.111 ns took the loops' cell delay from about 1,060 ps to about 930 ps, and the memory read path from 970 ps to 840 ps, so the 139 ps that the clock took was found in the netlist and no path needed a change of its own. The partition's repair ends at +10 ps, which is why the tree stage reads the loops at about +43 ps.
+
+Top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 800 placed
+     - 800 tree
+     - 800 final
+     - 900 placed
+     - 900 tree
+     - 900 final
+   * - partition outputs into the LLR scaling
+     - +60.9
+     - +46.2
+     - +55.0
+     - +38.2
+     - +46.9
+     - +121.4
+   * - sample crossings
+     - +323.8
+     - +287.2
+     - +367.1
+     - +207.4
+     - +162.8
+     - +248.9
+   * - decision crossings
+     - +279.9
+     - +241.9
+     - +309.3
+     - +118.4
+     - +89.1
+     - +188.7
+   * - partition inputs
+     - +650.6
+     - +580.2
+     - +599.8
+     - +711.7
+     - +646.4
+     - +648.3
+   * - ``fab_clk`` to ``sym_clk`` (bound 1,111 ps at 900 MHz)
+     - +779.2
+     - +648.9
+     - +655.0
+     - +245.5
+     - +243.8
+     - +253.0
+   * - AHB-Lite ports
+     - +519.9
+     - +500.0
+     - +496.1
+     - +539.8
+     - +521.5
+     - +520.6
+
+At 800 MHz the LLR scaling behind the ``det`` pins is the top's worst group at every stage, with 992 ps of cells from the partition's pin to ``pair[2].scaling.llr[13]``. Synthesized at 1.111 ns the same RTL takes 751 to 842 ps, so the leg that the plan expected to miss by about 80 ps met with room. The crossing legs lost their 139 ps in full and keep more than 89 ps. The bound between the clocks tightened from 1,250 to 1,111 ps and still leaves over 240 ps.
+
+What changed for the grade
+--------------------------
+
+No path needed a fix of its own. The changes were to the grade's set-up, each found by a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - found by
+     - cause
+     - change
+     - judged by
+   * - first whole sign-off of the grade's top: bench fails on ``clock/fab_clk`` (the runs applied 2.222 ns against 2.5 ns), power cannot price the workload, so power, IR and the power goal have no figure
+     - the locked testbench runs ``fab_clk`` at twice the ``sym_clk`` period (Design review, G9)
+     - the grade's configuration times ``fab_clk`` at 2.222 ns, which the constraints read as a variable of the grade's modes
+     - second whole sign-off of the top: bench, power, IR and goals pass, 90.94 mW
+   * - the same run: coverage and mutants fail on the snapshot start bench (``SATURATIONS0`` read 0x4b, expected 0x4c)
+     - at 1 ps resolution the bench's ``sym_clk`` half period rounds to 556 ps while ``fab_clk`` toggles every 1.111 ns, so the clocks drift by 2 ps a ``fab_clk`` cycle and a late case meets another alignment than the one the bench measured first
+     - the snapshot start and bus error flag benches run at 1 fs resolution; seen failing at 1.111 ns with 1 ps and passing with 1 fs in the simulator
+     - the second sign-off run's coverage and mutant checks
+   * - the grade's first sign-off of the partition with ``--record``: ``frozen.start is the final layout itself``
+     - the 800 MHz partition, built by a sub-make of the grade's make for its frozen check, inherited the grade's period from the environment and was built at 1.111 ns, and the stage stamps did not see it, since the period was not one of their inputs
+     - 800 MHz builds clear the grade's periods, and every stage stamp includes the periods; the 800 MHz partition rebuilt equal to release 1.3's
+     - ``cmp`` of the partition's final DEF against a build of commit 0709707, and the partition's frozen check in the next run
+   * - first whole sign-off of the partition: every check passed but ``record`` (no row for ``sova_lane_900`` in ``runs/signoff.csv``)
+     - a new configuration has no recorded figures
+     - the grade's runs use ``--record``
+     - SIGNOFF PASS at both levels
+
+Timing ``fab_clk`` at 2.222 ns made the top's synthesis take another netlist. Its LLR scaling leg came out at +46.4 ps in the flow's own timing, against +121.4 ps with ``fab_clk`` at 2.5 ns, with 845 against 751 ps of cells. Synthesis of that leg moves by this much between runs whose inputs differ in an unrelated clock, so its margin is not a property of the RTL.
+
+One trial was not adopted. The partition's setup repairs after the tree and after routing were limited to failing paths, as the top's tree stage is (Design review, G5). The routed partition then held 10.6% SLVT at +35.9 ps in the flow's timing, against 8.8% at +29.0 ps without the limit. The grade's SLVT comes from synthesis, whose 1.111 ns netlist holds 2,451 SLVT cells against 1,822 at 1.25 ns, and the route stage's power recovery takes it down, so the limit saves nothing here.
+
+SLVT share and power
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 800 MHz (1.3 record run)
+     - 900 MHz (working runs)
+     - limit or goal
+   * - partition setup (SS), hold
+     - +52.2 ps, +10.0 ps
+     - +37.2 ps, +9.7 ps
+     - at least 0
+   * - top setup (SS), hold
+     - +65.8 ps, +9.6 ps (delivered top)
+     - +53.7 ps, +14.1 ps
+     - at least 0
+   * - SLVT, partition and top (spares apart)
+     - 3.2%, 1.5%
+     - 9.0%, 2.4%
+     - at most 32%
+   * - power, partition and top (workload at TT)
+     - 19.36 mW, 80.29 mW
+     - 21.94 mW, 90.94 mW
+     - 23.5 mW, 97.2 mW at 900 MHz
+   * - static IR drop, partition and top (worst rail)
+     - 0.143%, 1.343%
+     - 0.112%, 1.522%
+     - 1.0%, 2.0%
+   * - throughput, latency per pair at ``U = 16``
+     - 3.2 Gsym/s, 67 cycles
+     - 3.6004 Gsym/s, 67 cycles, spread 0
+     - 3.6 Gsym/s, 84 cycles
+   * - partition utilization at the floorplan
+     - 51.8%
+     - 51.9%
+     - 52%
+   * - synthesized cells, partition and top
+     - 19,967, 7,512
+     - 19,869, 7,497
+     -
+
+The figures at 900 MHz come from the second whole sign-off runs of each level (``make GRADE=900 signoff-lane`` and ``signoff-top`` with ``--record``, 18:11 to 18:39 UTC) on the build of commit 0f0ed8c. The partition's IR run is fed as at 800 MHz and its drop is lower than the 1.3 record's, although its power is higher. The cause was not traced.
+
+Not checked here
+----------------
+
+- The survivor macro's timing and power are estimates at both grades (typical-only view).
+- No run timed the partition with a larger derate on the macro.
+- The DRC of the grade's layouts was judged only on the windows of each sign-off run's own draw.

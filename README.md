@@ -60,7 +60,7 @@ Release 1.3 against 1.2, both from their record runs (1.2 at commit 87c1c99, 1.3
 | IR drop summed, VDD and VSS | 1.346%, 1.457% | 1.372%, 1.487% | at most 3% |
 | per-pin budgets | table of release 1.0 | derived from this run (`make pin-budgets`, Budgets) | |
 
-The top's SLVT share fell from 9.9% to 1.5%: the tree stage's setup repair had swapped threshold on paths that met timing, and it now repairs only failing paths (run record SLVT share of the top). The top's setup margin fell from +117.5 to +65.8 ps; the top was placed anew around its spare groups, and the paths were not compared with 1.2's. It stays above zero.
+The top's SLVT share fell from 9.9% to 1.5%: the tree stage's setup repair had swapped threshold on paths that met timing, and it now repairs only failing paths (run record SLVT share of the top). The top's setup margin fell from +117.5 to +65.8 ps. The 1.2 figure came from the same whole-spine sizing of the tree stage, which bought margin with SLVT on paths that had met. On like terms 1.3 is 13.9 ps better than 1.2, and the spare groups cost the worst paths nothing (run record Setup margin of the delivered top, release 1.2 against 1.3).
 
 Release 1.2 against 1.1, both from their record runs (1.1 at commit 9c73272):
 
