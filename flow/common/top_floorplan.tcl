@@ -95,6 +95,40 @@ proc fence_port_buffers {name box ports} {
     return [llength $ports]
 }
 
+# Moves the buffer of a port into the row of the strip beside its pin and holds it there (FIRM) until released.
+# Returns the buffer and its region.
+proc hold_buffer_at_pin {port strip_left strip_right} {
+    set block [ord::get_db_block]
+    set buffer [port_buffer $port]
+    set pin [[$block findBTerm $port] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {$pin_y < [$bounds yMin] || $pin_y >= [$bounds yMax]} {
+            continue
+        }
+        if {[$bounds xMin] > [ord::microns_to_dbu $strip_left] || [$bounds xMax] < [ord::microns_to_dbu $strip_right]} {
+            continue
+        }
+        set width [[$buffer getMaster] getWidth]
+        set west [expr {[$pin xMin] < [ord::microns_to_dbu $strip_right]}]
+        set x [expr {$west ? [ord::microns_to_dbu $strip_left] : [ord::microns_to_dbu $strip_right] - $width}]
+        set site [[$row getSite] getWidth]
+        set x [expr {[$bounds xMin] + (($x - [$bounds xMin]) / $site) * $site}]
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $x [$bounds yMin]
+        $buffer setPlacementStatus FIRM
+        # The placer's repair puts the buffers that it adds into their driver's region, which then holds only
+        # placed cells, and the placer stops on such a region. A held buffer leaves its region until released.
+        set region [$buffer getRegion]
+        if {$region ne "NULL"} {
+            $region removeInst $buffer
+        }
+        return [list $buffer $region]
+    }
+    error "no strip row beside the pin of $port"
+}
+
 # Puts a buffer of the given cell between an input port and all its loads.
 proc buffer_input_port {port_name master_name} {
     set block [ord::get_db_block]

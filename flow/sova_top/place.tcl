@@ -75,11 +75,29 @@ foreach {pattern count clock} $spare_units {
 place_spare_groups $spare_points $lane_halo {} $build_dir/spare_cells.txt
 source flow/sova_top/scan.tcl
 
+# PORT BUFFERS BY THEIR PINS
+# A sample bit's first gate also takes the sym reset, whose net runs the length of the spine. In the first
+# 900 MHz build the placer took that gate of rx3_frame to the north end and the port's buffer 44 um up its strip
+# after it, so the crossing ran over u_lane0. Each sample and soft-bit buffer is held in the strip row beside its
+# pin through the timing-driven placement, so its bit's logic stays in its own row.
+set held_buffers {}
+foreach port $rx_ports {
+    lappend held_buffers [hold_buffer_at_pin $port $core_left [expr {$core_left + $strip_width}]]
+}
+foreach port $dec_ports {
+    lappend held_buffers [hold_buffer_at_pin $port [expr {$core_right - $strip_width}] $core_right]
+}
+
 # TIMING-DRIVEN PLACEMENT
 # The placer can leave cells in a strip that only the port buffers may use. Legalizing first moves them to the
 # spine before the repair sees their wires, so the drivers of the crossings are sized for their full length.
 global_placement -timing_driven -density $place_density {*}$placement_options
 detailed_placement
+foreach held $held_buffers {
+    lassign $held buffer region
+    $buffer setPlacementStatus PLACED
+    $region addInst $buffer
+}
 estimate_parasitics -placement
 
 # REPAIR
