@@ -401,15 +401,23 @@ Not done
 - The shift mode is not timed in the flow. An ICG whose SE is held high passes no edge in OpenSTA, so shift is left to sign-off.
 - The macro has a typical view only, so every path through it is an estimate.
 
+
+Speed grades
+------------
+
+``make GRADE=900 <target>`` builds and checks the 900 MHz grade with the same scripts and constraints, in folders of its own (``build/synth_900``, ``build/sova_lane_900``, ``build/sova_top_900``, ``build/checks_900``, ``build/handoff_900``). The grade's periods are variables of the functional mode in ``signoff/sova_lane_900.toml`` and ``signoff/sova_top_900.toml`` (``SYM_PERIOD_NS`` and, at the top, ``FAB_PERIOD_NS``). Make reads them from there and passes them to every session, and sign-off passes them to the constraints. The two levels must give the same ``sym_clk`` period, or make stops. The constraints print the periods that they apply, and stop when ``GRADE`` is set without a period. The periods are part of every stage stamp, so a stage built at another period is built again. A build of the 800 MHz levels clears them, also inside a grade's make, where ``lane-800`` builds the 800 MHz partition that the grade's frozen check reads.
+
+The grade's top is synthesized from the copy with both ECO patches (``eco2-source``). ``make signoff`` runs ``signoff-grade`` for every grade after the 800 MHz levels: both levels to GDS, their sign-off runs, the hand-off views and the own checks, which at a grade also compare its abstracts with the 800 MHz hand-off's (``make abstracts-equal``). ``make path-groups PATH_LEVEL=<level> PATH_STAGE=<stage>`` reports the worst setup path of each group of paths in a stage, for either grade (run record 900 MHz grade).
+
 CI
 --
 
-``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs thirteen steps in two chains side by side, which hold the machine's 15 cores between them:
+``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs sixteen steps in two chains side by side, which hold the machine's 15 cores between them:
 
 - the mutant check at the top (``mutants-top``), on nine cores (``CI_MUTANT_CORES``)
-- the other twelve steps one after another, on six cores (``CI_CORES``)
+- the other fifteen steps one after another, on six cores (``CI_CORES``)
 
-The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, and last the bench of each level and of the ECO's top. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
+The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, the same two early runs of the 900 MHz grade (``early-lane-900`` and ``early-top-900``, each on its grade's own partition placement and top netlist, in a sign-off folder of its own), and last the bench of each level and of the ECO's top. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
 
 The bench and its coverage share one sign-off run at each level (``bench-top``, ``bench-lane``, ``--only lock,design,bench,coverage``). ``bench-eco1`` does the same for the ECO's configuration on the patched copy, which it makes first, so it judges the 1.1 RTL with the clear run. The run reads the design once and takes both checks side by side. Coverage is held at both levels, as in the whole runs, from RTL freeze on.
 

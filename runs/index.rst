@@ -366,6 +366,56 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not recorded
      - 0 (deck)
      - not listed, record check passed
+   * - grade-900-first
+     - 177f836
+     - ``sova_lane_900``, ``sova_top_900``
+     - GDS; whole sign-off of each: partition all checks but record, top FAIL (bench on ``fab_clk``, power, IR, goals, coverage and mutants on the snapshot start bench, levels)
+     - +37.2, +130.3
+     - 0
+     - +9.7, +12.3
+     - not recorded
+     - 0 (deck)
+     - 3,274.5, 1,263.3
+   * - grade-900-second
+     - 0f0ed8c
+     - ``sova_lane_900``, ``sova_top_900``
+     - GDS, SIGNOFF PASS at both with ``--record`` (working build), ``fab_clk`` at 2.222 ns
+     - +37.2, +53.7
+     - 0
+     - +9.7, +14.1
+     - not recorded
+     - 0 (deck)
+     - 3,274.5, 1,249.9
+   * - grade-900-own-checks
+     - 18df1c9
+     - 900 MHz grade
+     - own checks: 28 passed, 2 failed (crossing check on ``rx3_frame`` over ``u_lane0``, the slow-view case of the view check reading the 800 MHz view)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - port-buffers-held
+     - 904cf20
+     - ``sova_top``, ``sova_top_900`` and both ECOs
+     - GDS, flow's own timing; crossing check passes at both grades
+     - +99.4, +93.0 (flow, post-route ECO)
+     - 0
+     - +10.4, +14.2 at FF (flow)
+     - not recorded
+     - not run
+     - not listed
+   * - drc-windows-1.3-top-more
+     - 0709707
+     - ``sova_top_eco2``
+     - DRC only, seeds 5 to 14, ``--seed N -j 2`` each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged in every draw
+     - not listed
 
 Records of the runs that decided something:
 
@@ -382,4 +432,6 @@ Records of the runs that decided something:
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
 - ``slvt_top.rst``: the top's SLVT share by stage in 1.1 and 1.2, the tree stage's setup repair that raised it, and the setting that keeps that repair to failing paths
 - ``eco2.rst``: the metal-only ECO of release 1.3, its first trial, and the layers that its wires and vias take
+- ``grade_900.rst``: the 900 MHz grade's worst paths by group at both clocks, the set-up faults of its first runs and their fixes, SLVT and power
+- ``top_margin.rst``: the delivered top's setup margin of release 1.2 against 1.3, traced to the tree stage's repair
 - ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b and of the 1.3 record run, and the windows that no draw judged
