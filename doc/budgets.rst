@@ -21,6 +21,24 @@ Every partition pin is registered inside the partition, so each path across a pi
      - 750 ps
      - 0 ps
 
+The 900 MHz grade keeps the rule and scales the split with the period (Implementation plan, section 900 MHz grade). Of the 1,081 ps that a path has at 1.111 ns after the uncertainty, the spine keeps 60% of the period, 667 ps, and the partition 414 ps. The minimum delays stay 20 ps and 0 ps, and the grade's partition is held to them by its own sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 800 MHz, max
+     - 900 MHz, max
+     - min
+   * - ``smp_*``, ``cfg_*``, ``rst_n``, ``scan_in``
+     - 750 ps
+     - 667 ps
+     - 20 ps
+   * - ``det_*``, ``scan_out``
+     - 750 ps
+     - 667 ps
+     - 0 ps
+
 The top's sign-off times the partitions by their Liberty view, which leaves out the paths inside them and the way the two clock trees meet at the pins. ``make flat-timing`` closes that gap. It links the top's netlist with the partition's netlist in each of the four instances, reads each level's extracted parasitics (the partition's once per instance), and reports setup at SS and hold at SS and FF for both clocks in the functional and the shift mode. Any negative slack fails it. Until a level is routed it takes the placed netlist with wires estimated from the placement and ideal clocks, and says so.
 
 The table below gives what each side keeps of its share in the 1.3 record run (``make signoff SIGNOFF_ARGS=--record`` at commit 933b137, 09:16 to 11:15 UTC), in the functional mode, setup at SS and hold at FF. ``make pin-budgets PIN_BUDGETS_RUN=<build folder>`` derives it from that run's partition sign-off and view check (``checks/pin_budgets.py``); until release 1.3 the table was that of the second closing run of release 1.0 at commit 6cd12d8. In the 1.3 run the partition's worst input hold at FF is on ``cfg_tap1[7]`` (+13.7 ps) and its worst output setup at SS on ``scan_out[3]`` (+198.3 ps), and flat timing closed every path across the pins (section Results).
