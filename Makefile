@@ -646,7 +646,8 @@ eco2: eco1
 		&& $(call run_pnr,flow/sova_top/eco2.tcl,$(ECO2_DIR)/eco2.log) \
 		&& $(call run_pnr,flow/sova_top/eco2_route.tcl,$(ECO2_DIR)/eco2_route.log) \
 		&& python3 flow/common/splice_nets.py --base $(ECO2_DIR)/edit.def --routed $(ECO2_DIR)/routed.def \
-			--nets $(ECO2_DIR)/eco2_nets.txt --branches $(ECO2_DIR)/eco2_branches.txt --out $(ECO2_DIR)/spliced.def \
+			--nets $(ECO2_DIR)/eco2_nets.txt --branches $(ECO2_DIR)/eco2_branches.txt \
+			--joins $(ECO2_DIR)/eco2_joins.txt --out $(ECO2_DIR)/spliced.def \
 		&& $(call run_pnr,flow/sova_top/eco2_finish.tcl,$(ECO2_DIR)/eco2_finish.log))
 
 gds-eco2: eco2 gds-lane

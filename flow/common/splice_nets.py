@@ -23,12 +23,32 @@ def net_statements(lines):
     return statements
 
 
+def on_terminal(path, layer, box):
+    """True for a plain wire of the terminal's layer whose every point lies inside the terminal's box."""
+    words = path.split()
+    if not words or words[0] != layer:
+        return False
+    points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path)
+    rest = re.sub(r"\( \S+ \S+(?: \S+)? \)", "", " ".join(words[1:])).strip()
+    if rest or not points:
+        return False
+    x0, y0, x1, y1 = box
+    x = y = None
+    for word_x, word_y in points:
+        x = x if word_x == "*" else int(word_x)
+        y = y if word_y == "*" else int(word_y)
+        if x is None or y is None or not (x0 <= x <= x1 and y0 <= y <= y1):
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--branches", required=True)
+    parser.add_argument("--joins", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -49,8 +69,17 @@ def main():
             sys.exit(f"net {name} has no wiring in {arguments.routed}")
         replaced[base_nets[name][0]] = (base_nets[name][1], text)
 
-    # A branch's wiring goes after the last wire of its net, as further NEW paths of that net's wiring.
+    # A branch's wiring goes after the last wire of its net, as further NEW paths of that net's wiring. Wire that
+    # the router drew along its terminal segment is left out: that metal is the old wire's already, and the
+    # extractor's connectivity broke on such an overlap (a branch of net37 read as open), while a via or wire end
+    # that lands inside the segment joins it.
     branches = [line.split()[0] for line in open(arguments.branches).read().split("\n") if line.strip()]
+    terminals = {}
+    for line in open(arguments.joins).read().split("\n"):
+        if line.strip():
+            words = line.split()
+            terminals[words[0]] = (words[2], tuple(int(word) for word in words[3:7]))
+    dropped = 0
     for index, name in enumerate(branches):
         branch = f"eco2_branch_{index}"
         if name not in base_nets or branch not in routed_nets:
@@ -59,7 +88,12 @@ def main():
         wiring = " ".join(routed[first:last + 1])
         if "+ ROUTED" not in wiring:
             sys.exit(f"branch {branch} has no wiring in {arguments.routed}")
+        if branch not in terminals:
+            sys.exit(f"branch {branch} has no terminal in {arguments.joins}")
         paths = wiring[wiring.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";").strip()
+        kept = [path.strip() for path in paths.split(" NEW ") if not on_terminal(path.strip(), *terminals[branch])]
+        dropped += len(paths.split(" NEW ")) - len(kept)
+        paths = " NEW ".join(kept)
         first, last = base_nets[name]
         text = base[first:last + 1]
         if "+ ROUTED" not in " ".join(text) or not text[-1].rstrip().endswith(";"):
@@ -79,7 +113,8 @@ def main():
             out.append(base[index])
             index += 1
     open(arguments.out, "w").write("\n".join(out))
-    print(f"spliced the wiring of {len(names)} nets into {arguments.out}")
+    print(f"spliced the wiring of {len(names)} nets into {arguments.out}, leaving out {dropped} branch wires "
+          "that lay on their terminal segments")
 
 
 if __name__ == "__main__":

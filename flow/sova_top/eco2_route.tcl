@@ -106,6 +106,10 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+set handle [open $build_dir/eco2_joins.txt w]
+puts $handle [join $joins \n]
+close $handle
+
 # HELD WIRES
 set held 0
 foreach net [$block getNets] {
