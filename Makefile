@@ -904,9 +904,11 @@ pin-budgets: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(SLOW_MACRO_LIBS)
 # WORST PATHS BY GROUP
 # The worst setup path of each group at SS in one stage of a level (PATH_LEVEL sova_lane or sova_top, PATH_STAGE
 # place, cts or final), with its cell and wire delay, for the closing notes of a grade. A report, not a check.
+# PATH_MACRO_DERATE replaces the survivor memory's late derate of 1.10 for a trial.
 PATH_LEVEL  ?= sova_lane
 PATH_STAGE  ?= cts
-PATH_REPORT := $(CHECKS_DIR)/paths/$(PATH_LEVEL)_$(PATH_STAGE).txt
+PATH_MACRO_DERATE ?=
+PATH_REPORT := $(CHECKS_DIR)/paths/$(PATH_LEVEL)_$(PATH_STAGE)$(if $(PATH_MACRO_DERATE),_macro$(PATH_MACRO_DERATE)).txt
 
 .PHONY: path-groups
 
@@ -914,6 +916,7 @@ path-groups: private PNR_THREADS = 4
 path-groups: $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS)
 	@mkdir -p $(dir $(PATH_REPORT))
 	PATH_GROUPS_LEVEL=$(PATH_LEVEL) PATH_GROUPS_STAGE=$(PATH_STAGE) PATH_GROUPS_OUT=$(PATH_REPORT) \
+		PATH_GROUPS_MACRO_DERATE=$(PATH_MACRO_DERATE) \
 		$(call run_pnr,flow/common/path_groups.tcl,$(PATH_REPORT:.txt=.log))
 	cat $(PATH_REPORT)
 

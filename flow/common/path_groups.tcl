@@ -27,6 +27,17 @@ if {$stage in {place floorplan}} {
     }
 }
 
+# A trial on the survivor memory's typical-only view, which the constraints derate by 10%: its late delays
+# taken by another factor, such as the slow corner's ratio to typical in the kit's flops.
+set macro_derate ""
+if {[info exists ::env(PATH_GROUPS_MACRO_DERATE)]} {
+    set macro_derate $::env(PATH_GROUPS_MACRO_DERATE)
+}
+if {$macro_derate ne ""} {
+    set_timing_derate -cell_delay -late $macro_derate [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -cell_check -late $macro_derate [get_lib_cells */fakeregfile_128x64]
+}
+
 # GROUPS
 # Each group is named by where its paths end or start, in the order of the grade's closing notes.
 proc registers_of {pattern} {
@@ -39,6 +50,8 @@ if {$level eq "sova_lane"} {
         "BMU first-tap recurrence" [list -to [registers_of u_bmu.*]] \
         "memory read into the reliability update" [list -to [registers_of u_traceback.*]] \
         "memory write and row buffer" [list -to [registers_of u_survivor_mem.*]] \
+        "survivor macro reads" [list -from [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] \
+        "survivor macro inputs" [list -to [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *]] \
         "output stage" [list -to [registers_of u_output_stage.*]] \
         "input pins" [list -from [all_inputs -no_clocks]] \
         "output pins" [list -to [all_outputs]]]
@@ -78,7 +91,8 @@ proc split_delays {path_end} {
 }
 
 set handle [open $out_file w]
-puts $handle "$level at $stage, period [get_property [get_clocks sym_clk] period] ps, setup at SS"
+set derate_note [expr {$macro_derate eq "" ? "" : ", macro late derate $macro_derate"}]
+puts $handle "$level at $stage, period [get_property [get_clocks sym_clk] period] ps, setup at SS$derate_note"
 puts $handle [format "%-40s %9s %8s %8s %6s  %-40s %s" group slack_ps cell_ps wire_ps points startpoint endpoint]
 foreach {name arguments} $groups {
     if {[lsearch -exact $arguments {}] >= 0} {
