@@ -339,7 +339,7 @@ The grade's plan (Implementation plan, section 900 MHz grade) was read before th
      - The plan gives the memory read into the reliability update +52 ps, but that is the partition's worst path, no record holds the read path's own slack, and paths through the survivor macro rest on its typical-only view.
      - medium
      - The plan marks these paths as estimates. The read path's slack is reported by group at every stage.
-     - ``make path-groups``: +102.4 ps at 1.25 ns and +85.1 ps at 1.111 ns in the routed partitions' own timing. A run with a larger derate on the macro was not made.
+     - ``make path-groups``: +102.4 ps at 1.25 ns and +85.1 ps at 1.111 ns in the routed partitions' own timing. The macros' own paths end and start at registers beside them, and with the macro's late derate raised from 1.10 to 1.5 the routed 900 MHz partition keeps +684.6 ps on its reads and +562.9 ps at its inputs (``PATH_MACRO_DERATE=1.5``, run record 900 MHz grade). Hold with a larger early derate was not run.
    * - G5
      - The plan lets repair use SLVT "where a path needs it", but the partition's setup repairs run without the option that limits them to failing paths, whose last pass at the 1.2 top's tree stage moved 923 cells to another threshold for one endpoint 3.75 ps short.
      - medium

@@ -193,9 +193,39 @@ SLVT share and power
 
 The figures at 900 MHz come from the second whole sign-off runs of each level (``make GRADE=900 signoff-lane`` and ``signoff-top`` with ``--record``, 18:11 to 18:39 UTC) on the build of commit 0f0ed8c. The partition's IR run is fed as at 800 MHz and its drop is lower than the 1.3 record's, although its power is higher. The cause was not traced.
 
+Larger derate on the survivor macro
+-----------------------------------
+
+The macro's view is typical only, and the constraints derate its delays by 10% at every corner. In the kit's Liberty the flops' clock-to-output at SS is 1.43 to 1.52 times that at TT (``DFFHQNx1``, inner table points), so we timed the routed partitions of both grades with the macro's late cell delays and checks taken by 1.5 instead (``make path-groups PATH_STAGE=final PATH_MACRO_DERATE=1.5``, with ``GRADE=900`` for the grade), on the working build of commit 8bbc4f8. Read data are registered beside the macros, so their paths are short and the worst paths of every other group do not pass through a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, setup at SS
+     - 800 MHz, 1.10
+     - 800 MHz, 1.5
+     - 900 MHz, 1.10
+     - 900 MHz, 1.5
+   * - macro reads into the read registers
+     - +920.9 ps
+     - +833.7 ps
+     - +771.8 ps
+     - +684.6 ps
+   * - macro inputs (read address)
+     - +818.2 ps
+     - +793.2 ps
+     - +587.9 ps
+     - +562.9 ps
+   * - memory read into the reliability update (from the read registers)
+     - +102.4 ps
+     - +102.4 ps
+     - +85.1 ps
+     - +85.1 ps
+
+Hold into the macro with a larger early derate was not run.
+
 Not checked here
 ----------------
 
 - The survivor macro's timing and power are estimates at both grades (typical-only view).
-- No run timed the partition with a larger derate on the macro.
 - The DRC of the grade's layouts was judged only on the windows of each sign-off run's own draw.
