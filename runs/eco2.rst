@@ -166,3 +166,17 @@ Sign-off
 --------
 
 In the 1.3 record run (commit 933b137) and the release run (0709707), ``signoff run signoff/sova_top_eco2.toml`` gave SIGNOFF PASS: frozen 15 of 15 items (base layers, V4 to M9, ports, pins, pin order, outline), goals 10 of 10 with cells added, removed, resized and moved 0 and nets rerouted 23 (ceiling 30), power 80.286 mW (goal 86.4 mW), setup +65.8 ps at SS, hold +9.6 ps at FF, IR 1.343%, equivalence and RTL checks, the bench and the bus error flag bench (``runs/sova_top_eco2_signoff.txt``).
+
+Branch landings in release 1.4
+------------------------------
+
+Release 1.4 places the top again (its port buffers are held beside their pins, run record 900 MHz grade), so the ECO meets another routed top. It chose the same ten spares and changed 23 nets, three of them by a branch onto a net that keeps its wire (``hwdata[3]``'s buffered net ``net37``, the ``CONTROL`` write decode and the low index term). In the first 1.4 record attempt, at commit 8558f4d, the ECO's sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 1 of 9418 loaded nets have no or partial parasitics (unrouted or open?): net37
+
+The router had drawn ``net37``'s branch from ``spare_01_nand/B`` up to its terminal, an M4 segment of the old wire, and then along the segment, with one wire from the segment's west end to the landing via and one from that via to its east end. Both lie on metal that the old wire has already. The extraction of that DEF gave the net two separate resistor networks, one with the spare's pin (16 nodes) and one with the driver and the eight old loads (38 nodes). We extracted edited copies of the DEF in the open extractor: with the wire from the west end taken out the net was one network, and with both wires taken out it was one network as well, the via landing inside the segment.
+
+From commit 152b558 the splice (``flow/common/splice_nets.py``) leaves out every wire of a branch that lies wholly on its terminal segment, on the segment's layer, and the route step writes the terminals to ``eco2_joins.txt`` for it. The wires left out lie inside the old wire's shapes, so the metal is the same. In the working build the splice left out four such wires of the three branches, each of the three nets extracted as one network, and sign-off's parasitics, LVS, routing and frozen items of the ECO passed.
