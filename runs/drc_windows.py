@@ -10,7 +10,8 @@ stops the script with an error.
 
 usage: python3 runs/drc_windows.py --def build/sova_lane/final.def [--earlier MAP] DRAW_FOLDER...
 Each draw folder's name ends in _s<seed>. MAP is a map of earlier draws in the form that this script prints
-under "seed of the draw that first judged each window", for draws whose folders are no longer at hand.
+under "seed of the draw that first judged each window", for draws whose folders are no longer at hand. In MAP,
+'+' marks a window that an earlier draw judged whose seed is not known, and it is printed so.
 """
 import argparse
 import math
@@ -99,6 +100,9 @@ def read_map(path, columns, rows):
             seen_rows.add(row)
             for column, word in enumerate(words[1:]):
                 if word == ".":
+                    continue
+                if word == "+":
+                    first[(column, row)] = "+"
                     continue
                 if not word.isdigit():
                     raise Unreadable(f"{path}: bad map entry {word!r}")

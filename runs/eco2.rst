@@ -170,7 +170,7 @@ In the 1.3 record run (commit 933b137) and the release run (0709707), ``signoff 
 Branch landings in release 1.4
 ------------------------------
 
-Release 1.4 places the top again (its port buffers are held beside their pins, run record 900 MHz grade), so the ECO meets another routed top. It chose the same ten spares and changed 23 nets, three of them by a branch onto a net that keeps its wire (``hwdata[3]``'s buffered net ``net37``, the ``CONTROL`` write decode and the low index term). In the first 1.4 record attempt, at commit 8558f4d, the ECO's sign-off failed one check:
+Release 1.4 places the top again (its port buffers are held beside their pins, run record 900 MHz grade), so the ECO meets another routed top. It chose the same ten spares and changed 23 nets, three of them by a branch onto a net that keeps its wire (``hwdata[3]``'s buffered net ``net37``, the ``hreadyout`` level and the low index term). In the first 1.4 record attempt, at commit 8558f4d, the ECO's sign-off failed one check:
 
 .. code-block:: text
 
