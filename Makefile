@@ -161,7 +161,7 @@ equiv-lane: place-lane
 TOP_DIR           := build/sova_top$(GRADE_SUFFIX)
 # The top that is handed off and held to the own checks: the 1.3 ECO's, or the 1.1 ECO's or sova_top for the
 # releases before. A grade delivers its own top and partition.
-DELIVERED_TOP     ?= $(if $(GRADE),sova_top$(GRADE_SUFFIX),sova_top_eco2)
+DELIVERED_TOP     := $(if $(GRADE),sova_top$(GRADE_SUFFIX),sova_top_eco2)
 DELIVERED_LANE    := sova_lane$(GRADE_SUFFIX)
 DELIVERED_DIR     := build/$(DELIVERED_TOP)
 DELIVERED_GDS     := $(if $(filter sova_top$(GRADE_SUFFIX),$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
@@ -172,8 +172,8 @@ SPINE_RTL         := $(addprefix $(if $(GRADE),$(GRADE_SOURCE)/),$(SPINE_FILES))
 GRADE_SOURCE_STEP := $(if $(GRADE),eco2-source)
 TOP_LIST          := $(TOP_DIR)/synth/sova_top.f
 TOP_NETLIST       := $(TOP_DIR)/synth/sova_top.v
-LANE_ABSTRACT_LEF ?= $(LANE_DIR)/abstract/sova_lane.lef
-LANE_ABSTRACT_LIB ?= $(LANE_DIR)/abstract/sova_lane_SS.lib
+LANE_ABSTRACT_LEF := $(LANE_DIR)/abstract/sova_lane.lef
+LANE_ABSTRACT_LIB := $(LANE_DIR)/abstract/sova_lane_SS.lib
 export LANE_ABSTRACT_LEF LANE_ABSTRACT_LIB
 
 TOP_FLOW_LIB := flow/common/design.tcl flow/common/checks.tcl flow/common/spare_cells.tcl $(wildcard flow/common/top_*.tcl) \
