@@ -375,3 +375,70 @@ Not judged after 4 draws of the top, 227 of 450 windows:
    c27  r0 r1 r3 r14
    c28  r2 r3 r4 r5 r7 r11 r13
    c29  r2 r3 r4 r6 r8
+
+
+Further draws on the 1.3 delivered top
+--------------------------------------
+
+The top's draws went on from seed 5 on the second ECO top built from commit 0709707, the release commit of 1.3, in a folder of its own with its own build folder, since the record run's files were no longer at hand. Each draw was again ``signoff run signoff/sova_top_eco2.toml --only drc --seed N -j 2`` with its own output folder, at a lower priority beside the 1.4 runs. Seeds 5 to 16 ran on 22 December, 17 to 27 minutes each. Their folders were lost with the machine before their map was written, and what is left of them is the list of windows that none of seeds 1 to 16 had judged, taken when seed 16 had finished (42 windows). Seeds 17 to 40 ran on 22 and 23 December on a new build of the same commit (final DEF SHA-256 2d70f5cb...), 18 to 24 minutes each. Every drc item passed in every draw, and no marker was judged.
+
+The earlier map for seeds 17 to 40 is the map of seeds 1 to 4 above, with ``+`` in each window that seeds 5 to 16 judged first:
+
+.. code-block:: text
+
+   r14   1  2  2  +  +  +  +  +  2  +  +  2  4  +  1  1  2  .  +  2  +  1  +  .  +  1  +  +  1  1
+   r13   3  +  3  +  1  3  1  1  +  +  2  2  +  .  2  1  .  +  2  +  +  +  .  2  2  +  +  1  +  1
+   r12   +  +  4  4  +  3  1  4  +  +  +  .  2  1  1  1  +  1  +  3  +  2  +  2  +  3  1  2  3  4
+   r11   1  +  +  +  +  1  1  +  +  4  +  1  .  4  1  1  +  +  +  +  +  +  +  +  2  2  3  3  +  4
+   r10   4  3  +  1  .  3  1  .  +  3  +  +  +  1  1  1  +  +  1  .  2  2  +  2  2  2  3  4  4  1
+   r9    4  1  +  4  3  +  .  2  3  .  4  +  .  1  1  1  +  +  +  3  +  +  +  1  +  +  +  1  1  3
+   r8    1  4  1  3  +  +  4  +  +  3  +  +  1  1  1  1  2  4  .  +  .  2  4  +  +  2  +  1  4  +
+   r7    +  +  +  2  +  +  +  1  2  +  +  +  .  1  1  1  4  3  2  3  1  +  4  3  +  +  3  1  +  1
+   r6    3  +  2  +  +  +  3  3  +  4  1  4  +  .  1  1  +  1  .  4  3  3  .  4  +  +  1  2  2  +
+   r5    3  3  3  +  .  +  +  1  1  .  +  +  1  +  1  1  +  +  1  2  +  3  +  +  1  .  +  1  +  2
+   r4    +  +  4  .  2  +  +  4  .  .  4  +  +  .  1  1  +  +  +  2  +  4  1  +  +  2  +  4  +  .
+   r3    +  +  1  +  1  +  2  3  +  +  4  .  2  +  1  1  +  +  +  3  3  .  .  +  +  4  +  .  +  +
+   r2    +  .  1  .  .  .  3  +  +  1  +  .  4  +  1  1  3  3  .  4  +  1  +  4  +  +  +  4  +  +
+   r1    2  4  +  4  1  .  2  +  +  +  +  +  +  +  1  2  +  +  1  +  +  3  4  2  +  .  +  .  2  1
+   r0    1  2  3  2  2  +  .  +  +  1  +  +  1  2  1  1  2  4  1  +  +  +  +  +  1  4  2  .  2  1
+
+``sova_top_eco2`` of commit 0709707, seeds 1 to 40 (``python3 runs/drc_windows.py --def build/sova_top_eco2/final.def --earlier MAP DRAWS``; the earlier map's windows are counted once):
+
+.. code-block:: text
+
+   seed of the draw that first judged each window ('.' none):
+   r14   1  2  2  +  +  +  +  +  2  +  +  2  4  +  1  1  2 21  +  2  +  1  + 17  +  1  +  +  1  1
+   r13   3  +  3  +  1  3  1  1  +  +  2  2  + 18  2  1 17  +  2  +  +  + 21  2  2  +  +  1  +  1
+   r12   +  +  4  4  +  3  1  4  +  +  + 20  2  1  1  1  +  1  +  3  +  2  +  2  +  3  1  2  3  4
+   r11   1  +  +  +  +  1  1  +  +  4  +  1 17  4  1  1  +  +  +  +  +  +  +  +  2  2  3  3  +  4
+   r10   4  3  +  1 19  3  1 23  +  3  +  +  +  1  1  1  +  +  1 21  2  2  +  2  2  2  3  4  4  1
+   r9    4  1  +  4  3  + 32  2  3 19  4  + 35  1  1  1  +  +  +  3  +  +  +  1  +  +  +  1  1  3
+   r8    1  4  1  3  +  +  4  +  +  3  +  +  1  1  1  1  2  4 18  + 20  2  4  +  +  2  +  1  4  +
+   r7    +  +  +  2  +  +  +  1  2  +  +  + 25  1  1  1  4  3  2  3  1  +  4  3  +  +  3  1  +  1
+   r6    3  +  2  +  +  +  3  3  +  4  1  4  + 21  1  1  +  1 20  4  3  3 25  4  +  +  1  2  2  +
+   r5    3  3  3  + 17  +  +  1  1 19  +  +  1  +  1  1  +  +  1  2  +  3  +  +  1 18  +  1  +  2
+   r4    +  +  4 23  2  +  +  4 18 21  4  +  + 30  1  1  +  +  +  2  +  4  1  +  +  2  +  4  + 18
+   r3    +  +  1  +  1  +  2  3  +  +  4 18  2  +  1  1  +  +  +  3  3 24 18  +  +  4  + 19  +  +
+   r2    + 17  1 27 17 25  3  +  +  1  + 33  4  +  1  1  3  3 25  4  +  1  +  4  +  +  +  4  +  +
+   r1    2  4  +  4  1 23  2  +  +  +  +  +  +  +  1  2  +  +  1  +  +  3  4  2  + 21  + 31  2  1
+   r0    1  2  3  2  2  + 24  +  +  1  +  +  1  2  1  1  2  4  1  +  +  +  +  +  1  4  2 19  2  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   times each window was judged:
+   r14  10  2  7  8  3  6  5  6  6  4  5  1  4  4 18 17  6  3  5  5  5  3  3  8  7  3  5 10  5 14
+   r13   9  1  6  2  4  7  5  4  4  2  6  5  1  6 20 23  8  4  4  3  3  2  6  7  4  3  6  4  3  6
+   r12   5  4  6  2  5  7  4  5  6  3  2  2  5  5 25 25  3  3  3  4  3  5  5  3  5  7  2  4  3  4
+   r11   5  4  4  9  4  6  4  3  2  5  7  4  3  2 25 25  4  6  7  5  8  3  3  4  6  3  6  4  5  4
+   r10   5  4  3  4  2  2  4  5  6  2  5  2  5  6 25 25  3  5  4  4  5  2  6  7  2  6  3  2  5  6
+   r9   13  5  4  2  4  4  2  3  2  3  4  4  2  6 25 25  2  2  5  6  3  4  4  4  4  4  5  5  3  9
+   r8    8  4  4  4  2  3  6  9  3  6  4  4  8  2 25 25  2  5  5  2  4  4  5  3  3  3  4  4  7  9
+   r7    6  7  4  3  3  2  6  3  5  2  5  7  3  5 25 25  6  2  4  4  2  5  6  4  2  4  4  6  5 20
+   r6    8  5  5  6  5  5  5  4  4  5  2  5  4  3 25 25  6  5  2  2  7  1  4  6  6  3  2  7  2  8
+   r5    2  4  3  6  1  6  4  5  9  2  3  6  6  7 25 25  6  1  3  3  6  6  7  5  5  4  4  6  7  4
+   r4    8  5  5  4  4  5  6  4  3  5  4  5  5  2 25 25  2  5  5  5  5  3  5  7  2  1  3  5  3  4
+   r3    4  4  5  4  3  6  6  2  4  5  5  4  4  2 25 25  5  4  3  7  6  2  7  4  7  5  6  3  3  6
+   r2    8  5  4  5  5  3  4  3  5  4  4  2  7  6 25 25  3  2  1  6  4  4  3  4  5  3  5  7  4  6
+   r1    9  3  8  5  5  3  6  5  5  4  2  6  2  3  9 21  3  5  2  4  4  4  4  5  5  2  5  3  2  4
+   r0   13  3  4  3  2  1  3  4  3  4  5  5  4  3 10 17  3  6  2  3  4  2  1  5  3  4  5  2  8 16
+
+After 40 draws every one of the 450 windows of the 1.3 delivered top has been judged at least once. Seed 35 judged the last window, ``c12r9``. The draws judged windows, not the whole layout: a window's rules are read only within the cut that the deck takes of it.
