@@ -309,7 +309,7 @@ Worked and held: the group of 3.996 um (1.079 um2) and the 44 and 17 groups at 1
 900 MHz grade (release 1.4)
 ---------------------------
 
-The grade's plan (Implementation plan, section 900 MHz grade) was read before the grade's closure work, against the requirements, the rest of the plan, Interface, Budgets, Crossing plan, Partition flow, Detector algorithm, the RTL, the constraints and the run records of release 1.3. The reading recomputed every budget at 1.111 ns from the 1.3 record figures and worked the loops, the memory read, the crossing legs, the port paths, the clock gate enables, scan, hold and the crossing bounds through it. The build folders of the grade were not read. Cases that held are listed below the table. The last column gives the grade's working sign-off runs (run record 900 MHz grade).
+The grade's plan (Implementation plan, section 900 MHz grade) was read before the grade's closure work, against the requirements, the rest of the plan, Interface, Budgets, Crossing plan, Partition flow, Detector algorithm, the RTL, the constraints and the run records of release 1.3. The reading recomputed every budget at 1.111 ns from the 1.3 record figures and worked the loops, the memory read, the crossing legs, the port paths, the clock gate enables, scan, hold and the crossing bounds through it. The build folders of the grade were not read. Cases that held are listed below the table. The last column gives the grade's working runs (run record 900 MHz grade). The 1.4 record run at commit 3e62da2 passed every sign-off item and own check named there (Releases, section Release 1.4).
 
 .. list-table::
    :header-rows: 1

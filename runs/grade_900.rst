@@ -143,6 +143,10 @@ No path needed a fix of its own. The changes were to the grade's set-up, each fo
      - a new configuration has no recorded figures
      - the grade's runs use ``--record``
      - SIGNOFF PASS at both levels
+   * - third record attempt of release 1.4 (commit 152b558): SIGNOFF PASS at both grade levels, but 26 of the grade's 30 own checks (flat timing ``func SS setup sym_clk: WNS -52.3 ps``, the top's view check, the abstract check and its failing case)
+     - under ``make signoff`` the grade's make took the delivered top and the partition's views from the environment that the 800 MHz make had exported, so the grade's top was built on the 800 MHz partition's timing view and the checks read the 800 MHz top
+     - each make sets both from its own grade (commit 3e62da2)
+     - the fourth record attempt: 30 of 30 own checks, the grade's top built on its own partition's view
 
 Timing ``fab_clk`` at 2.222 ns made the top's synthesis take another netlist. Its LLR scaling leg came out at +46.4 ps in the flow's own timing, against +121.4 ps with ``fab_clk`` at 2.5 ns, with 845 against 751 ps of cells. Synthesis of that leg moves by this much between runs whose inputs differ in an unrelated clock, so its margin is not a property of the RTL.
 
@@ -155,28 +159,28 @@ SLVT share and power
    :header-rows: 1
 
    * - figure
-     - 800 MHz (1.3 record run)
-     - 900 MHz (working runs)
+     - 800 MHz
+     - 900 MHz
      - limit or goal
    * - partition setup (SS), hold
      - +52.2 ps, +10.0 ps
-     - +37.2 ps, +9.7 ps
+     - +37.2 ps, +10.4 ps
      - at least 0
    * - top setup (SS), hold
-     - +65.8 ps, +9.6 ps (delivered top)
-     - +53.7 ps, +14.1 ps
+     - +112.8 ps, +12.9 ps (delivered top)
+     - +99.1 ps, +13.8 ps
      - at least 0
    * - SLVT, partition and top (spares apart)
-     - 3.2%, 1.5%
-     - 9.0%, 2.4%
+     - 3.2%, 3.8%
+     - 9.0%, 3.4%
      - at most 32%
    * - power, partition and top (workload at TT)
-     - 19.36 mW, 80.29 mW
-     - 21.94 mW, 90.94 mW
+     - 19.364 mW, 80.292 mW
+     - 21.939 mW, 91.054 mW
      - 23.5 mW, 97.2 mW at 900 MHz
    * - static IR drop, partition and top (worst rail)
-     - 0.143%, 1.343%
-     - 0.112%, 1.522%
+     - 0.143%, 1.344%
+     - 0.112%, 1.523%
      - 1.0%, 2.0%
    * - throughput, latency per pair at ``U = 16``
      - 3.2 Gsym/s, 67 cycles
@@ -191,7 +195,7 @@ SLVT share and power
      - 19,869, 7,497
      -
 
-The figures at 900 MHz come from the second whole sign-off runs of each level (``make GRADE=900 signoff-lane`` and ``signoff-top`` with ``--record``, 18:11 to 18:39 UTC) on the build of commit 0f0ed8c. The partition's IR run is fed as at 800 MHz and its drop is lower than the 1.3 record's, although its power is higher. The cause was not traced.
+Both columns come from the 1.4 record run (``make signoff`` with ``--record`` at commit 3e62da2 from a clean clone, 23:21 to 01:03 UTC). The working runs of commit 0f0ed8c had given the partition +37.2 ps and +9.7 ps and, with the top placed before commit 904cf20, the top +53.7 ps and +14.1 ps, 2.4% SLVT and 90.94 mW. The partition's IR run is fed as at 800 MHz and its drop is lower than at 800 MHz, although its power is higher. The cause was not traced.
 
 Larger derate on the survivor macro
 -----------------------------------
