@@ -421,3 +421,106 @@ Not run in 1.3
 - Antenna rules: the kit's technology LEF has none.
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates.
 - CI was not part of these runs. It ran separately from a clean clone (README, section Closed and open).
+
+Release 1.4
+-----------
+
+Release 1.4 adds the 900 MHz grade (run record 900 MHz grade) beside the 800 MHz grade of release 1.3, whose top is placed again with its port buffers held beside their pins. Its delivered databases are ``build/sova_lane/final.*`` and ``build/sova_top_eco2/final.*`` at 800 MHz and ``build/sova_lane_900/final.*`` and ``build/sova_top_900/final.*`` at 900 MHz.
+
+Record run
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 3e62da2 with an empty build folder and an empty ``HOME``, from 23:20:57 to 01:02:54 UTC, beside DRC draws at a lower priority (run record DRC windows of release 1.3). It built the partition of release 1.1 for the 800 MHz partition's ``[frozen]`` check, rebuilt the 800 MHz partition, top, counter-clear ECO and metal-only ECO from the RTL to GDS, ran the whole sign-off of each, wrote their hand-off views and ran the 28 own checks, and then did the same for the 900 MHz partition and top with the grade's 30 own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+   30 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sova_lane``
+     - ``sova_top``
+     - ``sova_top_eco1``
+     - ``sova_top_eco2`` (delivered)
+     - ``sova_lane_900``
+     - ``sova_top_900``
+   * - setup WNS, functional, SS
+     - +52.2 ps
+     - +112.6 ps
+     - +112.5 ps
+     - +112.8 ps
+     - +37.2 ps
+     - +99.1 ps
+   * - hold WNS, functional, FF
+     - +10.0 ps
+     - +12.2 ps
+     - +8.6 ps
+     - +12.9 ps
+     - +10.4 ps
+     - +13.8 ps
+   * - setup WNS, shift, SS
+     - +8.76 ns
+     - +7.39 ns
+     - +7.39 ns
+     - +7.39 ns
+     - +8.88 ns
+     - +7.40 ns
+   * - static IR drop, worst rail
+     - 0.143% (VSS)
+     - 1.344%
+     - 1.344%
+     - 1.344%
+     - 0.112% (VSS)
+     - 1.523%
+   * - synthesized cells; placed cells with spares
+     - 19,967; 22,845
+     - 7,487; 8,847
+     - 7,502; 8,910
+     - 7,512; 8,910
+     - 19,869; 23,270
+     - 7,497; 8,870
+   * - cell area with spares
+     - 3,233.8 um2
+     - 1,270.2 um2
+     - 1,276.7 um2
+     - 1,276.7 um2
+     - 3,274.5 um2
+     - 1,290.7 um2
+   * - power (workload run)
+     - 19.364 mW
+     - 80.286 mW
+     - 80.291 mW
+     - 80.292 mW
+     - 21.939 mW
+     - 91.054 mW
+   * - ECO: cells added, nets rerouted
+     -
+     -
+     - 63, 137
+     - 0, 23
+     -
+     -
+   * - mutants caught, all, control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+
+The own checks of the 900 MHz grade, in short: flat timing in both modes (``sym_clk`` setup +35.9 ps at SS, hold +10.5 ps at FF; ``fab_clk`` +237.4 ps, +14.0 ps), view accuracy at both levels, scan shift of the partition's 4 chains and the top's 8 (15,859 flops), the four-state reset check, SLVT 9.0% of the partition's 22,820 cells and 3.4% of the top's 8,700 (spares apart), partition utilization at the floorplan 51.9%, IR sum 1.533% (VDD) and 1.634% (VSS), the crossing check, the counter saturation, snapshot start, bus error flag, partition and window benches, and the check that both abstracts equal the 800 MHz hand-off's, each with its failing case. The 800 MHz own checks gave the figures of the README's targets.
+
+Three attempts came before it:
+
+- At commit 904cf20 the first attempt was stopped at its start, because its clone stood where sign-off's lock check found no locked files and reported the lock as not applicable.
+- At commit 8558f4d the second attempt passed the sign-off of ``sova_lane`` (+52.2 ps, +10.0 ps), ``sova_top`` (+112.6 ps, +12.2 ps) and ``sova_top_eco1`` (+112.5 ps, +8.6 ps), the 28 own checks of the 800 MHz grade and the sign-off of ``sova_lane_900``. ``sova_top_eco2`` failed one check, parasitics, on ``net37``, a branch of the metal-only ECO that read as open (run record Bus error flag by a metal-only ECO, section Branch landings in release 1.4). The machine was replaced during the grade top's sign-off, and its figures were lost. Commit 152b558 fixed the splice.
+- At commit 152b558 the third attempt gave SIGNOFF PASS at all six configurations and passed the 28 own checks of the 800 MHz grade, but only 26 of the grade's 30. Under ``make signoff`` the grade's make had taken the delivered top and the partition's views from the environment that the 800 MHz make had set, so the grade's top was synthesized and placed on the 800 MHz partition's timing view, its hand-off tried to rebuild the counter-clear ECO on the 900 MHz top and stopped, and flat timing and the top's view check judged the 800 MHz top with the 900 MHz partition (``func SS setup sym_clk: WNS -52.3 ps``, a scan port 30.1 ps off in the view check, and the abstract check without its hand-off folder). Run alone, ``make GRADE=900`` had never inherited them. Commit 3e62da2 sets both in each make from its own grade, and the grade's top of the fourth attempt was built on its own partition's view. The 800 MHz figures of the third attempt equal those of the fourth.
