@@ -442,3 +442,113 @@ The earlier map for seeds 17 to 40 is the map of seeds 1 to 4 above, with ``+`` 
    r0   13  3  4  3  2  1  3  4  3  4  5  5  4  3 10 17  3  6  2  3  4  2  1  5  3  4  5  2  8 16
 
 After 40 draws every one of the 450 windows of the 1.3 delivered top has been judged at least once. Seed 35 judged the last window, ``c12r9``. The draws judged windows, not the whole layout: a window's rules are read only within the cut that the deck takes of it.
+
+
+Draws on the 900 MHz layouts of 1.4
+-----------------------------------
+
+The 900 MHz partition and top got eight draws each beside their sign-off runs' own draws, seeds 1 to 8 with ``--only drc --seed N -j 2``, at a lower priority beside the 1.4 runs. They ran on a build of ``make GRADE=900`` in a folder of its own whose final DEF files equal those of the 1.4 record run byte for byte (SHA-256 44055975... for the partition, 3ac47e9b... for the top). Each partition draw took 9 to 11 minutes and each top draw 19 to 22. Every drc item passed in every draw, and no marker was judged. The draws were stopped after seed 8 to leave the machine to the release run. 70 of the partition's 98 windows and 322 of the top's 450 were judged.
+
+``sova_top_900``, seeds 1 to 8:
+
+.. code-block:: text
+
+   seed of the draw that first judged each window ('.' none):
+   r14   5  2  2  .  7  .  .  6  2  .  8  2  4  .  1  1  2  .  .  2  5  1  6  .  .  1  6  6  1  .
+   r13   3  .  3  .  1  3  1  1  .  .  2  2  .  .  2  2  .  .  2  6  .  2  .  2  2  .  7  1  .  1
+   r12   7  7  4  4  7  3  1  4  6  .  5  .  2  1  1  1  7  1  .  3  .  2  5  2  5  3  1  2  3  4
+   r11   1  .  7  5  6  1  1  .  .  4  7  1  .  4  1  1  8  .  .  .  .  7  2  .  2  2  3  3  .  4
+   r10   4  3  .  1  .  3  1  .  7  3  .  6  .  1  1  1  .  1  1  .  2  2  7  2  2  2  3  4  4  1
+   r9    .  1  .  1  3  .  .  2  3  .  4  7  .  1  1  1  .  6  .  3  5  .  5  1  5  7  6  1  1  3
+   r8    1  4  1  3  5  .  4  5  .  3  .  .  1  1  1  1  2  4  .  .  .  2  4  .  5  2  5  1  4  2
+   r7    5  .  .  2  5  .  8  1  2  .  .  7  .  1  1  1  4  3  2  3  1  .  4  3  .  8  3  1  6  1
+   r6    3  6  2  .  5  5  3  3  .  4  1  4  .  .  1  1  .  1  .  4  3  3  .  4  .  6  1  2  2  7
+   r5    3  3  3  .  .  .  6  1  1  .  8  .  1  6  1  1  5  6  1  2  .  3  .  5  1  .  .  1  6  2
+   r4    1  5  4  .  2  8  5  4  .  .  4  .  5  .  1  1  1  6  6  2  5  4  1  8  7  2  .  4  7  3
+   r3    4  7  1  7  1  7  2  3  8  6  4  .  2  .  1  1  .  .  .  3  3  .  .  3  .  4  5  .  .  1
+   r2    3  .  1  .  .  .  3  5  8  1  .  .  4  5  1  1  3  3  .  4  .  1  .  4  .  .  8  4  .  .
+   r1    2  4  .  4  1  2  2  6  5  .  .  5  .  6  1  2  .  6  1  6  5  3  4  2  5  .  .  5  2  1
+   r0    2  2  3  2  2  6  .  .  .  1  5  6  1  2  .  1  2  4  1  8  5  .  .  5  1  4  2  .  2  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   times each window was judged:
+   r14   3  1  1  .  1  .  .  2  2  .  1  1  2  .  6  6  2  .  .  2  2  3  1  .  .  1  2  2  2  .
+   r13   2  .  1  .  1  2  2  2  .  .  1  2  .  .  6  7  .  .  2  1  .  2  .  4  1  .  1  2  .  1
+   r12   1  1  2  1  1  1  1  1  2  .  1  .  1  2  8  8  1  2  .  2  .  2  2  1  2  3  1  1  1  2
+   r11   2  .  1  2  1  1  3  .  .  2  1  3  .  1  8  8  1  .  .  .  .  2  2  .  2  3  2  1  .  3
+   r10   3  3  .  2  .  2  3  .  1  2  .  2  .  1  8  8  .  1  4  .  1  1  1  2  2  3  2  1  1  1
+   r9    .  1  .  2  3  .  .  3  4  .  1  2  .  1  8  8  .  1  .  1  1  .  1  1  1  1  1  2  1  3
+   r8    5  3  1  3  1  .  2  2  .  2  .  .  1  3  8  8  3  1  .  .  .  2  1  .  1  1  1  2  1  3
+   r7    1  .  .  2  1  .  1  3  2  .  .  1  .  1  8  8  1  1  2  2  3  .  2  2  .  1  1  2  1  3
+   r6    2  1  2  .  1  4  2  2  .  2  2  1  .  .  8  8  .  2  .  1  2  1  .  1  .  1  4  2  3  2
+   r5    2  1  3  .  .  .  1  2  2  .  1  .  3  1  8  8  1  1  1  2  .  2  .  1  4  .  .  1  1  3
+   r4    2  1  2  .  3  1  2  1  .  .  1  .  1  .  8  8  1  1  3  2  2  1  1  1  1  1  .  3  1  2
+   r3    1  1  3  1  5  2  4  2  1  1  1  .  1  .  8  8  .  .  .  1  3  .  .  2  .  1  2  .  .  1
+   r2    3  .  1  .  .  .  3  1  1  2  .  .  1  1  8  8  1  2  .  2  .  1  .  2  .  .  1  2  .  .
+   r1    3  2  .  2  1  1  3  1  1  .  .  1  .  1  4  2  .  1  3  1  2  2  2  5  2  .  .  1  3  4
+   r0    1  3  3  2  1  1  .  .  .  1  1  1  3  2  .  4  1  2  2  1  2  .  .  2  2  2  1  .  1  2
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   not judged: 128 of 450
+   c0   r9
+   c1   r2 r7 r11 r13
+   c2   r1 r7 r9 r10
+   c3   r2 r4 r5 r6 r13 r14
+   c4   r2 r5 r10
+   c5   r2 r5 r7 r8 r9 r14
+   c6   r0 r9 r14
+   c7   r0 r10 r11
+   c8   r0 r4 r6 r8 r11 r13
+   c9   r1 r4 r5 r7 r9 r12 r13 r14
+   c10  r1 r2 r7 r8 r10
+   c11  r2 r3 r4 r5 r8 r12
+   c12  r1 r6 r7 r9 r10 r11 r13
+   c13  r3 r4 r6 r13 r14
+   c14  r0
+   c16  r1 r3 r6 r9 r10 r13
+   c17  r3 r11 r13 r14
+   c18  r2 r3 r6 r8 r9 r11 r12 r14
+   c19  r8 r10 r11
+   c20  r2 r5 r8 r11 r12 r13
+   c21  r0 r3 r7 r9
+   c22  r0 r2 r3 r5 r6 r13
+   c23  r8 r11 r14
+   c24  r2 r3 r6 r7 r14
+   c25  r1 r2 r5 r13
+   c26  r1 r4 r5
+   c27  r0 r3
+   c28  r2 r3 r11 r13
+   c29  r2 r14
+
+``sova_lane_900``, seeds 1 to 8:
+
+.. code-block:: text
+
+   seed of the draw that first judged each window ('.' none):
+   r6    .  .  .  .  5  .  1  5  1  1  3  2  .  .
+   r5    .  .  .  .  5  .  1  1  1  1  2  2  3  .
+   r4    .  1  7  .  2  2  1  1  1  1  2  1  2  .
+   r3    .  1  1  .  2  .  1  1  1  3  1  2  3  5
+   r2    .  1  4  .  1  .  2  2  1  2  1  1  1  .
+   r1    .  4  .  4  7  1  1  1  1  1  3  3  1  .
+   r0    .  2  2  2  2  1  1  4  1  1  3  1  6  .
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+   times each window was judged:
+   r6    .  .  .  .  2  .  4  4  6  5  4  4  .  .
+   r5    .  .  .  .  1  .  5  7  6  6  7  4  1  .
+   r4    .  6  1  .  4  1  2  7  5  2  3  4  7  .
+   r3    .  4  2  .  5  .  4  4  5  2  6  3  3  3
+   r2    .  5  2  .  4  .  4  4  6  3  7  5  8  .
+   r1    .  1  .  1  2  2  7  7  6  6  3  5  5  .
+   r0    .  3  2  6  6  6  5  4  3  5  2  3  1  .
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13
+
+   not judged: 28 of 98
+   c0   r0 r1 r2 r3 r4 r5 r6
+   c1   r5 r6
+   c2   r1 r5 r6
+   c3   r2 r3 r4 r5 r6
+   c5   r2 r3 r5 r6
+   c12  r6
+   c13  r0 r1 r2 r4 r5 r6

@@ -232,4 +232,4 @@ Not checked here
 ----------------
 
 - The survivor macro's timing and power are estimates at both grades (typical-only view).
-- The DRC of the grade's layouts was judged only on the windows of each sign-off run's own draw.
+- The DRC of the grade's layouts was judged on the windows of each sign-off run's own draw and of eight further draws of each level, 70 of the partition's 98 windows and 322 of the top's 450 (run record DRC windows of release 1.3).
