@@ -3,14 +3,14 @@ Integration notes
 
 The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
 
-Both levels are signed off. The block delivered from release 1.3 is the top of its second ECO, ``sova_top_eco2`` (``build/sova_top_eco2/final.*``). Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]`` and ``CONTROL[3]`` the block behaves as in 1.2. On the bench's workload the delivered top takes 80.286 mW, against 79.96 mW in 1.2.
+Both levels are signed off in both speed grades. The block delivered from release 1.4 at 800 MHz is the top of its second ECO, ``sova_top_eco2`` (``build/sova_top_eco2/final.*``), and at 900 MHz the top ``sova_top_900`` (``build/sova_top_900/final.*``), on the same outline and pins (section Speed grades). The 800 MHz top is that of release 1.3, placed again with each sample and soft-bit port buffer held beside its pin. Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]`` and ``CONTROL[3]`` the block behaves as in 1.2. On the bench's workload the delivered 800 MHz top takes 80.292 mW, against 80.286 mW in 1.3 and 79.96 mW in 1.2.
 
-In the 1.3 record run (make signoff with ``--record`` at commit 933b137, 09:16 to 11:15 UTC) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top, and all 28 own checks passed. The release run (make signoff with ``--release`` at commit 0709707, 12:07 to 14:05 UTC) passed the same and gave the same setup, hold and power. Commit 0709707 differs from 933b137 only in run records, so both runs built from the same inputs, and the delivered layouts are those that make signoff builds at 0709707. Figures below come from the 1.3 record run unless they name another run, and the 1.2 figures beside them from the 1.2 record run (commit 87c1c99).
+In the 1.4 record run (make signoff with ``--record`` at commit 3e62da2, 23:21 to 01:03 UTC) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top of the 800 MHz grade and for the partition and top of the 900 MHz grade, and every own check passed at both grades. The release run (make signoff with ``--release`` at commit 9f8b014, 01:24 to 02:53 UTC) passed the same and gave the same setup, hold and power. Figures below come from the 1.4 record run unless they name another run, and the 1.3 figures beside them from the 1.3 record run (commit 933b137).
 
 Outline and pins
 ----------------
 
-The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.3 record run, the same as in 1.1 and 1.2. The ECO of 1.3 changed no port, pin, pin order or outline of the counter-clear top, as sign-off's frozen check found. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
+The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.68 um by 67.50 um, as placed and signed off in the 1.4 record run, the same as in 1.1 to 1.3 and at both grades. The ECO of 1.3 changed no port, pin, pin order or outline of the counter-clear top, as sign-off's frozen check found. The run record Outline at RTL freeze derives the partition's outline. Signal pins are short bars at the die edge, on M4 along the west and east edges and on M5 along the north and south edges. The abstract gives the exact place of each.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The outline is 293.328 um by 144.720 um (42,450.4 um2) and the partition's 130.6
      - 17
      - M5
 
-The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol (sign-off's bench check in the 1.3 record run).
+The sample and soft-bit pins of pairs 0 and 1 spread over the north row of partitions and those of pairs 2 and 3 over the south row, each row's pins in pair and bit order from south to north, so each pair enters and leaves beside its own row. ``sym_clk`` and ``fab_clk`` sit side by side near the middle of the north end. A slot takes 71 ``sym_clk`` cycles from the ``rx<p>`` pins to the ``dec<p>`` pins at the built window ``U = 20``, the same for every pair and symbol at both grades (sign-off's bench check in the 1.4 record run).
 
 Clocks
 ------
@@ -62,7 +62,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
 
-Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The view check of the 1.3 record run passed at both levels, but the delays that it read were not recorded. In the 1.2 record run they were, without derates, 362.6 ps at SS and 179.2 ps at FF for ``sym_clk`` and 156.5 ps and 79.2 ps for ``fab_clk``. The top has since been placed and its trees built again around the spare groups, so the chip must take the delays from the 1.3 views.
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The delays of the 1.4 views are given in section Speed grades for each grade. The top has been placed again in 1.4, so the delays of the 1.3 views no longer hold.
 
 Resets
 ------
@@ -157,31 +157,26 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` 
 
    * - chain
      - clock
-     - flops, 1.2
-     - at ``scan_out``, 1.2
-     - flops and polarity, 1.3
+     - flops
+     - at ``scan_out``
    * - 0
      - ``fab_clk``
-     - 568
-     - upright
-     - not recorded
-   * - 1, 2
-     - ``sym_clk``
-     - 2,652 each
-     - upright
-     - not recorded
-   * - 3 to 6
-     - ``sym_clk``
-     - 1,958 each
-     - upright
-     - not recorded
-   * - 7
-     - ``sym_clk``
-     - 1,957
+     - 571
      - inverted
-     - not recorded
+   * - 1
+     - ``sym_clk``
+     - 2,688
+     - upright
+   * - 2
+     - ``sym_clk``
+     - 2,687
+     - inverted
+   * - 3 to 7
+     - ``sym_clk``
+     - 1,984 each
+     - upright
 
-In the 1.3 record run ``make scan-shift`` shifted the partition's 4 chains and the top's 8 on the routed netlists and passed, but the lengths and polarities that it found were not recorded. The 1.2 figures come from the same check in the 1.2 record run, which shifted 15,661 flops through all eight chains. They do not hold for 1.3. The spare flops now sit in the chains, each in a chain of its own clock (section Spare cells), and both levels were placed and stitched again. The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and can change with a new layout. The chip's test program must therefore take lengths and polarities from the delivered netlist. Chains 1 to 7 pass through the partitions' own chains, which Top-level floorplan, section Scan, lists. In the 1.3 record run sign-off timed the shift mode at SS with +7.38 ns of setup slack at the delivered top and +8.76 ns in the partition. The records give no hold figure for the shift mode alone.
+The table gives the delivered 800 MHz top of the 1.4 record run, where ``make scan-shift`` shifted all eight chains (15,866 flops) on the routed netlists, and the partition's 4 chains (896, 896, 896 and 895 flops). The scan flops have only an inverted output, so the polarity of a chain follows from its stitching and changes with a new layout. The 900 MHz top has chains of its own, so the chip's test program must take lengths and polarities from the netlist of the grade that it places. Chains 1 to 7 pass through the partitions' own chains, which Top-level floorplan, section Scan, lists. Sign-off timed the shift mode at SS with +7.39 ns of setup slack at the delivered top and +8.76 ns in the partition. The records give no hold figure for the shift mode alone.
 
 Power
 -----
@@ -232,18 +227,18 @@ The specification allows 3% of static drop per rail. We share it as 1.0% inside 
      - power (TT, workload)
    * - ``sova_lane``
      - 1.0%
-     - 0.104%, 0.143% (0.084%, 0.120% in 1.2)
-     - 19.364 mW (19.27 mW)
+     - 0.104%, 0.143% (0.104%, 0.143% in 1.3)
+     - 19.364 mW (19.364 mW)
    * - ``sova_top``
      - 2.0%
-     - 1.268%, 1.343% (1.262%, 1.337%)
-     - 80.286 mW, each partition counted with the 19.36 mW of its own run (79.96 mW)
+     - 1.270%, 1.344% (1.268%, 1.343%)
+     - 80.292 mW, each partition counted with the 19.36 mW of its own run (80.286 mW)
    * - sum per rail
      - 3.0%
-     - 1.372%, 1.487% (1.346%, 1.457%)
+     - 1.373%, 1.487% (1.372%, 1.487%)
      -
 
-The level figures come from the sign-off runs of the partition and the delivered top in the 1.3 record run, and the sums from ``make ir-sum`` on their reports in the same run.
+The level figures come from the sign-off runs of the 800 MHz partition and delivered top in the 1.4 record run, and the sums from ``make ir-sum`` on their reports in the same run. The 900 MHz figures are in section Speed grades.
 
 Keep-outs
 ---------
@@ -276,7 +271,7 @@ From release 1.3 both levels hold spare cells in their base layers, so that a la
      - 18.3 um2
      - three by the ``fab_clk`` flops of the register block, two by the sym sides of the crossings, and one by each pair's counters, input station and output station
 
-The spares are named ``spare_<group>_<cell>`` in the netlists. An unused spare has every input on a tie of its group and its output open. The bus error flag uses ten of them at the top, six of group 1 and four of group 5 (run record Bus error flag by a metal-only ECO). Every spare flop is clocked by the clock of the logic around it and sits in a scan chain of that clock, so a fix that uses one keeps full scan. A chip-level check of the netlist will see the unused spares as cells with tied inputs and open outputs. Sign-off's cell count and area include them, and so do the areas of the 1.3 record run (3,233.8 um2 in the partition with 50.7 um2 of spares, 1,256.9 um2 at the delivered top with 18.3 um2).
+The spares are named ``spare_<group>_<cell>`` in the netlists. An unused spare has every input on a tie of its group and its output open. The bus error flag uses ten of them at the top, six of group 1 and four of group 5 (run record Bus error flag by a metal-only ECO). Every spare flop is clocked by the clock of the logic around it and sits in a scan chain of that clock, so a fix that uses one keeps full scan. A chip-level check of the netlist will see the unused spares as cells with tied inputs and open outputs. Sign-off's cell count and area include them, and so do the areas of the 1.4 record run (3,233.8 um2 in the partition with 50.7 um2 of spares, 1,276.7 um2 at the delivered top with 18.3 um2).
 
 Budgets and crossings inside the block
 --------------------------------------
@@ -285,12 +280,12 @@ The chip does not need these to place the block, but they tie the block's figure
 
 - The split of each ``sym_clk`` path across a partition pin (750 ps in the spine, 470 ps in the partition) is derived in Partition flow, section Port budgets, and held as described in Budgets, section Timing at the partition pins.
 - The latency, IR, cell and threshold-voltage shares are in Budgets, sections Latency, Static IR drop and Cells and threshold voltages.
-- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. Some crossing bits run their long leg beside their partition instead, in the channel or the edge strip of their row on M4 or M6, which the plan allows (Crossing plan, sections Regions and Results). The crossing check passed every row in the 1.3 record run, but the legs were last counted in the 1.2 record run, where 47 of the 152 bits ran beside their partition.
+- The sample and soft-bit buses cross the partner partition of their row on M6 with one station each in the spine, as Crossing plan, section Buses, gives. No bus passes through a partition. The plan also allows a long leg beside the partition, in the channel or the edge strip of its row on M4 or M6 (Crossing plan, sections Regions and Results). In the 1.4 record run the crossing check passed every row at both grades, and at 800 MHz all 152 crossing bits ran their long leg over their partition on M6, where 47 had run beside it in 1.2.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top, ``sova_top_eco2``. ``make signoff`` runs it after the sign-off runs of every configuration. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.3 record run it was written after all four sign-off runs had passed, and its time was not recorded.
+``make handoff`` builds both levels where needed and writes every view into ``build/handoff/``, with a ``SHA256SUMS`` of the folder. It holds the partition and the delivered top, ``sova_top_eco2``. ``make GRADE=900 handoff`` writes the 900 MHz partition and top into ``build/handoff_900/`` in the same way. ``make signoff`` runs both after the sign-off runs of each grade. The folder is filled under another name and renamed at the end, so a failed run leaves none. Nothing of it is committed. In the 1.4 record run both folders were written after their grade's sign-off runs had passed.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +340,7 @@ From release 1.4 the block comes in two speed grades on the same outline and pin
 The abstracts of the two grades are equal. Both levels' LEF files hold the same pins, shapes and obstructions, line for line once sorted. The partition's files are equal byte for byte, and the top's list the two supply pins at another place in the file. What differs is timing and power:
 
 - The timing views. Each grade's Liberty holds its own arcs, and its constraints (``sova_top_func.sdc``) its own periods. The 900 MHz grade times ``fab_clk`` at 2.222 ns, the period at which the testbench runs it, which is shorter than the 2.5 ns of the specification, so its ``fab_clk`` figures are conservative.
-- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the views of a working build at commit 0f0ed8c, without derates).
+- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the SS and FF views of the 1.4 record run, rising edge at an input slew of 20 ps, without derates).
 - The power and the IR drop, which rise with the clock (Budgets, section Static IR drop, and the README's targets of each grade).
 
 .. list-table::
@@ -358,26 +353,26 @@ The abstracts of the two grades are equal. Both levels' LEF files hold the same 
      - 900 MHz, FF
    * - ``sym_clk``, latest
      - 335.5 ps
-     - 195.7 ps
-     - 350.0 ps
-     - 209.4 ps
+     - 200.1 ps
+     - 362.4 ps
+     - 219.1 ps
    * - ``sym_clk``, earliest
-     - 283.0 ps
-     - 165.1 ps
-     - 309.3 ps
-     - 177.7 ps
+     - 287.5 ps
+     - 169.6 ps
+     - 324.1 ps
+     - 187.1 ps
    * - ``fab_clk``, latest
-     - 152.3 ps
-     - 86.1 ps
-     - 151.2 ps
-     - 85.5 ps
+     - 156.5 ps
+     - 90.1 ps
+     - 158.4 ps
+     - 92.7 ps
    * - ``fab_clk``, earliest
-     - 139.3 ps
-     - 79.0 ps
-     - 139.2 ps
-     - 79.0 ps
+     - 145.0 ps
+     - 83.7 ps
+     - 146.5 ps
+     - 85.8 ps
 
-The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 26 ps.
+The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 37 ps.
 
 What rests on estimates
 -----------------------
@@ -390,7 +385,7 @@ What rests on estimates
 What the checks did not cover
 -----------------------------
 
-- The DRC deck reads sampled windows of 10 um, not the whole die. In the 1.3 record run it read 90 of the delivered top's 450 windows and 36 of the partition's 98, and found no violation in either. Further draws, 40 of the partition and 4 of the delivered top, judged 84 of the 98 and 223 of the 450 windows with no marker (run record DRC windows of release 1.3). The other windows were never judged. Markers of the rules that stock blocks break too (19,374 in the partition and 71,179 at the delivered top in the record run) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
+- The DRC deck reads sampled windows of 10 um, not the whole die. In each sign-off run it reads 90 of the delivered top's 450 windows and 36 of the partition's 98, and in the 1.4 record run it found no violation at any level. Further draws, 40 of the partition and 40 of the delivered top, judged 84 of the 98 and all 450 windows with no marker (run record DRC windows of release 1.3). The other 14 windows of the partition were never judged. The layouts of 1.4 were judged on the draws of their sign-off runs, and the 900 MHz layouts on eight further draws each, which judged 70 of 98 and 322 of 450 windows (same record). Markers of the rules that stock blocks break too (19,374 in the partition and 70,705 at the delivered top in the 1.4 record run) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
 - The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
 - Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.
 - The bus error flag bench cannot see the ``hreadyout`` term of the flag's set condition, since a flag set by ``hresp`` alone also passes it (Top-level testbench).

@@ -409,7 +409,87 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
    * - drc-windows-1.3-top-more
      - 0709707
      - ``sova_top_eco2``
-     - DRC only, seeds 5 to 14, ``--seed N -j 2`` each
+     - the 1.3 delivered top rebuilt from its commit, DRC only (``--only drc --seed N -j 2``), seeds 5 to 40, all 450 windows judged after 40 draws
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged in every draw
+     - not listed
+   * - record-1.4-attempt-1
+     - 904cf20
+     - all six
+     - stopped at its start, lock not applicable in that clone
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - record-1.4-attempt-2
+     - 8558f4d
+     - all six
+     - SIGNOFF PASS at ``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_lane_900``; ``sova_top_eco2`` FAIL (parasitics on ``net37``); 800 MHz own checks 28 passed; machine replaced during ``sova_top_900``
+     - +52.2, +112.6, +112.5
+     - 0
+     - +10.0, +12.2, +8.6 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed
+   * - eco2-branch-splice
+     - 152b558
+     - ``sova_top_eco2``
+     - working build; sign-off parasitics, LVS, routing and frozen items only
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not listed
+   * - macro-derate-trial
+     - 8bbc4f8
+     - ``sova_lane``, ``sova_lane_900``
+     - worst paths by group on the routed partitions with the macro late derate at 1.5
+     - +684.6 and +562.9 at 900 MHz (macro reads, inputs)
+     - not read
+     - not run
+     - not applicable
+     - not run
+     - not listed
+   * - record-1.4-attempt-3
+     - 152b558
+     - all six
+     - GDS, SIGNOFF PASS at all six with ``--record``; own checks 28 passed at 800 MHz, 26 of 30 at 900 MHz (grade built on the 800 MHz partition view)
+     - +52.2, +112.6, +112.5, +112.8, +37.2, +99.1 (grade not kept)
+     - 0
+     - +10.0, +12.2, +8.6, +12.9 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed
+   * - record-1.4
+     - 3e62da2
+     - ``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``, ``sova_lane_900``, ``sova_top_900``
+     - GDS, SIGNOFF PASS at all six with ``--record``, hand-off views of both grades, own checks 28 and 30 passed
+     - +52.2, +112.6, +112.5, +112.8, +37.2, +99.1
+     - 0
+     - +10.0, +12.2, +8.6, +12.9, +10.4, +13.8 at FF
+     - not recorded
+     - 0 (deck)
+     - 3,233.8, 1,270.2, 1,276.7, 1,276.7, 3,274.5, 1,290.7 with the spare cells
+   * - release-1.4
+     - 9f8b014
+     - all six
+     - GDS, SIGNOFF PASS at all six with ``--release``, hand-off views of both grades, own checks 28 and 30 passed
+     - +52.2, +112.6, +112.5, +112.8, +37.2, +99.1
+     - 0
+     - +10.0, +12.2, +8.6, +12.9, +10.4, +13.8 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed, record check passed
+   * - drc-windows-1.4-grade
+     - 3e62da2 (layouts equal to the record run's)
+     - ``sova_lane_900``, ``sova_top_900``
+     - DRC only, seeds 1 to 8 of each, 70 of 98 and 322 of 450 windows judged
      - not run
      - not run
      - not run
@@ -426,12 +506,12 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0 to 1.3, and the two earlier record attempts of 1.3
+- ``release.rst``: the release runs of 1.0 to 1.4, and the earlier record attempts of 1.3 and 1.4
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
 - ``slvt_top.rst``: the top's SLVT share by stage in 1.1 and 1.2, the tree stage's setup repair that raised it, and the setting that keeps that repair to failing paths
-- ``eco2.rst``: the metal-only ECO of release 1.3, its first trial, and the layers that its wires and vias take
+- ``eco2.rst``: the metal-only ECO of release 1.3, its first trial, the layers that its wires and vias take, and the open branch of the first 1.4 record attempts
 - ``grade_900.rst``: the 900 MHz grade's worst paths by group at both clocks, the set-up faults of its first runs and their fixes, SLVT and power
 - ``top_margin.rst``: the delivered top's setup margin of release 1.2 against 1.3, traced to the tree stage's repair
-- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b and of the 1.3 record run, and the windows that no draw judged
+- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b, of the 1.3 record run and of the 1.3 commit, and of the 900 MHz layouts of 1.4, and the windows that no draw judged

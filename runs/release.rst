@@ -524,3 +524,29 @@ Three attempts came before it:
 - At commit 904cf20 the first attempt was stopped at its start, because its clone stood where sign-off's lock check found no locked files and reported the lock as not applicable.
 - At commit 8558f4d the second attempt passed the sign-off of ``sova_lane`` (+52.2 ps, +10.0 ps), ``sova_top`` (+112.6 ps, +12.2 ps) and ``sova_top_eco1`` (+112.5 ps, +8.6 ps), the 28 own checks of the 800 MHz grade and the sign-off of ``sova_lane_900``. ``sova_top_eco2`` failed one check, parasitics, on ``net37``, a branch of the metal-only ECO that read as open (run record Bus error flag by a metal-only ECO, section Branch landings in release 1.4). The machine was replaced during the grade top's sign-off, and its figures were lost. Commit 152b558 fixed the splice.
 - At commit 152b558 the third attempt gave SIGNOFF PASS at all six configurations and passed the 28 own checks of the 800 MHz grade, but only 26 of the grade's 30. Under ``make signoff`` the grade's make had taken the delivered top and the partition's views from the environment that the 800 MHz make had set, so the grade's top was synthesized and placed on the 800 MHz partition's timing view, its hand-off tried to rebuild the counter-clear ECO on the 900 MHz top and stopped, and flat timing and the top's view check judged the 800 MHz top with the 900 MHz partition (``func SS setup sym_clk: WNS -52.3 ps``, a scan port 30.1 ps off in the view check, and the abstract check without its hand-off folder). Run alone, ``make GRADE=900`` had never inherited them. Commit 3e62da2 sets both in each make from its own grade, and the grade's top of the fourth attempt was built on its own partition's view. The 800 MHz figures of the third attempt equal those of the fourth.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of commit 9f8b014, which holds the record run's ``signoff.csv`` and differs from 3e62da2 only in run records, with an empty build folder and an empty ``HOME``, from 01:24:17 to 02:52:43 UTC, beside CI and DRC draws at a lower priority. It rebuilt everything as the record run did, ran the whole sign-off of the six configurations with the release bars, wrote the hand-off views of both grades and ran the own checks of both.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+   30 passed, 0 failed
+
+Lock, goals and the record check passed at every configuration, and setup, hold and power equalled the record run's at each.
+
+Not run in 1.4
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows in each sign-off run. Eight further draws of each 900 MHz level judged 70 of 98 and 322 of 450 windows; the 1.4 layouts of the 800 MHz grade got no draw beyond their sign-off runs' (run record DRC windows of release 1.3).
+- Antenna rules: the kit's technology LEF has none.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates at both grades.
+- CI ran separately from a clean clone of 55befc5, beside the release run (Partition flow, section CI, run H).
