@@ -51,31 +51,40 @@ define staged
 	fi
 endef
 
-# SPEED GRADES
-# GRADE=900 builds the 900 MHz grade with the same scripts and constraints, in folders of its own. Each level's
-# functional sym_clk period is a variable of the grade's sign-off configuration, which the flow reads from there,
-# and both levels must give the same one. The top's configuration also gives fab_clk's. The grade implements the function of release 1.3, so its top is
-# synthesized from the copy with both ECO patches (eco2-source).
+# SPEED GRADES AND OUTLINES
+# GRADE=900 builds the 900 MHz grade and OUTLINE=compact the compact outline at 800 MHz, each with the same
+# scripts and constraints, in folders of their own. Each level's functional sym_clk period is a variable of the
+# grade's sign-off configuration, which the flow reads from there, and both levels must give the same one. The
+# top's configuration also gives fab_clk's. The partition's outline is a setting of its flow (OUTLINE in
+# flow/sova_lane/setup.tcl), and the top derives its own from the partition's abstract. Both variants implement
+# the function of release 1.3, so their top is synthesized from the copy with both ECO patches (eco2-source).
 GRADE        ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-GRADE_SOURCE := build/sova_top_eco2/source
-GRADE_LANE_DESIGN := build/sova_lane$(GRADE_SUFFIX)/sova_lane.json
-GRADE_TOP_DESIGN  := build/sova_top$(GRADE_SUFFIX)/sova_top.json
+OUTLINE      ?=
+ifneq ($(GRADE),)
+ifneq ($(OUTLINE),)
+$(error GRADE and OUTLINE select one variant each, not both)
+endif
+endif
+VARIANT        := $(GRADE)$(OUTLINE)
+VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+VARIANT_SOURCE := build/sova_top_eco2/source
+VARIANT_LANE_DESIGN := build/sova_lane$(VARIANT_SUFFIX)/sova_lane.json
+VARIANT_TOP_DESIGN  := build/sova_top$(VARIANT_SUFFIX)/sova_top.json
 # The benches of the project's own checks run at the grade's period.
 GRADE_PLUSARGS     = $(if $(GRADE),+period_ns=$(SYM_PERIOD_NS))
-export GRADE
+export GRADE OUTLINE VARIANT
 
 # mode_variable CONFIGURATION,NAME: the variable of the configuration's functional mode
 mode_variable = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; 	print(next(mode["vars"][sys.argv[2]] for mode in modes if mode["name"] == "func"))' $(1) $(2))
 
 ifneq ($(GRADE),)
-LANE_PERIOD_NS := $(call mode_variable,signoff/sova_lane$(GRADE_SUFFIX).toml,SYM_PERIOD_NS)
-TOP_PERIOD_NS  := $(call mode_variable,signoff/sova_top$(GRADE_SUFFIX).toml,SYM_PERIOD_NS)
+LANE_PERIOD_NS := $(call mode_variable,signoff/sova_lane$(VARIANT_SUFFIX).toml,SYM_PERIOD_NS)
+TOP_PERIOD_NS  := $(call mode_variable,signoff/sova_top$(VARIANT_SUFFIX).toml,SYM_PERIOD_NS)
 ifneq ($(LANE_PERIOD_NS),$(TOP_PERIOD_NS))
 $(error grade $(GRADE): the partition's period '$(LANE_PERIOD_NS)' and the top's '$(TOP_PERIOD_NS)' differ)
 endif
 export SYM_PERIOD_NS := $(LANE_PERIOD_NS)
-export FAB_PERIOD_NS := $(call mode_variable,signoff/sova_top$(GRADE_SUFFIX).toml,FAB_PERIOD_NS)
+export FAB_PERIOD_NS := $(call mode_variable,signoff/sova_top$(VARIANT_SUFFIX).toml,FAB_PERIOD_NS)
 else
 # A build of the 800 MHz levels, also from inside a grade's make, must not inherit the grade's periods.
 export SYM_PERIOD_NS :=
@@ -85,8 +94,8 @@ endif
 # SOURCES
 # The RTL file lists are those of the design descriptions, written one a line for the tools.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-SYNTH_DIR := build/synth$(GRADE_SUFFIX)
-LANE_DIR  := build/sova_lane$(GRADE_SUFFIX)
+SYNTH_DIR := build/synth$(VARIANT_SUFFIX)
+LANE_DIR  := build/sova_lane$(VARIANT_SUFFIX)
 LANE_RTL  := $(call design_files,designs/sova_lane.json)
 LANE_LIST := $(SYNTH_DIR)/sova_lane.f
 FLOW_LIB  := flow/common/design.tcl flow/common/floorplan.tcl flow/common/checks.tcl flow/common/spare_cells.tcl
@@ -96,7 +105,7 @@ $(LANE_LIST): designs/sova_lane.json
 	printf '%s\n' $(LANE_RTL) > $@
 
 .PHONY: libs lane synth-lane floorplan-lane place-lane abstract-lane equiv-lane check-floorplan check-floorplan-bad \
-	check-stage-bad
+	check-floorplan-compact check-floorplan-outline-bad check-stage-bad
 
 lane: place-lane abstract-lane
 
@@ -138,6 +147,24 @@ check-floorplan-bad: place-lane
 	for check in macros keep_outs pins pin_edges; do grep -q "^CHECK $$check .*FAIL" $(LANE_DIR)/floorplan_bad.log; done
 	echo "floorplan check failed on the broken floorplan as it should"
 
+# The check and its broken case on the compact placement.
+check-floorplan-compact:
+	$(MAKE) --no-print-directory GRADE= OUTLINE=compact check-floorplan check-floorplan-bad
+
+# The compact outline's setting against the released placement, whose core it must fail, and every other item
+# must pass.
+check-floorplan-outline-bad:
+	$(MAKE) --no-print-directory GRADE= OUTLINE= place-lane
+	$(MAKE) --no-print-directory GRADE= OUTLINE=compact place-lane
+	OUTLINE=compact VARIANT=compact FLOORPLAN_DEF=build/sova_lane/place.def \
+		$(call run_view_status,checks/floorplan_check.tcl,build/sova_lane_compact/floorplan_outline_bad.log) \
+		&& { echo "the compact floorplan check passed the released outline"; exit 1; } || true
+	grep -E '^CHECK|^FAIL' build/sova_lane_compact/floorplan_outline_bad.log
+	grep -q '^CHECK outline .*FAIL.*compact outline: core 126.36 x 63.18 um (setting 116.64 x 54.00)' \
+		build/sova_lane_compact/floorplan_outline_bad.log
+	[ $$(grep -c '^CHECK .*FAIL' build/sova_lane_compact/floorplan_outline_bad.log) -eq 1 ]
+	echo "the compact floorplan check failed on the released outline as it should"
+
 # The placement stage's own checks on a broken copy of the placed partition. Each of them must fail.
 check-stage-bad: place-lane
 	$(call run_pnr_status,tests/cases/stage_checks_bad.tcl,$(LANE_DIR)/stage_checks_bad.log) \
@@ -158,18 +185,18 @@ equiv-lane: place-lane
 # The top is synthesized with the partition as a black box from its slow timing view, and floorplanned and
 # placed around four copies of the partition's abstract. Both views can be pointed at a provisional pair on
 # the command line until the partition has been placed.
-TOP_DIR           := build/sova_top$(GRADE_SUFFIX)
+TOP_DIR           := build/sova_top$(VARIANT_SUFFIX)
 # The top that is handed off and held to the own checks: the 1.3 ECO's, or the 1.1 ECO's or sova_top for the
 # releases before. A grade delivers its own top and partition.
-DELIVERED_TOP     := $(if $(GRADE),sova_top$(GRADE_SUFFIX),sova_top_eco2)
-DELIVERED_LANE    := sova_lane$(GRADE_SUFFIX)
+DELIVERED_TOP     := $(if $(VARIANT),sova_top$(VARIANT_SUFFIX),sova_top_eco2)
+DELIVERED_LANE    := sova_lane$(VARIANT_SUFFIX)
 DELIVERED_DIR     := build/$(DELIVERED_TOP)
-DELIVERED_GDS     := $(if $(filter sova_top$(GRADE_SUFFIX),$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
+DELIVERED_GDS     := $(if $(filter sova_top$(VARIANT_SUFFIX),$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
 export DELIVERED_TOP DELIVERED_LANE
 TOP_RTL           := $(call design_files,designs/sova_top.json)
 SPINE_FILES       := $(filter-out $(LANE_RTL),$(TOP_RTL))
-SPINE_RTL         := $(addprefix $(if $(GRADE),$(GRADE_SOURCE)/),$(SPINE_FILES))
-GRADE_SOURCE_STEP := $(if $(GRADE),eco2-source)
+SPINE_RTL         := $(addprefix $(if $(VARIANT),$(VARIANT_SOURCE)/),$(SPINE_FILES))
+VARIANT_SOURCE_STEP := $(if $(VARIANT),eco2-source)
 TOP_LIST          := $(TOP_DIR)/synth/sova_top.f
 TOP_NETLIST       := $(TOP_DIR)/synth/sova_top.v
 LANE_ABSTRACT_LEF := $(LANE_DIR)/abstract/sova_lane.lef
@@ -184,7 +211,7 @@ TOP_SETUP    := flow/sova_top/setup.tcl $(TOP_FLOW_LIB) sdc/sova_top.sdc $(PNR_O
 
 top: place-top
 
-$(TOP_LIST): designs/sova_top.json designs/sova_lane.json $(GRADE_SOURCE_STEP)
+$(TOP_LIST): designs/sova_top.json designs/sova_lane.json $(VARIANT_SOURCE_STEP)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(SPINE_RTL) > $@
 
@@ -218,7 +245,7 @@ MODEL_DIR     := build/model
 RUN_DIR       := build/signoff
 
 .PHONY: model-check vectors-check bench-top bench-lane bench-eco1 mutants-top early-lane early-top early-lane-900 \
-	early-top-900 ci
+	early-top-900 early-lane-compact early-top-compact ci
 
 # The model's own tests and the reliability bound against the per-loser reference.
 model-check:
@@ -249,24 +276,28 @@ mutants-top:
 	$(SIGNOFF) run signoff/sova_top.toml --only mutants -j $(SIGNOFF_CORES) --out $(RUN_DIR)/mutants_top
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist, of the 800 MHz
-# build or of the grade that GRADE names.
-early-lane: place-lane $(if $(GRADE),$(GRADE_LANE_DESIGN))
-	$(SIGNOFF) run signoff/sova_lane$(GRADE_SUFFIX).toml --early $(LANE_DIR)/place.def -j $(SIGNOFF_CORES) \
-		--out $(RUN_DIR)/early_lane$(GRADE_SUFFIX)
+# build or of the variant that GRADE or OUTLINE names.
+early-lane: place-lane $(if $(VARIANT),$(VARIANT_LANE_DESIGN))
+	$(SIGNOFF) run signoff/sova_lane$(VARIANT_SUFFIX).toml --early $(LANE_DIR)/place.def -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/early_lane$(VARIANT_SUFFIX)
 
-early-top: synth-top $(if $(GRADE),$(GRADE_TOP_DESIGN))
-	$(SIGNOFF) run signoff/sova_top$(GRADE_SUFFIX).toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) \
-		--out $(RUN_DIR)/early_top$(GRADE_SUFFIX)
+early-top: synth-top $(if $(VARIANT),$(VARIANT_TOP_DESIGN))
+	$(SIGNOFF) run signoff/sova_top$(VARIANT_SUFFIX).toml --early $(TOP_DIR)/synth.v -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/early_top$(VARIANT_SUFFIX)
 
 early-lane-900 early-top-900:
 	$(MAKE) --no-print-directory GRADE=900 $(@:-900=)
+
+early-lane-compact early-top-compact:
+	$(MAKE) --no-print-directory OUTLINE=compact $(@:-compact=)
 
 # CONTINUOUS INTEGRATION
 # The mutant check takes longest and runs beside the other steps, which follow one another. The two chains hold
 # 15 cores between them. The flow's own stages keep the thread counts that they pin, six at most.
 CI_DIR          := build/ci
-CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-stage-bad \
-	equiv-lane early-lane early-top early-lane-900 early-top-900 bench-top bench-lane bench-eco1 bench-eco2
+CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-floorplan-compact \
+	check-floorplan-outline-bad check-stage-bad equiv-lane early-lane early-top early-lane-900 early-top-900 \
+	early-lane-compact early-top-compact bench-top bench-lane bench-eco1 bench-eco2
 CI_CORES        ?= 6
 CI_MUTANT_CORES ?= 9
 
@@ -387,8 +418,11 @@ picture-lane: finish-lane
 # points, so the north row's u_lane0 feeds it.
 IR_FEED_INSTANCE ?= u_lane0
 
+# Each outline has its own file of points, which both grades share.
+LANE_SOURCES := signoff/sova_lane$(if $(OUTLINE),_$(OUTLINE))_sources.toml
+
 power-sources-lane: finish-lane place-top
-	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def signoff/sova_lane_common.toml \
+	python3 flow/sova_lane/ir_sources.py $(TOP_DIR)/place.def $(LANE_DIR)/final.def $(LANE_SOURCES) \
 		$(IR_FEED_INSTANCE)
 
 # The partition of release 1.1, built from the release commit's own files in a folder of its own. The partition's
@@ -405,24 +439,25 @@ lane-1.1:
 		&& $(MAKE) --no-print-directory -C $(LANE_1_1_DIR) finish-lane > $(LANE_1_1_DIR).log 2>&1 \
 		|| { tail -20 $(LANE_1_1_DIR).log; exit 1; })
 
-# A grade's partition keeps the ports, pins and outline of the 800 MHz partition of the same checkout, which its
-# sign-off compares with that partition's final layout. Its design description is that of the partition with the
-# grade's period, its bench on the copy with both patches.
-LANE_FROZEN_STEP  := $(if $(GRADE),lane-800 $(GRADE_LANE_DESIGN),lane-1.1)
+# A grade's partition keeps the ports, pins and outline of the 800 MHz partition of the same checkout, and the
+# compact partition its ports and pin order, which their sign-off compares with that partition's final layout.
+# The design description of either is that of the partition with the variant's period, its bench on the copy with
+# both patches.
+LANE_FROZEN_STEP  := $(if $(VARIANT),lane-released $(VARIANT_LANE_DESIGN),lane-1.1)
 
-.PHONY: lane-800 $(GRADE_LANE_DESIGN)
+.PHONY: lane-released $(VARIANT_LANE_DESIGN)
 
-lane-800:
-	$(MAKE) --no-print-directory GRADE= finish-lane
+lane-released:
+	$(MAKE) --no-print-directory GRADE= OUTLINE= finish-lane
 
-$(GRADE_LANE_DESIGN): eco2-source
+$(VARIANT_LANE_DESIGN): eco2-source
 	@mkdir -p $(dir $@)
-	python3 flow/common/patched_design.py designs/sova_lane.json $(GRADE_SOURCE) $@ --period $(SYM_PERIOD_NS)
+	python3 flow/common/patched_design.py designs/sova_lane.json $(VARIANT_SOURCE) $@ $(if $(SYM_PERIOD_NS),--period $(SYM_PERIOD_NS))
 
 # Only one whole sign-off runs on the machine at a time, so every run waits for the shared lock. SIGNOFF_ARGS
 # passes more options, such as --record after a change that moves the figures.
 signoff-lane: gds-lane views-lane $(LANE_FROZEN_STEP)
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane$(GRADE_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_lane$(VARIANT_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # PARTITION POWER ESTIMATE
@@ -516,17 +551,23 @@ gds-top: finish-top gds-lane
 			> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }; \
 		mv $(TOP_DIR)/final.gds.part $(TOP_DIR)/final.gds)
 
-# The levels check reads the partition's own run, which must come first. A grade's top is described as the copy
-# with both patches, at the grade's period.
-.PHONY: $(GRADE_TOP_DESIGN)
+# The levels check reads the partition's own run, which must come first. A variant's top is described as the copy
+# with both patches, at the variant's period, and its sign-off compares its ports and pins with the 800 MHz top of
+# the same checkout.
+TOP_FROZEN_STEP := $(if $(VARIANT),top-released)
 
-$(GRADE_TOP_DESIGN): eco2-source
+.PHONY: $(VARIANT_TOP_DESIGN) top-released
+
+top-released:
+	$(MAKE) --no-print-directory GRADE= OUTLINE= finish-top
+
+$(VARIANT_TOP_DESIGN): eco2-source
 	@mkdir -p $(dir $@)
-	python3 flow/common/patched_design.py $(GRADE_SOURCE)/designs/sova_top.json $(GRADE_SOURCE) $@ \
-		--period $(SYM_PERIOD_NS) --fab-period $(FAB_PERIOD_NS)
+	python3 flow/common/patched_design.py $(VARIANT_SOURCE)/designs/sova_top.json $(VARIANT_SOURCE) $@ \
+		$(if $(SYM_PERIOD_NS),--period $(SYM_PERIOD_NS) --fab-period $(FAB_PERIOD_NS))
 
-signoff-top: gds-top $(if $(GRADE),$(GRADE_TOP_DESIGN))
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top$(GRADE_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
+signoff-top: gds-top $(if $(VARIANT),$(VARIANT_TOP_DESIGN)) $(TOP_FROZEN_STEP)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top$(VARIANT_SUFFIX).toml -j 6 $(SIGNOFF_ARGS)
 
 # ===========================================================================
 # RELEASE 1.1: COUNTER CLEAR BY ECO
@@ -673,23 +714,25 @@ signoff-eco2: gds-eco2 synth-eco2
 # Both levels and the ECOs from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
 # delivered top, then the project's own checks, and the same for each speed grade. Every part runs, and the target
 # fails if any part did.
-GRADES := 900
+GRADES   := 900
+OUTLINES := compact
 
-.PHONY: signoff signoff-grade
+.PHONY: signoff signoff-variant
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory GRADE= signoff-lane || status=1; \
-	$(MAKE) --no-print-directory GRADE= signoff-top || status=1; \
-	$(MAKE) --no-print-directory GRADE= signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory GRADE= signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory GRADE= handoff || status=1; \
-	$(MAKE) --no-print-directory GRADE= own-checks || status=1; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; done; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-lane || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-top || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= handoff || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= own-checks || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade OUTLINE= signoff-variant || status=1; done; \
+	for outline in $(OUTLINES); do $(MAKE) --no-print-directory GRADE= OUTLINE=$$outline signoff-variant || status=1; done; \
 	exit $$status
 
-# One speed grade: both levels to GDS, their sign-off runs, hand-off views and own checks.
-signoff-grade:
-	@[ -n "$(GRADE)" ] || { echo "signoff-grade needs GRADE"; exit 1; }
+# One speed grade or outline: both levels to GDS, their sign-off runs, hand-off views and own checks.
+signoff-variant:
+	@[ -n "$(VARIANT)" ] || { echo "signoff-variant needs GRADE or OUTLINE"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-lane || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
@@ -703,7 +746,7 @@ signoff-grade:
 # Every view that chip integration takes, of the delivered top and of the partition, in one folder. The kit's
 # extraction rules hold a single model, so each level's parasitics are copied once for each corner that sign-off
 # times. The constraints are written out by the timer from those that sign-off reads, so that they stand alone.
-HANDOFF_DIR     := build/handoff$(GRADE_SUFFIX)
+HANDOFF_DIR     := build/handoff$(VARIANT_SUFFIX)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_SDC     := flow/common/handoff_sdc.tcl
@@ -767,7 +810,7 @@ handoff: gds-lane views-lane $(DELIVERED_GDS) views-top sdc-lane sdc-top
 # ===========================================================================
 # What sign-off does not measure. Each check prints a PASS or FAIL line per item and fails on anything it
 # cannot read. Each has a target CHECK-bad that passes only when the check fails on its case in tests/cases/.
-CHECKS_DIR := build/checks$(GRADE_SUFFIX)
+CHECKS_DIR := build/checks$(VARIANT_SUFFIX)
 
 $(CHECKS_DIR)/%: private PNR_THREADS = 1
 
@@ -986,13 +1029,15 @@ ir-sum-bad: | $(CHECKS_DIR)
 # TOP FLOORPLAN FIGURES
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
 
+# The partition's starting utilization is that of its outline's setting.
 top-floorplan-figures:
-	python3 checks/top_floorplan.py --top-def $(call level_layout,sova_top) \
+	start=$$(echo 'source flow/sova_lane/setup.tcl; puts $$start_utilization' | tclsh) \
+	&& python3 checks/top_floorplan.py --starting-utilization $$start --top-def $(call level_layout,sova_top) \
 		--lane-floorplan-def $(LANE_DIR)/floorplan.def --lane-def $(call level_layout,sova_lane) --lef $(LAYOUT_LEFS)
 
 # The case has a partition floorplan at 55%, a west channel of 12 um and overlapping east partitions.
 top-floorplan-figures-bad: | $(CHECKS_DIR)
-	python3 checks/top_floorplan.py --top-def tests/cases/top_floorplan/top.def \
+	python3 checks/top_floorplan.py --starting-utilization 52 --top-def tests/cases/top_floorplan/top.def \
 		--lane-floorplan-def tests/cases/top_floorplan/lane_floorplan.def \
 		--lane-def tests/cases/top_floorplan/lane_floorplan.def --lef tests/cases/top_floorplan/blocks.lef \
 		> $(CHECKS_DIR)/top_floorplan_bad.log && { cat $(CHECKS_DIR)/top_floorplan_bad.log; \

@@ -41,8 +41,8 @@ if {$tap_distance > $tap_rule} {
 check_result settings [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "layers $routing_layers, pins on $pin_layer"}]
 
 # OUTLINE AND UTILIZATION
-# Cells, taps and macros over the core, without the spare cells. The outline was set at 52% from the first synthesis, and scan, repair
-# and later RTL move it; the placement is held under 65%, above which legalization starts to cost timing.
+# Cells, taps and macros over the core, without the spare cells. The outline's setting gives the core and the
+# ceiling of the placed utilization, above which legalization starts to cost timing.
 set width [um [expr {[$core xMax] - [$core xMin]}]]
 set height [um [expr {[$core yMax] - [$core yMin]}]]
 set cell_area 0.0
@@ -57,9 +57,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * $cell_area / ($width * $height)}]
-set ok [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001 && $utilization <= 65}]
-check_result outline $ok [format "core %.2f x %.2f um, utilization %.1f%% without %.1f um2 of spare cells" $width $height \
-    $utilization $spare_area]
+set ok [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001 && $utilization <= $placed_utilization}]
+check_result outline $ok [format "%s outline: core %.2f x %.2f um (setting %.2f x %.2f), utilization %.1f%% without %.1f um2 of spare cells (at most %g%%)" \
+    $outline $width $height $core_width $core_height $utilization $spare_area $placed_utilization]
 
 # MACROS
 check_macros $macro_master $macro_orients

@@ -7,7 +7,6 @@ sys.path.insert(0, str(Path(__file__).parent))
 from layout_files import LayoutError, box_of, read_def, read_lef  # noqa: E402
 
 CHANNEL_LIMIT = 10.0                    # um between the two partitions of one side
-STARTING_UTILIZATION = 52.0             # percent of the partition core, at the floorplan
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -41,6 +40,8 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lane-master", default="sova_lane")
+    parser.add_argument("--starting-utilization", type=float, required=True,
+                        help="the partition outline's starting utilization in percent, at the floorplan")
     arguments = parser.parse_args()
     failures = 0
 
@@ -59,8 +60,9 @@ def main():
     # The floorplan holds the synthesized cells, taps and macros, which is where the starting figure applies.
     try:
         start, area, core = utilization(arguments.lane_floorplan_def, macros)
-        result(start <= STARTING_UTILIZATION, f"partition utilization at the floorplan: {start:.1f}% "
-               f"({area:.1f} of {core:.1f} um2, at most {STARTING_UTILIZATION:g}%), {arguments.lane_floorplan_def}")
+        limit = arguments.starting_utilization
+        result(start <= limit, f"partition utilization at the floorplan: {start:.1f}% "
+               f"({area:.1f} of {core:.1f} um2, at most {limit:g}%), {arguments.lane_floorplan_def}")
         now, area, core = utilization(arguments.lane_def, macros)
         print(f"NOTE partition utilization now: {now:.1f}% ({area:.1f} of {core:.1f} um2), {arguments.lane_def}")
     except (OSError, LayoutError) as error:

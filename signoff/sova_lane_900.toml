@@ -1,4 +1,4 @@
-include = ["signoff/sova_lane_900.limits.toml", "signoff/sova_lane_common.toml"]
+include = ["signoff/sova_lane_900.limits.toml", "signoff/sova_lane_common.toml", "signoff/sova_lane_sources.toml"]
 design = "build/sova_lane_900/sova_lane.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/sova_top.limits.toml", "signoff/sova_top_common.toml"]
+include = ["signoff/sova_top.limits.toml", "signoff/sova_top_common.toml", "signoff/sova_top_bumps.toml"]
 design = "designs/sova_top.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/sova_top_900.limits.toml", "signoff/sova_top_common.toml"]
+include = ["signoff/sova_top_900.limits.toml", "signoff/sova_top_common.toml", "signoff/sova_top_bumps.toml"]
 design = "build/sova_top_900/sova_top.json"
 patience = 3
 

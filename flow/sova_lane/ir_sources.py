@@ -157,13 +157,16 @@ def main():
         lines.append("]")
     lines.append(END)
 
-    with open(config) as handle:
-        text = handle.read()
+    try:
+        with open(config) as handle:
+            text = handle.read()
+    except FileNotFoundError:
+        text = ""
     block = "\n".join(lines)
     if BEGIN in text:
         text = re.sub(re.escape(BEGIN) + r".*?" + re.escape(END), lambda _: block, text, flags=re.S)
     else:
-        text = text.rstrip("\n") + "\n\n" + block + "\n"
+        text = (text.rstrip("\n") + "\n\n" if text.strip() else "") + block + "\n"
     with open(config, "w") as handle:
         handle.write(text)
 

@@ -1,18 +1,27 @@
 set design sova_lane
-# A speed grade builds in folders of its own from the same scripts and constraints.
-set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
-set build_dir build/sova_lane$grade_suffix
-set synth_netlist build/synth$grade_suffix/sova_lane.v
+# A speed grade or outline builds in folders of its own from the same scripts and constraints.
+set variant_suffix [expr {[info exists ::env(VARIANT)] && $::env(VARIANT) ne "" ? "_$::env(VARIANT)" : ""}]
+set build_dir build/sova_lane$variant_suffix
+set synth_netlist build/synth$variant_suffix/sova_lane.v
 set sdc_file sdc/sova_lane.sdc
 
 set threads 6
 
 # FLOORPLAN
-# Outline from the frozen RTL at 52% utilization of the floorplan (cells, scan flops, taps and macros), twice
-# as wide as tall, in whole sites and rows.
+# The released outline is sized from the frozen RTL at 52% utilization of the floorplan (cells, scan flops, taps
+# and macros), the compact one at the die area of the compact limits. Both are about twice as wide as tall, in
+# whole sites and rows. Each gives its core in um, its starting utilization and the ceiling of the placed
+# utilization in percent (Plan, section Compact outline).
 set site asap7sc7p5t
-set core_width 126.36
-set core_height 63.18
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "released"}]
+set outlines {
+    released {126.36 63.18 52 65}
+    compact  {116.64 54.00 66 70}
+}
+if {![dict exists $outlines $outline]} {
+    error "no outline $outline"
+}
+lassign [dict get $outlines $outline] core_width core_height start_utilization placed_utilization
 set core_margin 2.16                     ;# die edge to core, a multiple of the site, the row and the M4 pitch
 set routing_layers M2-M5
 set top_routing_layer M5

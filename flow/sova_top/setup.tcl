@@ -1,9 +1,9 @@
 set design sova_top
-# A speed grade builds in folders of its own from the same scripts and constraints.
-set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
-set build_dir build/sova_top$grade_suffix
+# A speed grade or outline builds in folders of its own from the same scripts and constraints.
+set variant_suffix [expr {[info exists ::env(VARIANT)] && $::env(VARIANT) ne "" ? "_$::env(VARIANT)" : ""}]
+set build_dir build/sova_top$variant_suffix
 set synth_netlist $build_dir/synth/sova_top.v
-set lane_build_dir build/sova_lane$grade_suffix
+set lane_build_dir build/sova_lane$variant_suffix
 set sdc_file sdc/sova_top.sdc
 # The partition's abstract and slow timing view, or a provisional pair before the partition is placed.
 set lane_lef $::env(LANE_ABSTRACT_LEF)
