@@ -945,21 +945,26 @@ pin-budgets: $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(SLOW_MACRO_LIBS)
 	python3 checks/pin_budgets.py --run $(PIN_BUDGETS_RUN) --inputs $(PIN_BUDGETS_DIR) | tee $(PIN_BUDGETS_DIR)/rows.txt
 
 # WORST PATHS BY GROUP
-# The worst setup path of each group at SS in one stage of a level (PATH_LEVEL sova_lane or sova_top, PATH_STAGE
-# place, cts or final), with its cell and wire delay, for the closing notes of a grade. A report, not a check.
-# PATH_MACRO_DERATE replaces the survivor memory's late derate of 1.10 for a trial.
+# The worst path of each group in one stage of a level (PATH_LEVEL sova_lane or sova_top, PATH_STAGE place, cts
+# or final), with its cell and wire delay, for the closing notes: setup at SS, or hold at FF with PATH_CHECK=hold.
+# A report, not a check. PATH_MACRO_DERATE replaces the survivor memory's late derate of 1.10 for a trial, and
+# PATH_MACRO_EARLY_DERATE its early derate of 0.90, with its hold checks taken by the inverse.
 PATH_LEVEL  ?= sova_lane
 PATH_STAGE  ?= cts
+PATH_CHECK  ?= setup
 PATH_MACRO_DERATE ?=
-PATH_REPORT := $(CHECKS_DIR)/paths/$(PATH_LEVEL)_$(PATH_STAGE)$(if $(PATH_MACRO_DERATE),_macro$(PATH_MACRO_DERATE)).txt
+PATH_MACRO_EARLY_DERATE ?=
+PATH_REPORT := $(CHECKS_DIR)/paths/$(PATH_LEVEL)_$(PATH_STAGE)$(if $(filter hold,$(PATH_CHECK)),_hold)$(if \
+	$(PATH_MACRO_DERATE),_macro$(PATH_MACRO_DERATE))$(if $(PATH_MACRO_EARLY_DERATE),_early$(PATH_MACRO_EARLY_DERATE)).txt
 
 .PHONY: path-groups
 
 path-groups: private PNR_THREADS = 4
-path-groups: $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS)
+path-groups: $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(SLOW_MACRO_LIBS)
 	@mkdir -p $(dir $(PATH_REPORT))
 	PATH_GROUPS_LEVEL=$(PATH_LEVEL) PATH_GROUPS_STAGE=$(PATH_STAGE) PATH_GROUPS_OUT=$(PATH_REPORT) \
-		PATH_GROUPS_MACRO_DERATE=$(PATH_MACRO_DERATE) \
+		PATH_GROUPS_CHECK=$(PATH_CHECK) PATH_GROUPS_MACRO_DERATE=$(PATH_MACRO_DERATE) \
+		PATH_GROUPS_MACRO_EARLY_DERATE=$(PATH_MACRO_EARLY_DERATE) \
 		$(call run_pnr,flow/common/path_groups.tcl,$(PATH_REPORT:.txt=.log))
 	cat $(PATH_REPORT)
 

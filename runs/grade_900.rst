@@ -226,7 +226,97 @@ The macro's view is typical only, and the constraints derate its delays by 10% a
      - +85.1 ps
      - +85.1 ps
 
-Hold into the macro with a larger early derate was not run.
+Hold with a larger early derate on the survivor macro
+-----------------------------------------------------
+
+The same typical view sets the macro's hold. At FF the constraints take its clock-to-output (218 ps in the view) by 0.90 and leave its hold check of 50 ps on every input as it is. ``make path-groups`` now also reports the worst hold path of each group at FF (``PATH_CHECK=hold``), with the fast corner's cell views, the macro's view and the level's extraction, and a row for the whole level. ``PATH_MACRO_EARLY_DERATE`` takes the macro's early cell delays by a factor and its hold checks by the inverse of that factor. We tried two factors:
+
+- 0.7 is the kit flops' ratio of FF to TT clock-to-output (0.69 to 0.73 for ``DFFHQNx1_ASAP7_75t_R``, 0.69 to 0.81 over the three drives and threshold voltages, inner table points).
+- 0.6 keeps the constraints' 10% on top of that ratio (0.7 times 0.90 is 0.63), so that the macro has twice the derate of the cells at FF as well.
+
+The hold check becomes 71.4 ps at 0.7 and 83.3 ps at 0.6. The kit gives no direct figure for it, because the flops' hold time for a falling D at FF is 0.53 to 1.28 times that at TT (same cells and points), so the inverse of the delay factor is a bound above the largest growth that the kit shows.
+
+The timer derates a check by the side of the data path that it closes. In a session on the routed 800 MHz partition ``-cell_check -early 1.5`` took the macro's hold check from 50.00 to 75.00 ps and left its setup check alone, while ``-cell_check -late 1.5`` took the setup check to 75.00 ps and left hold alone, so the trial uses ``-early`` for the check.
+
+We ran on the working build of the partitions at commit e73de9c. The compact partition was the first compact build, and its figures came out the same after the scan enable repair of its post-route ECO stage (run record Compact outline):
+
+.. code-block:: sh
+
+   make path-groups PATH_STAGE=final PATH_CHECK=hold
+   make path-groups PATH_STAGE=final PATH_CHECK=hold PATH_MACRO_EARLY_DERATE=0.7
+   make path-groups PATH_STAGE=final PATH_CHECK=hold PATH_MACRO_EARLY_DERATE=0.6
+
+The grade's runs add ``GRADE=900`` and write to ``build/checks_900/paths``, the compact ones add ``OUTLINE=compact`` and write to ``build/checks_compact/paths``. The setup report of the 800 MHz partition came out the same, line for line, as before the change. Slacks are in ps and are estimates, because they rest on the typical-only view of the macro.
+
+800 MHz partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, hold at FF
+     - 0.90 (constraints)
+     - 0.7, check 71.4 ps
+     - 0.6, check 83.3 ps
+   * - survivor macro reads
+     - +159.2
+     - +115.6
+     - +93.8
+   * - survivor macro inputs
+     - +14.0
+     - -7.4
+     - -19.3
+   * - whole partition
+     - +10.2
+     - -7.4
+     - -19.3
+
+900 MHz partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, hold at FF
+     - 0.90 (constraints)
+     - 0.7, check 71.4 ps
+     - 0.6, check 83.3 ps
+   * - survivor macro reads
+     - +166.8
+     - +123.2
+     - +101.4
+   * - survivor macro inputs
+     - +16.0
+     - -5.4
+     - -17.3
+   * - whole partition
+     - +10.1
+     - -5.4
+     - -17.3
+
+Compact partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, hold at FF
+     - 0.90 (constraints)
+     - 0.7, check 71.4 ps
+     - 0.6, check 83.3 ps
+   * - survivor macro reads
+     - +167.2
+     - +123.6
+     - +101.8
+   * - survivor macro inputs
+     - +21.5
+     - +0.0
+     - -11.9
+   * - whole partition
+     - +10.2
+     - +0.0
+     - -11.9
+
+No hold path out of a macro comes near zero. The read registers keep at least 93.8 ps at 0.6, because the macro's clock-to-output is large against a flop's hold. The early delay factor moves only these paths, and the inputs move with the hold check alone. At the constraints' derate the worst inputs keep 14.0, 16.0 and 21.5 ps, so the check could grow to 64.0, 66.0 and 71.5 ps (1.28, 1.32 and 1.43 times) before the first input of each partition fails. At 0.7 the 800 MHz and 900 MHz partitions miss by 7.4 and 5.4 ps and the compact one meets at +0.04 ps, and at 0.6 all three miss by 11.9 to 19.3 ps. The worst inputs are short register-to-pin paths beside the macros (``u_survivor_mem.g_macro[3].write_data[10]`` into ``wdata_in[10]`` at 800 MHz, ``u_survivor_mem.read_address[0]`` into ``raddr_in[0]`` of macro 0 at 900 MHz, ``u_survivor_mem.g_macro[3].write_enable`` into ``wen_in`` on the compact outline). The flow's hold repair aims at 10 ps over the 50 ps check, and these inputs keep 4 to 12 ps more than that. In a session of the timer on the same databases and derates, 164, 72 and 0 macro input pins fell below zero at 0.7, and 298, 304 and 209 at 0.6.
+
+These misses belong to the trial, not to sign-off, which times the macro with the constraints' derates. If a larger hold check on the macro were adopted, it would have to go into the constraints so that the flow's hold repair pads these inputs. That was not tried, and the top was not timed with the trial.
 
 Not checked here
 ----------------
