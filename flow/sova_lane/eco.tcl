@@ -39,8 +39,12 @@ set before [timing_figures {slow fast}]
 set snapshot [layout_snapshot]
 
 # REPAIR
+# Sign-off holds the scan enable's tree to the slew limit in both modes, where the case analysis on scan_en
+# leaves its nets constant and unchecked, so the electrical repair runs with the enable free.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 
