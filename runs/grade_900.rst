@@ -195,7 +195,7 @@ SLVT share and power
      - 19,869, 7,497
      -
 
-Both columns come from the 1.4 record run (``make signoff`` with ``--record`` at commit 3e62da2 from a clean clone, 23:21 to 01:03 UTC). The working runs of commit 0f0ed8c had given the partition +37.2 ps and +9.7 ps and, with the top placed before commit 904cf20, the top +53.7 ps and +14.1 ps, 2.4% SLVT and 90.94 mW. The partition's IR run is fed as at 800 MHz and its drop is lower than at 800 MHz, although its power is higher. The cause was not traced.
+Both columns come from the 1.4 record run (``make signoff`` with ``--record`` at commit 3e62da2 from a clean clone, 23:21 to 01:03 UTC). The working runs of commit 0f0ed8c had given the partition +37.2 ps and +9.7 ps and, with the top placed before commit 904cf20, the top +53.7 ps and +14.1 ps, 2.4% SLVT and 90.94 mW. The partition's IR run is fed as at 800 MHz and its worst drop is lower than at 800 MHz, although its power is higher. Each run takes its own grade's power, and the worst point depends on which clock buffers land beside the fourth macro (Power of the partition, section IR drop of the two grades (release 1.5)).
 
 Larger derate on the survivor macro
 -----------------------------------
