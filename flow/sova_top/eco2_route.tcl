@@ -49,7 +49,7 @@ proc hold_wire {net {left_out {}}} {
 # branch's terminal instead, so the router draws only the branch from the new pin to that segment and lands on
 # it. In this copy the segment's ends touch the old wire's vias, which reads as shorts between the branch and
 # its net that the layout does not have, since both are one net there.
-proc nearest_segment {net x y} {
+proc nearest_segment {net x y tracks} {
     set best ""
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
@@ -60,7 +60,7 @@ proc nearest_segment {net x y} {
         }
         set level [[$shape getTechLayer] getRoutingLevel]
         set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        if {$level < 2 || $level > $::eco2_top_level || $length < 10 * [[$shape getTechLayer] getPitch]} {
+        if {$level < 2 || $level > $::eco2_top_level || $length < $tracks * [[$shape getTechLayer] getPitch]} {
             continue
         }
         set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -71,10 +71,34 @@ proc nearest_segment {net x y} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        error "[$net getName] has no wire on the routing layers of the change"
+    return $best
+}
+
+# The longest piece of a net's wire on the change's layers, with its length last.
+proc longest_segment {net} {
+    set best ""
+    set best_length 0
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        if {$level >= 2 && $level <= $::eco2_top_level && $length > $best_length} {
+            set best [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $length]
+            set best_length $length
+        }
     }
     return $best
+}
+
+proc iterm_of {pin} {
+    set cut [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
+    return [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
 }
 
 set handle [open $build_dir/eco2_branches.txt]
@@ -83,16 +107,27 @@ set joins {}
 foreach line [split [string trim [read $handle]] \n] {
     lassign [split $line " "] name new_pin
     set net [$block findNet $name]
-    set cut [string last / $new_pin]
-    set iterm [[$block findInst [string range $new_pin 0 [expr {$cut - 1}]]] findITerm [string range $new_pin [expr {$cut + 1}] end]]
+    set iterm [iterm_of $new_pin]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    lassign [nearest_segment $net $pin_x $pin_y] layer x0 y0 x1 y1
+    set segment [nearest_segment $net $pin_x $pin_y 10]
+    if {$segment eq ""} {
+        # A net whose wire climbs above the change's layers beside its pins may have no such segment. Its branch
+        # then lands on its longest piece on those layers, however short.
+        set segment [longest_segment $net]
+        if {$segment eq ""} {
+            error "[$net getName] has no wire on the routing layers of the change"
+        }
+        puts "[$net getName] has no segment of ten tracks on the change's layers: its branch lands on one of\
+            [format %.3f [ord::dbu_to_microns [lindex $segment 5]]] um"
+        set segment [lrange $segment 0 4]
+    }
 
     set branch_net [odb::dbNet_create $block eco2_branch_$branch]
     $iterm disconnect
     $iterm connect $branch_net
+    lassign $segment layer x0 y0 x1 y1
     hold_wire $net [list $layer $x0 $y0 $x1 $y1]
     set terminal [list $x0 $y0 $x1 $y1]
     set tap [odb::dbBTerm_create $branch_net eco2_branch_${branch}_tap]
