@@ -88,6 +88,16 @@ foreach port $dec_ports {
     lappend held_buffers [hold_buffer_at_pin $port [expr {$core_right - $strip_width}] $core_right]
 }
 
+# STRIPS CLOSED
+# Blockages close both strips until the held buffers are back in their regions. With the regions empty the
+# placer took the strips as room for the spine, sized late paths of a loose spine to SLVT during placement and
+# left cells in the strips for the last legalization to move back.
+set strip_blockages {}
+foreach {left right} [list $core_left [expr {$core_left + $strip_width}] [expr {$core_right - $strip_width}] $core_right] {
+    lappend strip_blockages [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]]
+}
+
 # TIMING-DRIVEN PLACEMENT
 # The placer can leave cells in a strip that only the port buffers may use. Legalizing first moves them to the
 # spine before the repair sees their wires, so the drivers of the crossings are sized for their full length.
@@ -97,6 +107,9 @@ foreach held $held_buffers {
     lassign $held buffer region
     $buffer setPlacementStatus PLACED
     $region addInst $buffer
+}
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
 
