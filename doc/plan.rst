@@ -214,7 +214,7 @@ Compact outline
 
 The compact outline is area recovery on the delivered function of release 1.3 at 800 MHz: the same partition and top on a die 20% smaller, beside the released outline, which stays as it is. Like the 900 MHz grade it is a new full-mask build from the 1.0 sources with both patches (``make eco2-source``), with spare groups at both levels, and the same constraints and scripts build it. ``make OUTLINE=compact ...`` builds in ``build/sova_lane_compact`` and ``build/sova_top_compact``. The partition's outline is the only new setting. It stands in the partition's flow settings beside the released one, with its starting utilization and the ceiling of its placed utilization, and the top derives its own outline from the partition's abstract and the area of its own cells, as it does on the released outline. The limits are the 800 MHz limits of both levels with die areas of at most 7,057 um2 and 34,900 um2 and the power goals of release 1.2 (20.9 mW and 86.4 mW).
 
-The partition is sized from the floorplan of the frozen RTL, where cells, scan flops and taps take 3,015.7 um2 and the four macros 1,123.6 um2 (4,139.3 um2 in all). Its height is bounded from below by the macro row and its bus strips: 33.6 um of macro, two read bus strips of 6.48 um and two halos of 0.54 um need 47.64 um of core. The core margin stays 2.16 um, the core a whole number of rows and of site pairs.
+The specification's starting utilization of 52% is the released outline's. The compact limits fix the die at 7,057 um2 at most, which leaves a core of about 6,300 um2 inside the 2.16 um margins, so the frozen RTL starts at 65.7% there, and that figure, set at 66%, is the compact outline's own target. The partition is sized from the floorplan of the frozen RTL, where cells, scan flops and taps take 3,015.7 um2 and the four macros 1,123.6 um2 (4,139.3 um2 in all). Its height is bounded from below by the macro row and its bus strips: 33.6 um of macro and two read bus strips of 6.48 um need 46.56 um of core. The strips start at the macros' edges, so the halos of 0.54 um lie inside them. The core margin stays 2.16 um, the core a whole number of rows and of site pairs.
 
 .. list-table::
    :header-rows: 1
@@ -232,11 +232,11 @@ The partition is sized from the floorplan of the frozen RTL, where cells, scan f
      - 51.8%
      - 65.7%, set at 66%; placed utilization held to 70%
    * - rows above and below the strips on the macro half
-     - 8.31 um
-     - 3.72 um
+     - 8.31 um (30 rows)
+     - 3.72 um (13 rows)
    * - logic east of the macro row
-     - 71.86 um by 63.18 um
-     - 62.14 um by 54.00 um, 26% less
+     - 71.66 um by 63.18 um
+     - 61.94 um by 54.00 um, 26% less
    * - signal pins, 78 at 0.24 um on M4
      - east edge, centred on 67.50 um
      - east edge, centred on 58.32 um, same order
@@ -256,12 +256,12 @@ The partition is sized from the floorplan of the frozen RTL, where cells, scan f
      - 36 VDD and 30 VSS feed points
      - 36 VDD and 30 VSS, centred on the smaller die
 
-The macros keep their row of four on the west half, vertically centred, MY, R0, MY, R0 from the outer edge, with channels of 10.26 um, halos of 0.54 um and the read bus strips of 6.48 um, because the memory's register groups and the read bus are the same. The 4.8 points of height lost above and below the strips on the macro half take their rows, so the cells there move east. The logic east of the row loses about a quarter of its area, and the placer's minimum density becomes 0.70 (0.49 on the released outline), which is the placement density that the flow sets. The routing demand is the same netlist's, so the partition's M2 to M5 carry it on about 21% fewer tracks. Cells grow by about 6% through the tree and repair on the released outline (51.8% to 55.1%), so the compact partition should end near 70%.
+The macros keep their row of four on the west half, vertically centred, MY, R0, MY, R0 from the outer edge, with channels of 10.26 um, halos of 0.54 um and the read bus strips of 6.48 um, because the memory's register groups and the read bus are the same. The 4.59 um of height lost above and below the strips on the macro half take 17 of the 30 rows on each side, so the cells there move east. The logic east of the row loses about a quarter of its area. The macros, their channels and the strips keep their size, so the whole loss falls on the rows of the logic, which shrink by 31% (5,512 to 3,828 um2). The same cells fill those rows to about 73% after routing, against 50.7% on the released outline, and the routing demand of the same netlist falls on about 31% fewer tracks of M2 to M5 there. The placer's minimum density (placed cell area over free rows) becomes 0.675 at the first placement and about 0.70 at the end of the timing-driven placement, once the spare groups are fixed (0.489 and 0.504 on the released outline), so the placement density of 0.70 that the flow sets leaves almost no room. Cells grow by about 5% through the tree and repair on the released outline (51.8% at the floorplan to 54.5% routed, both without the spare cells), so the compact partition should end near 69%, and near 70% with its spare groups. Design review, section Compact outline (release 1.5), gives the cases behind these figures.
 
-The partition's pins keep their side, groups and order and move with the centre of the east edge. In the top each partition's corner snaps to 0.432 um in x and 2.16 um in y, so every pin stays on a top M4 track in both orientations. The top keeps its strips (4.32 um), halos (0.864 um), edge margins and spine rule: the spine is 50% utilized by its own cells or 17.28 um wide for its 90 north pins, whichever is wider. At the lower height the area rule gives 16.77 um, so the pin rule sets the spine at 17.28 um. The rows of a side stand 2.16 um apart, the nearest 2.16 um step above the partition height. The top's die, 33,721.1 um2, leaves 3.4% of its limit, about one partition grid step in each direction.
+The partition's pins keep their side, groups and order and move with the centre of the east edge. In the top each partition's corner snaps to 0.432 um in x and 2.16 um in y, so every pin stays on a top M4 track in both orientations. The top keeps its strips (4.32 um), halos (0.864 um), edge margins and spine rule: the spine is 50% utilized by its own cells or 17.28 um wide for its 90 north pins, whichever is wider. At the lower height the area rule gives 16.77 um, so the pin rule sets the spine at 17.28 um. The rows of a side stand 2.16 um apart, the nearest 2.16 um step above the partition height. The top's die, 33,721.1 um2, leaves 3.4% of its limit. That is room for a partition one grid step wider (0.432 um, a top of 33,827.5 um2) but not for one that is taller. A partition one row or one 2.16 um step taller moves the north row up by 2.16 um and the die's height to 127.44 um, 34,904.3 um2. The partition itself is 2.6 um2 under its own limit, less than one column of site pairs (6.3 um2).
 
-The power grid keeps its layers, widths and pitches: M1 and M2 rails, M5 straps of 0.12 um every 2.16 um, widened to 0.312 um over the macros, in the partition, and M5 straps in the spine and strips with an M8 mesh of 0.64 um every 4 um per rail and an M9 mesh of 1.6 um every 10 um per rail at the top. The partition's IR run is fed where the compact top's M8 straps cross its M5 straps (``make OUTLINE=compact power-sources-lane``), and the top's bumps keep their grid, moved 10 um west so that the array is centred on the smaller die. The drop of each level depends on the feed pitch, which is unchanged, and on the current density, which rises with the density of cells. At the same power on 20% less area we expect each level's drop to rise by up to a quarter, about 0.18% in the partition and 1.7% at the top on the worse rail, within the 1.0% and 2.0% shares.
+The power grid keeps its layers, widths and pitches: M1 and M2 rails, M5 straps of 0.12 um every 2.16 um, widened to 0.312 um over the macros, in the partition, and M5 straps in the spine and strips with an M8 mesh of 0.64 um every 4 um per rail and an M9 mesh of 1.6 um every 10 um per rail at the top. The partition's IR run is fed where the compact top's M8 straps cross its M5 straps (``make OUTLINE=compact power-sources-lane``), and the top's bumps keep their grid, moved 10 um west and to rows at y = 11.56, 61.56 and 111.56 um, so that the array is centred on the smaller die and every bump lies inside it. The drop of each level depends on the feed pitch, which is unchanged, and on the current density, which rises with the density of cells. At the same power on 20% less area we expect each level's drop to rise by up to a quarter, about 0.18% in the partition and 1.7% at the top on the worse rail, within the 1.0% and 2.0% shares.
 
-The clock trees keep their targets (skew bound 50 ps and slew aim 60 ps in the partition, the top balanced by the partition view's insertion delay). Shorter wires over denser sinks should lower the partition's insertion delay a little, which the top's tree takes from the view. Taps keep their 25 um distance and the spare groups their bins of 12.96 um by 10.80 um, so the partition has fewer groups in proportion to its area. Scan keeps four chains in each partition and eight at the top, stitched by location. The crossings keep their routes and stations, each about 10 um shorter, so the latency stays 67 cycles for every pair at ``U = 16`` (71 at the built ``U = 20``) with no spread.
+The clock trees keep their targets (skew bound 50 ps and slew aim 60 ps in the partition, the top balanced by the partition view's insertion delay). Shorter wires over denser sinks should lower the partition's insertion delay a little, which the top's tree takes from the view. Taps keep their 25 um distance and the spare groups their bins of 12.96 um by 10.80 um. The compact core holds exactly 9 by 5 bins, so the partition has at most 45 groups, against 47 of 60 bins on the released outline. Scan keeps four chains in each partition and eight at the top, stitched by location. The crossings keep their routes and stations, each about 10 um shorter, so the latency stays 67 cycles for every pair at ``U = 16`` (71 at the built ``U = 20``) with no spread.
 
 What stays as on the released outline: the RTL of the 1.3 function at ``U = 20``, the ports, pin sides and pin order of both levels, which the compact sign-off compares with the released partition and top of the same checkout, the constraints and port budgets, the macro row and its channels and strips, the grid, the routing layers, the crossing plan, the scan chains and the 100 MHz shift.
