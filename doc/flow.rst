@@ -412,12 +412,12 @@ The grade's top is synthesized from the copy with both ECO patches (``eco2-sourc
 CI
 --
 
-``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs sixteen steps in two chains side by side, which hold the machine's 15 cores between them:
+``.ci/run`` installs the plain commands that the steps use from their Debian packages and calls ``make ci``. The design tools and the sign-off command come with the machine, so a missing one is named and every step that needs it fails. ``make ci`` runs twenty steps in two chains side by side, which hold the machine's 15 cores between them:
 
 - the mutant check at the top (``mutants-top``), on nine cores (``CI_MUTANT_CORES``)
-- the other fifteen steps one after another, on six cores (``CI_CORES``)
+- the other nineteen steps one after another, on six cores (``CI_CORES``)
 
-The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, the same two early runs of the 900 MHz grade (``early-lane-900`` and ``early-top-900``, each on its grade's own partition placement and top netlist, in a sign-off folder of its own), and last the bench of each level and of the ECO's top. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
+The second chain takes the model and vector checks, then the partition through placement and the steps that read its placed database (the floorplan check and its broken case, the same check and case on the compact partition's placement, the compact outline's check on the released placement, which must fail on its core alone, the stage checks' broken case, the equivalence proof and the early sign-off run), then the early run of the top on its synthesized netlist, the same two early runs of the 900 MHz grade (``early-lane-900`` and ``early-top-900``) and of the compact outline (``early-lane-compact`` and ``early-top-compact``), each on its own partition placement and top netlist, in a sign-off folder of its own, and last the bench of each level and of the ECO's top. The layout stages keep the thread counts that the flow pins, six at most, so CI runs them with the same commands as ``make lane``.
 
 The bench and its coverage share one sign-off run at each level (``bench-top``, ``bench-lane``, ``--only lock,design,bench,coverage``). ``bench-eco1`` does the same for the ECO's configuration on the patched copy, which it makes first, so it judges the 1.1 RTL with the clear run. The run reads the design once and takes both checks side by side. Coverage is held at both levels, as in the whole runs, from RTL freeze on.
 

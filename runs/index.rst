@@ -496,6 +496,56 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not run
      - 0 judged in every draw
      - not listed
+   * - compact-first
+     - 3e80517
+     - ``sova_lane_compact``, ``sova_top_compact``
+     - GDS of both levels; partition sign-off FAIL (electrical, 25 pins of the scan enable tree at up to 339.8 ps, record not yet written)
+     - +64.0 partition; +55.9 top (flow)
+     - 0
+     - +9.8 partition; +10.4 top (flow) at FF
+     - 6 gcell edges at capacity after the passes (partition), 0 (top)
+     - 0 (deck)
+     - 3,270.6 partition
+   * - compact-scan-enable
+     - 80e7473
+     - ``sova_lane_compact``, ``sova_top_compact``
+     - GDS, SIGNOFF PASS at both levels with ``--record`` (top placed with the strips open)
+     - +64.0, +70.3
+     - 0
+     - +9.8, +11.1 at FF
+     - 6 (partition), 0 (top)
+     - 0 (deck)
+     - 3,270.6, 1,281.6
+   * - top-strips-closed
+     - 3e7017c
+     - ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``, ``sova_top_compact``
+     - working build to GDS, flow checks only; SLVT 1.4% delivered 800 MHz top, 2.2% compact top
+     - +59.7 delivered 800 MHz top, +74.8 compact top (flow)
+     - 0
+     - +10.4, +14.1 at FF (flow)
+     - 0
+     - 0 (router)
+     - not listed
+   * - macro-hold-trial
+     - e73de9c
+     - ``sova_lane``, ``sova_lane_900``, ``sova_lane_compact``
+     - worst hold paths by group at FF on the routed partitions, macro early derate 0.90, 0.7 and 0.6
+     - not run
+     - not run
+     - +10.2, +10.1, +10.2 at 0.90; down to -19.3, -17.3, -11.9 at 0.6 (macro inputs)
+     - not applicable
+     - not run
+     - not listed
+   * - ir-grade-trace
+     - 9f8b014
+     - ``sova_lane_900``
+     - sign-off power and ir items only, in the clean clone of the 1.4 release run
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
 
 Records of the runs that decided something:
 
@@ -514,4 +564,6 @@ Records of the runs that decided something:
 - ``eco2.rst``: the metal-only ECO of release 1.3, its first trial, the layers that its wires and vias take, and the open branch of the first 1.4 record attempts
 - ``grade_900.rst``: the 900 MHz grade's worst paths by group at both clocks, the set-up faults of its first runs and their fixes, SLVT and power
 - ``top_margin.rst``: the delivered top's setup margin of release 1.2 against 1.3, traced to the tree stage's repair
+- ``compact.rst``: the compact outline judged at placement and global route on both levels, its top with the strips open and closed, and the scan enable slew of its first sign-off run
+- ``slvt_top_1_4.rst``: the top's SLVT share of release 1.4 traced to the placement's sizing pass with open strips, and the strip blockages that bring it back to 1.4%
 - ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b, of the 1.3 record run and of the 1.3 commit, and of the 900 MHz layouts of 1.4, and the windows that no draw judged

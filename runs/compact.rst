@@ -1,0 +1,116 @@
+Compact outline
+===============
+
+The compact outline builds the function of release 1.3 at 800 MHz on a partition die of 7,054.4 um2 and a top die of 33,721.1 um2, 20.0% and 20.6% below the released outline (Implementation plan, section Compact outline). This record covers the working runs of 23 December, from the first build to whole sign-off runs that passed at both levels. All builds ran in the working checkout with ``make OUTLINE=compact``, and the released levels beside them with plain ``make``, on the code of commits e73de9c to 3e7017c. The release runs of 1.5 are recorded in Releases.
+
+Outline
+-------
+
+The outline came from the plan's derivation and was judged on its first build. No other outline was built. The partition's height is held from below by the macro row and its read bus strips (47.64 um of core), so the 54.00 um core leaves 3.72 um of rows above and below the strips on the macro half, and the width follows from the die area of the limits at that height. The first build ran with every other setting as on the released outline.
+
+Placement
+---------
+
+The placer's minimum density rose from 0.49 to 0.70, the placement density that the flow sets, so the compact partition is spread evenly with no room left to cluster. The placed picture shows the standard-cell field east of the macro row uniformly filled, the two channels filled with the memory's registers, and the strips above and below the row empty (``build/sova_lane_compact/place.png``). Placed utilization is 68.1% against 53.6% on the released outline, under the compact setting's ceiling of 70%, and the floorplan check passed on every item.
+
+.. list-table:: partition at placement, setup at SS with estimated wires and ideal clocks (ps)
+   :header-rows: 1
+
+   * - group
+     - released
+     - compact
+   * - ACS loop
+     - +81.1
+     - +83.3
+   * - BMU first-tap recurrence
+     - +48.6
+     - +41.2
+   * - memory read into the reliability update
+     - +128.0
+     - +47.7
+   * - memory write and row buffer
+     - +328.2
+     - +285.7
+   * - survivor macro reads
+     - +935.1
+     - +937.4
+   * - survivor macro inputs
+     - +890.0
+     - +958.6
+   * - output stage
+     - +417.5
+     - +429.8
+   * - input pins
+     - +328.2
+     - +285.7
+   * - output pins
+     - +217.6
+     - +241.1
+
+The loops kept their slack. The memory read path lost 80 ps at placement because the traceback's reliability registers moved closer to the macro row's east end, where the read data registers stand, and its wires got longer while the field got denser. The tree and the repair took it back to +125.8 ps in the final database (+102.4 ps on the released outline).
+
+Global route
+------------
+
+The global route found no overflow on either outline. The router's congestion report of the compact partition, before the repair on global routes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   M2              135486         43402           32.03%             0 /  0 /  0
+   M3              188398         75456           40.05%             0 /  1 /  3
+   M4              142152         72987           51.34%             1 /  0 /  1
+   M5              133255         28613           21.47%             0 /  1 /  2
+   Total           599291        220458           36.79%             1 /  2 /  6
+
+The released outline reads 21.7%, 29.2%, 38.1% and 13.9% on M2 to M5 with 9 gcells at their capacity. M4, which carries the pins, the read bus round the macro row and the east-west signal wires, is the fullest layer at 51%. The six gcells at capacity (the congestion map of the router's report) lie at the mouths of the two macro channels below the row (x = 19.95 um and 47.31 um, y = 11.97 um) and at the east end of the south strip (x = 57.0 um), where the read and write buses turn out of the channels and round the row. None is over capacity. After the repair on global routes 17 gcells were at capacity, at the same mouths, and the detailed route ended with no violation in 13 s. The wire length rose from 162,339 um to 171,477 um (5.6%) at the global route, because the same nets now cross a denser field round the same macro row.
+
+Neither outline needed a fix at placement or global route, so the first outline was kept. The picture of the routed compact partition is ``runs/sova_lane_compact_route.png``.
+
+The top
+-------
+
+The compact top's floorplan derived a die of 273.888 um by 123.120 um from the compact partition's abstract, with the spine at its pin width of 17.28 um (48.4% utilized by its own cells at the floorplan) and channels of 2.16 um. Its global route used at most 18.0% of any layer (M3) against 13.5% on the released top, with no gcell at capacity.
+
+At placement the first build's worst group was the partition outputs into the LLR scaling, at +16.4 ps against +93.1 ps on the released top. That build placed the top before the fix of run record SLVT share of the top in release 1.4, with the edge strips open to the spine's cells during the timing-driven placement, and its first sign-off run passed every check at +70.3 ps setup, +11.1 ps hold, 80.68 mW and 1.682% of IR drop on VDD. With the strips closed until the held port buffers are back in their regions (commit 3e7017c) the same group placed at +80.7 ps, the post-route ECO stage ended at +74.8 ps setup at SS and +14.1 ps hold at FF, and the share of SLVT cells fell to 2.2%.
+
+.. list-table:: top at placement, setup at SS with estimated wires and ideal clocks, with the strips closed (ps)
+   :header-rows: 1
+
+   * - group
+     - compact
+   * - partition outputs into the LLR scaling
+     - +80.7
+   * - sample crossings
+     - +416.2
+   * - decision crossings
+     - +297.8
+   * - partition inputs
+     - +852.5
+   * - sym_clk to fab_clk
+     - +359.0
+   * - fab_clk to sym_clk
+     - +244.2
+   * - AHB ports
+     - +547.5
+   * - counters and stations
+     - +216.8
+
+The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um, between the bump rows at y = 11.56 and 61.56 um. We did not trace the rise further. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
+
+Scan enable slew
+----------------
+
+The first sign-off run of the compact partition failed its electrical check on one net of the scan enable's tree:
+
+.. code-block:: text
+
+   fail slew/func/SS: 25 pins over; worst rebuffer73/A 0.3398 ns (at most 0.32), rebuffer72/A 0.3398 ns (at most 0.32)
+
+An INVx1 that the placement's repair had put into the tree drove twelve inverters of the next level. The flow times the functional mode, in which the constraints hold ``scan_en`` at 0, so the tree's nets are constant and no repair stage saw their slew. Sign-off holds them to the limit in both modes. Timed without the case analysis, the compact partition had 40 pins over the limit at up to 348 ps, and the released partition none. The post-route ECO stage now runs its electrical repair with ``scan_en`` free (commit 80e7473). It resized two cells of the compact partition's tree, which left no pin over the limit, and changed nothing in the released partition, whose final DEF stayed the same line for line. The next sign-off run of the compact partition passed every check.
+
+What was not done
+-----------------
+
+- No second outline was built, and no setting other than the outline was changed for it, so the figures above do not show how much further the partition could shrink.
+- The congestion map is the router's report of gcells at capacity. The viewer's heat map is not populated by a global route in a batch session, so no picture of it was made.
