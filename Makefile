@@ -409,7 +409,7 @@ views-lane: finish-lane extract-lane
 picture-lane: finish-lane
 	PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_PNG=$(LANE_DIR)/final.png \
 		$(call run_view,flow/common/route_picture.tcl,$(LANE_DIR)/final_picture.log)
-	convert $(LANE_DIR)/final.png -resize 900x -colors 64 PNG8:runs/sova_lane_route.png
+	convert $(LANE_DIR)/final.png -resize 900x -colors 64 PNG8:runs/sova_lane$(VARIANT_SUFFIX)_route.png
 
 # The partition's IR feed points are the crossings of the top's M8 straps with its M5 straps. The script finds
 # them for every instance and rewrites the generated block of sign-off's [power] table with those of one. The
@@ -538,7 +538,7 @@ finish-top: eco-top
 
 # The committed picture of the routed top is this one, reduced to 64 colours.
 picture-top: finish-top
-	convert $(TOP_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_route.png
+	convert $(TOP_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top$(VARIANT_SUFFIX)_route.png
 
 # The partition's routed layout is the master of its four instances.
 gds-top: finish-top gds-lane
