@@ -49,8 +49,10 @@ proc hold_wire {net {left_out {}}} {
 # branch's terminal instead, so the router draws only the branch from the new pin to that segment and lands on
 # it. In this copy the segment's ends touch the old wire's vias, which reads as shorts between the branch and
 # its net that the layout does not have, since both are one net there.
-proc nearest_segment {net x y tracks} {
-    set best ""
+
+# The pieces of a net's wire on the change's layers, each as its layer, box and length.
+proc change_layer_pieces {net} {
+    set pieces {}
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     $shapes begin [$net getWire]
@@ -59,15 +61,25 @@ proc nearest_segment {net x y tracks} {
             continue
         }
         set level [[$shape getTechLayer] getRoutingLevel]
-        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        if {$level < 2 || $level > $::eco2_top_level || $length < $tracks * [[$shape getTechLayer] getPitch]} {
+        if {$level < 2 || $level > $::eco2_top_level} {
             continue
         }
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        lassign $box x0 y0 x1 y1
+        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        lappend pieces [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $length]
+    }
+    return $pieces
+}
+
+proc nearest_segment {net x y tracks} {
+    set best ""
+    foreach piece [change_layer_pieces $net] {
+        lassign $piece layer x0 y0 x1 y1 length
+        if {$length < $tracks * [$layer getPitch]} {
+            continue
+        }
         set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best [list [$shape getTechLayer] {*}$box]
+            set best [lrange $piece 0 4]
             set best_distance $distance
         }
     }
@@ -77,19 +89,9 @@ proc nearest_segment {net x y tracks} {
 # The longest piece of a net's wire on the change's layers, with its length last.
 proc longest_segment {net} {
     set best ""
-    set best_length 0
-    set shape [odb::dbShape]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            continue
-        }
-        set level [[$shape getTechLayer] getRoutingLevel]
-        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        if {$level >= 2 && $level <= $::eco2_top_level && $length > $best_length} {
-            set best [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $length]
-            set best_length $length
+    foreach piece [change_layer_pieces $net] {
+        if {$best eq "" || [lindex $piece 5] > [lindex $best 5]} {
+            set best $piece
         }
     }
     return $best
