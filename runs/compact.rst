@@ -47,7 +47,7 @@ The placer's minimum density rose from 0.49 to 0.70, the placement density that 
      - +217.6
      - +241.1
 
-The loops kept their slack. The memory read path lost 80 ps at placement because the traceback's reliability registers moved closer to the macro row's east end, where the read data registers stand, and its wires got longer while the field got denser. The tree and the repair took it back to +125.8 ps in the final database (+102.4 ps on the released outline).
+The loops kept their slack. The memory read group lost 80 ps at placement, on another path than on the released outline (``u_traceback.tag_newest[2]`` into ``u_traceback.row_symbol[39]``, with 1,050 ps of cell delay against 945 ps and 32 ps of wire against 22 ps). The tree and the repair took the group back to +125.8 ps in the final database (+102.4 ps on the released outline). Why the placement left that path slower was not traced.
 
 Global route
 ------------
