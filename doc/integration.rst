@@ -374,6 +374,24 @@ The abstracts of the two grades are equal. Both levels' LEF files hold the same 
 
 The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 37 ps.
 
+Compact outline
+---------------
+
+From release 1.5 the 800 MHz block also comes on a compact outline, 273.888 um by 123.120 um (33,721.1 um2, 20.6% less than 42,450.4 um2), with each partition 120.96 um by 58.32 um (7,054.4 um2). It is the function of release 1.3 built anew at 800 MHz, both changes entering by synthesis and spare groups at both levels, like the 900 MHz grade (Implementation plan, section Compact outline). ``make OUTLINE=compact handoff`` writes its views to ``build/handoff_compact`` with the same file names as ``build/handoff``.
+
+What is equal on both outlines:
+
+- The ports of both levels, their edges and their order along each edge, which the compact sign-off compares with the released partition and top of the same checkout (its ``[frozen]`` check of ports and pin order).
+- The function, which the bench, equivalence and RTL checks judge on the same patched sources at both outlines.
+- The constraints and the port budgets. The same SDC files serve both outlines, so ``sova_top_func.sdc`` and ``sova_top_shift.sdc`` of the two folders differ only where the netlists differ.
+- The layers: pins on M4 along the west and east edges and on M5 at the north and south ends, a supply mesh on M8 and M9 with the M9 straps as the supply pins, at the same pitches, and M6 and M7 free of supply over the partitions.
+
+What differs:
+
+- The outline and the pin positions. Each sample and soft-bit pin keeps its pair's row and spreads over that row's partition, which is 9.18 um lower, and the north row stands 10.80 um further south (``rx0_data[0]`` at y = 63.852 um against 74.844 um, ``rx2_data[0]`` at 3.372 um against 3.564 um). The north and south pins keep their order over a spine of 17.280 um (17.496 um on the released outline), ``hwdata[0]`` at x = 128.412 um against 138.108 um. The abstract gives the exact place of each pin.
+- The bumps of the IR analysis. The compact die was judged with the same bump grid, each rail on 50 um in three rows, moved to rows at y = 11.56, 61.56 and 111.56 um, VDD bumps at x = 13.58 um and every 50 um after it (six a row) and VSS bumps at x = 38.58 um and every 50 um after it (five a row), so that every bump lies inside the smaller die. The chip's bumps must reach the M9 straps at least this densely.
+- The timing views, power and IR drop, which the README's targets of the compact outline give beside the released outline's figures of the same run.
+
 What rests on estimates
 -----------------------
 
