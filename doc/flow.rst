@@ -407,7 +407,7 @@ Speed grades
 
 ``make GRADE=900 <target>`` builds and checks the 900 MHz grade with the same scripts and constraints, in folders of its own (``build/synth_900``, ``build/sova_lane_900``, ``build/sova_top_900``, ``build/checks_900``, ``build/handoff_900``). The grade's periods are variables of the functional mode in ``signoff/sova_lane_900.toml`` and ``signoff/sova_top_900.toml`` (``SYM_PERIOD_NS`` and, at the top, ``FAB_PERIOD_NS``). Make reads them from there and passes them to every session, and sign-off passes them to the constraints. The two levels must give the same ``sym_clk`` period, or make stops. The constraints print the periods that they apply, and stop when ``GRADE`` is set without a period. The periods are part of every stage stamp, so a stage built at another period is built again. A build of the 800 MHz levels clears them, also inside a grade's make, where ``lane-released`` builds the 800 MHz partition that the grade's frozen check reads.
 
-The grade's top is synthesized from the copy with both ECO patches (``eco2-source``). ``make signoff`` runs ``signoff-grade`` for every grade after the 800 MHz levels: both levels to GDS, their sign-off runs, the hand-off views and the own checks, which at a grade also compare its abstracts with the 800 MHz hand-off's (``make abstracts-equal``). ``make path-groups PATH_LEVEL=<level> PATH_STAGE=<stage>`` reports the worst setup path of each group of paths in a stage, for either grade (run record 900 MHz grade).
+The grade's top is synthesized from the copy with both ECO patches (``eco2-source``). ``make signoff`` runs ``signoff-variant`` for every grade after the 800 MHz levels: both levels to GDS, their sign-off runs, the hand-off views and the own checks, which at a grade also compare its abstracts with the 800 MHz hand-off's (``make abstracts-equal``). ``make path-groups PATH_LEVEL=<level> PATH_STAGE=<stage>`` reports the worst setup path of each group of paths in a stage, for either grade (run record 900 MHz grade).
 
 ``make OUTLINE=compact <target>`` builds and checks the compact outline in the same way, at 800 MHz, in folders of its own (``build/synth_compact``, ``build/sova_lane_compact``, ``build/sova_top_compact``, ``build/checks_compact``, ``build/handoff_compact``). The partition's outline is the only new setting: ``flow/sova_lane/setup.tcl`` holds each outline's core, starting utilization and placed ceiling (released 126.36 by 63.18 um, 52% and 65%; compact 116.64 by 54.00 um, 66% and 70%), and every other figure of the floorplan, the grid, the taps, the spare bins and the pins is derived from the core or found by query, as on the released outline. The top derives its outline from the partition's abstract. The IR feed points of each outline's partition and the bumps of each outline's top stand in files of their own (``signoff/sova_lane_sources.toml`` and ``signoff/sova_lane_compact_sources.toml``, ``signoff/sova_top_bumps.toml`` and ``signoff/sova_top_compact_bumps.toml``), and ``make OUTLINE=compact power-sources-lane`` writes the compact points from the compact top's placement. ``GRADE`` and ``OUTLINE`` select one variant each and cannot be given together. ``make signoff`` runs ``signoff-variant`` for the 900 MHz grade and then for the compact outline, whose own checks are those of the 800 MHz levels.
 

@@ -4,7 +4,9 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 <img src="runs/sova_top_eco2_route.png" alt="Routed top of release 1.4, the delivered 800 MHz top with the bus error flag: four partitions around the spine" width="600">
 
-The block comes in two speed grades on the same outline, pins and floorplan: 800 MHz, the delivered top of the specification, and 900 MHz, the same function built anew with `sym_clk` at 1.111 ns (Implementation plan, section 900 MHz grade).
+The block comes in two speed grades on the same outline, pins and floorplan: 800 MHz, the delivered top of the specification, and 900 MHz, the same function built anew with `sym_clk` at 1.111 ns (Implementation plan, section 900 MHz grade). At 800 MHz it also comes on a compact outline with 20% less die area, the same function, ports and pin order (Implementation plan, section Compact outline).
+
+**Release 1.5 is in preparation.** It adds the compact outline: `make OUTLINE=compact` builds the function of release 1.3 at 800 MHz on a partition of 120.96 um by 58.32 um (7,054.4 um2) and a top of 273.888 um by 123.120 um (33,721.1 um2), with the same constraints and scripts, the outline being a setting of the partition's flow from which every other figure is derived (run record Compact outline). It also closes the top's rise in SLVT cells of release 1.4 (strip blockages during the timing-driven placement, run record SLVT share of the top in release 1.4), lets the metal-only ECO land a branch on a net without a long piece on M2 to M4, repairs the scan enable tree's slew with the case analysis lifted, and records the hold trial with a larger early derate on the survivor macro and the IR feed of both grades. `make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit c7aa148 with an empty build folder gave SIGNOFF PASS for all eight configurations (`sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900`, `sova_top_900`, `sova_lane_compact`, `sova_top_compact`), wrote the hand-off views of the three variants and passed all own checks (28, 30 and 28) from 04:13 to 06:17 UTC on 23 December (run record Releases, section Release 1.5). The release run with `--release` has not run yet, so release 1.5 has no commit in the table below.
 
 **Release 1.4 is commit 9f8b014.** It adds the 900 MHz grade. `make GRADE=900` builds the function of release 1.3 (the 1.0 sources with both patches) with the same constraints and scripts in folders of its own, the period coming from each level's grade configuration, and holds the grade's partition to the ports, pins, pin order and outline of the 800 MHz partition of the same run. The grade closed without a change to the RTL or to any path. Synthesis at 1.111 ns took the 139 ps that the clock took, and every change was to the grade's set-up (run record 900 MHz grade). The 800 MHz top now holds each sample and soft-bit port buffer beside its pin through placement, which put every crossing bit over its partition on M6 and raised the delivered top's setup margin from +65.8 to +112.8 ps, and the metal-only ECO's splice leaves out branch wires that lie on their terminal segment (run record Bus error flag by a metal-only ECO, section Branch landings in release 1.4). `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900` and `sova_top_900`, wrote the hand-off views of both grades and passed all own checks (28 at 800 MHz, 30 at 900 MHz), first with `--record` at commit 3e62da2 (23:21 to 01:03 UTC) and again with `--release` at 9f8b014 (01:24 to 02:53 UTC; run record Releases).
 
@@ -18,47 +20,47 @@ The block comes in two speed grades on the same outline, pins and floorplan: 800
 | 1.3 | 0709707 | `build/sova_lane/final.*`, `build/sova_top_eco2/final.*` | `git checkout 0709707 && make signoff` |
 | 1.4 | 9f8b014 | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco2/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*` | `git checkout 9f8b014 && make signoff` |
 
-Each release builds from its own commit. A sign-off run at an older release's commit compares today's locked files: at 1.0's its lock check fails on the two that release 1.1 added (the ECO's patch and limits), at 1.2's on the limits of the second ECO that release 1.3 added (`signoff/sova_top_eco2.limits.toml`), and at 1.3's on the two limits files of the 900 MHz grade that release 1.4 added (`signoff/sova_lane_900.limits.toml`, `signoff/sova_top_900.limits.toml`).
+Each release builds from its own commit. A sign-off run at an older release's commit compares today's locked files: at 1.0's its lock check fails on the two that release 1.1 added (the ECO's patch and limits), at 1.2's on the limits of the second ECO that release 1.3 added (`signoff/sova_top_eco2.limits.toml`), at 1.3's on the two limits files of the 900 MHz grade that release 1.4 added (`signoff/sova_lane_900.limits.toml`, `signoff/sova_top_900.limits.toml`), and at 1.4's on the two limits files of the compact outline that release 1.5 adds (`signoff/sova_lane_compact.limits.toml`, `signoff/sova_top_compact.limits.toml`).
 
 ## Targets and results
 
-The figures come from the 1.4 record run (`make signoff SIGNOFF_ARGS=--record` at commit 3e62da2, 23:21 to 01:03 UTC; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco2_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF, and the release run at 9f8b014 gave the same setup, hold and power. The top's figures are the delivered top's, `sova_top_eco2`. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
+The figures come from the 1.5 record run (`make signoff SIGNOFF_ARGS=--record` at commit c7aa148, 04:13 to 06:17 UTC on 23 December; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco2_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF. The top's figures are the delivered top's, `sova_top_eco2`. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| `sym_clk` | 800 MHz, uncertainty 30 / 8 ps | partition setup +52.2 ps (SS), hold +10.0 ps (FF); delivered top setup +112.8 ps (SS), hold +12.9 ps (FF) | met |
-| `fab_clk` | 400 MHz, asynchronous, uncertainty 75 / 8 ps | flat setup +439.6 ps (SS), hold +13.1 ps (FF) | met |
-| scan shift | 100 MHz | setup +8.76 ns partition, +7.39 ns top; 4 chains in the partition and 8 at the top through the partitions' chains, all shifted | met |
+| `sym_clk` | 800 MHz, uncertainty 30 / 8 ps | partition setup +52.2 ps (SS), hold +10.0 ps (FF); delivered top setup +79.4 ps (SS), hold +13.8 ps (FF) | met |
+| `fab_clk` | 400 MHz, asynchronous, uncertainty 75 / 8 ps | flat setup +404.0 ps (SS), hold +14.3 ps (FF) | met |
+| scan shift | 100 MHz | setup +8.76 ns partition, +7.38 ns top; 4 chains in the partition and 8 at the top through the partitions' chains, all shifted | met |
 | flat timing across both levels | clean | setup +52.2 ps, hold +10.0 ps (FF), both modes | met |
 | throughput | 3.2 Gsym/s | 3.2 Gsym/s (bench, workload run) | met |
 | latency at the planned window | at most 84 cycles, equal for all pairs | pairs 0 to 3: 67, 67, 67, 67 cycles at `U = 16` (71 at the built `U = 20`), spread 0 over every symbol of every pair | met |
 | port budgets | 500 ps in, 560 ps out, AHB-Lite 1.25 ns | sign-off's `sdc` check passes at every level; each side's slack in Budgets | met |
 | partition starting utilization | 52% | 51.8% of the floorplan (cells, scan flops, taps, macros) | met |
 | channels between partitions | at most 10 um | 3.78 um | met |
-| SLVT share | at most 32% of cells | 3.2% partition, 3.8% top, spare cells apart | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.104% VDD, 0.143% VSS; top 1.270%, 1.344%; sum 1.373%, 1.487% | met |
+| SLVT share | at most 32% of cells | 3.2% partition, 1.4% top, spare cells apart | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.104% VDD, 0.143% VSS; top 1.268%, 1.343%; sum 1.372%, 1.486% | met |
 | DRC | no marker beyond a stock block's | none at any level on the deck's sampled windows; no supply via within 0.2 um of a macro pin edge; 40 draws of the 1.3 delivered top judged all its 450 windows with no marker (run record DRC windows of release 1.3) | met on the windows judged |
 | LVS | clean | passes at every level | met |
-| crossing plan | every wire and via of each bus in the regions of its row and on their layers, `det`, `cfg` and `rst` in the spine, stations as planned, no feedthrough ports | every bus within its regions; all 152 crossing bits run their long leg over their partition on M6 | met |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100% at every level; partition 29 of 30 and 17 of 20, delivered top 29 of 30 and 19 of 20 | met |
-| timing views | within a few ps of flat timing | largest register and port error 1.2 ps (partition), 0.8 ps (top); insertion delay within 1.6 ps; exceptions in Budgets | met |
+| crossing plan | every wire and via of each bus in the regions of its row and on their layers, `det`, `cfg` and `rst` in the spine, stations as planned, no feedthrough ports | every bus within its regions (crossing check) | met |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100% at every level; partition 29 of 30 and 17 of 20, delivered top 29 of 30 and 18 of 20 | met |
+| timing views | within a few ps of flat timing | largest register and port error 1.3 ps (partition), 0.8 ps (top); insertion delay within 1.7 ps; exceptions in Budgets | met |
 | outline at freeze | partition 8,821 um2, top 42,451 um2 | 130.68 x 67.50 um (8,820.9 um2), 293.328 x 144.720 um (42,450.4 um2) | met |
 | partition cells | 22,000 estimated, 44,000 limit | 19,967 synthesized at `U = 20`, 22,375 placed without the 470 spare cells | met |
-| top's own cells | 7,500 (first estimate 12,000), 15,000 limit | 7,512 synthesized, 8,740 placed without the 170 spare cells | met |
-| power (goals of release 1.2) | partition 20.9 mW, top 86.4 mW | 19.364 mW, 80.292 mW on the bench's workload at TT | met |
-| ECO 1: frozen layout | ports, pins, pin order, outline and placement of the top unchanged | 0 changes to each; 63 cells added (ceiling 120), 137 nets rerouted (ceiling 240), none removed, resized or moved | met |
+| top's own cells | 7,500 (first estimate 12,000), 15,000 limit | 7,512 synthesized, 8,486 placed without the 170 spare cells | met |
+| power (goals of release 1.2) | partition 20.9 mW, top 86.4 mW | 19.364 mW, 80.228 mW on the bench's workload at TT | met |
+| ECO 1: frozen layout | ports, pins, pin order, outline and placement of the top unchanged | 0 changes to each; 65 cells added (ceiling 120), 135 nets rerouted (ceiling 240), none removed, resized or moved | met |
 | ECO 2: metal only | base layers, V4 to M9, ports, pins, pin order and outline of the 1.1 ECO top unchanged; no cell added, removed, resized or moved | 0 changes to each; 23 nets rerouted (ceiling 30) | met |
 | ECO: function | equal to the patched RTL | sign-off's equivalence and RTL checks pass at both ECO tops; the bench's runs pass on RTL and netlists, and the bus error flag bench passes | met |
 
 ### 900 MHz grade
 
-The grade's targets are the 800 MHz ones with `sym_clk` at 1.111 ns, the survivor macro at 1.6875 mW, throughput 3.6 Gsym/s and power goals scaled by 900/800. The figures come from the same record run at commit 3e62da2 (`runs/signoff.csv`, `runs/sova_lane_900_signoff.txt`, `runs/sova_top_900_signoff.txt`, and the own checks under `make GRADE=900`), beside the 800 MHz figure of the same run.
+The grade's targets are the 800 MHz ones with `sym_clk` at 1.111 ns, the survivor macro at 1.6875 mW, throughput 3.6 Gsym/s and power goals scaled by 900/800. The figures come from the same record run at commit c7aa148 (`runs/signoff.csv`, `runs/sova_lane_900_signoff.txt`, `runs/sova_top_900_signoff.txt`, and the own checks under `make GRADE=900`), beside the 800 MHz figure of the same run.
 
 | target | specification at 900 MHz | 900 MHz | 800 MHz | state |
 |---|---|---|---|---|
-| `sym_clk` | 1.111 ns, uncertainty 30 / 8 ps | partition setup +37.2 ps (SS), hold +10.4 ps (FF); top setup +99.1 ps, hold +13.8 ps | +52.2, +10.0 ps; +112.8, +12.9 ps | met |
-| `fab_clk` | 2.5 ns, uncertainty 75 / 8 ps (timed at 2.222 ns, the bench's period) | flat setup +237.4 ps (SS), hold +14.0 ps (FF) | +439.6, +13.1 ps | met |
-| scan shift | 100 MHz | setup +8.88 ns partition, +7.40 ns top; all 4 and 8 chains shifted | +8.76, +7.39 ns | met |
+| `sym_clk` | 1.111 ns, uncertainty 30 / 8 ps | partition setup +37.2 ps (SS), hold +9.7 ps (FF); top setup +53.5 ps, hold +12.0 ps | +52.2, +10.0 ps; +79.4, +13.8 ps | met |
+| `fab_clk` | 2.5 ns, uncertainty 75 / 8 ps (timed at 2.222 ns, the bench's period) | flat setup +312.0 ps (SS), hold +14.3 ps (FF) | +404.0, +14.3 ps | met |
+| scan shift | 100 MHz | setup +8.88 ns partition, +7.40 ns top; all 4 and 8 chains shifted | +8.76, +7.38 ns | met |
 | flat timing across both levels | clean | setup +35.9 ps, hold +10.5 ps (FF), both modes | +52.2, +10.0 ps | met |
 | throughput | 3.6 Gsym/s | 3.6004 Gsym/s (bench at 1.111 ns) | 3.2 Gsym/s | met |
 | latency at the planned window | at most 84 cycles, equal for all pairs | 67, 67, 67, 67 cycles at `U = 16`, spread 0 | the same | met |
@@ -66,45 +68,74 @@ The grade's targets are the 800 MHz ones with `sym_clk` at 1.111 ns, the survivo
 | pins and outline | those of the 800 MHz partition | frozen check passes (ports, pins, pin order, outline); abstracts equal to the 800 MHz ones | | met |
 | partition starting utilization | 52% on the same outline | 51.9% | 51.8% | met |
 | channels between partitions | at most 10 um | 3.78 um | 3.78 um | met |
-| SLVT share | at most 32% of cells | 9.0% partition, 3.4% top, spare cells apart | 3.2%, 3.8% | met |
-| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.094% VDD, 0.112% VSS; top 1.439%, 1.523%; sum 1.533%, 1.634% | sum 1.373%, 1.487% | met |
-| power | partition 23.5 mW, top 97.2 mW | 21.939 mW, 91.054 mW on the bench's workload at TT | 19.364, 80.292 mW | met |
-| crossing plan | as at 800 MHz | every bus within its regions; all 152 crossing bits over their partition on M6 | the same | met |
-| timing views | within a few ps of flat timing | largest register and port error 1.2 ps (partition), 0.9 ps (top); insertion delay within 0.8 ps | 1.2, 0.8 ps | met |
-| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 19 | met |
-| DRC, LVS | as at 800 MHz | no marker on the sampled windows of the sign-off draw and 8 further draws of each level (70 of 98 and 322 of 450 windows judged); LVS passes | | met on the windows judged |
-| cells | 44,000 and 15,000 limits | 19,869 and 7,497 synthesized; 22,820 and 8,700 placed without the 450 and 170 spare cells | 19,967 and 7,512 | met |
+| SLVT share | at most 32% of cells | 9.0% partition, 2.4% top, spare cells apart | 3.2%, 1.4% | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.094% VDD, 0.112% VSS; top 1.438%, 1.522%; sum 1.531%, 1.634% | sum 1.372%, 1.486% | met |
+| power | partition 23.5 mW, top 97.2 mW | 21.939 mW, 90.938 mW on the bench's workload at TT | 19.364, 80.228 mW | met |
+| crossing plan | as at 800 MHz | every bus within its regions (crossing check) | the same | met |
+| timing views | within a few ps of flat timing | largest register and port error 1.3 ps (partition), 0.8 ps (top); insertion delay within 0.8 ps | 1.3, 0.8 ps | met |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 18 | met |
+| DRC, LVS | as at 800 MHz | no marker on the sampled windows of the sign-off draw; on the 1.4 layouts 8 further draws of each level judged 70 of 98 and 322 of 450 windows with no marker; LVS passes | | met on the windows judged |
+| cells | 44,000 and 15,000 limits | 19,869 and 7,497 synthesized; 22,820 and 8,535 placed without the 450 and 170 spare cells | 19,967 and 7,512 | met |
 
-Release 1.4 against 1.3, both from their record runs (1.3 at commit 933b137, 1.4 at 3e62da2):
+### Compact outline
 
-| figure | 1.3 | 1.4 | goal |
+The compact outline's targets are the 800 MHz ones with die areas of at most 7,057 and 34,900 um2 and the power goals of release 1.2. The figures come from the same record run at commit c7aa148 (`runs/signoff.csv`, `runs/sova_lane_compact_signoff.txt`, `runs/sova_top_compact_signoff.txt`, and the own checks under `make OUTLINE=compact`), beside the released outline's figures of the same run, the top's being the delivered top's.
+
+| target | specification | compact | released | state |
+|---|---|---|---|---|
+| die area | partition 7,057 um2, top 34,900 um2 | 120.96 x 58.32 um (7,054.4 um2), 273.888 x 123.120 um (33,721.1 um2) | 8,820.9 um2, 42,450.4 um2 | met; 1,766.5 um2 (20.0%) and 8,729.3 um2 (20.6%) recovered |
+| `sym_clk` | 800 MHz, uncertainty 30 / 8 ps | partition setup +64.0 ps (SS), hold +9.8 ps (FF); top setup +83.4 ps, hold +13.6 ps | +52.2, +10.0 ps; +79.4, +13.8 ps | met |
+| `fab_clk` | 400 MHz, uncertainty 75 / 8 ps | flat setup +520.7 ps (SS), hold +15.0 ps (FF) | +404.0, +14.3 ps | met |
+| scan shift | 100 MHz | setup +8.77 ns partition, +7.36 ns top; all 4 and 8 chains shifted | +8.76, +7.38 ns | met |
+| flat timing across both levels | clean | setup +64.0 ps, hold +9.9 ps (FF), both modes | +52.2, +10.0 ps | met |
+| throughput | 3.2 Gsym/s | 3.2 Gsym/s | the same | met |
+| latency at the planned window | at most 84 cycles, equal for all pairs | 67, 67, 67, 67 cycles at `U = 16`, spread 0 | the same | met |
+| port budgets | 500 ps in, 560 ps out, AHB-Lite 1.25 ns | sign-off's `sdc` check passes at both levels | the same | met |
+| ports and pin order | those of the released levels | frozen check passes (ports, pin order) at both levels | | met |
+| partition starting utilization | 52% on the released outline; the compact limits' die area sets the plan's 65.7% | 65.6% (4,134.4 of 6,298.6 um2, at most 66%) | 51.8% | met at the compact outline's own figure; the specification's 52% is not met on this outline |
+| channels between partitions | at most 10 um | 2.16 um | 3.78 um | met |
+| SLVT share | at most 32% of cells | 4.4% partition, 2.2% top, spare cells apart | 3.2%, 1.4% | met |
+| static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.106% VDD, 0.109% VSS; top 1.681%, 1.604%; sum 1.787%, 1.713% | sum 1.372%, 1.486% | met |
+| power | partition 20.9 mW, top 86.4 mW | 19.454 mW, 80.592 mW on the bench's workload at TT | 19.364, 80.228 mW | met |
+| crossing plan | as on the released outline | every bus within its regions (crossing check) | the same | met |
+| timing views | within a few ps of flat timing | largest register and port error 2.9 ps (partition), 1.1 ps (top); insertion delay within 1.3 ps | 1.3, 0.8 ps | met |
+| coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 18 | met |
+| DRC, LVS | as on the released outline | no marker on the sampled windows of the sign-off draws (36 of the partition's 78 windows, 73 of the top's 364); LVS passes | | met on the windows judged |
+| cells | 44,000 and 15,000 limits | 19,967 and 7,479 synthesized; 22,894 and 8,440 placed without the 450 and 170 spare cells | 19,967 and 7,512; 22,375 and 8,486 | met |
+
+Release 1.5 against 1.4 at both grades, both from their record runs (1.4 at commit 3e62da2, 1.5 at c7aa148):
+
+| figure | 1.4 | 1.5 | goal |
 |---|---|---|---|
 | partition power, workload at TT | 19.364 mW | 19.364 mW | at most 20.9 mW |
-| delivered top power, workload at TT | 80.286 mW | 80.292 mW | at most 86.4 mW |
+| delivered top power, workload at TT | 80.292 mW | 80.228 mW | at most 86.4 mW |
 | partition setup (SS) and hold (FF) | +52.2 ps, +10.0 ps | +52.2 ps, +10.0 ps | both at least 0 |
-| delivered top setup (SS) and hold (FF) | +65.8 ps, +9.6 ps | +112.8 ps, +12.9 ps | both at least 0 |
-| SLVT share, partition and top (spares apart) | 3.2%, 1.5% | 3.2%, 3.8% | at most 32% |
-| crossing bits over their partition, beside it | 105, 47 | 152, 0 | |
-| IR drop summed, VDD and VSS | 1.372%, 1.487% | 1.373%, 1.487% | at most 3% |
+| delivered top setup (SS) and hold (FF) | +112.8 ps, +12.9 ps | +79.4 ps, +13.8 ps | both at least 0 |
+| SLVT share, partition and delivered top (spares apart) | 3.2%, 3.8% | 3.2%, 1.4% | at most 32% |
+| 900 MHz partition and top setup (SS) | +37.2 ps, +99.1 ps | +37.2 ps, +53.5 ps | both at least 0 |
+| 900 MHz SLVT share, partition and top | 9.0%, 3.4% | 9.0%, 2.4% | at most 32% |
+| IR drop summed, VDD and VSS | 1.373%, 1.487% | 1.372%, 1.486% | at most 3% |
 
-The partition's flow inputs did not change, and it was built as in 1.3. The top's placement now holds each sample and soft-bit port buffer beside its pin (commit 904cf20). In the first 900 MHz build one port's buffer had followed the reset net to the north end and its crossing ran over the wrong partition, and with the buffers held the flow's top setup rose from +55.0 to +99.4 ps (run record 900 MHz grade). The top's SLVT share rose from 1.5% to 3.8% with the new placement. Its cause was not traced.
+The partitions' flow inputs changed only in the post-route ECO stage, which now repairs the scan enable's tree with its case analysis lifted and changed nothing in the 800 MHz partition. The top's placement now keeps its edge strips closed until the held port buffers are back in their regions. In 1.4 the open strips let the placer spread the spine, size the LLR scaling paths to SLVT for a slack that legalization then gave back, and leave cells in the strips for the last legalization to move. Most of 1.4's extra setup margin came from those SLVT cells, so the delivered top's margin returned to about that of 1.3 (+65.8 ps) with 219 SLVT cells fewer (run record SLVT share of the top in release 1.4).
 
 ## Closed and open
 
-Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades (`make handoff`, `make GRADE=900 handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades, and CI (`make ci`, 16 steps, with the early sign-off of both grades' levels). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. CI passed in 738 s from a clean clone at 55befc5.
+Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades and both outlines (`make handoff`, `make GRADE=900 handoff`, `make OUTLINE=compact handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades and both outlines, and CI (`make ci`, 20 steps, with the early sign-off of every level of both grades and both outlines). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. In release 1.5: the compact outline with its plan and review (Design review, section Compact outline (release 1.5)), the outline as a setting of the same flow with the floorplan checks reading it and a failing case on the released outline, its closing record (run record Compact outline), the top's SLVT rise of 1.4 traced and fixed, the metal-only ECO's landing on a net without a long piece on M2 to M4, the scan enable's slew repair, the IR feed of both grades traced (each run takes its own grade's power), and the hold trial with a larger early derate on the survivor macro. CI passed 20 of 20 steps in 949 s from a clean clone at c7aa148.
 
 Open, and listed rather than signed off:
 
-- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The layouts of 1.4 were judged only on their sign-off runs' draws, and the 900 MHz layouts on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450.
+- The release run of 1.5 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) has not run, so release 1.5 is not signed off. The record run passed every configuration and own check.
+- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. The 800 MHz and 900 MHz layouts of 1.5 were judged only on their sign-off runs' draws. The compact levels' further draws are in the same record, section Compact outline (release 1.5).
 - The bus error flag bench cannot see the `hreadyout` term of the flag's set condition, since a flag set by `hresp` alone passes it; the case where a clear and a new error meet so that the clear would win cannot be reached at the ports (Top-level testbench).
-- The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates at both grades. With its late derate raised from 1.10 to 1.5 its own paths keep more than 560 ps at 900 MHz (run record 900 MHz grade), and hold with a larger early derate was not run.
+- The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates at both grades. With its late derate raised from 1.10 to 1.5 its own paths keep more than 560 ps at 900 MHz. With its early derate lowered from 0.90 to 0.7 and its hold check grown to 71.4 ps, its input pins miss hold at FF by up to 7.4 ps in the 800 MHz partition and 5.4 ps at 900 MHz, and meet at +0.0 ps on the compact outline, and at 0.6 (83.3 ps) all three miss by 11.9 to 19.3 ps. Sign-off times the macro with the constraints' derate, under which they keep +14.0, +16.0 and +21.5 ps, and the trial's larger check was not put into the constraints (run record 900 MHz grade).
 - Mutant survivors that no test at the ports can see are listed with their reasons in Top-level testbench. Sign-off counts the partition bench in its mutant check but not at a release, so the partition's figure at a release is one lower.
 - Resets with symbols in flight, tap changes within a stream and the memory's fields and reads inside the traceback are compared against 1.1 only by a side-by-side simulation of 1.2 that is not in the repository (Design review, section Partition power). A memory word holds one kind of field of eight symbols, where the specification speaks of two symbols per word; capacity and ports are unchanged.
 - The stage power estimate prices clock, sequential and macro power within about 1% of sign-off, but its logic power is ten times too high, so it compares only layouts of one netlist.
 - Some outcomes of the clearing snapshot cannot be told apart at the ports; Top-level testbench lists them.
-- The 1.1 ECO adds 63 cells where synthesis of the patch adds about 10, because an ECO that keeps every placed cell cannot fold the clear into the counters' existing gates (run record ECO 1).
+- The 1.1 ECO adds 65 cells where synthesis of the patch adds about 10, because an ECO that keeps every placed cell cannot fold the clear into the counters' existing gates (run record ECO 1).
 - `config_crossing` and `snapshot_crossing` share the same handshake code, and the ECO scripts repeat the view set-up of the top's back-end scripts. The 1.0 sources and the ECOs stay as released, so both stay as they are. `checks/abstracts_equal.py` and `checks/slvt_share.py` share the shape of their argument parsing (`duplicates`).
-- The top's SLVT share rose from 1.5% to 3.8% with the placement of 1.4, and the cause was not traced.
+- The compact top's static drop is 1.681% on VDD against 1.343% on the released top's worse rail, with the same bump count and pitch and the same power, and the rise was not traced (run record Compact outline). The compact outline holds the specification's 52% starting utilization only on the released outline: its locked die area sets 65.6%.
+- The 900 MHz grade's route stage in 1.4 and its 45 more SLVT cells at placement in 1.5 were not traced (run record SLVT share of the top in release 1.4).
 - The top's abstract has its supply pins on M9 only, with M8 under the obstruction.
 - `signoff/pending` holds nothing.
 
@@ -146,15 +177,17 @@ make eco2-source       # the 1.3 patched copy under build/sova_top_eco2/source/
 make signoff-eco2      # the metal-only ECO on the 1.1 ECO top's final database, its GDS and its whole sign-off run
 make bus-error-flag    # the bus error flag bench on the patched copy, and its failing case
 make pin-budgets       # per-pin budget rows from a run's build folder (PIN_BUDGETS_RUN)
-make path-groups       # worst setup path by group of a level and stage (PATH_LEVEL, PATH_STAGE; PATH_MACRO_DERATE)
-make GRADE=900 signoff-grade  # the 900 MHz grade: both levels to GDS, sign-off, hand-off views in build/handoff_900/, own checks
+make path-groups       # worst path by group of a level and stage (PATH_LEVEL, PATH_STAGE, PATH_CHECK=setup or hold;
+                       # PATH_MACRO_DERATE, PATH_MACRO_EARLY_DERATE)
+make GRADE=900 signoff-variant      # the 900 MHz grade: both levels to GDS, sign-off, hand-off views in build/handoff_900/, own checks
+make OUTLINE=compact signoff-variant  # the compact outline at 800 MHz, the same in build/*_compact/ and build/handoff_compact/
 make abstracts-equal   # with GRADE=900: the grade's abstracts against the 800 MHz hand-off's, pin for pin
 make handoff           # GDS, LEF, Liberty, netlists, SPEF and SDC of the partition and the delivered top in build/handoff/
 make own-checks        # flat timing, scan shift, reset check, counter unit bench, snapshot start bench, partition
                        # bench, window bench, SLVT, floorplan figures, IR sum, crossings, view accuracy, on the
                        # partition and the delivered top
-make signoff           # all of the above from a clean checkout, both grades; SIGNOFF_ARGS=--release for the release bars
+make signoff           # all of the above from a clean checkout, both grades and both outlines; SIGNOFF_ARGS=--release for the release bars
 make ci                # the test command: model, vectors, bench and coverage, mutants, flow, equivalence, early sign-off
 ```
 
-Every target takes `GRADE=900` and then builds and checks the 900 MHz grade in folders of its own (`build/sova_lane_900/`, `build/sova_top_900/`, `build/checks_900/`). The test command is `make ci`, which `.ci/run` calls. Build results go to `build/`.
+Every target takes `GRADE=900` and then builds and checks the 900 MHz grade in folders of its own (`build/sova_lane_900/`, `build/sova_top_900/`, `build/checks_900/`), or `OUTLINE=compact` for the compact outline (`build/sova_lane_compact/`, `build/sova_top_compact/`, `build/checks_compact/`). The test command is `make ci`, which `.ci/run` calls. Build results go to `build/`.
