@@ -550,3 +550,107 @@ Not run in 1.4
 - Antenna rules: the kit's technology LEF has none.
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates at both grades.
 - CI ran separately from a clean clone of 55befc5, beside the release run (Partition flow, section CI, run H).
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact outline at 800 MHz (run record Compact outline) beside both grades on the released outline, closes the top's SLVT rise of 1.4 with strip blockages during placement (run record SLVT share of the top in release 1.4), lets the metal-only ECO land a branch on a net without a long piece on M2 to M4, and repairs the scan enable tree's slew with its case analysis lifted. Its delivered databases are those of release 1.4 and ``build/sova_lane_compact/final.*`` and ``build/sova_top_compact/final.*`` for the compact outline.
+
+Record run
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit c7aa148 with an empty build folder, from 04:13:01 to 06:17:30 UTC on 23 December, beside CI (Partition flow, section CI, run I) and DRC draws at a lower priority. It built the partition of release 1.1 for the 800 MHz partition's ``[frozen]`` check, rebuilt the released partition, top, counter-clear ECO and metal-only ECO from the RTL to GDS, ran the whole sign-off of each, wrote their hand-off views and ran the 28 own checks, then did the same for the 900 MHz partition and top with the grade's 30 own checks, and for the compact partition and top with their 28.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+   30 passed, 0 failed
+   SIGNOFF PASS sova_lane_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+   28 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup, hold (func, SS and FF)
+     - setup, shift, SS
+     - IR drop, worst rail
+     - cells synthesized
+     - cell area
+     - power
+     - ECO cells added, nets rerouted
+   * - ``sova_lane``
+     - +52.2 ps, +10.0 ps
+     - +8.76 ns
+     - 0.143% (VSS)
+     - 19,967
+     - 3,233.8 um2
+     - 19.364 mW
+     -
+   * - ``sova_top``
+     - +76.8 ps, +13.3 ps
+     - +7.39 ns
+     - 1.343% (VSS)
+     - 7,487
+     - 1,248.5 um2
+     - 80.222 mW
+     -
+   * - ``sova_top_eco1``
+     - +79.4 ps, +13.8 ps
+     - +7.38 ns
+     - 1.343% (VSS)
+     - 7,502
+     - 1,255.1 um2
+     - 80.227 mW
+     - 65, 135
+   * - ``sova_top_eco2`` (delivered)
+     - +79.4 ps, +13.8 ps
+     - +7.38 ns
+     - 1.343% (VSS)
+     - 7,512
+     - 1,255.1 um2
+     - 80.228 mW
+     - 0, 23
+   * - ``sova_lane_900``
+     - +37.2 ps, +9.7 ps
+     - +8.88 ns
+     - 0.112% (VSS)
+     - 19,869
+     - 3,274.5 um2
+     - 21.939 mW
+     -
+   * - ``sova_top_900``
+     - +53.5 ps, +12.0 ps
+     - +7.40 ns
+     - 1.522% (VSS)
+     - 7,497
+     - 1,252.7 um2
+     - 90.938 mW
+     -
+   * - ``sova_lane_compact``
+     - +64.0 ps, +9.8 ps
+     - +8.77 ns
+     - 0.109% (VSS)
+     - 19,967
+     - 3,270.6 um2
+     - 19.454 mW
+     -
+   * - ``sova_top_compact``
+     - +83.4 ps, +13.6 ps
+     - +7.36 ns
+     - 1.681% (VDD)
+     - 7,479
+     - 1,251.5 um2
+     - 80.592 mW
+     -
+
+Cell areas include the spare cells. The own checks of the compact outline, in short: flat timing in both modes (``sym_clk`` setup +64.0 ps at SS, hold +9.9 ps at FF; ``fab_clk`` +520.7 ps, +15.0 ps), view accuracy at both levels (largest register and port error 2.9 ps and 1.1 ps), scan shift of the partition's 4 chains and the top's 8, the four-state reset check, SLVT 4.4% of the partition's 22,894 cells and 2.2% of the top's 8,440 (spares apart), partition utilization at the floorplan 65.6% against the outline's 66%, channels of 2.16 um, IR sum 1.787% (VDD) and 1.713% (VSS), the crossing check, the counter saturation, snapshot start, bus error flag, partition and window benches, each with its failing case. The 800 MHz and 900 MHz own checks gave the figures of the README's targets.
+
+The 900 MHz partition's hold at FF reads +9.7 ps against +10.4 ps in 1.4, since its post-route ECO stage now repairs the scan enable tree with the case analysis lifted. The 800 MHz partition's layout came out the same as in 1.4.
