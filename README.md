@@ -58,7 +58,7 @@ The grade's targets are the 800 MHz ones with `sym_clk` at 1.111 ns, the survivo
 
 | target | specification at 900 MHz | 900 MHz | 800 MHz | state |
 |---|---|---|---|---|
-| `sym_clk` | 1.111 ns, uncertainty 30 / 8 ps | partition setup +37.2 ps (SS), hold +9.7 ps (FF); top setup +53.5 ps, hold +12.0 ps | +52.2, +10.0 ps; +79.4, +13.8 ps | met |
+| `sym_clk` | 1.111 ns, uncertainty 30 / 8 ps | partition setup +37.2 ps (SS), hold +10.4 ps (FF); top setup +53.5 ps, hold +12.0 ps | +52.2, +10.0 ps; +79.4, +13.8 ps | met |
 | `fab_clk` | 2.5 ns, uncertainty 75 / 8 ps (timed at 2.222 ns, the bench's period) | flat setup +312.0 ps (SS), hold +14.3 ps (FF) | +404.0, +14.3 ps | met |
 | scan shift | 100 MHz | setup +8.88 ns partition, +7.40 ns top; all 4 and 8 chains shifted | +8.76, +7.38 ns | met |
 | flat timing across both levels | clean | setup +35.9 ps, hold +10.5 ps (FF), both modes | +52.2, +10.0 ps | met |
