@@ -109,6 +109,62 @@ The first sign-off run of the compact partition failed its electrical check on o
 
 An INVx1 that the placement's repair had put into the tree drove twelve inverters of the next level. The flow times the functional mode, in which the constraints hold ``scan_en`` at 0, so the tree's nets are constant and no repair stage saw their slew. Sign-off holds them to the limit in both modes. Timed without the case analysis, the compact partition had 40 pins over the limit at up to 348 ps, and the released partition none. The post-route ECO stage now runs its electrical repair with ``scan_en`` free (commit 80e7473). It resized two cells of the compact partition's tree, which left no pin over the limit, and changed nothing in the released partition, whose final DEF stayed the same line for line. The next sign-off run of the compact partition passed every check.
 
+Sign-off
+--------
+
+The record run of release 1.5 (``make signoff SIGNOFF_ARGS=--record`` at commit c7aa148, 04:13 to 06:17 UTC) signed off both outlines side by side (Releases, section Release 1.5). The released top's figures are the delivered top's (``sova_top_eco2``).
+
+.. list-table:: released and compact outline in the 1.5 record run
+   :header-rows: 1
+
+   * - figure
+     - released partition
+     - compact partition
+     - released top
+     - compact top
+   * - die area
+     - 8,820.9 um2
+     - 7,054.4 um2 (-20.0%)
+     - 42,450.4 um2
+     - 33,721.1 um2 (-20.6%)
+   * - cell area with spares
+     - 3,233.8 um2
+     - 3,270.6 um2
+     - 1,255.1 um2
+     - 1,251.5 um2
+   * - utilization at the floorplan
+     - 51.8%
+     - 65.6%
+     -
+     -
+   * - wire length
+     - 116,813 um
+     - 128,989 um (+10.4%)
+     - 66,942 um
+     - 63,599 um
+   * - setup (SS), hold (FF)
+     - +52.2 ps, +10.0 ps
+     - +64.0 ps, +9.8 ps
+     - +79.4 ps, +13.8 ps
+     - +83.4 ps, +13.6 ps
+   * - power, workload at TT
+     - 19.364 mW
+     - 19.454 mW
+     - 80.228 mW
+     - 80.592 mW
+   * - IR drop, VDD and VSS
+     - 0.104%, 0.143%
+     - 0.106%, 0.109%
+     - 1.268%, 1.343%
+     - 1.681%, 1.604%
+   * - SLVT share, spares apart
+     - 3.2%
+     - 4.4%
+     - 1.4%
+     - 2.2%
+
+The compact partition has 10% more wire, 0.5% more power and 286 more SLVT cells, within the 32% limit. Its setup margin is larger than the released partition's. In the final databases of the working builds the ACS loop, the first-tap recurrence and the memory read kept +77.2, +52.4 and +125.8 ps against +66.3, +43.9 and +102.4 ps on the released outline (``make path-groups PATH_STAGE=final``), so the repair ended each outline on other worst paths, and the margins do not rank the outlines. The summed IR drop stays under 1.8% of the 3% limit on both rails.
+
 What was not done
 -----------------
 
