@@ -3,9 +3,9 @@ Integration notes
 
 The chip places ``sova_top`` as one hard block. Inside it stand four copies of the hardened partition ``sova_lane`` (``u_lane0`` to ``u_lane3``) around the spine, and they come merged into the block's GDS, so the chip sees a single outline with pins on all four edges and a supply mesh on M8 and M9. These notes give what the chip team needs to place, connect, time and test the block. Ports and registers are specified in Interface, the arrangement inside the outline in Top-level floorplan.
 
-Both levels are signed off in both speed grades. The block delivered from release 1.4 at 800 MHz is the top of its second ECO, ``sova_top_eco2`` (``build/sova_top_eco2/final.*``), and at 900 MHz the top ``sova_top_900`` (``build/sova_top_900/final.*``), on the same outline and pins (section Speed grades). The 800 MHz top is that of release 1.3, placed again with each sample and soft-bit port buffer held beside its pin. Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]`` and ``CONTROL[3]`` the block behaves as in 1.2. On the bench's workload the delivered 800 MHz top takes 80.292 mW, against 80.286 mW in 1.3 and 79.96 mW in 1.2.
+Both levels are signed off in both speed grades. The block delivered from release 1.4 at 800 MHz is the top of its second ECO, ``sova_top_eco2`` (``build/sova_top_eco2/final.*``), and at 900 MHz the top ``sova_top_900`` (``build/sova_top_900/final.*``), on the same outline and pins (section Speed grades). The 800 MHz top is that of release 1.3, placed again with each sample and soft-bit port buffer held beside its pin, and in 1.5 with the edge strips closed to the spine's cells during placement. Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]`` and ``CONTROL[3]`` the block behaves as in 1.2. On the bench's workload the delivered 800 MHz top takes 80.228 mW in the 1.5 record run, against 80.292 mW in 1.4, 80.286 mW in 1.3 and 79.96 mW in 1.2.
 
-In the 1.4 record run (make signoff with ``--record`` at commit 3e62da2, 23:21 to 01:03 UTC) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top of the 800 MHz grade and for the partition and top of the 900 MHz grade, and every own check passed at both grades. The release run (make signoff with ``--release`` at commit 9f8b014, 01:24 to 02:53 UTC) passed the same and gave the same setup, hold and power. Figures below come from the 1.4 record run unless they name another run, and the 1.3 figures beside them from the 1.3 record run (commit 933b137).
+In the 1.5 record run (make signoff with ``--record`` at commit c7aa148, 04:13 to 06:17 UTC on 23 December) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top of the 800 MHz grade, for the partition and top of the 900 MHz grade and for the partition and top of the compact outline, and every own check passed. In the 1.4 record run (make signoff with ``--record`` at commit 3e62da2, 23:21 to 01:03 UTC) the same held for the six configurations of the released outline. The release run (make signoff with ``--release`` at commit 9f8b014, 01:24 to 02:53 UTC) passed the same and gave the same setup, hold and power. Figures below come from the 1.4 record run unless they name another run, and the 1.3 figures beside them from the 1.3 record run (commit 933b137). The 800 MHz partitions of 1.4 and 1.5 are the same layout. Where the 1.5 top's figures differ from 1.4's, this section gives both.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
 
-Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The delays of the 1.4 views are given in section Speed grades for each grade. The top has been placed again in 1.4, so the delays of the 1.3 views no longer hold.
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The delays of the 1.5 views are given in section Speed grades for each grade and in section Compact outline. The top has been placed again in 1.4 and in 1.5, so the delays of earlier views no longer hold.
 
 Resets
 ------
@@ -231,11 +231,11 @@ The specification allows 3% of static drop per rail. We share it as 1.0% inside 
      - 19.364 mW (19.364 mW)
    * - ``sova_top``
      - 2.0%
-     - 1.270%, 1.344% (1.268%, 1.343%)
-     - 80.292 mW, each partition counted with the 19.36 mW of its own run (80.286 mW)
+     - 1.270%, 1.344% (1.268%, 1.343%); 1.268%, 1.343% in 1.5
+     - 80.292 mW, each partition counted with the 19.36 mW of its own run (80.286 mW); 80.228 mW in 1.5
    * - sum per rail
      - 3.0%
-     - 1.373%, 1.487% (1.372%, 1.487%)
+     - 1.373%, 1.487% (1.372%, 1.487%); 1.372%, 1.486% in 1.5
      -
 
 The level figures come from the sign-off runs of the 800 MHz partition and delivered top in the 1.4 record run, and the sums from ``make ir-sum`` on their reports in the same run. The 900 MHz figures are in section Speed grades.
@@ -340,7 +340,7 @@ From release 1.4 the block comes in two speed grades on the same outline and pin
 The abstracts of the two grades are equal. Both levels' LEF files hold the same pins, shapes and obstructions, line for line once sorted. The partition's files are equal byte for byte, and the top's list the two supply pins at another place in the file. What differs is timing and power:
 
 - The timing views. Each grade's Liberty holds its own arcs, and its constraints (``sova_top_func.sdc``) its own periods. The 900 MHz grade times ``fab_clk`` at 2.222 ns, the period at which the testbench runs it, which is shorter than the 2.5 ns of the specification, so its ``fab_clk`` figures are conservative.
-- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the SS and FF views of the 1.4 record run, rising edge at an input slew of 20 ps, without derates).
+- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the SS and FF views of the 1.5 record run, rising edge at an input slew of 20 ps, without derates).
 - The power and the IR drop, which rise with the clock (Budgets, section Static IR drop, and the README's targets of each grade).
 
 .. list-table::
@@ -352,27 +352,27 @@ The abstracts of the two grades are equal. Both levels' LEF files hold the same 
      - 900 MHz, SS
      - 900 MHz, FF
    * - ``sym_clk``, latest
-     - 335.5 ps
-     - 200.1 ps
-     - 362.4 ps
-     - 219.1 ps
+     - 346.5 ps
+     - 202.2 ps
+     - 359.0 ps
+     - 217.7 ps
    * - ``sym_clk``, earliest
-     - 287.5 ps
-     - 169.6 ps
-     - 324.1 ps
-     - 187.1 ps
+     - 294.7 ps
+     - 174.9 ps
+     - 321.4 ps
+     - 185.3 ps
    * - ``fab_clk``, latest
-     - 156.5 ps
-     - 90.1 ps
-     - 158.4 ps
-     - 92.7 ps
+     - 150.9 ps
+     - 89.3 ps
+     - 152.0 ps
+     - 90.0 ps
    * - ``fab_clk``, earliest
-     - 145.0 ps
-     - 83.7 ps
-     - 146.5 ps
-     - 85.8 ps
+     - 138.3 ps
+     - 80.6 ps
+     - 138.4 ps
+     - 81.3 ps
 
-The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 37 ps.
+The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 27 ps. In 1.4 the 800 MHz top's ``sym_clk`` pin read 335.5 and 287.5 ps at SS and 200.1 and 169.6 ps at FF.
 
 Compact outline
 ---------------
@@ -390,7 +390,36 @@ What differs:
 
 - The outline and the pin positions. Each sample and soft-bit pin keeps its pair's row and spreads over that row's partition, which is 9.18 um lower, and the north row stands 10.80 um further south (``rx0_data[0]`` at y = 63.852 um against 74.844 um, ``rx2_data[0]`` at 3.372 um against 3.564 um). The north and south pins keep their order over a spine of 17.280 um (17.496 um on the released outline), ``hwdata[0]`` at x = 128.412 um against 138.108 um. The abstract gives the exact place of each pin.
 - The bumps of the IR analysis. The compact die was judged with the same bump grid, each rail on 50 um in three rows, moved to rows at y = 11.56, 61.56 and 111.56 um, VDD bumps at x = 13.58 um and every 50 um after it (six a row) and VSS bumps at x = 38.58 um and every 50 um after it (five a row), so that every bump lies inside the smaller die. The chip's bumps must reach the M9 straps at least this densely.
-- The timing views, power and IR drop, which the README's targets of the compact outline give beside the released outline's figures of the same run.
+- The timing views, power and IR drop, which the README's targets of the compact outline give beside the released outline's figures of the same run, and the insertion delays of the clock pins (from the SS and FF views of the 1.5 record run, rising edge at an input slew of 20 ps, without derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - released, SS
+     - released, FF
+     - compact, SS
+     - compact, FF
+   * - ``sym_clk``, latest
+     - 346.5 ps
+     - 202.2 ps
+     - 336.4 ps
+     - 200.7 ps
+   * - ``sym_clk``, earliest
+     - 294.7 ps
+     - 174.9 ps
+     - 281.3 ps
+     - 172.0 ps
+   * - ``fab_clk``, latest
+     - 150.9 ps
+     - 89.3 ps
+     - 156.7 ps
+     - 90.8 ps
+   * - ``fab_clk``, earliest
+     - 138.3 ps
+     - 80.6 ps
+     - 146.0 ps
+     - 82.2 ps
 
 What rests on estimates
 -----------------------
