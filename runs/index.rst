@@ -546,6 +546,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not applicable
      - not run
      - not listed
+   * - ci-run-i
+     - c7aa148
+     - CI, twenty steps
+     - 20 of 20 passed in 949 s from a clean clone, beside the 1.5 record run
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
+   * - record-1.5
+     - c7aa148
+     - all eight (``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``, ``sova_lane_900``, ``sova_top_900``, ``sova_lane_compact``, ``sova_top_compact``)
+     - GDS, SIGNOFF PASS at all eight with ``--record``, hand-off views of three variants, own checks 28, 30 and 28 passed
+     - +52.2, +76.8, +79.4, +79.4, +37.2, +53.5, +64.0, +83.4
+     - 0
+     - +10.0, +13.3, +13.8, +13.8, +10.4, +12.0, +9.8, +13.6 at FF
+     - not recorded
+     - 0 (deck)
+     - 3,233.8, 1,248.5, 1,255.1, 1,255.1, 3,274.5, 1,252.7, 3,270.6, 1,251.5 with the spare cells
 
 Records of the runs that decided something:
 
@@ -556,7 +576,7 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0 to 1.4, and the earlier record attempts of 1.3 and 1.4
+- ``release.rst``: the release runs of 1.0 to 1.4, the earlier record attempts of 1.3 and 1.4, and the record run of 1.5
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
