@@ -2,7 +2,7 @@
 
 Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s twisted-pair Ethernet receiver, in ASAP7 at 800 MHz. Each of the four wire pairs delivers one equalized PAM-16 sample per cycle. One hardened partition, `sova_lane`, detects one pair with a 4-state reduced-state trellis, per-survivor cancellation of three postcursor taps, a 1,024-symbol circular survivor memory in four SRAM macros and a row-wise traceback with reliability update. Four copies of it sit around a spine, `sova_top`, which holds the AHB-Lite register block, the clock-domain crossings, the LLR scaling and saturation, the per-pair counters and the register stations. The LDPC decoder downstream receives four hard bits and four 5-bit LLRs per symbol and pair, aligned across the pairs.
 
-<img src="runs/sova_top_eco2_route.png" alt="Routed top of release 1.4, the delivered 800 MHz top with the bus error flag: four partitions around the spine" width="600">
+<img src="runs/sova_top_eco2_route.png" alt="Routed delivered 800 MHz top with the bus error flag, from the 1.5 record run: four partitions around the spine" width="600">
 
 The block comes in two speed grades on the same outline, pins and floorplan: 800 MHz, the delivered top of the specification, and 900 MHz, the same function built anew with `sym_clk` at 1.111 ns (Implementation plan, section 900 MHz grade). At 800 MHz it also comes on a compact outline with 20% less die area, the same function, ports and pin order (Implementation plan, section Compact outline).
 
