@@ -396,21 +396,21 @@ The compact outline's plan (Implementation plan, section Compact outline) was re
      - The bumps keep their grid and move 10 um west, which keeps each bump on two M9 straps of its rail (10 um per rail) and centres the array in x (138.58 um against the die's 136.94 um). The rows stay at y = 20, 70 and 120 um, which were set for a die 144.72 um tall. The compact die is 123.12 um tall, so the north row's 16 um bumps reach y = 128.0 um, 4.88 um past the die's edge, and the array's centre lies 8.44 um north of the die's.
      - medium
      - The rows move to y = 11.56, 61.56 and 111.56 um, centred on the die with 3.56 um from each edge to a bump's rim. M9 runs north-south, so every bump keeps its two feed points on its rail's straps. The compact top's bump table was written so, and the plan now gives the rows.
-     - the ir item of the compact top's sign-off, fed at the moved points, and ``make OUTLINE=compact ir-sum``. No check holds a bump inside the die, since sign-off takes the bumps as points.
+     - the ir item of the compact top's sign-off, fed at the moved points, and ``make OUTLINE=compact ir-sum``. No check holds a bump inside the die, since sign-off takes the bumps as points. 1.5 record run: top 1.681% (VDD) and 1.604% (VSS), sums 1.787% and 1.713%.
    * - K4
      - The specification's starting utilization of the partition is 52%. The compact die limit of 7,057 um2 holds the core, inside its margins of 2.16 um, to about 6,300 um2 (116.64 by 54.00 um in the plan), where the frozen RTL's 4,139.3 um2 starts at 65.7%. 52% would need a core of 7,960 um2. The plan sets 66% as a setting of the outline, and the project's check of the top floorplan figures now reads its bound from that setting, so the target is relaxed in the check and not written down as unmet.
      - medium
      - The plan states that the compact outline departs from the specification's 52% and why: its locked die limit sets 65.7%, and the compact outline's own figure is the plan's derivation, which its check holds at 66%. The released outline keeps 52% in its check. The README's table of compact targets gives both figures.
-     - ``make OUTLINE=compact top-floorplan-figures`` (65.7% against at most 66%), and ``make top-floorplan-figures`` (51.8% against at most 52%)
+     - ``make OUTLINE=compact top-floorplan-figures`` and ``make top-floorplan-figures``. 1.5 record run: 65.6% against at most 66% (the compact synthesis with its own taps, 4,134.4 um2), and 51.8% against at most 52%.
    * - K5
      - The plan says that the top's 3.4% margin is about one partition grid step in each direction. A partition one step wider (0.432 um) gives a top of 274.752 by 123.12 um (33,827.5 um2). A partition one row (0.27 um) or one 2.16 um step taller moves the north row up by 2.16 um and the die's height to 127.44 um, 34,904.3 um2 against 34,900 um2. The partition is 2.6 um2 under its own limit, less than one column of site pairs (6.3 um2).
      - low
      - Corrected in the plan: room for one step in x, none in y and none at the partition.
-     - the goals item (die area) of the compact partition's and the compact top's sign-off
+     - the goals item (die area) of the compact partition's and the compact top's sign-off. 1.5 record run: 7,054.4 and 33,721.1 um2, both passed.
    * - K6
      - Sizes that do not add up. The strips start at the macros' edges, so the halos lie inside them and the height bound is 46.56 um, not 47.64 um (the table's 3.72 um follows from 46.56). The height lost on each side of the macro half is 4.59 um (17 of 30 rows), not "4.8 points", and the 3.72 um gap holds 13 whole rows (3.51 um). The east rows start at 56.862 um, so the logic east of the row is 71.66 and 61.94 um wide (26% still holds). The 55.1% routed includes the 50.7 um2 of spare cells against a 51.8% without them, so cells grow by 5.0% (to 54.5%), and the compact partition ends near 69.0% without its spares and 69.8% with 45 groups. The compact core is exactly 9 by 5 spare bins, so it gets at most 45 groups against 47, not fewer in proportion to its area.
      - low
      - Corrected in the plan.
-     - ``make OUTLINE=compact check-floorplan`` and ``make OUTLINE=compact top-floorplan-figures``, which print the core and the utilization at the floorplan and at placement
+     - ``make OUTLINE=compact check-floorplan`` and ``make OUTLINE=compact top-floorplan-figures``, which print the core and the utilization at the floorplan and at placement. CI run I: every item passed, 67.1% placed without the spare cells.
 
 Cases worked that held: the compact core (200 rows of 2,160 sites), its die of 7,054.4 um2 at 2.07 times as wide as tall, and 65.7% at the floorplan; the top's outline by the top floorplan script's own rules (north row at 62.64 um, channel 2.16 um, spine 17.28 um since the area rule gives about 16.77 um, die 273.888 by 123.120 um and 33,721.1 um2); the macro row, whose columns, strap offsets (0.54 um from the core edge) and supply bars keep their places relative to one another, so the same 88 supply vias at the pin edges are removed and the same 31 straps widened, and whose row at 12.384 um is a multiple of 0.048 um, so every macro pin stays on an M4 track; the strips, which cut 174 rows in both outlines; the partition's 78 pins (18.72 um centred on 58.32 um) on top M4 tracks, with both partition rows at multiples of 2.16 um; taps at 25 um, with rows no longer than 116.64 um and channel rows of 9.18 um; the spine, whose routed cells, spares and taps of release 1.4 (about 1,287 um2) fill 62% of its 2,090 um2 of rows and need 0.55 at its first placement; the 90 north pins on every fourth M5 track, 1.0 um (2.6 um released) from the die's edge to the ends of the spine's M5 straps; the channels and north edge strips of 2.16 um, with 45 M4 and 34 M6 tracks each against at most 9 crossing legs in any such region in release 1.2, and no supply wire running east-west on M4 or M6 there; hold at FF, whose worst paths at both levels are scan hops with 0.1 to 0.2 ps of wire (+8.5 ps in the released partition after routing, +15.2 ps at the released top's tree stage), which shorter wires do not make faster; the partition's feed points, every 4 um per rail as before, at 1.44 + 4k um (VDD) in the north row and 1.92 + 4k um in the south row; static IR within the shares even at the logic rows' 1.44 times the cell density (partition 0.143% to 0.21% and top 1.344% to 1.94% on VSS, 2.14% in all against 3%), although the partition's worst drop lies on the rail stubs beside ``g_macro[3]`` (run record Power of the partition) and the top draws each partition at one node, so neither follows the die's area; the released placement's 4,216.2 um2 at 66.9% of the compact core under the ceiling of 70%; the starting bound of 66%, 17.8 um2 above the 1.3 floorplan; and the crossings, 9.72 um shorter each, with the latency unchanged. Not worked: timing of the loops and of the memory read at the compact density, the clock tree's insertion delay and skew over the denser sinks, the SLVT share and power, the top's own congestion in the spine, the M6 tracks of the crossings over the partitions beside the via stacks, antennas and DRC windows, and the compact sign-off configurations and bump file. The compact tap count was taken from the released partition's tap density, not counted.
