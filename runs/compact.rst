@@ -96,7 +96,7 @@ At placement the first build's worst group was the partition outputs into the LL
    * - counters and stations
      - +216.8
 
-The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um, between the bump rows at y = 11.56 and 61.56 um. We did not trace the rise further. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
+The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um. That point is the centre of the partition's outline, where the top's run takes each partition's whole current (19.45 mW), and on the released top the worst point (71.82, 107.19) um is likewise the centre of ``u_lane0``. The M9 straps run north-south, and the bump rows centred on the compact die stand 19.8 um (y = 11.56 um) and 30.2 um (y = 61.56 um) from the centres of the south partitions, where the released rows stood 12.8 um (y = 120 um) from the centres of the north partitions. We read this from the layouts and did not run the drop with other bump rows. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
 
 Scan enable slew
 ----------------
