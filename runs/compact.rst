@@ -6,12 +6,12 @@ The compact outline builds the function of release 1.3 at 800 MHz on a partition
 Outline
 -------
 
-The outline came from the plan's derivation and was judged on its first build. No other outline was built. The partition's height is held from below by the macro row and its read bus strips (47.64 um of core), so the 54.00 um core leaves 3.72 um of rows above and below the strips on the macro half, and the width follows from the die area of the limits at that height. The first build ran with every other setting as on the released outline.
+The outline came from the plan's derivation and was judged on its first build. No other outline was built. The partition's height is held from below by the macro row and its read bus strips (46.56 um of core, the halos lying inside the strips), so the 54.00 um core leaves 3.72 um of rows above and below the strips on the macro half, and the width follows from the die area of the limits at that height. The first build ran with every other setting as on the released outline.
 
 Placement
 ---------
 
-The placer's minimum density rose from 0.49 to 0.70, the placement density that the flow sets, so the compact partition is spread evenly with no room left to cluster. The placed picture shows the standard-cell field east of the macro row uniformly filled, the two channels filled with the memory's registers, and the strips above and below the row empty (``build/sova_lane_compact/place.png``). Placed utilization is 68.1% against 53.6% on the released outline, under the compact setting's ceiling of 70%, and the floorplan check passed on every item.
+The placer's minimum density rose from 0.489 and 0.504 to 0.675 and 0.701 (first and timing-driven placement), against the placement density of 0.70 that the flow sets. The timing-driven placement raised its target to 0.710 and ended at an overflow of 0.0999 with every cell legal, so the compact partition is spread evenly with no room left to cluster. The placed picture (``runs/sova_lane_compact_place.png``) shows the standard-cell field east of the macro row uniformly filled, the two channels filled with the memory's registers, and the strips above and below the row empty. Placed utilization is 68.1% against 53.6% on the released outline, under the compact setting's ceiling of 70%, and the floorplan check passed on every item.
 
 .. list-table:: partition at placement, setup at SS with estimated wires and ideal clocks (ps)
    :header-rows: 1
@@ -52,7 +52,7 @@ The loops kept their slack. The memory read group lost 80 ps at placement, on an
 Global route
 ------------
 
-The global route found no overflow on either outline. The router's congestion report of the compact partition, before the repair on global routes:
+The global route ended with no gcell edge over its capacity on either outline, after extra passes from 10,869 tracks of overflow at the first routes of the compact partition (7,075 on the released one). The router's congestion report of the compact partition, before the repair on global routes:
 
 .. code-block:: text
 
@@ -63,7 +63,7 @@ The global route found no overflow on either outline. The router's congestion re
    M5              133255         28613           21.47%             0 /  1 /  2
    Total           599291        220458           36.79%             1 /  2 /  6
 
-The released outline reads 21.7%, 29.2%, 38.1% and 13.9% on M2 to M5 with 9 gcells at their capacity. M4, which carries the pins, the read bus round the macro row and the east-west signal wires, is the fullest layer at 51%. The six gcells at capacity (the congestion map of the router's report) lie at the mouths of the two macro channels below the row (x = 19.95 um and 47.31 um, y = 11.97 um) and at the east end of the south strip (x = 57.0 um), where the read and write buses turn out of the channels and round the row. None is over capacity. After the repair on global routes 17 gcells were at capacity, at the same mouths, and the detailed route ended with no violation in 13 s. The wire length rose from 162,339 um to 171,477 um (5.6%) at the global route, because the same nets now cross a denser field round the same macro row.
+The released outline reads 21.7%, 29.2%, 38.1% and 13.9% on M2 to M5 with 9 gcells at their capacity. M4, which carries the pins, the read bus round the macro row and the east-west signal wires, is the fullest layer at 51%. The six gcells at capacity (the congestion map of the router's report) lie at the mouths of the two macro channels below the row (x = 19.95 um and 47.31 um, y = 11.97 um) and at the east end of the south strip (x = 57.0 um), where the read and write buses turn out of the channels and round the row. None is over capacity. After the repair on global routes 17 gcells were at capacity: nine at the same mouths and at the east end of the south strip, and eight inside the first channel (x = 10.8 to 14.8 um, y = 25.7 to 31.9 um). The detailed route ended with no violation in 13 s. The wire length rose from 162,339 um to 171,477 um (5.6%) at the global route.
 
 Neither outline needed a fix at placement or global route, so the first outline was kept. The picture of the routed compact partition is ``runs/sova_lane_compact_route.png``.
 
