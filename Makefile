@@ -336,7 +336,7 @@ LANE_BACKEND_LIB := flow/common/backend.tcl $(PNR_BACKEND_OPTIONS)
 LANE_GDS_FILES   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SIGNOFF_LOCK     ?= build/signoff.lock
 
-.PHONY: cts-lane route-lane eco-lane finish-lane gds-lane views-lane picture-lane power-sources-lane signoff-lane \
+.PHONY: cts-lane route-lane eco-lane finish-lane gds-lane views-lane picture-place-lane picture-lane power-sources-lane signoff-lane \
 	check-eco-repair check-eco-bad
 
 cts-lane route-lane eco-lane finish-lane views-lane check-eco-repair check-eco-bad: private PNR_THREADS = 6
@@ -405,7 +405,10 @@ views-lane: finish-lane extract-lane
 			ABSTRACT_CORNER=$$corner $(call run_pnr,flow/sova_lane/abstract.tcl,$(LANE_DIR)/abstract_$$corner.log); \
 		done)
 
-# The committed picture of the routed partition is this one, reduced to 64 colours.
+# The committed pictures of the placed and the routed partition are these, reduced to 64 colours.
+picture-place-lane: place-lane
+	convert $(LANE_DIR)/place.png -resize 900x -colors 64 PNG8:runs/sova_lane$(VARIANT_SUFFIX)_place.png
+
 picture-lane: finish-lane
 	PICTURE_DEF=$(LANE_DIR)/final.def PICTURE_PNG=$(LANE_DIR)/final.png \
 		$(call run_view,flow/common/route_picture.tcl,$(LANE_DIR)/final_picture.log)
