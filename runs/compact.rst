@@ -78,23 +78,34 @@ At placement the first build's worst group was the partition outputs into the LL
    :header-rows: 1
 
    * - group
+     - released
      - compact
    * - partition outputs into the LLR scaling
+     - +69.4
      - +80.7
    * - sample crossings
+     - +373.5
      - +416.2
    * - decision crossings
+     - +308.4
      - +297.8
    * - partition inputs
+     - +738.9
      - +852.5
    * - sym_clk to fab_clk
+     - +359.7
      - +359.0
    * - fab_clk to sym_clk
+     - +777.1
      - +244.2
    * - AHB ports
+     - +536.3
      - +547.5
    * - counters and stations
+     - +224.2
      - +216.8
+
+The released column is the top before either ECO (``sova_top``) from the working build of the same code (commit 3e7017c), whose function is that of 1.0. The compact top carries both patches, and its worst ``fab_clk`` to ``sym_clk`` path starts at the held clear bit of the counter snapshot, which the 1.0 top lacks, and runs into a pair's counters within the crossing's bound with 244 ps to spare.
 
 The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um. That point is the centre of the partition's outline, where the top's run takes each partition's whole current (19.45 mW), and on the released top the worst point (71.82, 107.19) um is likewise the centre of ``u_lane0``. The M9 straps run north-south, and the bump rows centred on the compact die stand 19.8 um (y = 11.56 um) and 30.2 um (y = 61.56 um) from the centres of the south partitions, where the released rows stood 12.8 um (y = 120 um) from the centres of the north partitions. We read this from the layouts and did not run the drop with other bump rows. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
 
