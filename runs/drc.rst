@@ -552,3 +552,217 @@ The 900 MHz partition and top got eight draws each beside their sign-off runs' o
    c5   r2 r3 r5 r6
    c12  r6
    c13  r0 r1 r2 r4 r5 r6
+
+
+Compact outline (release 1.5)
+-----------------------------
+
+The compact partition and top of release 1.5 were drawn on a clean clone, the partition at commit 3e7017c and the top at commit c7aa148. The layouts were built there with ``make OUTLINE=compact gds-lane`` and ``make OUTLINE=compact gds-top``. Sign-off also reads each variant's design description, which neither target makes, so ``build/sova_lane_compact/sova_lane.json`` and ``build/sova_top_compact/sova_top.json`` were made by their own targets before the draws. The partition's flow inputs are the same at both commits, and the top's build found the drawn partition GDS up to date and unchanged byte for byte. Each draw was ``signoff run signoff/<level>.toml --only drc --seed N -j 2`` with its own output folder, two at a time at a lower priority beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - commit
+     - GDS SHA-256
+     - die (um)
+     - windows
+     - window (um)
+     - judged per draw
+   * - ``sova_lane_compact``
+     - 3e7017c
+     - 04b3e4ed...5983b8
+     - 120.960 x 58.320
+     - 13 x 6 = 78
+     - 9.305 x 9.720
+     - 36
+   * - ``sova_top_compact``
+     - c7aa148
+     - b413fb37...ba8a7c
+     - 273.888 x 123.120
+     - 28 x 13 = 364
+     - 9.782 x 9.471
+     - 73
+
+``runs/drc_windows.py`` places the cuts of both dies without change, and its grid gives the window counts of sign-off's notes. The V1 to V8 vias of every cut lie within 0.64 um of one tile, as on the earlier layouts, but V0 reaches up to 7.4 um outside it at the partition and 5.7 um at the top, which moves the centre of the via box towards a tile edge. We therefore also placed every cut by its V1 to V8 vias alone, and all 2,024 cuts fell in the same window as the script put them.
+
+Every drc item (``gds/wires``, ``gds/cells`` and ``deck``) passed in every counted draw, with ``drc_violations`` at 0, so no marker was judged. The first start of partition seeds 1 and 2 stopped with SIGNOFF FAIL before the deck ran, because the design description was not yet made (``there is no file build/sova_lane_compact/sova_lane.json``). Both seeds were run again after it was made, and only those runs are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - time per draw (min)
+     - stock markers, not judged
+     - windows judged
+   * - ``sova_lane_compact``
+     - seeds 1 to 40
+     - 8 to 12
+     - 17,782 to 21,454
+     - 74 of 78
+   * - ``sova_top_compact``
+     - seeds 1 to 8
+     - 14 to 17
+     - 56,721 to 60,120
+     - 254 of 364
+
+Every draw of a level gave the same notes, with its own marker count. Seed 1 of the partition:
+
+.. code-block:: text
+
+   note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+   note: the deck ran on 36 of the die's 78 windows; --seed draws others
+   note: 19828 markers lie in 10 rules that stock blocks break too, and are not judged
+
+Seed 1 of the top:
+
+.. code-block:: text
+
+   note: the deck ran on 73 of the die's 364 windows; --seed draws others
+   note: 57542 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The stock rules are those of the 1.3 levels and GATE.S.1, which the rule lists of release 1.3 above do not hold. The windows of partition seeds 11 and 15 hold no GATE.S.1 marker, and their notes give 9 rules.
+
+``sova_lane_compact``, seeds 1 to 40 (``python3 runs/drc_windows.py --def build/sova_lane_compact/final.def DRAWS``):
+
+.. code-block:: text
+
+   seed 1: 36 windows, 36 first judged, 36 of 78 so far
+   seed 2: 36 windows, 15 first judged, 51 of 78 so far
+   seed 3: 36 windows, 7 first judged, 58 of 78 so far
+   seed 4: 36 windows, 5 first judged, 63 of 78 so far
+   seed 5: 36 windows, 1 first judged, 64 of 78 so far
+   seed 6: 36 windows, 2 first judged, 66 of 78 so far
+   seed 7: 36 windows, 2 first judged, 68 of 78 so far
+   seed 8: 36 windows, 0 first judged, 68 of 78 so far
+   seed 9: 36 windows, 1 first judged, 69 of 78 so far
+   seed 10: 36 windows, 0 first judged, 69 of 78 so far
+   seed 11: 36 windows, 1 first judged, 70 of 78 so far
+   seed 12: 36 windows, 0 first judged, 70 of 78 so far
+   seed 13: 36 windows, 1 first judged, 71 of 78 so far
+   seed 14: 36 windows, 0 first judged, 71 of 78 so far
+   seed 15: 36 windows, 0 first judged, 71 of 78 so far
+   seed 16: 36 windows, 1 first judged, 72 of 78 so far
+   seed 17: 36 windows, 0 first judged, 72 of 78 so far
+   seed 18: 36 windows, 0 first judged, 72 of 78 so far
+   seed 19: 36 windows, 0 first judged, 72 of 78 so far
+   seed 20: 36 windows, 0 first judged, 72 of 78 so far
+   seed 21: 36 windows, 0 first judged, 72 of 78 so far
+   seed 22: 36 windows, 1 first judged, 73 of 78 so far
+   seed 23: 36 windows, 0 first judged, 73 of 78 so far
+   seed 24: 36 windows, 0 first judged, 73 of 78 so far
+   seed 25: 36 windows, 0 first judged, 73 of 78 so far
+   seed 26: 36 windows, 0 first judged, 73 of 78 so far
+   seed 27: 36 windows, 0 first judged, 73 of 78 so far
+   seed 28: 36 windows, 0 first judged, 73 of 78 so far
+   seed 29: 36 windows, 0 first judged, 73 of 78 so far
+   seed 30: 36 windows, 0 first judged, 73 of 78 so far
+   seed 31: 36 windows, 0 first judged, 73 of 78 so far
+   seed 32: 36 windows, 0 first judged, 73 of 78 so far
+   seed 33: 36 windows, 1 first judged, 74 of 78 so far
+   seed 34: 36 windows, 0 first judged, 74 of 78 so far
+   seed 35: 36 windows, 0 first judged, 74 of 78 so far
+   seed 36: 36 windows, 0 first judged, 74 of 78 so far
+   seed 37: 36 windows, 0 first judged, 74 of 78 so far
+   seed 38: 36 windows, 0 first judged, 74 of 78 so far
+   seed 39: 36 windows, 0 first judged, 74 of 78 so far
+   seed 40: 36 windows, 0 first judged, 74 of 78 so far
+
+   seed of the draw that first judged each window ('.' none):
+   r5    2  2  7  3  5 11  1  1  1  1  3  2  1
+   r4    4  1  7  .  2  2  1  1  1  1  2  1  2
+   r3    .  1  1 22  2  6  1  1  1  3  1  2  3
+   r2    .  1  4  .  1 13  2  2  3  2  1  1  1
+   r1    9  4 16 33  1  1  1  1  1  1  3  3  1
+   r0    1  1  2  2  2  1  1  4  1  4  1  1  6
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12
+
+   times each window was judged:
+   r5   16 15 10 14 18  8 16 20 23 23 23 23 15
+   r4    8 20  5  . 23  5 21 26 26 30 26 22 27
+   r3    . 26 11  1 28  4 24 25 21 25 30 27 22
+   r2    . 32  7  . 28  2 21 26 25 28 23 27 16
+   r1    7 21  3  1 29  5 35 20 30 30 26 26 20
+   r0   10 17 19 11 19 15 20 21 25 29 21 25 13
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12
+
+   not judged: 4 of 78
+   c0   r2 r3
+   c3   r2 r4
+
+The four windows that no partition draw judged lie wholly over the first and third survivor macros (x 2.16 to 10.52 um and 29.27 to 37.63 um, y 12.38 to 45.98 um). The window c3r3 between c3r2 and c3r4 came up once, in seed 22, and seeds 23 to 40 added one window.
+
+``sova_top_compact``, seeds 1 to 8 (``python3 runs/drc_windows.py --def build/sova_top_compact/final.def DRAWS``):
+
+.. code-block:: text
+
+   seed 1: 73 windows, 73 first judged, 73 of 364 so far
+   seed 2: 73 windows, 41 first judged, 114 of 364 so far
+   seed 3: 73 windows, 32 first judged, 146 of 364 so far
+   seed 4: 73 windows, 30 first judged, 176 of 364 so far
+   seed 5: 73 windows, 29 first judged, 205 of 364 so far
+   seed 6: 73 windows, 20 first judged, 225 of 364 so far
+   seed 7: 73 windows, 19 first judged, 244 of 364 so far
+   seed 8: 73 windows, 10 first judged, 254 of 364 so far
+
+   seed of the draw that first judged each window ('.' none):
+   r12   7  7  4  4  7  .  1  4  6  .  5  .  2  1  1  .  7  1  .  3  .  2  5  2  5  3  1  2
+   r11   1  .  7  6  6  1  1  .  .  4  7  1  .  1  1  .  8  .  .  .  .  7  2  .  2  2  3  3
+   r10   4  3  .  1  .  3  1  .  7  3  .  6  .  1  1  2  .  1  1  .  2  2  7  2  2  2  3  4
+   r9    .  1  .  1  3  .  .  2  3  .  4  7  .  1  1  .  .  6  .  3  5  .  5  1  5  7  6  1
+   r8    1  4  1  3  5  .  4  5  .  7  .  .  1  1  1  .  2  4  .  .  .  2  .  .  5  2  5  1
+   r7    5  .  .  2  5  .  8  1  2  .  .  7  .  1  1  4  2  3  2  3  1  .  4  3  .  8  .  1
+   r6    3  6  2  .  5  5  8  3  .  4  1  4  .  1  1  .  .  1  .  .  3  3  .  4  .  6  1  2
+   r5    3  3  5  .  .  .  6  1  1  .  8  .  1  1  1  3  5  6  1  2  .  3  .  5  1  .  .  1
+   r4    1  5  4  .  2  8  5  4  .  .  4  .  5  1  1  6  1  6  6  2  5  4  1  8  7  2  .  4
+   r3    .  .  1  7  1  7  2  3  8  6  4  .  2  1  1  4  .  .  .  3  3  .  .  7  .  4  5  5
+   r2    7  .  1  .  .  .  3  5  .  1  .  .  4  1  1  1  3  3  .  4  .  1  .  4  .  .  8  1
+   r1    2  4  .  4  1  2  2  6  5  .  .  2  .  1  1  .  .  6  1  6  8  3  4  2  5  .  .  5
+   r0    2  2  3  2  2  6  .  .  .  1  5  6  1  2  1  1  2  4  1  6  7  .  .  5  1  .  2  3
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
+
+   times each window was judged:
+   r12   1  1  2  1  1  .  1  1  2  .  1  .  1  8  7  .  1  2  .  3  .  1  1  1  2  2  1  2
+   r11   2  .  1  1  1  1  3  .  .  2  1  3  .  8  8  .  1  .  .  .  .  2  1  .  2  3  2  1
+   r10   3  3  .  2  .  2  2  .  1  2  .  2  .  8  8  1  .  1  4  .  1  1  1  2  2  3  2  2
+   r9    .  1  .  2  3  .  .  2  4  .  1  2  .  8  8  .  .  1  .  1  1  .  1  1  1  1  1  5
+   r8    4  3  1  3  1  .  2  2  .  1  .  .  1  8  8  .  2  1  .  .  .  2  .  .  1  1  1  2
+   r7    2  .  .  2  1  .  1  3  2  .  .  1  .  8  8  1  2  1  2  2  3  .  2  1  .  1  .  3
+   r6    2  1  1  .  1  4  1  2  .  2  1  1  .  8  8  .  .  2  .  .  2  1  .  1  .  1  4  3
+   r5    1  1  2  .  .  .  1  2  1  .  1  .  2  8  8  1  1  1  1  2  .  2  .  1  4  .  .  1
+   r4    2  1  2  .  2  1  2  1  .  .  1  .  1  8  8  1  1  1  2  2  2  1  1  1  1  1  .  4
+   r3    .  .  2  1  5  2  4  2  1  1  1  .  1  8  8  2  .  .  .  1  3  .  .  1  .  1  2  2
+   r2    2  .  1  .  .  .  3  1  .  2  .  .  1  8  8  4  1  2  .  1  .  1  .  2  .  .  1  4
+   r1    3  2  .  2  1  1  3  1  1  .  .  1  .  8  8  .  .  1  3  1  1  2  2  4  2  .  .  1
+   r0    1  3  3  2  1  1  .  .  .  1  1  1  2  3  5  1  1  2  2  2  1  .  .  2  2  .  1  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
+
+   not judged: 110 of 364
+   c0   r3 r9
+   c1   r2 r3 r7 r11
+   c2   r1 r7 r9 r10
+   c3   r2 r4 r5 r6
+   c4   r2 r5 r10
+   c5   r2 r5 r7 r8 r9 r12
+   c6   r0 r9
+   c7   r0 r10 r11
+   c8   r0 r2 r4 r6 r8 r11
+   c9   r1 r4 r5 r7 r9 r12
+   c10  r1 r2 r7 r8 r10
+   c11  r2 r3 r4 r5 r8 r12
+   c12  r1 r6 r7 r9 r10 r11
+   c15  r1 r6 r8 r9 r11 r12
+   c16  r1 r3 r6 r9 r10
+   c17  r3 r11
+   c18  r2 r3 r6 r8 r9 r11 r12
+   c19  r6 r8 r10 r11
+   c20  r2 r5 r8 r11 r12
+   c21  r0 r3 r7 r9
+   c22  r0 r2 r3 r5 r6 r8
+   c23  r8 r11
+   c24  r2 r3 r6 r7
+   c25  r0 r1 r2 r5
+   c26  r1 r4 r5 r7
+
+We stopped the top after 8 draws to keep within the time available, so 110 of its 364 windows were not judged, and seed 8 still added 10. As at 1.3, the spine's two columns (c13 and c14) were judged in every draw at rows r1 to r11. The top's windows over the four partition instances were not mapped onto the partition's own windows.

@@ -566,6 +566,36 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not recorded
      - 0 (deck)
      - 3,233.8, 1,248.5, 1,255.1, 1,255.1, 3,274.5, 1,252.7, 3,270.6, 1,251.5 with the spare cells
+   * - ci-run-j
+     - 19dfa50
+     - CI, twenty steps
+     - 20 of 20 passed in 848 s from a clean clone, beside the 1.5 release run
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
+   * - release-1.5
+     - 377988b
+     - all eight
+     - GDS, SIGNOFF PASS at all eight with ``--release``, hand-off views of three variants, own checks 28, 30 and 28 passed
+     - +52.2, +76.8, +79.4, +79.4, +37.2, +53.5, +64.0, +83.4
+     - 0
+     - +10.0, +13.3, +13.8, +13.8, +10.4, +12.0, +9.8, +13.6 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed, record check passed
+   * - drc-windows-1.5-compact
+     - 3e7017c (partition), c7aa148 (top), layouts equal to the record run's
+     - ``sova_lane_compact``, ``sova_top_compact``
+     - DRC only, 40 draws of the partition and 8 of the top, 74 of 78 and 254 of 364 windows judged
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged in every draw
+     - not listed
 
 Records of the runs that decided something:
 
@@ -576,7 +606,7 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0 to 1.4, the earlier record attempts of 1.3 and 1.4, and the record run of 1.5
+- ``release.rst``: the release runs of 1.0 to 1.4, the earlier record attempts of 1.3 and 1.4, and the record and release runs of 1.5
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it

@@ -654,3 +654,32 @@ Record run
 Cell areas include the spare cells. The own checks of the compact outline, in short: flat timing in both modes (``sym_clk`` setup +64.0 ps at SS, hold +9.9 ps at FF; ``fab_clk`` +520.7 ps, +15.0 ps), view accuracy at both levels (largest register and port error 2.9 ps and 1.1 ps), scan shift of the partition's 4 chains and the top's 8, the four-state reset check, SLVT 4.4% of the partition's 22,894 cells and 2.2% of the top's 8,440 (spares apart), partition utilization at the floorplan 65.6% against the outline's 66%, channels of 2.16 um, IR sum 1.787% (VDD) and 1.713% (VSS), the crossing check, the counter saturation, snapshot start, bus error flag, partition and window benches, each with its failing case. The 800 MHz and 900 MHz own checks gave the figures of the README's targets.
 
 The 800 MHz and 900 MHz partitions' layouts came out the same as in 1.4, line for line in their final DEF.
+
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean clone of commit 377988b, which holds the record run's ``signoff.csv`` and sign-off excerpts and differs from c7aa148 only in run records, with an empty build folder, from 06:18:16 to 08:21:06 UTC, beside CI (Partition flow, section CI, run J) and DRC draws at a lower priority. It rebuilt everything as the record run did, ran the whole sign-off of the eight configurations with the release bars, wrote the hand-off views of the three variants and ran their own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+   30 passed, 0 failed
+   SIGNOFF PASS sova_lane_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+
+Lock, goals and the record check passed at every configuration, and setup, hold and power equalled the record run's at each.
+
+Not run in 1.5
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows in each sign-off run. The compact levels got further draws at a lower priority (run record DRC windows of release 1.3, section Compact outline (release 1.5)); the 800 MHz and 900 MHz layouts of 1.5 got none beyond their sign-off runs' draws.
+- Antenna rules: the kit's technology LEF has none.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates at every configuration.
+

@@ -6,7 +6,7 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 The block comes in two speed grades on the same outline, pins and floorplan: 800 MHz, the delivered top of the specification, and 900 MHz, the same function built anew with `sym_clk` at 1.111 ns (Implementation plan, section 900 MHz grade). At 800 MHz it also comes on a compact outline with 20% less die area, the same function, ports and pin order (Implementation plan, section Compact outline).
 
-**Release 1.5 is in preparation.** It adds the compact outline: `make OUTLINE=compact` builds the function of release 1.3 at 800 MHz on a partition of 120.96 um by 58.32 um (7,054.4 um2) and a top of 273.888 um by 123.120 um (33,721.1 um2), with the same constraints and scripts, the outline being a setting of the partition's flow from which every other figure is derived (run record Compact outline). It also closes the top's rise in SLVT cells of release 1.4 (strip blockages during the timing-driven placement, run record SLVT share of the top in release 1.4), lets the metal-only ECO land a branch on a net without a long piece on M2 to M4, repairs the scan enable tree's slew with the case analysis lifted, and records the hold trial with a larger early derate on the survivor macro and the IR feed of both grades. `make signoff SIGNOFF_ARGS=--record` from a clean checkout at commit c7aa148 with an empty build folder gave SIGNOFF PASS for all eight configurations (`sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900`, `sova_top_900`, `sova_lane_compact`, `sova_top_compact`), wrote the hand-off views of the three variants and passed all own checks (28, 30 and 28) from 04:13 to 06:17 UTC on 23 December (run record Releases, section Release 1.5). The release run with `--release` has not run yet, so release 1.5 has no commit in the table below.
+**Release 1.5 is commit 377988b.** It adds the compact outline: `make OUTLINE=compact` builds the function of release 1.3 at 800 MHz on a partition of 120.96 um by 58.32 um (7,054.4 um2) and a top of 273.888 um by 123.120 um (33,721.1 um2), with the same constraints and scripts, the outline being a setting of the partition's flow from which every other figure is derived (run record Compact outline). It also closes the top's rise in SLVT cells of release 1.4 (strip blockages during the timing-driven placement, run record SLVT share of the top in release 1.4), lets the metal-only ECO land a branch on a net without a long piece on M2 to M4, repairs the scan enable tree's slew with the case analysis lifted, and records the hold trial with a larger early derate on the survivor macro and the IR feed of both grades. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for all eight configurations (`sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900`, `sova_top_900`, `sova_lane_compact`, `sova_top_compact`), wrote the hand-off views of the three variants and passed all own checks (28, 30 and 28) first with `--record` at commit c7aa148 (04:13 to 06:17 UTC on 23 December) and again with `--release` at 377988b (06:18 to 08:21 UTC; run record Releases, section Release 1.5).
 
 **Release 1.4 is commit 9f8b014.** It adds the 900 MHz grade. `make GRADE=900` builds the function of release 1.3 (the 1.0 sources with both patches) with the same constraints and scripts in folders of its own, the period coming from each level's grade configuration, and holds the grade's partition to the ports, pins, pin order and outline of the 800 MHz partition of the same run. The grade closed without a change to the RTL or to any path. Synthesis at 1.111 ns took the 139 ps that the clock took, and every change was to the grade's set-up (run record 900 MHz grade). The 800 MHz top now holds each sample and soft-bit port buffer beside its pin through placement, which put every crossing bit over its partition on M6 and raised the delivered top's setup margin from +65.8 to +112.8 ps, and the metal-only ECO's splice leaves out branch wires that lie on their terminal segment (run record Bus error flag by a metal-only ECO, section Branch landings in release 1.4). `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for `sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900` and `sova_top_900`, wrote the hand-off views of both grades and passed all own checks (28 at 800 MHz, 30 at 900 MHz), first with `--record` at commit 3e62da2 (23:21 to 01:03 UTC) and again with `--release` at 9f8b014 (01:24 to 02:53 UTC; run record Releases).
 
@@ -19,6 +19,7 @@ The block comes in two speed grades on the same outline, pins and floorplan: 800
 | 1.2 | 18d4144 | `build/sova_lane/final.*`, `build/sova_top_eco1/final.*` | `git checkout 18d4144 && make signoff` |
 | 1.3 | 0709707 | `build/sova_lane/final.*`, `build/sova_top_eco2/final.*` | `git checkout 0709707 && make signoff` |
 | 1.4 | 9f8b014 | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco2/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*` | `git checkout 9f8b014 && make signoff` |
+| 1.5 | 377988b | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco2/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*`; compact outline: `build/sova_lane_compact/final.*`, `build/sova_top_compact/final.*` | `git checkout 377988b && make signoff` |
 
 Each release builds from its own commit. A sign-off run at an older release's commit compares today's locked files: at 1.0's its lock check fails on the two that release 1.1 added (the ECO's patch and limits), at 1.2's on the limits of the second ECO that release 1.3 added (`signoff/sova_top_eco2.limits.toml`), at 1.3's on the two limits files of the 900 MHz grade that release 1.4 added (`signoff/sova_lane_900.limits.toml`, `signoff/sova_top_900.limits.toml`), and at 1.4's on the two limits files of the compact outline that release 1.5 adds (`signoff/sova_lane_compact.limits.toml`, `signoff/sova_top_compact.limits.toml`).
 
@@ -100,7 +101,7 @@ The compact outline's targets are the 800 MHz ones with die areas of at most 7,0
 | crossing plan | as on the released outline | every bus within its regions (crossing check) | the same | met |
 | timing views | within a few ps of flat timing | largest register and port error 2.9 ps (partition), 1.1 ps (top); insertion delay within 1.3 ps | 1.3, 0.8 ps | met |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 18 | met |
-| DRC, LVS | as on the released outline | no marker on the sampled windows of the sign-off draws (36 of the partition's 78 windows, 73 of the top's 364); LVS passes | | met on the windows judged |
+| DRC, LVS | as on the released outline | no marker on the sampled windows of the sign-off draws (36 of the partition's 78 windows, 73 of the top's 364), nor in 40 further draws of the partition and 8 of the top, which judged 74 of 78 and 254 of 364 windows; LVS passes | | met on the windows judged |
 | cells | 44,000 and 15,000 limits | 19,967 and 7,479 synthesized; 22,894 and 8,440 placed without the 450 and 170 spare cells | 19,967 and 7,512; 22,375 and 8,486 | met |
 
 Release 1.5 against 1.4 at both grades, both from their record runs (1.4 at commit 3e62da2, 1.5 at c7aa148):
@@ -124,8 +125,7 @@ Closed: the specification and interface notes, the bit-accurate reference model 
 
 Open, and listed rather than signed off:
 
-- The release run of 1.5 (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) has not run, so release 1.5 is not signed off. The record run passed every configuration and own check.
-- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. The 800 MHz and 900 MHz layouts of 1.5 were judged only on their sign-off runs' draws. The compact levels' further draws are in the same record, section Compact outline (release 1.5).
+- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. The 800 MHz and 900 MHz layouts of 1.5 were judged only on their sign-off runs' draws. Forty further draws of the compact partition judged 74 of its 78 windows (the four never judged lie wholly over the first and third macros) and eight of the compact top 254 of its 364, with no marker (same record, section Compact outline (release 1.5)).
 - The bus error flag bench cannot see the `hreadyout` term of the flag's set condition, since a flag set by `hresp` alone passes it; the case where a clear and a new error meet so that the clear would win cannot be reached at the ports (Top-level testbench).
 - The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates at both grades. With its late derate raised from 1.10 to 1.5 its own paths keep more than 560 ps at 900 MHz. With its early derate lowered from 0.90 to 0.7 and its hold check grown to 71.4 ps, its input pins miss hold at FF by up to 7.4 ps in the 800 MHz partition and 5.4 ps at 900 MHz, and meet at +0.0 ps on the compact outline, and at 0.6 (83.3 ps) all three miss by 11.9 to 19.3 ps. Sign-off times the macro with the constraints' derate, under which they keep +14.0, +16.0 and +21.5 ps, and the trial's larger check was not put into the constraints (run record 900 MHz grade).
 - Mutant survivors that no test at the ports can see are listed with their reasons in Top-level testbench. Sign-off counts the partition bench in its mutant check but not at a release, so the partition's figure at a release is one lower.
