@@ -25,7 +25,7 @@ Each release builds from its own commit. A sign-off run at an older release's co
 
 ## Targets and results
 
-The figures come from the 1.5 record run (`make signoff SIGNOFF_ARGS=--record` at commit c7aa148, 04:13 to 06:17 UTC on 23 December; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco2_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF. The top's figures are the delivered top's, `sova_top_eco2`. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
+The figures come from the 1.5 record run (`make signoff SIGNOFF_ARGS=--record` at commit c7aa148, 04:13 to 06:17 UTC on 23 December; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco2_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF, and the release run at 377988b gave the same setup, hold and power. The top's figures are the delivered top's, `sova_top_eco2`. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
 
 | target | specification | measured | state |
 |---|---|---|---|
