@@ -107,7 +107,24 @@ At placement the first build's worst group was the partition outputs into the LL
 
 The released column is the top before either ECO (``sova_top``) from the working build of the same code (commit 3e7017c), whose function is that of 1.0. The compact top carries both patches, and its worst ``fab_clk`` to ``sym_clk`` path starts at the held clear bit of the counter snapshot, which the 1.0 top lacks, and runs into a pair's counters within the crossing's bound with 244 ps to spare.
 
-The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um. That point is the centre of the partition's outline, where the top's run takes each partition's whole current (19.45 mW), and on the released top the worst point (71.82, 107.19) um is likewise the centre of ``u_lane0``. The M9 straps run north-south, and the bump rows centred on the compact die stand 19.8 um (y = 11.56 um) and 30.2 um (y = 61.56 um) from the centres of the south partitions, where the released rows stood 12.8 um (y = 120 um) from the centres of the north partitions. We read this from the layouts and did not run the drop with other bump rows. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
+The top's own static drop rose from 1.344% (VSS) on the released top to 1.682% (VDD) in the first compact sign-off run. The bump array keeps its count and pitch, and the power is within 0.5% of the released top's, but the worst point moved to VDD under ``u_lane2`` at (67.5, 31.32) um. That point is the centre of the partition's outline, where the top's run takes each partition's whole current (19.45 mW), and on the released top the worst point (71.82, 107.19) um is likewise the centre of ``u_lane0``. The M9 straps run north-south, and the bump rows centred on the compact die stand 19.8 um (y = 11.56 um) and 30.2 um (y = 61.56 um) from the centres of the south partitions, where the released rows stood 12.8 um (y = 120 um) from the centres of the north partitions. With the partition's 0.109% the sum stays under 1.8% of the 3% limit.
+
+To test that reading we ran the drop once with the three rows moved to the heights of the partitions' centres (y = 31.32, 61.56 and 91.80 um), each row's bumps and their x places unchanged, on the layout of the 1.5 release run (clean clone of commit 377988b, ``signoff run`` of a copy of the compact configuration that includes the moved rows, ``--only ir -j 1``, its own output folder). These rows stand 30.24 um apart, off the 50 um grid of the package, so the trial is not a bump plan.
+
+.. list-table:: compact top's own static drop, sign-off rows and moved rows
+   :header-rows: 1
+
+   * - rail
+     - rows at y = 11.56, 61.56, 111.56 um (release run)
+     - rows at y = 31.32, 61.56, 91.80 um (trial)
+   * - VDD
+     - 1.681%, 11.77 mV at ``u_lane2`` (67.5, 31.32)
+     - 0.633%, 4.43 mV at ``u_lane3`` (206.388, 31.32)
+   * - VSS
+     - 1.604%, 11.2 mV at ``u_lane0`` (66.42, 91.8)
+     - 1.128%, 7.9 mV at ``u_lane2`` (66.42, 31.32)
+
+With a row over each partition's centre the VDD drop falls to 38% of the sign-off figure, so the distance from the partition centres to the rows sets it. The worst points stay at partition centres. VSS falls less because its bump columns stand at x = 33.58 to 43.58 and 83.58 to 93.58 um, 17 to 23 um from the partition centre at x = 66.42 um, where the VDD columns at x = 58.58 and 68.58 um stand within 9 um. The configuration keeps the rows on the package's grid, since the drop meets the top's 2.0% share with them.
 
 Scan enable slew
 ----------------
