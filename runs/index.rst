@@ -589,12 +589,32 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
    * - drc-windows-1.5-compact
      - 3e7017c (partition), c7aa148 (top), layouts equal to the record run's
      - ``sova_lane_compact``, ``sova_top_compact``
-     - DRC only, 40 draws of the partition and 8 of the top, 74 of 78 and 254 of 364 windows judged
+     - DRC only, 40 draws of each level, 74 of 78 and 363 of 364 windows judged
      - not run
      - not run
      - not run
      - not run
      - 0 judged in every draw
+     - not listed
+   * - ir-trial-1.5-compact-rows
+     - 377988b (release run's layout)
+     - ``sova_top_compact``
+     - static IR drop only, bump rows moved to the partitions' centre heights (trial): VDD 0.633%, VSS 1.128%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not listed
+   * - ci-k
+     - ce80653
+     - CI
+     - 20 of 20 passed in 617 s from a clean clone, beside DRC draws
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
      - not listed
 
 Records of the runs that decided something:
