@@ -606,7 +606,7 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not run
      - not run
      - not listed
-   * - ci-k
+   * - ci-run-k
      - ce80653
      - CI
      - 20 of 20 passed in 617 s from a clean clone, beside DRC draws
