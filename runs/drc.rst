@@ -775,3 +775,92 @@ The four windows that no partition draw judged lie wholly over the first and thi
    c22  r0
 
 Forty draws of the top judged 363 of its 364 windows. The one never judged, c22r0 (x 215.2 to 225.0 um, y 0 to 9.47 um), holds the south edge of ``u_lane3`` and the top's rows below it. In the partition's own frame it lies at x 42.4 to 52.2 um and y 0 to 7.3 um, below the macro row, whose partition windows the partition's draws judged. Seeds 26 to 40 added three windows. As at 1.3, the spine's two columns (c13 and c14) were judged in every draw at rows r1 to r11. The top's windows over the four partition instances were not mapped onto the partition's own windows.
+
+Delivered top of release 1.5
+----------------------------
+
+The delivered 800 MHz top of release 1.5 (``sova_top_eco2``) has a new placement, with the edge strips closed during the timing-driven placement, so the 40 draws of the 1.3 delivered top above judged another layout. We drew the 1.5 layout in the build folder of the release run (clean clone of commit 377988b), whose final DEF equals that of the record run at c7aa148 byte for byte. Its GDS has SHA-256 eea6b6d9...bc00a8. Each draw was ``signoff run signoff/sova_top_eco2.toml --only drc --seed N -j 2`` with its own output folder, three or four at a time at a lower priority beside the compact top's draws, 15 to 20 minutes each. The die is 293.328 x 144.720 um, 30 x 15 = 450 windows, and each draw judged 90. Every drc item passed in every draw, with ``drc_violations`` at 0 and 67,187 to 76,490 markers in 12 stock rules, which are not judged. Seed 37 judged the last window, and the draws stopped there. Placed by their V1 to V8 vias alone, all 3,330 cuts fell in the same window as the script put them.
+
+``sova_top_eco2`` of release 1.5, seeds 1 to 37 (``python3 runs/drc_windows.py --def build/sova_top_eco2/final.def DRAWS``):
+
+.. code-block:: text
+
+   die 293.328 x 144.720 um, 30 x 15 = 450 windows
+   seed 1: 90 windows, 90 first judged, 90 of 450 so far
+   seed 2: 90 windows, 56 first judged, 146 of 450 so far
+   seed 3: 90 windows, 43 first judged, 189 of 450 so far
+   seed 4: 90 windows, 40 first judged, 229 of 450 so far
+   seed 5: 90 windows, 33 first judged, 262 of 450 so far
+   seed 6: 90 windows, 26 first judged, 288 of 450 so far
+   seed 7: 90 windows, 21 first judged, 309 of 450 so far
+   seed 8: 90 windows, 11 first judged, 320 of 450 so far
+   seed 9: 90 windows, 17 first judged, 337 of 450 so far
+   seed 10: 90 windows, 16 first judged, 353 of 450 so far
+   seed 11: 90 windows, 12 first judged, 365 of 450 so far
+   seed 12: 90 windows, 15 first judged, 380 of 450 so far
+   seed 13: 90 windows, 13 first judged, 393 of 450 so far
+   seed 14: 90 windows, 8 first judged, 401 of 450 so far
+   seed 15: 90 windows, 4 first judged, 405 of 450 so far
+   seed 16: 90 windows, 5 first judged, 410 of 450 so far
+   seed 17: 90 windows, 7 first judged, 417 of 450 so far
+   seed 18: 90 windows, 6 first judged, 423 of 450 so far
+   seed 19: 90 windows, 5 first judged, 428 of 450 so far
+   seed 20: 90 windows, 3 first judged, 431 of 450 so far
+   seed 21: 90 windows, 6 first judged, 437 of 450 so far
+   seed 22: 90 windows, 1 first judged, 438 of 450 so far
+   seed 23: 90 windows, 2 first judged, 440 of 450 so far
+   seed 24: 90 windows, 2 first judged, 442 of 450 so far
+   seed 25: 90 windows, 3 first judged, 445 of 450 so far
+   seed 26: 90 windows, 0 first judged, 445 of 450 so far
+   seed 27: 90 windows, 1 first judged, 446 of 450 so far
+   seed 28: 90 windows, 0 first judged, 446 of 450 so far
+   seed 29: 90 windows, 0 first judged, 446 of 450 so far
+   seed 30: 90 windows, 1 first judged, 447 of 450 so far
+   seed 31: 90 windows, 0 first judged, 447 of 450 so far
+   seed 32: 90 windows, 1 first judged, 448 of 450 so far
+   seed 33: 90 windows, 1 first judged, 449 of 450 so far
+   seed 34: 90 windows, 0 first judged, 449 of 450 so far
+   seed 35: 90 windows, 1 first judged, 450 of 450 so far
+   seed 36: 90 windows, 0 first judged, 450 of 450 so far
+   seed 37: 90 windows, 0 first judged, 450 of 450 so far
+
+   seed of the draw that first judged each window ('.' none):
+   r14   2  2  2 13  7 10  9  6  2 10  8  2  4  9  1  1  2 21 12  2  5  1  6 17 11  1  6  6  1 11
+   r13   3 11  3  9  1  3  1  1  9 10  2  2 13 18  1  1 17  9  2  6 11  2 21  2  2 12  7  1 12  1
+   r12   7  7  4  4  7  3  1  4  6 15  5 20  2  1  1  1  7  1 10  3 12  2  5  2  5  3  1  2  3  4
+   r11   1 15  7  5  6  1  1  9 16  4  7  1 17  4  1  1  8 10 10 14 12  7  7 13  2  2  3  3 16  4
+   r10   4  3 12  1 19  3  1 23  7  3  9  6 13  1  1  1  9  1  1 21  2  2  7  2  2  2  3  4  4  1
+   r9   17  1 16  4  3 13 32  2  3 19  4  7 35  1  1  1 13  6 12  3  5  9  5  1  5  7  6  1  1  3
+   r8    1  4  1  3  5  9  4  5 11  3 14 10  1  1  1  1  2  4 18  9 20  2  4 10  5  2  5  1  4  2
+   r7    5 10 11  2  5 12  8  1  2 10 12  7 25  1  1  1  4  3  2  3  1 13  4  3 13  8  3  1  6  1
+   r6    3  6  2 14  5  5  3  3 11  4  1  4 10 21  1  1 11  1 20  4  3  3 22  4 11  6  1  2  2  7
+   r5    3  3  3 10 17 16  6  1  1 19  8 14  1  6  1  1  5  6  1  2 11  3 13  5  1 18 13  1  6  2
+   r4    1  5  4 23  2  8  5  4 18 21  4  9  5 30  1  1 14  6  6  2  5  4  1  8  7  2 12  4  7  3
+   r3    9  7  1  7  1  7  2  3  8  6  4 18  2 10  1  1 16 11 15  3  3 24 18  3  9  4  5 19 13  1
+   r2    3 17  1 27 17 25  3  5  8  1 12 33  4  5  1  1  3  3 25  4 10  1 14  4 10 15  8  4 14 13
+   r1    2  4 11  4  1  2  2  6  5 12 12  5  9  6  1  2 13  6  1  6  5  3  4  2  5 21 14  5  2  1
+   r0    2  2  3  2  2  6 24  9 12  1  5  6  1  2  9  1  2  4  1  8  5 10 12  5  1  4  2 19  2  1
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   times each window was judged:
+   r14   8  3  8  9  5  8  5  8  6  5  5  3  6  3 22 20  7  2  5  8  6  4  3  7  6  2  7 11  7  8
+   r13   8  3  9  3  5  8  9  5  4  3  5  9  1  4 35 34  8  5  5  3  3  5  5  9  4  3  9  4  4 12
+   r12   6  6  8  2  7 11  5  7  6  3  3  2  6  5 37 37  4  6  5  5  3  5  7  3  7 10  3  4  3  6
+   r11   7  4  4 10  5  4  7  4  1  6  7  9  3  1 37 37  4  8  8  5  8  5  7  4  6  5  9  3  5 14
+   r10   9  7  2  6  3  5  6  4  7  4  5  3  5  7 37 37  3  6  8  4  7  2  7  9  4  9  6  5  6  7
+   r9    5  7  4  3  5  5  2  5  7  4  4  7  2  7 37 37  2  3  5  7  2  5  6  4  4  5  5  7  4 14
+   r8   11  7  7  8  2  4  6  8  3  7  4  4  9  6 37 37  4  5  4  1  4  6  3  4  4  6  5  5  8 15
+   r7    8  6  3  7  2  3  9  5  5  3  4  7  2  6 37 37  5  2  7  5  6  6  7  7  2  5  5  7  7 13
+   r6   12  5  6  6  5 10  7  5  7  8  3  4  4  2 37 37  5  5  2  3  9  2  5  8  7  6  7  7  4 12
+   r5    5  4  4  5  1  6  4  6 11  2  4  6  7  8 37 37  6  1  3  3  5 10  8  7  9  3  4  8  7  9
+   r4    9  7  7  4  8  6  8  4  3  4  9  7  5  2 37 37  3  4  8  6  7  5  7  7  3  2  5  9  4 10
+   r3    5  7  7  4  9  8 12  4  6  8  6  4  5  2 37 37  5  5  3  7  9  2  7  7  9  6  9  2  3  8
+   r2   11  5  4  5  4  3  7  5  4  9  3  1  7  7 37 37  5  4  1  7  4  6  2  4  7  3  7  8  4  8
+   r1   11  4  9  8  5  3 12  5  6  4  2  7  3  2 16 18  2  7  4  4  6  5  8  8  6  2  7  4  5 14
+   r0    8  5  7  6  2  1  2  6  4  5  7  5  9  6  8 15  3  7  5  4  6  3  1  7  6  6  5  2  8  9
+        c0 c1 c2 c3 c4 c5 c6 c7 c8 c9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29
+
+   not judged: 0 of 450
+
+Every window of the 1.5 delivered top was judged, with no marker. The 1.5 partitions of both grades and the 900 MHz top of 1.5 got only the draws of their sign-off runs.
+

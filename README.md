@@ -40,7 +40,7 @@ The figures come from the 1.5 record run (`make signoff SIGNOFF_ARGS=--record` a
 | channels between partitions | at most 10 um | 3.78 um | met |
 | SLVT share | at most 32% of cells | 3.2% partition, 1.4% top, spare cells apart | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.104% VDD, 0.143% VSS; top 1.268%, 1.343%; sum 1.372%, 1.486% | met |
-| DRC | no marker beyond a stock block's | none at any level on the deck's sampled windows; no supply via within 0.2 um of a macro pin edge; 40 draws of the 1.3 delivered top judged all its 450 windows with no marker (run record DRC windows of release 1.3) | met on the windows judged |
+| DRC | no marker beyond a stock block's | none at any level on the deck's sampled windows; no supply via within 0.2 um of a macro pin edge; 37 draws of the 1.5 delivered top judged all its 450 windows with no marker (run record DRC windows of release 1.3, section Delivered top of release 1.5) | met on the windows judged |
 | LVS | clean | passes at every level | met |
 | crossing plan | every wire and via of each bus in the regions of its row and on their layers, `det`, `cfg` and `rst` in the spine, stations as planned, no feedthrough ports | every bus within its regions (crossing check) | met |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100% at every level; partition 29 of 30 and 17 of 20, delivered top 29 of 30 and 18 of 20 | met |
@@ -101,7 +101,7 @@ The compact outline's targets are the 800 MHz ones with die areas of at most 7,0
 | crossing plan | as on the released outline | every bus within its regions (crossing check) | the same | met |
 | timing views | within a few ps of flat timing | largest register and port error 2.9 ps (partition), 1.1 ps (top); insertion delay within 1.3 ps | 1.3, 0.8 ps | met |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 18 | met |
-| DRC, LVS | as on the released outline | no marker on the sampled windows of the sign-off draws (36 of the partition's 78 windows, 73 of the top's 364), nor in 40 further draws of the partition and 8 of the top, which judged 74 of 78 and 254 of 364 windows; LVS passes | | met on the windows judged |
+| DRC, LVS | as on the released outline | no marker on the sampled windows of the sign-off draws (36 of the partition's 78 windows, 73 of the top's 364), nor in 40 further draws of each level, which judged 74 of 78 and 363 of 364 windows; LVS passes | | met on the windows judged |
 | cells | 44,000 and 15,000 limits | 19,967 and 7,479 synthesized; 22,894 and 8,440 placed without the 450 and 170 spare cells | 19,967 and 7,512; 22,375 and 8,486 | met |
 
 Release 1.5 against 1.4 at both grades, both from their record runs (1.4 at commit 3e62da2, 1.5 at c7aa148):
@@ -121,11 +121,11 @@ The partitions' flow inputs changed only in the post-route ECO stage, which now 
 
 ## Closed and open
 
-Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades and both outlines (`make handoff`, `make GRADE=900 handoff`, `make OUTLINE=compact handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades and both outlines, and CI (`make ci`, 20 steps, with the early sign-off of every level of both grades and both outlines). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. In release 1.5: the compact outline with its plan and review (Design review, section Compact outline (release 1.5)), the outline as a setting of the same flow with the floorplan checks reading it and a failing case on the released outline, its closing record (run record Compact outline), the top's SLVT rise of 1.4 traced and fixed, the metal-only ECO's landing on a net without a long piece on M2 to M4, the scan enable's slew repair, the IR feed of both grades traced (each run takes its own grade's power), and the hold trial with a larger early derate on the survivor macro. CI passed 20 of 20 steps in 949 s from a clean clone at c7aa148.
+Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades and both outlines (`make handoff`, `make GRADE=900 handoff`, `make OUTLINE=compact handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades and both outlines, and CI (`make ci`, 20 steps, with the early sign-off of every level of both grades and both outlines). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. In release 1.5: the compact outline with its plan and review (Design review, section Compact outline (release 1.5)), the outline as a setting of the same flow with the floorplan checks reading it and a failing case on the released outline, its closing record (run record Compact outline), the top's SLVT rise of 1.4 traced and fixed, the metal-only ECO's landing on a net without a long piece on M2 to M4, the scan enable's slew repair, the IR feed of both grades traced (each run takes its own grade's power), and the hold trial with a larger early derate on the survivor macro. CI passed 20 of 20 steps in 949 s from a clean clone at c7aa148 and in 617 s at ce80653.
 
 Open, and listed rather than signed off:
 
-- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. The 800 MHz and 900 MHz layouts of 1.5 were judged only on their sign-off runs' draws. Forty further draws of the compact partition judged 74 of its 78 windows (the four never judged lie wholly over the first and third macros) and eight of the compact top 254 of its 364, with no marker (same record, section Compact outline (release 1.5)).
+- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. 37 draws of the 1.5 delivered top judged all its 450 windows with no marker. The 1.5 partitions of both grades and the 900 MHz top of 1.5 were judged only on their sign-off runs' draws. Forty further draws of the compact partition judged 74 of its 78 windows (the four never judged lie wholly over the first and third macros) and forty of the compact top 363 of its 364 (c22r0, at the south edge of `u_lane3`, never judged), with no marker (same record, sections Compact outline (release 1.5) and Delivered top of release 1.5).
 - The bus error flag bench cannot see the `hreadyout` term of the flag's set condition, since a flag set by `hresp` alone passes it; the case where a clear and a new error meet so that the clear would win cannot be reached at the ports (Top-level testbench).
 - The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates at both grades. With its late derate raised from 1.10 to 1.5 its own paths keep more than 560 ps at 900 MHz. With its early derate lowered from 0.90 to 0.7 and its hold check grown to 71.4 ps, its input pins miss hold at FF by up to 7.4 ps in the 800 MHz partition and 5.4 ps at 900 MHz, and meet at +0.0 ps on the compact outline, and at 0.6 (83.3 ps) all three miss by 11.9 to 19.3 ps. Sign-off times the macro with the constraints' derate, under which they keep +14.0, +16.0 and +21.5 ps, and the trial's larger check was not put into the constraints (run record 900 MHz grade).
 - Mutant survivors that no test at the ports can see are listed with their reasons in Top-level testbench. Sign-off counts the partition bench in its mutant check but not at a release, so the partition's figure at a release is one lower.
