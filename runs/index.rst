@@ -626,6 +626,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not applicable
      - not run
      - not listed
+   * - ci-run-l
+     - e831c27
+     - CI
+     - 20 of 20 passed in 615 s from a clean clone, beside DRC draws
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
 
 Records of the runs that decided something:
 
