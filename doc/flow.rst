@@ -443,7 +443,7 @@ The runs below were made on a machine shared with other runs (load average 3 to 
 - Run I: ``.ci/run`` whole from a clean clone of commit c7aa148 (twenty steps with the compact outline's floorplan checks and early runs) and an empty home folder, on all 15 cores beside a whole ``make signoff`` run and DRC draws, from 04:13 UTC on 23 December. It passed 20 of 20 steps in 949 s. ``check-floorplan-compact`` took 20 s, ``check-floorplan-outline-bad`` 4 s, ``early-lane-compact`` 56 s, ``early-top-compact`` 82 s and ``mutants-top`` 516 s.
 - Run J: ``.ci/run`` whole from a clean clone of commit 19dfa50 (release 1.5's code and its records) and an empty home folder, beside the 1.5 release run and DRC draws, from 07:12 UTC on 23 December. It passed 20 of 20 steps in 848 s.
 - Run K: ``.ci/run`` whole from a clean clone of commit ce80653 and an empty home folder, beside DRC draws, from 08:34 UTC on 23 December. It passed 20 of 20 steps in 617 s. The run before it on the same commit had failed after 79 s because the disk was full (``No space left on device`` from ``place-lane`` on), with build folders of earlier runs filling it, and those folders were removed before run K. The steps need about 3 GB of free disk.
-- Run L: ``.ci/run`` whole from a clean clone of commit e831c27 and an empty home folder, beside DRC draws, from 12:36 UTC on 23 December. It passed 20 of 20 steps in 615 s.
+- Run L: ``.ci/run`` whole from a clean clone of commit e831c27 and an empty home folder, beside DRC draws, from 12:35 UTC on 23 December. It passed 20 of 20 steps in 615 s.
 
 .. list-table::
    :header-rows: 1
