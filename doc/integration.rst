@@ -432,7 +432,7 @@ What rests on estimates
 What the checks did not cover
 -----------------------------
 
-- The DRC deck reads sampled windows of 10 um, not the whole die. In each sign-off run it reads 90 of the delivered top's 450 windows and 36 of the partition's 98, and in the 1.4 record run it found no violation at any level. Further draws, 40 of the partition and 40 of the delivered top, judged 84 of the 98 and all 450 windows with no marker (run record DRC windows of release 1.3). The other 14 windows of the partition were never judged. The layouts of 1.4 were judged on the draws of their sign-off runs, and the 900 MHz layouts on eight further draws each, which judged 70 of 98 and 322 of 450 windows (same record). The layouts of 1.5 were judged on the draws of their sign-off runs. The delivered top of 1.5 got 37 further draws, which judged all its 450 windows, and the compact levels 40 each, which judged 74 of the partition's 78 windows and 363 of the top's 364, all with no marker (same record, sections Compact outline (release 1.5) and Delivered top of release 1.5). Markers of the rules that stock blocks break too (19,374 in the partition and 70,705 at the delivered top in the 1.4 record run) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
+- The DRC deck reads sampled windows of 10 um, not the whole die. In each sign-off run it reads 90 of the delivered top's 450 windows and 36 of the partition's 98, and in the 1.4 record run it found no violation at any level. Further draws, 40 of the partition and 40 of the delivered top, judged 84 of the 98 and all 450 windows with no marker (run record DRC windows of release 1.3). The other 14 windows of the partition were never judged. The layouts of 1.4 were judged on the draws of their sign-off runs, and the 900 MHz layouts on eight further draws each, which judged 70 of 98 and 322 of 450 windows (same record). The layouts of 1.5 were judged on the draws of their sign-off runs. The delivered top of 1.5 got 37 further draws, which judged all its 450 windows, the 900 MHz top of 1.5 twelve, which judged 381, and the compact levels 40 each, which judged 74 of the partition's 78 windows and 363 of the top's 364, all with no marker (same record, sections Compact outline (release 1.5) and Tops of release 1.5). Markers of the rules that stock blocks break too (19,374 in the partition and 70,705 at the delivered top in the 1.4 record run) are not judged. The M4 spacing markers at the macros' pin edges that earlier runs found are gone since commit 24b99dd (run record M4 spacing at the macro pin edge).
 - The kit's technology LEF has no antenna rules, so the antenna checks found nothing to judge, and neither abstract carries antenna data. The chip's nets into the block's pins are not checked for antennas.
 - Flat timing across both levels is the project's own check (``make flat-timing``), not sign-off's.
 - The bus error flag bench cannot see the ``hreadyout`` term of the flag's set condition, since a flag set by ``hresp`` alone also passes it (Top-level testbench).

@@ -606,6 +606,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not run
      - 0 judged in every draw
      - not listed
+   * - drc-windows-1.5-900
+     - 377988b (release run's layout, DEF equal to the record run's)
+     - ``sova_top_900``
+     - DRC only, 12 draws counted (4 stopped), 381 of 450 windows judged
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged in every draw
+     - not listed
    * - ir-trial-1.5-compact-rows
      - 377988b (release run's layout)
      - ``sova_top_compact``
@@ -656,4 +666,4 @@ Records of the runs that decided something:
 - ``top_margin.rst``: the delivered top's setup margin of release 1.2 against 1.3, traced to the tree stage's repair
 - ``compact.rst``: the compact outline judged at placement and global route on both levels, its top with the strips open and closed, and the scan enable slew of its first sign-off run
 - ``slvt_top_1_4.rst``: the top's SLVT share of release 1.4 traced to the placement's sizing pass with open strips, and the strip blockages that bring it back to 1.4%
-- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b, of the 1.3 record run and of the 1.3 commit, of the 900 MHz layouts of 1.4, of the compact levels and the delivered top of 1.5, and the windows that no draw judged
+- ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b, of the 1.3 record run and of the 1.3 commit, of the 900 MHz layouts of 1.4, of the compact levels and the 800 and 900 MHz tops of 1.5, and the windows that no draw judged

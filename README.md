@@ -40,7 +40,7 @@ The figures come from the 1.5 record run (`make signoff SIGNOFF_ARGS=--record` a
 | channels between partitions | at most 10 um | 3.78 um | met |
 | SLVT share | at most 32% of cells | 3.2% partition, 1.4% top, spare cells apart | met |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.104% VDD, 0.143% VSS; top 1.268%, 1.343%; sum 1.372%, 1.486% | met |
-| DRC | no marker beyond a stock block's | none at any level on the deck's sampled windows; no supply via within 0.2 um of a macro pin edge; 37 draws of the 1.5 delivered top judged all its 450 windows with no marker (run record DRC windows of release 1.3, section Delivered top of release 1.5) | met on the windows judged |
+| DRC | no marker beyond a stock block's | none at any level on the deck's sampled windows; no supply via within 0.2 um of a macro pin edge; 37 draws of the 1.5 delivered top judged all its 450 windows with no marker (run record DRC windows of release 1.3, section Tops of release 1.5) | met on the windows judged |
 | LVS | clean | passes at every level | met |
 | crossing plan | every wire and via of each bus in the regions of its row and on their layers, `det`, `cfg` and `rst` in the spine, stations as planned, no feedthrough ports | every bus within its regions (crossing check) | met |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100% at every level; partition 29 of 30 and 17 of 20, delivered top 29 of 30 and 18 of 20 | met |
@@ -75,7 +75,7 @@ The grade's targets are the 800 MHz ones with `sym_clk` at 1.111 ns, the survivo
 | crossing plan | as at 800 MHz | every bus within its regions (crossing check) | the same | met |
 | timing views | within a few ps of flat timing | largest register and port error 1.3 ps (partition), 0.8 ps (top); insertion delay within 0.8 ps | 1.3, 0.8 ps | met |
 | coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; partition 29 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | partition 29 and 17, top 29 and 18 | met |
-| DRC, LVS | as at 800 MHz | no marker on the sampled windows of the sign-off draw; on the 1.4 layouts 8 further draws of each level judged 70 of 98 and 322 of 450 windows with no marker; LVS passes | | met on the windows judged |
+| DRC, LVS | as at 800 MHz | no marker on the sampled windows of the sign-off draw; on the 1.4 layouts 8 further draws of each level judged 70 of 98 and 322 of 450 windows, and on the 1.5 top 12 draws 381 of 450, with no marker; LVS passes | | met on the windows judged |
 | cells | 44,000 and 15,000 limits | 19,869 and 7,497 synthesized; 22,820 and 8,535 placed without the 450 and 170 spare cells | 19,967 and 7,512 | met |
 
 ### Compact outline
@@ -125,7 +125,7 @@ Closed: the specification and interface notes, the bit-accurate reference model 
 
 Open, and listed rather than signed off:
 
-- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. 37 draws of the 1.5 delivered top judged all its 450 windows with no marker. The 1.5 partitions of both grades and the 900 MHz top of 1.5 were judged only on their sign-off runs' draws. Forty further draws of the compact partition judged 74 of its 78 windows (the four never judged lie wholly over the first and third macros) and forty of the compact top 363 of its 364 (c22r0, at the south edge of `u_lane3`, never judged), with no marker (same record, sections Compact outline (release 1.5) and Delivered top of release 1.5).
+- The DRC deck judges a sample of windows at each level. After 40 draws of the 1.3 partition 14 of its 98 windows were never judged, and 40 draws of the 1.3 delivered top judged every one of its 450 windows (run record DRC windows of release 1.3). The 900 MHz layouts of 1.4 were judged on 8 further draws each, which judged 70 of the partition's 98 windows and 322 of the top's 450. 37 draws of the 1.5 delivered top judged all its 450 windows with no marker, and 12 draws of the 1.5 900 MHz top 381 of its 450. The 1.5 partitions of both grades were judged only on their sign-off runs' draws. Forty further draws of the compact partition judged 74 of its 78 windows (the four never judged lie wholly over the first and third macros) and forty of the compact top 363 of its 364 (c22r0, at the south edge of `u_lane3`, never judged), with no marker (same record, sections Compact outline (release 1.5) and Tops of release 1.5).
 - The bus error flag bench cannot see the `hreadyout` term of the flag's set condition, since a flag set by `hresp` alone passes it; the case where a clear and a new error meet so that the clear would win cannot be reached at the ports (Top-level testbench).
 - The survivor memory's timing view is typical only and its layout is empty, so its figures (power, IR, macro timing) are estimates at both grades. With its late derate raised from 1.10 to 1.5 its own paths keep more than 560 ps at 900 MHz. With its early derate lowered from 0.90 to 0.7 and its hold check grown to 71.4 ps, its input pins miss hold at FF by up to 7.4 ps in the 800 MHz partition and 5.4 ps at 900 MHz, and meet at +0.0 ps on the compact outline, and at 0.6 (83.3 ps) all three miss by 11.9 to 19.3 ps. Sign-off times the macro with the constraints' derate, under which they keep +14.0, +16.0 and +21.5 ps, and the trial's larger check was not put into the constraints (run record 900 MHz grade).
 - Mutant survivors that no test at the ports can see are listed with their reasons in Top-level testbench. Sign-off counts the partition bench in its mutant check but not at a release, so the partition's figure at a release is one lower.
