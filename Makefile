@@ -57,7 +57,7 @@ endef
 # grade's sign-off configuration, which the flow reads from there, and both levels must give the same one. The
 # top's configuration also gives fab_clk's. The partition's outline is a setting of its flow (OUTLINE in
 # flow/sova_lane/setup.tcl), and the top derives its own from the partition's abstract. Both variants implement
-# the function of release 1.3, so their top is synthesized from the copy with both ECO patches (eco2-source).
+# the function of release 1.6, so their top is synthesized from the copy with all three ECO patches (eco3-source).
 GRADE        ?=
 OUTLINE      ?=
 ifneq ($(GRADE),)
@@ -67,7 +67,7 @@ endif
 endif
 VARIANT        := $(GRADE)$(OUTLINE)
 VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
-VARIANT_SOURCE := build/sova_top_eco2/source
+VARIANT_SOURCE := build/sova_top_eco3/source
 VARIANT_LANE_DESIGN := build/sova_lane$(VARIANT_SUFFIX)/sova_lane.json
 VARIANT_TOP_DESIGN  := build/sova_top$(VARIANT_SUFFIX)/sova_top.json
 # The benches of the project's own checks run at the grade's period.
@@ -186,17 +186,17 @@ equiv-lane: place-lane
 # placed around four copies of the partition's abstract. Both views can be pointed at a provisional pair on
 # the command line until the partition has been placed.
 TOP_DIR           := build/sova_top$(VARIANT_SUFFIX)
-# The top that is handed off and held to the own checks: the 1.3 ECO's, or the 1.1 ECO's or sova_top for the
-# releases before. A grade delivers its own top and partition.
-DELIVERED_TOP     := $(if $(VARIANT),sova_top$(VARIANT_SUFFIX),sova_top_eco2)
+# The top that is handed off and held to the own checks: the 1.6 ECO's. A grade or outline delivers its own top
+# and partition.
+DELIVERED_TOP     := $(if $(VARIANT),sova_top$(VARIANT_SUFFIX),sova_top_eco3)
 DELIVERED_LANE    := sova_lane$(VARIANT_SUFFIX)
 DELIVERED_DIR     := build/$(DELIVERED_TOP)
-DELIVERED_GDS     := $(if $(filter sova_top$(VARIANT_SUFFIX),$(DELIVERED_TOP)),gds-top,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),gds-eco1,gds-eco2))
+DELIVERED_GDS     := $(if $(filter sova_top$(VARIANT_SUFFIX),$(DELIVERED_TOP)),gds-top,gds-eco3)
 export DELIVERED_TOP DELIVERED_LANE
 TOP_RTL           := $(call design_files,designs/sova_top.json)
 SPINE_FILES       := $(filter-out $(LANE_RTL),$(TOP_RTL))
 SPINE_RTL         := $(addprefix $(if $(VARIANT),$(VARIANT_SOURCE)/),$(SPINE_FILES))
-VARIANT_SOURCE_STEP := $(if $(VARIANT),eco2-source)
+VARIANT_SOURCE_STEP := $(if $(VARIANT),eco3-source)
 TOP_LIST          := $(TOP_DIR)/synth/sova_top.f
 TOP_NETLIST       := $(TOP_DIR)/synth/sova_top.v
 LANE_ABSTRACT_LEF := $(LANE_DIR)/abstract/sova_lane.lef
@@ -297,7 +297,7 @@ early-lane-compact early-top-compact:
 CI_DIR          := build/ci
 CI_STEPS        := model-check vectors-check place-lane check-floorplan check-floorplan-bad check-floorplan-compact \
 	check-floorplan-outline-bad check-stage-bad equiv-lane early-lane early-top early-lane-900 early-top-900 \
-	early-lane-compact early-top-compact bench-top bench-lane bench-eco1 bench-eco2
+	early-lane-compact early-top-compact bench-top bench-lane bench-eco1 bench-eco2 bench-eco3
 CI_CORES        ?= 6
 CI_MUTANT_CORES ?= 9
 
@@ -453,7 +453,7 @@ LANE_FROZEN_STEP  := $(if $(VARIANT),lane-released $(VARIANT_LANE_DESIGN),lane-1
 lane-released:
 	$(MAKE) --no-print-directory GRADE= OUTLINE= finish-lane
 
-$(VARIANT_LANE_DESIGN): eco2-source
+$(VARIANT_LANE_DESIGN): eco3-source
 	@mkdir -p $(dir $@)
 	python3 flow/common/patched_design.py designs/sova_lane.json $(VARIANT_SOURCE) $@ $(if $(SYM_PERIOD_NS),--period $(SYM_PERIOD_NS))
 
@@ -564,7 +564,7 @@ TOP_FROZEN_STEP := $(if $(VARIANT),top-released)
 top-released:
 	$(MAKE) --no-print-directory GRADE= OUTLINE= finish-top
 
-$(VARIANT_TOP_DESIGN): eco2-source
+$(VARIANT_TOP_DESIGN): eco3-source
 	@mkdir -p $(dir $@)
 	python3 flow/common/patched_design.py $(VARIANT_SOURCE)/designs/sova_top.json $(VARIANT_SOURCE) $@ \
 		$(if $(SYM_PERIOD_NS),--period $(SYM_PERIOD_NS) --fab-period $(FAB_PERIOD_NS))
@@ -587,14 +587,15 @@ ECO1_NETLIST := $(ECO1_DIR)/synth/sova_top.v
 
 .PHONY: eco1-source synth-eco1
 
-# The copy is made beside its place and renamed, so a patch that does not apply leaves no copy.
+# patched_copy SOURCE,DESIGN,PATCHES: the sources with the patches applied in order, and the copy's design
+# description. The copy is made beside its place and renamed, so a patch that does not apply leaves no copy.
+patched_copy = rm -rf $(1) $(1).part && mkdir -p $(1).part && cp --parents $(ECO1_COPIED) $(1).part \
+	$(foreach patch,$(3),&& patch -s -p1 -d $(1).part < $(patch)) \
+	&& mv $(1).part $(1) && python3 flow/common/patched_design.py $(1)/designs/sova_top.json $(1) $(2)
+
 eco1-source:
 	$(call staged,$(ECO1_DESIGN),$(ECO1_PATCH) $(ECO1_COPIED) flow/common/patched_design.py,\
-		rm -rf $(ECO1_SOURCE) $(ECO1_SOURCE).part && mkdir -p $(ECO1_SOURCE).part \
-		&& cp --parents $(ECO1_COPIED) $(ECO1_SOURCE).part \
-		&& patch -s -p1 -d $(ECO1_SOURCE).part < $(ECO1_PATCH) \
-		&& mv $(ECO1_SOURCE).part $(ECO1_SOURCE) \
-		&& python3 flow/common/patched_design.py $(ECO1_SOURCE)/designs/sova_top.json $(ECO1_SOURCE) $(ECO1_DESIGN))
+		$(call patched_copy,$(ECO1_SOURCE),$(ECO1_DESIGN),$(ECO1_PATCH)))
 
 synth-eco1: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
 synth-eco1: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
@@ -649,12 +650,7 @@ ECO2_NETLIST := $(ECO2_DIR)/synth/sova_top.v
 
 eco2-source:
 	$(call staged,$(ECO2_DESIGN),$(ECO1_PATCH) $(ECO2_PATCH) $(ECO1_COPIED) flow/common/patched_design.py,\
-		rm -rf $(ECO2_SOURCE) $(ECO2_SOURCE).part && mkdir -p $(ECO2_SOURCE).part \
-		&& cp --parents $(ECO1_COPIED) $(ECO2_SOURCE).part \
-		&& patch -s -p1 -d $(ECO2_SOURCE).part < $(ECO1_PATCH) \
-		&& patch -s -p1 -d $(ECO2_SOURCE).part < $(ECO2_PATCH) \
-		&& mv $(ECO2_SOURCE).part $(ECO2_SOURCE) \
-		&& python3 flow/common/patched_design.py $(ECO2_SOURCE)/designs/sova_top.json $(ECO2_SOURCE) $(ECO2_DESIGN))
+		$(call patched_copy,$(ECO2_SOURCE),$(ECO2_DESIGN),$(ECO1_PATCH) $(ECO2_PATCH)))
 
 synth-eco2: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
 synth-eco2: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
@@ -671,28 +667,61 @@ bench-eco2: eco2-source
 		--out $(RUN_DIR)/bench_eco2
 
 # ===========================================================================
+# RELEASE 1.6: ERROR RESPONSE CUT BY A FAB RESET
+# ===========================================================================
+# A third patch, applied after the other two, makes a fab reset that cuts the first cycle of an ERROR response
+# keep that response for after the reset. The variants build their top from this copy too.
+ECO3_DIR     := build/sova_top_eco3
+ECO3_PATCH   := eco/error_reset.patch
+ECO3_SOURCE  := $(ECO3_DIR)/source
+ECO3_DESIGN  := $(ECO3_DIR)/sova_top.json
+ECO3_NETLIST := $(ECO3_DIR)/synth/sova_top.v
+ECO3_PATCHES := $(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH)
+
+.PHONY: eco3-source synth-eco3 bench-eco3
+
+eco3-source:
+	$(call staged,$(ECO3_DESIGN),$(ECO3_PATCHES) $(ECO1_COPIED) flow/common/patched_design.py,\
+		$(call patched_copy,$(ECO3_SOURCE),$(ECO3_DESIGN),$(ECO3_PATCHES)))
+
+synth-eco3: private SLOW_MACRO_LIBS := $(SLOW_MACRO_LIBS) $(LANE_ABSTRACT_LIB)
+synth-eco3: private MACRO_LEFS := $(MACRO_LEFS) $(LANE_ABSTRACT_LEF)
+synth-eco3: eco3-source abstract-lane $(SLOW_CELL_LIBS)
+	@mkdir -p $(ECO3_DIR)/synth
+	printf '%s\n' $(addprefix $(ECO3_SOURCE)/,$(SPINE_FILES)) > $(ECO3_DIR)/synth/sova_top.f
+	$(call staged,$(ECO3_NETLIST),$(ECO3_DIR)/synth/sova_top.f $(ECO3_PATCHES) tools/synth.tcl \
+		sdc/sova_top.sdc $(SLOW_CELL_LIBS) $(LANE_ABSTRACT_LIB) $(LANE_ABSTRACT_LEF),\
+		$(call run_synth,sova_top,$(ECO3_DIR)/synth,sdc/sova_top.sdc,$(ECO3_DIR)/synth/sova_top.f))
+
+# The patched bench and coverage on the copy, with the directed bench of the flag and of the cut response.
+bench-eco3: eco3-source
+	$(SIGNOFF) run signoff/sova_top_eco3.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) \
+		--out $(RUN_DIR)/bench_eco3
+
+# ===========================================================================
 # RELEASE 1.3: BUS ERROR FLAG ON SPARE CELLS, LAYOUT
 # ===========================================================================
 # The metal-only ECO takes the delivered 1.1 top's final database with its fill. The first session rewires the
 # spare cells and writes the layout with the changed nets unrouted, the second routes those nets alone in a
 # scratch copy in which every other wire is held, and the third takes the layout with their wiring spliced in
 # and writes the ECO's database, netlist, parasitics and reports/eco2.rpt.
-ECO2_SCRIPTS    := flow/sova_top/eco2.tcl flow/sova_top/eco2_route.tcl flow/sova_top/eco2_finish.tcl \
+SPARE_ECO_SCRIPTS := flow/common/spare_eco.tcl flow/sova_top/spare_route.tcl flow/sova_top/spare_finish.tcl \
 	flow/common/splice_nets.py flow/common/eco.tcl flow/common/top_scan.tcl
+
+# spare_eco NAME,DIR: the three sessions of a metal-only ECO whose first session is flow/sova_top/NAME.tcl
+spare_eco = mkdir -p $(2)/reports \
+	&& $(call run_pnr,flow/sova_top/$(1).tcl,$(2)/$(1).log) \
+	&& SPARE_ECO=$(1) $(call run_pnr,flow/sova_top/spare_route.tcl,$(2)/$(1)_route.log) \
+	&& python3 flow/common/splice_nets.py --base $(2)/edit.def --routed $(2)/routed.def --prefix $(1) \
+		--nets $(2)/$(1)_nets.txt --branches $(2)/$(1)_branches.txt --joins $(2)/$(1)_joins.txt --out $(2)/spliced.def \
+	&& SPARE_ECO=$(1) $(call run_pnr,flow/sova_top/spare_finish.tcl,$(2)/$(1)_finish.log)
 
 .PHONY: eco2 gds-eco2 signoff-eco2 picture-eco2
 
 eco2: private PNR_THREADS = 4
 eco2: eco1
 	$(call staged,$(ECO2_DIR)/final.odb,$(ECO1_DIR)/final.odb $(ECO1_DIR)/final.spef $(TOP_BACK_SETUP) \
-		$(TOP_DIR)/spare_cells.txt $(ECO2_SCRIPTS),\
-		mkdir -p $(ECO2_DIR)/reports \
-		&& $(call run_pnr,flow/sova_top/eco2.tcl,$(ECO2_DIR)/eco2.log) \
-		&& $(call run_pnr,flow/sova_top/eco2_route.tcl,$(ECO2_DIR)/eco2_route.log) \
-		&& python3 flow/common/splice_nets.py --base $(ECO2_DIR)/edit.def --routed $(ECO2_DIR)/routed.def \
-			--nets $(ECO2_DIR)/eco2_nets.txt --branches $(ECO2_DIR)/eco2_branches.txt \
-			--joins $(ECO2_DIR)/eco2_joins.txt --out $(ECO2_DIR)/spliced.def \
-		&& $(call run_pnr,flow/sova_top/eco2_finish.tcl,$(ECO2_DIR)/eco2_finish.log))
+		$(TOP_DIR)/spare_cells.txt flow/sova_top/eco2.tcl $(SPARE_ECO_SCRIPTS),$(call spare_eco,eco2,$(ECO2_DIR)))
 
 gds-eco2: eco2 gds-lane
 	$(call staged,$(ECO2_DIR)/final.gds,$(ECO2_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
@@ -714,6 +743,38 @@ picture-eco2: eco2
 signoff-eco2: gds-eco2 synth-eco2
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco2.toml -j 6 $(SIGNOFF_ARGS)
 
+# ===========================================================================
+# RELEASE 1.6: ERROR RESPONSE CUT BY A FAB RESET, LAYOUT
+# ===========================================================================
+# The second metal-only ECO takes the delivered 1.3 top's final database and wires two more spare cells, in the
+# same three sessions as the first.
+.PHONY: eco3 gds-eco3 signoff-eco3 picture-eco3
+
+eco3: private PNR_THREADS = 4
+eco3: eco2
+	$(call staged,$(ECO3_DIR)/final.odb,$(ECO2_DIR)/final.odb $(ECO2_DIR)/final.spef $(TOP_BACK_SETUP) \
+		$(TOP_DIR)/spare_cells.txt flow/sova_top/eco3.tcl $(SPARE_ECO_SCRIPTS),$(call spare_eco,eco3,$(ECO3_DIR)))
+
+gds-eco3: eco3 gds-lane
+	$(call staged,$(ECO3_DIR)/final.gds,$(ECO3_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+		flow/common/top_stream.py,\
+		$(STREAM_TOOL) -zz -rd def_file=$(ECO3_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
+			-rd block_gds="sova_lane=$(LANE_GDS)" \
+			-rd out_file=$(ECO3_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+			> $(ECO3_DIR)/stream.log 2>&1 || { tail -20 $(ECO3_DIR)/stream.log; exit 1; }; \
+		mv $(ECO3_DIR)/final.gds.part $(ECO3_DIR)/final.gds)
+
+# The committed picture of the delivered top, reduced to 64 colours.
+picture-eco3: eco3
+	PICTURE_DEF=$(ECO3_DIR)/final.def PICTURE_PNG=$(ECO3_DIR)/final.png \
+		$(call run_view,flow/sova_top/route_picture.tcl,$(ECO3_DIR)/final_picture.log)
+	convert $(ECO3_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top_eco3_route.png
+
+# Its levels check reads the partition's own run, and its frozen check the delivered 1.3 top.
+signoff-eco3: gds-eco3 synth-eco3
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sova_top_eco3.toml -j 6 $(SIGNOFF_ARGS)
+
 # Both levels and the ECOs from a clean checkout to GDS, the whole sign-off run of each, the hand-off views of the
 # delivered top, then the project's own checks, and the same for each speed grade. Every part runs, and the target
 # fails if any part did.
@@ -727,6 +788,7 @@ signoff:
 	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-top || status=1; \
 	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory GRADE= OUTLINE= signoff-eco3 || status=1; \
 	$(MAKE) --no-print-directory GRADE= OUTLINE= handoff || status=1; \
 	$(MAKE) --no-print-directory GRADE= OUTLINE= own-checks || status=1; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade OUTLINE= signoff-variant || status=1; done; \
@@ -1080,9 +1142,8 @@ crossing-check-bad: | $(CHECKS_DIR)
 # FOUR-STATE RESET CHECK
 # The top's RTL with the memory and clock gate models, from a power-up with every input defined. The bench
 # prints its own verdict, which must be there and be a pass. The ECO's top is checked on its patched copy.
-XCHECK_SOURCE := $(if $(filter sova_top,$(DELIVERED_TOP)),,$(if $(filter sova_top_eco1,$(DELIVERED_TOP)),eco1-source,eco2-source))
-XCHECK_COPY   := $(if $(filter eco1-source,$(XCHECK_SOURCE)),$(ECO1_SOURCE),$(ECO2_SOURCE))
-XCHECK_RTL    := $(if $(XCHECK_SOURCE),$(addprefix $(XCHECK_COPY)/,$(TOP_RTL)),$(TOP_RTL))
+XCHECK_SOURCE := eco3-source
+XCHECK_RTL    := $(addprefix $(ECO3_SOURCE)/,$(TOP_RTL))
 XCHECK_FILES  := $(XCHECK_RTL) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v checks/xcheck_tb.sv
 
 # xcheck NAME,FILES
@@ -1170,37 +1231,51 @@ snapshot-start-bad: eco1-source
 	echo "the snapshot start bench failed on the case as it should"
 
 # BUS ERROR FLAG
-# The directed bench of the flag on the copy with both patches. Sign-off runs it only in the coverage and mutant
-# checks of the second ECO, so it runs here in the simulator too, beside its failing case.
-BUS_ERROR_FLAG_FILES := $(addprefix $(ECO2_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
+# The directed bench of the flag, and its run of ERROR responses that a fab reset cuts, on the copy with all three
+# patches. Sign-off runs it only in the coverage and mutant checks of the ECOs, so it runs here in the simulator
+# too, beside its failing cases.
+BUS_ERROR_FLAG_FILES := $(addprefix $(ECO3_SOURCE)/,$(TOP_RTL)) sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v \
 	tb/bus_error_flag_tb.sv
+BUS_ERROR_FLAG_RUNS  := bus_error_flag error_reset
+# The cases of the cut response run that fail on the copy without the third patch, one for each cause of ERROR.
+ERROR_RESET_CASES    := 'unmapped read cut by a fab reset' 'misaligned read cut by a fab reset' \
+	'byte write cut by a fab reset' 'read-only write cut by a fab reset'
 
-# bus_error_flag NAME,FILES
-bus_error_flag = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) $(GRADE_PLUSARGS) > $(CHECKS_DIR)/$(1)/files.f \
+# bus_error_flag NAME,FILES,RUN
+bus_error_flag = mkdir -p $(CHECKS_DIR)/$(1) && printf '%s\n' $(2) +test=$(3) $(GRADE_PLUSARGS) > $(CHECKS_DIR)/$(1)/files.f \
 	&& { $(call run_sim_status,$(CHECKS_DIR)/$(1)/files.f,bus_error_flag_tb,$(CHECKS_DIR)/$(1)/sim.log) || true; } \
 	&& grep -E '^(PASS|FAIL|BENCH|[0-9]+ cases)' $(CHECKS_DIR)/$(1)/sim.log; \
 	tail -1 $(CHECKS_DIR)/$(1)/sim.log | grep -q '^BENCH PASS$$'
 
-bus-error-flag: eco2-source
+bus-error-flag: eco3-source
 	$(need_simulator)
-	$(call bus_error_flag,bus_error_flag,$(BUS_ERROR_FLAG_FILES))
+	@status=0; for run in $(BUS_ERROR_FLAG_RUNS); do \
+		echo "run $$run"; $(call bus_error_flag,$$run,$(BUS_ERROR_FLAG_FILES),$$run) || status=1; done; exit $$status
 
-# The case decodes the clear from the CONTROL index and hwdata[3] alone, without the OKAY write, so the second
-# cycle of an ERROR to a CONTROL write with bit 3 clears the flag. The two cases of such a write must fail on the
-# STATUS read directly behind it, and no other.
-bus-error-flag-bad: eco2-source
+# The first case decodes the clear from the CONTROL index and hwdata[3] alone, without the OKAY write, so the
+# second cycle of an ERROR to a CONTROL write with bit 3 clears the flag. The two cases of such a write must fail
+# on the STATUS read directly behind it, and no other. The second case is the copy with the first two patches
+# alone, on which a fab reset that cuts the first cycle of an ERROR turns the response into OKAY. The cut case of
+# every cause of ERROR must fail, and no other.
+bus-error-flag-bad: eco2-source eco3-source
 	$(need_simulator)
 	rm -rf $(CHECKS_DIR)/bus_error_flag_bad && mkdir -p $(CHECKS_DIR)/bus_error_flag_bad/rtl
-	cp $(ECO2_SOURCE)/rtl/ahb_regs.sv $(CHECKS_DIR)/bus_error_flag_bad/rtl/
+	cp $(ECO3_SOURCE)/rtl/ahb_regs.sv $(CHECKS_DIR)/bus_error_flag_bad/rtl/
 	patch -s -d $(CHECKS_DIR)/bus_error_flag_bad -p1 < tests/cases/bus_error_flag/write_qualifier.patch
-	$(call bus_error_flag,bus_error_flag_bad,$(patsubst %rtl/ahb_regs.sv,$(CHECKS_DIR)/bus_error_flag_bad/rtl/ahb_regs.sv,$(BUS_ERROR_FLAG_FILES))) \
+	$(call bus_error_flag,bus_error_flag_bad,$(patsubst %rtl/ahb_regs.sv,$(CHECKS_DIR)/bus_error_flag_bad/rtl/ahb_regs.sv,$(BUS_ERROR_FLAG_FILES)),bus_error_flag) \
 		&& { echo "the bus error flag bench passed a clear by an erroneous write"; exit 1; } || true
 	tail -1 $(CHECKS_DIR)/bus_error_flag_bad/sim.log | grep -q '^BENCH FAIL'
 	for write in 'erroneous CONTROL write with bit 3 and hsize 1' 'misaligned CONTROL write with bit 3'; do \
 		grep -q "^FAIL $$write: .* first: STATUS directly behind it read 00000000 at edge [0-9]*, expected 00000008" \
 			$(CHECKS_DIR)/bus_error_flag_bad/sim.log; done
 	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/bus_error_flag_bad/sim.log) -eq 2 ]
-	echo "the bus error flag bench failed on the case as it should"
+	$(call bus_error_flag,error_reset_bad,$(patsubst $(ECO3_SOURCE)/%,$(ECO2_SOURCE)/%,$(BUS_ERROR_FLAG_FILES)),error_reset) \
+		&& { echo "the cut response run passed the copy without the third patch"; exit 1; } || true
+	tail -1 $(CHECKS_DIR)/error_reset_bad/sim.log | grep -q '^BENCH FAIL'
+	set -- $(ERROR_RESET_CASES); for name in "$$@"; do \
+		grep -q "^FAIL $$name: " $(CHECKS_DIR)/error_reset_bad/sim.log; done; \
+	[ $$(grep -c '^FAIL' $(CHECKS_DIR)/error_reset_bad/sim.log) -eq $$# ]
+	echo "the bus error flag bench failed on both cases as it should"
 
 # PARTITION OUTPUTS
 # The partition's own bench, on its RTL with the memory and clock gate models, once for each seed that sign-off

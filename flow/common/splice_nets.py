@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--branches", required=True)
     parser.add_argument("--joins", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", required=True, help="the ECO's name, which starts every branch net's name")
     arguments = parser.parse_args()
 
     base = open(arguments.base).read().split("\n")
@@ -81,7 +82,7 @@ def main():
             terminals[words[0]] = (words[2], tuple(int(word) for word in words[3:7]))
     dropped = 0
     for index, name in enumerate(branches):
-        branch = f"eco2_branch_{index}"
+        branch = f"{arguments.prefix}_branch_{index}"
         if name not in base_nets or branch not in routed_nets:
             sys.exit(f"branch {branch} of {name} missing from a DEF")
         first, last = routed_nets[branch]

@@ -66,6 +66,6 @@ set macro_libs [concat $::env(SLOW_MACRO_LIBS) [list $lane_lib]]
 set spare_fab_groups 3                   ;# by the AHB-Lite register block's fab_clk flops
 set spare_crossing_groups 2              ;# by the sym sides of its crossings; one more by each pair's counters and stations
 
-# METAL-ONLY ECO
-set eco2_routing_layers M2-M4            ;# the spine's lower layers, so M5 and above keep their masks
-set eco2_top_level 4                     ;# highest routing level of a net that the change may take a copy of
+# METAL-ONLY ECOS
+set spare_eco_routing_layers M2-M4       ;# the spine's lower layers, so M5 and above keep their masks
+set spare_eco_top_level 4                ;# highest routing level of a net that the change may take a copy of

@@ -7,7 +7,8 @@ source flow/common/top_clock.tcl
 source flow/common/eco.tcl
 set_thread_count $threads
 set spare_list $build_dir/spare_cells.txt
-set build_dir build/sova_top_eco2
+set eco_name $::env(SPARE_ECO)
+set build_dir build/sova_top_$eco_name
 set reports $build_dir/reports
 
 # VIEWS
@@ -35,12 +36,12 @@ write_stage $build_dir final
 # TIMING AFTER
 extract_for_corners $build_dir/final.spef {slow fast}
 set after [timing_figures {slow fast}]
-set handle [open $build_dir/eco2_before.txt]
+set handle [open $build_dir/${eco_name}_before.txt]
 set before [string trim [read $handle]]
 close $handle
 
 # NEW PATHS, ROUTED
-set handle [open $build_dir/eco2_spares.txt]
+set handle [open $build_dir/${eco_name}_spares.txt]
 set used [split [string trim [read $handle]] \n]
 close $handle
 set new_pins {}
@@ -51,30 +52,33 @@ foreach name $used {
         }
     }
 }
-set handle [open $reports/eco2_paths_routed.rpt w]
+set handle [open $reports/${eco_name}_paths_routed.rpt w]
 foreach corner {slow fast} side {max min} {
     puts $handle [captured {report_checks -corner $corner -path_delay $side -through [get_pins $new_pins] -digits 1}]
 }
 close $handle
 
 # REPORTS
-set handle [open $build_dir/eco2_changed.txt]
+set handle [open $build_dir/${eco_name}_changed.txt]
 set nets [split [string trim [read $handle]] \n]
 close $handle
 set changes [dict create added {} removed {} resized {} moved {} nets $nets]
-set violations [route_violations $reports/eco2_drc_other.rpt]
-set summary [eco_summary sova_top_eco2 $changes $before $after $violations]
+set violations [route_violations $reports/${eco_name}_drc_other.rpt]
+set summary [eco_summary sova_top_$eco_name $changes $before $after $violations]
 puts $summary
-set handle [open $reports/eco2.rpt w]
+set handle [open $reports/$eco_name.rpt w]
 puts $handle $summary
 puts $handle ""
 puts $handle "spares used: [join $used { }]"
 close $handle
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco2_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_name}_limits.rpt
 
 # CHECKS
 check_eco $after $violations {} $changes
-check_spare_cells $spare_list $used
+set handle [open $build_dir/${eco_name}_spares_taken.txt]
+set taken [split [string trim [read $handle]] \n]
+close $handle
+check_spare_cells $spare_list $taken
 check_constrained
 check_supplies
 check_legal

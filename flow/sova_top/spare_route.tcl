@@ -1,6 +1,7 @@
 source flow/sova_top/setup.tcl
 set_thread_count $threads
-set build_dir build/sova_top_eco2
+set eco_name $::env(SPARE_ECO)
+set build_dir build/sova_top_$eco_name
 set reports $build_dir/reports
 
 # SCRATCH COPY
@@ -13,7 +14,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [list $lane_lef]] {
 read_def $build_dir/edit.def
 set block [ord::get_db_block]
 
-set handle [open $build_dir/eco2_nets.txt]
+set handle [open $build_dir/${eco_name}_nets.txt]
 set changed [dict create]
 foreach name [split [string trim [read $handle]] \n] {
     dict set changed $name 1
@@ -61,7 +62,7 @@ proc change_layer_pieces {net} {
             continue
         }
         set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level < 2 || $level > $::eco2_top_level} {
+        if {$level < 2 || $level > $::spare_eco_top_level} {
             continue
         }
         set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
@@ -103,7 +104,7 @@ proc iterm_of {pin} {
     return [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
 }
 
-set handle [open $build_dir/eco2_branches.txt]
+set handle [open $build_dir/${eco_name}_branches.txt]
 set branch 0
 set joins {}
 foreach line [split [string trim [read $handle]] \n] {
@@ -126,13 +127,13 @@ foreach line [split [string trim [read $handle]] \n] {
         set segment [lrange $segment 0 4]
     }
 
-    set branch_net [odb::dbNet_create $block eco2_branch_$branch]
+    set branch_net [odb::dbNet_create $block ${eco_name}_branch_$branch]
     $iterm disconnect
     $iterm connect $branch_net
     lassign $segment layer x0 y0 x1 y1
     hold_wire $net [list $layer $x0 $y0 $x1 $y1]
     set terminal [list $x0 $y0 $x1 $y1]
-    set tap [odb::dbBTerm_create $branch_net eco2_branch_${branch}_tap]
+    set tap [odb::dbBTerm_create $branch_net ${eco_name}_branch_${branch}_tap]
     $tap setIoType INOUT
     set tap_pin [odb::dbBPin_create $tap]
     odb::dbBox_create $tap_pin $layer {*}$terminal
@@ -143,7 +144,7 @@ foreach line [split [string trim [read $handle]] \n] {
 }
 close $handle
 
-set handle [open $build_dir/eco2_joins.txt w]
+set handle [open $build_dir/${eco_name}_joins.txt w]
 puts $handle [join $joins \n]
 close $handle
 
@@ -160,9 +161,9 @@ puts "held the wires of $held nets, routing [dict size $changed] nets of which $
 
 # ROUTE THE CHANGE
 # The change stays on M2 to M4 in the spine, so the layers above keep their masks.
-set_routing_layers -signal $eco2_routing_layers
-global_route -verbose -congestion_report_file $reports/eco2_congestion.rpt
-detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
+set_routing_layers -signal $spare_eco_routing_layers
+global_route -verbose -congestion_report_file $reports/${eco_name}_congestion.rpt
+detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1
 write_def $build_dir/routed.def
 
 # JOINS
@@ -170,7 +171,7 @@ write_def $build_dir/routed.def
 # and area faults between the branch and its net, or of the net's stubs alone. The layout has the segment and
 # the branch as one net. A fault of those nets alone, inside the terminal widened by a tenth of a micron, is
 # therefore one of these, and the report of every other fault is what the ECO is judged by.
-set handle [open $reports/eco2_drc.rpt]
+set handle [open $reports/${eco_name}_drc.rpt]
 set text [read $handle]
 close $handle
 set margin [ord::microns_to_dbu 0.1]
@@ -200,7 +201,7 @@ foreach fault [lrange [split [string map [list "violation type:" \x01] $text] \x
         lappend others "violation type:$fault"
     }
 }
-set handle [open $reports/eco2_drc_other.rpt w]
+set handle [open $reports/${eco_name}_drc_other.rpt w]
 puts -nonewline $handle [join $others ""]
 close $handle
 puts "router report: [dict size $joined] branch landings, [llength $others] other violations"
