@@ -33,7 +33,7 @@ A ``STATUS`` read returns the value that the flag takes at the end of the read's
    * - ``CONTROL`` write with bit 3 and bits 0, 1 or 2
      - each bit acts as alone
    * - fab reset alone
-     - the flag reads 0 after it; a transfer accepted during the reset is answered with ERROR after it, which sets the flag
+     - the flag reads 0 after it; a transfer accepted during the reset, or one whose ERROR response the reset cut in its first cycle, is answered with ERROR after it, which sets the flag
    * - access in the first cycle after a fab reset ends
      - accepted as in any other cycle; a ``STATUS`` read there returns 0 unless an error has started since
    * - sym reset alone

@@ -56,7 +56,7 @@ The best state ``b_k`` at time ``k`` is the state with the best ``PM_k``, lowest
 Start after reset
 -----------------
 
-Symbol 0 is the slot in the partition's input register in the first cycle after ``rst_n`` is released (one cycle after the spine's input station, which takes slot 0 in the first cycle after ``sym_rst_n`` is released). Every cycle from then on is a slot, valid or not.
+Symbol 0 is the slot in the partition's input register in the first cycle after ``rst_n`` is released (one cycle after the spine's input station, which takes slot 0 at the first edge that samples ``sym_rst_n`` high). Every cycle from then on is a slot, valid or not.
 
 Before symbol 0 (time ``k = -1``), every path metric is zero, and the survivor of state ``s`` holds ``h0 = s``, ``h1 = 0`` and ``h2 = 0``. No record exists before symbol 0, and no traceback reads below it.
 

@@ -69,9 +69,9 @@ Resets
 
 ``sym_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks. The block has no reset synchronizer, so the chip must assert and release each at an edge of its clock, and hold it for at least four cycles of that clock.
 
-- At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values only when each domain sees the other's reset during its own.
+- At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values only when the two resets count as together (Interface, section Clocks and resets, gives the overlap).
 - A reset of one domain alone clears that domain and leaves the other running. A sym reset clears the detectors, stations and counters and keeps the committed configuration. A fab reset clears the staging registers, ``CONTROL``, any queued request and the bus error flag, and keeps ``ERRORS<p>`` and ``SATURATIONS<p>``.
-- The first cycle after a reset starts at the first edge that samples the reset high. A slot at the ``rx<p>`` pins and a bus transfer are both accepted in that cycle. Slots presented during the sym reset are dropped.
+- The first edge that samples ``sym_rst_n`` high takes slot 0 (Interface, section Clocks and resets), and slots presented during the sym reset are dropped.
 - A commit or snapshot written while the sym domain is in reset waits for the end of that reset, and the first symbols after it use the previous configuration until the commit lands.
 
 Interface, section Resets of one domain, gives the full table.
@@ -85,10 +85,10 @@ The slave runs on ``fab_clk`` and takes single 32-bit words only (``hsize`` = 2,
 - An accepted NONSEQ or SEQ transfer (``hsel``, ``htrans[1]`` and ``hready`` high at an edge) completes with zero wait states and OKAY.
 - An unmapped or unaligned address, an ``hsize`` other than 2 and a write to a read-only register get the two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then both high). An erroneous write changes no register, although its ERROR sets the bus error flag.
 - Read data are registered in the address phase, so a read right after a write to the same register returns the new value. ``hrdata``, ``hreadyout`` and ``hresp`` come straight from registers.
-- During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits, and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset through another slave's ``hready`` gets ERROR once the reset ends.
+- During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits, and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset through another slave's ``hready`` gets ERROR once the reset ends, and so does one whose ERROR response the reset cuts in its first cycle.
 - ``htrans[0]`` and ``hwdata[31:24]`` are not read.
 
-A commit or snapshot written to ``CONTROL`` completes within 16 ``fab_clk`` cycles while the sym domain runs, and ``STATUS`` shows it busy until then.
+A commit or snapshot written to ``CONTROL`` completes within 16 ``fab_clk`` cycles of its write while the sym domain runs, or of the completion of the busy one that it was queued behind (Interface, section Configuration commit), and ``STATUS`` shows it busy until then.
 
 From release 1.1 a write of 1 to ``CONTROL[2]`` takes a snapshot that also clears the eight counters in the cycle in which they are copied (Interface, section Counter snapshot). Firmware that adds up clearing snapshots reads all eight ``ERRORS<p>`` and ``SATURATIONS<p>`` registers after ``STATUS[1]`` reads low and before it writes the next request, and does not reset the fab domain while ``STATUS[1]`` is high, or the counts of that interval can be lost. Release 1.0 ignores the bit.
 

@@ -27,9 +27,9 @@ Clocks and resets
 
 Both resets are synchronous at the ports. The system asserts each for at least four cycles of its clock and releases it at a clock edge, and the block has no reset synchronizer. In scan shift (``scan_en`` high) both clocks run at 100 MHz.
 
-At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles. Whenever each domain sees the other's reset asserted during its own, the configuration held for the detectors and the counter snapshots return to their reset values. A reset of one domain alone keeps them.
+At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles. Resets that overlap by at least three ``fab_clk`` cycles, counted between the edges that assert and release them, count as together, and the committed configuration and the counter snapshots return to their reset values. Resets two or more ``fab_clk`` cycles apart count as separate and keep them, as a reset of one domain alone does. Each domain decides alone, from the other's reset passed through a register and a two-flop synchronizer, so between the two figures the committed configuration and the counter snapshots may each return or be kept.
 
-The first cycle after a reset is the cycle that starts at the first clock edge at which the reset input is sampled high. A transfer in that cycle is accepted at both kinds of port.
+The first cycle after a reset is the cycle that starts at the first clock edge at which the reset input is sampled high. After a sym reset that edge takes the first slot at the ``rx<p>`` ports, symbol 0. After a fab reset a transfer sampled at that edge (with ``hready`` high through another slave) is handled as in any other cycle.
 
 Sample inputs (west edge)
 -------------------------
@@ -74,7 +74,7 @@ Soft-bit outputs (east edge)
      - 1
      - the symbol's frame marker
 
-Every slot comes out once, in order, exactly ``latency`` cycles after it entered. The latency is the number of ``sym_clk`` edges from the edge that samples a slot at the ``rx<p>`` ports to the edge that launches it at the ``dec<p>`` ports, the same for every pair and symbol (``L0 + U`` plus the spine's stations). All ``dec<p>`` outputs are zero in a cycle where ``dec<p>_valid`` is low, and zero from reset until the first accepted slot arrives. The throughput is one symbol per pair per cycle, 3.2 Gsym/s over the four pairs at 800 MHz.
+Every slot comes out once, in order, exactly ``latency`` cycles after it entered. The latency is the number of ``sym_clk`` edges from the edge that samples a slot at the ``rx<p>`` ports to the edge that launches it at the ``dec<p>`` ports, the same for every pair and symbol (``L0 + U`` plus the spine's stations). All ``dec<p>`` outputs are zero in a cycle where ``dec<p>_valid`` is low, and zero from the second cycle of a sym reset until the first accepted slot arrives. The symbol due in the reset's first cycle, which starts at the first edge that samples ``sym_rst_n`` low, still leaves, since the output registers take the reset one station later. The throughput is one symbol per pair per cycle, 3.2 Gsym/s over the four pairs at 800 MHz.
 
 AHB-Lite slave
 --------------
@@ -100,7 +100,7 @@ Transfers are single 32-bit words (``hsize`` = 2, ``haddr[1:0]`` = 0). IDLE and 
 
 An erroneous write changes nothing. Read data are registered in the address phase, so a read that directly follows a write to the same register returns the value just written.
 
-During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset (with ``hready`` driven high by another slave) is answered with ERROR once the reset ends. At power-up ``hready`` must be high at some clock edge inside the fab reset.
+During a fab reset ``hreadyout`` and ``hresp`` are low, so the bus waits and a transfer presented at the end of the reset is accepted in the first cycle after it. A transfer that the bus accepts during the reset (with ``hready`` driven high by another slave) is answered with ERROR once the reset ends, and so is a transfer whose ERROR response the reset cuts in its first cycle. At power-up ``hready`` must be high at some clock edge inside the fab reset.
 
 Register map
 ------------
@@ -161,7 +161,7 @@ Reserved bits of a writable register are ignored on writes. Writing 0 to a ``CON
 Configuration commit
 --------------------
 
-``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed in Detector algorithm, section Configuration changes. When the sym domain is running, a commit or a snapshot completes within 16 ``fab_clk`` cycles of the write to ``CONTROL``, and usually within ten.
+``TAPS<p>`` and ``SCALE<p>`` are a staging copy. The detectors run on the last committed configuration, which changes only by a commit. A commit copies all twelve taps and four scales into held registers and passes them to ``sym_clk`` by a four-phase request and acknowledge, so that all of them change in the same ``sym_clk`` cycle. The first symbol that uses the new taps is fixed in Detector algorithm, section Configuration changes. When the sym domain is running, a commit or a snapshot completes within 16 ``fab_clk`` cycles of the write to ``CONTROL``, or, when queued behind a busy one, of that one's completion, and usually within ten.
 
 Requests can meet as follows:
 
@@ -216,7 +216,7 @@ Events meet as follows:
    * - ``CONTROL`` write with bit 3 and bits 0, 1 or 2
      - each bit acts as alone
    * - fab reset alone
-     - the flag reads 0 after it, unless a transfer accepted during the reset is answered with ERROR after it, which sets the flag
+     - the flag reads 0 after it, unless a transfer accepted during the reset, or one whose ERROR response the reset cut in its first cycle, is answered with ERROR after it, which sets the flag
    * - access in the first cycle after a fab reset
      - accepted as in any other cycle, and a ``STATUS`` read there returns 0 unless an error has started since
    * - sym reset alone
@@ -291,4 +291,4 @@ Partition ``sova_lane``
      - 1, 4, 4
      - scan, stitched by the flow
 
-Every input and output is registered at the partition's pins.
+Every input and output is registered at the partition's pins. The ``det`` outputs meet a reset on ``rst_n`` as section Soft-bit outputs (east edge) gives for the ``dec<p>`` outputs and a sym reset.
