@@ -33,18 +33,21 @@ if {$error_gate eq "" || ![regexp {^NOR2} [master_of $error_gate]]} {
     error "eco2_error_start is not driven by a NOR2"
 }
 set fab_run [nearest_net [port_copies fab_rst_n] $anchor_x $anchor_y]
+set bus_ready [nearest_net [port_copies hready] $anchor_x $anchor_y]
 set transfer_next [net_at $transfer D]
-foreach {label net} [list "error start" $error_start "fab run" $fab_run "transfer next" $transfer_next] {
+foreach {label net} [list "error start" $error_start "fab run" $fab_run "hready" $bus_ready \
+        "transfer next" $transfer_next] {
     puts [format "%-18s %s" $label [$net getName]]
 }
 
 # TRANSFER ACCEPTED IN RESET
-# reset_transfer <= its next state | error_start & !fab run. A reset sampled at the end of the first ERROR cycle
-# loads a 1, so the data phase that it cut waits for its ERROR after the reset.
-set fab_reset [spare_gate inv? $anchor_x $anchor_y [list A $fab_run] fab_reset]
+# reset_transfer <= its next state | error_start & !fab run & !hready. A reset sampled at the end of the first
+# ERROR cycle, whose data phase waits with hready low, loads a 1, so that data phase gets its ERROR after the
+# reset. Its next state already holds the register while hready is low.
+set reset_wait [spare_gate nor $anchor_x $anchor_y [list A $fab_run B $bus_ready] reset_wait]
 set data_gate [nearest_spare ao21 $anchor_x $anchor_y]
 wire_input $data_gate A1 $error_start
-wire_input $data_gate A2 $fab_reset
+wire_input $data_gate A2 $reset_wait
 wire_input $data_gate B $transfer_next
 wire_input $transfer D [wire_output $data_gate transfer_next]
 
