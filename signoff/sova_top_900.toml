@@ -41,8 +41,9 @@ modes = ["func"]
 reason = "clear bit of a counter snapshot, written at the start of the request and read by the counters only in the copy cycle, which the synchronized request opens"
 
 # DIRECTED BENCHES
-# The start of a queued snapshot and every cause of the bus error flag. The coverage and mutant checks run them
-# beside the design's bench, and the bench check runs only the design's bench.
+# The start of a queued snapshot, every cause of the bus error flag, and each cause of ERROR with its first cycle
+# cut by a fab reset. The coverage and mutant checks run them beside the design's bench, and the bench check runs
+# only the design's bench.
 [[extra_bench]]
 top = "snapshot_start_tb"
 files = ["tb/snapshot_start_tb.sv"]
@@ -51,4 +52,4 @@ plusargs = ["+test=snapshot_start"]
 [[extra_bench]]
 top = "bus_error_flag_tb"
 files = ["tb/bus_error_flag_tb.sv"]
-plusargs = ["+test=bus_error_flag"]
+plusargs = ["+test=bus_error_flag", "+test=error_reset"]

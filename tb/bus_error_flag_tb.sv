@@ -30,7 +30,7 @@ module bus_error_flag_tb;
   localparam int STAGE_OKAY = 0;
   localparam int STAGE_FIRST = 1;                  // first cycle of an ERROR response
   localparam int STAGE_SECOND = 2;
-  localparam int STAGE_WAIT = 3;                   // accepted during a fab reset
+  localparam int STAGE_WAIT = 3;                   // accepted during a fab reset, or its ERROR cut by one
 
   // CLOCKS AND RESETS
   real sym_period = 1.25;
@@ -211,6 +211,9 @@ module bus_error_flag_tb;
   int other_left;
   bit [31:0] read_expect;
   bit [31:0] read_mask;
+  bit cut;                         // a fab reset cut the first cycle of this data phase's ERROR
+  int cut_id = -1;                 // transfer whose response a fab reset is aimed at
+  int cut_stage;                   // and the response cycle that the reset's first edge ends
   int trace_edges [$];             // STATUS reads of a calibration
   bit [31:0] trace_values [$];
 
@@ -243,6 +246,7 @@ module bus_error_flag_tb;
         data_valid = 1'b1;
         data_phase = presented;
         accept_edge[presented.id] = fab_cycle;
+        cut = 1'b0;
         if (!presented.select) begin
           owner = OWNER_OTHER;
           other_left = presented.waits;
@@ -262,7 +266,11 @@ module bus_error_flag_tb;
           read_expect = 32'd0;
       end
     end else if (data_valid && owner == OWNER_DUT) begin
-      if (stage == STAGE_FIRST)
+      // A reset that cuts the first ERROR cycle leaves the transfer waiting, as one accepted during the reset.
+      if (stage == STAGE_FIRST && edge_reset) begin
+        stage = STAGE_WAIT;
+        cut = 1'b1;
+      end else if (stage == STAGE_FIRST)
         stage = STAGE_SECOND;
       else if (stage == STAGE_WAIT && !edge_reset)
         stage = STAGE_FIRST;
@@ -290,7 +298,10 @@ module bus_error_flag_tb;
         end
         default: mismatch($sformatf("%s still waits after the fab reset", data_phase.label));
       endcase
-    if (fab_cycle > 1 && (hreadyout !== expect_ready || hresp !== expect_resp))
+    if (fab_cycle > 1 && !expect_ready && expect_resp && hreadyout === 1'b1 && hresp === 1'b0)
+      mismatch($sformatf("cycle %0d: %s completed with OKAY, expected the first cycle of its ERROR%s", fab_cycle,
+                         data_phase.label, cut ? " after the fab reset that cut it" : ""));
+    else if (fab_cycle > 1 && (hreadyout !== expect_ready || hresp !== expect_resp))
       mismatch($sformatf("cycle %0d: hreadyout %b hresp %b, expected %b and %b (%s)", fab_cycle, hreadyout, hresp,
                          expect_ready, expect_resp, data_valid ? data_phase.label : "no transfer"));
     if (fab_cycle > 1 && (hrdata & data_mask) !== (expect_data & data_mask)) begin
@@ -319,6 +330,11 @@ module bus_error_flag_tb;
     end
 
     // resets for the next edge
+    if (cut_id >= 0 && data_valid && owner == OWNER_DUT && data_phase.id == cut_id && stage == cut_stage
+        && !edge_reset) begin
+      fab_reset_left = RESET_CYCLES;
+      cut_id = -1;
+    end
     if (fab_reset_left > 0) begin
       fab_rst_n = 1'b0;
       fab_reset_left--;
@@ -495,14 +511,10 @@ module bus_error_flag_tb;
     end
   endtask
 
-  // SEQUENCE
-  initial begin
+  // FLAG SEQUENCE
+  task automatic flag_cases();
     int id;
-    int held;
     bit [31:0] values [4];
-
-    case_name = "power-up";
-    run(POWERUP_CYCLES + 2 + SETTLE_CYCLES);
 
     // calibration
     begin_case("busy time of a lone commit and a lone snapshot", 0);
@@ -701,7 +713,94 @@ module bus_error_flag_tb;
     drain();
     expect_accept(id, accept_edge[id - 1] + 6, "STATUS behind five wait states");
     end_case();
+  endtask
 
+  // CUT RESPONSES
+  // The reset's first edge ends the first ERROR cycle, and the STATUS read directly behind waits in its address
+  // phase through the reset and the whole ERROR response after it.
+  task automatic cut_error(bit is_write, bit [11:0] address, bit [2:0] size, bit [31:0] data, bit [11:0] read_back,
+                           string label);
+    int id;
+    id = push(1'b1, is_write, address, size, data, 0, 0, label);
+    cut_id = id;
+    cut_stage = STAGE_FIRST;
+    void'(read(STATUS, "STATUS directly behind it"));
+    void'(read(read_back, $sformatf("read of 0x%h after it", read_back)));
+    void'(read(STATUS, "STATUS after it", 1));
+    drain();
+    if (fab_release_edge != accept_edge[id] + 1 + RESET_CYCLES)
+      mismatch($sformatf("the fab reset ended at edge %0d, expected %0d", fab_release_edge,
+                         accept_edge[id] + 1 + RESET_CYCLES));
+    expect_accept(id + 1, fab_release_edge + 2, "STATUS behind the ERROR after the reset");
+  endtask
+
+  // Here the reset's first edge ends the second ERROR cycle, so the transfer has completed. The bus is idle at
+  // that edge, and the STATUS read is presented during the reset and accepted in the first cycle after it.
+  task automatic late_reset(bit is_write, bit [11:0] address, bit [2:0] size, bit [31:0] data, bit [11:0] read_back,
+                            string label);
+    int id;
+    id = push(1'b1, is_write, address, size, data, 0, 0, label);
+    cut_id = id;
+    cut_stage = STAGE_SECOND;
+    void'(read(STATUS, "STATUS after the reset", 2));
+    void'(read(read_back, $sformatf("read of 0x%h after it", read_back)));
+    void'(read(STATUS, "STATUS again", 1));
+    drain();
+    if (fab_release_edge != accept_edge[id] + 2 + RESET_CYCLES)
+      mismatch($sformatf("the fab reset ended at edge %0d, expected %0d", fab_release_edge,
+                         accept_edge[id] + 2 + RESET_CYCLES));
+    expect_accept(id + 1, fab_release_edge + 1, "STATUS in the first cycle after the reset");
+  endtask
+
+  task automatic error_reset_cases();
+    begin_case("unmapped read cut by a fab reset", 0);
+    cut_error(1'b0, 12'h604, 3'd2, 32'h0, CONTROL, "read of 0x604");
+    end_case();
+
+    begin_case("misaligned read cut by a fab reset", 0);
+    cut_error(1'b0, STATUS + 12'd2, 3'd2, 32'h0, CONTROL, "read of 0x006");
+    end_case();
+
+    begin_case("byte write cut by a fab reset", 0);
+    cut_error(1'b1, TAPS0, 3'd0, 32'h0000_0055, TAPS0, "write of TAPS0 with hsize 0");
+    end_case();
+
+    begin_case("read-only write cut by a fab reset", 0);
+    cut_error(1'b1, ID, 3'd2, 32'hFFFF_FFFF, ID, "write of ID");
+    end_case();
+
+    begin_case("unmapped read completed at the start of a fab reset", 0);
+    late_reset(1'b0, 12'h604, 3'd2, 32'h0, CONTROL, "read of 0x604");
+    end_case();
+
+    begin_case("misaligned read completed at the start of a fab reset", 0);
+    late_reset(1'b0, STATUS + 12'd2, 3'd2, 32'h0, CONTROL, "read of 0x006");
+    end_case();
+
+    begin_case("byte write completed at the start of a fab reset", 0);
+    late_reset(1'b1, TAPS0, 3'd0, 32'h0000_0055, TAPS0, "write of TAPS0 with hsize 0");
+    end_case();
+
+    begin_case("read-only write completed at the start of a fab reset", 0);
+    late_reset(1'b1, ID, 3'd2, 32'hFFFF_FFFF, ID, "write of ID");
+    end_case();
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "bus_error_flag";
+
+    case_name = "power-up";
+    run(POWERUP_CYCLES + 2 + SETTLE_CYCLES);
+
+    if (test == "bus_error_flag")
+      flag_cases();
+    else if (test == "error_reset")
+      error_reset_cases();
+    else
+      mismatch($sformatf("no run named %s", test));
     finish_bench();
   end
 
