@@ -116,6 +116,24 @@ proc boundary_registers {inst pattern} {
     return [dict values $found]
 }
 
+# How much later the top's registers that exchange data with a block see the clock than the middle of the block's
+# own registers, from its pin's arrival and the insertion delay of its view, at one corner.
+proc boundary_offset {name view clock corner register_pattern clock_pin} {
+    set pin_arrival [clock_arrival $name/$clock_pin $clock $corner]
+    set slew [get_property [get_pins $name/$clock_pin] slew_max_rise]
+    lassign [view_insertion_delay $view $clock_pin $slew] inner_min inner_max
+    set inside [expr {([lindex $pin_arrival 0] + $inner_min + [lindex $pin_arrival 1] + $inner_max) / 2.0}]
+    set neighbours {}
+    foreach register [boundary_registers [[ord::get_db_block] findInst $name] $register_pattern] {
+        lassign [clock_arrival [get_full_name [get_pins "[$register getName]/CLK"]] $clock $corner] early late
+        lappend neighbours [expr {($early + $late) / 2.0}]
+    }
+    if {![llength $neighbours]} {
+        error "$name has no boundary registers on $clock"
+    }
+    return [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours] - $inside}]
+}
+
 # Clock latency of the top's registers and of each block's registers (its pin's arrival plus the insertion delay
 # of its view), and the skew between every block and the registers of the top that exchange data with it. One
 # line per clock, corner and group. Returns the largest boundary skew in the session's time unit.

@@ -62,6 +62,29 @@ set boundary_skew [report_clock_tree $reports/cts_clock_tree.rpt {sym_clk fab_cl
     $block_views $register_pattern sym_clk]
 puts [format "partition boundary skew before repair %.1f ps" $boundary_skew]
 
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin against the late end of its view's insertion delay, and the
+# boundary check judges the spine's registers against the middle of both ends. A view that spans far, as the
+# compact partition's 48 ps does, so leaves the spine's registers late. Such a partition's pin gets a clock
+# buffer of its own, and a second if need be, until they sit within lane_centre_ps of its middle, which keeps
+# the rest of the check's limit for routing.
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    for {set delays 0} {$delays < 2} {incr delays} {
+        set offset [boundary_offset $lane [dict get $lane_views slow] sym_clk slow $register_pattern sym_clk]
+        if {$offset <= $lane_centre_ps} {
+            break
+        }
+        set box [[[[ord::get_db_block] findInst $lane] findITerm sym_clk] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $lane/sym_clk] -location [list $x $y] \
+            -buffer_name ${lane}_clock_delay -net_name ${lane}_clock_delayed
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "%s: spine registers %.1f ps after its middle, clock buffer added" $lane $offset]
+    }
+}
+
 # REPAIR
 # Setup at the slow corner and hold at the fast one, both in one session. The hold margin covers the drop from
 # estimated to extracted wires on the short paths between neighbouring flops.

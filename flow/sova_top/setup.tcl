@@ -62,6 +62,10 @@ set slow_corner_libs $::env(SLOW_CELL_LIBS)
 # The memory's view is not used at the top, but the constraints derate it by name.
 set macro_libs [concat $::env(SLOW_MACRO_LIBS) [list $lane_lib]]
 
+# CLOCK TREE
+set lane_centre_ps 22.0                  ;# the boundary check's 30 ps less 8 ps for the shift that routing has given
+set lane_clock_delay_cell BUFx2_ASAP7_75t_R
+
 # SPARE CELLS
 set spare_fab_groups 3                   ;# by the AHB-Lite register block's fab_clk flops
 set spare_crossing_groups 2              ;# by the sym sides of its crossings; one more by each pair's counters and stations
