@@ -292,10 +292,21 @@ Metal-only ECO of release 1.3
 Release 1.3 adds the bus error flag (Bus error flag (release 1.3)) to the delivered top on spare cells, so that only metal changes.
 
 - ``make eco2-source`` applies ``eco/counter_clear.patch`` and then ``eco/bus_error_flag.patch`` to a copy under ``build/sova_top_eco2/source/``, and ``make synth-eco2`` synthesizes it as the reference of sign-off's equivalence check.
-- ``make eco2`` runs three sessions on ``build/sova_top_eco1/final.odb``. ``flow/sova_top/eco2.tcl`` finds the nets and the spares and rewires them, ``flow/sova_top/eco2_route.tcl`` routes the changed nets alone in a scratch copy with every other wire held, ``flow/common/splice_nets.py`` puts their wiring into the layout, and ``flow/sova_top/eco2_finish.tcl`` writes ``build/sova_top_eco2/final.*`` with parasitics and ``reports/eco2.rpt``. ``make gds-eco2`` merges its GDS with the partition's.
+- ``make eco2`` runs three sessions on ``build/sova_top_eco1/final.odb``. ``flow/sova_top/eco2.tcl`` finds the nets and the spares and rewires them, ``flow/sova_top/spare_route.tcl`` routes the changed nets alone in a scratch copy with every other wire held, ``flow/common/splice_nets.py`` puts their wiring into the layout, and ``flow/sova_top/spare_finish.tcl`` writes ``build/sova_top_eco2/final.*`` with parasitics and ``reports/eco2.rpt``. ``make gds-eco2`` merges its GDS with the partition's. The queries, the spare wiring and the first and last steps of ``eco2.tcl`` are procedures of ``flow/common/spare_eco.tcl``, which release 1.6's ECO shares.
 - ``make signoff-eco2`` runs sign-off on ``signoff/sova_top_eco2.toml``, which holds the top's limits, freezes the base layers, ports, pins, pin order, outline and the layers V4 to M9 against the 1.1 ECO's final DEF, and holds cells added, removed, resized and moved to 0 and nets rerouted to 30.
 
 The first session fails when a cell was added, removed, resized or moved, when more than 30 nets changed or when a spare that it did not use has left its place or its tie. The last fails on a router fault other than those of the branch landings, on negative slack at SS or FF, an illegal placement or an open supply. ``runs/eco2.rst`` gives its figures.
+
+Metal-only ECO of release 1.6
+-----------------------------
+
+Release 1.6 keeps the ERROR response that a fab reset cuts in its first cycle (Interface, section AHB-Lite slave). On the delivered top this is a second metal-only ECO, on the final database of the 1.3 top.
+
+- ``make eco3-source`` applies ``eco/error_reset.patch`` after the other two patches to a copy under ``build/sova_top_eco3/source/``, and ``make synth-eco3`` synthesizes it. The 900 MHz and compact tops are synthesized from this copy.
+- ``make eco3`` runs ``flow/sova_top/eco3.tcl`` on ``build/sova_top_eco2/final.odb``, then the same route, splice and finish steps as ``make eco2``, and writes ``build/sova_top_eco3/final.*`` and ``reports/eco3.rpt``. It wires a spare NOR2 of the fab reset level and ``hready`` and a spare AO21, which adds ``error_start`` during a reset with the data phase waiting to the next state of ``reset_transfer``, in front of its D pin. ``error_start`` is the net that the 1.3 ECO made.
+- ``make signoff-eco3`` runs sign-off on ``signoff/sova_top_eco3.toml``, which holds the delivered top's limits, freezes the base layers, ports, pins, pin order, outline and the layers V4 to M9 against the 1.3 top's final DEF, and holds cells added, removed, resized and moved to 0 and nets rerouted to 12.
+
+The first session checks the spares of both ECOs against their places and ties, and fails on the same faults as that of release 1.3 with a ceiling of 10 changed nets. ``runs/eco3.rst`` gives its figures.
 
 Partition for power, release 1.2
 --------------------------------

@@ -1,7 +1,7 @@
 Bus error flag by a metal-only ECO
 ==================================
 
-Release 1.3 adds ``STATUS[3]``, the sticky bus error flag (Bus error flag (release 1.3)), to the delivered top in metal alone. ``make eco2`` runs ``flow/sova_top/eco2.tcl`` on the final database of the counter-clear top with its fill, routes the change in a scratch copy (``eco2_route.tcl``), splices the changed nets' wiring into the layout (``flow/common/splice_nets.py``) and writes the result (``eco2_finish.tcl``). The figures below come from the working build of commit 76ef63a; where the 1.3 record run at 933b137, whose top was placed anew after commit 52f5cc8, gave other figures, they are given beside them. The record run chose the same ten spares and changed the same 23 nets.
+Release 1.3 adds ``STATUS[3]``, the sticky bus error flag (Bus error flag (release 1.3)), to the delivered top in metal alone. ``make eco2`` runs ``flow/sova_top/eco2.tcl`` on the final database of the counter-clear top with its fill, routes the change in a scratch copy (``eco2_route.tcl``), splices the changed nets' wiring into the layout (``flow/common/splice_nets.py``) and writes the result (``eco2_finish.tcl``). From release 1.6 the two sessions are ``spare_route.tcl`` and ``spare_finish.tcl``, shared with that release's ECO, and rebuild the same layout. The figures below come from the working build of commit 76ef63a; where the 1.3 record run at 933b137, whose top was placed anew after commit 52f5cc8, gave other figures, they are given beside them. The record run chose the same ten spares and changed the same 23 nets.
 
 Spares chosen
 -------------
