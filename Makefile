@@ -544,15 +544,18 @@ picture-top: finish-top
 	convert $(TOP_DIR)/final.png -resize 1000x -colors 64 PNG8:runs/sova_top$(VARIANT_SUFFIX)_route.png
 
 # The partition's routed layout is the master of its four instances.
+# top_gds DIR: the DEF of a top layout in DIR merged with the partition's and the cells' GDS into DIR/final.gds
+top_gds = $(call staged,$(1)/final.gds,$(1)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
+	flow/common/top_stream.py,\
+	$(STREAM_TOOL) -zz -rd def_file=$(1)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
+		-rd block_gds="sova_lane=$(LANE_GDS)" \
+		-rd out_file=$(1)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
+		> $(1)/stream.log 2>&1 || { tail -20 $(1)/stream.log; exit 1; }; \
+	mv $(1)/final.gds.part $(1)/final.gds)
+
 gds-top: finish-top gds-lane
-	$(call staged,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
-		flow/common/top_stream.py,\
-		$(STREAM_TOOL) -zz -rd def_file=$(TOP_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
-			-rd block_gds="sova_lane=$(LANE_GDS)" \
-			-rd out_file=$(TOP_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
-			> $(TOP_DIR)/stream.log 2>&1 || { tail -20 $(TOP_DIR)/stream.log; exit 1; }; \
-		mv $(TOP_DIR)/final.gds.part $(TOP_DIR)/final.gds)
+	$(call top_gds,$(TOP_DIR))
 
 # The levels check reads the partition's own run, which must come first. A variant's top is described as the copy
 # with both patches, at the variant's period, and its sign-off compares its ports and pins with the 800 MHz top of
@@ -616,14 +619,7 @@ eco1: eco-top $(FAST_CELL_LIBS)
 		flow/common/top_scan.tcl flow/sova_top/eco1.tcl,$(call run_pnr,flow/sova_top/eco1.tcl,$(ECO1_DIR)/eco1.log))
 
 gds-eco1: eco1 gds-lane
-	$(call staged,$(ECO1_DIR)/final.gds,$(ECO1_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
-		flow/common/top_stream.py,\
-		$(STREAM_TOOL) -zz -rd def_file=$(ECO1_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
-			-rd block_gds="sova_lane=$(LANE_GDS)" \
-			-rd out_file=$(ECO1_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
-			> $(ECO1_DIR)/stream.log 2>&1 || { tail -20 $(ECO1_DIR)/stream.log; exit 1; }; \
-		mv $(ECO1_DIR)/final.gds.part $(ECO1_DIR)/final.gds)
+	$(call top_gds,$(ECO1_DIR))
 
 # The committed picture of the delivered top, reduced to 64 colours.
 picture-eco1: eco1
@@ -724,14 +720,7 @@ eco2: eco1
 		$(TOP_DIR)/spare_cells.txt flow/sova_top/eco2.tcl $(SPARE_ECO_SCRIPTS),$(call spare_eco,eco2,$(ECO2_DIR)))
 
 gds-eco2: eco2 gds-lane
-	$(call staged,$(ECO2_DIR)/final.gds,$(ECO2_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
-		flow/common/top_stream.py,\
-		$(STREAM_TOOL) -zz -rd def_file=$(ECO2_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
-			-rd block_gds="sova_lane=$(LANE_GDS)" \
-			-rd out_file=$(ECO2_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
-			> $(ECO2_DIR)/stream.log 2>&1 || { tail -20 $(ECO2_DIR)/stream.log; exit 1; }; \
-		mv $(ECO2_DIR)/final.gds.part $(ECO2_DIR)/final.gds)
+	$(call top_gds,$(ECO2_DIR))
 
 # The committed picture of the delivered top, reduced to 64 colours.
 picture-eco2: eco2
@@ -756,14 +745,7 @@ eco3: eco2
 		$(TOP_DIR)/spare_cells.txt flow/sova_top/eco3.tcl $(SPARE_ECO_SCRIPTS),$(call spare_eco,eco3,$(ECO3_DIR)))
 
 gds-eco3: eco3 gds-lane
-	$(call staged,$(ECO3_DIR)/final.gds,$(ECO3_DIR)/final.def $(LANE_GDS) $(LANE_ABSTRACT_LEF) $(TOP_CELL_GDS) \
-		flow/common/top_stream.py,\
-		$(STREAM_TOOL) -zz -rd def_file=$(ECO3_DIR)/final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-			-rd tech_lef=$(TECH_LEF) -rd lef_files="$(CELL_LEFS) $(LANE_ABSTRACT_LEF)" -rd cell_gds="$(TOP_CELL_GDS)" \
-			-rd block_gds="sova_lane=$(LANE_GDS)" \
-			-rd out_file=$(ECO3_DIR)/final.gds.part -rd top=sova_top -r flow/common/top_stream.py \
-			> $(ECO3_DIR)/stream.log 2>&1 || { tail -20 $(ECO3_DIR)/stream.log; exit 1; }; \
-		mv $(ECO3_DIR)/final.gds.part $(ECO3_DIR)/final.gds)
+	$(call top_gds,$(ECO3_DIR))
 
 # The committed picture of the delivered top, reduced to 64 colours.
 picture-eco3: eco3

@@ -752,38 +752,25 @@ module bus_error_flag_tb;
     expect_accept(id + 1, fab_release_edge + 1, "STATUS in the first cycle after the reset");
   endtask
 
+  // One transfer for each cause of ERROR, cut in its first cycle and then reset at the end of its second.
   task automatic error_reset_cases();
-    begin_case("unmapped read cut by a fab reset", 0);
-    cut_error(1'b0, 12'h604, 3'd2, 32'h0, CONTROL, "read of 0x604");
-    end_case();
-
-    begin_case("misaligned read cut by a fab reset", 0);
-    cut_error(1'b0, STATUS + 12'd2, 3'd2, 32'h0, CONTROL, "read of 0x006");
-    end_case();
-
-    begin_case("byte write cut by a fab reset", 0);
-    cut_error(1'b1, TAPS0, 3'd0, 32'h0000_0055, TAPS0, "write of TAPS0 with hsize 0");
-    end_case();
-
-    begin_case("read-only write cut by a fab reset", 0);
-    cut_error(1'b1, ID, 3'd2, 32'hFFFF_FFFF, ID, "write of ID");
-    end_case();
-
-    begin_case("unmapped read completed at the start of a fab reset", 0);
-    late_reset(1'b0, 12'h604, 3'd2, 32'h0, CONTROL, "read of 0x604");
-    end_case();
-
-    begin_case("misaligned read completed at the start of a fab reset", 0);
-    late_reset(1'b0, STATUS + 12'd2, 3'd2, 32'h0, CONTROL, "read of 0x006");
-    end_case();
-
-    begin_case("byte write completed at the start of a fab reset", 0);
-    late_reset(1'b1, TAPS0, 3'd0, 32'h0000_0055, TAPS0, "write of TAPS0 with hsize 0");
-    end_case();
-
-    begin_case("read-only write completed at the start of a fab reset", 0);
-    late_reset(1'b1, ID, 3'd2, 32'hFFFF_FFFF, ID, "write of ID");
-    end_case();
+    string causes [4] = '{"unmapped read", "misaligned read", "byte write", "read-only write"};
+    bit writes [4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    bit [11:0] addresses [4] = '{12'h604, STATUS + 12'd2, TAPS0, ID};
+    bit [2:0] sizes [4] = '{3'd2, 3'd2, 3'd0, 3'd2};
+    bit [31:0] values [4] = '{32'h0, 32'h0, 32'h0000_0055, 32'hFFFF_FFFF};
+    bit [11:0] read_backs [4] = '{CONTROL, CONTROL, TAPS0, ID};
+    string labels [4] = '{"read of 0x604", "read of 0x006", "write of TAPS0 with hsize 0", "write of ID"};
+    for (int i = 0; i < 4; i++) begin
+      begin_case({causes[i], " cut by a fab reset"}, 0);
+      cut_error(writes[i], addresses[i], sizes[i], values[i], read_backs[i], labels[i]);
+      end_case();
+    end
+    for (int i = 0; i < 4; i++) begin
+      begin_case({causes[i], " completed at the start of a fab reset"}, 0);
+      late_reset(writes[i], addresses[i], sizes[i], values[i], read_backs[i], labels[i]);
+      end_case();
+    end
   endtask
 
   // SEQUENCE
