@@ -507,6 +507,22 @@ foreach instance $instances {
                     lappend arrivals $arrival
                 }
             }
+            # The top's view counts each partition's registers by the partition's own view, so they are counted
+            # here the same way: the arrival at the partition's clock pin and its view's clock tree path.
+            if {$level eq "sova_top"} {
+                foreach cell [get_cells -filter "ref_name == sova_lane"] {
+                    set lane_pin [get_pins -quiet [get_full_name $cell]/$clock]
+                    if {![llength $lane_pin]} {
+                        continue
+                    }
+                    set arrival [rise_arrival $lane_pin $clock $delay]
+                    if {$arrival eq ""} {
+                        continue
+                    }
+                    lassign [view_tree_path $lane_view $clock $delay] index values
+                    lappend arrivals [expr {$arrival + [lookup $index $values [get_property $lane_pin slew_${delay}_rise]]}]
+                }
+            }
             if {$start eq "" || ![llength $arrivals]} {
                 error "$instance: no $clock arrival at its clock pin or its registers"
             }
