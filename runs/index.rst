@@ -646,6 +646,56 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not applicable
      - not run
      - not listed
+   * - eco3-trial-1
+     - 787375b
+     - ``sova_top_eco3``
+     - whole sign-off run in a working build, stopped after the gate-level runs: the first patch's cut ERROR before ``hready`` failed every run of the top-level bench on the synthesized netlist from seeds 1 and 2 (run record Error response cut by a fab reset)
+     - +59.7 (ECO stage)
+     - 0
+     - +10.4 at FF (ECO stage)
+     - not applicable
+     - not run
+     - not listed
+   * - compact-top-1.6-first
+     - ccd8b4d
+     - ``sova_top_compact``
+     - finish stage failed: boundary skew 30.5 ps against 30 ps at SS
+     - not kept
+     - not kept
+     - not kept
+     - not recorded
+     - not run
+     - not listed
+   * - eco3-trial-2
+     - ccd8b4d
+     - ``sova_top_eco3``
+     - whole sign-off run in a working build: 26 checks passed, power, IR, levels, goals and record failed for want of the partition's own run and of a recorded row; frozen 15 of 15, gatesim 24 of 24, mutants 29 of 30 and 18 of 20
+     - +59.8 (ECO stage)
+     - 0
+     - +10.4 at FF (ECO stage)
+     - not applicable
+     - 0 (deck, 90 of 450 windows)
+     - not listed
+   * - ci-run-m
+     - 49b4352
+     - CI, twenty-one steps (``bench-eco3`` added)
+     - 21 of 21 passed in 918 s from a clean clone
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
+   * - record-1.6
+     - ccd676b
+     - all nine (the eight of 1.5 and ``sova_top_eco3``)
+     - GDS, SIGNOFF PASS at all nine with ``--record``, hand-off views of three variants, own checks 28 and 30 passed and 27 of 28 on the compact outline (its top view check, corrected in b0bf888)
+     - +52.2, +76.8, +79.4, +79.4, +79.4, +37.2, +79.0, +64.0, +71.2
+     - 0
+     - +10.0, +13.3, +13.8, +13.8, +13.8, +10.4, +13.1, +9.8, +14.2 at FF
+     - not recorded
+     - 0 (deck)
+     - 3,233.8, 1,248.5, 1,255.1, 1,255.1, 1,255.1, 3,274.5, 1,252.6, 3,270.6, 1,254.1 with the spare cells
 
 Records of the runs that decided something:
 
@@ -656,7 +706,7 @@ Records of the runs that decided something:
 - ``freeze.rst``: the partition's outline at RTL freeze and the M5 straps over the macros
 - ``drc_pin_edge.rst``: the M4 spacing at the macros' pin edges, and both levels' first SIGNOFF PASS
 - ``closure.rst``: the two closing runs of ``make signoff``, the post-route ECO, the worst paths of each level and of flat timing
-- ``release.rst``: the release runs of 1.0 to 1.4, the earlier record attempts of 1.3 and 1.4, and the record and release runs of 1.5
+- ``release.rst``: the release runs of 1.0 to 1.4, the earlier record attempts of 1.3 and 1.4, and the record and release runs of 1.5 and 1.6
 - ``eco1.rst``: the counter clear ECO of release 1.1 on the released top
 - ``power_estimate.rst``: the power estimate against sign-off on the 1.1 layout, and clock tree settings judged with it
 - ``power.rst``: the partition's power by group, kind and unit in 1.1 and 1.2, and each idea of release 1.2 with the figure that judged it
@@ -666,4 +716,5 @@ Records of the runs that decided something:
 - ``top_margin.rst``: the delivered top's setup margin of release 1.2 against 1.3, traced to the tree stage's repair
 - ``compact.rst``: the compact outline judged at placement and global route on both levels, its top with the strips open and closed, and the scan enable slew of its first sign-off run
 - ``slvt_top_1_4.rst``: the top's SLVT share of release 1.4 traced to the placement's sizing pass with open strips, and the strip blockages that bring it back to 1.4%
+- ``eco3.rst``: the ERROR response cut by a fab reset, the first patch's gate-level failure, the second metal-only ECO of release 1.6 and the compact top's clock buffers
 - ``drc.rst``: repeated draws of the DRC windows of the 1.3 partition and second ECO top, on the layouts of b15242b, of the 1.3 record run and of the 1.3 commit, of the 900 MHz layouts of 1.4, of the compact levels and the 800 and 900 MHz tops of 1.5, and the windows that no draw judged

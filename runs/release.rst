@@ -683,3 +683,84 @@ Not run in 1.5
 - Antenna rules: the kit's technology LEF has none.
 - The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates at every configuration.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the ERROR response that a fab reset cuts in its first cycle (run record Error response cut by a fab reset). Its delivered databases are those of release 1.5 with ``build/sova_top_eco3/final.*`` as the 800 MHz top, and the new tops ``build/sova_top_900/final.*`` and ``build/sova_top_compact/final.*``.
+
+Record run
+~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS="--record -j 10"`` ran from a clean clone at commit ccd676b with an empty build folder, from 23:16:44 UTC on 23 December to 01:07:04 UTC on 24 December, alone on the machine. The ``-j 10`` after ``--record`` gives each sign-off run ten cores in place of the Makefile's six. It rebuilt every level from the RTL to GDS, the second metal-only ECO included, ran the whole sign-off of the nine configurations, wrote the hand-off views of the three variants and ran their own checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS sova_top_eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+   30 passed, 0 failed
+   SIGNOFF PASS sova_lane_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sova_top_compact: 30 passed; not applicable: antenna, rebuilt, faults, record
+   failed steps: view-accuracy-top
+   27 passed, 1 failed
+
+The one failure was the compact top's view check, on the top's ``sym_clk`` insertion delay:
+
+.. code-block:: text
+
+   FAIL sym_clk insertion max SS: view 362.9, own 337.7, error +25.2 ps at sova_top, without derates
+
+The view counts each partition's registers through the partition's own view, and the check's own side took the spine's registers alone. The compact top's clock buffers make the partitions' latest registers later than the spine's, which no earlier top had. The check now counts the partitions' registers the same way (commit b0bf888). Run again on this run's build, it read 362.9 against 362.6 ps at the compact top, and the figures of before at the 800 and 900 MHz tops (348.0 against 347.7 ps, 364.6 against 364.3 ps), and its failing case still failed at both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup, hold (func, SS and FF)
+     - setup, shift, SS
+     - IR drop, worst rail
+     - cells synthesized
+     - cell area
+     - power
+     - ECO cells added, nets rerouted
+   * - ``sova_lane``, ``sova_top``, ``sova_top_eco1``, ``sova_top_eco2``, ``sova_lane_900``, ``sova_lane_compact``
+     - as in the 1.5 record run
+     - as in 1.5
+     - as in 1.5
+     - as in 1.5
+     - as in 1.5
+     - as in 1.5
+     - as in 1.5
+   * - ``sova_top_eco3`` (delivered)
+     - +79.4 ps, +13.8 ps
+     - +7.38 ns
+     - 1.343% (VSS)
+     - 7,513
+     - 1,255.1 um2
+     - 80.228 mW
+     - 0, 7
+   * - ``sova_top_900``
+     - +79.0 ps, +13.1 ps
+     - +7.40 ns
+     - 1.521% (VSS)
+     - 7,552
+     - 1,252.6 um2
+     - 90.929 mW
+     -
+   * - ``sova_top_compact``
+     - +71.2 ps, +14.2 ps
+     - +7.34 ns
+     - 1.682% (VDD)
+     - 7,500
+     - 1,254.1 um2
+     - 80.609 mW
+     -
+
+The own checks gave, in short: flat timing with ``sym_clk`` setup +52.2, +35.9 and +64.0 ps at SS and hold +10.0, +10.5 and +9.9 ps at FF at 800 MHz, 900 MHz and on the compact outline, ``fab_clk`` setup +403.9, +179.7 and +547.3 ps; SLVT 1.4%, 2.9% and 2.8% of the tops' cells (spares apart); IR sums 1.372% and 1.486%, 1.530% and 1.633%, 1.788% and 1.714% (VDD and VSS); and every bench, among them both runs of the bus error flag bench, with its failing case. ``runs/signoff.csv`` gained the rows of ``sova_top_eco3`` and new ones for the two new tops.
+
+

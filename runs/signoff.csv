@@ -89,20 +89,20 @@ sova_top_900,bench_latency_pair3_cycles,67
 sova_top_900,bench_latency_spread_cycles,0
 sova_top_900,bench_throughput_gsym_per_s,3.6004
 sova_top_900,bench_update_window,20
-sova_top_900,cell_area_um2,1252.71
+sova_top_900,cell_area_um2,1252.63
 sova_top_900,core_area_um2,41037.2
 sova_top_900,die_area_um2,42450.4
 sova_top_900,excepted_endpoints,2776
 sova_top_900,exceptions,5
-sova_top_900,hold_slack_ns,0.011955
+sova_top_900,hold_slack_ns,0.013051
 sova_top_900,latency_at_planned_window_cycles,67
 sova_top_900,max_delays_ns,11.111
 sova_top_900,period_ns,1.111
-sova_top_900,power_mw,90.9379
-sova_top_900,setup_slack_ns,0.053518
-sova_top_900,synth_cells,7497
+sova_top_900,power_mw,90.9289
+sova_top_900,setup_slack_ns,0.079025
+sova_top_900,synth_cells,7552
 sova_top_900,timed_endpoints,6726
-sova_top_900,wire_length_um,66295.5
+sova_top_900,wire_length_um,66332.9
 sova_top_compact,bench_latency_cycles,71
 sova_top_compact,bench_latency_pair0_cycles,67
 sova_top_compact,bench_latency_pair1_cycles,67
@@ -111,20 +111,20 @@ sova_top_compact,bench_latency_pair3_cycles,67
 sova_top_compact,bench_latency_spread_cycles,0
 sova_top_compact,bench_throughput_gsym_per_s,3.2
 sova_top_compact,bench_update_window,20
-sova_top_compact,cell_area_um2,1251.5
+sova_top_compact,cell_area_um2,1254.07
 sova_top_compact,core_area_um2,32842.1
 sova_top_compact,die_area_um2,33721.1
 sova_top_compact,excepted_endpoints,2776
 sova_top_compact,exceptions,5
-sova_top_compact,hold_slack_ns,0.013552
+sova_top_compact,hold_slack_ns,0.014175
 sova_top_compact,latency_at_planned_window_cycles,67
 sova_top_compact,max_delays_ns,11.25
 sova_top_compact,period_ns,1.25
-sova_top_compact,power_mw,80.5925
-sova_top_compact,setup_slack_ns,0.083433
-sova_top_compact,synth_cells,7479
+sova_top_compact,power_mw,80.6087
+sova_top_compact,setup_slack_ns,0.071205
+sova_top_compact,synth_cells,7500
 sova_top_compact,timed_endpoints,6726
-sova_top_compact,wire_length_um,63598.7
+sova_top_compact,wire_length_um,63289.6
 sova_top_eco1,bench_latency_cycles,71
 sova_top_eco1,bench_latency_pair0_cycles,67
 sova_top_eco1,bench_latency_pair1_cycles,67
@@ -169,3 +169,25 @@ sova_top_eco2,setup_slack_ns,0.079391
 sova_top_eco2,synth_cells,7512
 sova_top_eco2,timed_endpoints,6724
 sova_top_eco2,wire_length_um,66942.5
+sova_top_eco3,bench_latency_cycles,71
+sova_top_eco3,bench_latency_pair0_cycles,67
+sova_top_eco3,bench_latency_pair1_cycles,67
+sova_top_eco3,bench_latency_pair2_cycles,67
+sova_top_eco3,bench_latency_pair3_cycles,67
+sova_top_eco3,bench_latency_spread_cycles,0
+sova_top_eco3,bench_throughput_gsym_per_s,3.2
+sova_top_eco3,bench_update_window,20
+sova_top_eco3,cell_area_um2,1255.12
+sova_top_eco3,core_area_um2,41037.2
+sova_top_eco3,die_area_um2,42450.4
+sova_top_eco3,excepted_endpoints,2776
+sova_top_eco3,exceptions,5
+sova_top_eco3,hold_slack_ns,0.01383
+sova_top_eco3,latency_at_planned_window_cycles,67
+sova_top_eco3,max_delays_ns,11.25
+sova_top_eco3,period_ns,1.25
+sova_top_eco3,power_mw,80.2281
+sova_top_eco3,setup_slack_ns,0.079413
+sova_top_eco3,synth_cells,7513
+sova_top_eco3,timed_endpoints,6724
+sova_top_eco3,wire_length_um,67054.9
