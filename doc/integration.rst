@@ -62,7 +62,7 @@ Clocks
 
 The two clocks are asynchronous in both modes. Every path between them inside the block is a synchronizer input or data held behind a four-phase handshake, and each keeps a bound of one period of the faster clock without clock latency, with no hold check. The chip can therefore treat the two clocks as unrelated at the block's pins.
 
-Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The delays of the 1.5 views are given in section Speed grades for each grade and in section Compact outline. The top has been placed again in 1.4 and in 1.5, so the delays of earlier views no longer hold.
+Both trees start at the block's clock pins on the north edge. The ``sym_clk`` tree drives the spine's registers and the ``sym_clk`` pin of each partition, which it reaches early by the partition's own insertion delay, so that the partition's registers see the clock together with the spine's. Each partition's tree starts at that pin on its spine edge. The ``fab_clk`` tree drives spine registers only. The chip's tree ends at the block's pins, and it balances its own registers that talk to the block against the insertion delay that the top's timing views give for each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path`` by input slew). The delays of the 1.6 views are given in section Speed grades for each grade and in section Compact outline. The tops of both variants were placed again in 1.6, so the delays of their earlier views no longer hold. On the compact outline the top puts a clock buffer at each partition's ``sym_clk`` pin, so that the spine's registers meet the middle of the partition's own.
 
 Resets
 ------
@@ -340,7 +340,7 @@ From release 1.4 the block comes in two speed grades on the same outline and pin
 The abstracts of the two grades are equal. Both levels' LEF files hold the same pins, shapes and obstructions, line for line once sorted. The partition's files are equal byte for byte, and the top's list the two supply pins at another place in the file. What differs is timing and power:
 
 - The timing views. Each grade's Liberty holds its own arcs, and its constraints (``sova_top_func.sdc``) its own periods. The 900 MHz grade times ``fab_clk`` at 2.222 ns, the period at which the testbench runs it, which is shorter than the 2.5 ns of the specification, so its ``fab_clk`` figures are conservative.
-- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the SS and FF views of the 1.5 record run, rising edge at an input slew of 20 ps, without derates).
+- The insertion delays of the clock pins, which the chip's tree must balance against (below, from the SS and FF views of the 1.6 record run, rising edge at an input slew of 20 ps, without derates; the 800 MHz top's are those of 1.5).
 - The power and the IR drop, which rise with the clock (Budgets, section Static IR drop, and the README's targets of each grade).
 
 .. list-table::
@@ -354,25 +354,25 @@ The abstracts of the two grades are equal. Both levels' LEF files hold the same 
    * - ``sym_clk``, latest
      - 346.5 ps
      - 202.2 ps
-     - 359.0 ps
-     - 217.7 ps
+     - 363.3 ps
+     - 219.4 ps
    * - ``sym_clk``, earliest
      - 294.7 ps
      - 174.9 ps
-     - 321.4 ps
-     - 185.3 ps
+     - 325.4 ps
+     - 189.1 ps
    * - ``fab_clk``, latest
      - 150.9 ps
      - 89.3 ps
-     - 152.0 ps
-     - 90.0 ps
+     - 150.4 ps
+     - 89.7 ps
    * - ``fab_clk``, earliest
      - 138.3 ps
      - 80.6 ps
-     - 138.4 ps
-     - 81.3 ps
+     - 138.3 ps
+     - 80.9 ps
 
-The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 27 ps. In 1.4 the 800 MHz top's ``sym_clk`` pin read 335.5 and 287.5 ps at SS and 200.1 and 169.6 ps at FF.
+The chip must take the delays from the views of the grade that it places, since the two ``sym_clk`` trees differ by up to 31 ps. In 1.4 the 800 MHz top's ``sym_clk`` pin read 335.5 and 287.5 ps at SS and 200.1 and 169.6 ps at FF.
 
 Compact outline
 ---------------
@@ -390,7 +390,7 @@ What differs:
 
 - The outline and the pin positions. Each sample and soft-bit pin keeps its pair's row and spreads over that row's partition, which is 9.18 um lower, and the north row stands 10.80 um further south (``rx0_data[0]`` at y = 63.852 um against 74.844 um, ``rx2_data[0]`` at 3.372 um against 3.564 um). The north and south pins keep their order over a spine of 17.280 um (17.496 um on the released outline), ``hwdata[0]`` at x = 128.412 um against 138.108 um. The abstract gives the exact place of each pin.
 - The bumps of the IR analysis. The compact die was judged with the same bump grid, each rail on 50 um in three rows, moved to rows at y = 11.56, 61.56 and 111.56 um, VDD bumps at x = 13.58 um and every 50 um after it (six a row) and VSS bumps at x = 38.58 um and every 50 um after it (five a row), so that every bump lies inside the smaller die. The chip's bumps must reach the M9 straps at least this densely.
-- The timing views, power and IR drop, which the README's targets of the compact outline give beside the released outline's figures of the same run, and the insertion delays of the clock pins (from the SS and FF views of the 1.5 record run, rising edge at an input slew of 20 ps, without derates):
+- The timing views, power and IR drop, which the README's targets of the compact outline give beside the released outline's figures of the same run, and the insertion delays of the clock pins (from the SS and FF views of the 1.6 record run, rising edge at an input slew of 20 ps, without derates):
 
 .. list-table::
    :header-rows: 1
@@ -403,23 +403,25 @@ What differs:
    * - ``sym_clk``, latest
      - 346.5 ps
      - 202.2 ps
-     - 336.4 ps
-     - 200.7 ps
+     - 361.8 ps
+     - 211.1 ps
    * - ``sym_clk``, earliest
      - 294.7 ps
      - 174.9 ps
-     - 281.3 ps
-     - 172.0 ps
+     - 303.9 ps
+     - 171.9 ps
    * - ``fab_clk``, latest
      - 150.9 ps
      - 89.3 ps
      - 156.7 ps
-     - 90.8 ps
+     - 91.2 ps
    * - ``fab_clk``, earliest
      - 138.3 ps
      - 80.6 ps
-     - 146.0 ps
-     - 82.2 ps
+     - 146.1 ps
+     - 84.7 ps
+
+On the compact outline the latest ``sym_clk`` registers are the partitions' own, behind the clock buffer that the top puts at each partition pin, about 25 ps after the spine's latest at SS. The chip's registers that exchange data with the block's ports meet the spine's registers, so a tree balanced to the latest delay of the view leaves them about that much late at SS, which the view's port arcs account for.
 
 What rests on estimates
 -----------------------

@@ -104,8 +104,42 @@ The top's clock tree stage now gives a partition whose boundary registers sit mo
 
 The buffer moves the partitions' registers by about 28 ps at SS and 14 ps at FF, so the worst boundary is now at FF. The 1.6 top keeps 9.9 ps less setup margin than the 1.5 one in the finish stage's own timing. The run without the buffers was not kept, so the share of that which the later launch of the partitions' registers costs was not measured. A delay cell of about half the buffer's delay at SS would balance both corners, and was not tried.
 
+The clock buffers also made the partitions' latest registers later than the spine's, which no earlier top had. The 1.6 record run's own check of the compact top's views then failed on the ``sym_clk`` insertion delay at SS, view 362.9 ps against 337.7 ps, because the view counts each partition's registers through the partition's own view and the check's own side took the spine's registers alone. The check now counts them the same way, and on that run's build it read 362.9 against 362.6 ps, with the figures of before at the 800 and 900 MHz tops (Releases, section Release 1.6).
+
+Sign-off
+--------
+
+In the 1.6 record run (commit ccd676b) every configuration gave SIGNOFF PASS. The three changed tops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - setup SS, hold FF
+     - power
+     - IR drop, VDD and VSS
+     - notes
+   * - ``sova_top_eco3``
+     - +79.4 ps, +13.8 ps
+     - 80.228 mW
+     - 1.268%, 1.343%
+     - frozen 15 of 15, goals with 0 cells changed and 7 nets rerouted, mutants 29 of 30 and 18 of 20 (survivors 3, 91, 110, as for the 1.3 top)
+   * - ``sova_top_900``
+     - +79.0 ps, +13.1 ps
+     - 90.929 mW
+     - 1.437%, 1.521%
+     - against +53.5 ps and +12.0 ps in 1.5; the rise was not traced; mutants 29 of 30 and 19 of 20
+   * - ``sova_top_compact``
+     - +71.2 ps, +14.2 ps
+     - 80.609 mW
+     - 1.682%, 1.605%
+     - against +83.4 ps and +13.6 ps in 1.5, with the clock buffers
+
+No mutant of the draw falls in the third patch's lines, so the mutant check says nothing of the mend. The bus error flag bench's ``error_reset`` run is what shows it, failing on the copy without the patch.
+
 What was not checked
 --------------------
 
 - The bench does not run a fab reset at the end of an OKAY data phase, a reset longer than four cycles, or a second reset that cuts the ERROR response after a first one (Top-level testbench, section Bus error flag).
 - The DRC deck judged the sampled windows of each new layout's sign-off draw only.
+- The 900 MHz top's rise in setup margin from +53.5 to +79.0 ps was not traced.

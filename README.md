@@ -136,7 +136,7 @@ Open, and listed rather than signed off:
 - The stage power estimate prices clock, sequential and macro power within about 1% of sign-off, but its logic power is ten times too high, so it compares only layouts of one netlist.
 - Some outcomes of the clearing snapshot cannot be told apart at the ports; Top-level testbench lists them.
 - The 1.1 ECO adds 65 cells where synthesis of the patch adds about 10, because an ECO that keeps every placed cell cannot fold the clear into the counters' existing gates (run record ECO 1).
-- `config_crossing` and `snapshot_crossing` share the same handshake code, and the ECO scripts repeat the view set-up of the top's back-end scripts. The 1.0 sources and the ECOs stay as released, so both stay as they are. `checks/abstracts_equal.py` and `checks/slvt_share.py` share the shape of their argument parsing (`duplicates`).
+- `config_crossing` and `snapshot_crossing` share the same handshake code, and the ECO scripts repeat the view set-up of the top's back-end scripts. The 1.0 sources and the ECOs stay as released, so both stay as they are. `checks/abstracts_equal.py` and `checks/slvt_share.py` share the shape of their argument parsing (`duplicates`). The shared procedures of the metal-only ECOs (`flow/common/spare_eco.tcl`) repeat the view set-up and some netlist queries of the frozen back-end and 1.1 ECO scripts, and the two case tasks of the `error_reset` run share their shape.
 - The compact top's static drop is 1.681% on VDD against 1.343% on the released top's worse rail, with the same bump count and pitch and the same power. Its worst point is the centre of a south partition, where the top's run takes that partition's whole current, 19.8 um from the nearest bump row against 12.8 um on the released top. A trial run with the bump rows moved to the partitions' centre heights, off the package grid, gave 0.633% on VDD and 1.128% on VSS, which bears that reading out (run record Compact outline). The compact outline holds the specification's 52% starting utilization only on the released outline: its locked die area sets 65.6%.
 - The compact top's clock buffer at each partition pin delays the partition's registers by about 28 ps at SS and 14 ps at FF, so its worst boundary skew moved from SS to FF (22.9 ps against the limit of 30 ps in the finish stage). A smaller delay that balances both corners was not tried (run record Error response cut by a fab reset).
 - The 900 MHz grade's route stage in 1.4 and its 45 more SLVT cells at placement in 1.5 were not traced (run record SLVT share of the top in release 1.4).
