@@ -455,6 +455,8 @@ The runs below were made on a machine shared with other runs (load average 3 to 
 - Run J: ``.ci/run`` whole from a clean clone of commit 19dfa50 (release 1.5's code and its records) and an empty home folder, beside the 1.5 release run and DRC draws, from 07:12 UTC on 23 December. It passed 20 of 20 steps in 848 s.
 - Run K: ``.ci/run`` whole from a clean clone of commit ce80653 and an empty home folder, beside DRC draws, from 08:34 UTC on 23 December. It passed 20 of 20 steps in 617 s. The run before it on the same commit had failed after 79 s because the disk was full (``No space left on device`` from ``place-lane`` on), with build folders of earlier runs filling it, and those folders were removed before run K. The steps need about 3 GB of free disk.
 - Run L: ``.ci/run`` whole from a clean clone of commit e831c27 and an empty home folder, beside DRC draws, from 12:35 UTC on 23 December. It passed 20 of 20 steps in 615 s.
+- Run M: ``.ci/run`` whole from a clean clone of commit d073886 (the last records of release 1.5) and an empty home folder. It passed 20 of 20 steps in 604 s.
+- Run N: ``.ci/run`` whole from a clean clone of commit 49b4352 (release 1.6's code with ``bench-eco3``, 21 steps) and an empty home folder, alone on the machine, from about 22:53 UTC on 23 December. It passed 21 of 21 steps in 918 s, the mutant check taking 422 s beside the rest.
 
 .. list-table::
    :header-rows: 1

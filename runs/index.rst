@@ -677,6 +677,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - 0 (deck, 90 of 450 windows)
      - not listed
    * - ci-run-m
+     - d073886
+     - CI
+     - 20 of 20 passed in 604 s from a clean clone
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
+   * - ci-run-n
      - 49b4352
      - CI, twenty-one steps (``bench-eco3`` added)
      - 21 of 21 passed in 918 s from a clean clone
