@@ -5,7 +5,7 @@ The chip places ``sova_top`` as one hard block. Inside it stand four copies of t
 
 Both levels are signed off in both speed grades. The block delivered from release 1.6 at 800 MHz is the top of its third ECO, ``sova_top_eco3`` (``build/sova_top_eco3/final.*``), the 1.3 top with the ERROR response that a fab reset cuts kept for after the reset, wired in metal alone on two more spare cells (run record Error response cut by a fab reset). From release 1.4 to 1.5 it was the top of its second ECO, ``sova_top_eco2``, and at 900 MHz the top ``sova_top_900`` (``build/sova_top_900/final.*``), on the same outline and pins (section Speed grades). The 800 MHz top is that of release 1.3, placed again with each sample and soft-bit port buffer held beside its pin, and in 1.5 with the edge strips closed to the spine's cells during placement. Release 1.3 places spare cells in the base layers of both levels and builds the partition, the top and the counter-clear ECO of release 1.1 again around them. It then adds the bus error flag ``STATUS[3]`` to that counter-clear top in metal alone, on ten of its spare cells, with wires on M2 to M4 and vias V1 to V3 (Bus error flag (release 1.3)). The outline, pins and ports are those of 1.1 and 1.2, and apart from ``STATUS[3]``, ``CONTROL[3]`` and the ERROR response after a fab reset that cuts it, the block behaves as in 1.2. On the bench's workload the delivered 800 MHz top takes 80.228 mW in the 1.5 record run, against 80.292 mW in 1.4, 80.286 mW in 1.3 and 79.96 mW in 1.2.
 
-In the 1.6 record run (make signoff with ``--record`` at commit ccd676b, 23:16 to 01:07 UTC on 23 and 24 December) sign-off gave SIGNOFF PASS for the nine configurations, the second metal-only ECO's top ``sova_top_eco3`` among them, and the 900 MHz and compact tops were new layouts of the patched sources (Releases, section Release 1.6). In the 1.5 record run (make signoff with ``--record`` at commit c7aa148, 04:13 to 06:17 UTC on 23 December) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top of the 800 MHz grade, for the partition and top of the 900 MHz grade and for the partition and top of the compact outline, and every own check passed. In the 1.4 record run (make signoff with ``--record`` at commit 3e62da2, 23:21 to 01:03 UTC) the same held for the six configurations of the released outline. The release run (make signoff with ``--release`` at commit 9f8b014, 01:24 to 02:53 UTC) passed the same and gave the same setup, hold and power. Figures below come from the 1.4 record run unless they name another run, and the 1.3 figures beside them from the 1.3 record run (commit 933b137). The 800 MHz partitions of 1.4 and 1.5 are the same layout. Where the 1.5 top's figures differ from 1.4's, this section gives both.
+In the 1.6 record run (make signoff with ``--record`` at commit ccd676b, 23:16 to 01:07 UTC on 23 and 24 December) sign-off gave SIGNOFF PASS for the nine configurations, the second metal-only ECO's top ``sova_top_eco3`` among them, and the 900 MHz and compact tops were new layouts of the patched sources (Releases, section Release 1.6), and the release run at b8af5a5 passed the same with the release bars. In the 1.5 record run (make signoff with ``--record`` at commit c7aa148, 04:13 to 06:17 UTC on 23 December) sign-off gave SIGNOFF PASS for the partition, the top before either ECO, the counter-clear top and the delivered top of the 800 MHz grade, for the partition and top of the 900 MHz grade and for the partition and top of the compact outline, and every own check passed. In the 1.4 record run (make signoff with ``--record`` at commit 3e62da2, 23:21 to 01:03 UTC) the same held for the six configurations of the released outline. The release run (make signoff with ``--release`` at commit 9f8b014, 01:24 to 02:53 UTC) passed the same and gave the same setup, hold and power. Figures below come from the 1.4 record run unless they name another run, and the 1.3 figures beside them from the 1.3 record run (commit 933b137). The 800 MHz partitions of 1.4 and 1.5 are the same layout. Where the 1.5 top's figures differ from 1.4's, this section gives both.
 
 Outline and pins
 ----------------

@@ -706,6 +706,26 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not recorded
      - 0 (deck)
      - 3,233.8, 1,248.5, 1,255.1, 1,255.1, 1,255.1, 3,274.5, 1,252.6, 3,270.6, 1,254.1 with the spare cells
+   * - release-1.6
+     - b8af5a5
+     - all nine
+     - GDS, SIGNOFF PASS at all nine with ``--release``, hand-off views of three variants, own checks 28, 30 and 28 passed
+     - +52.2, +76.8, +79.4, +79.4, +79.4, +37.2, +79.0, +64.0, +71.2
+     - 0
+     - +10.0, +13.3, +13.8, +13.8, +13.8, +10.4, +13.1, +9.8, +14.2 at FF
+     - not recorded
+     - 0 (deck)
+     - not listed, record check passed
+   * - ci-run-o
+     - 1de5f05
+     - CI, twenty-one steps
+     - 21 of 21 passed in 884 s from a clean clone, beside the end of the 1.6 release run
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
 
 Records of the runs that decided something:
 

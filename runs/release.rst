@@ -763,4 +763,32 @@ The view counts each partition's registers through the partition's own view, and
 
 The own checks gave, in short: flat timing with ``sym_clk`` setup +52.2, +35.9 and +64.0 ps at SS and hold +10.0, +10.5 and +9.9 ps at FF at 800 MHz, 900 MHz and on the compact outline, ``fab_clk`` setup +403.9, +179.7 and +547.3 ps; SLVT 1.4%, 2.9% and 2.8% of the tops' cells (spares apart); IR sums 1.372% and 1.486%, 1.530% and 1.633%, 1.788% and 1.714% (VDD and VSS); and every bench, among them both runs of the bus error flag bench, with its failing case. ``runs/signoff.csv`` gained the rows of ``sova_top_eco3`` and new ones for the two new tops.
 
+Release run
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS="--release -j 10"`` ran from a clean clone of commit b8af5a5, which holds the record run's ``signoff.csv`` and sign-off excerpts and the corrected view check, with an empty build folder, from 01:10:17 to 02:55:43 UTC on 24 December, alone on the machine for all but its last ten minutes, when CI ran beside it (Partition flow, section CI, run O).
+
+.. code-block:: text
+
+   SIGNOFF PASS sova_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS sova_top_eco3: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+   SIGNOFF PASS sova_lane_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top_900: 31 passed; not applicable: antenna, rebuilt, faults
+   30 passed, 0 failed
+   SIGNOFF PASS sova_lane_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sova_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+   28 passed, 0 failed
+
+Lock, goals and the record check passed at every configuration, and setup, hold, IR drop, cells, cell area, power, ECO counts and wire length equalled the record run's at each.
+
+Not run in 1.6
+~~~~~~~~~~~~~~
+
+- The DRC deck judged its sampled windows in each sign-off run, and the 1.6 tops got no further draws.
+- Antenna rules: the kit's technology LEF has none.
+- The survivor memory has a typical timing view only and an empty layout, so its timing, power and IR figures are estimates at every configuration.
 

@@ -6,7 +6,7 @@ Intarsia-SOVA is the soft-output sequence detector of an extended-reach 10-Gb/s 
 
 The block comes in two speed grades on the same outline, pins and floorplan: 800 MHz, the delivered top of the specification, and 900 MHz, the same function built anew with `sym_clk` at 1.111 ns (Implementation plan, section 900 MHz grade). At 800 MHz it also comes on a compact outline with 20% less die area, the same function, ports and pin order (Implementation plan, section Compact outline).
 
-**Release 1.6.** It mends the AHB-Lite slave: a fab reset sampled low at the edge that ends the first cycle of an ERROR response turned the response into a zero-wait OKAY after the reset, so the bus error flag stayed clear. Such a transfer is now answered with ERROR once the reset ends, as one accepted during the reset is (Interface, section AHB-Lite slave). The mend is a third patch, `eco/error_reset.patch`. The delivered 800 MHz top carries it as a second metal-only ECO, `sova_top_eco3` (`make eco3`), which wires a spare NOR2 and AO21 in front of `reset_transfer` with 7 nets on M2 to M4 and no cell added, removed, resized or moved. The 900 MHz and compact tops are synthesized from the copy with all three patches and placed and routed anew, and the compact top now has a clock buffer at each partition pin for its boundary skew (run record Error response cut by a fab reset). No ECO script or patch became unneeded: all three patches and both ECO chains build the delivered top. The bus error flag bench has a run of each cause of ERROR cut so, which fails on the 1.5 sources, and Interface settles five statements that it left open. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for all nine configurations (the eight of 1.5 and `sova_top_eco3`), wrote the hand-off views of the three variants and passed the own checks, first with `--record` at commit ccd676b (23:16 to 01:07 UTC on 23 and 24 December, where the compact outline's top view check failed and was corrected, run record Releases, section Release 1.6) and again with `--release` at the release commit (run record Releases, section Release 1.6).
+**Release 1.6 is commit b8af5a5.** It mends the AHB-Lite slave: a fab reset sampled low at the edge that ends the first cycle of an ERROR response turned the response into a zero-wait OKAY after the reset, so the bus error flag stayed clear. Such a transfer is now answered with ERROR once the reset ends, as one accepted during the reset is (Interface, section AHB-Lite slave). The mend is a third patch, `eco/error_reset.patch`. The delivered 800 MHz top carries it as a second metal-only ECO, `sova_top_eco3` (`make eco3`), which wires a spare NOR2 and AO21 in front of `reset_transfer` with 7 nets on M2 to M4 and no cell added, removed, resized or moved. The 900 MHz and compact tops are synthesized from the copy with all three patches and placed and routed anew, and the compact top now has a clock buffer at each partition pin for its boundary skew (run record Error response cut by a fab reset). No ECO script or patch became unneeded: all three patches and both ECO chains build the delivered top. The bus error flag bench has a run of each cause of ERROR cut so, which fails on the 1.5 sources, and Interface settles five statements that it left open. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for all nine configurations (the eight of 1.5 and `sova_top_eco3`), wrote the hand-off views of the three variants and passed the own checks, first with `--record` at commit ccd676b (23:16 to 01:07 UTC on 23 and 24 December, where the compact outline's top view check failed and was corrected, run record Releases, section Release 1.6) and again with `--release` at b8af5a5 (01:10 to 02:56 UTC on 24 December; run record Releases, section Release 1.6), with the same setup, hold, power and own checks (28, 30 and 28).
 
 **Release 1.5 is commit 377988b.** It adds the compact outline: `make OUTLINE=compact` builds the function of release 1.3 at 800 MHz on a partition of 120.96 um by 58.32 um (7,054.4 um2) and a top of 273.888 um by 123.120 um (33,721.1 um2), with the same constraints and scripts, the outline being a setting of the partition's flow from which every other figure is derived (run record Compact outline). It also closes the top's rise in SLVT cells of release 1.4 (strip blockages during the timing-driven placement, run record SLVT share of the top in release 1.4), lets the metal-only ECO land a branch on a net without a long piece on M2 to M4, repairs the scan enable tree's slew with the case analysis lifted, and records the hold trial with a larger early derate on the survivor macro and the IR feed of both grades. `make signoff` from a clean checkout with an empty build folder gave SIGNOFF PASS for all eight configurations (`sova_lane`, `sova_top`, `sova_top_eco1`, `sova_top_eco2`, `sova_lane_900`, `sova_top_900`, `sova_lane_compact`, `sova_top_compact`), wrote the hand-off views of the three variants and passed all own checks (28, 30 and 28) first with `--record` at commit c7aa148 (04:13 to 06:17 UTC on 23 December) and again with `--release` at 377988b (06:18 to 08:21 UTC; run record Releases, section Release 1.5).
 
@@ -22,13 +22,13 @@ The block comes in two speed grades on the same outline, pins and floorplan: 800
 | 1.3 | 0709707 | `build/sova_lane/final.*`, `build/sova_top_eco2/final.*` | `git checkout 0709707 && make signoff` |
 | 1.4 | 9f8b014 | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco2/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*` | `git checkout 9f8b014 && make signoff` |
 | 1.5 | 377988b | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco2/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*`; compact outline: `build/sova_lane_compact/final.*`, `build/sova_top_compact/final.*` | `git checkout 377988b && make signoff` |
-| 1.6 | the release commit (run record Releases) | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco3/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*`; compact outline: `build/sova_lane_compact/final.*`, `build/sova_top_compact/final.*` | `make signoff` at that commit |
+| 1.6 | b8af5a5 | 800 MHz: `build/sova_lane/final.*`, `build/sova_top_eco3/final.*`; 900 MHz: `build/sova_lane_900/final.*`, `build/sova_top_900/final.*`; compact outline: `build/sova_lane_compact/final.*`, `build/sova_top_compact/final.*` | `git checkout b8af5a5 && make signoff` |
 
 Each release builds from its own commit. A sign-off run at an older release's commit compares today's locked files: at 1.0's its lock check fails on the two that release 1.1 added (the ECO's patch and limits), at 1.2's on the limits of the second ECO that release 1.3 added (`signoff/sova_top_eco2.limits.toml`), at 1.3's on the two limits files of the 900 MHz grade that release 1.4 added (`signoff/sova_lane_900.limits.toml`, `signoff/sova_top_900.limits.toml`), and at 1.4's on the two limits files of the compact outline that release 1.5 added (`signoff/sova_lane_compact.limits.toml`, `signoff/sova_top_compact.limits.toml`). Release 1.6 adds no locked file, so at 1.5's commit the lock check passes.
 
 ## Targets and results
 
-The figures come from the 1.6 record run (`make signoff SIGNOFF_ARGS=--record` at commit ccd676b, 23:16 to 01:07 UTC on 23 and 24 December; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco3_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF, and the release run is recorded in Releases, section Release 1.6. The top's figures are the delivered top's, `sova_top_eco3`. The 800 MHz partition and the tops of 1.0, 1.1 and 1.3 are the layouts of release 1.5, and their sign-off figures are those of the 1.5 record run. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
+The figures come from the 1.6 record run (`make signoff SIGNOFF_ARGS=--record` at commit ccd676b, 23:16 to 01:07 UTC on 23 and 24 December; `runs/signoff.csv`, `runs/sova_lane_signoff.txt`, `runs/sova_top_eco3_signoff.txt`), with sign-off's extracted parasitics, 5% on-chip variation and the specification's uncertainties at SS, TT and FF, and the release run at b8af5a5 gave the same figures. The top's figures are the delivered top's, `sova_top_eco3`. The 800 MHz partition and the tops of 1.0, 1.1 and 1.3 are the layouts of release 1.5, and their sign-off figures are those of the 1.5 record run. Flat timing, scan shift, the reset check, the benches of the project's own, SLVT share, floorplan figures, IR sum, crossings and view accuracy come from the project's own checks (`make own-checks`) in the same run.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -124,7 +124,7 @@ The 900 MHz and compact tops were placed and routed anew from a netlist with the
 
 ## Closed and open
 
-Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades and both outlines (`make handoff`, `make GRADE=900 handoff`, `make OUTLINE=compact handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades and both outlines, and CI (`make ci`, 21 steps, with the early sign-off of every level of both grades and both outlines). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. In release 1.5: the compact outline with its plan and review (Design review, section Compact outline (release 1.5)), the outline as a setting of the same flow with the floorplan checks reading it and a failing case on the released outline, its closing record (run record Compact outline), the top's SLVT rise of 1.4 traced and fixed, the metal-only ECO's landing on a net without a long piece on M2 to M4, the scan enable's slew repair, the IR feed of both grades traced (each run takes its own grade's power), and the hold trial with a larger early derate on the survivor macro. In release 1.6: the ERROR response that a fab reset cuts in its first cycle, as a third patch on the delivered top by a second metal-only ECO and as new runs of the 900 MHz and compact tops, with the bus error flag bench's run of each cause of ERROR cut so, which fails on the 1.5 sources, the compact top's clock buffers at its partitions' pins, and five statements of Interface settled (the outputs in the first cycle of a sym reset, resets together, the completion of a queued request, the first edge after a reset, and the cut ERROR). CI passed 20 of 20 steps in 949 s from a clean clone at c7aa148 and in 617 s at ce80653, and 21 of 21 (with the bench of the third patch) in 918 s at 49b4352.
+Closed: the specification and interface notes, the bit-accurate reference model and its soft-output bound check, the RTL of both levels, the self-checking testbench (locked since release 1.1) with the project's own benches, constraints by mode, the flow of both levels to GDS with a post-route ECO stage, the counter clear of release 1.1 and the bus error flag of release 1.3 as reviewed patches and scripted ECOs with their own sign-off configurations, the power re-implementation of the partition in 1.2, the spare cells of 1.3, the hand-off views of both grades and both outlines (`make handoff`, `make GRADE=900 handoff`, `make OUTLINE=compact handoff`: GDS, LEF, SS, TT and FF Liberty, netlists, SPEF, SDC) and the integration notes, the crossing plan and its check, the budgets of both grades, the project's own checks at both grades and both outlines, and CI (`make ci`, 21 steps, with the early sign-off of every level of both grades and both outlines). In release 1.4: the 900 MHz grade with its plan and review (Design review, section 900 MHz grade), its closing record with the worst paths by group (`make path-groups`), the check that both grades' abstracts are equal, the 1.3 review items (integration notes and the table of runs brought to 1.3 and 1.4, the top's setup margin of 1.2 against 1.3 traced, the 1.3 review rows renamed F1 to F5, the metal-only ECO's masks stated alike in the review, configuration and records), and DRC draws of the 1.3 delivered top until each of its 450 windows was judged. In release 1.5: the compact outline with its plan and review (Design review, section Compact outline (release 1.5)), the outline as a setting of the same flow with the floorplan checks reading it and a failing case on the released outline, its closing record (run record Compact outline), the top's SLVT rise of 1.4 traced and fixed, the metal-only ECO's landing on a net without a long piece on M2 to M4, the scan enable's slew repair, the IR feed of both grades traced (each run takes its own grade's power), and the hold trial with a larger early derate on the survivor macro. In release 1.6: the ERROR response that a fab reset cuts in its first cycle, as a third patch on the delivered top by a second metal-only ECO and as new runs of the 900 MHz and compact tops, with the bus error flag bench's run of each cause of ERROR cut so, which fails on the 1.5 sources, the compact top's clock buffers at its partitions' pins, and five statements of Interface settled (the outputs in the first cycle of a sym reset, resets together, the completion of a queued request, the first edge after a reset, and the cut ERROR). CI passed 20 of 20 steps in 949 s from a clean clone at c7aa148 and in 617 s at ce80653, and 21 of 21 (with the bench of the third patch) in 918 s at 49b4352 and in 884 s at 1de5f05.
 
 Open, and listed rather than signed off:
 
