@@ -69,7 +69,7 @@ Resets
 
 ``sym_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks. The block has no reset synchronizer, so the chip must assert and release each at an edge of its clock, and hold it for at least four cycles of that clock.
 
-- At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values only when the two resets count as together (Interface, section Clocks and resets, gives the overlap).
+- At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles, and ``hready`` must be high at some ``fab_clk`` edge inside the fab reset. The committed configuration (taps 0, scale 16) and the counter snapshots return to their reset values when the two resets count as together, and may when they overlap less (Interface, section Clocks and resets).
 - A reset of one domain alone clears that domain and leaves the other running. A sym reset clears the detectors, stations and counters and keeps the committed configuration. A fab reset clears the staging registers, ``CONTROL``, any queued request and the bus error flag, and keeps ``ERRORS<p>`` and ``SATURATIONS<p>``.
 - The first edge that samples ``sym_rst_n`` high takes slot 0 (Interface, section Clocks and resets), and slots presented during the sym reset are dropped.
 - A commit or snapshot written while the sym domain is in reset waits for the end of that reset, and the first symbols after it use the previous configuration until the commit lands.

@@ -27,7 +27,7 @@ Clocks and resets
 
 Both resets are synchronous at the ports. The system asserts each for at least four cycles of its clock and releases it at a clock edge, and the block has no reset synchronizer. In scan shift (``scan_en`` high) both clocks run at 100 MHz.
 
-At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles. Resets that overlap by at least three ``fab_clk`` cycles, counted between the edges that assert and release them, count as together, and the committed configuration and the counter snapshots return to their reset values. Resets two or more ``fab_clk`` cycles apart count as separate and keep them, as a reset of one domain alone does. Each domain decides alone, from the other's reset passed through a register and a two-flop synchronizer, so between the two figures the committed configuration and the counter snapshots may each return or be kept.
+At power-up both resets must be asserted together for at least eight ``fab_clk`` cycles. Resets that overlap by more than three ``fab_clk`` cycles, counted between the edges that assert and release them, count as together, and the committed configuration and the counter snapshots return to their reset values. Resets more than two ``fab_clk`` cycles apart count as separate and keep them, as a reset of one domain alone does. Each domain decides alone, from the other's reset passed through a register and a two-flop synchronizer, so between the two figures the committed configuration and the counter snapshots may each return or be kept.
 
 The first cycle after a reset is the cycle that starts at the first clock edge at which the reset input is sampled high. After a sym reset that edge takes the first slot at the ``rx<p>`` ports, symbol 0. After a fab reset a transfer sampled at that edge (with ``hready`` high through another slave) is handled as in any other cycle.
 
