@@ -458,6 +458,7 @@ The runs below were made on a machine shared with other runs (load average 3 to 
 - Run M: ``.ci/run`` whole from a clean clone of commit d073886 (the last records of release 1.5) and an empty home folder. It passed 20 of 20 steps in 604 s.
 - Run N: ``.ci/run`` whole from a clean clone of commit 49b4352 (release 1.6's code with ``bench-eco3``, 21 steps) and an empty home folder, alone on the machine, from about 22:53 UTC on 23 December. It passed 21 of 21 steps in 918 s, the mutant check taking 422 s beside the rest.
 - Run O: ``.ci/run`` whole from a clean clone of commit 1de5f05 (release 1.6 and its first records) and an empty home folder, beside the last ten minutes of the 1.6 release run, from 02:55 UTC on 24 December. It passed 21 of 21 steps in 884 s.
+- Run P: ``.ci/run`` whole from a clean clone of commit 31b4aaa (release 1.6 with the reset figures of Interface corrected, documents only) and an empty home folder, alone on the machine, from 03:46 UTC on 24 December. It passed 21 of 21 steps in 990 s, the mutant check of the top taking 456 s beside the rest.
 
 .. list-table::
    :header-rows: 1

@@ -726,6 +726,16 @@ Each row is one run of the flow from committed files. Slack is at SS (0.63 V, 10
      - not applicable
      - not run
      - not listed
+   * - ci-run-p
+     - 31b4aaa
+     - CI, twenty-one steps
+     - 21 of 21 passed in 990 s from a clean clone
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not listed
 
 Records of the runs that decided something:
 
